@@ -1,0 +1,398 @@
+.. ===========================================================================
+.. units.rst : unit interfaces and schedules inside Cavelo-SHP
+.. ===========================================================================
+
+===================
+Cavelo-SHP Units
+===================
+
+This document gives the ports, schedules and duties of every unit inside
+``shp``. It binds the RTL, and together with the interface specification it
+defines the block. All units run on ``clk`` and its gated branches, except
+the APB side of ``shp_apb`` and ``shp_cdc``. Every unit takes ``clk`` and
+``rst_n`` (the synchronized core reset, asynchronous assertion, active low).
+``LANES`` is a parameter of the top, 2 to 7.
+
+1 Common Rules
+==============
+
+* One module per file, file name equal to the module name, in ``rtl/``.
+* Registers use ``always_ff @(posedge clk or negedge rst_n)`` where they need
+  a reset, and ``always_ff @(posedge clk)`` for pure data registers. No
+  latches, no ``initial`` blocks, no system tasks (assertions aside), no
+  ``ifdef`` on a tool.
+* Slots are 6 bits (64 objects). A slot vector is ``[63:0]`` with bit s for
+  slot s.
+* A stream uses ``*_valid`` and ``*_ready`` and moves on a rising edge where
+  both are high. Data is stable while valid is high and ready is low.
+* Memory ports are driven through the wrappers of section 9, instantiated in
+  the top. A unit has plain ports for the memory signals it uses, active high
+  enables, and receives the wrapper's registered read data.
+
+2 Memory Timing
+===============
+
+A request that a unit drives in cycle t is registered by the macro at the
+end of cycle t. The macro reads on the falling edge, so the data appears at
+its output late in cycle t+1, and it must be captured, with no logic in
+between, by a register of the reading unit at the end of cycle t+1. The data
+is therefore usable from that register in cycle t+2. The capture register is
+placed beside the macro. A write driven in cycle t is seen by a read driven
+in cycle t+1 or later on either port. A read and a write of the same address
+driven in the same cycle give an undefined read, and the design never uses
+such a read.
+
+3 ``shp_run_in``
+================
+
+Skid buffer of two words, the checks 1 to 6 of the interface specification,
+and the line counter.
+
+=====================  ====  ====  ==================================================
+Port                   Dir   Bits  Function
+=====================  ====  ====  ==================================================
+``run_valid``          in    1     from the port
+``run_ready``          out   1     to the port; low in reset, until ``config_ready``,
+                                   and while the skid buffer is full
+``run_data``           in    32    from the port
+``config_ready``       in    1     the first configuration copy has landed
+``word_valid``         out   1     checked word to the labeling unit
+``word_ready``         in    1
+``word_has_run``       out   1     the word carries a kept run
+``word_start``         out   12
+``word_end``           out   12
+``word_eol``           out   1     the line ends with this word
+``word_flush``         out   1     the line is a flush line
+``word_line``          out   16    line number of the word's line
+``stat_malformed``     out   1     pulse per malformed word
+``stat_rejected``      out   1     pulse per run discarded by rule 6
+``stat_line``          out   1     pulse per line end
+=====================  ====  ====  ==================================================
+
+A word that carries neither a kept run nor an end of line is not passed on.
+The checks use registered state only, so the port's input path ends in the
+skid buffer's registers.
+
+4 ``shp_label``
+===============
+
+Labeling links every kept run to the objects of the line above, applies rule
+7 of the checks, merges objects, owns the slot life cycle and decides
+closures. It drives both ports of the line memory (512 x 32).
+
+4.1 Line Memory and Label Tables
+--------------------------------
+
+The line memory holds two halves of 256 words, for the current and the
+previous line, swapped at each line end (half = line number bit 0). Word k
+of a half is the line's k-th kept run: ``{1'b0, label[6:0], end[11:0],
+start[11:0]}``. A label is a 7-bit index into the line's label table, which
+maps it to a slot. There are two tables of 128 entries, one for the line
+being labelled and one for the line above, swapped with the halves. When
+slot a is absorbed into slot s, every entry of both tables that names a is
+set to s in one cycle. An absorbed slot is therefore no longer named by any
+stored run, and is freed as soon as its merge work ends (see 4.3).
+
+4.2 Labeling Loop
+-----------------
+
+Runs are labelled in arrival order. The previous line's runs are read in
+order through port 1, one word ahead of use. For each current run the loop
+skips previous runs that end left of ``start - 1``, and takes every previous
+run that touches the run. The first touched object gives the run its slot.
+Each further touched object with another slot is merged: the survivor is the
+object whose opening run comes first in raster order, and the other is
+absorbed. A merge stalls the loop for a fixed number of cycles (stated in the
+specification) and is sent as a merge event ahead of the run's own event. A
+run that touches nothing opens a new object in the lowest free slot, or is
+rejected under rule 7 when 64 objects are open, or waits while fewer than 64
+objects are open but no slot is free.
+
+The loop also forms the perimeter term of each run, ``2n + 2 - 2*overlap``,
+where overlap counts the columns that the run shares with the touched runs
+of the line above.
+
+4.3 Slot Life Cycle
+-------------------
+
+A slot is free, open, or held. It becomes open when a run opens an object
+in it. It becomes held when it is absorbed by a merge or when its object
+closes. A held slot returns to the free list when every hold on it has been
+released: an absorbed slot when ``merge_release`` names it, and a closed or
+speculatively closed slot when ``lane_release`` names it. A speculative
+closure that is cancelled keeps the slot open, and its lane release only
+removes the lane's hold.
+
+4.4 Closure
+-----------
+
+At the end word of line N the set of candidates is every slot that was open
+at the start of line N and has not been touched by a run of line N so far.
+A candidate whose previous-line extent (the lowest ``start`` and highest
+``end`` of its runs in line N-1, kept in flip-flops) cannot touch the last
+run is closed at once. A candidate whose extent could touch the last run is
+closed speculatively. Both sets leave on the closure port within 2 cycles of
+the end word reaching the loop. The loop then finds which speculative
+candidates the last run really touches, reading the remaining previous runs
+from both ends through both memory ports, and reports the outcome on the
+resolve port at most 140 cycles after the end word reached the loop. The
+merges of the last run, and its run event, follow after that. For an empty line there is no last run and every candidate is
+closed at once.
+
+4.5 Ports
+---------
+
+=====================  ====  ====  =============================================================
+Port                   Dir   Bits  Function
+=====================  ====  ====  =============================================================
+``word_*``             in          checked words from ``shp_run_in``
+``stat_rejected``      out   1     pulse per run rejected by rule 7
+``line_p0_*``          out         port 0 of the line memory: ``en``, ``we``, ``addr[8:0]``,
+                                   ``wdata[31:0]``; ``line_p0_rdata[31:0]`` in
+``line_p1_*``          out         port 1: ``en``, ``addr[8:0]``; ``line_p1_rdata[31:0]`` in
+``event_valid``        out   1     event to the boundary unit
+``event_ready``        in    1
+``event_kind``         out   2     0 run, 1 merge, 2 end of line
+``event_slot``         out   6     run: the run's slot; merge: the survivor
+``event_absorbed``     out   6     merge: the absorbed slot
+``event_open``         out   1     run: the run opens a new object
+``event_start``        out   12    run: first column
+``event_end``          out   12    run: last column
+``event_perimeter``    out   14    run: perimeter term
+``event_line``         out   16    line number of the event's line
+``event_flush``        out   1     end of line: the line is a flush line
+``line_done``          in    1     the boundary unit has finished the previous line's end
+                                   (see 5.3); an end word waits in the loop until it is high
+``close_valid``        out   1     pulse: closures of one line end
+``close_certain``      out   64    slots closed for certain
+``close_spec``         out   64    slots closed speculatively
+``close_flush``        out   1     the closures come from a flush line
+``resolve_valid``      out   1     pulse: outcome of the speculative closures of the last
+                                   ``close_valid``; it follows that pulse, never with it
+``resolve_closed``     out   64    speculative slots that really closed; the others stay open
+``merge_release``      in    1     pulse: the absorbed slot ``merge_release_slot`` is done
+``merge_release_slot`` in    6
+``lane_release``       in    1     pulse: a lane has finished reading ``lane_release_slot``
+``lane_release_slot``  in    6
+=====================  ====  ====  =============================================================
+
+When a line closes speculative slots, ``resolve_valid`` always follows,
+also when ``close_spec`` is empty. A second ``close_valid`` never comes
+before the resolve of the first.
+
+5 ``shp_boundary``
+==================
+
+The boundary unit keeps each open object's record in flip-flops: bounding
+box, first line, height, area, perimeter, anchor and the oversize flag. It
+keeps the current line's row edges of every slot in flip-flops, and at each
+end of line writes the rows of the touched slots to the edge memory, sends
+their points to the hull engines and writes their records to the record
+memory. Merges fold the absorbed slot's record, current row and stored rows
+into the survivor through a 64 x 16 merge buffer, and send a join command to
+the hull engines, which rebuild the survivor's chains from both vertex lists.
+
+Events are taken in order. After an end-of-line event the rows of that line
+are written before any later merge reads them. The oversize flag is set when
+a run or a merged row falls outside the frame, or when the height passes 64.
+No rows or points are written or sent for an oversize slot.
+
+5.1 Edge Memory
+---------------
+
+Row r (the absolute line number modulo 64) of slot s lies in bank ``r mod 4``
+at address ``{s, r[5:2]}``. Bank b is formed by macro ``E[b]`` holding the
+left edge and ``E[b+4]`` holding the right edge, both as 8-bit frame columns.
+
+5.2 Record Memory
+-----------------
+
+Slot s has four words at addresses ``{s, w}``, written after each end of
+line in which the slot was touched, and after each merge into it.
+
+======  =====================================================================
+Word    Fields
+======  =====================================================================
+0       11:0 ``x_min``, 23:12 ``x_max``
+1       10:0 ``first_line`` (low 11 bits), 17:11 ``height`` (saturating at
+        127), 18 ``oversize``
+2       15:0 ``area`` (saturating), 27:16 ``perimeter`` (saturating)
+3       12:0 ``anchor`` (two's complement)
+======  =====================================================================
+
+Unused bits are zero. Internal counters may be wider than the fields, and
+saturate where they meet the field's limit.
+
+5.3 Ports
+---------
+
+=======================  ====  ====  ============================================================
+Port                     Dir   Bits  Function
+=======================  ====  ====  ============================================================
+``event_*``              in          events from the labeling unit
+``line_done``            out   1     every end-of-line event taken so far, and every event
+                                     before it, is complete: rows and records written, hull
+                                     commands taken and finished (``hull_idle``), merges done
+``edge_en``              out   4     port 0 of bank b: enable
+``edge_we``              out   4     write
+``edge_addr``            out   40    10 bits a bank
+``edge_wdata``           out   64    16 bits a bank, ``{right, left}``
+``edge_rdata``           in    64    16 bits a bank, ``{right, left}``
+``record_en``            out   1     port 0 of the record memory
+``record_we``            out   1
+``record_addr``          out   8
+``record_wdata``         out   32
+``hull_valid``           out   1     command to both hull engines, taken when both are ready
+``hull_ready``           in    2     one a hull engine (0 left, 1 right)
+``hull_kind``            out   1     0 grow, 1 join
+``hull_slot``            out   6     grow: the slot; join: the survivor
+``hull_absorbed``        out   6     join: the absorbed slot
+``hull_y``               out   6     grow: frame row of the point
+``hull_left``            out   8     grow: frame column of the left edge
+``hull_right``           out   8     grow: frame column of the right edge
+``hull_shift_x``         out   9     join: ``anchor(absorbed) - anchor(survivor)``, signed
+``hull_shift_y``         out   6     join: ``first_line(absorbed) - first_line(survivor)``
+``hull_idle``            in    2     the hull engines have no work
+``merge_release``        out   1     pulse: the merge of an absorbed slot is done, hulls included
+``merge_release_slot``   out   6
+``slot_first_row``       out   384   per slot: ``first_line`` modulo 64
+``slot_height``          out   448   per slot: ``height``, saturating at 127
+``slot_oversize``        out   64    per slot
+``merge_clock_enable``   out   1     the merge buffer's gated clock may run
+``merge_clk``            in    1     gated clock of the merge buffer
+=======================  ====  ====  ============================================================
+
+A grow command is sent for every row written, and a join command for every
+merge whose result is not oversize, in event order. A grow with y = 0 starts
+a new chain.
+
+6 ``shp_hull``
+==============
+
+Two copies, ``SIDE`` 0 for the left chain (``hull_left``) and 1 for the
+right chain (``hull_right``). Each keeps the chains of every slot by the
+rules of the interface specification, 4.1, in two macros forming one 16-bit
+word ``{2'b0, y[5:0], x[7:0]}`` at address ``{slot, half, index[2:0]}``. A
+grow with y = 0 starts a new chain in the live half. A join reads both
+chains, builds the joined chain in the survivor's other half and makes that
+half live at the end.
+
+=======================  ====  ====  ============================================================
+Port                     Dir   Bits  Function
+=======================  ====  ====  ============================================================
+``hull_*``                in          commands from the boundary unit
+``hull_ready``           out   1
+``hull_idle``            out   1     no command pending or in work
+``mem_en``               out   1     port 0 of the macro pair: enable
+``mem_we``               out   1
+``mem_addr``             out   10
+``mem_wdata``            out   16
+``mem_rdata``            in    16
+``slot_count``           out   256   per slot: vertex count, 1 to 8
+``slot_half``            out   64    per slot: live half
+``clock_enable``         out   1     the engine's gated clock may run
+=======================  ====  ====  ============================================================
+
+The engine's registers run on the gated clock given as its ``clk``; see 10.
+
+7 ``shp_dispatch``, ``shp_lane`` and ``shp_desc_out``
+=====================================================
+
+7.1 Dispatch
+------------
+
+Dispatch queues closed slots (certain and speculative) in closure order and
+starts a lane on the head of the queue whenever one is free, up to
+``LANES`` lanes in one cycle. It gives each started lane the slot, a
+sequence number (8 bits, counting starts), the flush flag, whether the
+closure is speculative, and from the per-slot ports the first row, height,
+oversize flag, vertex counts and live halves. When the resolve pulse comes
+it tells each lane that holds a speculative slot whether to keep its result
+(``lane_confirm``) or drop it (``lane_cancel``). A slot that the queue still
+holds is confirmed or cancelled there. A cancelled slot that no lane has
+started is released at once. Dispatch forwards every lane's read release to
+the labeling unit, one a cycle, in a small queue.
+
+7.2 Lane
+--------
+
+A lane measures one object. Its start is a one-cycle pulse with the fields
+above. It reads the object's four record words, its hull vertices (one left
+and one right vertex a read, eight reads) and its 64 edge rows (four rows a
+read, 16 reads), only in its own cycles of the read rotation. It computes the
+shape fields of the interface specification, 4.2 to 4.4, and builds the
+descriptor. An oversize object has zero shape fields. The result is ready
+exactly ``LANE_CYCLES`` = 156 cycles after the start pulse, and the lane can
+take a new start in the cycle after it hands over its result. A result that
+is speculative and not yet confirmed or cancelled waits. A cancelled result
+is handed over with its drop flag set. The lane pulses ``read_done`` once all
+its reads of the slot have returned.
+
+Each lane tells dispatch when it is free. A lane holds its result until
+``result_ready``.
+
+7.3 Descriptor Output
+---------------------
+
+The descriptor output unit takes lane results strictly in sequence order,
+drops cancelled ones, applies the thresholds (``MIN_AREA``, ``MIN_HEIGHT``
+from the shadow registers), counts suppressed and sent descriptors, and
+drives ``desc_valid`` and ``desc_data`` from registers.
+
+8 ``shp_read_fabric``
+=====================
+
+The read fabric owns port 1 of the record memory, the four hull macros and
+the eight edge macros. A rotation counter gives phase ``p`` (0 to
+``LANES - 1``), the same in every cycle for every lane, from the
+``read_phase`` output. In a cycle of phase p the fabric takes lane p's read
+request (enable and addresses), registers it and drives it to the macros in
+the next cycle. The macros' data is captured in a register beside each macro
+and then registered once more into the broadcast bus, which every lane sees.
+A request that lane p presents in cycle t therefore arrives on the broadcast
+bus in cycle t + ``READ_LATENCY`` = t + 4. The broadcast bus carries the
+record word (32 bits), the left and right hull vertices (16 bits each) and
+the four edge rows (``{right, left}`` for banks 0 to 3, 64 bits).
+
+Each lane's request carries ``record_addr[7:0]``, ``hull_left_addr[9:0]``,
+``hull_right_addr[9:0]``, ``edge_addr[9:0]`` and one enable for each of the
+three groups.
+
+9 Wrappers
+==========
+
+=====================  ====================================  =============================
+Wrapper                Kit cell                              Use
+=====================  ====================================  =============================
+``shp_sram_512x32``    ``sky130_sram_2kbyte_1rw1r_32x512_8`` line memory
+``shp_sram_256x32``    ``sky130_sram_1kbyte_1rw1r_32x256_8`` record memory
+``shp_sram_1024x8``    ``sky130_sram_1kbyte_1rw1r_8x1024_8`` hull H0 to H3, edge E0 to E7
+``shp_clock_gate``     ``sky130_fd_sc_hd__sdlclkp_1``        gated clocks, ``scan_en`` on SCE
+``shp_sync``           two flip-flops                        synchronizer, parameter WIDTH
+``shp_reset_sync``     two flip-flops                        reset release, bypassed by
+                                                             ``test_mode``
+=====================  ====================================  =============================
+
+A memory wrapper has ports ``clk``, ``p0_en``, ``p0_we``, ``p0_addr``,
+``p0_wdata``, ``p0_rdata``, ``p1_en``, ``p1_addr`` and ``p1_rdata``, with
+active high controls, write mask all ones, and ``p*_rdata`` driven straight
+from the macro (the capture registers are in the unit that reads, placed
+beside the macro).
+
+10 Clock Gates
+==============
+
+One gate for each lane, each hull engine, the boundary unit's merge buffer,
+and the APB register bank. Each gated unit drives ``clock_enable`` from its
+own registers and inputs, and the top feeds it to the gate's enable. The
+gate latches the enable while the clock is low, so a register behind it
+sees an edge only in cycles where the enable was high before that edge. The
+enable must be high in every cycle in which a register behind the gate has
+to change, including the cycle of a start pulse.
+
+11 Top ``shp``
+==============
+
+The top instantiates every unit, the 14 wrappers, the clock gates and the
+reset synchronizers, and ties ``scan_out`` low. The scan chains are stitched
+after placement and the scan ports then drive them.
