@@ -1,0 +1,161 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+=======================
+Cavelo-SHP Plan Review
+=======================
+
+The plan was reviewed against the requirements before design work started.
+Each finding below has a failing case, a fix that the specification carries,
+and the test or run that covers it. Rows R1 to R11 come from the first
+review, and rows S1 to S5 from a second review of the plan, which read the
+plan and the requirements and ran nothing. The status column gives the state
+at the commit named in the README's results table.
+
+1 Findings
+==========
+
+The findings and their coverage are listed below. A test named ``run:NAME``
+is the testbench run ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Line N-1 holds 64 one-pixel dots, line N is empty and line N+1 opens
+       64 new objects. With six lanes the last lane reads its slot about
+       1,700 cycles after line N ends, so new objects overwrite unread
+       records, hulls and rows.
+     - high
+     - A slot returns to the free list only after its lane's last read. An
+       empty free list stalls the input.
+     - ``run:workload``, a row of 64 closures followed at once by 64 new
+       objects
+   * - R2
+     - Slot 2 merges into slot 1 in line N, a new run in line N takes slot 2,
+       and in line N+1 a run under the old slot 2 joins the wrong object.
+     - high
+     - Stored runs carry per-line labels that two label tables map to slots,
+       and a merge redirects every label of the absorbed slot, so no stored
+       run names a freed slot.
+     - ``run:merge``, merge then a new object in the same line and a
+       continuation in the next
+   * - R3
+     - Line N-1 holds 63 teeth of a comb and one dot at column 400. Line N is
+       one run over the comb. The dot closes only after 63 walk steps.
+     - high
+     - Per-slot previous-line extents decide closures at the end word.
+       Objects whose extent spans the last run close speculatively and are
+       resolved by a two-ended scan.
+     - ``run:latency``, comb and spanning cases with
+       ``closure_latency_cycles``
+   * - R4
+     - A comb of 62 teeth, each 63 rows tall, joined by one run needs
+       2,976 port-0 cycles per bank when each merge rewrites its rows.
+     - high
+     - One merge buffer folds a chain of k merges in 16(k + 2) cycles per
+       bank. Hull engines rebuild from both vertex lists. The end word waits
+       for the previous line's work.
+     - ``run:merge``, the comb merge and 32 pairwise merges, each followed by
+       a closure
+   * - R5
+     - An object with a run in the flush line closed before its last row was
+       written.
+     - medium
+     - The flush bit acts only on an empty-line word (see S3).
+     - ``run:flush``, the flush bit on a run word and flush lines after
+       objects
+   * - R6
+     - After a reset of one domain alone the core's configuration and the
+       APB view disagreed, and a write between the two releases was lost.
+     - high
+     - A pending flag set by every write and by the end of either reset,
+       cleared when the snapshot loads. ``run_ready`` stays low until the
+       first copy lands.
+     - ``run:reset_core`` and ``run:reset_apb``, each reset alone in
+       mid-traffic with an APB write in the first cycle after it
+   * - R7
+     - The ``clk`` trunk from the west pin to the root buffer, driven by the
+       port's ``buf_4``, reached 0.79 ns of slew at the aged corner.
+     - medium
+     - A ``clkbuf_16`` beside the pin and a repeater at mid-trunk.
+     - clock-slew script on the routed layout at every corner and mode (not
+       yet run: the layout is placed, not routed)
+   * - R8
+     - The row-clear bound of 160 x ceil(64/LANES) + 20 relaxed the
+       requirement, and serialized record fetches missed even that.
+     - medium
+     - Lanes fetch their records in their own read slots. A lane takes its
+       next object 157 cycles after the previous start.
+     - ``run:workload``, ``row_clear_cycles`` against 1,760
+   * - R9
+     - The trunk rule failed on every clock net, because buffer pins are on
+       li1 and reach met3 through met1 and met2.
+     - low
+     - The trunk check exempts pin-access via stacks and short stubs.
+     - trunk script on the routed layout (not yet written: the layout is not
+       routed)
+   * - R10
+     - A diagonal object 131 columns wide that grows away from its first run
+       was flagged oversize although narrower than 256 columns.
+     - low
+     - The frame is guaranteed up to 128 columns, and the joined object keeps
+       the frame of its first opening run.
+     - ``run:frame``, a 128-column diagonal and a 131-column one
+   * - R11
+     - The half-cycle SRAM read leaves 0.8 to 1.0 ns at the aged corner,
+       which 0.6 ns of skew could consume.
+     - medium
+     - Each macro's read data goes straight into a capture register placed
+       beside it, on the macro's clock leaf.
+     - slow-corner timing of the capture paths in each run record
+   * - S1
+     - All 64 slots are open, a merge on line N leaves 63 objects and line
+       N+1 opens the 64th. The absorbed slot, held until line N+1 ends,
+       leaves no free slot, and the input hangs behind its own end word.
+     - high
+     - Absorbed slots are freed when their merge work ends, within the
+       line, through the label tables of R2. Only a true 65th object is
+       rejected.
+     - ``run:merge``, 64 open objects, a merge and a new object on the next
+       line
+   * - S2
+     - A configuration write during a copy set a flag that was already set,
+       and the acknowledge of the first copy cleared it, so the second
+       write was never copied. A write at the capture edge could give a mix.
+     - high
+     - The copy is taken from a snapshot that loads only while no copy is in
+       flight and clears the pending flag as it loads. ``presetn`` does not
+       reset the snapshot.
+     - ``run:reset_apb`` and ``run:threshold``, a write during a copy and
+       resets at every cycle offset of a copy
+   * - S3
+     - Objects present in a flush line missed the 180-cycle bound, because
+       the internal empty line came after the flush row and its merges.
+     - medium
+     - The flush bit acts only on an empty-line word, which closes the
+       objects of the line before as usual. The internal empty line is gone.
+     - ``run:flush`` and ``run:latency``, a closure at a flush line
+   * - S4
+     - A single last run in the gap between the last two of 256 runs of one
+       object made the overlap walk pass about 255 runs before the closure.
+     - high
+     - The remaining previous runs are scanned from both ends through both
+       memory ports after the end word, and the closure is speculative
+       meanwhile.
+     - ``run:latency``, the 256-run object with a last run in its gap
+   * - S5
+     - Six lanes of exactly 160 cycles clear a row of 64 in 1,763 cycles,
+       over the limit of 1,760.
+     - medium
+     - A lane delivers its result 156 cycles after its start and takes its
+       next object in the cycle after, so a row clears in about 1,733
+       cycles.
+     - ``run:workload``, ``row_clear_cycles``

@@ -1,0 +1,319 @@
+.. ===========================================================================
+.. specification.rst : Cavelo-SHP datasheet and design specification
+.. ===========================================================================
+
+=========================
+Cavelo-SHP Specification
+=========================
+
+1 Design
+========
+
+Cavelo-SHP measures every object that one line-scan camera of a grain sorter
+sees. Runs of object pixels arrive from the west, one 32-bit word a cycle. A
+labeling unit links them into objects, a boundary unit and two hull engines
+keep each object's edges and hull, and when an object closes a measurement
+lane computes its shape. A 128-bit descriptor leaves on the east edge for the
+ejector scheduler. APB on its own clock sets thresholds and reads status.
+
+The block is one flat level, ``shp``, on sky130hd with 14 sky130 SRAM
+macros, and closes setup on an aged slow library. The ports, the run word,
+the descriptor, the registers and the resets are specified in the Cavelo-SHP
+Interfaces document. The unit ports and schedules are in the Cavelo-SHP
+Units document.
+
+The figures that set the architecture are derived below.
+
+=====================  ==================  ===========================================
+Figure                 Value               Derivation
+=====================  ==================  ===========================================
+Core clock             100 MHz (10 ns)     requirement
+Line time              2,000 cycles        100 MHz / 50,000 lines/s
+Runs per line          256 at most         requirement
+Open objects           64                  requirement, 6-bit slot
+Lane period            157 cycles          result 156 cycles after start, next start
+                                           in the cycle after
+Lanes, ``LANES``       6 (2 to 7)          11 lane periods must fit one line
+Row clear              1,733 cycles        10 x 157 + 3 + 160 for six lanes
+Closure latency        180 cycles at most  requirement, from the end word to
+                                           ``desc_valid``
+Line work              inside 2,000        all that one line causes, section 4.4
+=====================  ==================  ===========================================
+
+2 Function
+==========
+
+Each run word is checked, and a kept run is labelled against the runs of the
+line above. Runs that touch (8-connected) belong to one object, and a run
+that touches several objects joins them. An object closes at the end of the
+first line that holds none of its runs. Its descriptor gives the bounding
+box, first line, height, area and crack perimeter, and from its edge rows
+and hull chains the squared minimum width, the area of the minimum-area
+bounding rectangle, the deepest convexity defect and an 8-bin curvature
+histogram. Objects below the area or height thresholds are counted instead
+of sent. The exact rules, with every overflow and malformed input, are in
+the Cavelo-SHP Interfaces document, sections 2 to 5.
+
+3 Units and Pipeline
+====================
+
+The units, in data-flow order, are listed below with the plan's cell
+estimates. The measured counts are in the run record of the first
+synthesis.
+
+=====================  =========================  ======  ======================================
+Unit                   Module                     Copies  Function
+=====================  =========================  ======  ======================================
+Run input              ``shp_run_in``             1       skid buffer, word checks, line counter
+Labeling               ``shp_label``              1       overlap test, label tables, merges,
+                                                          slot life cycle, closures
+Boundary               ``shp_boundary``           1       records, row edges, edge-row and record
+                                                          writes, merge buffer
+Hull engine            ``shp_hull``               2       left and right chains, grow and join
+Dispatch               ``shp_dispatch``           1       closure queue, speculation, lane starts
+Read fabric            ``shp_read_fabric``        1       read rotation, capture beside each macro,
+                                                          broadcast
+Measurement lane       ``shp_lane``               LANES   record, hull and row fetch, calipers,
+                                                          defect, curvature, descriptor
+Descriptor output      ``shp_desc_out``           1       ordering, thresholds, output register
+APB and crossings      ``shp_apb``, ``shp_cdc``   1       registers, configuration and status
+Top                    ``shp``                    1       instances, wrappers, gates, resets
+=====================  =========================  ======  ======================================
+
+3.1 Labeling
+------------
+
+The labeling loop takes runs in arrival order. The runs of the line above
+are read from the line memory one word ahead of use. For each run the loop
+skips runs of the line above that end left of the run, and takes every run
+that touches it. The first touched object gives the run its slot, and each
+further object is joined into the one whose opening run comes first in
+raster order. Joins leave the loop as merge events ahead of the run's own
+event, and each stalls the loop for a fixed number of cycles.
+
+Stored runs carry a 7-bit label of their line, and two tables, one for the
+current line and one for the line above, map labels to slots. A join
+rewrites every table entry of the absorbed slot in one cycle, so stored runs
+never name a freed slot. Labels per line stay below 128, because a line can
+meet at most 64 objects of the line above and open at most 64 new ones, and
+new objects of a line cannot be joined in that line.
+
+3.2 Slot Life Cycle
+-------------------
+
+A slot is free, open or held. A run that touches nothing opens an object in
+the lowest free slot. A slot is held when its object is absorbed by a join
+or closes, and returns to the free list only when every hold is released: a
+join's hold when the boundary unit and both hull engines have finished the
+join, and a lane's hold when the lane's last read of the slot has returned.
+A speculative closure that is cancelled keeps the slot open.
+
+When 64 objects are open a new object is rejected. When fewer are open but
+no slot is free, because closed slots wait for lanes, the loop waits and
+the input stalls. A closed slot waits at most until its lane has read it,
+which for the last closure of a row of 64 is 10 lane periods plus the read
+time of one object, 10 x 157 + 116 = 1,686 cycles. The worst input stall is
+therefore 1,686 cycles, and it happens only when a line opens a new object
+while the previous line's row of 64 closures is still being measured. At
+the specified line rate and with six lanes this stall ends within the line
+that causes it.
+
+3.3 Closure and Speculation
+---------------------------
+
+At the end word of line N every slot that was open when line N began and
+has not been touched is a candidate. A candidate whose previous-line extent
+cannot reach the last run closes at once. A candidate whose extent spans the
+last run closes speculatively, and a scan of the remaining runs of the line
+above, from both ends through both memory ports, decides within 140 cycles
+whether the last run touches it. A speculative lane holds its result until
+that decision and drops it if the object stayed open. An empty line closes
+every open object at once.
+
+3.4 Boundary and Hulls
+----------------------
+
+The boundary unit keeps every open object's record and the current line's
+row edges in flip-flops. At each line end it writes the rows and records of
+the touched slots and sends their row points to the hull engines, which add
+them to the chains by the rules of the Cavelo-SHP Interfaces document,
+section 4.1. A join folds the absorbed record, current row and stored rows
+into the survivor through a 64 x 16 merge buffer, and the hull engines
+rebuild the survivor's chains from both vertex lists into the other half of
+its hull storage.
+
+The end word of line N enters the loop only when the boundary unit has
+finished the work of line N-1, so an object that closes at the end of line
+N has its rows, chains and record complete.
+
+3.5 Lanes and Read Rotation
+---------------------------
+
+Dispatch starts a free lane on the oldest queued closure in every cycle. A
+lane reads its object's four record words, eight hull reads of a left and a
+right vertex, and 16 edge reads of four rows, only in its own phase of a
+fixed rotation of ``LANES`` cycles over port 1 of the 13 shared macros. No
+arbitration feeds back into a lane, so its schedule is fixed. The lane's
+result is ready 156 cycles after its start. The descriptor output unit
+takes results in start order, so descriptors leave in closure order.
+
+4 Derived Sizes and Margins
+===========================
+
+4.1 Closure Latency
+-------------------
+
+The single-closure budget is given below, counted from the edge that
+accepts the end word at the port.
+
+=========================================  ======
+Step                                       Cycles
+=========================================  ======
+Skid buffer and word checks                2
+Closure vector                             2
+Closure queue and lane start               2
+Lane, record and object fetch included     156
+Ordering and output register               3
+Total, against the bound of 180            165
+=========================================  ======
+
+The testbench measures the real figure (section 8).
+
+4.2 Row Clear
+-------------
+
+Six lanes started one a cycle clear 64 closures in 11 rounds. Lane 3 takes
+the last object of the 11th round, 3 cycles after lane 0 started its
+first, so the last descriptor leaves 10 x 157 + 3 cycles after the first.
+With the 160 cycles of the measurement this gives 1,733 cycles against the
+limit of 1,760, a margin of 27 cycles. Two lanes take 32 rounds, 5,027
+cycles by the same count.
+
+4.3 Memory Organization
+-----------------------
+
+The line memory holds two halves of 256 runs. The record memory holds four
+words for each of 64 slots. The hull macros hold two halves of 8 vertices
+for each slot and side. The edge macros hold 64 rows of each slot in four
+banks, row r of slot s in bank ``r mod 4`` at address ``{s, r[5:2]}``.
+
+4.4 Line Work
+-------------
+
+All the work that one line causes must end inside the 2,000-cycle line, so
+that at the specified line rate the end-word gate never holds. The worst
+case of each unit is derived in the run record of the first synthesis, from
+the unit schedules.
+
+5 Memories
+==========
+
+Every macro sits behind a wrapper, and port 0 (read-write) is the writer's
+and port 1 (read only) the reader's in every macro. The macros are listed
+below.
+
+=================  =======================================  =====  =============  ===============
+Use                Kit macro                                Count  Size (um)      Writer / reader
+=================  =======================================  =====  =============  ===============
+Line runs          ``sky130_sram_2kbyte_1rw1r_32x512_8``    1      683.1 x 416.5  labeling (both)
+Object records     ``sky130_sram_1kbyte_1rw1r_32x256_8``    1      479.8 x 397.5  boundary / lanes
+Hull vertices      ``sky130_sram_1kbyte_1rw1r_8x1024_8``    4      455.3 x 446.5  hulls / lanes
+Edge rows          ``sky130_sram_1kbyte_1rw1r_8x1024_8``    8      455.3 x 446.5  boundary / lanes
+=================  =======================================  =====  =============  ===============
+
+The macros read on the falling edge. Their read data is captured with no
+logic in between by a register beside the macro, and crosses the outline in
+the following cycle. The kit has typical views only, so every SRAM timing
+figure is an estimate.
+
+6 Clocks, Resets and Modes
+==========================
+
+The clocks and modes are listed below.
+
+=========  =======  ============================  ======
+Clock      Port     func                          shift
+=========  =======  ============================  ======
+``clk``    ``clk``  10 ns                         40 ns
+``pclk``   ``pclk`` 20 ns, asynchronous to clk    40 ns
+=========  =======  ============================  ======
+
+The mode ``func`` has ``test_mode`` and ``scan_en`` at 0, and ``shift`` has
+both at 1. Setup uncertainty is 0.3 ns on ``clk`` and 0.6 ns on ``pclk``,
+and hold uncertainty 50 ps. Full scan uses 16 chains, chains 0 to 14 on
+``clk`` and chain 15 on ``pclk``. Clock gates are ``sdlclkp`` cells with
+``scan_en`` on the test enable, one for each lane, each hull engine, the
+boundary unit's merge buffer and the APB register bank.
+
+Each reset is asserted asynchronously and released through two flip-flops
+of its own clock. The minimum lengths (3 cycles of the reset's own clock)
+cover the release synchronizer's two stages and one cycle in which every
+register behind it sees the reset, and need no edge of the other clock,
+because the crossing logic of each side returns to idle on its own reset.
+The behaviour of each reset is given in the Cavelo-SHP Interfaces document,
+section 6.
+
+7 Timing
+========
+
+Setup is signed off on the aged library, which a project script derives
+from ``sky130_fd_sc_hd__ss_100C_1v60`` by raising every cell delay and
+output transition table by 7%. It is the corner ``ss_100C_1v60_aged`` with
+maximum RC. Hold is signed off at ``ff_n40C_1v95`` with minimum RC, and
+``tt_025C_1v80`` is the typical corner. Every corner carries 5% OCV on cells
+and nets and 10% on the SRAMs.
+
+The port budgets count from the mean clock arrival at the registers and are
+given below.
+
+==========  ===========  ==================  ==================
+Ports       Modes        Input delay         Output delay
+==========  ===========  ==================  ==================
+``run_*``   func, shift  4.0 ns              4.0 ns
+``desc_*``  func, shift  5.0 ns              5.0 ns
+``apb_*``   func, shift  9.0 ns              9.0 ns
+``scan_*``  func, shift  25% of the period   25% of the period
+==========  ===========  ==================  ==================
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output loaded
+with 10 fF. Every crossing between the clocks is bounded by
+``set_max_delay`` of 10 ns with the hold check cut.
+
+8 Floorplan
+===========
+
+The outline is a rectangle of about 2:1, long axis west to east, sized for
+56% starting utilization (standard-cell area after scan insertion plus macro
+area, over the core area). The floorplan follows the data flow from west to
+east, as placed below.
+
+================================  ==================================================================
+Region                            Contents
+================================  ==================================================================
+West zone, x below about 760 um   line and record memories one above the other around mid-height,
+                                  labeling and run input east of them, APB in the north-west corner
+North row, from x about 760 um    H0, H1, E0 to E3, flipped (MX) so that port 1 faces south
+South row, from x about 760 um    H2, H3, E4 to E7, unflipped (R0) so that port 1 faces north
+Middle band, west part            boundary unit, hull engines beside their macros, dispatch
+Middle band, centre and east      lanes 0 to ``LANES``-1 from west to east
+East edge, mid-height             descriptor output under the ``desc_*`` pins
+================================  ==================================================================
+
+Macros sit 60 um apart, with a channel of 40 um or more between each row and
+the core edge, and soft blockages keep the channel mouths free of logic.
+Signals use met1 to met4, and the power grid met4 and met5.
+
+9 Power
+=======
+
+The grid uses met4 vertical and met5 horizontal straps over the met1 rails,
+and the block's supply pins are the met5 strap ends on the west and east
+edges. Static IR drop is judged fed from those pins only, using 8 mW for
+each 512x32 or 256x32 macro and 5 mW for each 1024x8, against 3% per rail.
+
+10 Verification and Sign-Off
+============================
+
+The reference model and the testbench are described in the Cavelo-SHP
+Verification document. Sign-off is the installed ``signoff`` command with
+the project's configuration, which includes the specification's limits.
