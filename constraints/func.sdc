@@ -1,5 +1,5 @@
 # ===========================================================================
-# shp_func.sdc : functional mode constraints
+# func.sdc : functional mode constraints
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -16,4 +16,4 @@ set_case_analysis 0 [get_ports test_mode]
 # Operation holds scan_en low, so every register loads its functional data and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
-source [file join [file dirname [info script]] shp_common.sdc]
+source [file join [file dirname [info script]] common.sdc]

@@ -1,5 +1,5 @@
 # ===========================================================================
-# shp_shift.sdc : scan shift mode constraints
+# shift.sdc : scan shift mode constraints
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -16,4 +16,4 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so registers load their scan inputs and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-source [file join [file dirname [info script]] shp_common.sdc]
+source [file join [file dirname [info script]] common.sdc]
