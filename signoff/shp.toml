@@ -1,0 +1,66 @@
+# ===========================================================================
+# shp.toml : sign-off configuration of the shp block
+# ===========================================================================
+
+include  = "signoff/shp.limits.toml"
+design   = "design.json"
+patience = 4
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+[files]
+synth = "build/synth/shp.v"
+def   = "build/pnr/6_final.def"
+gds   = "build/pnr/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[timing.macro_pin]]
+name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "The kit's SRAM views limit address and mask slew to 0.04 ns, which no standard cell can drive, so these pins are held to the design's 1.0 ns limit"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "Each reset is asserted asynchronously and released through its own shp_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the release synchronizers so that scan controls both resets directly"
+
+# ---------------------------------------------------------------------------
+# Logic added after synthesis
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The scan chains are stitched after placement, and scan_out is tied low in the RTL until then"
