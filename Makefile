@@ -1,0 +1,73 @@
+# ===========================================================================
+# Makefile : build, check and sign-off targets of shp
+# ===========================================================================
+
+LANES   ?= 6
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CORES   ?= 4
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+STAMP_DIR := build/stamps
+LIB_DIR   := build/lib
+KIT_DIR   := $(PDK_ROOT)/sky130A/libs.ref
+SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+KIT_LIBS  := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+             $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+LIB_FILES := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
+             $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
+
+.PHONY: all lib synth eqcheck test clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# $(call content_stamp,NAME,FILES,SETTINGS,ORDER-ONLY) makes $(STAMP_DIR)/NAME.sha256. The file is rewritten
+# only when the hash of the files and settings changes, so a stage that depends on it is redone when its
+# inputs' content changes and not when their dates do.
+define content_stamp
+$(STAMP_DIR)/$(1).sha256: FORCE | $(4)
+	@mkdir -p $(STAMP_DIR)
+	@{ echo "$(3)"; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+$(eval $(call content_stamp,lib,scripts/aged_lib.py $(KIT_LIBS),))
+
+$(LIB_FILES) &: $(STAMP_DIR)/lib.sha256
+	$(PYTHON) scripts/aged_lib.py --out $(LIB_DIR)
+
+include tools/tools.mk
+-include tools/pnr.mk
+
+lib: $(LIB_FILES)
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(EQ_PASS)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+test:
+	$(PYTHON) -m pytest -q tests
+	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --only lock,design,bench
+ifneq ($(PNR_PLACED_DEF),)
+	$(MAKE) $(PNR_PLACED_DEF)
+	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --early $(PNR_PLACED_DEF) --out build/signoff/shp.early
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_PLACED_NETLIST)
+	$(MAKE) $(PNR_FLOORPLAN_CHECK)
+endif
+
+clean:
+	rm -rf $(LIB_DIR) $(SYNTH_DIR) build/eqcheck $(STAMP_DIR) build/signoff $(PNR_CLEAN)
