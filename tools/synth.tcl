@@ -58,6 +58,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n presetn}
 
+# Cells are grouped by module for the per-unit report and the layout regions, with logic still optimised
+# across module borders.
+set_keep_hierarchy -all -across
+
 # ---------------------------------------------------------------------------
 # Design and constraints
 # ---------------------------------------------------------------------------
@@ -87,4 +91,4 @@ report_check_types -violators  > $out_dir/design_rules.txt
 report_self_check              > $out_dir/self_check.txt
 
 write_register_record $out_dir/registers.tsv
-write_netlist $out_dir/shp.v
+write_netlist -flat -paths $out_dir/shp.v
