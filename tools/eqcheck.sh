@@ -20,8 +20,12 @@ cp $LIB_FILES "$work/lib/"
 cp -r "$EQ_STAGES" "$work/hints"
 cp "$tools/eqcheck_job.yaml" "$work/job.yaml"
 
+# The kit's SRAM models declare the parameter that the RTL sets, and their Liberty cells replace them.
+models=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+sram_models="$models/sky130_sram_2kbyte_1rw1r_32x512_8.v $models/sky130_sram_1kbyte_1rw1r_32x256_8.v $models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"
+
 gatesyn ref --top shp -G "LANES=$LANES" $(printf -- '--lib %s ' $LIB_FILES) \
-    --remove-port scan_out --findings "$work/ref/findings.txt" -o "$work/ref/shp.v" $RTL_FILES \
+    --remove-port scan_out --findings "$work/ref/findings.txt" -o "$work/ref/shp.v" $RTL_FILES $sram_models \
     > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log"; exit 1; }
 
 "$python" "$tools/drop_ports.py" "$EQ_NETLIST" "$work/net/shp.v" --top shp --port scan_out

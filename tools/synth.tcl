@@ -65,7 +65,13 @@ set_keep_hierarchy -all -across
 # ---------------------------------------------------------------------------
 # Design and constraints
 # ---------------------------------------------------------------------------
-read_rtl -top shp -parameter LANES=$lanes {*}$sources
+# The RTL sets the SRAM models' VERBOSE parameter, which only the kit's Verilog models declare. Reading
+# them lets the parameter stand, and the Liberty cells of the same names replace their text.
+set sram_models {}
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
+    lappend sram_models $kit/sky130_sram_macros/verilog/$sram.v
+}
+read_rtl -top shp -parameter LANES=$lanes {*}$sources {*}$sram_models
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Clock gates are kept as instantiated, also where their enable is constant.
