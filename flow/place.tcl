@@ -1,0 +1,92 @@
+# ===========================================================================
+# place.tcl : placement, scan stitching, repair and placed timing
+# ===========================================================================
+
+source flow/settings.tcl
+
+# ---------------------------------------------------------------------------
+# Design and corners
+# ---------------------------------------------------------------------------
+
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+foreach lib $sram_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_db $out_dir/2_2_scan.odb
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# conb_1 abutting some cells breaks npc.2, so it keeps a site free each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ---------------------------------------------------------------------------
+# Placement for the scan order
+# ---------------------------------------------------------------------------
+
+global_placement -density $place_density
+source flow/stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ---------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in func mode, so its buffer tree needs
+# -case_ports.
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db  $out_dir/3_place.odb
+write_def $out_dir/3_place.def
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+proc clock_slack {group delay scene} {
+    set worst ""
+    set total 0.0
+    set count 0
+    foreach end [find_timing_paths -path_group $group -path_delay $delay -scenes $scene \
+                     -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {$worst eq ""} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr count
+        } else {
+            break
+        }
+    }
+    return [list $worst $total $count]
+}
+
+puts [format "PLACE %-6s %-5s %-6s %10s %12s %10s" clock check corner wns_ns tns_ns failing]
+foreach group {clk pclk} {
+    foreach {delay check scene} {max setup slow min hold fast} {
+        lassign [clock_slack $group $delay $scene] worst total count
+        puts [format "PLACE %-6s %-5s %-6s %10s %12.3f %10d" $group $check $scene $worst $total $count]
+    }
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $report_dir/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
+report_design_area
+check_routability -report_file $report_dir/3_place_congestion.rpt
