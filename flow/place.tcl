@@ -47,6 +47,7 @@ estimate_parasitics -placement
 
 write_db  $out_dir/3_place.odb
 write_def $out_dir/3_place.def
+write_verilog -remove_cells [list $tap_cell] $out_dir/3_place.v
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -79,7 +80,7 @@ puts [format "PLACE %-6s %-5s %-6s %10s %12s %10s" clock check corner wns_ns tns
 foreach group {clk pclk} {
     foreach {delay check scene} {max setup slow min hold fast} {
         lassign [clock_slack $group $delay $scene] worst total count
-        puts [format "PLACE %-6s %-5s %-6s %10s %12.3f %10d" $group $check $scene $worst $total $count]
+        puts [format "PLACE %-6s %-5s %-6s %10.3f %12.3f %10d" $group $check $scene $worst $total $count]
     }
 }
 

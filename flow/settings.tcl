@@ -34,6 +34,7 @@ set sram_libs     [lsort [glob -nocomplain $lib_dir/sky130_sram_*.lib]]
 # ---------------------------------------------------------------------------
 
 set utilization   0.56
+set utilization_tolerance 0.04
 set aspect        2.0
 set site          unithd
 set row_height    2.72
@@ -107,8 +108,9 @@ set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance  14
 set scan_chains   16
 set scan_pclk_chain 15
-set sync_first_stage {u_sync[^.]*\.meta_q}
+set sync_first_stage {_sync\.stage1($|[^0-9A-Za-z_])}
 set scan_band     30.0
+set scan_enable_fanout 32
 
 # ---------------------------------------------------------------------------
 # Placement
