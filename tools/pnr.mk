@@ -22,6 +22,12 @@ PNR_RUN = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 
 .PHONY: floorplan pdn scan place picture check-floorplan
 
+# Names the Makefile's test and clean targets use
+PNR_PLACED_DEF      = $(PNR_DIR)/3_place.def
+PNR_PLACED_NETLIST  = $(PNR_DIR)/3_place.v
+PNR_FLOORPLAN_CHECK = check-floorplan
+PNR_CLEAN           = $(PNR_DIR)
+
 # ---------------------------------------------------------------------------
 # Stages, each from the database of the one before
 # ---------------------------------------------------------------------------
@@ -35,17 +41,17 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl > /dev/null
 
-$(PNR_DIR)/2_1_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl
+$(PNR_DIR)/2_1_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/2_1_pdn.log flow/pdn.tcl > /dev/null
 
-$(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/2_1_pdn.odb flow/scan.tcl
+$(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/2_1_pdn.odb flow/settings.tcl flow/scan.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/2_2_scan.log flow/scan.tcl > /dev/null
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_2_scan.odb flow/place.tcl flow/stitch.tcl $(PNR_SDC)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_2_scan.odb flow/settings.tcl flow/place.tcl flow/stitch.tcl $(PNR_SDC)
 	$(PNR_RUN) -log $(PNR_DIR)/3_place.log flow/place.tcl > /dev/null
 	grep '^PLACE' $(PNR_DIR)/3_place.log
 
-$(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
 
 # ---------------------------------------------------------------------------
 # Picture and floorplan check, from the placed DEF
