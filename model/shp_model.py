@@ -321,6 +321,7 @@ class ShapeModel:
             return ID_VALUE
         if offset == REG_THRESHOLD:
             return self.threshold
+        # The model is read at quiet points, after every copy has landed
         if offset == REG_CONFIG_STATE:
             return 0
         if offset in STATUS_REGISTERS:
@@ -355,11 +356,14 @@ class ShapeModel:
             run_malformed = True
         else:
             self.previous_end = end
+            rejected_before = self.counters["rejected"]
             if self.kept_runs >= MAX_RUNS_PER_LINE:
                 self._count("rejected")
             else:
                 self.kept_runs += 1
                 self._label(start, end)
+            if flush_misplaced and self.counters["rejected"] != rejected_before:
+                self.ambiguities.append("a word breaks rule 3 and rule 6 or 7")
 
         if flush_misplaced and run_malformed:
             self.ambiguities.append("a word breaks rule 3 and rule 4 or 5")

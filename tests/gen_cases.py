@@ -646,8 +646,7 @@ def case_latency():
     case.line([(50, 60), (900, 905), (1800, 1810)], period=600)
     closing([(50, 60), (1800, 1810)])
     case.line([(50, 60), (1800, 1810)], period=600)
-    case.line([(50, 60)], period=600)
-    case.drain()
+    closing([(50, 60)])
     case.line([(50, 60)], period=600)
     closing()
 

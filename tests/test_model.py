@@ -528,6 +528,54 @@ def test_random_image_matches_flood_fill(seed):
     assert got == expected
 
 
+def convex_hull(points):
+    points = sorted(set(points))
+    if len(points) < 3:
+        return points
+
+    def half(sequence):
+        chain = []
+        for p in sequence:
+            while len(chain) >= 2 and (
+                    (chain[-1][0] - chain[-2][0]) * (p[1] - chain[-2][1])
+                    - (chain[-1][1] - chain[-2][1]) * (p[0] - chain[-2][0])) <= 0:
+                chain.pop()
+            chain.append(p)
+        return chain
+
+    lower = half(points)
+    upper = half(reversed(points))
+    return lower[:-1] + upper[:-1]
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_uncapped_chains_form_the_hull(seed):
+    rng = random.Random(seed)
+    checked = 0
+    for _ in range(30):
+        height = rng.randint(2, 14)
+        left, right = 200, 200 + rng.randint(0, 12)
+        lines = []
+        for _ in range(height):
+            new_left = min(max(100, left + rng.randint(-3, 3)), right + 1)
+            new_right = max(new_left, left - 1, right + rng.randint(-3, 3))
+            left, right = new_left, new_right
+            lines.append([(left, right)])
+
+        model = ShapeModel()
+        for runs in lines:
+            feed_line(model, runs)
+        (shape,) = model.objects.values()
+        if len(shape.left_chain) >= 8 or len(shape.right_chain) >= 8:
+            continue
+        ends = [(x - shape.anchor, y) for y, ((start, end),) in enumerate(lines)
+                for x in (start, end)]
+        polygon = shape.left_chain + shape.right_chain[::-1]
+        assert set(polygon) == set(convex_hull(ends))
+        checked += 1
+    assert checked > 10
+
+
 # ---------------------------------------------------------------------------
 # Committed case files
 # ---------------------------------------------------------------------------
