@@ -205,7 +205,7 @@ class Case:
         self.stimulus = []
         self.groups = []
         self.estimates = [TimeEstimate(6), TimeEstimate(2)]
-        self.line_start = 0
+        self.line_start = None
         self.closed_since_drain = 0
         self.latency_marked = False
         self.row_marked = None
@@ -266,7 +266,7 @@ class Case:
         return result
 
     def line(self, runs, gap=0, period=None, flush=False):
-        if period is not None:
+        if period is not None and self.line_start is not None:
             gap = max(gap, self.line_start + period - self.estimates[0].clock)
         self.line_start = self.estimates[0].clock + gap
         if not runs:
