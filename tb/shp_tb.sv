@@ -1,0 +1,820 @@
+// ===========================================================================
+// shp_tb.sv : self-checking top-level testbench of shp
+// ===========================================================================
+
+`timescale 1ns / 1ps
+
+module shp_tb;
+
+  // =========================================================================
+  // Limits and command codes
+  // =========================================================================
+
+  localparam int STIM_DEPTH      = 262144;
+  localparam int EXPECT_DEPTH    = 65536;
+  localparam int GROUP_LIMIT     = 65536;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int APB_WAIT_LIMIT  = 1000;
+  localparam int APB_RESET_WAITS = 5;
+  localparam int READY_LOW_EDGES = 3;
+  localparam int FINAL_DRAIN     = 20000;
+  localparam int FINAL_QUIET     = 1000;
+  localparam int LANE_CYCLES     = 160;
+
+  localparam logic [7:0] OP_RUN          = 8'h00;
+  localparam logic [7:0] OP_DRAIN        = 8'h01;
+  localparam logic [7:0] OP_APB_WRITE    = 8'h02;
+  localparam logic [7:0] OP_APB_CHECK    = 8'h03;
+  localparam logic [7:0] OP_CORE_RESET   = 8'h04;
+  localparam logic [7:0] OP_APB_RESET    = 8'h05;
+  localparam logic [7:0] OP_BOTH_RESET   = 8'h06;
+  localparam logic [7:0] OP_MARK_LATENCY = 8'h07;
+  localparam logic [7:0] OP_WAIT_CONFIG  = 8'h08;
+  localparam logic [7:0] OP_BACKPRESSURE = 8'h09;
+  localparam logic [7:0] OP_MARK_ROW     = 8'h0A;
+  localparam logic [7:0] OP_IDLE         = 8'h0B;
+
+  localparam logic [11:0] REG_THRESHOLD    = 12'h004;
+  localparam logic [11:0] REG_CONFIG_STATE = 12'h008;
+
+  // =========================================================================
+  // Ports of the design
+  // =========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         run_valid;
+  logic         run_ready;
+  logic [31:0]  run_data;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [127:0] desc_data;
+  logic         pclk;
+  logic         presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  shp dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .run_valid   (run_valid),
+    .run_ready   (run_ready),
+    .run_data    (run_data),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .desc_data   (desc_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+
+  real clk_period_ns;
+  real pclk_period_ns;
+  real pclk_offset_ns;
+
+  initial begin
+    clk = 1'b0;
+    clk_period_ns = 10.0;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The odd offset keeps the pclk edges wandering across the clk cycle, so
+  // the crossings and resets meet every alignment.
+  initial begin
+    pclk = 1'b0;
+    pclk_period_ns = 20.0;
+    pclk_offset_ns = 3.7;
+    void'($value$plusargs("pclk_period_ns=%f", pclk_period_ns));
+    void'($value$plusargs("pclk_offset_ns=%f", pclk_offset_ns));
+    #(pclk_offset_ns);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // Edge counters
+  int cycle;
+  int pcycle;
+
+  initial begin
+    cycle = 0;
+    pcycle = 0;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge pclk) pcycle <= pcycle + 1;
+
+  // =========================================================================
+  // Failure and watchdog
+  // =========================================================================
+
+  bit    failed;
+  string test_name;
+  int    command_index;
+  int    watchdog_limit;
+
+  // The run ends with a failing exit status. The caller is parked in case
+  // the simulator finishes the time step first.
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("shp_tb: %s: %s (cycle %0d, command %0d)", test_name, reason, cycle, command_index + 1);
+      $display("BENCH FAIL");
+      $fatal(0);
+    end
+    forever @(posedge clk);
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog expired in %s", command_name(command_index)));
+    end
+  end
+
+  // =========================================================================
+  // Case files
+  // =========================================================================
+
+  logic [63:0]  stim     [STIM_DEPTH];
+  logic [143:0] expected [EXPECT_DEPTH];
+  int           stim_count;
+  int           expected_count;
+
+  // Groups in closing order
+  int          entry_order    [EXPECT_DEPTH];
+  bit          entry_taken    [EXPECT_DEPTH];
+  int          number_start   [GROUP_LIMIT];
+  int          group_number   [GROUP_LIMIT];
+  int          group_first    [GROUP_LIMIT];
+  int          group_size     [GROUP_LIMIT];
+  int          group_received [GROUP_LIMIT];
+  bit          group_closed   [GROUP_LIMIT];
+  int          group_closing  [GROUP_LIMIT];
+  bit          group_dropped  [GROUP_LIMIT];
+  bit          group_flushed  [GROUP_LIMIT];
+  bit          group_tall     [GROUP_LIMIT];
+  bit          group_row      [GROUP_LIMIT];
+  logic [10:0] group_line     [GROUP_LIMIT];
+  int          group_count;
+
+  function automatic string command_name(input int index);
+    if (index < 0) return "the first reset";
+    if (index >= stim_count) return "the final drain";
+    case (stim[index][63:56])
+      OP_RUN:          return "RUN";
+      OP_DRAIN:        return "DRAIN";
+      OP_APB_WRITE:    return "APB_WRITE";
+      OP_APB_CHECK:    return "APB_CHECK";
+      OP_CORE_RESET:   return "CORE_RESET";
+      OP_APB_RESET:    return "APB_RESET";
+      OP_BOTH_RESET:   return "BOTH_RESET";
+      OP_MARK_LATENCY: return "MARK_LATENCY";
+      OP_WAIT_CONFIG:  return "WAIT_CONFIG";
+      OP_BACKPRESSURE: return "BACKPRESSURE";
+      OP_MARK_ROW:     return "MARK_ROW";
+      OP_IDLE:         return "IDLE";
+      default:         return "an unknown command";
+    endcase
+  endfunction
+
+  task automatic open_check(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) fail($sformatf("cannot read %s", path));
+    $fclose(handle);
+  endtask
+
+  task automatic load_cases();
+    string       stim_path;
+    string       expected_path;
+    longint      budget;
+    int          number;
+    int          slot;
+    bit          have_line;
+    logic [10:0] line;
+    logic [127:0] value;
+
+    // File names
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test=NAME given");
+    stim_path = {"tests/cases/", test_name, ".stim"};
+    expected_path = {"tests/cases/", test_name, ".exp"};
+    open_check(stim_path);
+    open_check(expected_path);
+
+    // Stimulus up to its end line
+    for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '0;
+    $readmemh(stim_path, stim);
+    stim_count = -1;
+    for (int i = 0; i < STIM_DEPTH; i++) begin
+      if (stim[i] === {64{1'b1}}) begin
+        stim_count = i;
+        break;
+      end
+      if ($isunknown(stim[i]) || stim[i][63:56] > OP_IDLE) begin
+        fail($sformatf("%s line %0d is not a command", stim_path, i + 1));
+      end
+    end
+    if (stim_count < 0) fail($sformatf("%s has no end line", stim_path));
+
+    // Expected descriptors up to their end line
+    for (int i = 0; i < EXPECT_DEPTH; i++) expected[i] = '0;
+    $readmemh(expected_path, expected);
+    expected_count = -1;
+    for (int i = 0; i < EXPECT_DEPTH; i++) begin
+      if (expected[i] === {144{1'b1}}) begin
+        expected_count = i;
+        break;
+      end
+      if ($isunknown(expected[i])) fail($sformatf("%s line %0d is not a number", expected_path, i + 1));
+    end
+    if (expected_count < 0) fail($sformatf("%s has no end line", expected_path));
+
+    // Sort the entries by group number
+    for (int n = 0; n < GROUP_LIMIT; n++) number_start[n] = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      number = int'(expected[i][143:128]);
+      number_start[number] = number_start[number] + 1;
+      entry_taken[i] = 1'b0;
+    end
+    group_count = 0;
+    slot = 0;
+    for (int n = 0; n < GROUP_LIMIT; n++) begin
+      if (number_start[n] != 0) begin
+        group_number[group_count] = n;
+        group_first[group_count] = slot;
+        group_size[group_count] = number_start[n];
+        group_received[group_count] = 0;
+        group_closed[group_count] = 1'b0;
+        group_dropped[group_count] = 1'b0;
+        group_row[group_count] = 1'b0;
+        slot = slot + number_start[n];
+        number_start[n] = group_first[group_count];
+        group_count = group_count + 1;
+      end
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      number = int'(expected[i][143:128]);
+      entry_order[number_start[number]] = i;
+      number_start[number] = number_start[number] + 1;
+    end
+
+    // Closing line of each group
+    // A group closes at the end of line first_line + height, or at the next
+    // flush line when its objects carry the flushed flag. Heights saturated
+    // at 127 only bound the line from below.
+    for (int g = 0; g < group_count; g++) begin
+      group_flushed[g] = expected[entry_order[group_first[g]]][127];
+      group_tall[g] = 1'b0;
+      group_line[g] = '0;
+      have_line = 1'b0;
+      for (int k = 0; k < group_size[g]; k++) begin
+        value = expected[entry_order[group_first[g] + k]][127:0];
+        if (value[127] != group_flushed[g]) begin
+          fail($sformatf("expected group %0d mixes flushed and unflushed objects", group_number[g]));
+        end
+        if (!value[127] && value[41:35] != 7'd127) begin
+          line = value[34:24] + 11'(value[41:35]);
+          if (have_line && line != group_line[g]) begin
+            fail($sformatf("expected group %0d closes on two lines", group_number[g]));
+          end
+          group_line[g] = line;
+          have_line = 1'b1;
+        end
+      end
+      if (!group_flushed[g] && !have_line) begin
+        group_tall[g] = 1'b1;
+        group_line[g] = expected[entry_order[group_first[g]]][34:24];
+      end
+    end
+
+    // Watchdog from the stimulus' own waits
+    budget = longint'(WATCHDOG_CYCLES);
+    for (int i = 0; i < stim_count; i++) begin
+      budget = budget + 64 + 4 * longint'(stim[i][55:32]);
+    end
+    if (budget > 64'd2000000000) budget = 2000000000;
+    watchdog_limit = int'(budget);
+    void'($value$plusargs("timeout_cycles=%d", watchdog_limit));
+  endtask
+
+  // =========================================================================
+  // Descriptor bookkeeping
+  // =========================================================================
+
+  int  current_group;
+  int  next_close;
+  int  pending;
+  int  received_total;
+  int  dropped_groups;
+  logic [15:0] line_number;
+
+  bit  mark_latency_next;
+  bit  latency_armed;
+  int  latency_start;
+  int  latency_group;
+  int  latency_max;
+  bit  latency_seen;
+
+  int  row_first_cycle;
+  int  row_max;
+  bit  row_seen;
+
+  function automatic int find_in_group(input int g, input logic [127:0] value);
+    int entry;
+    for (int k = 0; k < group_size[g]; k++) begin
+      entry = entry_order[group_first[g] + k];
+      if (!entry_taken[entry] && expected[entry][127:0] == value) return entry;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit closes_here(input int g, input logic [15:0] line, input bit flush);
+    logic [10:0] distance;
+    if (group_flushed[g]) return flush;
+    if (flush) return 1'b0;
+    if (group_tall[g]) begin
+      distance = line[10:0] - group_line[g];
+      return distance >= 11'd127;
+    end
+    return line[10:0] == group_line[g];
+  endfunction
+
+  // Line end seen at the run port
+  task automatic end_line(input bit flush);
+    if (next_close < group_count && closes_here(next_close, line_number, flush)) begin
+      group_closed[next_close] = 1'b1;
+      group_closing[next_close] = cycle;
+      pending = pending + group_size[next_close];
+      next_close = next_close + 1;
+    end
+    line_number = flush ? 16'd0 : line_number + 16'd1;
+  endtask
+
+  // Core reset: closed groups still incomplete are no longer expected
+  task automatic drop_open_groups();
+    for (int g = current_group; g < next_close; g++) begin
+      if (!group_dropped[g] && group_received[g] < group_size[g]) begin
+        group_dropped[g] = 1'b1;
+        pending = pending - (group_size[g] - group_received[g]);
+        dropped_groups = dropped_groups + 1;
+      end
+    end
+    current_group = next_close;
+    line_number = '0;
+    latency_armed = 1'b0;
+    mark_latency_next = 1'b0;
+  endtask
+
+  task automatic take_descriptor(input logic [127:0] value);
+    int entry;
+    int later;
+    int g;
+
+    if (current_group >= group_count) begin
+      fail($sformatf("unexpected descriptor %h after every expected group", value));
+    end
+    g = current_group;
+    entry = find_in_group(g, value);
+    if (entry < 0) begin
+      later = -1;
+      for (int h = g + 1; h < group_count && later < 0; h++) begin
+        if (find_in_group(h, value) >= 0) later = h;
+      end
+      if (later >= 0) begin
+        fail($sformatf("descriptor %h of group %0d came before group %0d was complete (%0d of %0d)",
+                       value, group_number[later], group_number[g], group_received[g], group_size[g]));
+      end
+      fail($sformatf("unexpected descriptor %h while group %0d waits for %0d more",
+                     value, group_number[g], group_size[g] - group_received[g]));
+    end
+    // A descriptor taken in the edge that accepts the end word cannot be an
+    // answer to it, whichever process runs first in that edge.
+    if (!group_closed[g] || group_closing[g] >= cycle) begin
+      fail($sformatf("descriptor %h of group %0d came before the line that closes it ended",
+                     value, group_number[g]));
+    end
+
+    entry_taken[entry] = 1'b1;
+    group_received[g] = group_received[g] + 1;
+    pending = pending - 1;
+    received_total = received_total + 1;
+
+    // Row clear time
+    if (group_row[g]) begin
+      if (group_received[g] == 1) row_first_cycle = cycle;
+      if (group_received[g] == group_size[g]) begin
+        if (!row_seen || cycle - row_first_cycle + LANE_CYCLES > row_max) begin
+          row_max = cycle - row_first_cycle + LANE_CYCLES;
+        end
+        row_seen = 1'b1;
+      end
+    end
+
+    while (current_group < group_count
+           && (group_dropped[current_group] || group_received[current_group] == group_size[current_group])) begin
+      current_group = current_group + 1;
+    end
+  endtask
+
+  // =========================================================================
+  // Port monitors
+  // =========================================================================
+
+  bit           hold_valid;
+  logic [127:0] hold_data;
+  int           core_release_cycle;
+  int           apb_release_pcycle;
+  logic [31:0]  ready_pattern;
+  logic [31:0]  ready_pattern_live;
+
+  // Core side, sampled before the edge takes effect
+  always @(posedge clk) begin
+    if (cycle >= 2) begin
+      if (rst_n !== 1'b1) begin
+        if (run_ready !== 1'b0 || desc_valid !== 1'b0) begin
+          fail($sformatf("run_ready %b and desc_valid %b while rst_n is low", run_ready, desc_valid));
+        end
+      end else begin
+        if ($isunknown({run_ready, desc_valid})) begin
+          fail($sformatf("run_ready %b or desc_valid %b unknown", run_ready, desc_valid));
+        end
+        if (desc_valid && $isunknown(desc_data)) begin
+          fail($sformatf("desc_data %h unknown while desc_valid is high", desc_data));
+        end
+        if (hold_valid && !(desc_valid && desc_data == hold_data)) begin
+          fail($sformatf("descriptor %h changed to %h (valid %b) while desc_ready was low",
+                         hold_data, desc_data, desc_valid));
+        end
+        if (run_ready && cycle - core_release_cycle < READY_LOW_EDGES) begin
+          fail("run_ready rose before the reset synchronizer could release the core");
+        end
+
+        // Closure latency
+        if (latency_armed && desc_valid && cycle > latency_start) begin
+          if (find_in_group(latency_group, desc_data) < 0) begin
+            fail($sformatf("descriptor %h came first after the marked end word instead of group %0d",
+                           desc_data, group_number[latency_group]));
+          end
+          if (!latency_seen || cycle - latency_start > latency_max) latency_max = cycle - latency_start;
+          latency_seen = 1'b1;
+          latency_armed = 1'b0;
+        end
+
+        if (desc_valid && desc_ready) take_descriptor(desc_data);
+      end
+    end
+    hold_valid <= rst_n === 1'b1 && desc_valid === 1'b1 && desc_ready === 1'b0;
+    hold_data <= desc_data;
+  end
+
+  // APB side
+  always @(posedge pclk) begin
+    if (pcycle >= 2) begin
+      if (presetn !== 1'b1) begin
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready %b while presetn is low", apb_pready));
+      end else if ($isunknown({apb_pready, apb_pslverr})) begin
+        fail($sformatf("apb_pready %b or apb_pslverr %b unknown", apb_pready, apb_pslverr));
+      end
+    end
+  end
+
+  // Backpressure pattern
+  // A new pattern is taken at a rising edge and applied from the next
+  // falling one, so it never races the sequencer's falling-edge writes.
+  always @(posedge clk) ready_pattern_live <= ready_pattern;
+  always @(negedge clk) desc_ready = ready_pattern_live[cycle % 32];
+
+  // =========================================================================
+  // Drivers
+  // =========================================================================
+
+  // The sequencer drives on falling edges and remembers where it stands, so
+  // a command that follows a reset starts in the first cycle after it.
+  typedef enum {AT_NONE, AT_CLK_FALL, AT_PCLK_FALL} edge_t;
+  edge_t aligned;
+  realtime aligned_time;
+
+  task automatic clk_fall();
+    @(negedge clk);
+    aligned = AT_CLK_FALL;
+    aligned_time = $realtime;
+  endtask
+
+  task automatic pclk_fall();
+    @(negedge pclk);
+    aligned = AT_PCLK_FALL;
+    aligned_time = $realtime;
+  endtask
+
+  task automatic clk_rise();
+    @(posedge clk);
+    aligned = AT_NONE;
+  endtask
+
+  task automatic pclk_rise();
+    @(posedge pclk);
+    aligned = AT_NONE;
+  endtask
+
+  task automatic to_clk_fall();
+    if (!(aligned == AT_CLK_FALL && aligned_time == $realtime)) clk_fall();
+  endtask
+
+  task automatic to_pclk_fall();
+    if (!(aligned == AT_PCLK_FALL && aligned_time == $realtime)) pclk_fall();
+  endtask
+
+  // Word accepted at the run port
+  task automatic word_accepted(input logic [31:0] word);
+    bit is_end;
+    bit flush;
+    bit marked;
+    int closed_before;
+
+    is_end = word[31:27] == 5'd0 && (word[25] || word[24]);
+    flush = is_end && word[25] && word[26];
+    marked = mark_latency_next;
+    mark_latency_next = 1'b0;
+    closed_before = next_close;
+    if (marked && !is_end) fail("MARK_LATENCY is followed by a word that ends no line");
+    if (is_end) end_line(flush);
+
+    if (marked) begin
+      if (next_close == closed_before) fail("the marked end word closes no expected group");
+      if (group_size[closed_before] != 1) begin
+        fail($sformatf("the marked end word closes %0d objects", group_size[closed_before]));
+      end
+      latency_group = closed_before;
+      latency_start = cycle;
+      latency_armed = 1'b1;
+    end
+  endtask
+
+  task automatic run_word(input int gap, input logic [31:0] word);
+    logic [63:0] next;
+
+    to_clk_fall();
+    if (gap > 0) begin
+      run_valid = 1'b0;
+      repeat (gap) clk_fall();
+    end
+    run_valid = 1'b1;
+    run_data = word;
+    do clk_rise(); while (run_ready !== 1'b1);
+    word_accepted(word);
+
+    // Valid stays high only into a following word without gap
+    clk_fall();
+    next = command_index + 1 < stim_count ? stim[command_index + 1] : '1;
+    if (!(next[63:56] == OP_RUN && next[55:32] == 24'd0)) run_valid = 1'b0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    int  waits;
+    bit  error_expected;
+    logic error;
+
+    to_pclk_fall();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'h0;
+    pclk_fall();
+    apb_penable = 1'b1;
+
+    // Access phase
+    waits = 0;
+    forever begin
+      pclk_rise();
+      if (apb_pready === 1'b1) break;
+      if (pcycle - apb_release_pcycle > APB_RESET_WAITS) begin
+        fail($sformatf("APB wait state at 0x%03h outside the cycles after presetn", address));
+      end
+      waits = waits + 1;
+      if (waits > APB_WAIT_LIMIT) fail($sformatf("APB transfer at 0x%03h never completed", address));
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+
+    // Error response from the register map
+    case (address)
+      12'h000, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020: error_expected = write;
+      REG_THRESHOLD:                                                   error_expected = 1'b0;
+      default:                                                         error_expected = 1'b1;
+    endcase
+    if (error !== error_expected) begin
+      fail($sformatf("apb_pslverr %b on %s at 0x%03h, %b expected", error, write ? "write" : "read",
+                     address, error_expected));
+    end
+    if (!write && $isunknown(rdata)) fail($sformatf("apb_prdata %h unknown at 0x%03h", rdata, address));
+
+    pclk_fall();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic core_reset(input int count);
+    to_clk_fall();
+    rst_n = 1'b0;
+    drop_open_groups();
+    repeat (count) clk_fall();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic apb_reset(input int count);
+    presetn = 1'b0;
+    repeat (count) pclk_fall();
+    presetn = 1'b1;
+    apb_release_pcycle = pcycle;
+  endtask
+
+  // Both resets are released in the first free falling edge of each clock,
+  // the core first, so the APB side can take a transfer at once.
+  task automatic both_reset(input int count);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    drop_open_groups();
+    if (clk_period_ns > pclk_period_ns) begin
+      repeat (count) clk_fall();
+    end else begin
+      repeat (count) pclk_fall();
+    end
+    to_clk_fall();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    pclk_fall();
+    presetn = 1'b1;
+    apb_release_pcycle = pcycle;
+  endtask
+
+  // Checked on falling edges, after the monitor has taken the rising one
+  task automatic drain(input int count, input string where);
+    int deadline;
+    deadline = cycle + count;
+    to_clk_fall();
+    while (pending != 0) begin
+      if (cycle >= deadline || current_group >= group_count) begin
+        fail($sformatf("%s: %0d descriptors missing, group %0d has %0d of %0d", where, pending,
+                       group_number[current_group], group_received[current_group],
+                       group_size[current_group]));
+      end
+      clk_fall();
+    end
+  endtask
+
+  task automatic wait_config(input int count);
+    int deadline;
+    logic [31:0] state;
+    deadline = pcycle + count;
+    forever begin
+      apb_transfer(1'b0, REG_CONFIG_STATE, 32'h0, state);
+      if (state[0] == 1'b0) break;
+      if (pcycle >= deadline) fail("CONFIG_STATE.PENDING stayed set");
+    end
+  endtask
+
+  // =========================================================================
+  // Sequencer
+  // =========================================================================
+
+  initial begin : sequencer
+    logic [7:0]  opcode;
+    int          count;
+    logic [31:0] data;
+    logic [31:0] rdata;
+
+    // Bench state
+    failed = 1'b0;
+    test_name = "?";
+    command_index = -1;
+    stim_count = 0;
+    watchdog_limit = WATCHDOG_CYCLES;
+    hold_valid = 1'b0;
+    hold_data = '0;
+    core_release_cycle = -100;
+    apb_release_pcycle = -100;
+    ready_pattern = '1;
+    ready_pattern_live = '1;
+
+    // Inputs at rest, both resets asserted
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    run_valid = 1'b0;
+    run_data = '0;
+    desc_ready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    aligned = AT_NONE;
+    aligned_time = 0.0;
+
+    current_group = 0;
+    next_close = 0;
+    pending = 0;
+    received_total = 0;
+    dropped_groups = 0;
+    line_number = '0;
+    mark_latency_next = 1'b0;
+    latency_armed = 1'b0;
+    latency_start = 0;
+    latency_group = 0;
+    latency_max = 0;
+    latency_seen = 1'b0;
+    row_first_cycle = 0;
+    row_max = 0;
+    row_seen = 1'b0;
+
+    load_cases();
+
+    // Release after the first reset
+    repeat (4) pclk_fall();
+    to_clk_fall();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    pclk_fall();
+    presetn = 1'b1;
+    apb_release_pcycle = pcycle;
+
+    // Commands in file order
+    for (command_index = 0; command_index < stim_count; command_index++) begin
+      opcode = stim[command_index][63:56];
+      count = int'(stim[command_index][55:32]);
+      data = stim[command_index][31:0];
+      case (opcode)
+        OP_RUN:          run_word(count, data);
+        OP_DRAIN:        drain(count, "DRAIN timed out");
+        OP_APB_WRITE:    apb_transfer(1'b1, count[11:0], data, rdata);
+        OP_APB_CHECK: begin
+          apb_transfer(1'b0, count[11:0], 32'h0, rdata);
+          if (rdata !== data) begin
+            fail($sformatf("register 0x%03h reads %h, %h expected", count[11:0], rdata, data));
+          end
+        end
+        OP_CORE_RESET:   core_reset(count);
+        OP_APB_RESET:    apb_reset(count);
+        OP_BOTH_RESET:   both_reset(count);
+        OP_MARK_LATENCY: mark_latency_next = 1'b1;
+        OP_WAIT_CONFIG:  wait_config(count);
+        OP_BACKPRESSURE: ready_pattern = data;
+        OP_MARK_ROW: begin
+          if (next_close >= group_count) fail("MARK_ROW with no expected group after it");
+          group_row[next_close] = 1'b1;
+        end
+        OP_IDLE:         repeat (count) clk_fall();
+        default:         fail($sformatf("unknown command %h", opcode));
+      endcase
+    end
+
+    // Final checks
+    if (mark_latency_next) fail("MARK_LATENCY at the end of the stimulus");
+    drain(FINAL_DRAIN, "at the end");
+    if (next_close < group_count) begin
+      fail($sformatf("expected group %0d never closed: no line of the stimulus ends it",
+                     group_number[next_close]));
+    end
+    repeat (FINAL_QUIET) clk_fall();
+    if (latency_armed) fail("the marked closure gave no descriptor");
+
+    if (!failed) begin
+      $display("shp_tb: %s: %0d commands, %0d descriptors in %0d groups, %0d groups dropped by resets, %0d cycles",
+               test_name, stim_count, received_total, group_count, dropped_groups, cycle);
+      if (latency_seen) $display("FIGURE closure_latency_cycles %0d", latency_max);
+      if (row_seen) $display("FIGURE row_clear_cycles %0d", row_max);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
