@@ -70,7 +70,8 @@ Bits     Field        Meaning
 Runs of one line arrive in increasing ``start`` order and must be separated
 by at least one background pixel. A line ends with the word that carries
 ``last`` or ``empty``. A line holds at most 256 runs, and lines arrive at
-50,000 lines/s or less (one line in 2,000 ``clk`` cycles on average).
+50,000 lines/s or less (one line in 2,000 ``clk`` cycles on average over any
+64 lines). Faster lines are held back by ``run_ready`` and lose nothing.
 
 2.1 Checks
 ----------
@@ -97,7 +98,10 @@ No.   Condition                                   Action                        
 ====  ==========================================  ============================================  ============
 
 Rule 5 compares with the last run that passed rules 1 to 5 in the same
-line, whether or not rule 6 or 7 then discarded it. Rule 6 counts runs that
+line, whether or not rule 6 or 7 then discarded it. A word counts at most
+once as malformed, so a run word with ``flush`` set that also breaks rule 4
+or 5 adds one. Such a word that rule 6 or 7 discards counts both as
+malformed and as rejected. Rule 6 counts runs that
 passed rules 1 to 5. An object is open from its first run until the end of
 the line in which it closes, so objects that close at the end of the
 current line still count under rule 7. Objects joined by a merge count as
@@ -137,7 +141,9 @@ pixels falls outside the frame: a column outside ``anchor`` to
 ``anchor + 255``, or more than 64 lines. An object up to 128 columns wide
 always fits, and a wider one fits while it stays within 128 columns of its
 opening run. An oversize object keeps its area, perimeter, bounding box and
-line fields, and its shape fields are zero.
+line fields, and its shape fields are zero. Oversize is final: an object
+that joins an oversize object is oversize too, even if the joined pixels
+would fit the survivor's frame.
 
 3.2 Rows
 --------
