@@ -549,6 +549,8 @@ module shp_tb;
   endtask
 
   // Word accepted at the run port
+  // A latency mark stays armed through the runs before the end word of its
+  // line, so a closing line may hold runs of objects that stay open.
   task automatic word_accepted(input logic [31:0] word);
     bit is_end;
     bit flush;
@@ -557,10 +559,9 @@ module shp_tb;
 
     is_end = word[31:27] == 5'd0 && (word[25] || word[24]);
     flush = is_end && word[25] && word[26];
-    marked = mark_latency_next;
-    mark_latency_next = 1'b0;
+    marked = mark_latency_next && is_end;
+    if (marked) mark_latency_next = 1'b0;
     closed_before = next_close;
-    if (marked && !is_end) fail("MARK_LATENCY is followed by a word that ends no line");
     if (is_end) end_line(flush);
 
     if (marked) begin
@@ -774,7 +775,12 @@ module shp_tb;
       data = stim[command_index][31:0];
       case (opcode)
         OP_RUN:          run_word(count, data);
-        OP_DRAIN:        drain(count, "DRAIN timed out");
+        OP_DRAIN: begin
+          if (data != next_close) begin
+            fail($sformatf("DRAIN counts %0d groups so far, the stimulus has closed %0d", data, next_close));
+          end
+          drain(count, "DRAIN timed out");
+        end
         OP_APB_WRITE:    apb_transfer(1'b1, count[11:0], data, rdata);
         OP_APB_CHECK: begin
           apb_transfer(1'b0, count[11:0], 32'h0, rdata);
