@@ -4,6 +4,7 @@
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+LAYPNR  ?= laypnr
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -23,12 +24,26 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256 | $(LIB_FILES)
 	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/results.txt
 
 # ---------------------------------------------------------------------------
+# Netlist of the placed layout
+# ---------------------------------------------------------------------------
+ifneq ($(PNR_PLACED_DEF),)
+PLACED_NETLIST := $(SYNTH_DIR)/netlists/$(basename $(notdir $(PNR_PLACED_DEF))).v
+
+$(eval $(call content_stamp,placed-netlist,$(PNR_PLACED_DEF) tools/write_netlist.tcl,,$(PNR_PLACED_DEF)))
+
+$(PLACED_NETLIST): $(STAMP_DIR)/placed-netlist.sha256
+	@mkdir -p $(dir $@)
+	NETLIST_DEF=$(PNR_PLACED_DEF) NETLIST_OUT=$@ $(LAYPNR) -threads 4 -no_splash -exit tools/write_netlist.tcl \
+	    > $(SYNTH_DIR)/netlists/write.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/netlists/write.log; exit 1; }
+endif
+
+# ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
-# The layout flow passes its own netlist as EQ_NETLIST. Each netlist gets its own folder and stamp.
+# EQ_NETLIST names another netlist, such as the placed one. Each netlist gets its own folder and stamp.
 EQ_NETLIST      ?= $(SYNTH_NETLIST)
 EQ_NAME         := $(basename $(notdir $(EQ_NETLIST)))
-EQ_DIR          := build/eqcheck/$(EQ_NAME)
+EQ_DIR          := $(SYNTH_DIR)/eqcheck/$(EQ_NAME)
 EQ_PASS         := $(EQ_DIR)/pass
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
