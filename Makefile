@@ -47,8 +47,15 @@ $(eval $(call content_stamp,lib,scripts/aged_lib.py $(KIT_LIBS),))
 $(LIB_FILES) &: $(STAMP_DIR)/lib.sha256
 	$(PYTHON) scripts/aged_lib.py --out $(LIB_DIR)
 
-include tools/tools.mk
 -include tools/pnr.mk
+
+# Layout products that the test target uses, where the layout rules name none of their own
+ifdef PNR_DIR
+PNR_PLACED_DEF      ?= $(PNR_DIR)/3_place.def
+PNR_FLOORPLAN_CHECK ?= check-floorplan
+endif
+
+include tools/tools.mk
 
 lib: $(LIB_FILES)
 
@@ -64,10 +71,10 @@ test:
 	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --only lock,design,bench
 ifneq ($(PNR_PLACED_DEF),)
 	$(MAKE) $(PNR_PLACED_DEF)
-	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --early $(PNR_PLACED_DEF) --out build/signoff/shp.early
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_PLACED_NETLIST)
+	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --early $(PNR_PLACED_DEF) --out build/signoff/shp.placed
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) $(PNR_FLOORPLAN_CHECK)
 endif
 
 clean:
-	rm -rf $(LIB_DIR) $(SYNTH_DIR) build/eqcheck $(STAMP_DIR) build/signoff $(PNR_CLEAN)
+	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(STAMP_DIR) build/signoff $(PNR_CLEAN)
