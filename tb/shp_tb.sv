@@ -357,6 +357,7 @@ module shp_tb;
     if (group_flushed[g]) return flush;
     if (flush) return 1'b0;
     if (group_tall[g]) begin
+      if (line < 16'd2048 && line[10:0] < group_line[g]) return 1'b0;
       distance = line[10:0] - group_line[g];
       return distance >= 11'd127;
     end
@@ -372,6 +373,17 @@ module shp_tb;
       next_close = next_close + 1;
     end
     line_number = flush ? 16'd0 : line_number + 16'd1;
+  endtask
+
+  // A group of objects 127 lines or taller may be taken as closed before its
+  // true closing line. A DRAIN that counts fewer groups opens it again.
+  task automatic reopen_tall(input int closed);
+    while (next_close > closed && next_close > current_group && group_tall[next_close - 1]
+           && group_received[next_close - 1] == 0) begin
+      next_close = next_close - 1;
+      group_closed[next_close] = 1'b0;
+      pending = pending - group_size[next_close];
+    end
   endtask
 
   // Core reset: closed groups still incomplete are no longer expected
@@ -776,6 +788,7 @@ module shp_tb;
       case (opcode)
         OP_RUN:          run_word(count, data);
         OP_DRAIN: begin
+          reopen_tall(int'(data));
           if (data != next_close) begin
             fail($sformatf("DRAIN counts %0d groups so far, the stimulus has closed %0d", data, next_close));
           end
