@@ -43,6 +43,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 estimate_parasitics -placement
 
 write_db  $out_dir/3_place.odb
