@@ -264,6 +264,17 @@ def check_macros(design, masters, settings, core):
         fault("line memory is not above the record memory")
     if not (record[3] <= middle <= line[1]):
         fault("the gap between line and record memories does not hold mid-height")
+    for name, pin in design["pins"].items():
+        if re.search(EDGE_RULES[0][0], name) and pin["ports"]:
+            y = pin["ports"][0][2]
+            if not (record[3] <= y <= line[1]):
+                fault("west port %s is not between the line and record memories" % name)
+
+    # Rows routed better with each top edge just above a multiple of the SRAM step
+    for name, box in sorted(boxes.items()):
+        offset = box[3] % settings["sram_step"]
+        if not (settings["sram_top_low"] - 1e-3 <= offset <= settings["sram_top_high"] + 1e-3):
+            print("NOTE macro %s top edge is %.2f um above a multiple of %.1f um" % (name, offset, settings["sram_step"]))
 
     north = [hull[0], hull[1], edge[0], edge[1], edge[2], edge[3]]
     south = [hull[2], hull[3], edge[4], edge[5], edge[6], edge[7]]
