@@ -63,7 +63,6 @@ module shp_lane #(
   logic [7:0] age;
   logic       resolved;
   logic [5:0] slot;
-  logic       flushed;
   logic       speculative;
   logic [5:0] first_row;
   logic [6:0] height;
@@ -128,7 +127,6 @@ module shp_lane #(
     if (begin_object) begin
       slot            <= start_slot;
       result_sequence <= start_sequence;
-      flushed         <= start_flush;
       speculative     <= start_speculative;
       first_row       <= start_first_row;
       height          <= start_height;
@@ -253,37 +251,12 @@ module shp_lane #(
   // Read capture
   // ===========================================================================
 
-  logic [11:0] x_min;
-  logic [11:0] x_max;
-  logic [10:0] first_line;
-  logic [6:0]  record_height;
-  logic        record_oversize;
-  logic [15:0] area;
-  logic [11:0] perimeter;
   logic [13:0] left_vertex  [8];
   logic [13:0] right_vertex [8];
   logic [63:0] edge_buffer  [EDGE_SLOTS];
   logic        hull_complete;
 
   always_ff @(posedge clk) begin
-    if (arriving_record) begin
-      case (arriving_index[1:0])
-        2'd0: begin
-          x_min <= read_record[11:0];
-          x_max <= read_record[23:12];
-        end
-        2'd1: begin
-          first_line      <= read_record[10:0];
-          record_height   <= read_record[17:11];
-          record_oversize <= read_record[18];
-        end
-        2'd2: begin
-          area      <= read_record[15:0];
-          perimeter <= read_record[27:16];
-        end
-        default: ;
-      endcase
-    end
     if (arriving_hull) begin
       left_vertex[arriving_index]  <= read_hull_left[13:0];
       right_vertex[arriving_index] <= read_hull_right[13:0];
@@ -471,18 +444,16 @@ module shp_lane #(
     return trial[12] ? {1'b0, rest} : {1'b1, trial[11:0]};
   endfunction
 
-  logic [5:0] defect_best;
   logic [5:0] left_quotient;
   logic [5:0] right_quotient;
   logic       quotient_valid;
 
   for (genvar chain = 0; chain < 2; chain++) begin : depth_divider
-    logic        [2:0]  stage_valid;
-    logic        [11:0] stage_rest  [3];
-    logic        [5:0]  stage_rise  [3];
+    logic        [11:0] stage_rest  [2];
+    logic        [5:0]  stage_rise  [2];
     logic        [5:0]  stage_bits  [3];
-    logic        [2:0]  stage_full;
-    logic        [2:0]  stage_zero;
+    logic        [1:0]  stage_full;
+    logic        [1:0]  stage_zero;
 
     wire signed [16:0] depth   = chain == 0 ? row4_left_depth : row4_right_depth;
     wire        [5:0]  rise    = chain == 0 ? row4_left_rise : row4_right_rise;
@@ -506,13 +477,6 @@ module shp_lane #(
       step_f = divide_step(step_e[11:0], stage_rise[1], 0);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        stage_valid <= 3'd0;
-      else
-        stage_valid <= {stage_valid[1:0], row4_valid};
-    end
-
     always_ff @(posedge clk) begin
       stage_rest[0] <= step_b[11:0];
       stage_rise[0] <= rise;
@@ -524,13 +488,9 @@ module shp_lane #(
       stage_bits[1] <= {stage_bits[0][5:4], step_c[12], step_d[12], 2'd0};
       stage_full[1] <= stage_full[0];
       stage_zero[1] <= stage_zero[0];
-      stage_rest[2] <= step_f[11:0];
-      stage_rise[2] <= stage_rise[1];
       stage_bits[2] <= stage_zero[1] ? 6'd0
                      : stage_full[1] ? 6'd63
                      : {stage_bits[1][5:2], step_e[12], step_f[12]};
-      stage_full[2] <= stage_full[1];
-      stage_zero[2] <= stage_zero[1];
     end
 
     if (chain == 0) begin : left_result
@@ -540,16 +500,19 @@ module shp_lane #(
     end
   end
 
-  assign quotient_valid = depth_divider[0].stage_valid[2];
+  logic [2:0] depth_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      depth_valid <= 3'd0;
+    else
+      depth_valid <= {depth_valid[1:0], row4_valid};
+  end
+
+  assign quotient_valid = depth_valid[2];
 
   wire [5:0] row_deepest = left_quotient > right_quotient ? left_quotient : right_quotient;
 
-  always_ff @(posedge clk) begin
-    if (begin_object)
-      defect_best <= 6'd0;
-    else if (quotient_valid & (row_deepest > defect_best))
-      defect_best <= row_deepest;
-  end
 
   // Curvature from the second differences of both edges
   logic              curve_valid;
@@ -560,7 +523,6 @@ module shp_lane #(
   logic              bin_valid;
   logic        [2:0] bin_left;
   logic        [2:0] bin_right;
-  logic        [2:0] curvature [8];
 
   function automatic logic [2:0] curve_bin(input logic signed [9:0] value);
     logic signed [9:0] shifted;
@@ -598,15 +560,18 @@ module shp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [23:0] curvature_next;
+  wire  [2:0]  curvature [8];
+
+  for (genvar bin = 0; bin < 8; bin++) begin : curvature_field
+    assign curvature[bin] = result_descriptor[102 + 3 * bin +: 3];
+  end
+
+  always_comb begin
     for (int bin = 0; bin < 8; bin++) begin
-      if (begin_object)
-        curvature[bin] <= 3'd0;
-      else if (bin_valid) begin
-        logic [3:0] count;
-        count = {1'b0, curvature[bin]} + 4'(bin_left == 3'(bin)) + 4'(bin_right == 3'(bin));
-        curvature[bin] <= count > 4'd7 ? 3'd7 : count[2:0];
-      end
+      logic [3:0] count;
+      count = {1'b0, curvature[bin]} + 4'(bin_left == 3'(bin)) + 4'(bin_right == 3'(bin));
+      curvature_next[3 * bin +: 3] = count > 4'd7 ? 3'd7 : count[2:0];
     end
   end
 
@@ -944,102 +909,97 @@ module shp_lane #(
   end
 
   // ===========================================================================
-  // Floors of C*C/q and span*C/q, four dividers each in rotation
+  // Floors of C*C/q and span*C/q, two dividers each in rotation
   // ===========================================================================
 
   // The least floor equals the floor of the least ratio, so each edge is
   // divided on its own and only the floors are compared.
 
-  logic [1:0]  divider_turn;
-  logic [11:0] width_best;
-  logic        width_found;
-  logic [13:0] rect_best;
-  logic        rect_found;
-  logic [3:0]  width_ready;
-  logic [3:0]  rect_ready;
-  logic [11:0] width_quotient [4];
-  logic [13:0] rect_quotient  [4];
-  logic [3:0]  width_keep;
+  logic       divider_turn;
+  logic       width_found;
+  logic       rect_found;
+  logic [1:0] width_ready;
+  logic [1:0] rect_ready;
+  logic [1:0] divider_keep;
+  logic [11:0] width_quotient [2];
+  logic [13:0] rect_quotient  [2];
 
   always_ff @(posedge clk) begin
     if (begin_object)
-      divider_turn <= 2'd0;
+      divider_turn <= 1'b0;
     else if (edge8_done)
-      divider_turn <= divider_turn + 2'd1;
+      divider_turn <= ~divider_turn;
   end
 
-  for (genvar unit = 0; unit < 4; unit++) begin : divider
-    logic        width_active;
-    logic [3:0]  width_steps;
+  for (genvar unit = 0; unit < 2; unit++) begin : divider
+    logic        active;
+    logic [2:0]  steps;
     logic [16:0] width_rest;
     logic [11:0] width_bits;
     logic        width_full;
-    logic        rect_active;
-    logic [3:0]  rect_steps;
     logic [16:0] rect_rest;
     logic [13:0] rect_bits;
     logic        rect_full;
     logic [16:0] divisor;
-    logic        keep;
 
-    wire        load        = edge8_done & (divider_turn == 2'(unit));
-    wire [18:0] width_trial = {1'b0, width_rest, width_bits[11]} - {2'b0, divisor};
-    wire [18:0] rect_trial  = {1'b0, rect_rest, rect_bits[13]} - {2'b0, divisor};
+    wire load = edge8_done & (divider_turn == 1'(unit));
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        width_active <= 1'b0;
-        rect_active  <= 1'b0;
-      end else if (load) begin
-        width_active <= 1'b1;
-        rect_active  <= 1'b1;
-      end else begin
-        if (width_steps == 4'd11)
-          width_active <= 1'b0;
-        if (rect_steps == 4'd13)
-          rect_active <= 1'b0;
-      end
+    // two restoring steps a cycle on each quotient
+    logic [18:0] width_first;
+    logic [16:0] width_middle;
+    logic [18:0] width_second;
+    logic [18:0] rect_first;
+    logic [16:0] rect_middle;
+    logic [18:0] rect_second;
+
+    always_comb begin
+      width_first  = {1'b0, width_rest, width_bits[11]} - {2'b0, divisor};
+      width_middle = width_first[18] ? {width_rest[15:0], width_bits[11]} : width_first[16:0];
+      width_second = {1'b0, width_middle, width_bits[10]} - {2'b0, divisor};
+      rect_first   = {1'b0, rect_rest, rect_bits[13]} - {2'b0, divisor};
+      rect_middle  = rect_first[18] ? {rect_rest[15:0], rect_bits[13]} : rect_first[16:0];
+      rect_second  = {1'b0, rect_middle, rect_bits[12]} - {2'b0, divisor};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        width_ready[unit] <= 1'b0;
-        rect_ready[unit]  <= 1'b0;
+        active             <= 1'b0;
+        width_ready[unit]  <= 1'b0;
+        rect_ready[unit]   <= 1'b0;
       end else begin
-        width_ready[unit] <= width_active & (width_steps == 4'd11);
-        rect_ready[unit]  <= rect_active & (rect_steps == 4'd13);
+        if (load)
+          active <= 1'b1;
+        else if (steps == 3'd6)
+          active <= 1'b0;
+        width_ready[unit] <= active & (steps == 3'd5);
+        rect_ready[unit]  <= active & (steps == 3'd6);
       end
     end
 
     always_ff @(posedge clk) begin
       if (load) begin
-        divisor     <= edge8_length;
-        keep        <= edge8_valid;
-        width_full  <= edge8_square[29:12] >= {1'b0, edge8_length};
-        width_rest  <= edge8_square[28:12];
-        width_bits  <= edge8_square[11:0];
-        width_steps <= 4'd0;
-        rect_full   <= edge8_area[32:14] >= {2'b0, edge8_length};
-        rect_rest   <= edge8_area[30:14];
-        rect_bits   <= edge8_area[13:0];
-        rect_steps  <= 4'd0;
-      end else begin
-        if (width_active) begin
-          width_steps <= width_steps + 4'd1;
-          width_rest  <= width_trial[18] ? {width_rest[15:0], width_bits[11]} : width_trial[16:0];
-          width_bits  <= {width_bits[10:0], ~width_trial[18]};
+        divisor            <= edge8_length;
+        divider_keep[unit] <= edge8_valid;
+        width_full         <= edge8_square[29:12] >= {1'b0, edge8_length};
+        width_rest         <= edge8_square[28:12];
+        width_bits         <= edge8_square[11:0];
+        rect_full          <= edge8_area[32:14] >= {2'b0, edge8_length};
+        rect_rest          <= edge8_area[30:14];
+        rect_bits          <= edge8_area[13:0];
+        steps              <= 3'd0;
+      end else if (active) begin
+        steps <= steps + 3'd1;
+        if (steps != 3'd6) begin
+          width_rest <= width_second[18] ? {width_middle[15:0], width_bits[10]} : width_second[16:0];
+          width_bits <= {width_bits[9:0], ~width_first[18], ~width_second[18]};
         end
-        if (rect_active) begin
-          rect_steps <= rect_steps + 4'd1;
-          rect_rest  <= rect_trial[18] ? {rect_rest[15:0], rect_bits[13]} : rect_trial[16:0];
-          rect_bits  <= {rect_bits[12:0], ~rect_trial[18]};
-        end
+        rect_rest <= rect_second[18] ? {rect_middle[15:0], rect_bits[12]} : rect_second[16:0];
+        rect_bits <= {rect_bits[11:0], ~rect_first[18], ~rect_second[18]};
       end
     end
 
     assign width_quotient[unit] = width_full ? 12'd4095 : width_bits;
     assign rect_quotient[unit]  = rect_full ? 14'd16383 : rect_bits;
-    assign width_keep[unit]     = keep;
   end
 
   logic [11:0] width_candidate;
@@ -1052,32 +1012,14 @@ module shp_lane #(
     rect_candidate  = 14'd0;
     width_arrives   = 1'b0;
     rect_arrives    = 1'b0;
-    for (int unit = 0; unit < 4; unit++) begin
-      if (width_ready[unit] & width_keep[unit]) begin
+    for (int unit = 0; unit < 2; unit++) begin
+      if (width_ready[unit] & divider_keep[unit]) begin
         width_candidate = width_candidate | width_quotient[unit];
         width_arrives   = 1'b1;
       end
-      if (rect_ready[unit] & width_keep[unit]) begin
+      if (rect_ready[unit] & divider_keep[unit]) begin
         rect_candidate = rect_candidate | rect_quotient[unit];
         rect_arrives   = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (begin_object) begin
-      width_found <= 1'b0;
-      rect_found  <= 1'b0;
-      width_best  <= 12'd0;
-      rect_best   <= 14'd0;
-    end else begin
-      if (width_arrives & (~width_found | (width_candidate < width_best))) begin
-        width_best  <= width_candidate;
-        width_found <= 1'b1;
-      end
-      if (rect_arrives & (~rect_found | (rect_candidate < rect_best))) begin
-        rect_best  <= rect_candidate;
-        rect_found <= 1'b1;
       end
     end
   end
@@ -1086,31 +1028,55 @@ module shp_lane #(
   // Descriptor
   // ===========================================================================
 
-  wire shape_kept = shape_on & ~record_oversize;
+  // Record words and running results are kept in the result register itself
+  wire [5:0]  defect_best     = result_descriptor[101:96];
+  wire [11:0] width_best      = result_descriptor[81:70];
+  wire [13:0] rect_best       = result_descriptor[95:82];
+  wire        record_oversize = result_descriptor[126];
+  wire        shape_kept      = shape_on & ~record_oversize;
 
   always_ff @(posedge clk) begin
-    if (compose) begin
-      result_descriptor[11:0]   <= x_min;
-      result_descriptor[23:12]  <= x_max;
-      result_descriptor[34:24]  <= first_line;
-      result_descriptor[41:35]  <= record_height;
-      result_descriptor[57:42]  <= area;
-      result_descriptor[69:58]  <= perimeter;
-      result_descriptor[81:70]  <= shape_kept ? width_best : 12'd0;
-      result_descriptor[95:82]  <= shape_kept ? rect_best : 14'd0;
-      result_descriptor[101:96] <= shape_kept ? defect_best : 6'd0;
-      for (int bin = 0; bin < 8; bin++)
-        result_descriptor[102 + 3 * bin +: 3] <= shape_kept ? curvature[bin] : 3'd0;
-      result_descriptor[126]    <= record_oversize | slot_oversize;
-      result_descriptor[127]    <= flushed;
+    if (begin_object) begin
+      result_descriptor[125:70] <= 56'd0;
+      result_descriptor[127]    <= start_flush;
+    end else begin
+      if (arriving_record) begin
+        case (arriving_index[1:0])
+          2'd0: result_descriptor[23:0] <= read_record[23:0];
+          2'd1: begin
+            result_descriptor[41:24] <= read_record[17:0];
+            result_descriptor[126]   <= read_record[18];
+          end
+          2'd2: result_descriptor[69:42] <= read_record[27:0];
+          default: ;
+        endcase
+      end
+      if (width_arrives & (~width_found | (width_candidate < width_best)))
+        result_descriptor[81:70] <= width_candidate;
+      if (rect_arrives & (~rect_found | (rect_candidate < rect_best)))
+        result_descriptor[95:82] <= rect_candidate;
+      if (quotient_valid & (row_deepest > defect_best))
+        result_descriptor[101:96] <= row_deepest;
+      if (bin_valid)
+        result_descriptor[125:102] <= curvature_next;
+      if (compose) begin
+        if (!shape_kept)
+          result_descriptor[125:70] <= 56'd0;
+        result_descriptor[126] <= record_oversize | slot_oversize;
+      end
     end
   end
 
-  // Work still in flight when the result is composed (testbench check)
-  wire work_pending = ~reads_presented | reads_in_flight | caliper_run | (|edge5_done)
-                    | edge6_done | edge7_done | edge8_done
-                    | (|{width_ready, rect_ready}) | (shape_on & ~rows_finished)
-                    | row1_valid | row2_valid | row3_valid | row4_valid
-                    | (|depth_divider[0].stage_valid) | curve_valid | bin_valid;
+  always_ff @(posedge clk) begin
+    if (begin_object) begin
+      width_found <= 1'b0;
+      rect_found  <= 1'b0;
+    end else begin
+      if (width_arrives)
+        width_found <= 1'b1;
+      if (rect_arrives)
+        rect_found <= 1'b1;
+    end
+  end
 
 endmodule
