@@ -1,0 +1,978 @@
+// ===========================================================================
+// shp_label.sv : run labeling, slot life cycle and closure
+// ===========================================================================
+
+module shp_label (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        word_valid,
+  output logic        word_ready,
+  input  logic        word_has_run,
+  input  logic [11:0] word_start,
+  input  logic [11:0] word_end,
+  input  logic        word_eol,
+  input  logic        word_flush,
+  input  logic [15:0] word_line,
+  output logic        stat_rejected,
+
+  output logic        line_p0_en,
+  output logic        line_p0_we,
+  output logic [8:0]  line_p0_addr,
+  output logic [31:0] line_p0_wdata,
+  input  logic [31:0] line_p0_rdata,
+  output logic        line_p1_en,
+  output logic [8:0]  line_p1_addr,
+  input  logic [31:0] line_p1_rdata,
+
+  output logic        event_valid,
+  input  logic        event_ready,
+  output logic [1:0]  event_kind,
+  output logic [5:0]  event_slot,
+  output logic [5:0]  event_absorbed,
+  output logic        event_open,
+  output logic [11:0] event_start,
+  output logic [11:0] event_end,
+  output logic [13:0] event_perimeter,
+  output logic [15:0] event_line,
+  output logic        event_flush,
+  input  logic        line_done,
+
+  output logic        close_valid,
+  output logic [63:0] close_certain,
+  output logic [63:0] close_spec,
+  output logic        close_flush,
+  output logic        resolve_valid,
+  output logic [63:0] resolve_closed,
+
+  input  logic        merge_release,
+  input  logic [5:0]  merge_release_slot,
+  input  logic        lane_release,
+  input  logic [5:0]  lane_release_slot
+);
+
+  // ===========================================================================
+  // Types and sizes
+  // ===========================================================================
+
+  localparam int EventDepth = 4;
+  localparam int FetchDepth = 4;
+
+  localparam logic [1:0] KindRun     = 2'd0;
+  localparam logic [1:0] KindMerge   = 2'd1;
+  localparam logic [1:0] KindLineEnd = 2'd2;
+
+  typedef enum logic [3:0] {
+    LoopRun,
+    LoopMergeFirst,
+    LoopMergeSecond,
+    LoopMergeOrder,
+    LoopMergeCommit,
+    LoopClose,
+    LoopResolveStart,
+    LoopScan,
+    LoopLineEnd
+  } loop_state_t;
+
+  typedef struct packed {
+    logic        has_run;
+    logic        eol;
+    logic        flush;
+    logic [15:0] line;
+    logic [11:0] end_col;
+    logic [11:0] start_col;
+  } word_t;
+
+  // stored run: {label, end, start}
+  typedef struct packed {
+    logic [6:0]  label;
+    logic [11:0] end_col;
+    logic [11:0] start_col;
+  } stored_run_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  slot;
+    logic [5:0]  absorbed;
+    logic        opens;
+    logic [11:0] start_col;
+    logic [11:0] end_col;
+    logic [13:0] perimeter;
+    logic [15:0] line;
+    logic        flush;
+  } event_t;
+
+  // ===========================================================================
+  // Declarations
+  // ===========================================================================
+
+  // word buffer
+  word_t       word_in;
+  word_t       buffer_word [2];
+  logic [1:0]  buffer_count;
+  logic        buffer_push;
+  logic        buffer_pop;
+
+  // loop
+  loop_state_t loop_state;
+  loop_state_t loop_state_next;
+  logic        current_valid;
+  word_t       current;
+  logic [12:0] current_low;
+  logic [12:0] current_high;
+  logic [12:0] current_width;
+  logic        current_has_slot;
+  logic [5:0]  current_slot;
+  logic        current_finish;
+
+  // per-slot state
+  logic [63:0] slot_open;
+  logic [63:0] slot_touched;
+  logic [63:0] slot_merge_hold;
+  logic [63:0] slot_label_valid;
+  logic [63:0] slot_lane_busy;
+  logic [63:0] slot_free;
+  logic [2:0]  slot_lane_holds [64];
+  logic [6:0]  slot_label      [64];
+  logic [15:0] slot_open_line  [64];
+  logic [11:0] slot_open_start [64];
+  logic [11:0] slot_min        [64];
+  logic [11:0] slot_max        [64];
+  logic [5:0]  free_slot;
+  logic        free_any;
+  logic        allocate_block;
+
+  // label tables
+  logic [5:0]  table_current  [128];
+  logic [5:0]  table_previous [128];
+  logic [6:0]  label_count;
+
+  // line memory bookkeeping
+  logic [8:0]  write_index;
+  logic [8:0]  prev_count;
+  logic        prev_half;
+  logic [8:0]  consumed;
+
+  // previous-line fetch on port 1
+  logic [8:0]  fetch_ptr;
+  logic [2:0]  fetch_pending;
+  logic [2:0]  fetch_stage;
+  logic [30:0] fetch_capture;
+  stored_run_t fetch_queue [FetchDepth];
+  logic [2:0]  fetch_count;
+  logic        fetch_scan;
+  logic        fetch_more;
+  logic        fetch_issue;
+  logic        fetch_kill;
+  logic [8:0]  fetch_restart;
+  logic        fetch_pop;
+
+  // head of the previous line
+  logic        p0_valid;
+  logic [11:0] p0_start;
+  logic [11:0] p0_end;
+  logic [5:0]  p0_slot;
+  logic        p0_consume;
+  logic        p0_load;
+
+  // back scan on port 0
+  logic [9:0]  back_ptr;
+  logic [2:0]  back_stage;
+  logic        back_lookup_valid;
+  logic [30:0] back_capture;
+  logic [5:0]  back_slot;
+  logic        back_touch;
+  logic        back_issue;
+  logic [63:0] scan_touched;
+  logic        scan_done;
+
+  // loop decisions
+  logic        p0_start_in;
+  logic        p0_end_reaches;
+  logic        p0_end_beyond;
+  logic        touch;
+  logic        advance;
+  logic        previous_exhausted;
+  logic        run_done_here;
+  logic        run_cycle;
+  logic        finish_cycle;
+  logic        merge_start;
+  logic        done_with_slot;
+  logic        done_new_wanted;
+  logic        all_open;
+  logic        reject;
+  logic        allocate;
+  logic        retire;
+  logic        current_release;
+  logic        current_load;
+  logic [5:0]  retire_slot;
+
+  // merge pipeline
+  logic [5:0]  merge_first;
+  logic [5:0]  merge_second;
+  logic [15:0] first_line;
+  logic [11:0] first_start;
+  logic        first_touched;
+  logic [11:0] first_min;
+  logic [15:0] second_line;
+  logic [11:0] second_start;
+  logic        second_touched;
+  logic [11:0] second_min;
+  logic [5:0]  merge_survivor;
+  logic [5:0]  merge_absorbed;
+  logic        merge_touched;
+  logic [11:0] merge_min;
+  logic        merge_commit;
+  logic [5:0]  fetch_slot;
+  logic [15:0] line_difference;
+  logic        first_older;
+
+  // overlap sum for the perimeter term
+  logic        overlap_valid;
+  logic [12:0] overlap_value;
+  logic [12:0] overlap_sum;
+  logic [12:0] overlap_total;
+  logic [11:0] overlap_low;
+  logic [11:0] overlap_high;
+
+  // retire stages
+  logic        r1_valid;
+  logic        r1_new;
+  logic [5:0]  r1_slot;
+  logic [11:0] r1_start;
+  logic [11:0] r1_end;
+  logic [15:0] r1_line;
+  logic [12:0] r1_width;
+  logic [6:0]  r1_label;
+  logic        r1_label_alloc;
+  logic        r2_valid;
+  logic        r2_new;
+  logic [5:0]  r2_slot;
+  logic [11:0] r2_start;
+  logic [11:0] r2_end;
+  logic [15:0] r2_line;
+  logic [6:0]  r2_label;
+  logic [13:0] r2_perimeter;
+
+  // closure
+  logic        close_fire;
+  logic [63:0] close_candidates;
+  logic [63:0] close_reach;
+  logic [63:0] close_certain_next;
+  logic [63:0] close_spec_next;
+  logic        resolve_fire;
+  logic [63:0] resolve_closed_next;
+  logic        line_end_commit;
+
+  // events
+  event_t      event_queue [EventDepth];
+  logic [2:0]  event_count;
+  logic [2:0]  event_used;
+  logic        event_space;
+  logic        event_push;
+  event_t      event_push_data;
+  logic        event_pop;
+  logic        event_reserve;
+  logic        eol_event_pending;
+  logic        eol_event_taken;
+
+  // ===========================================================================
+  // Word buffer
+  // ===========================================================================
+
+  assign word_in = '{has_run:   word_has_run,
+                     eol:       word_eol,
+                     flush:     word_flush,
+                     line:      word_line,
+                     end_col:   word_end,
+                     start_col: word_start};
+
+  assign word_ready  = buffer_count != 2'd2;
+  assign buffer_push = word_valid && word_ready;
+  assign buffer_pop  = current_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= 2'd0;
+    end else begin
+      buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      if (buffer_count == 2'd2) begin
+        buffer_word[0] <= buffer_word[1];
+      end else if (buffer_push) begin
+        buffer_word[0] <= word_in;
+      end
+    end else if (buffer_push && buffer_count == 2'd0) begin
+      buffer_word[0] <= word_in;
+    end
+
+    if (buffer_push && buffer_count == 2'd1 && !buffer_pop) begin
+      buffer_word[1] <= word_in;
+    end
+  end
+
+  // ===========================================================================
+  // Loop decisions
+  // ===========================================================================
+
+  // previous run against the widened current run
+  assign p0_start_in    = {1'b0, p0_start} <= current_high;
+  assign p0_end_reaches = $signed({1'b0, p0_end}) >= $signed(current_low);
+  assign p0_end_beyond  = {1'b0, p0_end} >= current_high;
+
+  assign touch              = p0_valid && p0_start_in && p0_end_reaches;
+  assign advance            = p0_valid && (!p0_end_reaches || (p0_start_in && !p0_end_beyond));
+  assign previous_exhausted = !p0_valid && consumed == prev_count;
+  assign run_done_here      = p0_valid ? (!p0_start_in || (touch && p0_end_beyond))
+                                       : previous_exhausted;
+
+  assign event_space = event_used < 3'(EventDepth);
+  assign all_open    = &slot_open;
+
+  assign run_cycle    = loop_state == LoopRun && current_valid && current.has_run && !current_finish
+                        && event_space && (p0_valid || previous_exhausted);
+  assign finish_cycle = loop_state == LoopRun && current_valid && current_finish && event_space;
+
+  assign merge_start     = run_cycle && touch && current_has_slot && p0_slot != current_slot;
+  assign done_with_slot  = finish_cycle
+                           || (run_cycle && run_done_here && !merge_start && (current_has_slot || touch));
+  assign done_new_wanted = run_cycle && run_done_here && !current_has_slot && !touch;
+  assign reject          = done_new_wanted && all_open;
+  assign allocate        = done_new_wanted && !all_open && free_any && !allocate_block;
+  assign retire          = done_with_slot || allocate;
+  assign current_release = ((retire || reject) && !current.eol) || line_end_commit;
+  assign current_load    = (!current_valid || current_release) && buffer_count != 2'd0
+                           && (loop_state == LoopRun || line_end_commit);
+
+  always_comb begin
+    if (current_has_slot) begin
+      retire_slot = current_slot;
+    end else if (allocate) begin
+      retire_slot = free_slot;
+    end else begin
+      retire_slot = p0_slot;
+    end
+  end
+
+  assign merge_commit = loop_state == LoopMergeCommit;
+
+  // ===========================================================================
+  // Loop state
+  // ===========================================================================
+
+  always_comb begin
+    loop_state_next = loop_state;
+    case (loop_state)
+      LoopRun: begin
+        if (merge_start) begin
+          loop_state_next = LoopMergeFirst;
+        end else if ((retire || reject) && current.eol) begin
+          loop_state_next = LoopLineEnd;
+        end
+      end
+      LoopMergeFirst:  loop_state_next = LoopMergeSecond;
+      LoopMergeSecond: loop_state_next = LoopMergeOrder;
+      LoopMergeOrder:  loop_state_next = LoopMergeCommit;
+      LoopMergeCommit: loop_state_next = LoopRun;
+      LoopClose: begin
+        if (close_fire) begin
+          loop_state_next = LoopResolveStart;
+        end
+      end
+      LoopResolveStart: begin
+        if (!current.has_run) begin
+          loop_state_next = LoopLineEnd;
+        end else if (close_spec == '0) begin
+          loop_state_next = LoopRun;
+        end else begin
+          loop_state_next = LoopScan;
+        end
+      end
+      LoopScan: begin
+        if (scan_done) begin
+          loop_state_next = LoopRun;
+        end
+      end
+      LoopLineEnd: begin
+        if (line_end_commit) begin
+          loop_state_next = LoopRun;
+        end
+      end
+      default: loop_state_next = LoopRun;
+    endcase
+
+    if (current_load) begin
+      loop_state_next = buffer_word[0].eol ? LoopClose : LoopRun;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_state       <= LoopRun;
+      current_valid    <= 1'b0;
+      current_has_slot <= 1'b0;
+      current_finish   <= 1'b0;
+      allocate_block   <= 1'b0;
+      stat_rejected    <= 1'b0;
+    end else begin
+      loop_state     <= loop_state_next;
+      allocate_block <= allocate;
+      stat_rejected  <= reject;
+
+      if (current_load) begin
+        current_valid    <= 1'b1;
+        current_has_slot <= 1'b0;
+        current_finish   <= 1'b0;
+      end else begin
+        if (current_release) begin
+          current_valid <= 1'b0;
+        end
+        if (run_cycle && touch && !current_has_slot) begin
+          current_has_slot <= 1'b1;
+        end
+        if (merge_start) begin
+          current_finish <= run_done_here;
+        end
+        if (finish_cycle) begin
+          current_finish <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_load) begin
+      current       <= buffer_word[0];
+      current_low   <= {1'b0, buffer_word[0].start_col} - 13'd1;
+      current_high  <= {1'b0, buffer_word[0].end_col} + 13'd1;
+      current_width <= {1'b0, buffer_word[0].end_col} - {1'b0, buffer_word[0].start_col} + 13'd2;
+    end
+
+    if (run_cycle && touch && !current_has_slot) begin
+      current_slot <= p0_slot;
+    end else if (merge_commit) begin
+      current_slot <= merge_survivor;
+    end
+  end
+
+  // ===========================================================================
+  // Merge pipeline
+  // ===========================================================================
+
+  // The loop stands still for four cycles per merge: fetch each slot's
+  // opening run through one multiplexer, order the two, then redirect every
+  // table entry at once. Opening lines are ordered by their 16-bit difference,
+  // which holds while the two lines lie within 32,768 lines of each other.
+
+  assign fetch_slot      = loop_state == LoopMergeFirst ? merge_first : merge_second;
+  assign line_difference = first_line - second_line;
+  assign first_older     = line_difference[15]
+                           || (line_difference == 16'd0 && first_start < second_start);
+
+  always_ff @(posedge clk) begin
+    if (merge_start) begin
+      merge_first  <= current_slot;
+      merge_second <= p0_slot;
+    end
+
+    if (loop_state == LoopMergeFirst) begin
+      first_line    <= slot_open_line[fetch_slot];
+      first_start   <= slot_open_start[fetch_slot];
+      first_touched <= slot_touched[fetch_slot];
+      first_min     <= slot_min[fetch_slot];
+    end
+
+    if (loop_state == LoopMergeSecond) begin
+      second_line    <= slot_open_line[fetch_slot];
+      second_start   <= slot_open_start[fetch_slot];
+      second_touched <= slot_touched[fetch_slot];
+      second_min     <= slot_min[fetch_slot];
+    end
+
+    if (loop_state == LoopMergeOrder) begin
+      merge_survivor <= first_older ? merge_first : merge_second;
+      merge_absorbed <= first_older ? merge_second : merge_first;
+      merge_touched  <= first_touched || second_touched;
+      if (first_touched && (!second_touched || first_min < second_min)) begin
+        merge_min <= first_min;
+      end else begin
+        merge_min <= second_min;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Previous-line fetch
+  // ===========================================================================
+
+  assign fetch_scan = loop_state == LoopScan;
+  assign fetch_more = fetch_scan ? $signed({1'b0, fetch_ptr}) <= $signed(back_ptr)
+                                 : fetch_ptr < prev_count;
+
+  always_comb begin
+    fetch_kill    = 1'b0;
+    fetch_restart = consumed;
+    if (loop_state == LoopResolveStart && current.has_run && close_spec != '0) begin
+      fetch_kill = 1'b1;
+    end
+    if (scan_done) begin
+      fetch_kill = 1'b1;
+    end
+    if (line_end_commit) begin
+      fetch_kill    = 1'b1;
+      fetch_restart = 9'd0;
+    end
+  end
+
+  assign p0_consume  = (run_cycle && advance) || (fetch_scan && p0_valid);
+  assign p0_load     = fetch_count != 3'd0 && (!p0_valid || p0_consume) && !merge_commit && !fetch_kill;
+  assign fetch_pop   = p0_load;
+  assign fetch_issue = !fetch_kill && fetch_more && (fetch_pending < 3'(FetchDepth) || fetch_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ptr     <= 9'd0;
+      fetch_pending <= 3'd0;
+      fetch_stage   <= 3'd0;
+      fetch_count   <= 3'd0;
+      p0_valid      <= 1'b0;
+      consumed      <= 9'd0;
+      line_p1_en    <= 1'b0;
+    end else begin
+      line_p1_en <= fetch_issue;
+      if (fetch_kill) begin
+        fetch_ptr     <= fetch_restart;
+        fetch_pending <= 3'd0;
+        fetch_stage   <= 3'd0;
+        fetch_count   <= 3'd0;
+        p0_valid      <= 1'b0;
+      end else begin
+        fetch_ptr     <= fetch_ptr + {8'd0, fetch_issue};
+        fetch_pending <= fetch_pending + {2'd0, fetch_issue} - {2'd0, fetch_pop};
+        fetch_stage   <= {fetch_stage[1:0], fetch_issue};
+        fetch_count   <= fetch_count + {2'd0, fetch_stage[2]} - {2'd0, fetch_pop};
+        if (p0_load) begin
+          p0_valid <= 1'b1;
+        end else if (p0_consume) begin
+          p0_valid <= 1'b0;
+        end
+      end
+
+      if (line_end_commit) begin
+        consumed <= 9'd0;
+      end else if (run_cycle && advance) begin
+        consumed <= consumed + 9'd1;
+      end
+    end
+  end
+
+  // Read data is captured straight from the macro in every cycle.
+  always_ff @(posedge clk) begin
+    fetch_capture <= line_p1_rdata[30:0];
+    back_capture  <= line_p0_rdata[30:0];
+  end
+
+  always_ff @(posedge clk) begin
+    line_p1_addr <= {prev_half, fetch_ptr[7:0]};
+
+    for (int i = 0; i < FetchDepth; i++) begin
+      if (fetch_pop && i < FetchDepth - 1) begin
+        fetch_queue[i] <= fetch_queue[i + 1];
+      end
+      if (fetch_stage[2] && 3'(i) == fetch_count - {2'd0, fetch_pop}) begin
+        fetch_queue[i] <= fetch_capture;
+      end
+    end
+
+    if (p0_load) begin
+      p0_start <= fetch_queue[0].start_col;
+      p0_end   <= fetch_queue[0].end_col;
+      p0_slot  <= table_previous[fetch_queue[0].label];
+    end else if (merge_commit && p0_slot == merge_absorbed) begin
+      p0_slot <= merge_survivor;
+    end
+  end
+
+  // ===========================================================================
+  // Back scan
+  // ===========================================================================
+
+  assign back_issue = fetch_scan && $signed({1'b0, fetch_ptr}) <= $signed(back_ptr);
+  assign scan_done  = fetch_scan && !back_issue && fetch_stage == 3'd0 && fetch_count == 3'd0
+                      && !p0_valid && back_stage == 3'd0 && !back_lookup_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_stage        <= 3'd0;
+      back_lookup_valid <= 1'b0;
+    end else begin
+      back_stage        <= {back_stage[1:0], back_issue};
+      back_lookup_valid <= back_stage[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_state == LoopResolveStart) begin
+      back_ptr     <= {1'b0, prev_count} - 10'd1;
+      scan_touched <= '0;
+    end else begin
+      if (back_issue) begin
+        back_ptr <= back_ptr - 10'd1;
+      end
+      for (int s = 0; s < 64; s++) begin
+        if ((fetch_scan && touch && p0_slot == 6'(s)) || (back_lookup_valid && back_touch && back_slot == 6'(s))) begin
+          scan_touched[s] <= 1'b1;
+        end
+      end
+    end
+
+    back_slot  <= table_previous[back_capture[30:24]];
+    back_touch <= {1'b0, back_capture[11:0]} <= current_high
+                  && $signed({1'b0, back_capture[23:12]}) >= $signed(current_low);
+  end
+
+  // ===========================================================================
+  // Line memory port 0
+  // ===========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_p0_en <= 1'b0;
+      line_p0_we <= 1'b0;
+    end else begin
+      line_p0_en <= r1_valid || back_issue;
+      line_p0_we <= r1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r1_valid) begin
+      line_p0_addr  <= {r1_line[0], write_index[7:0]};
+      line_p0_wdata <= {1'b0, r1_label, r1_end, r1_start};
+    end else begin
+      line_p0_addr  <= {prev_half, back_ptr[7:0]};
+      line_p0_wdata <= '0;
+    end
+  end
+
+  // ===========================================================================
+  // Overlap sum
+  // ===========================================================================
+
+  assign overlap_low   = p0_start > current.start_col ? p0_start : current.start_col;
+  assign overlap_high  = p0_end < current.end_col ? p0_end : current.end_col;
+  assign overlap_total = overlap_sum + (overlap_valid ? overlap_value : 13'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overlap_valid <= 1'b0;
+      overlap_sum   <= 13'd0;
+    end else begin
+      overlap_valid <= run_cycle && touch;
+      overlap_sum   <= r1_valid ? 13'd0 : overlap_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overlap_value <= {1'b0, overlap_high} - {1'b0, overlap_low} + 13'd1;
+  end
+
+  // ===========================================================================
+  // Retire stages
+  // ===========================================================================
+
+  assign r1_label_alloc = !slot_label_valid[r1_slot];
+  assign r1_label       = r1_label_alloc ? label_count : slot_label[r1_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r1_valid    <= 1'b0;
+      r2_valid    <= 1'b0;
+      label_count <= 7'd0;
+      write_index <= 9'd0;
+      prev_count  <= 9'd0;
+      prev_half   <= 1'b1;
+    end else begin
+      r1_valid <= retire;
+      r2_valid <= r1_valid;
+
+      if (line_end_commit) begin
+        label_count <= 7'd0;
+        write_index <= 9'd0;
+        prev_count  <= write_index;
+        prev_half   <= current.line[0];
+      end else if (r1_valid) begin
+        label_count <= label_count + {6'd0, r1_label_alloc};
+        write_index <= write_index + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      r1_new   <= allocate;
+      r1_slot  <= retire_slot;
+      r1_start <= current.start_col;
+      r1_end   <= current.end_col;
+      r1_line  <= current.line;
+      r1_width <= current_width;
+    end
+
+    if (r1_valid) begin
+      r2_new       <= r1_new;
+      r2_slot      <= r1_slot;
+      r2_start     <= r1_start;
+      r2_end       <= r1_end;
+      r2_line      <= r1_line;
+      r2_label     <= r1_label;
+      r2_perimeter <= {r1_width - overlap_total, 1'b0};
+    end
+  end
+
+  // ===========================================================================
+  // Label tables
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 128; i++) begin
+      if (line_end_commit) begin
+        table_previous[i] <= table_current[i];
+      end else if (merge_commit && table_previous[i] == merge_absorbed) begin
+        table_previous[i] <= merge_survivor;
+      end
+
+      if (r2_valid && r2_label == 7'(i)) begin
+        table_current[i] <= r2_slot;
+      end else if (merge_commit && table_current[i] == merge_absorbed) begin
+        table_current[i] <= merge_survivor;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Slot state
+  // ===========================================================================
+
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      slot_lane_busy[s] = slot_lane_holds[s] != 3'd0;
+    end
+  end
+
+  assign slot_free = ~slot_open & ~slot_merge_hold & ~slot_lane_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_slot <= 6'd0;
+      free_any  <= 1'b0;
+    end else begin
+      free_any  <= |slot_free;
+      free_slot <= 6'd0;
+      for (int s = 63; s >= 0; s--) begin
+        if (slot_free[s]) begin
+          free_slot <= 6'(s);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_open        <= '0;
+      slot_touched     <= '0;
+      slot_merge_hold  <= '0;
+      slot_label_valid <= '0;
+      for (int s = 0; s < 64; s++) begin
+        slot_lane_holds[s] <= 3'd0;
+      end
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        // open
+        if (allocate && free_slot == 6'(s)) begin
+          slot_open[s] <= 1'b1;
+        end else if (merge_commit && merge_absorbed == 6'(s)) begin
+          slot_open[s] <= 1'b0;
+        end else if (line_end_commit && (close_certain[s] || resolve_closed[s])) begin
+          slot_open[s] <= 1'b0;
+        end
+
+        // touched and label
+        if (line_end_commit) begin
+          slot_touched[s]     <= 1'b0;
+          slot_label_valid[s] <= 1'b0;
+        end else if (r1_valid && r1_slot == 6'(s)) begin
+          slot_touched[s]     <= 1'b1;
+          slot_label_valid[s] <= 1'b1;
+        end else if (merge_commit && merge_absorbed == 6'(s)) begin
+          slot_touched[s]     <= 1'b0;
+          slot_label_valid[s] <= 1'b0;
+        end else if (merge_commit && merge_survivor == 6'(s)) begin
+          slot_touched[s] <= merge_touched;
+        end
+
+        // holds
+        if (merge_commit && merge_absorbed == 6'(s)) begin
+          slot_merge_hold[s] <= 1'b1;
+        end else if (merge_release && merge_release_slot == 6'(s)) begin
+          slot_merge_hold[s] <= 1'b0;
+        end
+
+        slot_lane_holds[s] <= slot_lane_holds[s]
+                              + {2'd0, close_fire && (close_certain_next[s] || close_spec_next[s])}
+                              - {2'd0, lane_release && lane_release_slot == 6'(s)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 64; s++) begin
+      if (r1_valid && r1_slot == 6'(s)) begin
+        if (r1_new || !slot_touched[s]) begin
+          slot_min[s] <= r1_start;
+        end
+        slot_max[s] <= r1_end;
+        if (r1_label_alloc) begin
+          slot_label[s] <= label_count;
+        end
+        if (r1_new) begin
+          slot_open_line[s]  <= r1_line;
+          slot_open_start[s] <= r1_start;
+        end
+      end else if (merge_commit && merge_survivor == 6'(s)) begin
+        slot_min[s] <= merge_min;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Closure
+  // ===========================================================================
+
+  // The end word may close only after the boundary unit has finished the
+  // previous line, so it waits for line_done and for the previous end-of-line
+  // event to have left, with one cycle of margin after it left.
+  assign close_fire = loop_state == LoopClose && !r1_valid && line_done
+                      && !eol_event_pending && !eol_event_taken;
+
+  assign close_candidates = slot_open & ~slot_touched;
+
+  // An untouched slot still holds the extent of its runs in the line above.
+  always_comb begin
+    for (int s = 0; s < 64; s++) begin
+      close_reach[s] = {1'b0, slot_min[s]} <= current_high
+                       && $signed({1'b0, slot_max[s]}) >= $signed(current_low);
+    end
+  end
+
+  assign close_certain_next = current.has_run ? close_candidates & ~close_reach : close_candidates;
+  assign close_spec_next    = current.has_run ? close_candidates & close_reach : '0;
+
+  assign resolve_fire = (loop_state == LoopResolveStart && (!current.has_run || close_spec == '0))
+                        || scan_done;
+  assign resolve_closed_next = scan_done ? close_spec & ~scan_touched : '0;
+
+  assign line_end_commit = loop_state == LoopLineEnd && !r1_valid && !r2_valid && event_space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid    <= 1'b0;
+      close_certain  <= '0;
+      close_spec     <= '0;
+      close_flush    <= 1'b0;
+      resolve_valid  <= 1'b0;
+      resolve_closed <= '0;
+    end else begin
+      close_valid   <= close_fire;
+      resolve_valid <= resolve_fire;
+      if (close_fire) begin
+        close_certain  <= close_certain_next;
+        close_spec     <= close_spec_next;
+        close_flush    <= current.flush;
+        resolve_closed <= '0;
+      end
+      if (resolve_fire) begin
+        resolve_closed <= resolve_closed_next;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Events
+  // ===========================================================================
+
+  assign event_pop     = event_valid && event_ready;
+  assign event_reserve = retire || merge_start || line_end_commit;
+
+  always_comb begin
+    event_push      = 1'b0;
+    event_push_data = '0;
+    event_push_data.line = current.line;
+    if (merge_commit) begin
+      event_push               = 1'b1;
+      event_push_data.kind     = KindMerge;
+      event_push_data.slot     = merge_survivor;
+      event_push_data.absorbed = merge_absorbed;
+    end else if (r2_valid) begin
+      event_push                = 1'b1;
+      event_push_data.kind      = KindRun;
+      event_push_data.slot      = r2_slot;
+      event_push_data.opens     = r2_new;
+      event_push_data.start_col = r2_start;
+      event_push_data.end_col   = r2_end;
+      event_push_data.perimeter = r2_perimeter;
+      event_push_data.line      = r2_line;
+    end else if (line_end_commit) begin
+      event_push            = 1'b1;
+      event_push_data.kind  = KindLineEnd;
+      event_push_data.flush = current.flush;
+    end
+  end
+
+  always_comb begin
+    eol_event_pending = 1'b0;
+    for (int i = 0; i < EventDepth; i++) begin
+      if (3'(i) < event_count && event_queue[i].kind == KindLineEnd) begin
+        eol_event_pending = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count     <= 3'd0;
+      event_used      <= 3'd0;
+      eol_event_taken <= 1'b0;
+    end else begin
+      event_count     <= event_count + {2'd0, event_push} - {2'd0, event_pop};
+      event_used      <= event_used + {2'd0, event_reserve} - {2'd0, event_pop};
+      eol_event_taken <= event_pop && event_queue[0].kind == KindLineEnd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < EventDepth; i++) begin
+      if (event_pop && i < EventDepth - 1) begin
+        event_queue[i] <= event_queue[i + 1];
+      end
+      if (event_push && 3'(i) == event_count - {2'd0, event_pop}) begin
+        event_queue[i] <= event_push_data;
+      end
+    end
+  end
+
+  assign event_valid     = event_count != 3'd0;
+  assign event_kind      = event_queue[0].kind;
+  assign event_slot      = event_queue[0].slot;
+  assign event_absorbed  = event_queue[0].absorbed;
+  assign event_open      = event_queue[0].opens;
+  assign event_start     = event_queue[0].start_col;
+  assign event_end       = event_queue[0].end_col;
+  assign event_perimeter = event_queue[0].perimeter;
+  assign event_line      = event_queue[0].line;
+  assign event_flush     = event_queue[0].flush;
+
+endmodule
