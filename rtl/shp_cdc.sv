@@ -40,14 +40,14 @@ module shp_cdc (
   logic clk_handshake_rst_n;
   logic pclk_handshake_rst_n;
 
-  shp_reset_sync u_apb_reset_in_clk (
+  shp_reset_sync u_apb_reset_clk_sync (
     .clk       (clk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_reset_in_clk_n)
   );
 
-  shp_reset_sync u_core_reset_in_pclk (
+  shp_reset_sync u_core_reset_pclk_sync (
     .clk       (pclk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
