@@ -490,7 +490,7 @@ def check_scan(design, masters, settings):
             fault("chain %d mixes clocks %s" % (chain, " ".join(sorted(str(c) for c in clocks))))
         if re.search(settings["sync_first_stage"], flops[-1]):
             fault("chain %d ends on the synchronizer first stage %s" % (chain, flops[-1]))
-        print("CHAIN %2d  %6d flip-flops  clock %s" % (chain, len(flops), " ".join(sorted(str(c) for c in clocks))))
+        print("CHAIN %2d  %6d flip-flops  clock %-5s ends on %s" % (chain, len(flops), " ".join(sorted(str(c) for c in clocks)), flops[-1]))
     if complete != settings["scan_chains"]:
         fault("%d complete scan chains, not %d" % (complete, settings["scan_chains"]))
     outside = scan - chained
