@@ -14,6 +14,7 @@ module shp_tb;
   localparam int EXPECT_DEPTH    = 65536;
   localparam int GROUP_LIMIT     = 65536;
   localparam int WATCHDOG_CYCLES = 400000;
+  localparam int RUN_STALL_LIMIT = 200000;
   localparam int APB_WAIT_LIMIT  = 1000;
   localparam int APB_RESET_WAITS = 5;
   localparam int READY_LOW_EDGES = 3;
@@ -314,7 +315,11 @@ module shp_tb;
     // Watchdog from the stimulus' own waits
     budget = longint'(WATCHDOG_CYCLES);
     for (int i = 0; i < stim_count; i++) begin
-      budget = budget + 64 + 4 * longint'(stim[i][55:32]);
+      if (stim[i][63:56] == OP_WAIT_CONFIG || stim[i][63:56] == OP_APB_RESET || stim[i][63:56] == OP_BOTH_RESET) begin
+        budget = budget + 16 + longint'(real'(stim[i][55:32]) * pclk_period_ns / clk_period_ns + 1.0);
+      end else begin
+        budget = budget + 16 + longint'(stim[i][55:32]);
+      end
     end
     if (budget > 64'd2000000000) budget = 2000000000;
     watchdog_limit = int'(budget);
@@ -589,6 +594,7 @@ module shp_tb;
 
   task automatic run_word(input int gap, input logic [31:0] word);
     logic [63:0] next;
+    int          stall;
 
     to_clk_fall();
     if (gap > 0) begin
@@ -597,7 +603,13 @@ module shp_tb;
     end
     run_valid = 1'b1;
     run_data = word;
-    do clk_rise(); while (run_ready !== 1'b1);
+    stall = 0;
+    forever begin
+      clk_rise();
+      if (run_ready === 1'b1) break;
+      stall = stall + 1;
+      if (stall >= RUN_STALL_LIMIT) fail($sformatf("run_ready stayed low for %0d cycles", stall));
+    end
     word_accepted(word);
 
     // Valid stays high only into a following word without gap
@@ -769,6 +781,8 @@ module shp_tb;
     row_max = 0;
     row_seen = 1'b0;
 
+    // Case files while the first reset is held, once both clocks run
+    pclk_fall();
     load_cases();
 
     // Release after the first reset
