@@ -39,8 +39,16 @@ module shp #(
   // Resets
   // ===========================================================================
 
+  // Every clock gate also opens while its domain is in reset, so that the
+  // registers behind it see their reset on a clock edge in simulators that
+  // start every signal at zero and never see the reset fall
   logic core_rst_n;
   logic apb_rst_n;
+  logic core_in_reset;
+  logic apb_in_reset;
+
+  assign core_in_reset = !core_rst_n;
+  assign apb_in_reset  = !apb_rst_n;
 
   shp_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -266,7 +274,7 @@ module shp #(
 
   shp_clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (merge_clock_enable),
+    .enable      (merge_clock_enable || core_in_reset),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
@@ -288,7 +296,7 @@ module shp #(
   for (genvar side = 0; side < 2; side++) begin : g_hull
     shp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (hull_clock_enable[side]),
+      .enable      (hull_clock_enable[side] || core_in_reset),
       .test_enable (scan_en),
       .gated_clk   (hull_clk[side])
     );
@@ -410,7 +418,7 @@ module shp #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     shp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (lane_clock_enable[lane]),
+      .enable      (lane_clock_enable[lane] || core_in_reset),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[lane])
     );
@@ -597,7 +605,7 @@ module shp #(
 
   shp_clock_gate u_register_gate (
     .clk         (pclk),
-    .enable      (register_clock_enable),
+    .enable      (register_clock_enable || apb_in_reset),
     .test_enable (scan_en),
     .gated_clk   (register_clk)
   );
