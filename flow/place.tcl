@@ -32,6 +32,43 @@ global_placement -density $place_density
 source flow/stitch.tcl
 
 # ---------------------------------------------------------------------------
+# Slack by path group
+# ---------------------------------------------------------------------------
+
+proc group_slack {group delay scene} {
+    set worst ""
+    set total 0.0
+    set count 0
+    foreach end [find_timing_paths -path_group $group -path_delay $delay -scenes $scene \
+                     -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {$worst eq ""} {
+            set worst $slack
+        }
+        if {$slack >= 0} {
+            break
+        }
+        set total [expr {$total + $slack}]
+        incr count
+    }
+    if {$worst eq ""} {
+        set worst NaN
+    }
+    return [list $worst $total $count]
+}
+
+proc report_groups {step} {
+    puts [format "PLACE %-8s %-12s %-5s %-6s %10s %12s %8s" step group check corner wns_ns tns_ns failing]
+    foreach group {clk pclk asynchronous} {
+        foreach {delay check scene} {max setup slow min hold fast} {
+            lassign [group_slack $group $delay $scene] worst total count
+            puts [format "PLACE %-8s %-12s %-5s %-6s %10.3f %12.3f %8d" $step $group \
+                $check $scene $worst $total $count]
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ---------------------------------------------------------------------------
 
@@ -42,10 +79,16 @@ estimate_parasitics -placement
 # -case_ports.
 repair_design -case_ports
 detailed_placement
+estimate_parasitics -placement
+report_groups repaired
+
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement
+report_groups placed
 
 write_db  $out_dir/3_place.odb
 write_def $out_dir/3_place.def
@@ -57,34 +100,6 @@ write_verilog -remove_cells [list $tap_cell] $out_dir/3_place.v
 
 set report_dir $out_dir/reports
 file mkdir $report_dir
-
-proc clock_slack {group delay scene} {
-    set worst ""
-    set total 0.0
-    set count 0
-    foreach end [find_timing_paths -path_group $group -path_delay $delay -scenes $scene \
-                     -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
-        set slack [get_property $end slack]
-        if {$worst eq ""} {
-            set worst $slack
-        }
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr count
-        } else {
-            break
-        }
-    }
-    return [list $worst $total $count]
-}
-
-puts [format "PLACE %-6s %-5s %-6s %10s %12s %10s" clock check corner wns_ns tns_ns failing]
-foreach group {clk pclk} {
-    foreach {delay check scene} {max setup slow min hold fast} {
-        lassign [clock_slack $group $delay $scene] worst total count
-        puts [format "PLACE %-6s %-5s %-6s %10.3f %12.3f %10d" $group $check $scene $worst $total $count]
-    }
-}
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
     -fields {slew cap fanout} -format full_clock_expanded > $report_dir/3_place_setup.rpt
