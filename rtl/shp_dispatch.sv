@@ -141,8 +141,8 @@ module shp_dispatch #(
   always_ff @(posedge clk) begin
     if (pick_taken) begin
       pick_slot        <= head_slot;
-      pick_speculative <= speculative[head_slot];
-      pick_flush       <= flushed[head_slot];
+      pick_speculative <= |(speculative & head_lowest);
+      pick_flush       <= |(flushed & head_lowest);
     end else if (resolve_valid & pick_valid & resolve_closed[pick_slot]) begin
       pick_speculative <= 1'b0;
     end

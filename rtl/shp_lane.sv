@@ -64,7 +64,7 @@ module shp_lane #(
   logic       resolved;
   logic [5:0] slot;
   logic       speculative;
-  logic [5:0] first_row;
+  logic [3:0] first_group;
   logic [6:0] height;
   logic       shape_on;
   logic       slot_oversize;
@@ -85,12 +85,12 @@ module shp_lane #(
   wire [7:0] start_last_position = {6'd0, start_first_row[1:0]} + {1'b0, start_height} - 8'd1;
   wire [4:0] start_groups = start_shape ? start_last_position[6:2] + 5'd1 : 5'd0;
 
+  assign free         = ~busy;
   assign clock_enable = begin_object | (busy & ~finished) | confirm | cancel | result_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy         <= 1'b0;
-      free         <= 1'b1;
       finished     <= 1'b0;
       age          <= 8'd0;
       resolved     <= 1'b0;
@@ -98,7 +98,6 @@ module shp_lane #(
       result_valid <= 1'b0;
     end else if (begin_object) begin
       busy         <= 1'b1;
-      free         <= 1'b0;
       finished     <= 1'b0;
       age          <= 8'd1;
       resolved     <= 1'b0;
@@ -115,8 +114,7 @@ module shp_lane #(
         result_drop <= 1'b1;
       if (handover) begin
         busy         <= 1'b0;
-        free         <= 1'b1;
-        result_valid <= 1'b0;
+          result_valid <= 1'b0;
       end else if ((compose | finished) & (~speculative | resolved | confirm | cancel)) begin
         result_valid <= 1'b1;
       end
@@ -128,7 +126,7 @@ module shp_lane #(
       slot            <= start_slot;
       result_sequence <= start_sequence;
       speculative     <= start_speculative;
-      first_row       <= start_first_row;
+      first_group     <= start_first_row[5:2];
       height          <= start_height;
       shape_on        <= start_shape;
       slot_oversize   <= start_oversize;
@@ -160,7 +158,7 @@ module shp_lane #(
   wire       shape_now   = begin_object ? start_shape : shape_on;
   wire       left_half   = begin_object ? start_half_left : half_left;
   wire       right_half  = begin_object ? start_half_right : half_right;
-  wire [3:0] base_group  = begin_object ? start_first_row[5:2] : first_row[5:2];
+  wire [3:0] base_group  = begin_object ? start_first_row[5:2] : first_group;
 
   // Edge groups wait for a free buffer slot, counted from rows already used
   wire group_room = {1'b0, next_group} < {1'b0, groups_used} + 6'(EDGE_SLOTS);
@@ -201,32 +199,32 @@ module shp_lane #(
     end
   end
 
-  // Tags of reads in flight {record, hull, edge, index, group}
-  logic [10:0] read_tag [1:READ_LATENCY];
+  // Tags of reads in flight {record, hull, edge, index, buffer slot}
+  logic [8:0] read_tag [1:READ_LATENCY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= READ_LATENCY; stage++)
-        read_tag[stage] <= 11'd0;
+        read_tag[stage] <= 9'd0;
     end else begin
-      read_tag[1] <= own_slot ? {record_en, hull_en, edge_en, read_count[2:0], edge_count} : 11'd0;
+      read_tag[1] <= own_slot ? {record_en, hull_en, edge_en, read_count[2:0], edge_count[2:0]} : 9'd0;
       for (int stage = 2; stage <= READ_LATENCY; stage++)
         read_tag[stage] <= read_tag[stage - 1];
     end
   end
 
-  wire [10:0] arriving        = read_tag[READ_LATENCY];
-  wire        arriving_record = arriving[10];
-  wire        arriving_hull   = arriving[9];
-  wire        arriving_edge   = arriving[8];
-  wire [2:0]  arriving_index  = arriving[7:5];
-  wire [4:0]  arriving_group  = arriving[4:0];
+  wire [8:0] arriving        = read_tag[READ_LATENCY];
+  wire       arriving_record = arriving[8];
+  wire       arriving_hull   = arriving[7];
+  wire       arriving_edge   = arriving[6];
+  wire [2:0] arriving_index  = arriving[5:3];
+  wire [2:0] arriving_slot   = arriving[2:0];
 
   logic reads_in_flight;
   always_comb begin
     reads_in_flight = 1'b0;
     for (int stage = 1; stage <= READ_LATENCY; stage++)
-      reads_in_flight = reads_in_flight | (|read_tag[stage][10:8]);
+      reads_in_flight = reads_in_flight | (|read_tag[stage][8:6]);
   end
 
   wire reads_presented = (read_count == 4'd8) & (edge_count == group_count);
@@ -262,7 +260,7 @@ module shp_lane #(
       right_vertex[arriving_index] <= read_hull_right[13:0];
     end
     if (arriving_edge)
-      edge_buffer[arriving_group[2:0]] <= read_edge;
+      edge_buffer[arriving_slot] <= read_edge;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
