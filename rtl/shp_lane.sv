@@ -279,7 +279,7 @@ module shp_lane #(
   end
 
   // ===========================================================================
-  // Row walk: segment lookup, defect depth and curvature
+  // Row walk for defect depth and curvature
   // ===========================================================================
 
   logic        rows_ready;
@@ -346,7 +346,7 @@ module shp_lane #(
     end
   end
 
-  // Row stage 1: edges and segment ends
+  // Row edges and segment ends
   logic        row1_valid;
   logic [5:0]  row1_y;
   logic [7:0]  row1_left;
@@ -366,7 +366,7 @@ module shp_lane #(
     row1_right_to   <= advance_right ? right_segment[2] : right_segment[1];
   end
 
-  // Row stage 2: differences from the segment start
+  // Offsets from the segment start
   logic               row2_valid;
   logic signed [8:0]  row2_left_offset;
   logic signed [8:0]  row2_left_run;
@@ -388,7 +388,7 @@ module shp_lane #(
     row2_right_drop   <= row1_y - row1_right_from[13:8];
   end
 
-  // Row stage 3: products
+  // Depth products
   logic               row3_valid;
   logic signed [15:0] row3_left_edge;
   logic signed [15:0] row3_left_chord;
@@ -406,7 +406,7 @@ module shp_lane #(
     row3_right_rise  <= row2_right_rise;
   end
 
-  // Row stage 4: depth numerators
+  // Depth numerators
   logic               row4_valid;
   logic signed [16:0] row4_left_depth;
   logic signed [16:0] row4_right_depth;
@@ -434,7 +434,7 @@ module shp_lane #(
     end
   end
 
-  // Depth quotients, two restoring steps a stage, saturating at 63
+  // Depth quotients saturating at 63
   function automatic logic [12:0] divide_step(input logic [11:0] rest, input logic [5:0] divisor,
                                               input int shift);
     logic [12:0] trial;
@@ -512,7 +512,7 @@ module shp_lane #(
   wire [5:0] row_deepest = left_quotient > right_quotient ? left_quotient : right_quotient;
 
 
-  // Curvature from the second differences of both edges
+  // Curvature bins
   logic              curve_valid;
   logic        [7:0] left_history  [2];
   logic        [7:0] right_history [2];
@@ -577,9 +577,10 @@ module shp_lane #(
   // Rotating calipers over the hull polygon
   // ===========================================================================
 
-  // The polygon is L[0..nL-1] then R[nR-1..0]; vertex slot s holds L[s] below
-  // 8 and R[s-8] from 8. A period of four cycles serves one edge. The edge set
-  // up in period e has its four vertex batches in period e+1.
+  // The polygon runs through L[0..nL-1] and then R[nR-1..0]. Vertex slot s
+  // holds L[s] below 8 and R[s-8] from 8. One edge is served every four
+  // cycles, and the edge set up in period e has its vertex batches in period
+  // e+1.
 
   logic       caliper_run;
   logic [6:0] caliper_step;
@@ -621,7 +622,7 @@ module shp_lane #(
     end
   end
 
-  // Edge set-up
+  // Edge setup
   logic [3:0]        setup_from;
   logic [3:0]        setup_to;
   logic              setup_valid;
@@ -662,7 +663,8 @@ module shp_lane #(
     end
   end
 
-  // Batch stage 1: four vertices, invalid slots replaced by L[0]
+  // Four vertices of the batch
+  // Slots past the chain ends repeat L[0], which leaves every extreme as it is.
   logic              batch1_valid;
   logic              batch1_first;
   logic              batch1_last;
@@ -698,7 +700,7 @@ module shp_lane #(
     end
   end
 
-  // Batch stage 2: coordinate products
+  // Coordinate products
   logic               batch2_first;
   logic               batch2_last;
   logic               batch2_edge;
@@ -725,7 +727,7 @@ module shp_lane #(
     end
   end
 
-  // Batch stage 3: cross and dot terms against the origin
+  // Cross and dot terms
   logic               batch3_first;
   logic               batch3_last;
   logic               batch3_edge;
@@ -746,7 +748,7 @@ module shp_lane #(
     end
   end
 
-  // Batch stage 4: extremes of the batch
+  // Extremes of the batch
   logic               batch4_first;
   logic               batch4_last;
   logic               batch4_edge;
@@ -793,7 +795,7 @@ module shp_lane #(
     batch4_length     <= batch3_length;
   end
 
-  // Batch stage 5: extremes of the edge
+  // Extremes of the edge
   logic               edge5_done;
   logic               edge5_edge;
   logic signed [16:0] edge5_cross_high;
@@ -826,7 +828,7 @@ module shp_lane #(
     edge5_length <= batch4_length;
   end
 
-  // Edge stage 6: C = max |cr| and the caliper span Dmax - Dmin
+  // Edge height and caliper span
   logic        edge6_done;
   logic        edge6_valid;
   logic [14:0] edge6_height;
@@ -846,7 +848,7 @@ module shp_lane #(
     edge6_valid  <= edge5_edge & (edge5_length != 17'd0);
   end
 
-  // Edge stage 7: partial products of C*C and span*C
+  // Partial products of the squares
   logic        edge7_done;
   logic        edge7_valid;
   logic [21:0] edge7_square_high;
@@ -864,7 +866,7 @@ module shp_lane #(
     edge7_valid       <= edge6_valid;
   end
 
-  // Edge stage 8: C*C and span*C
+  // Squares for the dividers
   logic        edge8_done;
   logic        edge8_valid;
   logic [29:0] edge8_square;
@@ -907,7 +909,7 @@ module shp_lane #(
   end
 
   // ===========================================================================
-  // Floors of C*C/q and span*C/q, two dividers each in rotation
+  // Width and rectangle dividers
   // ===========================================================================
 
   // The least floor equals the floor of the least ratio, so each edge is
@@ -942,7 +944,7 @@ module shp_lane #(
 
     wire load = edge8_done & (divider_turn == 1'(unit));
 
-    // two restoring steps a cycle on each quotient
+    // Two restoring steps a cycle
     logic [18:0] width_first;
     logic [16:0] width_middle;
     logic [18:0] width_second;
