@@ -469,6 +469,9 @@ module shp_tb;
   logic [31:0]  ready_pattern_live;
 
   // Core side, sampled before the edge takes effect
+  bit marked_first;
+  bit marked_match;
+
   always @(posedge clk) begin
     if (cycle >= 2) begin
       if (rst_n !== 1'b1) begin
@@ -491,17 +494,20 @@ module shp_tb;
         end
 
         // Closure latency
+        marked_first = 1'b0;
         if (latency_armed && desc_valid && cycle > latency_start) begin
-          if (find_in_group(latency_group, desc_data) < 0) begin
-            fail($sformatf("descriptor %h came first after the marked end word instead of group %0d",
-                           desc_data, group_number[latency_group]));
-          end
+          marked_first = 1'b1;
+          marked_match = find_in_group(latency_group, desc_data) >= 0;
           if (!latency_seen || cycle - latency_start > latency_max) latency_max = cycle - latency_start;
           latency_seen = 1'b1;
           latency_armed = 1'b0;
         end
 
         if (desc_valid && desc_ready) take_descriptor(desc_data);
+        if (marked_first && !marked_match) begin
+          fail($sformatf("descriptor %h came first after the marked end word instead of group %0d",
+                         desc_data, group_number[latency_group]));
+        end
       end
     end
     hold_valid <= rst_n === 1'b1 && desc_valid === 1'b1 && desc_ready === 1'b0;
