@@ -59,7 +59,7 @@ module shp_run_in (
     end
   end
 
-  // The port word lands in a register with no logic ahead of it
+  // Word registers
   always_ff @(posedge clk) begin
     if (pop) begin
       if (spare_valid)
