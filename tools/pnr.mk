@@ -47,7 +47,8 @@ $(PNR_DIR)/2_1_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tc
 $(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/2_1_pdn.odb flow/settings.tcl flow/scan.tcl
 	$(PNR_RUN) -log $(PNR_DIR)/2_2_scan.log flow/scan.tcl > /dev/null
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_2_scan.odb flow/settings.tcl flow/place.tcl flow/stitch.tcl $(PNR_SDC)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_2_scan.odb flow/settings.tcl flow/place.tcl flow/stitch.tcl \
+    $(wildcard $(dir $(PNR_SDC))*.sdc) $(wildcard $(PNR_LIB_DIR)/*.lib)
 	$(PNR_RUN) -log $(PNR_DIR)/3_place.log flow/place.tcl > /dev/null
 	grep '^PLACE' $(PNR_DIR)/3_place.log
 
