@@ -315,11 +315,12 @@ module shp_tb;
     // Watchdog from the stimulus' own waits
     budget = longint'(WATCHDOG_CYCLES);
     for (int i = 0; i < stim_count; i++) begin
-      if (stim[i][63:56] == OP_WAIT_CONFIG || stim[i][63:56] == OP_APB_RESET || stim[i][63:56] == OP_BOTH_RESET) begin
-        budget = budget + 16 + longint'(real'(stim[i][55:32]) * pclk_period_ns / clk_period_ns + 1.0);
-      end else begin
-        budget = budget + 16 + longint'(stim[i][55:32]);
-      end
+      case (stim[i][63:56])
+        OP_WAIT_CONFIG, OP_APB_RESET, OP_BOTH_RESET:
+          budget = budget + 16 + longint'(real'(stim[i][55:32]) * pclk_period_ns / clk_period_ns + 1.0);
+        default:
+          budget = budget + 16 + longint'(stim[i][55:32]);
+      endcase
     end
     if (budget > 64'd2000000000) budget = 2000000000;
     watchdog_limit = int'(budget);
@@ -467,11 +468,10 @@ module shp_tb;
   int           apb_release_pcycle;
   logic [31:0]  ready_pattern;
   logic [31:0]  ready_pattern_live;
+  bit           marked_first;
+  bit           marked_match;
 
   // Core side, sampled before the edge takes effect
-  bit marked_first;
-  bit marked_match;
-
   always @(posedge clk) begin
     if (cycle >= 2) begin
       if (rst_n !== 1'b1) begin
