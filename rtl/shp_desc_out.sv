@@ -59,7 +59,7 @@ module shp_desc_out #(
   // Collection buffer
   // ===========================================================================
 
-  logic [128:0] entry [DEPTH];
+  logic [129:0] entry [DEPTH];
   logic [1:0]   write_index;
   logic [1:0]   read_index;
   logic [128:0] arriving;
@@ -71,13 +71,15 @@ module shp_desc_out #(
         arriving = arriving | {result_drop[lane], result_descriptor[lane * 128 +: 128]};
   end
 
-  wire         push       = |result_ready;
-  wire [128:0] head       = entry[read_index];
-  wire         head_valid = fill != 2'd0;
-  wire         head_drop  = head[128];
-  wire         head_small = (head[57:42] < min_area) | (head[41:35] < min_height);
-  wire         port_free  = ~desc_valid | desc_ready;
-  wire         pop        = head_valid & (head_drop | head_small | port_free);
+  // Thresholds are applied as a result enters the buffer
+  wire         push           = |result_ready;
+  wire         arriving_small = (arriving[57:42] < min_area) | (arriving[41:35] < min_height);
+  wire [129:0] head           = read_index[1] ? entry[2] : read_index[0] ? entry[1] : entry[0];
+  wire         head_valid     = fill != 2'd0;
+  wire         head_small     = head[129];
+  wire         head_drop      = head[128];
+  wire         port_free      = ~desc_valid | desc_ready;
+  wire         pop            = head_valid & (head_drop | head_small | port_free);
 
   function automatic logic [1:0] next_index(input logic [1:0] index);
     return index == 2'(DEPTH - 1) ? 2'd0 : index + 2'd1;
@@ -99,7 +101,7 @@ module shp_desc_out #(
 
   always_ff @(posedge clk) begin
     if (push)
-      entry[write_index] <= arriving;
+      entry[write_index] <= {arriving_small, arriving};
   end
 
   // ===========================================================================

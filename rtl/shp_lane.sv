@@ -708,17 +708,25 @@ module shp_lane #(
   logic signed [12:0] batch2_yy [4];
   logic signed [14:0] batch2_xy [4];
   logic signed [14:0] batch2_yx [4];
-  logic        [16:0] batch2_dxx;
-  logic        [11:0] batch2_dyy;
+  logic        [16:2] batch2_dxx;
+  logic        [11:2] batch2_dyy;
+  logic               batch2_dx_odd;
+  logic               batch2_dy_odd;
   logic        [3:0]  batch2_from;
+
+  // The square of an integer never has bit 1 set, so that bit is not stored
+  wire [16:0] dx_square = 17'(batch1_dx * batch1_dx);
+  wire [11:0] dy_square = 12'(batch1_dy * batch1_dy);
 
   always_ff @(posedge clk) begin
     batch2_first <= batch1_first;
     batch2_last  <= batch1_last;
     batch2_edge  <= batch1_edge;
     batch2_from  <= batch1_from;
-    batch2_dxx   <= 17'(batch1_dx * batch1_dx);
-    batch2_dyy   <= 12'(batch1_dy * batch1_dy);
+    batch2_dxx    <= dx_square[16:2];
+    batch2_dyy    <= dy_square[11:2];
+    batch2_dx_odd <= batch1_dx[0];
+    batch2_dy_odd <= batch1_dy[0];
     for (int tap = 0; tap < 4; tap++) begin
       batch2_xx[tap] <= 17'(batch1_dx * $signed({1'b0, batch1_x[tap]}));
       batch2_yy[tap] <= 13'(batch1_dy * $signed({1'b0, batch1_y[tap]}));
@@ -741,7 +749,7 @@ module shp_lane #(
     batch3_last   <= batch2_last;
     batch3_edge   <= batch2_edge;
     batch3_from   <= batch2_from;
-    batch3_length <= batch2_dxx + 17'(batch2_dyy);
+    batch3_length <= {batch2_dxx + 15'(batch2_dyy), 2'b00} + 17'(batch2_dx_odd) + 17'(batch2_dy_odd);
     for (int tap = 0; tap < 4; tap++) begin
       batch3_cross[tap] <= 17'(batch2_xy[tap]) - 17'(batch2_yx[tap]);
       batch3_dot[tap]   <= 18'(batch2_xx[tap]) + 18'(batch2_yy[tap]);
@@ -852,14 +860,18 @@ module shp_lane #(
   logic        edge7_done;
   logic        edge7_valid;
   logic [21:0] edge7_square_high;
-  logic [22:0] edge7_square_low;
+  logic [22:2] edge7_square_low;
+  logic        edge7_square_odd;
   logic [24:0] edge7_area_high;
   logic [25:0] edge7_area_low;
   logic [16:0] edge7_length;
 
+  wire [22:0] square_low = 23'(edge6_height) * 23'(edge6_height[7:0]);
+
   always_ff @(posedge clk) begin
     edge7_square_high <= 22'(edge6_height) * 22'(edge6_height[14:8]);
-    edge7_square_low  <= 23'(edge6_height) * 23'(edge6_height[7:0]);
+    edge7_square_low  <= square_low[22:2];
+    edge7_square_odd  <= square_low[0];
     edge7_area_high   <= 25'(edge6_span) * 25'(edge6_height[14:8]);
     edge7_area_low    <= 26'(edge6_span) * 26'(edge6_height[7:0]);
     edge7_length      <= edge6_length;
@@ -869,12 +881,14 @@ module shp_lane #(
   // Squares for the dividers
   logic        edge8_done;
   logic        edge8_valid;
-  logic [29:0] edge8_square;
+  logic [29:2] edge8_square;
+  logic        edge8_square_odd;
   logic [32:0] edge8_area;
   logic [16:0] edge8_length;
 
   always_ff @(posedge clk) begin
-    edge8_square <= {edge7_square_high[21:0], 8'd0} + 30'(edge7_square_low);
+    edge8_square     <= {edge7_square_high[21:0], 6'd0} + 28'(edge7_square_low);
+    edge8_square_odd <= edge7_square_odd;
     edge8_area   <= {edge7_area_high[24:0], 8'd0} + 33'(edge7_area_low);
     edge8_length <= edge7_length;
     edge8_valid  <= edge7_valid;
@@ -982,7 +996,7 @@ module shp_lane #(
         divider_keep[unit] <= edge8_valid;
         width_full         <= edge8_square[29:12] >= {1'b0, edge8_length};
         width_rest         <= edge8_square[28:12];
-        width_bits         <= edge8_square[11:0];
+        width_bits         <= {edge8_square[11:2], 1'b0, edge8_square_odd};
         rect_full          <= edge8_area[32:14] >= {2'b0, edge8_length};
         rect_rest          <= edge8_area[30:14];
         rect_bits          <= edge8_area[13:0];
