@@ -2,7 +2,7 @@
 # Makefile : build, check and sign-off targets of shp
 # ===========================================================================
 
-LANES   ?= 6
+LANES   ?= 2
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 CORES   ?= 4

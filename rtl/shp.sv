@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module shp #(
-  parameter int LANES = 6
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
