@@ -51,6 +51,16 @@ modes  = ["func"]
 reason = "Each reset is asserted asynchronously and released through its own shp_reset_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.config_request", "u_cdc.config_ready", "u_cdc.config_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge"]
+reason = "Four-phase handshake signals, each into a two-flop shp_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_snapshot", "u_cdc.status_snapshot"]
+reason = "Each snapshot is held while its request is high and is loaded only under the synchronized request"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
