@@ -63,16 +63,16 @@ puts [format "STITCH pclk flip-flops  %7d" [llength $pclk_flops]]
 # Chain order
 # ---------------------------------------------------------------------------
 
-# Bands of scan_band height, taken from south to north, alternating west and
-# east, so a chain runs as a meander through its strip.
-proc meander {flops} {
+# Bands of scan_band height, alternating west and east, so a chain runs as a
+# meander; direction 1 takes the bands from south to north, -1 the reverse.
+proc meander {flops direction} {
     global scan_band
     set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
     set band [expr {$scan_band * $dbu}]
     set keyed {}
     foreach flop $flops {
         lassign $flop inst x y
-        set row [expr {int($y / $band)}]
+        set row [expr {$direction * int($y / $band)}]
         set key [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $key $inst]
     }
@@ -83,6 +83,15 @@ proc meander {flops} {
     return $ordered
 }
 
+# A chain climbs the west half of its strip and comes back down the east
+# half, so both its ends lie near the scan pins on the south edge.
+proc u_turn {flops} {
+    set sorted [lsort -integer -index 1 $flops]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [meander [lrange $sorted 0 [expr {$half - 1}]] 1] \
+                   [meander [lrange $sorted $half end] -1]]
+}
+
 # The clk flip-flops are cut into strips of equal count from west to east,
 # one strip a chain.
 set clk_chains [expr {$scan_chains - 1}]
@@ -91,9 +100,9 @@ set per_chain [expr {int(ceil([llength $sorted] / double($clk_chains)))}]
 set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set strip [lrange $sorted [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    lappend chains [meander $strip]
+    lappend chains [u_turn $strip]
 }
-lappend chains [meander $pclk_flops]
+lappend chains [u_turn $pclk_flops]
 
 # No chain may end on a synchronizer's first stage: the last other flop is
 # moved to the end instead.
@@ -203,6 +212,17 @@ foreach flops $chains {
         remove_dead $tied
     }
 
-    puts [format "STITCH chain %2d  %6d flip-flops  ends on %s" $chain [llength $flops] [[lindex $flops end] getName]]
+    set length 0
+    set previous_inst ""
+    foreach inst $flops {
+        if {$previous_inst ne ""} {
+            lassign [$inst getLocation] x1 y1
+            lassign [$previous_inst getLocation] x0 y0
+            incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set previous_inst $inst
+    }
+    puts [format "STITCH chain %2d  %6d flip-flops  %8.0f um  ends on %s" $chain [llength $flops] \
+        [expr {$length / double([$block getDbUnitsPerMicron])}] [[lindex $flops end] getName]]
     incr chain
 }
