@@ -100,8 +100,8 @@ proc snap {value grid} {
     return [expr {$grid * round($value / $grid)}]
 }
 
-# Move a macro edge so that its top lands in the routing window above a
-# multiple of the SRAM step; direction 1 moves up, -1 moves down.
+# Moves a macro so that its top lands in the routing window above a multiple
+# of the SRAM step. Direction 1 moves it up and -1 down.
 proc sram_bottom {bottom height direction} {
     global sram_step sram_top_low sram_top_high mfg_grid
     set target [expr {($sram_top_low + $sram_top_high) / 2.0}]
@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 # Soft blockages keep logic out of the edge channels and the gaps between
-# banks, which carry the port 0 wires; repair buffers may still go there.
+# banks, which carry the port 0 wires. Repair buffers may still go there.
 proc soft_blockage {x0 y0 x1 y1} {
     global block dbu core_x0 core_y0 core_x1 core_y1
     set x0 [expr {max($x0, $core_x0)}]
@@ -204,9 +204,9 @@ proc soft_blockage {x0 y0 x1 y1} {
     $blockage setSoft
 }
 
-set row_end [expr {$row_x + $row_length}]
-set north_top    [expr {$north_y + $bank_height}]
-set south_top    [expr {$south_y + $bank_height}]
+set row_end   [expr {$row_x + $row_length}]
+set north_top [expr {$north_y + $bank_height}]
+set south_top [expr {$south_y + $bank_height}]
 soft_blockage [expr {$row_x - $mouth_depth}] $north_top [expr {$row_end + $mouth_depth}] $core_y1
 soft_blockage [expr {$row_x - $mouth_depth}] $core_y0 [expr {$row_end + $mouth_depth}] $south_y
 
@@ -242,7 +242,6 @@ set south_pins [concat test_mode scan_en [bus scan_in 0 15] [bus scan_out 0 15]]
 
 proc place_edge {pins edge start pitch layer} {
     global die_width die_height
-    set positions {}
     set offset $start
     foreach pin $pins {
         switch $edge {

@@ -13,108 +13,107 @@ proc setting {name default} {
 # Inputs and outputs
 # ---------------------------------------------------------------------------
 
-set design        shp
-set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
-set sram_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set netlist       [setting PNR_NETLIST build/synth/shp.v]
-set sdc_func      [setting PNR_SDC constraints/func.sdc]
-set lib_dir       [setting PNR_LIB_DIR build/lib]
-set out_dir       [setting PNR_OUT build/pnr]
+set design                 shp
+set platform_dir           $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set netlist                [setting PNR_NETLIST build/synth/shp.v]
+set sdc_func               [setting PNR_SDC constraints/func.sdc]
+set lib_dir                [setting PNR_LIB_DIR build/lib]
+set out_dir                [setting PNR_OUT build/pnr]
 
-set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set sram_lefs     [lsort [glob $sram_dir/lef/sky130_sram_*kbyte_1rw1r_*.lef]]
+set tech_lef               $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef               $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lefs              [lsort [glob $sram_dir/lef/sky130_sram_*kbyte_1rw1r_*.lef]]
 
-set slow_lib      $lib_dir/sky130_fd_sc_hd__ss_100C_1v60_aged.lib
-set fast_lib      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-set sram_libs     [lsort [glob -nocomplain $lib_dir/sky130_sram_*.lib]]
+set slow_lib               $lib_dir/sky130_fd_sc_hd__ss_100C_1v60_aged.lib
+set fast_lib               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_libs              [lsort [glob -nocomplain $lib_dir/sky130_sram_*.lib]]
 
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 
-set utilization   0.56
-set utilization_tolerance 0.04
-set aspect        2.0
-set site          unithd
-set row_height    2.72
-set site_width    0.46
-set die_margin_x  20.24
-set die_margin_y  21.76
-set mfg_grid      0.005
+set utilization            0.56
+set utilization_tolerance  0.04
+set aspect                 2.0
+set site                   unithd
+set row_height             2.72
+set site_width             0.46
+set die_margin_x           20.24
+set die_margin_y           21.76
+set mfg_grid               0.005
 
 # Macro rows
-set macro_spacing 60.0
-set row_start_x   760.0
-set edge_channel  40.0
-set min_row_width 14.0
+set macro_spacing          60.0
+set row_start_x            760.0
+set edge_channel           40.0
+set min_row_width          14.0
 
 # SRAM rows routed better with the top edge 0.8 to 1.5 um above a multiple
 # of 6.9 um, so every macro is nudged into that window.
-set sram_step     6.9
-set sram_top_low  0.8
-set sram_top_high 1.5
+set sram_step              6.9
+set sram_top_low           0.8
+set sram_top_high          1.5
 
 # West zone: line memory above, record memory below, run pins between
-set west_gap      100.0
+set west_gap               100.0
 
 # Soft blockages reach this far past each channel mouth
-set mouth_depth   20.0
+set mouth_depth            20.0
 
 # Macro names by master and by instance, hull and edge index from the name
-set master_line   sky130_sram_2kbyte_1rw1r_32x512_8
-set master_record sky130_sram_1kbyte_1rw1r_32x256_8
-set master_bank   sky130_sram_1kbyte_1rw1r_8x1024_8
-set hull_pattern  {hull[^0-9]*([0-9]+)}
-set edge_pattern  {edge[^0-9]*([0-9]+)}
+set master_line            sky130_sram_2kbyte_1rw1r_32x512_8
+set master_record          sky130_sram_1kbyte_1rw1r_32x256_8
+set master_bank            sky130_sram_1kbyte_1rw1r_8x1024_8
+set hull_pattern           {hull[^0-9]*([0-9]+)}
+set edge_pattern           {edge[^0-9]*([0-9]+)}
 
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
-set pin_layer_h   met3
-set pin_layer_v   met2
-set pin_pitch_h   2.72
-set pin_pitch_v   1.84
-set apb_pin_start 120.0
-set scan_pin_start 120.0
+set pin_layer_h            met3
+set pin_layer_v            met2
+set pin_pitch_h            2.72
+set pin_pitch_v            1.84
+set apb_pin_start          120.0
+set scan_pin_start         120.0
 
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
 
-set rail_width    0.48
-set met4_width    1.6
-set met4_pitch    54.28
-set met4_offset   13.57
-set met5_width    3.2
-set met5_pitch    90.0
-set met5_offset   22.5
-set macro_halo    2.0
-set supply_pin_length 6.0
+set rail_width             0.48
+set met4_width             1.6
+set met4_pitch             54.28
+set met4_offset            13.57
+set met5_width             3.2
+set met5_pitch             90.0
+set met5_offset            22.5
+set macro_halo             2.0
+set supply_pin_length      6.0
 
 # ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
 
-set signal_layers met1-met4
-set clock_layers  met3-met4
+set signal_layers          met1-met4
+set clock_layers           met3-met4
 
 # ---------------------------------------------------------------------------
 # Taps and scan
 # ---------------------------------------------------------------------------
 
-set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
-set tap_distance  14
-set scan_chains   16
-set scan_pclk_chain 15
-set sync_first_stage {_sync\.stage1($|[^0-9A-Za-z_])}
-set scan_band     30.0
-set scan_enable_fanout 32
+set tap_cell               sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance           14
+set scan_chains            16
+set sync_first_stage       {_sync\.stage1($|[^0-9A-Za-z_])}
+set scan_band              30.0
+set scan_enable_fanout     32
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density 0.60
-set dont_use      {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set place_density          0.60
+set dont_use               {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}

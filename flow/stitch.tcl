@@ -64,7 +64,7 @@ puts [format "STITCH pclk flip-flops  %7d" [llength $pclk_flops]]
 # ---------------------------------------------------------------------------
 
 # Bands of scan_band height, alternating west and east, so a chain runs as a
-# meander; direction 1 takes the bands from south to north, -1 the reverse.
+# meander. Direction 1 takes the bands from south to north, -1 the reverse.
 proc meander {flops direction} {
     global scan_band
     set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
