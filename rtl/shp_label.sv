@@ -129,13 +129,13 @@ module shp_label (
   logic [63:0] slot_open;
   logic [63:0] slot_touched;
   logic [63:0] slot_merge_hold;
-  logic [63:0] slot_label_valid;
+  logic [63:0] slot_labelled;
+  logic [63:0] slot_generation;
   logic [63:0] slot_lane_busy;
   logic [63:0] slot_free;
   logic [2:0]  slot_lane_holds [64];
-  logic [6:0]  slot_label      [64];
   logic [15:0] slot_open_line  [64];
-  logic [11:0] slot_open_start [64];
+  logic [5:0]  slot_open_order [64];
   logic [11:0] slot_min        [64];
   logic [11:0] slot_max        [64];
   logic [5:0]  free_slot;
@@ -145,7 +145,7 @@ module shp_label (
   // label tables
   logic [5:0]  table_current  [128];
   logic [5:0]  table_previous [128];
-  logic [6:0]  label_count;
+  logic [5:0]  open_order;
 
   // line memory bookkeeping
   logic [8:0]  write_index;
@@ -211,11 +211,11 @@ module shp_label (
   logic [5:0]  merge_first;
   logic [5:0]  merge_second;
   logic [15:0] first_line;
-  logic [11:0] first_start;
+  logic [5:0]  first_order;
   logic        first_touched;
   logic [11:0] first_min;
   logic [15:0] second_line;
-  logic [11:0] second_start;
+  logic [5:0]  second_order;
   logic        second_touched;
   logic [11:0] second_min;
   logic [5:0]  merge_survivor;
@@ -244,7 +244,6 @@ module shp_label (
   logic [15:0] r1_line;
   logic [12:0] r1_width;
   logic [6:0]  r1_label;
-  logic        r1_label_alloc;
   logic        r2_valid;
   logic        r2_new;
   logic [5:0]  r2_slot;
@@ -471,7 +470,7 @@ module shp_label (
   assign fetch_slot      = loop_state == LoopMergeFirst ? merge_first : merge_second;
   assign line_difference = first_line - second_line;
   assign first_older     = line_difference[15]
-                           || (line_difference == 16'd0 && first_start < second_start);
+                           || (line_difference == 16'd0 && first_order < second_order);
 
   always_ff @(posedge clk) begin
     if (merge_start) begin
@@ -481,14 +480,14 @@ module shp_label (
 
     if (loop_state == LoopMergeFirst) begin
       first_line    <= slot_open_line[fetch_slot];
-      first_start   <= slot_open_start[fetch_slot];
+      first_order   <= slot_open_order[fetch_slot];
       first_touched <= slot_touched[fetch_slot];
       first_min     <= slot_min[fetch_slot];
     end
 
     if (loop_state == LoopMergeSecond) begin
       second_line    <= slot_open_line[fetch_slot];
-      second_start   <= slot_open_start[fetch_slot];
+      second_order   <= slot_open_order[fetch_slot];
       second_touched <= slot_touched[fetch_slot];
       second_min     <= slot_min[fetch_slot];
     end
@@ -685,14 +684,16 @@ module shp_label (
   // Retire stages
   // ===========================================================================
 
-  assign r1_label_alloc = !slot_label_valid[r1_slot];
-  assign r1_label       = r1_label_alloc ? label_count : slot_label[r1_slot];
+  // A label is the slot with a generation bit. A slot that was absorbed
+  // earlier in the line and opens again takes generation 1, so its new runs
+  // never share a table entry with the redirected ones.
+  assign r1_label = {r1_new ? slot_labelled[r1_slot] : slot_generation[r1_slot], r1_slot};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r1_valid    <= 1'b0;
       r2_valid    <= 1'b0;
-      label_count <= 7'd0;
+      open_order  <= 6'd0;
       write_index <= 9'd0;
       prev_count  <= 9'd0;
       prev_half   <= 1'b1;
@@ -701,12 +702,12 @@ module shp_label (
       r2_valid <= r1_valid;
 
       if (line_end_commit) begin
-        label_count <= 7'd0;
+        open_order  <= 6'd0;
         write_index <= 9'd0;
         prev_count  <= write_index;
         prev_half   <= current.line[0];
       end else if (r1_valid) begin
-        label_count <= label_count + {6'd0, r1_label_alloc};
+        open_order  <= open_order + {5'd0, r1_new};
         write_index <= write_index + 9'd1;
       end
     end
@@ -785,7 +786,8 @@ module shp_label (
       slot_open        <= '0;
       slot_touched     <= '0;
       slot_merge_hold  <= '0;
-      slot_label_valid <= '0;
+      slot_labelled    <= '0;
+      slot_generation  <= '0;
       for (int s = 0; s < 64; s++) begin
         slot_lane_holds[s] <= 3'd0;
       end
@@ -800,18 +802,26 @@ module shp_label (
           slot_open[s] <= 1'b0;
         end
 
-        // touched and label
+        // touched
         if (line_end_commit) begin
-          slot_touched[s]     <= 1'b0;
-          slot_label_valid[s] <= 1'b0;
+          slot_touched[s] <= 1'b0;
         end else if (r1_valid && r1_slot == 6'(s)) begin
-          slot_touched[s]     <= 1'b1;
-          slot_label_valid[s] <= 1'b1;
+          slot_touched[s] <= 1'b1;
         end else if (merge_commit && merge_absorbed == 6'(s)) begin
-          slot_touched[s]     <= 1'b0;
-          slot_label_valid[s] <= 1'b0;
+          slot_touched[s] <= 1'b0;
         end else if (merge_commit && merge_survivor == 6'(s)) begin
           slot_touched[s] <= merge_touched;
+        end
+
+        // label generation
+        if (line_end_commit) begin
+          slot_labelled[s]   <= 1'b0;
+          slot_generation[s] <= 1'b0;
+        end else if (r1_valid && r1_slot == 6'(s)) begin
+          slot_labelled[s] <= 1'b1;
+          if (r1_new) begin
+            slot_generation[s] <= slot_labelled[s];
+          end
         end
 
         // holds
@@ -835,12 +845,9 @@ module shp_label (
           slot_min[s] <= r1_start;
         end
         slot_max[s] <= r1_end;
-        if (r1_label_alloc) begin
-          slot_label[s] <= label_count;
-        end
         if (r1_new) begin
           slot_open_line[s]  <= r1_line;
-          slot_open_start[s] <= r1_start;
+          slot_open_order[s] <= open_order;
         end
       end else if (merge_commit && merge_survivor == 6'(s)) begin
         slot_min[s] <= merge_min;
