@@ -53,6 +53,34 @@ module shp_boundary (
   localparam logic [1:0] OP_MERGE = 2'd1;
   localparam logic [1:0] OP_EOL   = 2'd2;
 
+  // Lowest set bit of a slot vector, found by a tree of 4-way priority steps
+  function automatic logic [6:0] lowest_set(input logic [63:0] bits);
+    logic [15:0] any4;
+    logic [1:0]  index4 [16];
+    logic [3:0]  any16;
+    logic [3:0]  index16 [4];
+    logic [5:0]  index;
+    for (int g = 0; g < 16; g++) begin
+      any4[g]   = bits[4*g +: 4] != 4'd0;
+      index4[g] = bits[4*g] ? 2'd0 : bits[4*g + 1] ? 2'd1 : bits[4*g + 2] ? 2'd2 : 2'd3;
+    end
+    for (int h = 0; h < 4; h++) begin
+      logic [1:0] pick;
+      any16[h] = any4[4*h +: 4] != 4'd0;
+      pick = any4[4*h] ? 2'd0 : any4[4*h + 1] ? 2'd1 : any4[4*h + 2] ? 2'd2 : 2'd3;
+      index16[h] = {pick, index4[{h[1:0], pick}]};
+    end
+    if (any16[0])
+      index = {2'd0, index16[0]};
+    else if (any16[1])
+      index = {2'd1, index16[1]};
+    else if (any16[2])
+      index = {2'd2, index16[2]};
+    else
+      index = {2'd3, index16[3]};
+    return {any16 != 4'd0, index};
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Slot records
   // ---------------------------------------------------------------------------
@@ -204,9 +232,6 @@ module shp_boundary (
       read_slot = in_slot;
   end
 
-  // A write of the same slot in this cycle is forwarded to the read, so
-  // runs of one slot can follow each other in consecutive cycles.
-  logic        forward;
   logic [11:0] read_xmin;
   logic [11:0] read_xmax;
   logic [15:0] read_area;
@@ -219,35 +244,17 @@ module shp_boundary (
   logic        read_over;
   logic        read_touched;
 
-  assign forward = op_done && (op_slot == read_slot);
-
-  always_comb begin
-    if (forward) begin
-      read_xmin    = new_xmin;
-      read_xmax    = new_xmax;
-      read_area    = new_area;
-      read_perim   = new_perim;
-      read_anchor  = new_anchor;
-      read_left    = new_left;
-      read_right   = new_right;
-      read_first   = new_first;
-      read_hgt     = new_hgt;
-      read_over    = new_over;
-      read_touched = new_touched;
-    end else begin
-      read_xmin    = slot_xmin[read_slot];
-      read_xmax    = slot_xmax[read_slot];
-      read_area    = slot_area[read_slot];
-      read_perim   = slot_perim[read_slot];
-      read_anchor  = slot_anchor[read_slot];
-      read_left    = slot_left[read_slot];
-      read_right   = slot_right[read_slot];
-      read_first   = slot_first[read_slot];
-      read_hgt     = slot_hgt[read_slot];
-      read_over    = slot_over[read_slot];
-      read_touched = slot_touched[read_slot];
-    end
-  end
+  assign read_xmin    = slot_xmin[read_slot];
+  assign read_xmax    = slot_xmax[read_slot];
+  assign read_area    = slot_area[read_slot];
+  assign read_perim   = slot_perim[read_slot];
+  assign read_anchor  = slot_anchor[read_slot];
+  assign read_left    = slot_left[read_slot];
+  assign read_right   = slot_right[read_slot];
+  assign read_first   = slot_first[read_slot];
+  assign read_hgt     = slot_hgt[read_slot];
+  assign read_over    = slot_over[read_slot];
+  assign read_touched = slot_touched[read_slot];
 
   // Stage control
   logic        walk_queue_valid;
@@ -258,7 +265,10 @@ module shp_boundary (
                                 (op_kind == OP_MERGE && op_phase == 3'd5) ||
                                 (op_kind == OP_EOL && op_phase == 3'd3));
   assign op_free = !op_valid || op_done;
-  assign in_take = in_valid && in_kind != KIND_EOL && op_free && eol_state == EOL_IDLE;
+  // An event for the slot that is written in this cycle waits one cycle, so
+  // the slot is read back from its registers instead of through a bypass.
+  assign in_take = in_valid && in_kind != KIND_EOL && op_free && eol_state == EOL_IDLE &&
+                   !(op_done && op_slot == in_slot);
   assign load_run = in_take;
 
   // end-of-line slot: row and grow need the hull command register
@@ -853,16 +863,7 @@ module shp_boundary (
 
   assign release_ready = release_wanted & ~release_walk & ~release_hull;
 
-  always_comb begin
-    release_any  = 1'b0;
-    release_slot = 6'd0;
-    for (int s = 63; s >= 0; s--) begin
-      if (release_ready[s]) begin
-        release_any  = 1'b1;
-        release_slot = 6'(s);
-      end
-    end
-  end
+  assign {release_any, release_slot} = lowest_set(release_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -900,15 +901,18 @@ module shp_boundary (
   // The event waits in the input register until every touched slot has its
   // row, grow and record words out and the hull engines are idle again.
 
-  always_comb begin
-    pick_slot = 6'd0;
-    for (int s = 63; s >= 0; s--) begin
-      if (slot_touched[s])
-        pick_slot = 6'(s);
-    end
+  // The choice is registered. A slot stays at least four cycles in the slot
+  // stage, so the choice is always fresh when it is used.
+  logic pick_any;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      {pick_any, pick_slot} <= 7'd0;
+    else
+      {pick_any, pick_slot} <= lowest_set(slot_touched & ~({63'd0, eol_pick} << pick_slot));
   end
 
-  assign eol_pick   = eol_state == EOL_SCAN && (slot_touched != 64'd0) && op_free;
+  assign eol_pick   = eol_state == EOL_SCAN && pick_any && op_free;
   assign walk_flush = eol_state == EOL_DRAIN;
   assign eol_take   = eol_state == EOL_HULL && !hull_cmd_valid && hull_idle == 2'b11 &&
                       release_wanted == 64'd0;

@@ -29,19 +29,18 @@ module shp_hull #(
 );
 
   localparam logic [3:0] ST_IDLE       = 4'd0;
-  localparam logic [3:0] ST_GROW       = 4'd1;
-  localparam logic [3:0] ST_POINT      = 4'd2;
-  localparam logic [3:0] ST_PRODUCT    = 4'd3;
-  localparam logic [3:0] ST_DECIDE     = 4'd4;
-  localparam logic [3:0] ST_GROW_WRITE = 4'd5;
-  localparam logic [3:0] ST_JOIN       = 4'd6;
-  localparam logic [3:0] ST_JOIN_READ  = 4'd7;
-  localparam logic [3:0] ST_PICK       = 4'd8;
-  localparam logic [3:0] ST_JOIN_WRITE = 4'd9;
+  localparam logic [3:0] ST_POINT      = 4'd1;
+  localparam logic [3:0] ST_PRODUCT    = 4'd2;
+  localparam logic [3:0] ST_DECIDE     = 4'd3;
+  localparam logic [3:0] ST_GROW_WRITE = 4'd4;
+  localparam logic [3:0] ST_JOIN       = 4'd5;
+  localparam logic [3:0] ST_JOIN_READ  = 4'd6;
+  localparam logic [3:0] ST_PICK       = 4'd7;
+  localparam logic [3:0] ST_JOIN_WRITE = 4'd8;
 
-  localparam logic [1:0] DEST_CHAIN     = 2'd0;
-  localparam logic [1:0] DEST_SURVIVOR  = 2'd1;
-  localparam logic [1:0] DEST_ABSORBED  = 2'd2;
+  localparam logic [1:0] DEST_CHAIN    = 2'd0;
+  localparam logic [1:0] DEST_SURVIVOR = 2'd1;
+  localparam logic [1:0] DEST_ABSORBED = 2'd2;
 
   logic [3:0]  state;
 
@@ -62,14 +61,22 @@ module shp_hull #(
   // Command
   // ---------------------------------------------------------------------------
 
+  logic        accept;
   logic        cmd_join;
   logic [5:0]  cmd_slot;
   logic [5:0]  cmd_absorbed;
-  logic        cmd_restart;
-  logic [8:0]  cmd_shift_x;
+  logic [7:0]  cmd_shift_x;
   logic [5:0]  cmd_shift_y;
   logic        cmd_half;
   logic        absorbed_half;
+  logic [3:0]  start_count;
+  logic        start_half;
+  logic        start_read;
+
+  assign accept      = state == ST_IDLE && hull_valid;
+  assign start_count = count[hull_slot];
+  assign start_half  = half[hull_slot];
+  assign start_read  = !hull_kind && hull_y != 6'd0 && start_count >= 4'd2;
 
   // ---------------------------------------------------------------------------
   // Chain and point lists
@@ -79,6 +86,7 @@ module shp_hull #(
   logic [5:0]  chain_y [8];
   logic [3:0]  chain_n;
   logic [3:0]  loaded_low;
+  logic [3:0]  unread;
   logic [7:0]  point_x;
   logic [5:0]  point_y;
   logic [2:0]  written;
@@ -93,7 +101,6 @@ module shp_hull #(
   logic [3:0]  absorbed_next;
   logic [3:0]  read_survivor;
   logic [3:0]  read_absorbed;
-  logic [3:0]  reads_left;
 
   // ---------------------------------------------------------------------------
   // Read tags
@@ -110,46 +117,36 @@ module shp_hull #(
 
   assign tags_empty = !tag_valid[0] && !tag_valid[1] && !tag_valid[2];
 
-  logic [7:0]  moved_x;
-  logic [5:0]  moved_y;
-
-  assign moved_x = capture[7:0] + cmd_shift_x[7:0];
-  assign moved_y = capture[13:8] + cmd_shift_y;
-
   // ---------------------------------------------------------------------------
   // Turn test
   // ---------------------------------------------------------------------------
 
-  // cross(a, b, p) is split over three cycles: differences, products and the
-  // sign of their difference.
+  // cross(a, b, p) takes two cycles: partial products of the registered
+  // differences, split at bit 3 of the row difference, then the sign of their
+  // sum. Rows rise along a chain, so both row differences are positive.
 
-  logic [7:0]  a_x;
-  logic [5:0]  a_y;
-  logic [7:0]  b_x;
-  logic [5:0]  b_y;
   logic signed [8:0]  edge_dx;
-  logic signed [6:0]  edge_dy;
+  logic        [5:0]  edge_dy;
   logic signed [8:0]  point_dx;
-  logic signed [6:0]  point_dy;
-  logic signed [15:0] product_edge;
-  logic signed [15:0] product_point;
+  logic        [5:0]  point_dy;
+  logic signed [11:0] edge_low;
+  logic signed [11:0] edge_high;
+  logic signed [11:0] point_low;
+  logic signed [11:0] point_high;
   logic signed [16:0] turn;
   logic        pop;
-  logic        operands_ready;
 
-  assign a_x = chain_x[3'(chain_n - 4'd2)];
-  assign a_y = chain_y[3'(chain_n - 4'd2)];
-  assign b_x = chain_x[3'(chain_n - 4'd1)];
-  assign b_y = chain_y[3'(chain_n - 4'd1)];
-  assign operands_ready = loaded_low + 4'd2 <= chain_n;
-
-  assign turn = 17'(product_edge) - 17'(product_point);
+  assign turn = 17'(edge_low) + (17'(edge_high) <<< 3) - 17'(point_low) - (17'(point_high) <<< 3);
 
   if (SIDE == 0) begin : g_left
     assign pop = !turn[16];
   end else begin : g_right
     assign pop = turn[16] || (turn == 17'd0);
   end
+
+  function automatic logic ready_for(input logic [3:0] length, input logic [3:0] low);
+    return length >= 4'd2 && low + 4'd2 <= length;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Join order
@@ -159,11 +156,13 @@ module shp_hull #(
   logic        absorbed_left;
   logic        take_survivor;
   logic        take_absorbed;
+  logic        survivor_outer;
   logic [7:0]  survivor_head_x;
   logic [5:0]  survivor_head_y;
   logic [7:0]  absorbed_head_x;
   logic [5:0]  absorbed_head_y;
-  logic        survivor_outer;
+  logic [7:0]  next_x;
+  logic [5:0]  next_y;
 
   assign survivor_left   = survivor_next < survivor_n;
   assign absorbed_left   = absorbed_next < absorbed_n;
@@ -178,6 +177,8 @@ module shp_hull #(
     assign survivor_outer = survivor_head_x >= absorbed_head_x;
   end
 
+  // Of two vertices on one row only the outer one is kept, and both lists
+  // move on.
   always_comb begin
     take_survivor = 1'b0;
     take_absorbed = 1'b0;
@@ -187,19 +188,167 @@ module shp_hull #(
       end else if (absorbed_head_y < survivor_head_y) begin
         take_absorbed = 1'b1;
       end else begin
-        take_survivor = survivor_outer;
-        take_absorbed = !survivor_outer;
+        take_survivor = 1'b1;
+        take_absorbed = 1'b1;
       end
-    end else if (survivor_left) begin
-      take_survivor = 1'b1;
-    end else if (absorbed_left) begin
-      take_absorbed = 1'b1;
+    end else begin
+      take_survivor = survivor_left;
+      take_absorbed = absorbed_left;
     end
   end
 
+  // The choice is registered and used in the next cycle, once the list
+  // positions have stood still for a cycle.
+  logic        pick_fresh;
+  logic        pick_any;
+  logic        pick_survivor;
+  logic        pick_absorbed;
+
+  always_ff @(posedge clk) begin
+    pick_any      <= take_survivor || take_absorbed;
+    pick_survivor <= take_survivor;
+    pick_absorbed <= take_absorbed;
+    next_x        <= (take_survivor && (!take_absorbed || survivor_outer)) ? survivor_head_x : absorbed_head_x;
+    next_y        <= take_survivor ? survivor_head_y : absorbed_head_y;
+  end
+
+  // The three ways to the next test are formed side by side, and the turn
+  // only selects one: the top two vertices (start), the pair below them
+  // (after a pop) and the vertex below the new point (after an append).
+  function automatic logic [29:0] differences(input logic [7:0] a_x, input logic [5:0] a_y,
+                                              input logic [7:0] b_x, input logic [5:0] b_y,
+                                              input logic [7:0] p_x, input logic [5:0] p_y);
+    return {9'(b_x) - 9'(a_x), b_y - a_y, 9'(p_x) - 9'(a_x), p_y - a_y};
+  endfunction
+
+  logic [29:0] differences_new;
+  logic [29:0] differences_pop;
+  logic [29:0] differences_keep;
+  logic [7:0]  new_point_x;
+  logic [5:0]  new_point_y;
+  logic [2:0]  below_keep;
+
+  assign new_point_x = (state == ST_PICK) ? next_x : point_x;
+  assign new_point_y = (state == ST_PICK) ? next_y : point_y;
+  assign below_keep  = (chain_n == 4'd8) ? 3'd6 : 3'(chain_n - 4'd1);
+
+  assign differences_new  = differences(chain_x[3'(chain_n - 4'd2)], chain_y[3'(chain_n - 4'd2)],
+                                        chain_x[3'(chain_n - 4'd1)], chain_y[3'(chain_n - 4'd1)],
+                                        new_point_x, new_point_y);
+  assign differences_pop  = differences(chain_x[3'(chain_n - 4'd3)], chain_y[3'(chain_n - 4'd3)],
+                                        chain_x[3'(chain_n - 4'd2)], chain_y[3'(chain_n - 4'd2)],
+                                        point_x, point_y);
+  assign differences_keep = differences(chain_x[below_keep], chain_y[below_keep],
+                                        point_x, point_y, next_x, next_y);
+
   // ---------------------------------------------------------------------------
-  // Control
+  // Step control
   // ---------------------------------------------------------------------------
+
+  logic        append;
+  logic [3:0]  append_base;
+  logic [7:0]  append_x;
+  logic [5:0]  append_y;
+  logic        shorten;
+  logic        advance;
+  logic [3:0]  popped_n;
+  logic [3:0]  next_state;
+
+  assign popped_n = chain_n - 4'd1;
+
+  always_comb begin
+    append           = 1'b0;
+    append_base      = chain_n;
+    append_x         = point_x;
+    append_y         = point_y;
+    shorten          = 1'b0;
+    advance          = 1'b0;
+    next_state       = state;
+
+    case (state)
+      ST_IDLE:
+        if (hull_valid)
+          next_state = hull_kind ? ST_JOIN : ST_POINT;
+
+      ST_POINT:
+        if (chain_n < 4'd2) begin
+          append     = 1'b1;
+          next_state = tags_empty ? ST_IDLE : ST_GROW_WRITE;
+        end else if (ready_for(chain_n, loaded_low)) begin
+          next_state       = ST_PRODUCT;
+        end
+
+      ST_PRODUCT:
+        next_state = ST_DECIDE;
+
+      ST_DECIDE:
+        if (pop && popped_n < 4'd2) begin
+          append      = 1'b1;
+          append_base = popped_n;
+          next_state  = cmd_join ? ST_PICK : ST_GROW_WRITE;
+        end else if (pop) begin
+          shorten     = 1'b1;
+          if (ready_for(popped_n, loaded_low)) begin
+            next_state       = ST_PRODUCT;
+          end else begin
+            next_state = ST_POINT;
+          end
+        end else begin
+          // The next point of a join is tested against the chain with this
+          // point already on it.
+          append = 1'b1;
+          if (!cmd_join) begin
+            next_state = tags_empty ? ST_IDLE : ST_GROW_WRITE;
+          end else if (pick_any) begin
+            advance          = 1'b1;
+            next_state       = ST_PRODUCT;
+          end else begin
+            next_state = ST_JOIN_WRITE;
+          end
+        end
+
+      ST_GROW_WRITE:
+        if (tags_empty)
+          next_state = ST_IDLE;
+
+      ST_JOIN:
+        next_state = ST_JOIN_READ;
+
+      ST_JOIN_READ:
+        if (read_survivor >= survivor_n && read_absorbed >= absorbed_n && tags_empty)
+          next_state = ST_PICK;
+
+      ST_PICK:
+        if (!pick_fresh) begin
+          next_state = ST_PICK;
+        end else if (!pick_any) begin
+          next_state = ST_JOIN_WRITE;
+        end else begin
+          advance     = 1'b1;
+          if (chain_n < 4'd2) begin
+            append   = 1'b1;
+            append_x = next_x;
+            append_y = next_y;
+          end else begin
+            next_state       = ST_PRODUCT;
+          end
+        end
+
+      ST_JOIN_WRITE:
+        if (4'(written) + 4'd1 >= chain_n)
+          next_state = ST_IDLE;
+
+      default:
+        next_state = ST_IDLE;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Memory requests
+  // ---------------------------------------------------------------------------
+
+  // A grow reads its chain from the top down, three vertices ahead of the
+  // vertex under test, so a pop seldom waits for the macro.
 
   logic        request_read;
   logic        request_write;
@@ -207,9 +356,6 @@ module shp_hull #(
   logic [15:0] request_data;
   logic [1:0]  request_dest;
   logic [2:0]  request_index;
-  logic [3:0]  slot_n;
-
-  assign slot_n = count[cmd_slot];
 
   always_comb begin
     request_read  = 1'b0;
@@ -219,15 +365,26 @@ module shp_hull #(
     request_dest  = DEST_CHAIN;
     request_index = 3'd0;
     case (state)
-      ST_POINT, ST_PRODUCT, ST_DECIDE: begin
-        if (!cmd_join && reads_left != 4'd0) begin
+      ST_IDLE: begin
+        if (hull_valid && start_read) begin
           request_read  = 1'b1;
-          request_index = 3'(reads_left - 4'd1);
+          request_index = 3'(start_count - 4'd1);
+          request_addr  = {hull_slot, start_half, request_index};
+        end
+      end
+      ST_POINT, ST_PRODUCT, ST_DECIDE: begin
+        // A grow that ends with its reads drained writes its point at once.
+        if (!cmd_join && append && next_state == ST_IDLE) begin
+          request_write = 1'b1;
+          request_addr  = {cmd_slot, cmd_half, (append_base == 4'd8) ? 3'd7 : 3'(append_base)};
+        end else if (!cmd_join && unread != 4'd0 && unread + 4'd2 >= chain_n) begin
+          request_read  = 1'b1;
+          request_index = 3'(unread - 4'd1);
           request_addr  = {cmd_slot, cmd_half, request_index};
         end
       end
       ST_GROW_WRITE: begin
-        if (reads_left == 4'd0 && tags_empty) begin
+        if (tags_empty) begin
           request_write = 1'b1;
           request_addr  = {cmd_slot, cmd_half, written};
         end
@@ -254,65 +411,35 @@ module shp_hull #(
     endcase
   end
 
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_IDLE;
       for (int s = 0; s < 64; s++)
         count[s] <= 4'd0;
-      half <= 64'd0;
+      half   <= 64'd0;
       mem_en <= 1'b0;
       mem_we <= 1'b0;
       for (int k = 0; k < 3; k++)
         tag_valid[k] <= 1'b0;
     end else begin
+      state        <= next_state;
       mem_en       <= request_read || request_write;
       mem_we       <= request_write;
       tag_valid[0] <= request_read;
       tag_valid[1] <= tag_valid[0];
       tag_valid[2] <= tag_valid[1];
-
-      case (state)
-        ST_IDLE:
-          if (hull_valid)
-            state <= hull_kind ? ST_JOIN : ST_GROW;
-        ST_GROW:
-          state <= ST_POINT;
-        ST_POINT:
-          if (chain_n < 4'd2)
-            state <= cmd_join ? ST_PICK : ST_GROW_WRITE;
-          else if (operands_ready)
-            state <= ST_PRODUCT;
-        ST_PRODUCT:
-          state <= ST_DECIDE;
-        ST_DECIDE:
-          if (pop)
-            state <= ST_POINT;
-          else
-            state <= cmd_join ? ST_PICK : ST_GROW_WRITE;
-        ST_GROW_WRITE:
-          if (request_write) begin
-            count[cmd_slot] <= chain_n;
-            state <= ST_IDLE;
-          end
-        ST_JOIN:
-          state <= ST_JOIN_READ;
-        ST_JOIN_READ:
-          if (!request_read && tags_empty)
-            state <= ST_PICK;
-        ST_PICK:
-          if (!take_survivor && !take_absorbed)
-            state <= ST_JOIN_WRITE;
-          else
-            state <= ST_POINT;
-        ST_JOIN_WRITE:
-          if (4'(written) + 4'd1 >= chain_n) begin
-            count[cmd_slot] <= chain_n;
-            half[cmd_slot]  <= !cmd_half;
-            state <= ST_IDLE;
-          end
-        default:
-          state <= ST_IDLE;
-      endcase
+      if (state == ST_GROW_WRITE && tags_empty)
+        count[cmd_slot] <= chain_n;
+      if (!cmd_join && append && next_state == ST_IDLE)
+        count[cmd_slot] <= (append_base == 4'd8) ? 4'd8 : append_base + 4'd1;
+      if (state == ST_JOIN_WRITE && next_state == ST_IDLE) begin
+        count[cmd_slot] <= chain_n;
+        half[cmd_slot]  <= !cmd_half;
+      end
     end
   end
 
@@ -341,110 +468,86 @@ module shp_hull #(
           survivor_y[tag_index[2]] <= capture[13:8];
         end
         default: begin
-          absorbed_x[tag_index[2]] <= moved_x;
-          absorbed_y[tag_index[2]] <= moved_y;
+          absorbed_x[tag_index[2]] <= capture[7:0] + cmd_shift_x;
+          absorbed_y[tag_index[2]] <= capture[13:8] + cmd_shift_y;
         end
       endcase
     end
 
-    if (request_read && !cmd_join)
-      reads_left <= reads_left - 4'd1;
+    // Command
+    if (accept) begin
+      cmd_join     <= hull_kind;
+      cmd_slot     <= hull_slot;
+      cmd_absorbed <= hull_absorbed;
+      cmd_shift_x  <= hull_shift_x[7:0];
+      cmd_shift_y  <= hull_shift_y;
+      cmd_half     <= start_half;
+      point_y      <= hull_y;
+      point_x      <= (SIDE == 0) ? hull_left : hull_right;
+      chain_n      <= (hull_y == 6'd0) ? 4'd0 : start_count;
+      loaded_low   <= start_count;
+      unread       <= start_read ? start_count - 4'd1 : 4'd0;
+    end else if (state != ST_IDLE && request_read && request_dest == DEST_CHAIN) begin
+      unread <= unread - 4'd1;
+    end
+
+    if (state == ST_JOIN) begin
+      absorbed_half <= half[cmd_absorbed];
+      survivor_n    <= count[cmd_slot];
+      absorbed_n    <= count[cmd_absorbed];
+      read_survivor <= 4'd0;
+      read_absorbed <= 4'd0;
+      survivor_next <= 4'd0;
+      absorbed_next <= 4'd0;
+      chain_n       <= 4'd0;
+      loaded_low    <= 4'd0;
+    end
     if (request_read && request_dest == DEST_SURVIVOR)
       read_survivor <= read_survivor + 4'd1;
     if (request_read && request_dest == DEST_ABSORBED)
       read_absorbed <= read_absorbed + 4'd1;
 
-    case (state)
-      ST_IDLE: begin
-        cmd_join     <= hull_kind;
-        cmd_slot     <= hull_slot;
-        cmd_absorbed <= hull_absorbed;
-        cmd_restart  <= hull_y == 6'd0;
-        cmd_shift_x  <= hull_shift_x;
-        cmd_shift_y  <= hull_shift_y;
-        point_y      <= hull_y;
-        point_x      <= (SIDE == 0) ? hull_left : hull_right;
-        written      <= 3'd0;
-      end
-
-      ST_GROW: begin
-        cmd_half <= half[cmd_slot];
-        if (cmd_restart) begin
-          chain_n    <= 4'd0;
-          reads_left <= 4'd0;
-        end else begin
-          chain_n    <= slot_n;
-          reads_left <= (slot_n >= 4'd2) ? slot_n : 4'd0;
-        end
-        loaded_low <= slot_n;
-      end
-
-      ST_POINT: begin
-        edge_dx  <= 9'(b_x) - 9'(a_x);
-        edge_dy  <= 7'(b_y) - 7'(a_y);
-        point_dx <= 9'(point_x) - 9'(a_x);
-        point_dy <= 7'(point_y) - 7'(a_y);
-      end
-
-      ST_PRODUCT: begin
-        product_edge  <= 16'(edge_dx) * 16'(point_dy);
-        product_point <= 16'(edge_dy) * 16'(point_dx);
-      end
-
-      ST_JOIN: begin
-        cmd_half      <= half[cmd_slot];
-        absorbed_half <= half[cmd_absorbed];
-        survivor_n    <= count[cmd_slot];
-        absorbed_n    <= count[cmd_absorbed];
-        read_survivor <= 4'd0;
-        read_absorbed <= 4'd0;
-        survivor_next <= 4'd0;
-        absorbed_next <= 4'd0;
-        chain_n       <= 4'd0;
-        loaded_low    <= 4'd0;
-      end
-
-      ST_PICK: begin
-        if (take_survivor) begin
-          point_x       <= survivor_head_x;
-          point_y       <= survivor_head_y;
-          survivor_next <= survivor_next + 4'd1;
-        end else begin
-          point_x <= absorbed_head_x;
-          point_y <= absorbed_head_y;
-        end
-        if (take_absorbed)
-          absorbed_next <= absorbed_next + 4'd1;
-        if (!take_survivor && !take_absorbed)
-          written <= 3'd0;
-        if (survivor_left && absorbed_left && survivor_head_y == absorbed_head_y) begin
-          survivor_next <= survivor_next + 4'd1;
-          absorbed_next <= absorbed_next + 4'd1;
-        end
-      end
-
-      ST_JOIN_WRITE:
-        written <= written + 3'd1;
-
-      default: ;
-    endcase
-
-    // Append once no more vertices are popped. A full chain replaces its
-    // last vertex.
-    if ((state == ST_POINT && chain_n < 4'd2) || (state == ST_DECIDE && !pop)) begin
-      if (chain_n == 4'd8) begin
-        chain_x[7] <= point_x;
-        chain_y[7] <= point_y;
-        written    <= 3'd7;
-      end else begin
-        chain_x[3'(chain_n)] <= point_x;
-        chain_y[3'(chain_n)] <= point_y;
-        written <= 3'(chain_n);
-        chain_n <= chain_n + 4'd1;
-      end
-    end else if (state == ST_DECIDE && pop) begin
-      chain_n <= chain_n - 4'd1;
+    // Join order
+    pick_fresh <= !advance;
+    if (advance) begin
+      point_x <= next_x;
+      point_y <= next_y;
+      if (pick_survivor)
+        survivor_next <= survivor_next + 4'd1;
+      if (pick_absorbed)
+        absorbed_next <= absorbed_next + 4'd1;
     end
+
+    // Turn test
+    if (state == ST_DECIDE)
+      {edge_dx, edge_dy, point_dx, point_dy} <= pop ? differences_pop : differences_keep;
+    else if (state == ST_POINT || state == ST_PICK)
+      {edge_dx, edge_dy, point_dx, point_dy} <= differences_new;
+    edge_low   <= 12'(edge_dx) * 12'($signed({1'b0, point_dy[2:0]}));
+    edge_high  <= 12'(edge_dx) * 12'($signed({1'b0, point_dy[5:3]}));
+    point_low  <= 12'(point_dx) * 12'($signed({1'b0, edge_dy[2:0]}));
+    point_high <= 12'(point_dx) * 12'($signed({1'b0, edge_dy[5:3]}));
+
+    // Chain. A full chain replaces its last vertex.
+    if (shorten)
+      chain_n <= popped_n;
+    if (append) begin
+      if (append_base == 4'd8) begin
+        chain_x[7] <= append_x;
+        chain_y[7] <= append_y;
+        written    <= 3'd7;
+        chain_n    <= 4'd8;
+      end else begin
+        chain_x[3'(append_base)] <= append_x;
+        chain_y[3'(append_base)] <= append_y;
+        written <= 3'(append_base);
+        chain_n <= append_base + 4'd1;
+      end
+    end
+    if (next_state == ST_JOIN_WRITE && state != ST_JOIN_WRITE)
+      written <= 3'd0;
+    else if (state == ST_JOIN_WRITE)
+      written <= written + 3'd1;
   end
 
   assign hull_ready   = state == ST_IDLE;
