@@ -44,6 +44,8 @@ module shp #(
   // start every signal at zero and never see the reset fall
   logic core_rst_n;
   logic apb_rst_n;
+  logic core_rst_n_pclk;
+  logic apb_rst_n_clk;
   logic core_in_reset;
   logic apb_in_reset;
 
@@ -62,6 +64,21 @@ module shp #(
     .rst_n_in  (presetn),
     .test_mode (test_mode),
     .rst_n_out (apb_rst_n)
+  );
+
+  // Each reset released in the other clock, for the crossing handshakes
+  shp_reset_sync u_core_reset_pclk_sync (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_pclk)
+  );
+
+  shp_reset_sync u_apb_reset_clk_sync (
+    .clk       (clk),
+    .rst_n_in  (presetn),
+    .test_mode (test_mode),
+    .rst_n_out (apb_rst_n_clk)
   );
 
   // ===========================================================================
@@ -636,9 +653,10 @@ module shp #(
   shp_cdc u_cdc (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .presetn_clk         (apb_rst_n_clk),
     .pclk                (pclk),
     .presetn             (apb_rst_n),
-    .test_mode           (test_mode),
+    .rst_n_pclk          (core_rst_n_pclk),
     .threshold           (threshold),
     .threshold_write     (threshold_write),
     .config_pending      (config_pending),

@@ -5,9 +5,10 @@
 module shp_cdc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        presetn_clk,
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        test_mode,
+  input  logic        rst_n_pclk,
   input  logic [22:0] threshold,
   input  logic        threshold_write,
   output logic        config_pending,
@@ -30,32 +31,13 @@ module shp_cdc (
   // Both directions use a four-phase handshake. Either reset clears the
   // handshake flops of both domains at once, so neither side can act on a
   // request or an acknowledge that the other side has already forgotten.
+  // Each reset arrives released in both clocks for this.
 
-  // ===========================================================================
-  // Handshake resets
-  // ===========================================================================
-
-  logic apb_reset_in_clk_n;
-  logic core_reset_in_pclk_n;
   logic clk_handshake_rst_n;
   logic pclk_handshake_rst_n;
 
-  shp_reset_sync u_apb_reset_clk_sync (
-    .clk       (clk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_reset_in_clk_n)
-  );
-
-  shp_reset_sync u_core_reset_pclk_sync (
-    .clk       (pclk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_reset_in_pclk_n)
-  );
-
-  assign clk_handshake_rst_n  = rst_n && apb_reset_in_clk_n;
-  assign pclk_handshake_rst_n = presetn && core_reset_in_pclk_n;
+  assign clk_handshake_rst_n  = rst_n && presetn_clk;
+  assign pclk_handshake_rst_n = presetn && rst_n_pclk;
 
   // ===========================================================================
   // Configuration copy, pclk to clk
