@@ -49,9 +49,10 @@ module shp_dispatch #(
   // ===========================================================================
 
   // Every closed slot waits in its own entry, tagged with the closure group
-  // (one close pulse) it came with. Groups leave in the order they arrived,
-  // the slots of one group lowest first. Up to 64 groups are live, so a
-  // 7-bit tag never wraps onto a live group.
+  // (one close pulse) it came with. Groups leave in the order they arrived.
+  // Within a group the certain closures go first, so that speculative
+  // candidates never hold every lane while a certain closure waits. Up to 64
+  // groups are live, so a 7-bit tag never wraps onto a live group.
 
   logic [63:0] queued;
   logic [63:0] speculative;
@@ -65,14 +66,18 @@ module shp_dispatch #(
   logic        pick_speculative;
   logic        pick_flush;
 
+  logic [63:0] in_head;
   logic [63:0] head_members;
+  logic [63:0] head_certain;
+  logic [63:0] head_choice;
   logic [63:0] head_lowest;
   logic [5:0]  head_slot;
 
   always_comb begin
-    for (int s = 0; s < 64; s++)
-      head_members[s] = queued[s] & (group_tag[s] == head_group);
-    head_lowest = head_members & (~head_members + 64'd1);
+    head_members = queued & in_head;
+    head_certain = head_members & ~speculative;
+    head_choice  = |head_certain ? head_certain : head_members;
+    head_lowest  = head_choice & (~head_choice + 64'd1);
     head_slot   = 6'd0;
     for (int s = 0; s < 64; s++)
       if (head_lowest[s])
@@ -116,11 +121,17 @@ module shp_dispatch #(
     end
   end
 
+  // Head membership is kept registered, one bit a slot, off the pick path
+  wire [6:0] head_next = head_empty & ~pick_taken ? head_group + 7'd1 : head_group;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 64; s++) begin
       if (close_valid & closing[s]) begin
         group_tag[s] <= next_group;
         flushed[s]   <= close_flush;
+        in_head[s]   <= next_group == head_next;
+      end else begin
+        in_head[s]   <= group_tag[s] == head_next;
       end
     end
   end
