@@ -56,7 +56,7 @@ set sram_top_low           0.8
 set sram_top_high          1.5
 
 # West zone: line memory above, record memory below, run pins between
-set west_gap               100.0
+set west_gap               140.0
 
 # Soft blockages reach this far past each channel mouth
 set mouth_depth            20.0
