@@ -232,7 +232,20 @@ module shp_hull #(
   assign new_point_y = (state == ST_PICK) ? next_y : point_y;
   assign below_keep  = (chain_n == 4'd8) ? 3'd6 : 3'(chain_n - 4'd1);
 
-  assign differences_new  = differences(chain_x[3'(chain_n - 4'd2)], chain_y[3'(chain_n - 4'd2)],
+  // The lower vertex of the first pair a grow tests may still be in the
+  // capture register, and is taken from there.
+  logic        lower_arriving;
+  logic        start_ready;
+  logic [7:0]  lower_x;
+  logic [5:0]  lower_y;
+
+  assign lower_arriving = tag_valid[2] && tag_dest[2] == DEST_CHAIN &&
+                          4'(tag_index[2]) + 4'd2 == chain_n && loaded_low + 4'd1 == chain_n;
+  assign start_ready    = ready_for(chain_n, loaded_low) || (chain_n >= 4'd2 && lower_arriving);
+  assign lower_x        = lower_arriving ? capture[7:0] : chain_x[3'(chain_n - 4'd2)];
+  assign lower_y        = lower_arriving ? capture[13:8] : chain_y[3'(chain_n - 4'd2)];
+
+  assign differences_new  = differences(lower_x, lower_y,
                                         chain_x[3'(chain_n - 4'd1)], chain_y[3'(chain_n - 4'd1)],
                                         new_point_x, new_point_y);
   assign differences_pop  = differences(chain_x[3'(chain_n - 4'd3)], chain_y[3'(chain_n - 4'd3)],
@@ -274,7 +287,7 @@ module shp_hull #(
         if (chain_n < 4'd2) begin
           append     = 1'b1;
           next_state = tags_empty ? ST_IDLE : ST_GROW_WRITE;
-        end else if (ready_for(chain_n, loaded_low)) begin
+        end else if (start_ready) begin
           next_state       = ST_PRODUCT;
         end
 
