@@ -271,7 +271,7 @@ module shp_boundary (
                    !(op_done && op_slot == in_slot);
   assign load_run = in_take;
 
-  // end-of-line slot: row and grow need the hull command register
+  // End-of-line slot outcome
   logic        eol_over;
   logic [6:0]  eol_hgt;
 
@@ -670,7 +670,7 @@ module shp_boundary (
   logic [5:0]  queue_first;
   logic [6:0]  queue_hgt;
 
-  // read tags: request driven, data at the macro, data in the capture register
+  // Read tags, one a stage from the request to the capture register
   logic        tag_valid [3];
   logic        tag_absorbed [3];
   logic [3:0]  tag_index [3];
