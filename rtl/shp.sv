@@ -44,8 +44,9 @@ module shp #(
   // start every signal at zero and never see the reset fall
   logic core_rst_n;
   logic apb_rst_n;
-  logic core_rst_n_pclk;
-  logic apb_rst_n_clk;
+  logic either_rst_n;
+  logic clk_handshake_rst_n;
+  logic pclk_handshake_rst_n;
   logic core_in_reset;
   logic apb_in_reset;
 
@@ -66,19 +67,23 @@ module shp #(
     .rst_n_out (apb_rst_n)
   );
 
-  // Each reset released in the other clock, for the crossing handshakes
-  shp_reset_sync u_core_reset_pclk_sync (
-    .clk       (pclk),
-    .rst_n_in  (rst_n),
+  // The crossing handshakes are cleared by either reset in both clocks. The
+  // pins are combined ahead of the release flops so that no released reset
+  // meets another one in a gate.
+  assign either_rst_n = rst_n && presetn;
+
+  shp_reset_sync u_clk_handshake_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (either_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n_pclk)
+    .rst_n_out (clk_handshake_rst_n)
   );
 
-  shp_reset_sync u_apb_reset_clk_sync (
-    .clk       (clk),
-    .rst_n_in  (presetn),
+  shp_reset_sync u_pclk_handshake_reset_sync (
+    .clk       (pclk),
+    .rst_n_in  (either_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (apb_rst_n_clk)
+    .rst_n_out (pclk_handshake_rst_n)
   );
 
   // ===========================================================================
@@ -651,29 +656,29 @@ module shp #(
   );
 
   shp_cdc u_cdc (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .presetn_clk         (apb_rst_n_clk),
-    .pclk                (pclk),
-    .presetn             (apb_rst_n),
-    .rst_n_pclk          (core_rst_n_pclk),
-    .threshold           (threshold),
-    .threshold_write     (threshold_write),
-    .config_pending      (config_pending),
-    .count_malformed     (count_malformed),
-    .count_rejected      (count_rejected),
-    .count_suppressed    (count_suppressed),
-    .count_descriptors   (count_descriptors),
-    .count_lines         (count_lines),
-    .config_ready        (config_ready),
-    .min_area            (min_area),
-    .min_height          (min_height),
-    .stat_malformed      (stat_malformed),
-    .stat_rejected_run   (stat_rejected_run),
-    .stat_rejected_label (stat_rejected_label),
-    .stat_suppressed     (stat_suppressed),
-    .stat_descriptor     (stat_sent),
-    .stat_line           (stat_line)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .clk_handshake_rst_n  (clk_handshake_rst_n),
+    .pclk                 (pclk),
+    .presetn              (apb_rst_n),
+    .pclk_handshake_rst_n (pclk_handshake_rst_n),
+    .threshold            (threshold),
+    .threshold_write      (threshold_write),
+    .config_pending       (config_pending),
+    .count_malformed      (count_malformed),
+    .count_rejected       (count_rejected),
+    .count_suppressed     (count_suppressed),
+    .count_descriptors    (count_descriptors),
+    .count_lines          (count_lines),
+    .config_ready         (config_ready),
+    .min_area             (min_area),
+    .min_height           (min_height),
+    .stat_malformed       (stat_malformed),
+    .stat_rejected_run    (stat_rejected_run),
+    .stat_rejected_label  (stat_rejected_label),
+    .stat_suppressed      (stat_suppressed),
+    .stat_descriptor      (stat_sent),
+    .stat_line            (stat_line)
   );
 
 endmodule

@@ -5,10 +5,10 @@
 module shp_cdc (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        presetn_clk,
+  input  logic        clk_handshake_rst_n,
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        rst_n_pclk,
+  input  logic        pclk_handshake_rst_n,
   input  logic [22:0] threshold,
   input  logic        threshold_write,
   output logic        config_pending,
@@ -31,13 +31,6 @@ module shp_cdc (
   // Both directions use a four-phase handshake. Either reset clears the
   // handshake flops of both domains at once, so neither side can act on a
   // request or an acknowledge that the other side has already forgotten.
-  // Each reset arrives released in both clocks for this.
-
-  logic clk_handshake_rst_n;
-  logic pclk_handshake_rst_n;
-
-  assign clk_handshake_rst_n  = rst_n && presetn_clk;
-  assign pclk_handshake_rst_n = presetn && rst_n_pclk;
 
   // ===========================================================================
   // Configuration copy, pclk to clk
