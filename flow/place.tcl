@@ -85,6 +85,7 @@ report_groups repaired
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement

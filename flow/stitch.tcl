@@ -194,20 +194,30 @@ proc remove_dead {net} {
     }
 }
 
+# Every scan port gets a buffer of its own, as every other port has one.
+proc port_buffer {name input} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    return $output
+}
+
 set chain 0
 foreach flops $chains {
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [port_buffer "scan_in_buffer_$chain" [port_net "scan_in\[$chain\]"]]
     foreach inst $flops {
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
     }
 
     # The RTL ties scan_out low. The tie is removed and the last flip-flop
-    # drives the port.
+    # drives the port through its buffer.
     set out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$out getNet]
     $out disconnect
-    $out connect $previous
+    $out connect [port_buffer "scan_out_buffer_$chain" $previous]
     if {$tied ne "NULL"} {
         remove_dead $tied
     }
@@ -226,3 +236,4 @@ foreach flops $chains {
         [expr {$length / double([$block getDbUnitsPerMicron])}] [[lindex $flops end] getName]]
     incr chain
 }
+global_connect

@@ -408,13 +408,6 @@ def check_scan(design, masters, settings):
     if len(direct) > settings["scan_enable_fanout"]:
         fault("scan_en drives %d pins directly, with no buffer tree" % len(direct))
 
-    stitched = [chain for chain in range(64)
-                if any(member[1] == "SCD" for member in design["nets"].get(
-                    design["pins"].get("scan_in[%d]" % chain, {}).get("net"), []))]
-    if not stitched:
-        print("NOTE scan chains are not stitched: chain checks skipped")
-        return
-
     def clock_port(name):
         net = pin_net.get((name, "CLK"))
         for _ in range(64):
@@ -461,6 +454,12 @@ def check_scan(design, masters, settings):
             if len(outputs) == 1 and reaches_port(pin_net.get((owner, outputs[0])), port, seen):
                 return True
         return False
+
+    stitched = [chain for chain in range(int(settings["scan_chains"]))
+                if next_flops(design["pins"].get("scan_in[%d]" % chain, {}).get("net"), set())]
+    if not stitched:
+        print("NOTE scan chains are not stitched: chain checks skipped")
+        return
 
     chained = set()
     complete = 0
