@@ -24,17 +24,19 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256 | $(LIB_FILES)
 	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/results.txt
 
 # ---------------------------------------------------------------------------
-# Netlist of the placed layout
+# Netlist of the placed layout, where the layout rules write none
 # ---------------------------------------------------------------------------
 ifneq ($(PNR_PLACED_DEF),)
-PLACED_NETLIST := $(SYNTH_DIR)/netlists/$(basename $(notdir $(PNR_PLACED_DEF))).v
+ifeq ($(PNR_PLACED_NETLIST),)
+PNR_PLACED_NETLIST := $(SYNTH_DIR)/netlists/$(basename $(notdir $(PNR_PLACED_DEF))).v
 
 $(eval $(call content_stamp,placed-netlist,$(PNR_PLACED_DEF) tools/write_netlist.tcl,,$(PNR_PLACED_DEF)))
 
-$(PLACED_NETLIST): $(STAMP_DIR)/placed-netlist.sha256
+$(PNR_PLACED_NETLIST): $(STAMP_DIR)/placed-netlist.sha256
 	@mkdir -p $(dir $@)
 	NETLIST_DEF=$(PNR_PLACED_DEF) NETLIST_OUT=$@ $(LAYPNR) -threads 4 -no_splash -exit tools/write_netlist.tcl \
 	    > $(SYNTH_DIR)/netlists/write.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/netlists/write.log; exit 1; }
+endif
 endif
 
 # ---------------------------------------------------------------------------
