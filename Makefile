@@ -72,7 +72,7 @@ test:
 ifneq ($(PNR_PLACED_DEF),)
 	$(MAKE) $(PNR_PLACED_DEF)
 	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --early $(PNR_PLACED_DEF) --out build/signoff/shp.placed
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_PLACED_NETLIST)
 	$(MAKE) $(PNR_FLOORPLAN_CHECK)
 endif
 
