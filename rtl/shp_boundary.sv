@@ -223,13 +223,21 @@ module shp_boundary (
   localparam logic [1:0] EOL_SCAN  = 2'd2;
   localparam logic [1:0] EOL_HULL  = 2'd3;
 
-  always_comb begin
-    if (eol_state == EOL_SCAN)
-      read_slot = pick_slot;
-    else if (op_valid && op_kind == OP_MERGE && op_phase == 3'd0)
-      read_slot = op_absorbed;
+  // The slot to read is registered one cycle ahead: the end-of-line choice
+  // while scanning, the absorbed slot in the first cycle of a merge, and
+  // otherwise the slot of the event register.
+  logic [1:0]  eol_next;
+  logic [6:0]  pick_next;
+
+  always_ff @(posedge clk) begin
+    if ((eol_state == EOL_DRAIN && walk_idle) || eol_state == EOL_SCAN)
+      read_slot <= pick_next[5:0];
+    else if (load_run && in_kind == KIND_MERGE)
+      read_slot <= in_absorbed;
+    else if (event_valid && event_ready)
+      read_slot <= event_slot;
     else
-      read_slot = in_slot;
+      read_slot <= in_slot;
   end
 
   logic [11:0] read_xmin;
@@ -424,8 +432,8 @@ module shp_boundary (
   assign merge_low       = {2'b0, abs_xmin} - {cur_anchor[12], cur_anchor};
   assign merge_high      = {2'b0, abs_xmax} - {cur_anchor[12], cur_anchor};
   assign merge_shift     = abs_anchor - cur_anchor;
-  assign merge_left      = abs_left + merge_shift[7:0];
-  assign merge_right     = abs_right + merge_shift[7:0];
+  assign merge_left      = abs_left + join_shift_x[7:0];
+  assign merge_right     = abs_right + join_shift_x[7:0];
 
   always_ff @(posedge clk) begin
     if (op_valid && op_kind == OP_MERGE && op_phase == 3'd1) begin
@@ -438,6 +446,10 @@ module shp_boundary (
       join_touched <= cur_touched || abs_touched;
       join_shift_x <= merge_shift[8:0];
       join_shift_y <= abs_first[5:0] - cur_first[5:0];
+    end
+
+    // The current rows join one cycle later, after the shift is registered.
+    if (op_valid && op_kind == OP_MERGE && op_phase == 3'd2) begin
       if (!abs_touched || (cur_touched && cur_left < merge_left))
         join_left <= cur_left;
       else
@@ -863,7 +875,18 @@ module shp_boundary (
 
   assign release_ready = release_wanted & ~release_walk & ~release_hull;
 
-  assign {release_any, release_slot} = lowest_set(release_ready);
+  // The choice is registered. A slot once ready stays ready until it is
+  // released, so only the slot released in this cycle is masked.
+  logic [6:0]  release_next;
+
+  assign release_next = lowest_set(release_ready & ~({63'd0, release_any} << release_slot));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      {release_any, release_slot} <= 7'd0;
+    else
+      {release_any, release_slot} <= release_next;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -905,11 +928,13 @@ module shp_boundary (
   // stage, so the choice is always fresh when it is used.
   logic pick_any;
 
+  assign pick_next = lowest_set(slot_touched & ~({63'd0, eol_pick} << pick_slot));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       {pick_any, pick_slot} <= 7'd0;
     else
-      {pick_any, pick_slot} <= lowest_set(slot_touched & ~({63'd0, eol_pick} << pick_slot));
+      {pick_any, pick_slot} <= pick_next;
   end
 
   assign eol_pick   = eol_state == EOL_SCAN && pick_any && op_free;
@@ -917,25 +942,30 @@ module shp_boundary (
   assign eol_take   = eol_state == EOL_HULL && !hull_cmd_valid && hull_idle == 2'b11 &&
                       release_wanted == 64'd0;
 
+  always_comb begin
+    eol_next = eol_state;
+    case (eol_state)
+      EOL_IDLE:
+        if (in_valid && in_kind == KIND_EOL && !op_valid)
+          eol_next = EOL_DRAIN;
+      EOL_DRAIN:
+        if (walk_idle)
+          eol_next = EOL_SCAN;
+      EOL_SCAN:
+        if (slot_touched == 64'd0 && op_free && !eol_pick)
+          eol_next = EOL_HULL;
+      default:
+        if (eol_take)
+          eol_next = EOL_IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eol_state <= EOL_IDLE;
       line_done <= 1'b1;
     end else begin
-      case (eol_state)
-        EOL_IDLE:
-          if (in_valid && in_kind == KIND_EOL && !op_valid)
-            eol_state <= EOL_DRAIN;
-        EOL_DRAIN:
-          if (walk_idle)
-            eol_state <= EOL_SCAN;
-        EOL_SCAN:
-          if (slot_touched == 64'd0 && op_free && !eol_pick)
-            eol_state <= EOL_HULL;
-        default:
-          if (eol_take)
-            eol_state <= EOL_IDLE;
-      endcase
+      eol_state <= eol_next;
       if (event_valid && event_ready && event_kind == KIND_EOL)
         line_done <= 1'b0;
       else if (eol_take)

@@ -85,6 +85,10 @@ module shp_hull #(
   logic [7:0]  chain_x [8];
   logic [5:0]  chain_y [8];
   logic [3:0]  chain_n;
+  logic [3:0]  chain_n_next;
+  logic [7:0]  top_select;
+  logic [7:0]  second_select;
+  logic [7:0]  third_select;
   logic [3:0]  loaded_low;
   logic [3:0]  unread;
   logic [7:0]  point_x;
@@ -212,6 +216,24 @@ module shp_hull #(
     next_y        <= take_survivor ? survivor_head_y : absorbed_head_y;
   end
 
+  // The top three vertices are chosen by one-hot selects registered with
+  // the chain length, to keep the length decode off the turn-test paths.
+  function automatic logic [7:0] select_x(input logic [7:0] select);
+    logic [7:0] x;
+    x = 8'd0;
+    for (int k = 0; k < 8; k++)
+      x |= chain_x[k] & {8{select[k]}};
+    return x;
+  endfunction
+
+  function automatic logic [5:0] select_y(input logic [7:0] select);
+    logic [5:0] y;
+    y = 6'd0;
+    for (int k = 0; k < 8; k++)
+      y |= chain_y[k] & {6{select[k]}};
+    return y;
+  endfunction
+
   // The three ways to the next test are formed side by side, and the turn
   // only selects one: the top two vertices (start), the pair below them
   // (after a pop) and the vertex below the new point (after an append).
@@ -226,11 +248,9 @@ module shp_hull #(
   logic [29:0] differences_keep;
   logic [7:0]  new_point_x;
   logic [5:0]  new_point_y;
-  logic [2:0]  below_keep;
 
   assign new_point_x = (state == ST_PICK) ? next_x : point_x;
   assign new_point_y = (state == ST_PICK) ? next_y : point_y;
-  assign below_keep  = (chain_n == 4'd8) ? 3'd6 : 3'(chain_n - 4'd1);
 
   // The lower vertex of the first pair a grow tests may still be in the
   // capture register, and is taken from there.
@@ -242,16 +262,17 @@ module shp_hull #(
   assign lower_arriving = tag_valid[2] && tag_dest[2] == DEST_CHAIN &&
                           4'(tag_index[2]) + 4'd2 == chain_n && loaded_low + 4'd1 == chain_n;
   assign start_ready    = ready_for(chain_n, loaded_low) || (chain_n >= 4'd2 && lower_arriving);
-  assign lower_x        = lower_arriving ? capture[7:0] : chain_x[3'(chain_n - 4'd2)];
-  assign lower_y        = lower_arriving ? capture[13:8] : chain_y[3'(chain_n - 4'd2)];
+  assign lower_x        = lower_arriving ? capture[7:0] : select_x(second_select);
+  assign lower_y        = lower_arriving ? capture[13:8] : select_y(second_select);
 
   assign differences_new  = differences(lower_x, lower_y,
-                                        chain_x[3'(chain_n - 4'd1)], chain_y[3'(chain_n - 4'd1)],
+                                        select_x(top_select), select_y(top_select),
                                         new_point_x, new_point_y);
-  assign differences_pop  = differences(chain_x[3'(chain_n - 4'd3)], chain_y[3'(chain_n - 4'd3)],
-                                        chain_x[3'(chain_n - 4'd2)], chain_y[3'(chain_n - 4'd2)],
+  assign differences_pop  = differences(select_x(third_select), select_y(third_select),
+                                        select_x(second_select), select_y(second_select),
                                         point_x, point_y);
-  assign differences_keep = differences(chain_x[below_keep], chain_y[below_keep],
+  assign differences_keep = differences(select_x(chain_n == 4'd8 ? second_select : top_select),
+                                        select_y(chain_n == 4'd8 ? second_select : top_select),
                                         point_x, point_y, next_x, next_y);
 
   // ---------------------------------------------------------------------------
@@ -354,6 +375,18 @@ module shp_hull #(
       default:
         next_state = ST_IDLE;
     endcase
+  end
+
+  always_comb begin
+    chain_n_next = chain_n;
+    if (accept)
+      chain_n_next = (hull_y == 6'd0) ? 4'd0 : start_count;
+    if (state == ST_JOIN)
+      chain_n_next = 4'd0;
+    if (shorten)
+      chain_n_next = popped_n;
+    if (append)
+      chain_n_next = (append_base == 4'd8) ? 4'd8 : append_base + 4'd1;
   end
 
   // ---------------------------------------------------------------------------
@@ -497,7 +530,6 @@ module shp_hull #(
       cmd_half     <= start_half;
       point_y      <= hull_y;
       point_x      <= (SIDE == 0) ? hull_left : hull_right;
-      chain_n      <= (hull_y == 6'd0) ? 4'd0 : start_count;
       loaded_low   <= start_count;
       unread       <= start_read ? start_count - 4'd1 : 4'd0;
     end else if (state != ST_IDLE && request_read && request_dest == DEST_CHAIN) begin
@@ -512,7 +544,6 @@ module shp_hull #(
       read_absorbed <= 4'd0;
       survivor_next <= 4'd0;
       absorbed_next <= 4'd0;
-      chain_n       <= 4'd0;
       loaded_low    <= 4'd0;
     end
     if (request_read && request_dest == DEST_SURVIVOR)
@@ -542,19 +573,19 @@ module shp_hull #(
     point_high <= 12'(point_dx) * 12'($signed({1'b0, edge_dy[5:3]}));
 
     // Chain. A full chain replaces its last vertex.
-    if (shorten)
-      chain_n <= popped_n;
+    chain_n       <= chain_n_next;
+    top_select    <= 8'd1 << 3'(chain_n_next - 4'd1);
+    second_select <= 8'd1 << 3'(chain_n_next - 4'd2);
+    third_select  <= 8'd1 << 3'(chain_n_next - 4'd3);
     if (append) begin
       if (append_base == 4'd8) begin
         chain_x[7] <= append_x;
         chain_y[7] <= append_y;
         written    <= 3'd7;
-        chain_n    <= 4'd8;
       end else begin
         chain_x[3'(append_base)] <= append_x;
         chain_y[3'(append_base)] <= append_y;
         written <= 3'(append_base);
-        chain_n <= append_base + 4'd1;
       end
     end
     if (next_state == ST_JOIN_WRITE && state != ST_JOIN_WRITE)
