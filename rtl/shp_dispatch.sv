@@ -93,9 +93,11 @@ module shp_dispatch #(
     lane_choice = lanes_open & (~lanes_open + LANES'(1));
   end
 
-  // Starts pause in a resolve cycle so that every held slot sees the outcome
-  wire launch     = pick_valid & ~resolve_valid & (|lane_choice);
-  wire pick_taken = (~pick_valid | launch) & ~resolve_valid & (|head_members);
+  // A speculative slot is neither picked nor started in a resolve cycle, so
+  // that it sees the outcome wherever it is held
+  wire launch     = pick_valid & ~(resolve_valid & pick_speculative) & (|lane_choice);
+  wire pick_taken = (~pick_valid | launch) & ~(resolve_valid & ~(|head_certain))
+                  & (|head_members);
   wire head_empty = ~(|head_members) & (head_group != next_group);
 
   wire [63:0] closing     = close_certain | close_spec;
