@@ -56,7 +56,7 @@ module shp_label (
   // ===========================================================================
 
   localparam int EventDepth = 4;
-  localparam int FetchDepth = 4;
+  localparam int FetchDepth = 5;
 
   localparam logic [1:0] KindRun     = 2'd0;
   localparam logic [1:0] KindMerge   = 2'd1;
@@ -120,7 +120,6 @@ module shp_label (
   word_t       current;
   logic [12:0] current_low;
   logic [12:0] current_high;
-  logic [12:0] current_width;
   logic        current_has_slot;
   logic [5:0]  current_slot;
   logic        current_finish;
@@ -131,7 +130,6 @@ module shp_label (
   logic [63:0] slot_merge_hold;
   logic [63:0] slot_labelled;
   logic [63:0] slot_generation;
-  logic [63:0] slot_lane_busy;
   logic [63:0] slot_free;
   logic [2:0]  slot_lane_holds [64];
   logic [15:0] slot_open_line  [64];
@@ -161,10 +159,11 @@ module shp_label (
   stored_run_t fetch_queue [FetchDepth];
   logic [2:0]  fetch_count;
   logic        fetch_scan;
-  logic        fetch_more;
+  logic [8:0]  fetch_left;
   logic        fetch_issue;
   logic        fetch_kill;
   logic [8:0]  fetch_restart;
+  logic [8:0]  fetch_restart_left;
   logic        fetch_pop;
 
   // head of the previous line
@@ -176,7 +175,7 @@ module shp_label (
   logic        p0_load;
 
   // back scan on port 0
-  logic [9:0]  back_ptr;
+  logic [7:0]  back_ptr;
   logic [2:0]  back_stage;
   logic        back_lookup_valid;
   logic [30:0] back_capture;
@@ -229,7 +228,6 @@ module shp_label (
 
   // overlap sum for the perimeter term
   logic        overlap_valid;
-  logic [12:0] overlap_value;
   logic [12:0] overlap_sum;
   logic [12:0] overlap_total;
   logic [11:0] overlap_low;
@@ -242,7 +240,6 @@ module shp_label (
   logic [11:0] r1_start;
   logic [11:0] r1_end;
   logic [15:0] r1_line;
-  logic [12:0] r1_width;
   logic [6:0]  r1_label;
   logic        r2_valid;
   logic        r2_new;
@@ -251,7 +248,15 @@ module shp_label (
   logic [11:0] r2_end;
   logic [15:0] r2_line;
   logic [6:0]  r2_label;
-  logic [13:0] r2_perimeter;
+  logic [12:0] r2_width;
+  logic [12:0] r2_overlap;
+  logic        r3_valid;
+  logic        r3_new;
+  logic [5:0]  r3_slot;
+  logic [11:0] r3_start;
+  logic [11:0] r3_end;
+  logic [15:0] r3_line;
+  logic [12:0] r3_half_perimeter;
 
   // closure
   logic        close_fire;
@@ -448,7 +453,6 @@ module shp_label (
       current       <= buffer_word[0];
       current_low   <= {1'b0, buffer_word[0].start_col} - 13'd1;
       current_high  <= {1'b0, buffer_word[0].end_col} + 13'd1;
-      current_width <= {1'b0, buffer_word[0].end_col} - {1'b0, buffer_word[0].start_col} + 13'd2;
     end
 
     if (run_cycle && touch && !current_has_slot) begin
@@ -508,13 +512,15 @@ module shp_label (
   // Previous-line fetch
   // ===========================================================================
 
+  // fetch_left counts the reads still to issue: up to the end of the line
+  // above, or during the scan between the front and back pointers.
+
   assign fetch_scan = loop_state == LoopScan;
-  assign fetch_more = fetch_scan ? $signed({1'b0, fetch_ptr}) <= $signed(back_ptr)
-                                 : fetch_ptr < prev_count;
 
   always_comb begin
-    fetch_kill    = 1'b0;
-    fetch_restart = consumed;
+    fetch_kill         = 1'b0;
+    fetch_restart      = consumed;
+    fetch_restart_left = prev_count - consumed;
     if (loop_state == LoopResolveStart && current.has_run && close_spec != '0) begin
       fetch_kill = 1'b1;
     end
@@ -522,19 +528,21 @@ module shp_label (
       fetch_kill = 1'b1;
     end
     if (line_end_commit) begin
-      fetch_kill    = 1'b1;
-      fetch_restart = 9'd0;
+      fetch_kill         = 1'b1;
+      fetch_restart      = 9'd0;
+      fetch_restart_left = write_index;
     end
   end
 
   assign p0_consume  = (run_cycle && advance) || (fetch_scan && p0_valid);
   assign p0_load     = fetch_count != 3'd0 && (!p0_valid || p0_consume) && !merge_commit && !fetch_kill;
   assign fetch_pop   = p0_load;
-  assign fetch_issue = !fetch_kill && fetch_more && (fetch_pending < 3'(FetchDepth) || fetch_pop);
+  assign fetch_issue = !fetch_kill && fetch_left != 9'd0 && fetch_pending < 3'(FetchDepth);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_ptr     <= 9'd0;
+      fetch_left    <= 9'd0;
       fetch_pending <= 3'd0;
       fetch_stage   <= 3'd0;
       fetch_count   <= 3'd0;
@@ -545,12 +553,14 @@ module shp_label (
       line_p1_en <= fetch_issue;
       if (fetch_kill) begin
         fetch_ptr     <= fetch_restart;
+        fetch_left    <= fetch_restart_left;
         fetch_pending <= 3'd0;
         fetch_stage   <= 3'd0;
         fetch_count   <= 3'd0;
         p0_valid      <= 1'b0;
       end else begin
         fetch_ptr     <= fetch_ptr + {8'd0, fetch_issue};
+        fetch_left    <= fetch_left - {8'd0, fetch_issue} - {8'd0, back_issue};
         fetch_pending <= fetch_pending + {2'd0, fetch_issue} - {2'd0, fetch_pop};
         fetch_stage   <= {fetch_stage[1:0], fetch_issue};
         fetch_count   <= fetch_count + {2'd0, fetch_stage[2]} - {2'd0, fetch_pop};
@@ -600,8 +610,8 @@ module shp_label (
   // Back scan
   // ===========================================================================
 
-  assign back_issue = fetch_scan && $signed({1'b0, fetch_ptr}) <= $signed(back_ptr);
-  assign scan_done  = fetch_scan && !back_issue && fetch_stage == 3'd0 && fetch_count == 3'd0
+  assign back_issue = fetch_scan && (fetch_left > 9'd1 || (fetch_left == 9'd1 && !fetch_issue));
+  assign scan_done  = fetch_scan && fetch_left == 9'd0 && fetch_stage == 3'd0 && fetch_count == 3'd0
                       && !p0_valid && back_stage == 3'd0 && !back_lookup_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -616,11 +626,11 @@ module shp_label (
 
   always_ff @(posedge clk) begin
     if (loop_state == LoopResolveStart) begin
-      back_ptr     <= {1'b0, prev_count} - 10'd1;
+      back_ptr     <= prev_count[7:0] - 8'd1;
       scan_touched <= '0;
     end else begin
       if (back_issue) begin
-        back_ptr <= back_ptr - 10'd1;
+        back_ptr <= back_ptr - 8'd1;
       end
       for (int s = 0; s < 64; s++) begin
         if ((fetch_scan && touch && p0_slot == 6'(s)) || (back_lookup_valid && back_touch && back_slot == 6'(s))) begin
@@ -653,7 +663,7 @@ module shp_label (
       line_p0_addr  <= {r1_line[0], write_index[7:0]};
       line_p0_wdata <= {1'b0, r1_label, r1_end, r1_start};
     end else begin
-      line_p0_addr  <= {prev_half, back_ptr[7:0]};
+      line_p0_addr  <= {prev_half, back_ptr};
       line_p0_wdata <= '0;
     end
   end
@@ -662,9 +672,8 @@ module shp_label (
   // Overlap sum
   // ===========================================================================
 
-  assign overlap_low   = p0_start > current.start_col ? p0_start : current.start_col;
-  assign overlap_high  = p0_end < current.end_col ? p0_end : current.end_col;
-  assign overlap_total = overlap_sum + (overlap_valid ? overlap_value : 13'd0);
+  assign overlap_total = overlap_valid ? overlap_sum + {1'b0, overlap_high} - {1'b0, overlap_low} + 13'd1
+                                       : overlap_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -677,7 +686,8 @@ module shp_label (
   end
 
   always_ff @(posedge clk) begin
-    overlap_value <= {1'b0, overlap_high} - {1'b0, overlap_low} + 13'd1;
+    overlap_low  <= p0_start > current.start_col ? p0_start : current.start_col;
+    overlap_high <= p0_end < current.end_col ? p0_end : current.end_col;
   end
 
   // ===========================================================================
@@ -693,6 +703,7 @@ module shp_label (
     if (!rst_n) begin
       r1_valid    <= 1'b0;
       r2_valid    <= 1'b0;
+      r3_valid    <= 1'b0;
       open_order  <= 6'd0;
       write_index <= 9'd0;
       prev_count  <= 9'd0;
@@ -700,6 +711,7 @@ module shp_label (
     end else begin
       r1_valid <= retire;
       r2_valid <= r1_valid;
+      r3_valid <= r2_valid;
 
       if (line_end_commit) begin
         open_order  <= 6'd0;
@@ -720,7 +732,6 @@ module shp_label (
       r1_start <= current.start_col;
       r1_end   <= current.end_col;
       r1_line  <= current.line;
-      r1_width <= current_width;
     end
 
     if (r1_valid) begin
@@ -730,7 +741,17 @@ module shp_label (
       r2_end       <= r1_end;
       r2_line      <= r1_line;
       r2_label     <= r1_label;
-      r2_perimeter <= {r1_width - overlap_total, 1'b0};
+      r2_width     <= {1'b0, r1_end} - {1'b0, r1_start} + 13'd2;
+      r2_overlap   <= overlap_total;
+    end
+
+    if (r2_valid) begin
+      r3_new            <= r2_new;
+      r3_slot           <= r2_slot;
+      r3_start          <= r2_start;
+      r3_end            <= r2_end;
+      r3_line           <= r2_line;
+      r3_half_perimeter <= r2_width - r2_overlap;
     end
   end
 
@@ -758,14 +779,6 @@ module shp_label (
   // Slot state
   // ===========================================================================
 
-  always_comb begin
-    for (int s = 0; s < 64; s++) begin
-      slot_lane_busy[s] = slot_lane_holds[s] != 3'd0;
-    end
-  end
-
-  assign slot_free = ~slot_open & ~slot_merge_hold & ~slot_lane_busy;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_slot <= 6'd0;
@@ -788,19 +801,26 @@ module shp_label (
       slot_merge_hold  <= '0;
       slot_labelled    <= '0;
       slot_generation  <= '0;
+      slot_free        <= '1;
       for (int s = 0; s < 64; s++) begin
         slot_lane_holds[s] <= 3'd0;
       end
     end else begin
       for (int s = 0; s < 64; s++) begin
+        logic       open_next;
+        logic       hold_next;
+        logic [2:0] holds_next;
+
         // open
+        open_next = slot_open[s];
         if (allocate && free_slot == 6'(s)) begin
-          slot_open[s] <= 1'b1;
+          open_next = 1'b1;
         end else if (merge_commit && merge_absorbed == 6'(s)) begin
-          slot_open[s] <= 1'b0;
+          open_next = 1'b0;
         end else if (line_end_commit && (close_certain[s] || resolve_closed[s])) begin
-          slot_open[s] <= 1'b0;
+          open_next = 1'b0;
         end
+        slot_open[s] <= open_next;
 
         // touched
         if (line_end_commit) begin
@@ -825,15 +845,20 @@ module shp_label (
         end
 
         // holds
+        hold_next = slot_merge_hold[s];
         if (merge_commit && merge_absorbed == 6'(s)) begin
-          slot_merge_hold[s] <= 1'b1;
+          hold_next = 1'b1;
         end else if (merge_release && merge_release_slot == 6'(s)) begin
-          slot_merge_hold[s] <= 1'b0;
+          hold_next = 1'b0;
         end
+        slot_merge_hold[s] <= hold_next;
 
-        slot_lane_holds[s] <= slot_lane_holds[s]
-                              + {2'd0, close_fire && (close_certain_next[s] || close_spec_next[s])}
-                              - {2'd0, lane_release && lane_release_slot == 6'(s)};
+        holds_next = slot_lane_holds[s]
+                     + {2'd0, close_fire && (close_certain_next[s] || close_spec_next[s])}
+                     - {2'd0, lane_release && lane_release_slot == 6'(s)};
+        slot_lane_holds[s] <= holds_next;
+
+        slot_free[s] <= !open_next && !hold_next && holds_next == 3'd0;
       end
     end
   end
@@ -882,7 +907,7 @@ module shp_label (
                         || scan_done;
   assign resolve_closed_next = scan_done ? close_spec & ~scan_touched : '0;
 
-  assign line_end_commit = loop_state == LoopLineEnd && !r1_valid && !r2_valid && event_space;
+  assign line_end_commit = loop_state == LoopLineEnd && !r1_valid && !r2_valid && !r3_valid && event_space;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -923,15 +948,15 @@ module shp_label (
       event_push_data.kind     = KindMerge;
       event_push_data.slot     = merge_survivor;
       event_push_data.absorbed = merge_absorbed;
-    end else if (r2_valid) begin
+    end else if (r3_valid) begin
       event_push                = 1'b1;
       event_push_data.kind      = KindRun;
-      event_push_data.slot      = r2_slot;
-      event_push_data.opens     = r2_new;
-      event_push_data.start_col = r2_start;
-      event_push_data.end_col   = r2_end;
-      event_push_data.perimeter = r2_perimeter;
-      event_push_data.line      = r2_line;
+      event_push_data.slot      = r3_slot;
+      event_push_data.opens     = r3_new;
+      event_push_data.start_col = r3_start;
+      event_push_data.end_col   = r3_end;
+      event_push_data.perimeter = {r3_half_perimeter, 1'b0};
+      event_push_data.line      = r3_line;
     end else if (line_end_commit) begin
       event_push            = 1'b1;
       event_push_data.kind  = KindLineEnd;
