@@ -78,7 +78,7 @@ module shp_dispatch #(
     head_certain = head_members & ~speculative;
     head_choice  = |head_certain ? head_certain : head_members;
     head_lowest  = head_choice & (~head_choice + 64'd1);
-    head_slot   = 6'd0;
+    head_slot    = 6'd0;
     for (int s = 0; s < 64; s++)
       if (head_lowest[s])
         head_slot = head_slot | 6'(s);
