@@ -45,7 +45,11 @@ set mfg_grid               0.005
 
 # Macro rows
 set macro_spacing          60.0
-set row_start_x            760.0
+
+# The rows start 50 um east of 760 um, which widens the corridor between the
+# line memory and H0 from 77 to 107 um. At 77 um it was the worst spot of the
+# placed routing estimate (139% of easy capacity).
+set row_start_x            810.0
 set edge_channel           40.0
 set min_row_width          14.0
 
