@@ -66,7 +66,8 @@ eqcheck: $(EQ_PASS)
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-test:
+# Sign-off reads the aged library for its slow corner, even where it only checks the design and bench.
+test: lib
 	$(PYTHON) -m pytest -q tests
 	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --only lock,design,bench
 ifneq ($(PNR_PLACED_DEF),)
