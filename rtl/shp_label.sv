@@ -128,7 +128,7 @@ module shp_label (
   logic [63:0] slot_open;
   logic [63:0] slot_touched;
   logic [63:0] slot_merge_hold;
-  logic [63:0] slot_labelled;
+  logic [63:0] slot_used;
   logic [63:0] slot_generation;
   logic [63:0] slot_free;
   logic [2:0]  slot_lane_holds [64];
@@ -141,7 +141,7 @@ module shp_label (
   logic        allocate_block;
 
   // label tables
-  logic [5:0]  table_current  [128];
+  logic [5:0]  table_current  [64];
   logic [5:0]  table_previous [128];
   logic [5:0]  open_order;
 
@@ -247,7 +247,7 @@ module shp_label (
   logic [11:0] r2_start;
   logic [11:0] r2_end;
   logic [15:0] r2_line;
-  logic [6:0]  r2_label;
+  logic        r2_generation;
   logic [12:0] r2_width;
   logic [12:0] r2_overlap;
   logic        r3_valid;
@@ -697,7 +697,7 @@ module shp_label (
   // A label is the slot with a generation bit. A slot that was absorbed
   // earlier in the line and opens again takes generation 1, so its new runs
   // never share a table entry with the redirected ones.
-  assign r1_label = {r1_new ? slot_labelled[r1_slot] : slot_generation[r1_slot], r1_slot};
+  assign r1_label = {r1_new ? slot_used[r1_slot] : slot_generation[r1_slot], r1_slot};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -740,7 +740,7 @@ module shp_label (
       r2_start     <= r1_start;
       r2_end       <= r1_end;
       r2_line      <= r1_line;
-      r2_label     <= r1_label;
+      r2_generation <= r1_label[6];
       r2_width     <= {1'b0, r1_end} - {1'b0, r1_start} + 13'd2;
       r2_overlap   <= overlap_total;
     end
@@ -759,15 +759,21 @@ module shp_label (
   // Label tables
   // ===========================================================================
 
+  // Only generation 0 needs entries in the current line. A generation 1 run
+  // belongs to an object opened in this line, which no run of the line can
+  // join, so its entry is the slot itself until the next line.
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
       if (line_end_commit) begin
-        table_previous[i] <= table_current[i];
+        table_previous[i] <= i < 64 ? table_current[i % 64] : 6'(i % 64);
       end else if (merge_commit && table_previous[i] == merge_absorbed) begin
         table_previous[i] <= merge_survivor;
       end
+    end
 
-      if (r2_valid && r2_label == 7'(i)) begin
+    for (int i = 0; i < 64; i++) begin
+      if (r2_valid && !r2_generation && r2_slot == 6'(i)) begin
         table_current[i] <= r2_slot;
       end else if (merge_commit && table_current[i] == merge_absorbed) begin
         table_current[i] <= merge_survivor;
@@ -799,7 +805,7 @@ module shp_label (
       slot_open        <= '0;
       slot_touched     <= '0;
       slot_merge_hold  <= '0;
-      slot_labelled    <= '0;
+      slot_used        <= '0;
       slot_generation  <= '0;
       slot_free        <= '1;
       for (int s = 0; s < 64; s++) begin
@@ -835,13 +841,15 @@ module shp_label (
 
         // label generation
         if (line_end_commit) begin
-          slot_labelled[s]   <= 1'b0;
+          slot_used[s]       <= 1'b0;
           slot_generation[s] <= 1'b0;
         end else if (r1_valid && r1_slot == 6'(s)) begin
-          slot_labelled[s] <= 1'b1;
+          slot_used[s] <= 1'b1;
           if (r1_new) begin
-            slot_generation[s] <= slot_labelled[s];
+            slot_generation[s] <= slot_used[s];
           end
+        end else if (merge_commit && merge_absorbed == 6'(s)) begin
+          slot_used[s] <= 1'b1;
         end
 
         // holds
