@@ -271,7 +271,8 @@ and a receiver must not rely on it.
 ===========
 
 The APB slave has no wait states and answers every transfer in its access
-phase. The register map is given below. Addresses not listed read as zero
+phase. ``apb_prdata`` is zero while ``apb_psel`` is low and in write
+transfers, and ``apb_pslverr`` is low while ``apb_psel`` is low. The register map is given below. Addresses not listed read as zero
 and answer with ``apb_pslverr`` high, and so does a write to a read-only
 register, which changes nothing.
 
