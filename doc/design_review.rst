@@ -92,8 +92,8 @@ is the testbench run ``+test=NAME``.
      - The row-clear bound of 160 x ceil(64/LANES) + 20 relaxed the
        requirement, and serialized record fetches missed even that.
      - medium
-     - Lanes fetch their records in their own read slots. A lane takes its
-       next object 157 cycles after the previous start.
+     - Lanes fetch their records in their own read slots. A lane starts
+       its next object 159 cycles after the previous start.
      - ``run:workload``, ``row_clear_cycles`` against 1,760
    * - R9
      - The trunk rule failed on every clock net, because buffer pins are on
@@ -155,7 +155,8 @@ is the testbench run ``+test=NAME``.
      - Six lanes of exactly 160 cycles clear a row of 64 in 1,763 cycles,
        over the limit of 1,760.
      - medium
-     - A lane delivers its result 156 cycles after its start and takes its
-       next object in the cycle after, so a row clears in about 1,733
-       cycles.
+     - A lane delivers its result 156 cycles after its start and starts
+       again 159 cycles after its previous start, so six lanes would clear a
+       row in 1,753 cycles. The block is built with two lanes (run record
+       R01), whose row takes 5,090 cycles against their 5,120.
      - ``run:workload``, ``row_clear_cycles``

@@ -31,10 +31,11 @@ Core clock             100 MHz (10 ns)     requirement
 Line time              2,000 cycles        100 MHz / 50,000 lines/s
 Runs per line          256 at most         requirement
 Open objects           64                  requirement, 6-bit slot
-Lane period            157 cycles          result 156 cycles after start, next start
-                                           in the cycle after
-Lanes, ``LANES``       6 (2 to 7)          11 lane periods must fit one line
-Row clear              1,733 cycles        10 x 157 + 3 + 160 for six lanes
+Lane period            159 cycles          result 156 cycles after start, handed over
+                                           and seen free by dispatch 3 cycles later
+Lanes, ``LANES``       2 (2 to 7)          nearest the planned 85,000 cells, 4.2
+Row clear              5,090 cycles        31 lane periods and the 160 cycles of the
+                                           measurement, measured for two lanes
 Closure latency        180 cycles at most  requirement, from the end word to
                                            ``desc_valid``
 Line work              inside 2,000        all that one line causes, section 4.4
@@ -149,7 +150,8 @@ N has its rows, chains and record complete.
 3.5 Lanes and Read Rotation
 ---------------------------
 
-Dispatch starts a free lane on the oldest queued closure in every cycle. A
+Dispatch starts a free lane on the oldest queued closure in every cycle,
+certain closures of a line before its speculative ones. A
 lane reads its object's four record words, eight hull reads of a left and a
 right vertex, and 16 edge reads of four rows, only in its own phase of a
 fixed rotation of ``LANES`` cycles over port 1 of the 13 shared macros. No
@@ -171,23 +173,29 @@ Step                                       Cycles
 =========================================  ======
 Skid buffer and word checks                2
 Closure vector                             2
-Closure queue and lane start               2
+Closure queue and lane start               3
 Lane, record and object fetch included     156
 Ordering and output register               3
-Total, against the bound of 180            165
+Total, against the bound of 180            166
 =========================================  ======
 
 The testbench measures the real figure (section 8).
 
-4.2 Row Clear
--------------
+4.2 Lanes and Row Clear
+-----------------------
 
-Six lanes started one a cycle clear 64 closures in 11 rounds. Lane 3 takes
-the last object of the 11th round, 3 cycles after lane 0 started its
-first, so the last descriptor leaves 10 x 157 + 3 cycles after the first.
-With the 160 cycles of the measurement this gives 1,733 cycles against the
-limit of 1,760, a margin of 27 cycles. Two lanes take 32 rounds, 5,027
-cycles by the same count.
+A lane takes about 13,200 cells and the rest of the design about 58,800
+(first synthesis, run record R01). The planned size of 85,000 cells is
+therefore nearest at two lanes (about 85,000), against 98,200 at three and
+140,100 at six, so ``LANES`` is 2.
+
+Lanes start one a cycle, and a lane starts again 159 cycles after its
+previous start. With two lanes a row of 64 closures takes 32 rounds, and
+its last descriptor leaves about 31 x 159 + 1 cycles after its first. With
+the 160 cycles of the measurement the testbench's workload run gives 5,090
+cycles, inside the 5,120 cycles that the requirements give two lanes. Six
+lanes would clear a row in 1,753 cycles by the same measurement, against
+their 1,760.
 
 4.3 Memory Organization
 -----------------------
