@@ -2,7 +2,7 @@
 # ===========================================================================
 # eqcheck.sh : eqcheck of a shp netlist against the RTL
 # ===========================================================================
-# Reads EQ_NETLIST, EQ_DIR, EQ_STAGES, LANES, LIB_FILES and RTL_FILES from make.
+
 set -euo pipefail
 
 tools=$(cd "$(dirname "$0")" && pwd -P)

@@ -1,7 +1,6 @@
 # ===========================================================================
 # synth.tcl : gatesyn synthesis of shp on the aged slow library
 # ===========================================================================
-# gatesyn tools/synth.tcl OUT_DIR LANES SOURCE...
 
 lassign $argv out_dir lanes
 set sources [lrange $argv 2 end]

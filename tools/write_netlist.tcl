@@ -1,7 +1,6 @@
 # ===========================================================================
 # write_netlist.tcl : laypnr netlist of a layout for the equivalence check
 # ===========================================================================
-# NETLIST_DEF=... NETLIST_OUT=... laypnr -exit tools/write_netlist.tcl
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
