@@ -9,6 +9,7 @@ set_clock_uncertainty -setup 0.30 [get_clocks clk]
 set_clock_uncertainty -setup 0.60 [get_clocks pclk]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk pclk}]
 
+# Propagated latencies once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
