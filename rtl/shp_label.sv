@@ -138,6 +138,9 @@ module shp_label (
   logic [11:0] slot_max        [64];
   logic [5:0]  free_slot;
   logic        free_any;
+  logic [7:0]  free_group_any;
+  logic [2:0]  free_group_low [8];
+  logic [2:0]  free_group;
   logic        allocate_block;
 
   // label tables
@@ -785,18 +788,32 @@ module shp_label (
   // Slot state
   // ===========================================================================
 
+  // lowest free slot, in groups of eight
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      free_group_any[g] = |slot_free[8*g +: 8];
+      free_group_low[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (slot_free[8*g + b]) begin
+          free_group_low[g] = 3'(b);
+        end
+      end
+    end
+    free_group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (free_group_any[g]) begin
+        free_group = 3'(g);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_slot <= 6'd0;
       free_any  <= 1'b0;
     end else begin
-      free_any  <= |slot_free;
-      free_slot <= 6'd0;
-      for (int s = 63; s >= 0; s--) begin
-        if (slot_free[s]) begin
-          free_slot <= 6'(s);
-        end
-      end
+      free_any  <= |free_group_any;
+      free_slot <= {free_group, free_group_low[free_group]};
     end
   end
 
