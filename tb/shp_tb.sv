@@ -21,6 +21,7 @@ module shp_tb;
   localparam int FINAL_DRAIN     = 20000;
   localparam int FINAL_QUIET     = 1000;
   localparam int LANE_CYCLES     = 160;
+  localparam int LATENCY_LIMIT   = 180;
 
   localparam logic [7:0] OP_RUN          = 8'h00;
   localparam logic [7:0] OP_DRAIN        = 8'h01;
@@ -34,6 +35,9 @@ module shp_tb;
   localparam logic [7:0] OP_BACKPRESSURE = 8'h09;
   localparam logic [7:0] OP_MARK_ROW     = 8'h0A;
   localparam logic [7:0] OP_IDLE         = 8'h0B;
+
+  // The last core reset of this run is applied in test mode
+  localparam string TEST_MODE_RUN = "reset_core";
 
   localparam logic [11:0] REG_THRESHOLD    = 12'h004;
   localparam logic [11:0] REG_CONFIG_STATE = 12'h008;
@@ -137,6 +141,7 @@ module shp_tb;
   string test_name;
   int    command_index;
   int    watchdog_limit;
+  int    test_mode_reset;
 
   // The run ends with a failing exit status. The caller is parked in case
   // the simulator finishes the time step first.
@@ -240,6 +245,15 @@ module shp_tb;
       end
     end
     if (stim_count < 0) fail($sformatf("%s has no end line", stim_path));
+
+    // Core reset in test mode
+    test_mode_reset = -1;
+    if (test_name == TEST_MODE_RUN) begin
+      for (int i = 0; i < stim_count; i++) begin
+        if (stim[i][63:56] == OP_CORE_RESET) test_mode_reset = i;
+      end
+      if (test_mode_reset < 0) fail("no core reset to apply in test mode");
+    end
 
     // Expected descriptors up to their end line
     for (int i = 0; i < EXPECT_DEPTH; i++) expected[i] = '0;
@@ -489,7 +503,7 @@ module shp_tb;
           fail($sformatf("descriptor %h changed to %h (valid %b) while desc_ready was low",
                          hold_data, desc_data, desc_valid));
         end
-        if (run_ready && cycle - core_release_cycle < READY_LOW_EDGES) begin
+        if (run_ready && test_mode === 1'b0 && cycle - core_release_cycle < READY_LOW_EDGES) begin
           fail("run_ready rose before the reset synchronizer could release the core");
         end
 
@@ -515,6 +529,10 @@ module shp_tb;
   end
 
   // APB side
+  // The read data and error outputs are registers, so they answer a low
+  // apb_psel from the following edge on.
+  bit apb_was_selected;
+
   always @(posedge pclk) begin
     if (pcycle >= 2) begin
       if (presetn !== 1'b1) begin
@@ -522,7 +540,11 @@ module shp_tb;
       end else if ($isunknown({apb_pready, apb_pslverr})) begin
         fail($sformatf("apb_pready %b or apb_pslverr %b unknown", apb_pready, apb_pslverr));
       end
+      if (!apb_was_selected && (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0)) begin
+        fail($sformatf("apb_prdata %h and apb_pslverr %b while apb_psel is low", apb_prdata, apb_pslverr));
+      end
     end
+    apb_was_selected <= apb_psel !== 1'b0;
   end
 
   // Backpressure pattern
@@ -664,14 +686,18 @@ module shp_tb;
                      address, error_expected));
     end
     if (!write && $isunknown(rdata)) fail($sformatf("apb_prdata %h unknown at 0x%03h", rdata, address));
+    if (write && rdata !== 32'h0) fail($sformatf("apb_prdata %h in a write at 0x%03h", rdata, address));
 
     pclk_fall();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
 
-  task automatic core_reset(input int count);
+  // In test mode the release synchronizers are bypassed, so the core leaves
+  // reset with the pin. The mode then stays on to the end of the run.
+  task automatic core_reset(input int count, input bit in_test_mode);
     to_clk_fall();
+    if (in_test_mode) test_mode = 1'b1;
     rst_n = 1'b0;
     drop_open_groups();
     repeat (count) clk_fall();
@@ -747,6 +773,8 @@ module shp_tb;
     command_index = -1;
     stim_count = 0;
     watchdog_limit = WATCHDOG_CYCLES;
+    test_mode_reset = -1;
+    apb_was_selected = 1'b1;
     hold_valid = 1'b0;
     hold_data = '0;
     core_release_cycle = -100;
@@ -821,7 +849,7 @@ module shp_tb;
             fail($sformatf("register 0x%03h reads %h, %h expected", count[11:0], rdata, data));
           end
         end
-        OP_CORE_RESET:   core_reset(count);
+        OP_CORE_RESET:   core_reset(count, command_index == test_mode_reset);
         OP_APB_RESET:    apb_reset(count);
         OP_BOTH_RESET:   both_reset(count);
         OP_MARK_LATENCY: mark_latency_next = 1'b1;
@@ -845,6 +873,9 @@ module shp_tb;
     end
     repeat (FINAL_QUIET) clk_fall();
     if (latency_armed) fail("the marked closure gave no descriptor");
+    if (latency_seen && latency_max > LATENCY_LIMIT) begin
+      fail($sformatf("closure latency of %0d cycles, above %0d", latency_max, LATENCY_LIMIT));
+    end
 
     if (!failed) begin
       $display("shp_tb: %s: %0d commands, %0d descriptors in %0d groups, %0d groups dropped by resets, %0d cycles",
