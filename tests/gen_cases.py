@@ -742,6 +742,43 @@ def case_merge():
     canvas.disc(900, 20, 15)
     canvas.disc(928, 20, 15)
     case.image(canvas, period=600)
+    case.drain()
+
+    # A run of the line whose younger object is absorbed later in the line.
+    # The younger objects take slots 32 to 63, then 0 to 31 behind dots.
+    for dotted in (False, True):
+        base = 1000 if dotted else 0
+        pairs = [base + 40 * k for k in range(32)]
+        older = [(x + 20, x + 23) for x in pairs]
+        younger = [(x, x + 10) for x in pairs]
+        if dotted:
+            case.line([(4 * k, 4 * k + 1) for k in range(32)] + older, period=600)
+            case.line(older, period=600)
+            case.drain()
+        else:
+            case.line(older, period=600)
+        case.line(sorted(older + younger), period=600)
+        case.line([run for x in pairs for run in ((x, x + 2), (x + 6, x + 25))], period=600)
+        case.line([run for x in pairs for run in ((x, x + 2), (x + 20, x + 25))], period=600)
+        case.line([], period=600)
+        case.drain()
+
+    # 64 open objects, one join, and the 64th object on the next line
+    dots = [(100 + 8 * k, 101 + 8 * k) for k in range(64)]
+    case.line(dots, period=600)
+    case.line(dots, period=600)
+    case.line([(100, 109)] + dots[2:], period=600)
+    case.line([(10, 12), (100, 109)] + dots[2:], period=600)
+    case.line([(10, 12), (100, 109)] + dots[2:], period=600)
+    case.line([], period=600)
+    case.drain()
+
+    # The same with the 64th object opening later in the joining line
+    case.line(dots, period=600)
+    case.line(dots, period=600)
+    case.line([(100, 109)] + dots[2:32] + [(352, 353)] + dots[32:], period=600)
+    case.line([(100, 109)] + dots[2:32] + [(351, 353)] + dots[32:], period=600)
+    case.line([], period=600)
     case.check_status()
     return case
 
