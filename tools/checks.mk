@@ -1,0 +1,130 @@
+# ===========================================================================
+# checks.mk : the project's own checks and the full sign-off
+# ===========================================================================
+
+POPPY         ?= poppy
+OPENROAD      ?= openroad
+CHECK_THREADS ?= 4
+CHECKS_DIR    ?= build/checks
+
+# Layout products the checks read, the final ones unless named otherwise
+PNR_DIR           ?= build/pnr
+CHECK_FLOORPLAN   ?= $(PNR_DIR)/1_floorplan.def
+CHECK_DEF         ?= $(PNR_DIR)/6_final.def
+CHECK_NETLIST     ?= $(PNR_DIR)/6_final.v
+CHECK_GDS         ?= $(PNR_DIR)/6_final.gds
+CHECK_PIN_ORDER   ?= $(PNR_DIR)/pin_order.txt
+PIN_ORDER_TABLE   ?= $(PNR_DIR)/pin_order_edges.txt
+CHECK_CHAIN_REPORT ?= $(PNR_DIR)/3_place.log
+
+KIT_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS  := $(sort $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_*kbyte_1rw1r_*.v))
+XCHECK_BENCH := tests/xcheck/reset_xcheck_tb.sv
+XCHECK_RTL_FILES ?= $(RTL_FILES)
+
+OWN_CHECKS := check-utilization check-pins check-xcheck check-scan check-clocks check-trunk
+
+.PHONY: signoff signoff-command own-checks $(OWN_CHECKS) check-xcheck-rtl check-xcheck-netlist
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+
+check-scan: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/scan \
+	    --threads $(CHECK_THREADS) $(if $(wildcard $(CHECK_CHAIN_REPORT)),--lengths $(CHECK_CHAIN_REPORT))
+
+# ---------------------------------------------------------------------------
+# Control outputs known after reset, four-state
+# ---------------------------------------------------------------------------
+
+# The simulator exits 1 on $error, and the bench's last line must also say
+# that it passed, so a run cut short fails too.
+POPPY_XCHECK = timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+    -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS) \
+    --top reset_xcheck_tb
+
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	$(POPPY_XCHECK) $(XCHECK_RTL_FILES) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck/rtl.log 2>&1 \
+	    || { grep XCHECK $(CHECKS_DIR)/xcheck/rtl.log; exit 1; }
+	@grep "^XCHECK" $(CHECKS_DIR)/xcheck/rtl.log
+	@grep -q "^XCHECK PASS" $(CHECKS_DIR)/xcheck/rtl.log
+
+check-xcheck-netlist: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	$(POPPY_XCHECK) -nospecify $(CHECK_NETLIST) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck/netlist.log 2>&1 \
+	    || { grep XCHECK $(CHECKS_DIR)/xcheck/netlist.log; exit 1; }
+	@grep "^XCHECK" $(CHECKS_DIR)/xcheck/netlist.log
+	@grep -q "^XCHECK PASS" $(CHECKS_DIR)/xcheck/netlist.log
+
+# ---------------------------------------------------------------------------
+# Clock tree slew, skew and insertion delay, every corner and mode
+# ---------------------------------------------------------------------------
+
+check-clocks: $(CHECK_DEF) $(LIB_FILES)
+	@rm -rf $(CHECKS_DIR)/clock
+	@mkdir -p $(CHECKS_DIR)/clock
+	@failed=0; \
+	for corner in slow typical fast; do \
+	    for mode in func shift; do \
+	        CLOCK_DEF=$(CHECK_DEF) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	        CLOCK_OUT=$(CHECKS_DIR)/clock/$$corner-$$mode CLOCK_SPEF=$(CHECKS_DIR)/clock/$$corner.spef \
+	        timeout 3600 $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
+	            > $(CHECKS_DIR)/clock/$$corner-$$mode.log 2>&1 || failed=1; \
+	        grep "^CLOCK" $(CHECKS_DIR)/clock/$$corner-$$mode.log | tail -n +2 \
+	            || tail -n 5 $(CHECKS_DIR)/clock/$$corner-$$mode.log; \
+	        grep -q "^CLOCK PASS" $(CHECKS_DIR)/clock/$$corner-$$mode.log || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Clock trunks on the routed layout
+# ---------------------------------------------------------------------------
+
+check-trunk: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/trunk_check.py --def $(CHECK_DEF) --report $(CHECKS_DIR)/trunk_segments.txt
+
+# ---------------------------------------------------------------------------
+# Utilization at the floorplan and at the end
+# ---------------------------------------------------------------------------
+
+check-utilization: $(CHECK_FLOORPLAN) $(CHECK_DEF)
+	$(PYTHON) scripts/utilization.py --def $(CHECK_FLOORPLAN) --stage floorplan
+	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --stage end
+
+# ---------------------------------------------------------------------------
+# Pin order of the west and east edges
+# ---------------------------------------------------------------------------
+
+check-pins: $(CHECK_DEF)
+	$(PYTHON) scripts/pin_order.py --def $(CHECK_DEF) --intended $(CHECK_PIN_ORDER) --out $(PIN_ORDER_TABLE)
+
+# ---------------------------------------------------------------------------
+# Full sign-off
+# ---------------------------------------------------------------------------
+
+# Every stage is rebuilt as far as the GDS, then the sign-off command and
+# every own check run one after another. A failure stops none of them, and
+# the target fails at the end if any failed. SIGNOFF OPEN passes, because
+# every miss it lists stands in signoff/pending.
+signoff: lib $(SYNTH_NETLIST) $(CHECK_FLOORPLAN) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for target in signoff-command $(OWN_CHECKS); do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF CHECKS PASSED"
+
+signoff-command:
+	@mkdir -p $(CHECKS_DIR)
+	$(SIGNOFF) run signoff/shp.toml -j $(CORES) > $(CHECKS_DIR)/signoff.log 2>&1; \
+	    tail -n 30 $(CHECKS_DIR)/signoff.log; \
+	    tail -n 1 $(CHECKS_DIR)/signoff.log | grep -Eq "^SIGNOFF (PASS|OPEN)"
