@@ -1,0 +1,336 @@
+# ===========================================================================
+# clock_report.tcl : clock-tree slew, skew and insertion delay
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set def_file    $::env(CLOCK_DEF)
+set corner      $::env(CLOCK_CORNER)
+set mode        $::env(CLOCK_MODE)
+set out_dir     $::env(CLOCK_OUT)
+set slew_limit  [env_or CLOCK_SLEW_LIMIT 0.5]
+set skew_limit  [env_or CLOCK_SKEW_LIMIT 0.6]
+set lib_dir     [env_or CLOCK_LIB_DIR build/lib]
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set kit_dir      $::env(PDK_ROOT)/sky130A
+set cell_lib_dir $kit_dir/libs.ref/sky130_fd_sc_hd/lib
+
+# ---------------------------------------------------------------------------
+# Corner
+# ---------------------------------------------------------------------------
+
+switch $corner {
+    slow {
+        set cell_lib $lib_dir/sky130_fd_sc_hd__ss_100C_1v60_aged.lib
+        set rc_rules $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+    }
+    typical {
+        set cell_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+        set rc_rules $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+    }
+    fast {
+        set cell_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+        set rc_rules $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+    }
+    default {
+        error "unknown corner $corner"
+    }
+}
+if {$mode ni {func shift}} {
+    error "unknown mode $mode"
+}
+file mkdir $out_dir
+
+# ---------------------------------------------------------------------------
+# Design and parasitics
+# ---------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+# The layout's own copies of the SRAM views where it made them
+set sram_lefs [lsort [glob -nocomplain $lib_dir/sky130_sram_*kbyte_1rw1r_*.lef]]
+if {[llength $sram_lefs] == 0} {
+    set sram_lefs [lsort [glob $kit_dir/libs.ref/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_*.lef]]
+}
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_liberty $cell_lib
+set sram_libs [lsort [glob -nocomplain $lib_dir/sky130_sram_*kbyte_1rw1r_*.lib]]
+if {[llength $sram_libs] != 3} {
+    error "expected three SRAM views in $lib_dir"
+}
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed
+    }
+}
+
+# The clock tree exists only after it is built, so the SDC propagates the
+# clocks only where clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# Both modes of a corner share one extraction: the first run writes the
+# SPEF and the second reads it.
+set spef_file [env_or CLOCK_SPEF ""]
+if {$routed > 0 && $spef_file ne "" && [file exists $spef_file]} {
+    read_spef $spef_file
+    set parasitics "read from [file tail $spef_file]"
+} elseif {$routed > 0} {
+    if {$spef_file eq ""} {
+        set spef_file $out_dir/parasitics.spef
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $spef_file
+    read_spef $spef_file
+    set parasitics "extracted with [file tail $rc_rules] ($routed routed nets)"
+} else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (no routed net)"
+}
+
+# ---------------------------------------------------------------------------
+# Clock network
+# ---------------------------------------------------------------------------
+
+# Walks forward from each clock port through buffers, inverters, clock gates
+# and muxes. A pin of any other cell ends the walk and is a sink.
+proc passes_clock {master pin} {
+    set name [$master getName]
+    if {[regexp {__(clk)?(buf|inv|bufbuf|bufinv|clkinvlp|dlygate|dlymetal|clkdlybuf)\w*_\d+$} $name]} {
+        return [expr {$pin eq "A"}]
+    }
+    if {[regexp {__(s?dlclkp|sdlclkp)_\d+$} $name]} {
+        return [expr {$pin eq "CLK"}]
+    }
+    if {[regexp {__mux2i?_\d+$} $name]} {
+        return [expr {$pin in {A0 A1}}]
+    }
+    return 0
+}
+
+set tree_pins {}
+set sink_pins {}
+set visited   [dict create]
+foreach clock [all_clocks] {
+    set clock_name [get_property $clock name]
+    foreach source [get_property $clock sources] {
+        set port_name [get_full_name $source]
+        set front [list [[$block findBTerm $port_name] getNet]]
+        lappend tree_pins [list $clock_name port $port_name]
+        while {[llength $front] > 0} {
+            set next {}
+            foreach net $front {
+                if {[dict exists $visited [$net getName]]} {
+                    continue
+                }
+                dict set visited [$net getName] $clock_name
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getIoType] ne "INPUT"} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set pin  [[$iterm getMTerm] getName]
+                    set full "[$inst getName]/$pin"
+                    if {[passes_clock [$inst getMaster] $pin]} {
+                        lappend tree_pins [list $clock_name tree $full]
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend tree_pins [list $clock_name tree "[$inst getName]/[[$output getMTerm] getName]"]
+                                lappend next [$output getNet]
+                            }
+                        }
+                    } else {
+                        lappend sink_pins [list $clock_name $full]
+                        lappend tree_pins [list $clock_name sink $full]
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Slew at every pin of the tree
+# ---------------------------------------------------------------------------
+
+set worst_slew [dict create]
+set slew_file [open $out_dir/slew.txt w]
+puts $slew_file [format "%-6s %-6s %-6s %10s  %s" clock kind status slew_ns pin]
+foreach entry $tree_pins {
+    lassign $entry clock_name kind name
+    if {$kind eq "port"} {
+        set object [get_ports $name]
+    } else {
+        set object [get_pins $name]
+    }
+    set slew [get_property $object slew_max]
+    if {$slew eq "" || ![string is double -strict $slew]} {
+        error "no slew for $name"
+    }
+    if {![dict exists $worst_slew $clock_name] || $slew > [lindex [dict get $worst_slew $clock_name] 0]} {
+        dict set worst_slew $clock_name [list $slew $name]
+    }
+    set status ok
+    if {$slew > $slew_limit} {
+        set status OVER
+    }
+    puts $slew_file [format "%-6s %-6s %-6s %10.4f  %s" $clock_name $kind $status $slew $name]
+}
+close $slew_file
+
+# ---------------------------------------------------------------------------
+# Insertion delay at the sinks
+# ---------------------------------------------------------------------------
+
+# Early arrivals give the least insertion delay and late ones the largest.
+# The spread of the late arrivals is the tree's global skew.
+set latency [dict create]
+foreach entry $sink_pins {
+    lassign $entry clock_name name
+    set pin   [get_pins $name]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no clock arrival at $name"
+    }
+    if {![dict exists $latency $clock_name]} {
+        dict set latency $clock_name [list $early $late $late 0]
+    }
+    lassign [dict get $latency $clock_name] least latest earliest_late count
+    dict set latency $clock_name [list [expr {min($least, $early)}] [expr {max($latest, $late)}] \
+        [expr {min($earliest_late, $late)}] [incr count]]
+}
+
+# ---------------------------------------------------------------------------
+# Skew between related registers
+# ---------------------------------------------------------------------------
+
+# The timer's skew report adds the clock uncertainty, which is taken off
+# again so that only the tree's own skew is held to the limit.
+proc path_skew {check} {
+    set skews [dict create]
+    sta::redirect_string_begin
+    report_clock_skew -$check -digits 4
+    set text [sta::redirect_string_end]
+    set report [open $::out_dir/skew_$check.txt w]
+    puts $report $text
+    close $report
+
+    set clock_name ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {[regexp {^Clock (\S+)$} $line -> clock_name]} {
+            dict set skews $clock_name [dict create]
+            continue
+        }
+        if {$clock_name eq ""} {
+            error "unread line of the skew report: $line"
+        }
+        if {[regexp {^(-?[0-9.]+) (source latency|target latency|clock uncertainty|CRPR|setup skew|hold skew)} \
+                $line -> value item]} {
+            dict set skews $clock_name $item $value
+            continue
+        }
+        error "unread line of the skew report: $line"
+    }
+    set result [dict create]
+    dict for {clock_name items} $skews {
+        foreach item [list "clock uncertainty" "$check skew"] {
+            if {![dict exists $items $item]} {
+                error "the $check skew report of $clock_name has no $item"
+            }
+        }
+        dict set result $clock_name [expr {abs([dict get $items "$check skew"] - [dict get $items "clock uncertainty"])}]
+    }
+    return $result
+}
+
+set setup_skew [path_skew setup]
+set hold_skew  [path_skew hold]
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+set faults 0
+set summary [open $out_dir/summary.txt w]
+proc line {handle text} {
+    puts $handle $text
+    puts $text
+}
+line $summary "CLOCK corner $corner, mode $mode, parasitics $parasitics"
+line $summary [format "CLOCK %-5s %6s %6s %9s %9s %9s %9s %9s %9s  %s" \
+    clock pins sinks slew_ns ins_min ins_max spread skew_su skew_ho status]
+foreach clock [all_clocks] {
+    set clock_name [get_property $clock name]
+    set pins 0
+    foreach entry $tree_pins {
+        if {[lindex $entry 0] eq $clock_name} {
+            incr pins
+        }
+    }
+    if {![dict exists $latency $clock_name]} {
+        line $summary "CLOCK $clock_name FAIL no sink"
+        incr faults
+        continue
+    }
+    lassign [dict get $latency $clock_name] least latest earliest_late count
+    lassign [dict get $worst_slew $clock_name] slew slew_pin
+    set status {}
+    if {$slew > $slew_limit} {
+        lappend status "slew over $slew_limit at $slew_pin"
+    }
+    foreach check {setup hold} {
+        set skews [set ${check}_skew]
+        if {![dict exists $skews $clock_name]} {
+            error "the $check skew report has no clock $clock_name"
+        }
+        set $check [dict get $skews $clock_name]
+        if {[set $check] > $skew_limit} {
+            lappend status "$check skew over $skew_limit"
+        }
+    }
+    if {[llength $status] == 0} {
+        set status ok
+    } else {
+        incr faults
+        set status "FAIL [join $status {, }]"
+    }
+    line $summary [format "CLOCK %-5s %6d %6d %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f  %s" \
+        $clock_name $pins $count $slew $least $latest [expr {$latest - $earliest_late}] $setup $hold $status]
+}
+
+if {$faults > 0} {
+    line $summary "CLOCK FAIL $corner $mode"
+} else {
+    line $summary "CLOCK PASS $corner $mode"
+}
+close $summary
+if {$faults > 0} {
+    exit 1
+}
