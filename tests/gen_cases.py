@@ -537,6 +537,10 @@ def case_basic():
     band.rect(2000, 0, 2, 42)
     band.rect(2100, 0, 128, 2)
     band.rect(2300, 0, 2, 64 - 20)
+
+    # Ragged edges whose points pop both chains back to every depth
+    for x, seed in ((2500, 276), (2600, 77), (2700, 153)):
+        ragged_blob(band, random.Random(seed), x, 0, 42, 24, 5)
     case.image(band, period=700)
     case.drain()
 
