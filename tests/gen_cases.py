@@ -654,6 +654,16 @@ def case_latency():
     case.line([(50, 60)], period=600)
     closing()
 
+    # Two certain closures hold both lanes while a speculative one waits for
+    # a lane, once confirmed and once cancelled
+    case.drain()
+    for last in ((520, 525), (544, 549)):
+        case.line([(100, 100), (200, 200), (500, 545)], period=600)
+        case.line([(100, 100), (200, 200), (500, 505), (540, 545)], period=600)
+        case.line([last], period=600)
+        case.line([], period=600)
+        case.drain()
+
     case.check_status()
     return case
 
@@ -679,6 +689,12 @@ def case_workload():
 
 def case_merge():
     case = Case("merge")
+
+    # The end word joins a second object whose run reaches past it
+    case.line([(95, 99), (104, 120)], period=600)
+    case.line([(100, 103)], period=600)
+    case.line([], period=600)
+    case.drain()
 
     # Merge, then a new object in the same line and a continuation
     case.line([(10, 15), (100, 105), (120, 125)], period=600)
@@ -1118,6 +1134,14 @@ def case_frame():
     for row in range(20):
         canvas.paint(row, 3000 - 6 * row, 3010)
         canvas.paint(row, 3400 - 7 * row, 3410)
+    case.image(canvas, period=600)
+    case.drain()
+
+    # Two objects of 33,000 pixels whose join saturates the area
+    canvas = Canvas(31)
+    canvas.rect(0, 0, 1100, 30)
+    canvas.rect(1200, 0, 1100, 30)
+    canvas.rect(0, 30, 2300, 1)
     case.image(canvas, period=600)
     case.check_status()
     return case
