@@ -333,6 +333,27 @@ def test_rule7_counts_objects_closing_this_line():
     assert len(result.descriptors) == 64
 
 
+def test_rule7_join_frees_a_place_for_the_next_line():
+    model = ShapeModel()
+    dots = [(100 + 8 * k, 101 + 8 * k) for k in range(64)]
+    feed_line(model, dots)
+    feed_line(model, [(100, 109)] + dots[2:])
+    assert model.open_count() == 63
+    feed_line(model, [(10, 12), (100, 109)] + dots[2:])
+    assert model.open_count() == 64
+    assert model.status()["rejected"] == 0
+    assert len(feed_line(model, []).descriptors) == 64
+
+
+def test_rule7_join_frees_a_place_in_its_own_line():
+    model = ShapeModel()
+    dots = [(100 + 8 * k, 101 + 8 * k) for k in range(64)]
+    feed_line(model, dots)
+    feed_line(model, [(100, 109)] + dots[2:32] + [(352, 353)] + dots[32:])
+    assert model.open_count() == 64
+    assert model.status()["rejected"] == 0
+
+
 # ---------------------------------------------------------------------------
 # Lines, flush, thresholds and saturation
 # ---------------------------------------------------------------------------
@@ -378,6 +399,14 @@ def test_area_and_perimeter_saturate():
     assert fields["perimeter"] == 4095
     assert fields["oversize"] == 1
     assert fields["width_sq"] == 0
+
+
+def test_joined_area_saturates():
+    model = ShapeModel()
+    lines = [[(0, 1099), (1200, 2299)]] * 30 + [[(0, 2299)]]
+    fields = only_descriptor(model, lines)
+    assert fields["area"] == 65535
+    assert (fields["x_min"], fields["x_max"], fields["height"]) == (0, 2299, 31)
 
 
 def test_height_saturates_and_is_oversize():
