@@ -55,7 +55,7 @@ module shp_label (
   // Types and sizes
   // ===========================================================================
 
-  localparam int EventDepth = 4;
+  localparam int EventDepth = 5;
   localparam int FetchDepth = 5;
 
   localparam logic [1:0] KindRun     = 2'd0;
