@@ -163,6 +163,8 @@ module shp_label (
   logic [2:0]  fetch_count;
   logic        fetch_scan;
   logic [8:0]  fetch_left;
+  logic [8:0]  fetch_left_less_one;
+  logic [8:0]  fetch_left_less_two;
   logic        fetch_issue;
   logic        fetch_kill;
   logic [8:0]  fetch_restart;
@@ -540,6 +542,8 @@ module shp_label (
   assign p0_consume  = (run_cycle && advance) || (fetch_scan && p0_valid);
   assign p0_load     = fetch_count != 3'd0 && (!p0_valid || p0_consume) && !merge_commit && !fetch_kill;
   assign fetch_pop   = p0_load;
+  assign fetch_left_less_one = fetch_left - 9'd1;
+  assign fetch_left_less_two = fetch_left - 9'd2;
   assign fetch_issue = !fetch_kill && fetch_left != 9'd0 && fetch_pending < 3'(FetchDepth);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -563,7 +567,11 @@ module shp_label (
         p0_valid      <= 1'b0;
       end else begin
         fetch_ptr     <= fetch_ptr + {8'd0, fetch_issue};
-        fetch_left    <= fetch_left - {8'd0, fetch_issue} - {8'd0, back_issue};
+        if (fetch_issue && back_issue) begin
+          fetch_left <= fetch_left_less_two;
+        end else if (fetch_issue || back_issue) begin
+          fetch_left <= fetch_left_less_one;
+        end
         fetch_pending <= fetch_pending + {2'd0, fetch_issue} - {2'd0, fetch_pop};
         fetch_stage   <= {fetch_stage[1:0], fetch_issue};
         fetch_count   <= fetch_count + {2'd0, fetch_stage[2]} - {2'd0, fetch_pop};
