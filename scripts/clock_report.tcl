@@ -201,12 +201,15 @@ foreach entry $tree_pins {
 close $slew_file
 
 # ---------------------------------------------------------------------------
-# Insertion delay at the sinks
+# Insertion delay and skew at the sinks
 # ---------------------------------------------------------------------------
 
 # Early arrivals give the least insertion delay and late ones the largest.
-# The spread of the late arrivals is the tree's global skew.
+# The skew is the spread of the late arrivals over all sinks of a clock, so
+# the derate scales it but adds no variation of its own.
 set latency [dict create]
+set sink_file [open $out_dir/sinks.txt w]
+puts $sink_file [format "%-6s %10s %10s  %s" clock early_ns late_ns pin]
 foreach entry $sink_pins {
     lassign $entry clock_name name
     set pin   [get_pins $name]
@@ -215,77 +218,36 @@ foreach entry $sink_pins {
     if {![string is double -strict $early] || ![string is double -strict $late]} {
         error "no clock arrival at $name"
     }
+    puts $sink_file [format "%-6s %10.4f %10.4f  %s" $clock_name $early $late $name]
     if {![dict exists $latency $clock_name]} {
-        dict set latency $clock_name [list $early $late $late 0]
+        dict set latency $clock_name [list $early $late $name $late $name 0]
     }
-    lassign [dict get $latency $clock_name] least latest earliest_late count
-    dict set latency $clock_name [list [expr {min($least, $early)}] [expr {max($latest, $late)}] \
-        [expr {min($earliest_late, $late)}] [incr count]]
+    lassign [dict get $latency $clock_name] least first first_pin last last_pin count
+    if {$late < $first} {
+        set first $late
+        set first_pin $name
+    }
+    if {$late > $last} {
+        set last $late
+        set last_pin $name
+    }
+    dict set latency $clock_name [list [expr {min($least, $early)}] $first $first_pin $last $last_pin [incr count]]
 }
-
-# ---------------------------------------------------------------------------
-# Skew between related registers
-# ---------------------------------------------------------------------------
-
-# The timer's skew report adds the clock uncertainty, which is taken off
-# again so that only the tree's own skew is held to the limit.
-proc path_skew {check} {
-    set skews [dict create]
-    sta::redirect_string_begin
-    report_clock_skew -$check -digits 4
-    set text [sta::redirect_string_end]
-    set report [open $::out_dir/skew_$check.txt w]
-    puts $report $text
-    close $report
-
-    set clock_name ""
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {$line eq "" || [regexp {^-+$} $line]} {
-            continue
-        }
-        if {[regexp {^Clock (\S+)$} $line -> clock_name]} {
-            dict set skews $clock_name [dict create]
-            continue
-        }
-        if {$clock_name eq ""} {
-            error "unread line of the skew report: $line"
-        }
-        if {[regexp {^(-?[0-9.]+) (source latency|target latency|clock uncertainty|CRPR|setup skew|hold skew)} \
-                $line -> value item]} {
-            dict set skews $clock_name $item $value
-            continue
-        }
-        error "unread line of the skew report: $line"
-    }
-    set result [dict create]
-    dict for {clock_name items} $skews {
-        foreach item [list "clock uncertainty" "$check skew"] {
-            if {![dict exists $items $item]} {
-                error "the $check skew report of $clock_name has no $item"
-            }
-        }
-        dict set result $clock_name [expr {abs([dict get $items "$check skew"] - [dict get $items "clock uncertainty"])}]
-    }
-    return $result
-}
-
-set setup_skew [path_skew setup]
-set hold_skew  [path_skew hold]
+close $sink_file
 
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
 
-set faults 0
-set summary [open $out_dir/summary.txt w]
 proc line {handle text} {
     puts $handle $text
     puts $text
 }
+
+set faults 0
+set summary [open $out_dir/summary.txt w]
 line $summary "CLOCK corner $corner, mode $mode, parasitics $parasitics"
-line $summary [format "CLOCK %-5s %6s %6s %9s %9s %9s %9s %9s %9s  %s" \
-    clock pins sinks slew_ns ins_min ins_max spread skew_su skew_ho status]
+line $summary [format "CLOCK %-5s %6s %6s %9s %9s %9s %9s  %s" clock pins sinks slew_ns ins_min ins_max skew_ns status]
 foreach clock [all_clocks] {
     set clock_name [get_property $clock name]
     set pins 0
@@ -299,21 +261,15 @@ foreach clock [all_clocks] {
         incr faults
         continue
     }
-    lassign [dict get $latency $clock_name] least latest earliest_late count
+    lassign [dict get $latency $clock_name] least first first_pin last last_pin count
     lassign [dict get $worst_slew $clock_name] slew slew_pin
+    set skew [expr {$last - $first}]
     set status {}
     if {$slew > $slew_limit} {
         lappend status "slew over $slew_limit at $slew_pin"
     }
-    foreach check {setup hold} {
-        set skews [set ${check}_skew]
-        if {![dict exists $skews $clock_name]} {
-            error "the $check skew report has no clock $clock_name"
-        }
-        set $check [dict get $skews $clock_name]
-        if {[set $check] > $skew_limit} {
-            lappend status "$check skew over $skew_limit"
-        }
+    if {$skew > $skew_limit} {
+        lappend status "skew over $skew_limit"
     }
     if {[llength $status] == 0} {
         set status ok
@@ -321,8 +277,9 @@ foreach clock [all_clocks] {
         incr faults
         set status "FAIL [join $status {, }]"
     }
-    line $summary [format "CLOCK %-5s %6d %6d %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f  %s" \
-        $clock_name $pins $count $slew $least $latest [expr {$latest - $earliest_late}] $setup $hold $status]
+    line $summary [format "CLOCK %-5s %6d %6d %9.4f %9.4f %9.4f %9.4f  %s" \
+        $clock_name $pins $count $slew $least $last $skew $status]
+    line $summary "CLOCK $clock_name earliest sink $first_pin, latest $last_pin"
 }
 
 if {$faults > 0} {
