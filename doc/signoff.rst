@@ -1,0 +1,192 @@
+.. ===========================================================================
+.. signoff.rst : the project's own sign-off checks
+.. ===========================================================================
+
+==============================
+Cavelo-SHP Own Sign-Off Checks
+==============================
+
+The block is signed off by the installed sign-off command with the
+configuration in ``signoff/``. It judges the testbench, equivalence,
+timing, the layout and the decks. Six short scripts of the project measure
+what it does not: scan shift, unknown control outputs after reset, the
+clock tree, the clock trunks, utilization and the edge pin order. Each
+exits non-zero on a fault and also when it cannot run, so a missing file,
+an unread line, a crash or a time-out fails.
+
+``shp`` is one flat level with no hardened partition. Timing across a
+hierarchy therefore does not apply, and the sign-off command's flat timing
+of the whole layout is the only timing run.
+
+1 Checks
+========
+
+The checks and their limits are listed below. The limits are the
+specification's, and the clock and trunk limits are restated here because
+the checks need them.
+
+=====================  ===================================  ==========================================
+Target                 Check                                Fails when
+=====================  ===================================  ==========================================
+``check-scan``         shift through all 16 chains of the   a chain cannot be traced from ``scan_out``
+                       final netlist                        back to ``scan_in``, a scan flip-flop is
+                                                            in no chain, or any output bit differs
+                                                            from the input bit one chain length before
+``check-xcheck``       four-state reset run, on the RTL     ``run_ready``, ``desc_valid``,
+                       and on the final netlist             ``apb_pready`` or ``apb_pslverr`` is
+                                                            unknown at any edge of its clock from the
+                                                            first edge inside a reset on
+``check-clocks``       clock tree at the slow (aged),       slew above 0.5 ns at any pin of the tree,
+                       typical and fast corners, in         or global skew above 0.6 ns on either
+                       ``func`` and ``shift``               clock
+``check-trunk``        routing of every clock net above     any wire of such a net off met3 and met4,
+                       the leaf nets                        or narrower than twice the minimum width,
+                                                            other than a pin-access stub, or closer
+                                                            than twice the minimum spacing to another
+                                                            wire on its layer
+``check-utilization``  cell and macro area over the         the floorplan figure lies outside 52% to
+                       core, at the floorplan and at the    60% (56% and the floorplan's tolerance of
+                       end                                  4 points)
+``check-pins``         west and east pin order of the       a pin is on another edge, out of the
+                       final layout                         floorplan's order or place, or a bus does
+                                                            not rise by one bit from south to north
+=====================  ===================================  ==========================================
+
+2 Running
+=========
+
+``make signoff`` builds every stage that is out of date, as far as the
+final GDS, and then runs the sign-off command and every check above, one
+after another. A failing step stops none of the others, and the target
+fails at the end if any failed. The command's verdict SIGNOFF OPEN passes,
+because each miss that it lists stands in ``signoff/pending``, and SIGNOFF
+FAIL fails. Each check also runs alone by its target. The inputs can be
+named on the command line, as below.
+
+====================  ===================================  ==========================================
+Variable              Default                              Use
+====================  ===================================  ==========================================
+``CHECK_DEF``         ``build/pnr/6_final.def``            layout of the clock, trunk, utilization
+                                                           and pin checks
+``CHECK_NETLIST``     ``build/pnr/6_final.v``              netlist of the scan and reset runs
+``CHECK_FLOORPLAN``   ``build/pnr/1_floorplan.def``        floorplan of the first utilization figure
+``XCHECK_RTL_FILES``  ``rtl/*.sv``                         RTL of the reset run
+``CHECK_THREADS``     4                                    threads of each tool
+====================  ===================================  ==========================================
+
+Reports go to ``build/checks/``. The pin order deliverable is written to
+``build/pnr/pin_order_edges.txt``.
+
+3 Scan Shift
+============
+
+The script walks back from each ``scan_out`` port through buffers and
+inverters to the scan flip-flop whose output drives it, and from that
+flip-flop's scan input to the one before, until it reaches ``scan_in`` of
+the same chain. This gives the length and the inversion of every chain from
+the netlist alone. Where the placement log reports the stitched lengths, the
+traced lengths must equal them.
+
+The netlist is then simulated with the kit's functional cell models and
+SRAM models, from a random start state, with ``test_mode`` and ``scan_en``
+high and both clocks at 40 ns. The testbench (``tests/scan/scan_shift_tb.sv``)
+first shifts zeros for one longest chain, then a pseudo-random pattern that
+starts with a one and is longer than every chain, and shifts until all of it
+has left every chain. Every output bit from the first chain length on is
+compared with the input bit one chain length earlier, and the first one must
+leave after exactly the chain's length.
+
+4 Reset Check
+=============
+
+The testbench ``tests/xcheck/reset_xcheck_tb.sv`` runs in the four-state
+simulator, so every register and input starts unknown. Both resets are
+asserted together for 3 cycles of ``pclk`` and released, and then each
+reset is asserted alone for its minimum length of 3 cycles. The inputs are
+driven to known levels before the first release, and APB reads and a write
+follow each release. Every edge of ``clk`` checks ``run_ready`` and
+``desc_valid``, and every edge of ``pclk`` checks ``apb_pready`` and
+``apb_pslverr``, from the first edge inside the first reset to the end. The
+run also fails if ``run_ready`` does not rise within 2,000 cycles of a
+release, or if an unmapped address does not answer with ``apb_pslverr``.
+Unknown bits on ``desc_data`` and ``apb_prdata`` are reported and not
+judged, because those outputs are qualified by their handshakes.
+
+5 Clock Report
+==============
+
+``scripts/clock_report.tcl`` runs in OpenROAD once for each corner and
+mode. It reads the layout, the corner's Liberty and the mode's constraints
+with the clocks propagated. Parasitics are extracted with the kit's RC rules
+for the corner (maximum for the aged slow corner, nominal for typical,
+minimum for fast), and both modes of a corner share one extraction. A
+layout without routing is timed with wire estimates from placement instead,
+and the report says so.
+
+The tree is found by walking from the ``clk`` and ``pclk`` ports through
+buffers, inverters, clock gates and muxes. Every pin on the way, and every
+register and macro clock pin at its end (the sinks), is reported with its
+slew in ``slew.txt``. The insertion delay is the rising clock arrival at the
+sinks, from the least early arrival to the largest late one, and each sink's
+arrivals are listed in ``sinks.txt``. The skew is the global skew of each
+clock, the largest late arrival at a sink less the smallest. The timer's
+own skew report is not used, because it includes the clock gating checks,
+whose clock pins sit high in the tree.
+
+6 Trunk Check
+=============
+
+``scripts/trunk_check.py`` reads the routed DEF and the technology LEF. It
+walks the clock networks from the clock ports as the clock report does, and
+takes as trunk every net that reaches no register or macro clock pin. Each
+straight piece of wire of a trunk net is listed in
+``build/checks/trunk_segments.txt`` with its layer, width and length. Its
+width is the one the DEF gives, else the non-default rule's width for its
+layer, else the layer's default.
+
+The rule is met by a piece on met3 or met4 at least twice the layer's
+minimum width (0.6 um). The cells' pins are on li1, so a piece of 5 um or
+less that ends within 5 um of a cell or port of its own net is a pin-access
+stub and is exempt, as are vias. Every wide piece is also measured against
+every other wire on its layer, supply straps included, and must stay twice
+the minimum spacing (0.6 um) from it. A non-default rule on a trunk net must
+itself give that spacing on met3 and met4.
+
+7 Utilization and Pin Order
+===========================
+
+Utilization is the standard-cell area after scan insertion plus the macro
+area, over the core area given by the rows. At the floorplan every
+flip-flop counts at the area of its scan equivalent, which the scan stage
+swaps in later. Tap, fill and decap cells are left out and reported
+separately. The end figure is reported and judged only for being a legal
+figure, because no limit is set for it.
+
+The pin order deliverable lists the west and east pins from south to north
+with direction, layer, position and pitch, and states the result of the
+check. The intended order is the one that the floorplan writes
+(``build/pnr/pin_order.txt``).
+
+8 Seen to Fail
+==============
+
+Each check was run once on a bad input and failed, as listed below.
+
+=================  ==============================================  ==============================================
+Check              Bad input                                       Result
+=================  ==============================================  ==============================================
+scan shift         netlist copy with one scan input tied to 0      chain 5 stops at a net with no driver
+scan shift         testbench told 1,640 for a 1,639-bit chain      chain 3 fails with mismatches, its first
+                                                                   pattern bit leaving after 1,639 cycles
+reset check        RTL copy in which reset sets ``run_ready`` to   18 errors, ``run_ready`` unknown inside both
+                   an unknown value                                resets
+clock report       placed layout, before the clock tree            slew and skew over the limits on both
+                                                                   clocks
+trunk check        final DEF copy whose trunk rule is made twice   29 faults against 28 without the change,
+                   the minimum width on met3 and met4, with one    the extra one the changed wire, 0.300 um
+                   242 um met3 wire marked as tapered              wide and 242.50 um long
+utilization        floorplan copy with the top fifth of the rows   70.0%, outside 52% to 60%
+                   removed
+pin order          placed DEF copy with ``run_data[3]`` and        six faults of order, place and bus order
+                   ``run_data[4]`` swapped
+=================  ==============================================  ==============================================
