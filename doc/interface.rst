@@ -271,8 +271,9 @@ and a receiver must not rely on it.
 ===========
 
 The APB slave has no wait states and answers every transfer in its access
-phase. ``apb_prdata`` is zero while ``apb_psel`` is low and in write
-transfers, and ``apb_pslverr`` is low while ``apb_psel`` is low. The register map is given below. Addresses not listed read as zero
+phase. ``apb_prdata`` and ``apb_pslverr`` come from registers. From the
+first ``pclk`` edge at which ``apb_psel`` is sampled low, ``apb_prdata`` is
+zero and ``apb_pslverr`` low, and ``apb_prdata`` is zero in write transfers. The register map is given below. Addresses not listed read as zero
 and answer with ``apb_pslverr`` high, and so does a write to a read-only
 register, which changes nothing.
 
