@@ -94,7 +94,9 @@ check-trunk: $(CHECK_DEF)
 # Utilization at the floorplan and at the end
 # ---------------------------------------------------------------------------
 
-check-utilization: $(CHECK_FLOORPLAN) $(CHECK_DEF)
+# The floorplan DEF is written beside the floorplan database, which the
+# final layout depends on, so it has no rule of its own.
+check-utilization: $(CHECK_DEF)
 	$(PYTHON) scripts/utilization.py --def $(CHECK_FLOORPLAN) --stage floorplan
 	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --stage end
 
@@ -113,7 +115,7 @@ check-pins: $(CHECK_DEF)
 # every own check run one after another. A failure stops none of them, and
 # the target fails at the end if any failed. SIGNOFF OPEN passes, because
 # every miss it lists stands in signoff/pending.
-signoff: lib $(SYNTH_NETLIST) $(CHECK_FLOORPLAN) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+signoff: lib $(SYNTH_NETLIST) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	for target in signoff-command $(OWN_CHECKS); do \
