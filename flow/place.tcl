@@ -32,6 +32,21 @@ global_placement -density $place_density
 source flow/stitch.tcl
 
 # ---------------------------------------------------------------------------
+# SRAM capture registers
+# ---------------------------------------------------------------------------
+
+# Each read capture register stands beside the macro pin that feeds it and is
+# fixed there, so that timing-driven placement cannot pull it toward the
+# lanes. The captured data crosses the outline in the following cycle.
+source flow/capture.tcl
+set captures [place_capture_registers $capture_offset]
+detailed_placement
+foreach register $captures {
+    $register setPlacementStatus FIRM
+}
+puts [format "PLACE capture registers fixed beside their macros  %d" [llength $captures]]
+
+# ---------------------------------------------------------------------------
 # Slack by path group
 # ---------------------------------------------------------------------------
 

@@ -15,7 +15,6 @@ proc setting {name default} {
 
 set design                 shp
 set platform_dir           $::env(FLOW_HOME)/platforms/sky130hd
-set sram_dir               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set netlist                [setting PNR_NETLIST build/synth/shp.v]
 set sdc_func               [setting PNR_SDC constraints/func.sdc]
 set lib_dir                [setting PNR_LIB_DIR build/lib]
@@ -23,7 +22,8 @@ set out_dir                [setting PNR_OUT build/pnr]
 
 set tech_lef               $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef               $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set sram_lefs              [lsort [glob $sram_dir/lef/sky130_sram_*kbyte_1rw1r_*.lef]]
+# Run-time copies of the SRAM views, with antenna gate areas on their inputs
+set sram_lefs              [lsort [glob $lib_dir/sky130_sram_*kbyte_1rw1r_*.lef]]
 
 set slow_lib               $lib_dir/sky130_fd_sc_hd__ss_100C_1v60_aged.lib
 set fast_lib               $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -121,3 +121,59 @@ set scan_enable_fanout     32
 
 set place_density          0.60
 set dont_use               {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+
+# Gap between an SRAM edge and the row of its capture registers, in um
+set capture_offset         4.0
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set trunk_cell             sky130_fd_sc_hd__clkbuf_16
+set trunk_pin_offset       8.0
+set trunk_ndr              clock_trunk
+set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size       24
+set cts_cluster_diameter   60
+
+# Driver of a leaf that reaches an SRAM clock pin
+set sram_leaf_cell         sky130_fd_sc_hd__clkbuf_16
+
+# Buffer for a clock that the tree builder leaves without a tree
+set small_clock_cell       sky130_fd_sc_hd__clkbuf_4
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+set setup_margin           0.05
+set hold_margin            0.10
+
+# Margins of a repair on the routed database, where wires are extracted
+set eco_setup_margin       0.03
+set eco_hold_margin        0.05
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Global routing keeps part of each layer free for detailed routing, most on
+# met1 and met2 where the pins crowd.
+set route_adjustments      {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
+set diode_cell             sky130_fd_sc_hd__diode_2
+set antenna_margin         30
+set route_bottom_layer     met1
+set route_top_layer        met4
+
+# Extraction rules of the kit: maximum RC for the slow corner, minimum for the fast
+set rcx_dir                $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rcx_rules_slow         $rcx_dir/rules.openrcx.sky130A.max.calibre
+set rcx_rules_fast         $rcx_dir/rules.openrcx.sky130A.min.calibre
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+set fill_cells             {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                            sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                            sky130_fd_sc_hd__fill_1}
