@@ -1,0 +1,97 @@
+# ===========================================================================
+# eco.tcl : repair and incremental routing on the routed database
+# ===========================================================================
+
+source flow/settings.tcl
+set stage_in         5_2_route.odb
+set clock_tree_built 1
+source flow/load.tcl
+source flow/clock_nets.tcl
+source flow/report.tcl
+
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Pins and cell places of every signal net, to find the nets that a repair
+# touched.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set entries {}
+        foreach iterm [$net getITerms] {
+            lappend entries "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+proc drc_count {file} {
+    drt::check_drc -output_file $file
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*violation type*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# What is left to fix
+# ---------------------------------------------------------------------------
+
+extract_corners 5_3_eco_in
+lassign [worst_slacks] setup hold
+set markers [drc_count $report_dir/5_3_eco_in_drc.rpt]
+puts [format "ECO before  setup %.3f ns  hold %.3f ns  router violations %d" $setup $hold $markers]
+
+# ---------------------------------------------------------------------------
+# Repair and incremental routing
+# ---------------------------------------------------------------------------
+
+if {$setup < 0 || $hold < 0 || $markers > 0} {
+    set before [net_pins]
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {$hold < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    detailed_placement
+
+    set touched 0
+    set after [net_pins]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[dict exists $after $name] && (![dict exists $before $name] ||
+                [dict get $before $name] ne [dict get $after $name])} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    puts "ECO nets rerouted: $touched"
+    global_route -end_incremental
+
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        {*}[setting DETAILED_ROUTE_ARGS ""]
+    check_placement -verbose
+    global_connect
+    extract_corners 5_3_eco
+    lassign [worst_slacks] setup hold
+    puts [format "ECO after   setup %.3f ns  hold %.3f ns" $setup $hold]
+    report_stage eco
+} else {
+    puts "ECO nothing to fix"
+}
+
+write_db $out_dir/5_3_eco.odb

@@ -1,0 +1,53 @@
+# ===========================================================================
+# grt.tcl : global routing, repair on routes and antenna diodes
+# ===========================================================================
+
+source flow/settings.tcl
+set stage_in         4_cts.odb
+set clock_tree_built 1
+source flow/load.tcl
+source flow/clock_nets.tcl
+source flow/report.tcl
+
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage grt-routed
+
+# ---------------------------------------------------------------------------
+# Repair on the routes
+# ---------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+puts "GRT antenna violations left on the routes: [check_antennas -report_file $report_dir/5_1_antenna.rpt]"
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_stage grt
+
+write_db $out_dir/5_1_grt.odb
