@@ -92,12 +92,12 @@ further object is joined into the one whose opening run comes first in
 raster order. Joins leave the loop as merge events ahead of the run's own
 event, and each stalls the loop for a fixed number of cycles.
 
-Stored runs carry a 7-bit label of their line, and two tables, one for the
-current line and one for the line above, map labels to slots. A join
-rewrites every table entry of the absorbed slot in one cycle, so stored runs
-never name a freed slot. Labels per line stay below 128, because a line can
-meet at most 64 objects of the line above and open at most 64 new ones, and
-new objects of a line cannot be joined in that line.
+Stored runs carry a label of a generation bit and a slot. New objects of a
+line cannot be joined in that line, so their labels always name their own
+slot. Labels of objects that were open when the line began map to slots
+through a 64-entry table and its copy for the line above. A join rewrites
+every table entry of the absorbed slot in one cycle, so stored runs never
+name a freed slot.
 
 3.2 Slot Life Cycle
 -------------------

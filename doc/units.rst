@@ -84,14 +84,17 @@ closures. It drives both ports of the line memory (512 x 32).
 --------------------------------
 
 The line memory holds two halves of 256 words, for the current and the
-previous line, swapped at each line end (half = line number bit 0). Word k
-of a half is the line's k-th kept run: ``{1'b0, label[6:0], end[11:0],
-start[11:0]}``. A label is a 7-bit index into the line's label table, which
-maps it to a slot. There are two tables of 128 entries, one for the line
-being labelled and one for the line above, swapped with the halves. When
-slot a is absorbed into slot s, every entry of both tables that names a is
-set to s in one cycle. An absorbed slot is therefore no longer named by any
-stored run, and is freed as soon as its merge work ends (see 4.3).
+previous line, chosen by bit 0 of the line number. Word k of a half is the
+line's k-th kept run: ``{1'b0, label[6:0], end[11:0], start[11:0]}``. A label
+is ``{generation, slot}``. Generation 0 names an object that was open when
+the line began, and generation 1 an object opened in the line. Because an
+object opened in a line cannot be joined in that line, a generation-1 label
+always means its own slot. Generation-0 labels map to slots through a table
+of 64 entries for the line being labelled and a copy for the line above,
+taken at each line end. When slot a is absorbed into slot s, every entry of
+both tables that names a is set to s in one cycle. An absorbed slot is
+therefore no longer named by any stored run, and is freed as soon as its
+merge work ends (see 4.3).
 
 4.2 Labeling Loop
 -----------------
@@ -106,7 +109,10 @@ absorbed. A merge stalls the loop for a fixed number of cycles (stated in the
 specification) and is sent as a merge event ahead of the run's own event. A
 run that touches nothing opens a new object in the lowest free slot, or is
 rejected under rule 7 when 64 objects are open, or waits while fewer than 64
-objects are open but no slot is free.
+objects are open but no slot is free. A merge stalls the loop for 4 cycles.
+Survivors are chosen by opening line (a signed 16-bit difference, so two
+objects must open within 32,768 lines of each other) and, within one line,
+by a 6-bit opening sequence.
 
 The loop also forms the perimeter term of each run, ``2n + 2 - 2*overlap``,
 where overlap counts the columns that the run shares with the touched runs
@@ -135,7 +141,9 @@ closed speculatively. Both sets leave on the closure port within 2 cycles of
 the end word reaching the loop. The loop then finds which speculative
 candidates the last run really touches, reading the remaining previous runs
 from both ends through both memory ports, and reports the outcome on the
-resolve port at most 140 cycles after the end word reached the loop. The
+resolve port at most 140 cycles after the end word reached the loop (136
+by construction). The end word counts as in the loop once ``line_done`` is
+high and the previous end-of-line event has been taken. The
 merges of the last run, and its run event, follow after that. For an empty line there is no last run and every candidate is
 closed at once.
 
