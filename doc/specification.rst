@@ -111,13 +111,13 @@ A speculative closure that is cancelled keeps the slot open.
 
 When 64 objects are open a new object is rejected. When fewer are open but
 no slot is free, because closed slots wait for lanes, the loop waits and
-the input stalls. A closed slot waits at most until its lane has read it,
-which for the last closure of a row of 64 is 10 lane periods plus the read
-time of one object, 10 x 157 + 116 = 1,686 cycles. The worst input stall is
-therefore 1,686 cycles, and it happens only when a line opens a new object
-while the previous line's row of 64 closures is still being measured. At
-the specified line rate and with six lanes this stall ends within the line
-that causes it.
+the input stalls. A closed slot waits at most until its lane has read it.
+With two lanes the last closure of a row of 64 starts 31 lane periods after
+the first and has read its object about 116 cycles later, so the worst
+input stall is about 31 x 159 + 116 = 5,045 cycles. It happens only when a
+line opens a new object while fewer slots are free than new objects, that
+is when a row of closures is followed at once by new objects (design review
+finding R1). The stall holds ``run_ready`` low and loses nothing.
 
 3.3 Closure and Speculation
 ---------------------------
@@ -208,10 +208,35 @@ banks, row r of slot s in bank ``r mod 4`` at address ``{s, r[5:2]}``.
 4.4 Line Work
 -------------
 
-All the work that one line causes must end inside the 2,000-cycle line, so
-that at the specified line rate the end-word gate never holds. The worst
-case of each unit is derived in the run record of the first synthesis, from
-the unit schedules.
+All the work that one line causes should end inside the 2,000-cycle line,
+so that at the specified line rate the end-word gate never holds. The
+worst cases are given below, from the unit schedules and measured in the
+unit benches.
+
+==============================================  ================  ========
+Case                                            Bound             Measured
+==============================================  ================  ========
+Labeling: 256 runs over 256 previous runs with  1,045             838
+63 merges and 63 new objects
+Boundary and hulls: 64 touched slots, 8-vertex  64 x about 12     839
+chains
+Boundary and hulls: 62-tooth comb merged into   1,024 and joins   1,124
+one survivor
+Boundary and hulls: 32 pairwise merges of       about 1,940       1,930
+63-row objects
+==============================================  ================  ========
+
+The labeling bound counts one cycle for each run and each previous run,
+five for each merge, one for each back-to-back new object, and 160 for the
+line start, the closure, the two-ended scan and the restart. A merge into a
+new survivor costs 48 cycles of each bank's port 0 (write back, read
+survivor, read absorbed), and each further merge into the same survivor 16.
+
+Two contrived shapes can pass the line: 64 slots whose grows each remove
+six vertices (about 2,300 cycles), and a comb whose teeth carry full
+8-vertex chains (about 3,700). The gate then holds the next end word and
+the input stalls, and every result stays correct. The margin of the 32-pair
+case is 70 cycles.
 
 5 Memories
 ==========
