@@ -105,6 +105,7 @@ check-utilization: $(CHECK_DEF)
 # ---------------------------------------------------------------------------
 
 check-pins: $(CHECK_DEF)
+	@mkdir -p $(dir $(PIN_ORDER_TABLE))
 	$(PYTHON) scripts/pin_order.py --def $(CHECK_DEF) --intended $(CHECK_PIN_ORDER) --out $(PIN_ORDER_TABLE)
 
 # ---------------------------------------------------------------------------
