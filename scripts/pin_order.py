@@ -130,7 +130,12 @@ def main():
                     faults.append("%s follows %s[%d] on the %s edge" % (name, bus, last[bus], edge))
                 last[bus] = bit
 
-    with open(args.out, "w") as out:
+    try:
+        out = open(args.out, "w")
+    except OSError as error:
+        print("PINS FAIL %s" % error)
+        return 1
+    with out:
         out.write("Cavelo-SHP pin order of the west and east edges\n")
         out.write("From %s, die %.2f x %.2f um. Pins are listed from south to north.\n\n"
                   % (args.def_file, die[2] - die[0], die[3] - die[1]))
