@@ -42,8 +42,7 @@ Target                 Check                                Fails when
 ``check-trunk``        routing of every clock net above     any wire of such a net off met3 and met4,
                        the leaf nets                        or narrower than twice the minimum width,
                                                             other than a pin-access stub, or closer
-                                                            than twice the minimum spacing to another
-                                                            wire on its layer
+                                                            to another wire than its rule's spacing
 ``check-utilization``  cell and macro area over the         the floorplan figure lies outside 52% to
                        core, at the floorplan and at the    60% (56% and the floorplan's tolerance of
                        end                                  4 points)
@@ -147,10 +146,11 @@ layer, else the layer's default.
 The rule is met by a piece on met3 or met4 at least twice the layer's
 minimum width (0.6 um). The cells' pins are on li1, so a piece of 5 um or
 less that ends within 5 um of a cell or port of its own net is a pin-access
-stub and is exempt, as are vias. Every wide piece is also measured against
-every other wire on its layer, supply straps included, and must stay twice
-the minimum spacing (0.6 um) from it. A non-default rule on a trunk net must
-itself give that spacing on met3 and met4.
+stub and is exempt, as are vias. Where the net's non-default rule sets a
+spacing on met3 or met4, that spacing must be at least twice the minimum
+(0.6 um), and every wide piece is measured against every other wire on its
+layer, supply straps included, and must keep it. A trunk net without wire
+fails. A clock net that drives nothing is left out and reported.
 
 7 Utilization and Pin Order
 ===========================
@@ -175,11 +175,15 @@ Each check was run once on a bad input and failed, as listed below.
 =================  ==============================================  ==============================================
 Check              Bad input                                       Result
 =================  ==============================================  ==============================================
-scan shift         netlist copy with one scan input tied to 0      chain 5 stops at a net with no driver
-scan shift         testbench told 1,640 for a 1,639-bit chain      chain 3 fails with mismatches, its first
-                                                                   pattern bit leaving after 1,639 cycles
+scan shift         placed netlist copy with one scan input tied    chain 5 stops at a net with no driver
+                   to 0
+scan shift         final netlist, testbench told 1,614 for a       chain 3 fails with 773 mismatches in 3,301
+                   1,613-bit chain                                 bits, its first pattern bit leaving after
+                                                                   1,613 cycles
 reset check        RTL copy in which reset sets ``run_ready`` to   18 errors, ``run_ready`` unknown inside both
                    an unknown value                                resets
+reset check        final netlist copy with the ``run_ready``       ``run_ready`` unknown at every edge and
+                   output buffer fed from an unknown value         never high, 4,654 errors
 clock report       placed layout, before the clock tree            slew and skew over the limits on both
                                                                    clocks
 trunk check        final DEF copy whose trunk rule is made twice   29 faults against 28 without the change,
