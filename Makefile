@@ -73,8 +73,14 @@ test: lib
 ifneq ($(PNR_PLACED_DEF),)
 	$(MAKE) $(PNR_PLACED_DEF)
 	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --early $(PNR_PLACED_DEF) --out build/signoff/shp.placed
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_PLACED_NETLIST)
 	$(MAKE) $(PNR_FLOORPLAN_CHECK)
+ifneq ($(PNR_ROUTED_DEF),)
+	$(MAKE) $(PNR_ROUTED_DEF)
+	$(MAKE) $(PNR_ROUTE_CHECK)
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_ROUTED_NETLIST)
+else
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_PLACED_NETLIST)
+endif
 endif
 
 clean:
