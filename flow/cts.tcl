@@ -69,18 +69,20 @@ clock_tree_synthesis -root_buf $trunk_cell -buf_list $clock_buffers \
 # SRAM leaves
 # ---------------------------------------------------------------------------
 
-# Each macro clock pin joins the leaf that clocks most of its port's capture
-# registers, and the rest of them move to that leaf too. Capture registers
-# behind a clock gate stay on their gated leaf, and the pin then takes the
-# ungated leaf whose driver is nearest to it.
-proc leaf_driver_distance {net x y} {
+# Each macro clock pin and the capture registers of its port get a leaf
+# buffer of their own beside them, a sibling of the leaf that clocked most of
+# those registers, so that their latency matches the rest of the tree. The
+# tree builder's leaves near the macros could not also take the macro pin a
+# few hundred um away within the clock slew limit. Capture registers behind
+# a clock gate stay on their gated leaf, and the pin then gets a leaf of its
+# own beside the ungated leaf whose driver is nearest to it.
+proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] dx dy
-            return [expr {abs($dx - $x) + abs($dy - $y)}]
+            return [$iterm getInst]
         }
     }
-    return 1e12
+    return ""
 }
 
 set ungated_leaves [dict create]
@@ -91,58 +93,63 @@ foreach entry [clock_networks clk 0] {
     }
 }
 
+set sram_leaf_master [[ord::get_db] findMaster $sram_leaf_cell]
 foreach entry $sram_pins {
     lassign $entry macro port clock
     set pin   [$macro findITerm clk$port]
     set votes [dict create]
-    set same  {}
+    set loads {}
     foreach capture [capture_registers $macro $port] {
-        set register [lindex $capture 0]
-        set leaf [[$register findITerm CLK] getNet]
+        set clock_pin [[lindex $capture 0] findITerm CLK]
+        set leaf [$clock_pin getNet]
         if {[dict exists $ungated_leaves [$leaf getName]]} {
             dict incr votes [$leaf getName]
-            lappend same $register
+            lappend loads $clock_pin
         }
     }
-    if {[dict size $votes] > 0} {
-        set best ""
-        dict for {name count} $votes {
-            if {$best eq "" || $count > [dict get $votes $best]} {
-                set best $name
-            }
-        }
-        set leaf [$block findNet $best]
-        foreach register $same {
-            set clock [$register findITerm CLK]
-            if {[$clock getNet] ne $leaf} {
-                $clock disconnect
-                $clock connect $leaf
-            }
-        }
-        set shared "shares"
-    } else {
-        lassign [$pin getAvgXY] found x y
-        set leaf ""
+    lassign [$pin getAvgXY] found pin_x pin_y
+
+    set best ""
+    if {[dict size $votes] == 0} {
         set nearest 1e12
         foreach candidate [dict values $ungated_leaves] {
-            set distance [leaf_driver_distance $candidate $x $y]
+            lassign [[leaf_driver $candidate] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance < $nearest} {
                 set nearest $distance
-                set leaf $candidate
+                set best [$candidate getName]
             }
         }
-        set shared "nearest"
     }
-    $pin connect $leaf
-
-    # The leaf now reaches the macro pin a few hundred um away, so its
-    # driver takes the strongest clock buffer.
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            [$iterm getInst] swapMaster [[ord::get_db] findMaster $sram_leaf_cell]
+    dict for {name count} $votes {
+        if {$best eq "" || $count > [dict get $votes $best]} {
+            set best $name
         }
     }
-    puts [format "CTS sram %-36s clk%d %-8s leaf %s" [$macro getName] $port $shared [$leaf getName]]
+    set parent [[[leaf_driver [$block findNet $best]] findITerm A] getNet]
+
+    set x $pin_x
+    set y $pin_y
+    foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set count [expr {[llength $loads] + 1}]
+    set name  [regsub -all {[^A-Za-z0-9_]} "sram_leaf_[$macro getName]_$port" _]
+    set buffer [odb::dbInst_create $block $sram_leaf_master $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    $pin connect $net
+    puts [format "CTS sram %-36s clk%d leaf %s with %d capture registers" [$macro getName] $port $name [llength $loads]]
 }
 
 # ---------------------------------------------------------------------------

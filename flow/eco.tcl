@@ -55,10 +55,12 @@ puts [format "ECO before  setup %.3f ns  hold %.3f ns  router violations %d" $se
 # Repair and incremental routing
 # ---------------------------------------------------------------------------
 
-if {$setup < 0 || $hold < 0 || $markers > 0} {
+# Fill cells take about 0.03 ns from the routed setup slack, so a repair also
+# starts where the slack is under the margin.
+if {$setup < $eco_setup_margin || $hold < 0 || $markers > 0} {
     set before [net_pins]
     global_route -start_incremental
-    if {$setup < 0} {
+    if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {$hold < 0} {

@@ -90,6 +90,10 @@ proc report_groups {step} {
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 
+# Sign-off wants a buffer between every switching port and its logic, and
+# synthesis left 38 ports without one.
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis in func mode, so its buffer tree needs
 # -case_ports.
 repair_design -case_ports

@@ -150,7 +150,7 @@ set setup_margin           0.05
 set hold_margin            0.10
 
 # Margins of a repair on the routed database, where wires are extracted
-set eco_setup_margin       0.03
+set eco_setup_margin       0.05
 set eco_hold_margin        0.05
 
 # ---------------------------------------------------------------------------
