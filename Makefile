@@ -5,7 +5,7 @@
 LANES   ?= 2
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-CORES   ?= 4
+CORES   ?= 8
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -48,6 +48,7 @@ $(LIB_FILES) &: $(STAMP_DIR)/lib.sha256
 	$(PYTHON) scripts/aged_lib.py --out $(LIB_DIR)
 
 -include tools/pnr.mk
+-include tools/checks.mk
 
 # Layout products that the test target uses, where the layout rules name none of their own
 ifdef PNR_DIR
@@ -69,7 +70,7 @@ eqcheck: $(EQ_PASS)
 # Sign-off reads the aged library for its slow corner, even where it only checks the design and bench.
 test: lib
 	$(PYTHON) -m pytest -q tests
-	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --only lock,design,bench
+	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/shp.function
 ifneq ($(PNR_PLACED_DEF),)
 	$(MAKE) $(PNR_PLACED_DEF)
 	$(SIGNOFF) run signoff/shp.toml -j $(CORES) --early $(PNR_PLACED_DEF) --out build/signoff/shp.placed
