@@ -116,7 +116,7 @@ check-pins: $(CHECK_DEF)
 # every own check run one after another. A failure stops none of them, and
 # the target fails at the end if any failed. SIGNOFF OPEN passes, because
 # every miss it lists stands in signoff/pending.
-signoff: lib $(SYNTH_NETLIST) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+signoff: lib synth $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	for target in signoff-command $(OWN_CHECKS); do \
