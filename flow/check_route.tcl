@@ -202,14 +202,14 @@ dict for {item count} $rules {
 
 source flow/report.tcl
 extract_corners check
-foreach group {clk pclk asynchronous} {
+foreach group $timing_groups {
     set setup [lindex [group_slack $group max slow] 0]
     set hold  [lindex [group_slack $group min fast] 0]
     if {$setup ne "NaN" && $setup < 0} {
-        fault slack setup/func/ss_100C_1v60_aged/$group [format %.3f $setup]
+        fault slack setup/func/ss_100C_1v60_aged/[string map {" " _} $group] [format %.3f $setup]
     }
     if {$hold ne "NaN" && $hold < 0} {
-        fault slack hold/func/ff_n40C_1v95/$group [format %.3f $hold]
+        fault slack hold/func/ff_n40C_1v95/[string map {" " _} $group] [format %.3f $hold]
     }
 }
 

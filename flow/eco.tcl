@@ -12,23 +12,6 @@ source flow/report.tcl
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Pins and cell places of every signal net, to find the nets that a repair
-# touched.
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set entries {}
-        foreach iterm [$net getITerms] {
-            lappend entries "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
-        }
-        dict set pins [$net getName] [lsort $entries]
-    }
-    return $pins
-}
-
 proc drc_count {file} {
     drt::check_drc -output_file $file
     set count 0
@@ -68,19 +51,7 @@ if {$setup < $eco_setup_margin || $hold < 0 || $markers > 0} {
     }
     detailed_placement
 
-    set touched 0
-    set after [net_pins]
-    foreach net [[ord::get_db_block] getNets] {
-        set name [$net getName]
-        if {[dict exists $after $name] && (![dict exists $before $name] ||
-                [dict get $before $name] ne [dict get $after $name])} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr touched
-        }
-    }
-    puts "ECO nets rerouted: $touched"
+    puts "ECO nets rerouted: [destroy_touched_wires $before]"
     global_route -end_incremental
 
     detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \

@@ -2,12 +2,16 @@
 # report.tcl : stage figures for slack, clocks and area
 # ===========================================================================
 
+# Path groups of the constraints: one for each clock, the reset recovery
+# checks and the paths under set_max_delay
+set timing_groups {clk pclk asynchronous {path delay}}
+
 # Worst slack, total negative slack and failing count of one path group.
 proc group_slack {group delay scene} {
     set worst ""
     set total 0.0
     set count 0
-    foreach end [find_timing_paths -path_group $group -path_delay $delay -scenes $scene \
+    foreach end [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $scene \
                      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
         set slack [get_property $end slack]
         if {$worst eq ""} {
@@ -43,12 +47,16 @@ proc clock_slew {scene} {
 }
 
 proc report_stage {step} {
+    global timing_groups
     set prefix [string toupper [lindex [split $step -] 0]]
     puts [format "%s %-10s %-12s %-5s %-6s %10s %12s %8s" $prefix step group check corner wns_ns tns_ns failing]
-    foreach group {clk pclk asynchronous} {
+    foreach group $timing_groups {
         foreach {delay check scene} {max setup slow min hold fast} {
             lassign [group_slack $group $delay $scene] worst total count
-            puts [format "%s %-10s %-12s %-5s %-6s %10.3f %12.3f %8d" $prefix $step $group \
+            if {$worst ne "NaN"} {
+                set worst [format %.3f $worst]
+            }
+            puts [format "%s %-10s %-12s %-5s %-6s %10s %12.3f %8d" $prefix $step [string map {" " _} $group] \
                 $check $scene $worst $total $count]
         }
     }
@@ -79,11 +87,53 @@ proc extract_corners {name} {
 # Worst setup slack at the slow corner and worst hold slack at the fast one,
 # over every path group.
 proc worst_slacks {} {
+    global timing_groups
     set setup 1e9
     set hold  1e9
-    foreach group {clk pclk asynchronous} {
-        set setup [expr {min($setup, [lindex [group_slack $group max slow] 0])}]
-        set hold  [expr {min($hold,  [lindex [group_slack $group min fast] 0])}]
+    foreach group $timing_groups {
+        set group_setup [lindex [group_slack $group max slow] 0]
+        set group_hold  [lindex [group_slack $group min fast] 0]
+        if {$group_setup ne "NaN"} {
+            set setup [expr {min($setup, $group_setup)}]
+        }
+        if {$group_hold ne "NaN"} {
+            set hold [expr {min($hold, $group_hold)}]
+        }
     }
     return [list $setup $hold]
+}
+
+# Pins and cell places of every signal net, to find the nets that a repair
+# touched.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set entries {}
+        foreach iterm [$net getITerms] {
+            lappend entries "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+        }
+        dict set pins [$net getName] [lsort $entries]
+    }
+    return $pins
+}
+
+# Removes the wires of every net whose pins or cells changed since before,
+# a result of net_pins, so that incremental routing takes them anew.
+proc destroy_touched_wires {before} {
+    set after   [net_pins]
+    set touched 0
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[dict exists $after $name] && (![dict exists $before $name] ||
+                [dict get $before $name] ne [dict get $after $name])} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr touched
+        }
+    }
+    return $touched
 }

@@ -35,13 +35,13 @@ def main():
     except OSError as error:
         print("FAIL check_route: %s" % error)
         return 1
-    if not lines or lines[-1] != ["complete"]:
-        print("FAIL check_route: the layout check ended early, see %s" % arguments.faults)
-        return 1
+    complete = bool(lines) and lines[-1] == ["complete"]
+    if complete:
+        lines = lines[:-1]
 
     failed = 0
     listed = 0
-    for check, item, figure in lines[:-1]:
+    for check, item, figure in lines:
         key = "%s:%s:%s" % (arguments.name, check, item)
         if any(fnmatch.fnmatchcase(key, pattern) or pattern == "%s:%s" % (arguments.name, check)
                for pattern in keys):
@@ -50,6 +50,9 @@ def main():
         print("FAIL %s %s" % (key, figure))
         failed += 1
 
+    if not complete:
+        print("FAIL check_route: the layout check ended early, see %s" % arguments.faults)
+        failed += 1
     print("check_route: %d faults, %d of them pending" % (failed + listed, listed))
     return 1 if failed else 0
 
