@@ -270,8 +270,8 @@ and a receiver must not rely on it.
 5 Registers
 ===========
 
-The APB slave has no wait states and answers every transfer in its access
-phase. ``apb_prdata`` and ``apb_pslverr`` come from registers. From the
+Outside the release of ``presetn`` (section 6) the APB slave has no wait
+states and answers every transfer in its access phase. ``apb_prdata`` and ``apb_pslverr`` come from registers. From the
 first ``pclk`` edge at which ``apb_psel`` is sampled low, ``apb_prdata`` is
 zero and ``apb_pslverr`` low, and ``apb_prdata`` is zero in write transfers. The register map is given below. Addresses not listed read as zero
 and answer with ``apb_pslverr`` high, and so does a write to a read-only
@@ -282,7 +282,8 @@ Offset   Name                  Type  Reset       Fields
 =======  ====================  ====  ==========  ==================================================
 0x000    ``ID``                RO    0x53480100  block code and version
 0x004    ``THRESHOLD``         RW    0x00000000  15:0 ``MIN_AREA``, 22:16 ``MIN_HEIGHT``
-0x008    ``CONFIG_STATE``      RO    0x00000001  0 ``PENDING``: a copy to the core is under way
+0x008    ``CONFIG_STATE``      RO    0x00000001  0 ``PENDING``: the core's copy differs or may
+                                                   differ from ``THRESHOLD``
 0x010    ``STAT_MALFORMED``    RO    0           15:0 count of malformed words
 0x014    ``STAT_REJECTED``     RO    0           15:0 count of rejected runs
 0x018    ``STAT_SUPPRESSED``   RO    0           15:0 count of suppressed objects
@@ -295,8 +296,14 @@ closed object is suppressed, and counted in ``STAT_SUPPRESSED`` instead of
 sent, when its saturated ``area`` is below ``MIN_AREA`` or its saturated
 ``height`` is below ``MIN_HEIGHT``. The status counters are 16 bits wide and
 wrap. They count in the ``clk`` domain, are reset by ``rst_n`` and reach the
-APB view through the status crossing, so a read returns a value that is at
-most 16 ``pclk`` cycles old.
+APB view through the status crossing, so in steady operation a read returns
+a value that is at most 16 ``pclk`` cycles old. They read 0 after
+``presetn`` until the first status copy has landed.
+
+``PENDING`` reads 1 while a write or a reset end waits to be copied, while a
+copy is in flight, and while the core waits for its first copy after
+``rst_n``. A poll that reads 0 therefore means that the core holds the value
+of ``THRESHOLD``.
 
 5.1 Configuration Copy
 ----------------------
@@ -332,7 +339,11 @@ Event                       Outcome
 ``presetn`` low             ``apb_pready`` stays low and no transfer completes; ``THRESHOLD``
                             returns to 0 on the APB side; the core keeps running on its
                             shadow copy
-``presetn`` released        the APB side sends the reset value of ``THRESHOLD`` to the core
+``presetn`` released        the APB side sends the reset value of ``THRESHOLD`` to the core;
+                            ``apb_pready`` is low until the release has passed the two
+                            synchronizer stages, so a transfer whose access phase falls in
+                            the first two ``pclk`` cycles after the release gets one wait
+                            state
 both together               as each alone
 ==========================  =================================================================
 
