@@ -341,9 +341,9 @@ Event                       Outcome
                             shadow copy
 ``presetn`` released        the APB side sends the reset value of ``THRESHOLD`` to the core;
                             ``apb_pready`` is low until the release has passed the two
-                            synchronizer stages, so a transfer whose access phase falls in
-                            the first two ``pclk`` cycles after the release gets one wait
-                            state
+                            synchronizer stages and the ready register, so a transfer whose
+                            access phase falls in the first three ``pclk`` cycles after the
+                            release waits for it
 both together               as each alone
 ==========================  =================================================================
 

@@ -89,8 +89,16 @@ module shp_apb (
     end
   end
 
-  // The slave answers every access phase at once outside reset
-  assign apb_pready = presetn;
+  // The slave answers every access phase at once outside reset. The ready
+  // flag is a register cleared by the reset, so no timed path runs from the
+  // reset pin to apb_pready, also in test mode where the reset bypasses its
+  // synchronizer.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn)
+      apb_pready <= 1'b0;
+    else
+      apb_pready <= 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // Threshold register
