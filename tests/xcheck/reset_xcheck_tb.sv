@@ -113,6 +113,7 @@ module reset_xcheck_tb;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
+    int wait_cycles;
     @(negedge pclk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -121,7 +122,14 @@ module reset_xcheck_tb;
     apb_pwdata  = data;
     @(negedge pclk);
     apb_penable = 1'b1;
+    // The access phase lasts until apb_pready, which may be low for a few
+    // cycles after the release of presetn
+    wait_cycles = 0;
     @(posedge pclk);
+    while (apb_pready === 1'b0 && wait_cycles < 8) begin
+      wait_cycles++;
+      @(posedge pclk);
+    end
     if (apb_pready !== 1'b1) begin
       errors++;
       $error("XCHECK APB access to %h: apb_pready %b", address, apb_pready);
