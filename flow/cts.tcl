@@ -138,7 +138,7 @@ foreach entry $sram_pins {
     set count [expr {[llength $loads] + 1}]
     set name  [regsub -all {[^A-Za-z0-9_]} "sram_leaf_[$macro getName]_$port" _]
     set buffer [odb::dbInst_create $block $sram_leaf_master $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block "${name}_clk"]
     $net setSigType CLOCK
     $buffer setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
     $buffer setPlacementStatus PLACED
