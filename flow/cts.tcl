@@ -94,6 +94,7 @@ foreach entry [clock_networks clk 0] {
 }
 
 set sram_leaf_master [[ord::get_db] findMaster $sram_leaf_cell]
+set sram_leaves {}
 foreach entry $sram_pins {
     lassign $entry macro port clock
     set pin   [$macro findITerm clk$port]
@@ -149,6 +150,7 @@ foreach entry $sram_pins {
         $load connect $net
     }
     $pin connect $net
+    lappend sram_leaves [list $net $best]
     puts [format "CTS sram %-36s clk%d leaf %s with %d capture registers" [$macro getName] $port $name [llength $loads]]
 }
 
@@ -185,7 +187,8 @@ foreach entry [clock_networks {clk pclk}] {
 # on the clock layers, for current margin over the product's life. The tree
 # builder sizes these drivers for the slew at the registers alone, and some
 # left 0.47 ns on their long wires, so each becomes the strongest buffer.
-create_ndr -name $trunk_ndr -width [list $clock_layers *2] -spacing [list $clock_layers *2]
+set ndr_layers [string map {- :} $clock_layers]
+create_ndr -name $trunk_ndr -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
 set trunk_nets 0
 set upsized    0
 foreach entry [clock_networks {clk pclk}] {
@@ -194,6 +197,9 @@ foreach entry [clock_networks {clk pclk}] {
         continue
     }
     assign_ndr -ndr $trunk_ndr -net [$net getName]
+    # The router took wide trunk wires down to met1 and met2, where the rule
+    # has no width, so the nets are held to the clock layers but for pin access.
+    set_net_routing -layers $clock_layers [get_nets [$net getName]]
     incr trunk_nets
     foreach iterm [$net getITerms] {
         set driver [$iterm getInst]
@@ -216,11 +222,191 @@ set clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 report_stage cts-tree
 
-repair_design
+# ---------------------------------------------------------------------------
+# Early branches
+# ---------------------------------------------------------------------------
+
+# A group of clock pins that arrives early gets a delay buffer of its own in
+# front of it, stepped up a cell at a time until its earliest pin is within
+# the aim of its reference. Each entry is {load_pins measured_pins
+# reference_pins}, and a reference of "" stands for all measured pins.
+set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+                 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set delay_count 0
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [arrival $pin]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+proc earliest_arrival {pins} {
+    set earliest 1e9
+    foreach pin $pins {
+        set earliest [expr {min($earliest, [arrival $pin])}]
+    }
+    return $earliest
+}
+
+proc delay_early_groups {prefix entries aim} {
+    global delay_cells delay_count
+    set everyone {}
+    foreach entry $entries {
+        lappend everyone {*}[lindex $entry 1]
+    }
+    estimate_parasitics -placement
+    set buffers {}
+    set common [mean_arrival $everyone]
+    foreach entry $entries {
+        lassign $entry loads measured reference
+        set target [expr {$reference eq "" ? $common : [mean_arrival $reference]}]
+        if {[earliest_arrival $measured] < $target - $aim} {
+            set name ${prefix}_$delay_count
+            incr delay_count
+            set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $loads] \
+                -buffer_name $name -net_name $name]
+            lappend buffers [list $buffer 0 $measured $reference]
+        }
+    }
+    foreach step {1 2 3} {
+        if {[llength $buffers] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        set common  [mean_arrival $everyone]
+        set stepped {}
+        foreach entry $buffers {
+            lassign $entry buffer level measured reference
+            set target [expr {$reference eq "" ? $common : [mean_arrival $reference]}]
+            if {[earliest_arrival $measured] < $target - $aim && $level < [llength $delay_cells] - 1} {
+                incr level
+                replace_cell $buffer [lindex $delay_cells $level]
+            }
+            lappend stepped [list $buffer $level $measured $reference]
+        }
+        set buffers $stepped
+    }
+    set instances {}
+    foreach entry $buffers {
+        lappend instances [lindex $entry 0]
+    }
+    if {[llength $instances] > 0} {
+        set_dont_touch $instances
+    }
+    return [llength $instances]
+}
+
+proc offset_summary {pins} {
+    set mean   [mean_arrival $pins]
+    set spread 0.0
+    foreach pin $pins {
+        set spread [expr {max($spread, abs([arrival $pin] - $mean))}]
+    }
+    return [format "mean arrival %.3f ns  largest offset %.3f ns" $mean $spread]
+}
+
+# SRAM leaves against the sibling leaf they were split from
+proc leaf_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [$iterm getName]
+        }
+    }
+    return $pins
+}
+
+set entries {}
+foreach entry $sram_leaves {
+    lassign $entry leaf sibling
+    set driver [leaf_driver $leaf]
+    lappend entries [list [list [[$driver findITerm A] getName]] [leaf_sinks $leaf] \
+        [leaf_sinks [$block findNet $sibling]]]
+}
+estimate_parasitics -placement
+set before [list]
+foreach entry $entries {
+    lassign $entry loads measured reference
+    lappend before [expr {[mean_arrival $reference] - [mean_arrival $measured]}]
+}
+set added [delay_early_groups sram_leaf_delay $entries 0.1]
+set worst_before 0.0
+foreach offset $before {
+    set worst_before [expr {max($worst_before, $offset)}]
+}
+set worst_after 0.0
+foreach entry $entries {
+    lassign $entry loads measured reference
+    set worst_after [expr {max($worst_after, [mean_arrival $reference] - [mean_arrival $measured])}]
+}
+puts [format "CTS SRAM leaves ahead of their siblings  before %.3f ns  after %.3f ns  delay buffers %d" \
+    $worst_before $worst_after $added]
+
+# Registers on port paths against their common mean, since port budgets
+# count from it. The desc_out registers sat 0.6 ns ahead of it.
+proc port_clock_pins {} {
+    set static {clk pclk rst_n presetn scan_en test_mode}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact $static [get_full_name $port]] < 0} {
+            lappend inputs $port
+        }
+    }
+    set clock_leaves [dict create]
+    foreach entry [clock_networks clk] {
+        lassign $entry net leaf
+        if {$leaf} {
+            dict set clock_leaves [$net getName] 1
+        }
+    }
+    set pins [dict create]
+    set ends [concat [get_fanout -from $inputs -endpoints_only] \
+                     [get_fanin -to [all_outputs] -startpoints_only]]
+    foreach pin $ends {
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq "" ||
+            [regexp {dlclkp} [get_property $cell ref_name]]} {
+            continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set net [get_nets -of_objects $clock_pin]
+        if {$net ne "" && [dict exists $clock_leaves [get_full_name $net]]} {
+            dict set pins [get_full_name $clock_pin] [get_full_name $net]
+        }
+    }
+    return $pins
+}
+
+set port_pins [port_clock_pins]
+estimate_parasitics -placement
+set before [offset_summary [dict keys $port_pins]]
+set groups [dict create]
+dict for {pin net} $port_pins {
+    dict lappend groups $net $pin
+}
+set entries {}
+dict for {net pins} $groups {
+    lappend entries [list $pins $pins ""]
+}
+set added [delay_early_groups port_delay $entries 0.25]
+puts "CTS port registers [dict size $port_pins]  before: $before"
+puts "CTS port registers after $added delay buffers: [offset_summary [dict keys $port_pins]]"
+
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -27,7 +27,7 @@ report_stage grt-routed
 # Repair on the routes
 # ---------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

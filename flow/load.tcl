@@ -21,6 +21,12 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# test_mode is left free as well, so that the shift-mode bypass from rst_n
+# and presetn through the reset trees is timed and repaired under its
+# set_max_delay bound together with the synchronized functional paths.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -20,6 +20,8 @@ read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 
 # conb_1 abutting some cells breaks npc.2, so it keeps a site free each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -96,7 +98,7 @@ buffer_ports -inputs -outputs
 
 # scan_en is held by case analysis in func mode, so its buffer tree needs
 # -case_ports.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 report_groups repaired

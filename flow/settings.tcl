@@ -147,6 +147,8 @@ set small_clock_cell       sky130_fd_sc_hd__clkbuf_4
 # ---------------------------------------------------------------------------
 
 set setup_margin           0.05
+# Percent of each slew limit kept in hand, since a data pin ended 9 ps over
+set slew_margin            5
 set hold_margin            0.10
 
 # Margins of a repair on the routed database, where wires are extracted
