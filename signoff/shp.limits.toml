@@ -96,11 +96,17 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
 sky130_sram_1kbyte_1rw1r_32x256_8 = 8.0
 sky130_sram_1kbyte_1rw1r_8x1024_8 = 5.0
 
-# Latency and throughput at six lanes
+# Latency, and the row clear of the built two lanes (160 x 64 / 2)
 [[goal]]
 figure = "bench_max_closure_latency_cycles"
 max    = 180
 
 [[goal]]
 figure = "bench_max_row_clear_cycles"
-max    = 1760
+max    = 5120
+
+# Outline at RTL freeze: 56% starting utilization gives a core of
+# 3,850.7 x 1,925.8 um and a die of 3,891.1 x 1,969.3 um (7.663 mm2)
+[[goal]]
+figure = "die_area_um2"
+max    = 7740000
