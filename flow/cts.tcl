@@ -180,39 +180,6 @@ foreach entry [clock_networks {clk pclk}] {
 }
 
 # ---------------------------------------------------------------------------
-# Trunk routing rule
-# ---------------------------------------------------------------------------
-
-# Every clock net above the leaves is routed at twice the width and spacing
-# on the clock layers, for current margin over the product's life. The tree
-# builder sizes these drivers for the slew at the registers alone, and some
-# left 0.47 ns on their long wires, so each becomes the strongest buffer.
-set ndr_layers [string map {- :} $clock_layers]
-create_ndr -name $trunk_ndr -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
-set trunk_nets 0
-set upsized    0
-foreach entry [clock_networks {clk pclk}] {
-    lassign $entry net leaf
-    if {$leaf} {
-        continue
-    }
-    assign_ndr -ndr $trunk_ndr -net [$net getName]
-    # The router took wide trunk wires down to met1 and met2, where the rule
-    # has no width, so the nets are held to the clock layers but for pin access.
-    set_net_routing -layers $clock_layers [get_nets [$net getName]]
-    incr trunk_nets
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]] &&
-            [[$driver getMaster] getName] ne $trunk_cell} {
-            $driver swapMaster [[ord::get_db] findMaster $trunk_cell]
-            incr upsized
-        }
-    }
-}
-puts "CTS trunk nets with the $trunk_ndr rule: $trunk_nets, drivers upsized: $upsized"
-
-# ---------------------------------------------------------------------------
 # Timing repair behind the tree
 # ---------------------------------------------------------------------------
 
@@ -405,6 +372,9 @@ dict for {net pins} $groups {
 set added [delay_early_groups port_delay $entries 0.25]
 puts "CTS port registers [dict size $port_pins]  before: $before"
 puts "CTS port registers after $added delay buffers: [offset_summary [dict keys $port_pins]]"
+
+# The rule comes last, so that nets above the delay buffers get it too
+source flow/trunk_rule.tcl
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
