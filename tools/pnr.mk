@@ -31,7 +31,7 @@ PNR_SRAM_LEFS     := $(addprefix $(PNR_LIB_DIR)/,$(notdir $(PNR_KIT_SRAM_LEFS)))
 PNR_SRAM_GDS      := $(sort $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_*.gds))
 PNR_PLATFORM      := $(FLOW_HOME)/platforms/sky130hd
 
-PNR_COMMON = flow/settings.tcl flow/load.tcl flow/clock_nets.tcl flow/capture.tcl flow/report.tcl \
+PNR_COMMON = flow/settings.tcl flow/trunk_rule.tcl flow/load.tcl flow/clock_nets.tcl flow/capture.tcl flow/report.tcl \
              $(wildcard $(dir $(PNR_SDC))*.sdc) $(wildcard $(PNR_LIB_DIR)/*.lib)
 
 .PHONY: floorplan pdn scan place cts route eco final gds picture check-floorplan check-route
