@@ -264,12 +264,12 @@ figure is an estimate.
 
 The clocks and modes are listed below.
 
-=========  =======  ============================  ======
-Clock      Port     func                          shift
-=========  =======  ============================  ======
-``clk``    ``clk``  10 ns                         40 ns
-``pclk``   ``pclk`` 20 ns, asynchronous to clk    40 ns
-=========  =======  ============================  ======
+=========  ========  ============================  ======
+Clock      Port      func                          shift
+=========  ========  ============================  ======
+``clk``    ``clk``   10 ns                         40 ns
+``pclk``   ``pclk``  20 ns, asynchronous to clk    40 ns
+=========  ========  ============================  ======
 
 The mode ``func`` has ``test_mode`` and ``scan_en`` at 0, and ``shift`` has
 both at 1. Setup uncertainty is 0.3 ns on ``clk`` and 0.6 ns on ``pclk``,
@@ -277,6 +277,71 @@ and hold uncertainty 50 ps. Full scan uses 16 chains, chains 0 to 14 on
 ``clk`` and chain 15 on ``pclk``. Clock gates are ``sdlclkp`` cells with
 ``scan_en`` on the test enable, one for each lane, each hull engine, the
 boundary unit's merge buffer and the APB register bank.
+
+6.1 Clock Tree
+--------------
+
+The ``clk`` tree is planned for the limits of the Cavelo-SHP requirements
+(0.5 ns on clock nets at every corner and 0.6 ns of skew) and for the
+sign-off bar of 150 ps at every register clock pin at the typical corner. It
+is built to meet them at the aged slow corner, where its delays are longest.
+Its levels from the pin to the registers are listed below.
+
+=================  =====================================  ==========================================
+Level              Cells and place                        Sizing rule
+=================  =====================================  ==========================================
+Entry and trunk    ``clkbuf_16`` 8 um inside the west     equal segments of 350 um or less (six for
+                   edge, repeaters on the line to the     the 1,950 um to the centre), about 0.1 pF
+                   die centre                             on each
+Root               ``clkbuf_16`` at the die centre        drives the distribution levels
+Distribution       ``clkbuf_16`` and ``clkbuf_8`` placed  slew at most 0.42 ns at the aged corner
+                   by the tree builder towards the        (measured); twice-width trunk rule on
+                   clusters                               met3 and met4
+Clock gates        ``sdlclkp_1`` beside the enable        each gate's input is taken from the level
+                   logic of its unit (two lanes, two      at which its own subtree reaches the
+                   hull engines, merge buffer, APB        common insertion delay
+                   registers)
+Leaves             ``clkbuf_4`` or ``clkbuf_8`` at the    at most 24 clock pins within 60 um, slew
+                   centre of a register cluster           aim 0.2 ns at the aged corner
+SRAM clock pins    a leaf buffer of their own beside      balanced with the registers by their
+                   the macro pin                          Liberty insertion delay
+Balance cells      ``clkbuf_2`` in front of a branch      added on the routed wires (section 6.2)
+=================  =====================================  ==========================================
+
+The leaf aim follows from the library. At equal load the aged slow transition
+of ``clkbuf_4`` and ``clkbuf_8`` is 1.7 times the typical one, so the aim of
+0.2 ns at the aged corner gives about 0.12 ns at typical, 30 ps under the
+150 ps bar, and leaves 0.3 ns to the 0.5 ns limit. At that aim a ``clkbuf_8``
+drives about 0.06 pF, which is 24 register clock pins of 2 fF and 60 um of
+met1 and met2. A trunk segment of 350 um of twice-width met3 or met4 with
+the next ``clkbuf_16`` is about 0.1 pF, which that cell drives with 0.3 ns of
+transition at the aged corner.
+
+The tree builder balances the gated branches, the SRAM clock pins and the
+ungated registers against one insertion delay and is given no skew to spend
+on purpose, because the skew limit holds over the whole clock. Registers on
+port paths whose clock arrives more than 0.25 ns from the mean of all port
+registers get a delay buffer of their own, since the port budgets count from
+that mean. The builder's cells keep the sizes it chose. The trunk rule gives
+every net above the leaves twice the minimum width and spacing on met3 and
+met4.
+
+6.2 Balance on the Routed Wires
+-------------------------------
+
+Routing adds 0.1 to 0.5 ns to the placed insertion delay at the aged
+corner, unevenly across the die, so the placed balance does not hold after
+routing. The ECO stage therefore reads the extracted arrival at every
+register and macro clock pin, takes the latest as the target, and walks the
+tree from the root. A branch whose pins all arrive more than 0.3 ns before
+the target gets one delay cell in front of it, the longest of ``clkbuf_2``,
+``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and ``clkdlybuf4s50_2`` that keeps
+its latest pin under the target. Two rounds are run, each followed by
+incremental routing and a new extraction. The latest arrival, and with it the
+insertion delay of the whole tree, is unchanged by the balance.
+
+6.3 Resets
+----------
 
 Each reset is asserted asynchronously and released through two flip-flops
 of its own clock. The minimum lengths (3 cycles of the reset's own clock)

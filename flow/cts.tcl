@@ -14,9 +14,8 @@ source flow/report.tcl
 # Trunk from the clk pin to the die centre
 # ---------------------------------------------------------------------------
 
-# The port's buf_4 drives only the clkbuf_16 beside the pin. A repeater at
-# mid-trunk splits the long wire so that no segment drives much more than
-# 0.2 pF, and the root buffer at the die centre feeds the tree.
+# The port's driver sees only the clkbuf_16 beside the pin, and the root
+# buffer at the die centre feeds the tree.
 set pin_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x    [expr {[[$block getCoreArea] xMin] / double($dbu) + $trunk_pin_offset}]
 set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -24,11 +23,21 @@ set die      [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
+# Repeaters split the way from the pin to the root into equal segments of at
+# most trunk_segment um, so that no trunk net carries more than about 0.1 pF.
+set length   [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+set segments [expr {int(ceil($length / $trunk_segment))}]
+set places   [list clk_pin_buffer $pin_x $pin_y]
+for {set step 1} {$step < $segments} {incr step} {
+    set share [expr {double($step) / $segments}]
+    lappend places clk_trunk_repeater_$step [expr {$pin_x + $share * ($centre_x - $pin_x)}] \
+        [expr {$pin_y + $share * ($centre_y - $pin_y)}]
+}
+lappend places clk_root_buffer $centre_x $centre_y
+
 set trunk {}
 set net [get_nets -of_objects [get_ports clk]]
-foreach {name x y} [list clk_pin_buffer $pin_x $pin_y \
-                         clk_trunk_repeater [expr {($pin_x + $centre_x) / 2.0}] [expr {($pin_y + $centre_y) / 2.0}] \
-                         clk_root_buffer $centre_x $centre_y] {
+foreach {name x y} $places {
     set buffer [insert_buffer -buffer_cell $trunk_cell -net $net -location [list $x $y] \
         -buffer_name $name -net_name ${name}_out]
     lappend trunk $buffer
@@ -36,24 +45,6 @@ foreach {name x y} [list clk_pin_buffer $pin_x $pin_y \
 }
 set_dont_touch $trunk
 set root_net [get_full_name $net]
-
-# ---------------------------------------------------------------------------
-# SRAM clock pins off the tree
-# ---------------------------------------------------------------------------
-
-# The tree builder would give the macros a tree of their own. Their clock
-# pins are taken off until the register tree stands, and then each joins the
-# leaf of its capture registers.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach port {0 1} {
-            set iterm [$inst findITerm clk$port]
-            lappend sram_pins [list $inst $port [$iterm getNet]]
-            $iterm disconnect
-        }
-    }
-}
 
 # ---------------------------------------------------------------------------
 # Trees
@@ -64,95 +55,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $trunk_cell -buf_list $clock_buffers \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -apply_ndr none {*}[setting CTS_ARGS ""]
-
-# ---------------------------------------------------------------------------
-# SRAM leaves
-# ---------------------------------------------------------------------------
-
-# Each macro clock pin and the capture registers of its port get a leaf
-# buffer of their own beside them, a sibling of the leaf that clocked most of
-# those registers, so that their latency matches the rest of the tree. The
-# tree builder's leaves near the macros could not also take the macro pin a
-# few hundred um away within the clock slew limit. Capture registers behind
-# a clock gate stay on their gated leaf, and the pin then gets a leaf of its
-# own beside the ungated leaf whose driver is nearest to it.
-proc leaf_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-set ungated_leaves [dict create]
-foreach entry [clock_networks clk 0] {
-    lassign $entry net leaf
-    if {$leaf} {
-        dict set ungated_leaves [$net getName] $net
-    }
-}
-
-set sram_leaf_master [[ord::get_db] findMaster $sram_leaf_cell]
-set sram_leaves {}
-foreach entry $sram_pins {
-    lassign $entry macro port clock
-    set pin   [$macro findITerm clk$port]
-    set votes [dict create]
-    set loads {}
-    foreach capture [capture_registers $macro $port] {
-        set clock_pin [[lindex $capture 0] findITerm CLK]
-        set leaf [$clock_pin getNet]
-        if {[dict exists $ungated_leaves [$leaf getName]]} {
-            dict incr votes [$leaf getName]
-            lappend loads $clock_pin
-        }
-    }
-    lassign [$pin getAvgXY] found pin_x pin_y
-
-    set best ""
-    if {[dict size $votes] == 0} {
-        set nearest 1e12
-        foreach candidate [dict values $ungated_leaves] {
-            lassign [[leaf_driver $candidate] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best [$candidate getName]
-            }
-        }
-    }
-    dict for {name count} $votes {
-        if {$best eq "" || $count > [dict get $votes $best]} {
-            set best $name
-        }
-    }
-    set parent [[[leaf_driver [$block findNet $best]] findITerm A] getNet]
-
-    set x $pin_x
-    set y $pin_y
-    foreach load $loads {
-        lassign [$load getAvgXY] found load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
-    set count [expr {[llength $loads] + 1}]
-    set name  [regsub -all {[^A-Za-z0-9_]} "sram_leaf_[$macro getName]_$port" _]
-    set buffer [odb::dbInst_create $block $sram_leaf_master $name]
-    set net    [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
-    $buffer setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    foreach load $loads {
-        $load disconnect
-        $load connect $net
-    }
-    $pin connect $net
-    lappend sram_leaves [list $net $best]
-    puts [format "CTS sram %-36s clk%d leaf %s with %d capture registers" [$macro getName] $port $name [llength $loads]]
-}
 
 # ---------------------------------------------------------------------------
 # Small clocks
@@ -283,43 +185,6 @@ proc offset_summary {pins} {
     }
     return [format "mean arrival %.3f ns  largest offset %.3f ns" $mean $spread]
 }
-
-# SRAM leaves against the sibling leaf they were split from
-proc leaf_sinks {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [$iterm getName]
-        }
-    }
-    return $pins
-}
-
-set entries {}
-foreach entry $sram_leaves {
-    lassign $entry leaf sibling
-    set driver [leaf_driver $leaf]
-    lappend entries [list [list [[$driver findITerm A] getName]] [leaf_sinks $leaf] \
-        [leaf_sinks [$block findNet $sibling]]]
-}
-estimate_parasitics -placement
-set before [list]
-foreach entry $entries {
-    lassign $entry loads measured reference
-    lappend before [expr {[mean_arrival $reference] - [mean_arrival $measured]}]
-}
-set added [delay_early_groups sram_leaf_delay $entries 0.1]
-set worst_before 0.0
-foreach offset $before {
-    set worst_before [expr {max($worst_before, $offset)}]
-}
-set worst_after 0.0
-foreach entry $entries {
-    lassign $entry loads measured reference
-    set worst_after [expr {max($worst_after, [mean_arrival $reference] - [mean_arrival $measured])}]
-}
-puts [format "CTS SRAM leaves ahead of their siblings  before %.3f ns  after %.3f ns  delay buffers %d" \
-    $worst_before $worst_after $added]
 
 # Registers on port paths against their common mean, since port budgets
 # count from it. The desc_out registers sat 0.6 ns ahead of it.

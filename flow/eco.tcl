@@ -30,6 +30,36 @@ proc drc_count {file} {
 # ---------------------------------------------------------------------------
 
 extract_corners 5_3_eco_in
+
+# ---------------------------------------------------------------------------
+# Clock tree balance on the routed wires
+# ---------------------------------------------------------------------------
+
+source flow/clock_balance.tcl
+set clock_root [root_instance clk_root_buffer]
+foreach round {1 2} {
+    set before [net_pins]
+    global_route -start_incremental
+    set added [balance_round $clock_root $balance_window $round]
+    detailed_placement
+    puts "ECO nets rerouted for the clock balance: [destroy_touched_wires $before]"
+    global_route -end_incremental
+    if {$added == 0} {
+        break
+    }
+    detailed_route -output_drc $report_dir/5_3_eco_balance_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        {*}[setting DETAILED_ROUTE_ARGS ""]
+    extract_corners 5_3_eco_in
+}
+read_tree $clock_root
+puts [format "BALANCE after  spread %.3f ns  latest %.3f ns" \
+    [expr {$branch_high($clock_root) - $branch_low($clock_root)}] $branch_high($clock_root)]
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+
 lassign [worst_slacks] setup hold
 set markers [drc_count $report_dir/5_3_eco_in_drc.rpt]
 puts [format "ECO before  setup %.3f ns  hold %.3f ns  router violations %d" $setup $hold $markers]

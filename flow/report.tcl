@@ -46,6 +46,34 @@ proc clock_slew {scene} {
     return [list $worst $where]
 }
 
+# Spread of the late clock arrivals over every register and macro clock pin
+# of a clock at the slow corner, as the clock check measures it
+proc clock_spread {clock_port} {
+    set first 1e9
+    set last  -1e9
+    set count 0
+    foreach entry [clock_networks $clock_port] {
+        lassign $entry net leaf
+        if {!$leaf} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|bufinv)_[0-9]+$|dlclkp} $master]} {
+                continue
+            }
+            set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            set first [expr {min($first, $arrival)}]
+            set last  [expr {max($last, $arrival)}]
+            incr count
+        }
+    }
+    return [list $count $first $last [expr {$last - $first}]]
+}
+
 proc report_stage {step} {
     global timing_groups
     set prefix [string toupper [lindex [split $step -] 0]]
@@ -64,6 +92,11 @@ proc report_stage {step} {
         foreach scene {slow fast} {
             lassign [clock_slew $scene] slew where
             puts [format "%s %-10s clock slew %s %.3f ns at %s" $prefix $step $scene $slew $where]
+        }
+        foreach port {clk pclk} {
+            lassign [clock_spread $port] count first last spread
+            puts [format "%s %-10s clock spread %s %d pins %.3f to %.3f ns, %.3f ns" $prefix $step $port \
+                $count $first $last $spread]
         }
         report_clock_skew -setup -digits 3
         report_clock_skew -hold -digits 3

@@ -131,13 +131,11 @@ set capture_offset         4.0
 
 set trunk_cell             sky130_fd_sc_hd__clkbuf_16
 set trunk_pin_offset       8.0
+set trunk_segment          350.0
 set trunk_ndr              clock_trunk
 set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size       24
 set cts_cluster_diameter   60
-
-# Driver of a leaf that reaches an SRAM clock pin
-set sram_leaf_cell         sky130_fd_sc_hd__clkbuf_16
 
 # Buffer for a clock that the tree builder leaves without a tree
 set small_clock_cell       sky130_fd_sc_hd__clkbuf_4
@@ -154,6 +152,9 @@ set hold_margin            0.10
 # Margins of a repair on the routed database, where wires are extracted
 set eco_setup_margin       0.05
 set eco_hold_margin        0.05
+
+# Window under the latest clock arrival that the routed tree is balanced into
+set balance_window         0.30
 
 # ---------------------------------------------------------------------------
 # Routing

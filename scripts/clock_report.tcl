@@ -131,12 +131,14 @@ proc passes_clock {master pin} {
 
 set tree_pins {}
 set sink_pins {}
+set branch_of [dict create]
 set visited   [dict create]
 foreach clock [all_clocks] {
     set clock_name [get_property $clock name]
     foreach source [get_property $clock sources] {
         set port_name [get_full_name $source]
         set front [list [[$block findBTerm $port_name] getNet]]
+        dict set branch_of [[$block findBTerm $port_name] getNet] ungated
         lappend tree_pins [list $clock_name port $port_name]
         while {[llength $front] > 0} {
             set next {}
@@ -158,10 +160,19 @@ foreach clock [all_clocks] {
                             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                                 lappend tree_pins [list $clock_name tree "[$inst getName]/[[$output getMTerm] getName]"]
                                 lappend next [$output getNet]
+                                if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+                                    dict set branch_of [$output getNet] "gate [$inst getName]"
+                                } else {
+                                    dict set branch_of [$output getNet] [dict get $branch_of $net]
+                                }
                             }
                         }
                     } else {
-                        lappend sink_pins [list $clock_name $full]
+                        set branch [dict get $branch_of $net]
+                        if {[[$inst getMaster] isBlock]} {
+                            set branch "macro $branch"
+                        }
+                        lappend sink_pins [list $clock_name $full $branch]
                         lappend tree_pins [list $clock_name sink $full]
                     }
                 }
@@ -234,6 +245,27 @@ foreach entry $sink_pins {
     dict set latency $clock_name [list [expr {min($least, $early)}] $first $first_pin $last $last_pin [incr count]]
 }
 close $sink_file
+
+# Late arrivals by branch: each clock gate's registers, the macro clock pins
+# and the ungated registers
+set branches [dict create]
+foreach entry $sink_pins {
+    lassign $entry clock_name name branch
+    dict lappend branches [list $clock_name $branch] [get_property [get_pins $name] arrival_max_rise]
+}
+set branch_file [open $out_dir/branches.txt w]
+puts $branch_file [format "%-6s %6s %9s %9s %9s  %s" clock sinks first_ns mean_ns last_ns branch]
+foreach key [lsort [dict keys $branches]] {
+    set arrivals [dict get $branches $key]
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    puts $branch_file [format "%-6s %6d %9.4f %9.4f %9.4f  %s" [lindex $key 0] [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$arrivals] [lindex $key 1]]
+}
+close $branch_file
 
 # ---------------------------------------------------------------------------
 # Summary
