@@ -19,9 +19,10 @@ export PNR_NETLIST PNR_SDC PNR_LIB_DIR
 export PNR_OUT = $(PNR_DIR)
 
 # laypnr's own options, which the layout scripts take from the environment:
-# the tree builder's skew bound and register clock slew aim (slow corner, ns),
+# the tree builder's skew bound (0 builds no skew on purpose) and its register
+# clock slew aim at the slow corner (0.2 ns keeps 120 ps at typical),
 # and the router's open check for the routed-layout check.
-export CTS_ARGS       ?= -max_skew 0.4 -max_slew 0.25
+export CTS_ARGS       ?= -max_skew 0 -max_slew 0.2
 export PNR_OPEN_CHECK ?= check_wiring
 
 PNR_RUN = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
@@ -102,9 +103,9 @@ $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/route.tcl $(PNR_COMMON)
 	$(call pnr_stage,5_2_route,flow/route.tcl)
 	grep '^ROUTE' $(PNR_DIR)/5_2_route.log
 
-$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb flow/eco.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb flow/eco.tcl flow/clock_balance.tcl $(PNR_COMMON)
 	$(call pnr_stage,5_3_eco,flow/eco.tcl)
-	grep '^ECO' $(PNR_DIR)/5_3_eco.log
+	grep '^ECO\|^BALANCE' $(PNR_DIR)/5_3_eco.log
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb flow/final.tcl $(PNR_COMMON)
 	$(call pnr_stage,6_final,flow/final.tcl)
