@@ -68,33 +68,32 @@ puts [format "ECO before  setup %.3f ns  hold %.3f ns  router violations %d" $se
 # Repair and incremental routing
 # ---------------------------------------------------------------------------
 
-# Fill cells take about 0.03 ns from the routed setup slack, so a repair also
-# starts where the slack is under the margin.
-if {$setup < $eco_setup_margin || $hold < 0 || $markers > 0} {
-    set before [net_pins]
-    global_route -start_incremental
-    if {$setup < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin
-    }
-    if {$hold < 0} {
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
-    detailed_placement
-
-    puts "ECO nets rerouted: [destroy_touched_wires $before]"
-    global_route -end_incremental
-
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
-        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-        {*}[setting DETAILED_ROUTE_ARGS ""]
-    check_placement -verbose
-    global_connect
-    extract_corners 5_3_eco
-    lassign [worst_slacks] setup hold
-    puts [format "ECO after   setup %.3f ns  hold %.3f ns" $setup $hold]
-    report_stage eco
-} else {
-    puts "ECO nothing to fix"
+# Every run repairs slew on the extracted wires, since the placed estimate
+# left two data pins at 1.02 and 1.04 ns for sign-off. Fill cells take about
+# 0.03 ns from the routed setup slack, so setup is also repaired where the
+# slack is under the margin.
+set before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
+if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+detailed_placement
+
+puts "ECO nets rerouted: [destroy_touched_wires $before]"
+global_route -end_incremental
+
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    {*}[setting DETAILED_ROUTE_ARGS ""]
+check_placement -verbose
+global_connect
+extract_corners 5_3_eco
+lassign [worst_slacks] setup hold
+puts [format "ECO after   setup %.3f ns  hold %.3f ns" $setup $hold]
+report_stage eco
 
 write_db $out_dir/5_3_eco.odb
