@@ -20,10 +20,11 @@ foreach entry [clock_networks {clk pclk}] {
     # has no width, so the nets are held to the clock layers but for pin access.
     set_net_routing -layers $clock_layers [get_nets [$net getName]]
     incr trunk_nets
+    # Delay buffers are dont_touch and keep their size, which sets their delay.
     foreach iterm [$net getITerms] {
         set driver [$iterm getInst]
         if {[$iterm isOutputSignal] && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]] &&
-            [[$driver getMaster] getName] ne $trunk_cell} {
+            [[$driver getMaster] getName] ne $trunk_cell && ![$driver isDoNotTouch]} {
             $driver swapMaster [[ord::get_db] findMaster $trunk_cell]
             incr upsized
         }
