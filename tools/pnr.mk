@@ -30,9 +30,19 @@ PNR_KIT_SRAM_LEFS := $(sort $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_
 PNR_SRAM_LEFS     := $(addprefix $(PNR_LIB_DIR)/,$(notdir $(PNR_KIT_SRAM_LEFS)))
 PNR_SRAM_GDS      := $(sort $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_*.gds))
 PNR_PLATFORM      := $(FLOW_HOME)/platforms/sky130hd
+PNR_RCX_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
-PNR_COMMON = flow/settings.tcl flow/trunk_rule.tcl flow/load.tcl flow/clock_nets.tcl flow/capture.tcl flow/report.tcl \
-             $(wildcard $(dir $(PNR_SDC))*.sdc) $(wildcard $(PNR_LIB_DIR)/*.lib)
+# The Makefile names the libraries before they are built, where a wildcard would find none in a new checkout.
+PNR_LIBS ?= $(or $(LIB_FILES),$(wildcard $(PNR_LIB_DIR)/*.lib))
+
+PNR_KIT_LEFS := $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+
+# Files that the timed stages read, and those of the stages that load the
+# database through load.tcl
+PNR_TIMING = $(wildcard $(dir $(PNR_SDC))*.sdc) $(PNR_LIBS) $(PNR_PLATFORM)/setRC.tcl \
+             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+PNR_COMMON = flow/settings.tcl flow/load.tcl flow/clock_nets.tcl flow/report.tcl $(PNR_TIMING) \
+             $(PNR_RCX_DIR)/rules.openrcx.sky130A.max.calibre $(PNR_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 .PHONY: floorplan pdn scan place cts route eco final gds picture check-floorplan check-route
 
@@ -53,10 +63,46 @@ define pnr_stage
 endef
 
 # ---------------------------------------------------------------------------
+# Content stamps of the stages
+# ---------------------------------------------------------------------------
+
+# Each stage is redone when the hash of its scripts, views, settings or the
+# database before it changes, not when a date does. The thread count stays
+# in the settings because placement and routing results depend on it.
+LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
+PNR_SETTINGS    = $(LAYPNR_VERSION) threads=$(PNR_THREADS) out=$(PNR_DIR) sdc=$(PNR_SDC)
+
+# $(call pnr_stamp,STAGE,PREVIOUS,FILES,SETTINGS) makes the stamp of STAGE over
+# the database of PREVIOUS, the files and the settings
+pnr_stamp = $(call content_stamp,pnr-$(1),$(PNR_DIR)/$(2).odb $(3),$(PNR_SETTINGS) $(4),$(PNR_DIR)/$(2).odb)
+
+$(eval $(call content_stamp,pnr-sram-lef,scripts/sram_lef.py $(PNR_KIT_SRAM_LEFS),))
+
+$(eval $(call content_stamp,pnr-1_floorplan,\
+    $(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl $(PNR_SRAM_LEFS) $(PNR_LIBS) $(PNR_KIT_LEFS) $(PNR_PLATFORM)/make_tracks.tcl,\
+    $(PNR_SETTINGS),$(PNR_NETLIST) $(PNR_SRAM_LEFS) $(PNR_LIBS)))
+
+$(eval $(call pnr_stamp,2_1_pdn,1_floorplan,flow/settings.tcl flow/pdn.tcl))
+$(eval $(call pnr_stamp,2_2_scan,2_1_pdn,flow/settings.tcl flow/scan.tcl))
+$(eval $(call pnr_stamp,3_place,2_2_scan,flow/settings.tcl flow/place.tcl flow/stitch.tcl flow/capture.tcl $(PNR_TIMING)))
+$(eval $(call pnr_stamp,4_cts,3_place,flow/cts.tcl flow/capture.tcl flow/trunk_rule.tcl $(PNR_COMMON),cts=$(CTS_ARGS)))
+$(eval $(call pnr_stamp,5_1_grt,4_cts,flow/grt.tcl $(PNR_COMMON)))
+$(eval $(call pnr_stamp,5_2_route,5_1_grt,flow/route.tcl $(PNR_COMMON),route=$(DETAILED_ROUTE_ARGS)))
+$(eval $(call pnr_stamp,5_3_eco,5_2_route,flow/eco.tcl $(PNR_COMMON),route=$(DETAILED_ROUTE_ARGS)))
+$(eval $(call pnr_stamp,6_final,5_3_eco,flow/final.tcl $(PNR_COMMON)))
+
+$(eval $(call content_stamp,pnr-gds,\
+    scripts/gds_merge.py $(PNR_DIR)/6_final.def $(PNR_PLATFORM)/sky130hd.lyt $(PNR_KIT_LEFS) $(PNR_SRAM_LEFS) \
+    $(PNR_PLATFORM)/gds/sky130_fd_sc_hd.gds $(PNR_SRAM_GDS),,$(PNR_DIR)/6_final.def $(PNR_SRAM_LEFS)))
+
+$(eval $(call content_stamp,pnr-picture,scripts/layout_picture.py $(PNR_DIR)/3_place.def $(PNR_KIT_LEFS) $(PNR_KIT_SRAM_LEFS),,\
+    $(PNR_DIR)/3_place.def))
+
+# ---------------------------------------------------------------------------
 # SRAM views with antenna gate areas
 # ---------------------------------------------------------------------------
 
-$(PNR_SRAM_LEFS) &: scripts/sram_lef.py $(PNR_KIT_SRAM_LEFS)
+$(PNR_SRAM_LEFS) &: $(STAMP_DIR)/pnr-sram-lef.sha256
 	$(PNR_PYTHON) scripts/sram_lef.py --out $(PNR_LIB_DIR) $(PNR_KIT_SRAM_LEFS)
 
 # ---------------------------------------------------------------------------
@@ -73,50 +119,46 @@ eco:       $(PNR_DIR)/5_3_eco.odb
 final:     $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 gds:       $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl $(PNR_SRAM_LEFS)
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/pin_order.txt &: $(STAMP_DIR)/pnr-1_floorplan.sha256
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/stage_times.txt
 	$(call pnr_stage,1_floorplan,flow/floorplan.tcl)
 
-$(PNR_DIR)/2_1_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl
+$(PNR_DIR)/2_1_pdn.odb $(PNR_DIR)/2_1_pdn.def &: $(STAMP_DIR)/pnr-2_1_pdn.sha256
 	$(call pnr_stage,2_1_pdn,flow/pdn.tcl)
 
-$(PNR_DIR)/2_2_scan.odb: $(PNR_DIR)/2_1_pdn.odb flow/settings.tcl flow/scan.tcl
+$(PNR_DIR)/2_2_scan.odb $(PNR_DIR)/2_2_scan.def &: $(STAMP_DIR)/pnr-2_2_scan.sha256
 	$(call pnr_stage,2_2_scan,flow/scan.tcl)
 
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_2_scan.odb flow/place.tcl flow/stitch.tcl $(PNR_COMMON)
+$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(STAMP_DIR)/pnr-3_place.sha256
 	$(call pnr_stage,3_place,flow/place.tcl)
 	grep '^PLACE' $(PNR_DIR)/3_place.log
 
-$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
-
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb flow/cts.tcl $(PNR_COMMON)
+$(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/pnr-4_cts.sha256
 	$(call pnr_stage,4_cts,flow/cts.tcl)
 	grep '^CTS' $(PNR_DIR)/4_cts.log | grep -v 'CTS sram'
 
-$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/grt.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_1_grt.odb: $(STAMP_DIR)/pnr-5_1_grt.sha256
 	$(call pnr_stage,5_1_grt,flow/grt.tcl)
 	grep '^GRT' $(PNR_DIR)/5_1_grt.log
 
-$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/route.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_2_route.odb: $(STAMP_DIR)/pnr-5_2_route.sha256
 	$(call pnr_stage,5_2_route,flow/route.tcl)
 	grep '^ROUTE' $(PNR_DIR)/5_2_route.log
 
-$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb flow/eco.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_3_eco.odb: $(STAMP_DIR)/pnr-5_3_eco.sha256
 	$(call pnr_stage,5_3_eco,flow/eco.tcl)
 	grep '^ECO' $(PNR_DIR)/5_3_eco.log
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb flow/final.tcl $(PNR_COMMON)
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(STAMP_DIR)/pnr-6_final.sha256
 	$(call pnr_stage,6_final,flow/final.tcl)
 	grep '^FINAL' $(PNR_DIR)/6_final.log
-
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/gds_merge.py
+$(PNR_DIR)/6_final.gds: $(STAMP_DIR)/pnr-gds.sha256
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --tech $(PNR_PLATFORM)/sky130hd.lyt \
 	    --lef $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef --lef $(PNR_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	    $(addprefix --lef ,$(PNR_SRAM_LEFS)) \
@@ -129,7 +171,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/gds_merge.py
 
 picture: $(PNR_DIR)/3_place.png
 
-$(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def scripts/layout_picture.py
+$(PNR_DIR)/3_place.png: $(STAMP_DIR)/pnr-picture.sha256
 	$(PYTHON_EXE) scripts/layout_picture.py $(PNR_DIR)/3_place.def $@ > $(PNR_DIR)/picture.log 2>&1
 
 check-floorplan: $(PNR_DIR)/3_place.def
