@@ -19,7 +19,7 @@ KIT_LIBS  := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 LIB_FILES := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
              $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all lib synth eqcheck test clean FORCE
+.PHONY: all lib synth equiv test clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -62,7 +62,7 @@ lib: $(LIB_FILES)
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(EQ_PASS)
+equiv: $(EQ_PASS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -78,9 +78,9 @@ ifneq ($(PNR_PLACED_DEF),)
 ifneq ($(PNR_ROUTED_DEF),)
 	$(MAKE) $(PNR_ROUTED_DEF)
 	$(MAKE) $(PNR_ROUTE_CHECK)
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_ROUTED_NETLIST)
+	$(MAKE) equiv EQ_NETLIST=$(PNR_ROUTED_NETLIST)
 else
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_PLACED_NETLIST)
+	$(MAKE) equiv EQ_NETLIST=$(PNR_PLACED_NETLIST)
 endif
 endif
 
