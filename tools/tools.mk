@@ -45,13 +45,13 @@ endif
 # EQ_NETLIST names another netlist, such as the placed one. Each netlist gets its own folder and stamp.
 EQ_NETLIST      ?= $(SYNTH_NETLIST)
 EQ_NAME         := $(basename $(notdir $(EQ_NETLIST)))
-EQ_DIR          := $(SYNTH_DIR)/eqcheck/$(EQ_NAME)
+EQ_DIR          := $(SYNTH_DIR)/equiv/$(EQ_NAME)
 EQ_PASS         := $(EQ_DIR)/pass
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
-$(eval $(call content_stamp,eqcheck-$(EQ_NAME),$(EQ_NETLIST) $(RTL_FILES) $(LIB_FILES) $(SYNTH_NETLIST) tools/eqcheck.sh tools/eqcheck_job.yaml tools/drop_ports.py,LANES=$(LANES) $(GATESYN_VERSION) $(EQCHECK_VERSION),$(EQ_NETLIST) $(SYNTH_NETLIST)))
+$(eval $(call content_stamp,equiv-$(EQ_NAME),$(EQ_NETLIST) $(RTL_FILES) $(LIB_FILES) $(SYNTH_NETLIST) tools/eqcheck.sh tools/eqcheck_job.yaml tools/drop_ports.py,LANES=$(LANES) $(GATESYN_VERSION) $(EQCHECK_VERSION),$(EQ_NETLIST) $(SYNTH_NETLIST)))
 
-$(EQ_PASS): $(STAMP_DIR)/eqcheck-$(EQ_NAME).sha256
+$(EQ_PASS): $(STAMP_DIR)/equiv-$(EQ_NAME).sha256
 	EQ_NETLIST=$(EQ_NETLIST) EQ_DIR=$(EQ_DIR) EQ_STAGES=$(SYNTH_STAGES) LANES=$(LANES) \
 	LIB_FILES="$(LIB_FILES)" RTL_FILES="$(RTL_FILES)" PYTHON=$(PYTHON) tools/eqcheck.sh
 	@touch $@
