@@ -9,15 +9,15 @@ Cavelo-SHP Runs
 Each run that decided something is listed below, with its record. Slacks
 are at the aged slow corner for setup and the fast corner for hold.
 
-=====  ==============================  =============  ==========  ======  ==========  ========  ====  ==========
-Run    What                            Stage reached  WNS         TNS     Hold        Overflow  DRC   Area
-=====  ==============================  =============  ==========  ======  ==========  ========  ====  ==========
-R01    first synthesis, LANES choice   synthesis      +0.006 est  0                                   4.01 mm2
-R02    first placement                 placement      +0.518      0       +0.123      est. 119%       7.46 mm2
-R03    clock tree, routing, GDS        GDS            +0.179      0       +0.089      0         0     7.46 mm2
+=====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
+Run    What                            Stage reached  WNS         TNS     Hold        Overflow   DRC   Area
+=====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
+R01    first synthesis, LANES choice   synthesis      +0.006 est  0                                    4.01 mm2
+R02    first placement                 placement      +0.518      0       +0.123      est. 119%        7.46 mm2
+R03    clock tree, routing, GDS        GDS            +0.179      0       +0.089      0          0     7.46 mm2
 R03    sign-off timing of R03          GDS            -1.137      n/a     +0.064
-R04    whole sign-off, 2a44a2d         GDS            +0.145      0       +0.027      0         0     7.42 mm2
-=====  ==============================  =============  ==========  ======  ==========  ========  ====  ==========
+R04    whole sign-off, 2a44a2d         GDS            +0.145      0       +0.027      0          0     7.42 mm2
+=====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
 R03 and R04 areas are core areas. The overflow of R02 is the placement
 estimate's worst spot against easy capacity, and the routed runs report no
