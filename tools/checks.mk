@@ -94,9 +94,7 @@ check-trunk: $(CHECK_DEF)
 # Utilization at the floorplan and at the end
 # ---------------------------------------------------------------------------
 
-# The floorplan DEF is written beside the floorplan database, which the
-# final layout depends on, so it has no rule of its own.
-check-utilization: $(CHECK_DEF)
+check-utilization: $(CHECK_FLOORPLAN) $(CHECK_DEF)
 	$(PYTHON) scripts/utilization.py --def $(CHECK_FLOORPLAN) --stage floorplan
 	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --stage end
 
