@@ -7,7 +7,6 @@ set stage_in         3_place.odb
 set clock_tree_built 0
 source flow/load.tcl
 source flow/clock_nets.tcl
-source flow/capture.tcl
 source flow/report.tcl
 
 # ---------------------------------------------------------------------------
