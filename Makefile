@@ -29,11 +29,12 @@ all: synth
 # ---------------------------------------------------------------------------
 # $(call content_stamp,NAME,FILES,SETTINGS,ORDER-ONLY) makes $(STAMP_DIR)/NAME.sha256. The file is rewritten
 # only when the hash of the files and settings changes, so a stage that depends on it is redone when its
-# inputs' content changes and not when their dates do.
+# inputs' content changes and not when their dates do. A missing input stops the build.
 define content_stamp
 $(STAMP_DIR)/$(1).sha256: FORCE | $(4)
 	@mkdir -p $(STAMP_DIR)
-	@{ echo "$(3)"; sha256sum $(2); } | sha256sum > $$@.new
+	@sha256sum $(2) > $$@.files
+	@{ echo "$(3)"; cat $$@.files; } | sha256sum > $$@.new && rm -f $$@.files
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
