@@ -19,7 +19,7 @@ KIT_LIBS  := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 LIB_FILES := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
              $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all lib synth eqcheck test clean FORCE
+.PHONY: all lib synth eqcheck handoff test clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -49,6 +49,7 @@ $(LIB_FILES) &: $(STAMP_DIR)/lib.sha256
 
 -include tools/pnr.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 # Layout products that the test target uses, where the layout rules name none of their own
 ifdef PNR_DIR
@@ -63,6 +64,10 @@ lib: $(LIB_FILES)
 synth: $(SYNTH_NETLIST)
 
 eqcheck: $(EQ_PASS)
+
+# Views for chip integration, from the final layout, with their constraints
+# timed against sign-off's slacks
+handoff: $(HANDOFF_TARGETS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -85,4 +90,4 @@ endif
 endif
 
 clean:
-	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(STAMP_DIR) build/signoff $(PNR_CLEAN)
+	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(STAMP_DIR) build/signoff $(PNR_CLEAN) $(HANDOFF_DIR)
