@@ -1,0 +1,110 @@
+# ===========================================================================
+# handoff.mk : hand-off views of the final layout
+# ===========================================================================
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_DB      ?= $(PNR_DIR)/6_final.odb
+HANDOFF_DEF     ?= $(PNR_DIR)/6_final.def
+HANDOFF_GDS_IN  ?= $(PNR_DIR)/6_final.gds
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+HANDOFF_STA     ?= sta
+OPENROAD        ?= openroad
+LAYPNR          ?= laypnr
+SIGNOFF         ?= signoff
+
+SLACK_DIR    ?= build/signoff/slack
+SLACK_REPORT := $(SLACK_DIR)/report.json
+
+export HANDOFF_DIR
+
+HANDOFF_LAYPNR   = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
+HANDOFF_OPENROAD = $(OPENROAD) -no_splash -threads 1 -exit
+HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
+
+HANDOFF_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/shp_$(corner).spef)
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/shp_$(mode)_$(corner).sdc))
+HANDOFF_LIB   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/shp_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/shp.gds $(HANDOFF_DIR)/shp.lef $(HANDOFF_DIR)/shp.v $(HANDOFF_DIR)/shp_pg.v \
+                 $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) \
+                 $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/trunk_segments.txt
+
+.PHONY: handoff-sdc-check
+
+# What make handoff builds and runs
+HANDOFF_TARGETS := $(HANDOFF_VIEWS) handoff-sdc-check
+
+# ---------------------------------------------------------------------------
+# GDS, abstract and netlists
+# ---------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/shp.gds: $(HANDOFF_GDS_IN)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/shp_abstract.lef $(HANDOFF_DIR)/shp.v $(HANDOFF_DIR)/shp_pg.v &: $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_LAYPNR) -log $(HANDOFF_LOGS)/handoff.log flow/handoff.tcl > /dev/null \
+	    || { tail -n 20 $(HANDOFF_LOGS)/handoff.log; exit 1; }
+
+$(HANDOFF_DIR)/shp.lef: $(HANDOFF_DIR)/shp_abstract.lef $(HANDOFF_DEF) scripts/abstract_lef.py
+	$(PYTHON) scripts/abstract_lef.py --lef $< --def $(HANDOFF_DEF) --out $@
+
+# ---------------------------------------------------------------------------
+# Parasitics, constraints and timing models, one corner to a session
+# ---------------------------------------------------------------------------
+
+# The open extractor gives the parasitics that sign-off times with. The
+# router's own extraction put hold at the slow corner 77 ps below sign-off's.
+$(HANDOFF_DIR)/shp_%.spef: $(HANDOFF_DEF) flow/handoff_extract.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) flow/handoff_extract.tcl > $(HANDOFF_LOGS)/extract_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/extract_$*.log; exit 1; }
+
+# The constraints' clock arrivals come from the open timer, which picks the
+# same reference registers as sign-off.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/sdc/shp_$(1)_$(2).sdc: $(HANDOFF_DIR)/shp_$(2).spef $(HANDOFF_DEF) $(SDC_FILES) flow/handoff_sdc.tcl flow/handoff_corner.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/shp_%.lib: $(HANDOFF_DIR)/sdc/shp_func_%.sdc $(HANDOFF_DIR)/shp_%.spef flow/timing_model.tcl flow/handoff_corner.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_CORNER=$* $(HANDOFF_LAYPNR) -log $(HANDOFF_LOGS)/model_$*.log flow/timing_model.tcl > /dev/null \
+	    || { tail -n 20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Pin order and trunk report
+# ---------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DEF) scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --intended $(CHECK_PIN_ORDER) --out $@
+
+# The trunk check fails while trunk pieces stand outside the rule, which the
+# pending list records. Its report goes with the views all the same, once it
+# is complete.
+$(HANDOFF_DIR)/trunk_segments.txt: $(HANDOFF_DEF) scripts/trunk_check.py
+	@mkdir -p $(HANDOFF_LOGS)
+	-$(PYTHON) scripts/trunk_check.py --def $(HANDOFF_DEF) --report $@ > $(HANDOFF_LOGS)/trunk_check.log
+	@grep -h "^TRUNK pieces\|^TRUNK FAIL\|^TRUNK PASS" $(HANDOFF_LOGS)/trunk_check.log
+	@grep -Eq "^[0-9]+ faults$$" $@
+
+# ---------------------------------------------------------------------------
+# Constraints against sign-off's slacks
+# ---------------------------------------------------------------------------
+
+$(SLACK_REPORT): $(HANDOFF_DEF) $(SDC_FILES) signoff/shp.toml
+	$(SIGNOFF) run signoff/shp.toml --only slack -j 4 --out $(SLACK_DIR)
+
+# HANDOFF_SDC_DIR names another folder of SDC files, such as a damaged copy
+# that the comparison must refuse.
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)/sdc
+
+handoff-sdc-check: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/shp.v $(SLACK_REPORT)
+	$(PYTHON) scripts/handoff_sdc_check.py --handoff $(HANDOFF_DIR) --sdc-dir $(HANDOFF_SDC_DIR) \
+	    --report $(SLACK_REPORT) --lib-dir $(LIB_DIR) --sta $(HANDOFF_STA) --jobs 4 \
+	    --work $(HANDOFF_LOGS)/sdc_check_$(notdir $(HANDOFF_SDC_DIR))
