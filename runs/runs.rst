@@ -17,8 +17,10 @@ R02    first placement                 placement      +0.518      0       +0.123
 R03    clock tree, routing, GDS        GDS            +0.179      0       +0.089      0         0     7.46 mm2
 R03    sign-off timing of R03          GDS            -1.137      n/a     +0.064
 R04    whole sign-off, 2a44a2d         GDS            +0.145      0       +0.027      0         0     7.42 mm2
+R05    hand-off views of 5438957       GDS            +0.249      0       +0.090                      7.42 mm2
 =====  ==============================  =============  ==========  ======  ==========  ========  ====  ==========
 
-R03 and R04 areas are core areas. The overflow of R02 is the placement
-estimate's worst spot against easy capacity, and the routed runs report no
-overflow.
+R03, R04 and R05 areas are core areas. R05 is the sign-off's slack run on
+the layout of commit 5438957, from which the hand-off views were written.
+The overflow of R02 is the placement estimate's worst spot against easy
+capacity, and the routed runs report no overflow.
