@@ -125,20 +125,22 @@ drop of the chip grid up to the pins and the drop inside the block add, and
 the specification's limit of 3% per rail holds for their sum. The figures
 are below.
 
-================================  ============================  ===========================
-Figure                            Value                         Run
-================================  ============================  ===========================
-Power, workload run               269 mW (149 mA at 1.8 V)      R04, layout of 2a44a2d
-Static IR drop inside the block   1.30% (23.3 mV)               R04, layout of 2a44a2d
-Limit per rail, chip and block    3% (54 mV)                    specification
-Share left to the chip grid       1.70% (30.6 mV)               3% less the block's 1.30%
-================================  ============================  ===========================
+=================================  ==========================  ====================
+Figure                             Value                       Run
+=================================  ==========================  ====================
+Power, workload run                270.9 mW (150 mA at 1.8 V)  R05
+Static IR drop inside the block    1.28% on VDD (23.0 mV),     R05
+                                   1.31% on VSS (23.6 mV)
+Limit per rail, chip and block     3% (54 mV)                  specification
+Share left to the chip grid        1.69% (30.4 mV)             3% less 1.31%
+=================================  ==========================  ====================
 
 The chip grid must therefore deliver the block's current at every supply
-pin with no more than 1.70% of drop on each rail, measured from the chip's
-supply to the block's pins. The block's figures come from the layout of
-commit 2a44a2d, whose grid and floorplan are those of the current layout.
-The power of the current layout has not been measured.
+pin with no more than 1.69% of drop on each rail, from the chip's supply to
+the block's pins. Of the power, 130.6 mW is the SRAMs' share, taken from
+their views alone, so the power and the drop are estimates. The whole
+sign-off of the layout of commit 2a44a2d (R04), with the same grid, gave
+269 mW and 1.30%.
 
 5 Clocks
 ========
