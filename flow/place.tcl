@@ -96,6 +96,11 @@ estimate_parasitics -placement
 # synthesis left 38 ports without one.
 buffer_ports -inputs -outputs
 
+# A tie net carries no timing, so repair never sees its slew. One tie-low
+# net that spanned 700 um through two buffers reached 1.04 ns at sign-off,
+# so every load gets its own tie cell beside it.
+repair_tie_fanout
+
 # scan_en is held by case analysis in func mode, so its buffer tree needs
 # -case_ports.
 repair_design -case_ports -slew_margin $slew_margin
