@@ -22,8 +22,9 @@ foreach entry [clock_networks {clk pclk}] {
     incr trunk_nets
     foreach iterm [$net getITerms] {
         set driver [$iterm getInst]
+        # Delay buffers that set a branch's latency are dont_touch and keep their size
         if {[$iterm isOutputSignal] && [regexp {__clkbuf_[0-9]+$} [[$driver getMaster] getName]] &&
-            [[$driver getMaster] getName] ne $trunk_cell} {
+            [[$driver getMaster] getName] ne $trunk_cell && ![$driver isDoNotTouch]} {
             $driver swapMaster [[ord::get_db] findMaster $trunk_cell]
             incr upsized
         }
