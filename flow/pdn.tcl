@@ -34,7 +34,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -offset $met4_offset
 add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -offset $met5_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {met1 met4}
+# The met3 pads of the rail-to-strap stacks sit on a met3 track. Midway
+# between two tracks, as placed by default, they left no track past a strap
+# on which a wire of the trunk rule keeps its spacing.
+add_pdn_connect -grid core -layers {met1 met4} -ongrid met3
 add_pdn_connect -grid core -layers {met4 met5}
 
 # ---------------------------------------------------------------------------
