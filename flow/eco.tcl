@@ -12,6 +12,8 @@ source flow/report.tcl
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+source flow/trunk_rule.tcl
+
 proc drc_count {file} {
     drt::check_drc -output_file $file
     set count 0
@@ -54,9 +56,11 @@ if {$setup < $eco_setup_margin || $hold < 0 || $markers > 0} {
     puts "ECO nets rerouted: [destroy_touched_wires $before]"
     global_route -end_incremental
 
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
+    set route_args [list -output_drc $report_dir/5_3_eco_drc.rpt \
         -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-        {*}[setting DETAILED_ROUTE_ARGS ""]
+        {*}[setting DETAILED_ROUTE_ARGS ""]]
+    detailed_route {*}$route_args
+    puts "ECO trunk faults left: [repair_trunk_spacing $route_args]"
     check_placement -verbose
     global_connect
     extract_corners 5_3_eco

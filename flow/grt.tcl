@@ -12,6 +12,8 @@ source flow/report.tcl
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+source flow/trunk_rule.tcl
+
 # ---------------------------------------------------------------------------
 # Global routing
 # ---------------------------------------------------------------------------
