@@ -88,7 +88,7 @@ check-clocks: $(CHECK_DEF) $(LIB_FILES)
 
 check-trunk: $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/trunk_check.py --def $(CHECK_DEF) --report $(CHECKS_DIR)/trunk_segments.txt
+	$(PYTHON) scripts/trunk_check.py --def $(CHECK_DEF) --report $(CHECKS_DIR)/trunk_report.txt
 
 # ---------------------------------------------------------------------------
 # Utilization at the floorplan and at the end
