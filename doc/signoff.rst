@@ -137,11 +137,13 @@ whose clock pins sit high in the tree.
 
 ``scripts/trunk_check.py`` reads the routed DEF and the technology LEF. It
 walks the clock networks from the clock ports as the clock report does, and
-takes as trunk every net that reaches no register or macro clock pin. Each
-straight piece of wire of a trunk net is listed in
-``build/checks/trunk_segments.txt`` with its layer, width and length. Its
-width is the one the DEF gives, else the non-default rule's width for its
-layer, else the layer's default.
+takes as trunk every net that reaches no register or macro clock pin. Its
+report, ``build/checks/trunk_report.txt``, opens with the counts of trunk
+nets, pieces checked and faults by class, lists each fault with its net and
+place, and then every straight piece of wire of a trunk net with its layer,
+width and length. The width of a piece is the one the DEF gives, else the
+non-default rule's width for its layer, else the layer's default. The check
+exits non-zero on any fault.
 
 The rule is met by a piece on met3 or met4 at least twice the layer's
 minimum width (0.6 um). The cells' pins are on li1, so a piece of 5 um or

@@ -18,6 +18,13 @@ TREE_INPUTS = {"A"}
 GATE_INPUTS = {"CLK"}
 TREE_OUTPUTS = {"X", "Y", "GCLK"}
 BIN = 20.0
+FAULT_CLASSES = (
+    ("spacing", "nearer than the rule's spacing to another wire"),
+    ("layer", "off met3 and met4 beyond pin access"),
+    ("width", "under twice minimum width beyond pin access"),
+    ("rule", "rule spacing under twice minimum"),
+    ("unrouted", "trunk net without wire"),
+)
 
 
 class TrunkError(Exception):
@@ -318,7 +325,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", help="default: the platform's technology and cell LEF and the SRAMs'")
     parser.add_argument("--stub", type=float, default=5.0, help="longest exempt pin-access stub, um")
-    parser.add_argument("--report", required=True, help="every trunk segment")
+    parser.add_argument("--report", required=True, help="summary, faults by class and every trunk segment")
     parser.add_argument("--no-spacing", action="store_true", help="skip the measured spacing")
     args = parser.parse_args()
 
@@ -339,9 +346,7 @@ def main():
         if not trunks:
             raise TrunkError("no clock net above the leaves")
 
-        report = open(args.report, "w")
-        report.write("%-40s %-5s %-5s %7s %9s  %-25s %-25s %s\n"
-                     % ("net", "clock", "layer", "width", "length", "from", "to", "status"))
+        rows = []
         lengths = defaultdict(float)
         counts = defaultdict(int)
         trunk_boxes = []
@@ -353,17 +358,16 @@ def main():
             rule_names[rule_match.group(1) if rule_match else "none"] += 1
             pieces = list(wire_pieces(net["body"], units, vias))
             if not pieces:
-                faults.append("%s is not routed" % name)
-                report.write("%-40s %-5s %-5s %7s %9s  %-25s %-25s %s\n" % (name, trunks[name], "-", "-", "-", "-", "-",
-                                                                          "FAULT not routed"))
+                faults.append(("unrouted", "%s is not routed" % name))
+                rows.append((name, trunks[name], "-", "-", "-", "-", "-", "FAULT not routed"))
                 continue
 
             # The rule's spacing where it names the trunk layers
             for layer in TRUNK_LAYERS:
                 if layer in rule and rule[layer]["spacing"] is not None:
                     if rule[layer]["spacing"] < 2 * layers[layer]["spacing"] - 1e-6:
-                        faults.append("%s: rule %s spaces %s at %.3f um" % (name, rule_match.group(1), layer,
-                                                                            rule[layer]["spacing"]))
+                        faults.append(("rule", "%s: rule %s spaces %s at %.3f um"
+                                       % (name, rule_match.group(1), layer, rule[layer]["spacing"])))
 
             boxes = member_boxes(net, components, sizes, pins)
             for piece in pieces:
@@ -383,14 +387,14 @@ def main():
                 elif length <= args.stub and near <= args.stub:
                     status = "stub"
                 else:
-                    status = "FAULT %s" % ("layer %s" % layer if layer not in TRUNK_LAYERS else "width %.3f" % width)
-                    faults.append("%s: %s wire %.3f um wide and %.2f um long at (%.2f, %.2f)"
-                                  % (name, layer, width, length, x0, y0))
+                    kind = "layer" if layer not in TRUNK_LAYERS else "width"
+                    status = "FAULT %s" % ("layer %s" % layer if kind == "layer" else "width %.3f" % width)
+                    faults.append((kind, "%s: %s wire %.3f um wide and %.2f um long from (%.2f, %.2f) to (%.2f, %.2f)"
+                                   % (name, layer, width, length, x0, y0, x1, y1)))
                 lengths[(layer, status.split()[0])] += length
                 counts[status.split()[0]] += 1
-                report.write("%-40s %-5s %-5s %7.3f %9.2f  %-25s %-25s %s\n"
-                             % (name, trunks[name], layer, width, length, "(%.2f, %.2f)" % (x0, y0),
-                                "(%.2f, %.2f)" % (x1, y1), status))
+                rows.append((name, trunks[name], layer, "%.3f" % width, "%.2f" % length, "(%.2f, %.2f)" % (x0, y0),
+                             "(%.2f, %.2f)" % (x1, y1), status))
 
         # Measured spacing of the wide trunk wires to every other wire
         spacing_checked = 0
@@ -420,34 +424,61 @@ def main():
                             spacing_checked += 1
                             distance = gap(box, trunk_box)
                             if distance < spacing - 1e-6:
-                                faults.append("%s: %s wire of %s is %.3f um from it, under %.3f"
-                                              % (trunk_name, layer, other, max(distance, 0.0), spacing))
-        report.write("\n%d faults\n" % len(faults))
-        for fault in faults:
-            report.write(fault + "\n")
-        report.close()
+                                faults.append(("spacing", "%s: %s wire of %s is %.3f um from it, under %.3f, "
+                                               "trunk piece (%.2f, %.2f)-(%.2f, %.2f), other (%.2f, %.2f)-(%.2f, %.2f)"
+                                               % (trunk_name, layer, other, max(distance, 0.0), spacing,
+                                                  *trunk_box, *box)))
     except (TrunkError, OSError, ValueError, KeyError, IndexError) as error:
         print("TRUNK FAIL %s" % error)
+        try:
+            with open(args.report, "w") as report:
+                report.write("result            FAIL %s\n" % error)
+        except OSError:
+            pass
         return 1
 
-    print("TRUNK %d trunk nets (%s), %d leaf nets" % (len(trunks), ", ".join(
-        "%d with rule %s" % (count, rule) for rule, count in sorted(rule_names.items())), len(leaves)))
-    if unloaded:
-        print("TRUNK note: %d clock nets drive nothing and are left out, such as %s"
-              % (len(unloaded), sorted(unloaded)[0]))
+    # Summary first, then the faults, then every segment
+    by_class = defaultdict(int)
+    for kind, _ in faults:
+        by_class[kind] += 1
+    summary = [
+        "def               %s" % args.def_file,
+        "trunk nets        %d (%s)" % (len(trunks), ", ".join("%d with rule %s" % (count, rule)
+                                                            for rule, count in sorted(rule_names.items()))),
+        "leaf nets         %d" % len(leaves),
+        "unloaded nets     %d, left out%s" % (len(unloaded), ", such as %s" % sorted(unloaded)[0] if unloaded else ""),
+        "pieces checked    %d: %d at twice minimum width on met3 or met4, %d pin-access stubs, %d outside the rule"
+        % (sum(counts.values()), counts["ok"], counts["stub"], counts["FAULT"]),
+        "spacing pairs     %s" % ("not measured, as asked" if args.no_spacing else
+                                  "%d near the wide trunk wires measured" % spacing_checked if trunk_boxes else
+                                  "not measured, since no wide trunk wire has a rule that spaces it"),
+        "faults            %d" % len(faults),
+    ]
+    for kind, title in FAULT_CLASSES:
+        summary.append("  %-15s %d" % (kind, by_class[kind]))
+    summary.append("result            %s" % ("FAIL" if faults else "PASS"))
+
+    with open(args.report, "w") as report:
+        for line in summary:
+            report.write(line + "\n")
+        report.write("\n")
+        for kind, title in FAULT_CLASSES:
+            report.write("%s (%s): %d\n" % (kind, title, by_class[kind]))
+            for fault_kind, message in faults:
+                if fault_kind == kind:
+                    report.write("  %s\n" % message)
+        report.write("\n%-40s %-5s %-5s %7s %9s  %-25s %-25s %s\n"
+                     % ("net", "clock", "layer", "width", "length", "from", "to", "status"))
+        for row in rows:
+            report.write("%-40s %-5s %-5s %7s %9s  %-25s %-25s %s\n" % row)
+
+    for line in summary[1:-1]:
+        print("TRUNK %s" % line)
     for (layer, status), length in sorted(lengths.items()):
         print("TRUNK %-5s %-5s %10.1f um" % (layer, status, length))
-    print("TRUNK pieces: %d at twice minimum width on met3 or met4, %d exempt stubs, %d outside the rule"
-          % (counts["ok"], counts["stub"], counts["FAULT"]))
-    if args.no_spacing:
-        print("TRUNK spacing: not measured, as asked")
-    elif trunk_boxes:
-        print("TRUNK spacing: %d wire pairs near the wide trunk wires measured" % spacing_checked)
-    else:
-        print("TRUNK spacing: not measured, since no wide trunk wire has a rule that spaces it")
-    print("TRUNK report of every segment: %s" % args.report)
-    for fault in faults[:40]:
-        print("TRUNK FAULT %s" % fault)
+    print("TRUNK report: %s" % args.report)
+    for kind, message in faults[:40]:
+        print("TRUNK FAULT %s %s" % (kind, message))
     if len(faults) > 40:
         print("TRUNK and %d more faults" % (len(faults) - 40))
     if faults:
