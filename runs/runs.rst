@@ -17,6 +17,7 @@ R02    first placement                 placement      +0.518      0       +0.123
 R03    clock tree, routing, GDS        GDS            +0.179      0       +0.089      0         0     7.46 mm2
 R03    sign-off timing of R03          GDS            -1.137      n/a     +0.064
 R04    whole sign-off, 2a44a2d         GDS            +0.145      0       +0.027      0         0     7.42 mm2
+R05    clock trunk rule met            final DEF      +0.081      0       +0.091      0         0     7.42 mm2
 =====  ==============================  =============  ==========  ======  ==========  ========  ====  ==========
 
 R03 and R04 areas are core areas. The overflow of R02 is the placement
