@@ -12,6 +12,8 @@ source flow/report.tcl
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+source flow/trunk_rule.tcl
+
 proc drc_count {file} {
     drt::check_drc -output_file $file
     set count 0
@@ -68,10 +70,9 @@ puts [format "ECO before  setup %.3f ns  hold %.3f ns  router violations %d" $se
 # Repair and incremental routing
 # ---------------------------------------------------------------------------
 
-# Every run repairs slew on the extracted wires, since the placed estimate
-# left two data pins at 1.02 and 1.04 ns for sign-off. Fill cells take about
-# 0.03 ns from the routed setup slack, so setup is also repaired where the
-# slack is under the margin.
+# Every run repairs slew on the extracted wires, and hold up to the margin.
+# Fill cells take about 0.03 ns from the routed setup slack, so setup is
+# also repaired where the slack is under the margin.
 set before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
@@ -86,9 +87,11 @@ detailed_placement
 puts "ECO nets rerouted: [destroy_touched_wires $before]"
 global_route -end_incremental
 
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
+set route_args [list -output_drc $report_dir/5_3_eco_drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    {*}[setting DETAILED_ROUTE_ARGS ""]
+    {*}[setting DETAILED_ROUTE_ARGS ""]]
+detailed_route {*}$route_args
+puts "ECO trunk faults left: [repair_trunk_spacing $route_args]"
 check_placement -verbose
 global_connect
 extract_corners 5_3_eco
