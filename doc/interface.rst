@@ -17,32 +17,32 @@ It is complete enough to verify the block from its ports alone.
 Every port belongs to one interface and its name begins with that
 interface's prefix. The ports are listed below.
 
-=================  =====  ===  ==========  ====  ==========================================
-Port               Dir    Bit  Clock       Edge  Function
-=================  =====  ===  ==========  ====  ==========================================
-``clk``            in     1                west  core clock, 100 MHz
-``rst_n``          in     1    async       west  core reset, active low
-``run_valid``      in     1    ``clk``     west  run word valid
-``run_ready``      out    1    ``clk``     west  run word accepted when both are high
-``run_data``       in     32   ``clk``     west  run word
-``desc_valid``     out    1    ``clk``     east  descriptor valid
-``desc_ready``     in     1    ``clk``     east  descriptor taken when both are high
-``desc_data``      out    128  ``clk``     east  descriptor
-``pclk``           in     1                north APB clock, 50 MHz, asynchronous to ``clk``
-``presetn``        in     1    async       north APB reset, active low
-``apb_psel``       in     1    ``pclk``    north APB select
-``apb_penable``    in     1    ``pclk``    north APB enable
-``apb_pwrite``     in     1    ``pclk``    north APB write
-``apb_paddr``      in     12   ``pclk``    north byte address
-``apb_pwdata``     in     32   ``pclk``    north write data
-``apb_prdata``     out    32   ``pclk``    north read data
-``apb_pready``     out    1    ``pclk``    north transfer complete
-``apb_pslverr``    out    1    ``pclk``    north transfer error
-``test_mode``      in     1    static      south test mode, 0 in operation
-``scan_en``        in     1    static      south scan shift enable, 0 in operation
-``scan_in``        in     16   both        south scan chain inputs (chain 15 on ``pclk``)
-``scan_out``       out    16   both        south scan chain outputs
-=================  =====  ===  ==========  ====  ==========================================
+=================  =====  ===  ==========  =====  ==========================================
+Port               Dir    Bit  Clock       Edge   Function
+=================  =====  ===  ==========  =====  ==========================================
+``clk``            in     1                west   core clock, 100 MHz
+``rst_n``          in     1    async       west   core reset, active low
+``run_valid``      in     1    ``clk``     west   run word valid
+``run_ready``      out    1    ``clk``     west   run word accepted when both are high
+``run_data``       in     32   ``clk``     west   run word
+``desc_valid``     out    1    ``clk``     east   descriptor valid
+``desc_ready``     in     1    ``clk``     east   descriptor taken when both are high
+``desc_data``      out    128  ``clk``     east   descriptor
+``pclk``           in     1                north  APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``        in     1    async       north  APB reset, active low
+``apb_psel``       in     1    ``pclk``    north  APB select
+``apb_penable``    in     1    ``pclk``    north  APB enable
+``apb_pwrite``     in     1    ``pclk``    north  APB write
+``apb_paddr``      in     12   ``pclk``    north  byte address
+``apb_pwdata``     in     32   ``pclk``    north  write data
+``apb_prdata``     out    32   ``pclk``    north  read data
+``apb_pready``     out    1    ``pclk``    north  transfer complete
+``apb_pslverr``    out    1    ``pclk``    north  transfer error
+``test_mode``      in     1    static      south  test mode, 0 in operation
+``scan_en``        in     1    static      south  scan shift enable, 0 in operation
+``scan_in``        in     16   both        south  scan chain inputs (chain 15 on ``pclk``)
+``scan_out``       out    16   both        south  scan chain outputs
+=================  =====  ===  ==========  =====  ==========================================
 
 Both data ports use a valid/ready handshake. A word moves in every rising
 ``clk`` edge at which valid and ready are both high. ``desc_valid`` and

@@ -150,39 +150,39 @@ closed at once.
 4.5 Ports
 ---------
 
-=====================  ====  ====  =============================================================
-Port                   Dir   Bits  Function
-=====================  ====  ====  =============================================================
-``word_*``             in          checked words from ``shp_run_in``
-``stat_rejected``      out   1     pulse per run rejected by rule 7
-``line_p0_*``          out         port 0 of the line memory: ``en``, ``we``, ``addr[8:0]``,
-                                   ``wdata[31:0]``; ``line_p0_rdata[31:0]`` in
-``line_p1_*``          out         port 1: ``en``, ``addr[8:0]``; ``line_p1_rdata[31:0]`` in
-``event_valid``        out   1     event to the boundary unit
-``event_ready``        in    1
-``event_kind``         out   2     0 run, 1 merge, 2 end of line
-``event_slot``         out   6     run: the run's slot; merge: the survivor
-``event_absorbed``     out   6     merge: the absorbed slot
-``event_open``         out   1     run: the run opens a new object
-``event_start``        out   12    run: first column
-``event_end``          out   12    run: last column
-``event_perimeter``    out   14    run: perimeter term
-``event_line``         out   16    line number of the event's line
-``event_flush``        out   1     end of line: the line is a flush line
-``line_done``          in    1     the boundary unit has finished the previous line's end
-                                   (see 5.3); an end word waits in the loop until it is high
-``close_valid``        out   1     pulse: closures of one line end
-``close_certain``      out   64    slots closed for certain
-``close_spec``         out   64    slots closed speculatively
-``close_flush``        out   1     the closures come from a flush line
-``resolve_valid``      out   1     pulse: outcome of the speculative closures of the last
-                                   ``close_valid``; it follows that pulse, never with it
-``resolve_closed``     out   64    speculative slots that really closed; the others stay open
-``merge_release``      in    1     pulse: the absorbed slot ``merge_release_slot`` is done
-``merge_release_slot`` in    6
-``lane_release``       in    1     pulse: a lane has finished reading ``lane_release_slot``
-``lane_release_slot``  in    6
-=====================  ====  ====  =============================================================
+======================  ====  ====  =============================================================
+Port                    Dir   Bits  Function
+======================  ====  ====  =============================================================
+``word_*``              in          checked words from ``shp_run_in``
+``stat_rejected``       out   1     pulse per run rejected by rule 7
+``line_p0_*``           out         port 0 of the line memory: ``en``, ``we``, ``addr[8:0]``,
+                                    ``wdata[31:0]``; ``line_p0_rdata[31:0]`` in
+``line_p1_*``           out         port 1: ``en``, ``addr[8:0]``; ``line_p1_rdata[31:0]`` in
+``event_valid``         out   1     event to the boundary unit
+``event_ready``         in    1
+``event_kind``          out   2     0 run, 1 merge, 2 end of line
+``event_slot``          out   6     run: the run's slot; merge: the survivor
+``event_absorbed``      out   6     merge: the absorbed slot
+``event_open``          out   1     run: the run opens a new object
+``event_start``         out   12    run: first column
+``event_end``           out   12    run: last column
+``event_perimeter``     out   14    run: perimeter term
+``event_line``          out   16    line number of the event's line
+``event_flush``         out   1     end of line: the line is a flush line
+``line_done``           in    1     the boundary unit has finished the previous line's end
+                                    (see 5.3); an end word waits in the loop until it is high
+``close_valid``         out   1     pulse: closures of one line end
+``close_certain``       out   64    slots closed for certain
+``close_spec``          out   64    slots closed speculatively
+``close_flush``         out   1     the closures come from a flush line
+``resolve_valid``       out   1     pulse: outcome of the speculative closures of the last
+                                    ``close_valid``; it follows that pulse, never with it
+``resolve_closed``      out   64    speculative slots that really closed; the others stay open
+``merge_release``       in    1     pulse: the absorbed slot ``merge_release_slot`` is done
+``merge_release_slot``  in    6
+``lane_release``        in    1     pulse: a lane has finished reading ``lane_release_slot``
+``lane_release_slot``   in    6
+======================  ====  ====  =============================================================
 
 When a line closes speculative slots, ``resolve_valid`` always follows,
 also when ``close_spec`` is empty. A second ``close_valid`` never comes
@@ -369,17 +369,17 @@ three groups.
 9 Wrappers
 ==========
 
-=====================  ====================================  =============================
-Wrapper                Kit cell                              Use
-=====================  ====================================  =============================
-``shp_sram_512x32``    ``sky130_sram_2kbyte_1rw1r_32x512_8`` line memory
-``shp_sram_256x32``    ``sky130_sram_1kbyte_1rw1r_32x256_8`` record memory
-``shp_sram_1024x8``    ``sky130_sram_1kbyte_1rw1r_8x1024_8`` hull H0 to H3, edge E0 to E7
-``shp_clock_gate``     ``sky130_fd_sc_hd__sdlclkp_1``        gated clocks, ``scan_en`` on SCE
-``shp_sync``           two flip-flops                        synchronizer, parameter WIDTH
-``shp_reset_sync``     two flip-flops                        reset release, bypassed by
-                                                             ``test_mode``
-=====================  ====================================  =============================
+=====================  =====================================  =============================
+Wrapper                Kit cell                               Use
+=====================  =====================================  =============================
+``shp_sram_512x32``    ``sky130_sram_2kbyte_1rw1r_32x512_8``  line memory
+``shp_sram_256x32``    ``sky130_sram_1kbyte_1rw1r_32x256_8``  record memory
+``shp_sram_1024x8``    ``sky130_sram_1kbyte_1rw1r_8x1024_8``  hull H0 to H3, edge E0 to E7
+``shp_clock_gate``     ``sky130_fd_sc_hd__sdlclkp_1``         gated clocks, ``scan_en`` on SCE
+``shp_sync``           two flip-flops                         synchronizer, parameter WIDTH
+``shp_reset_sync``     two flip-flops                         reset release, bypassed by
+                                                              ``test_mode``
+=====================  =====================================  =============================
 
 A memory wrapper has ports ``clk``, ``p0_en``, ``p0_we``, ``p0_addr``,
 ``p0_wdata``, ``p0_rdata``, ``p1_en``, ``p1_addr`` and ``p1_rdata``, with

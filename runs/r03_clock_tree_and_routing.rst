@@ -11,16 +11,16 @@ the ECO stage and the final stage to GDS in about four minutes with four
 threads. The figures of each stage, at the aged corner for setup and the
 fast corner for hold on ``clk``, are listed below.
 
-=========  ======  ==========  =========  ===========================================
-Stage      Time    Setup WNS   Hold WNS   Other
-=========  ======  ==========  =========  ===========================================
-place      34 s    +0.615 ns   +0.168 ns
-cts        28 s    +0.416 ns   +0.100 ns  clock slew 0.571 ns by the flow's estimate
-grt        29 s    +0.310 ns   +0.104 ns  262 antenna faults, 0 after 73 diodes
-route      37 s    +0.190 ns   +0.084 ns  0 router violations, 0 antenna faults
+=========  ======  ==============  =========  ===========================================
+Stage      Time    Setup WNS       Hold WNS   Other
+=========  ======  ==============  =========  ===========================================
+place      34 s    +0.615 ns       +0.168 ns
+cts        28 s    +0.416 ns       +0.100 ns  clock slew 0.571 ns by the flow's estimate
+grt        29 s    +0.310 ns       +0.104 ns  262 antenna faults, 0 after 73 diodes
+route      37 s    +0.190 ns       +0.084 ns  0 router violations, 0 antenna faults
 eco        39 s    nothing to fix
-final      23 s    +0.179 ns   +0.089 ns  0 opens
-=========  ======  ==========  =========  ===========================================
+final      23 s    +0.179 ns       +0.089 ns  0 opens
+=========  ======  ==============  =========  ===========================================
 
 The ``clk`` tree has 5.2 to 5.4 ns of insertion delay at the aged corner and
 0.20 ns of skew between its registers, in 10 to 13 levels. The trunk runs
