@@ -41,6 +41,10 @@ proc read_branch {node net} {
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin    [[$iterm getMTerm] getName]
+        # An antenna diode on a clock net is no clock sink
+        if {[regexp {__diode_[0-9]+$} $master]} {
+            continue
+        }
         if {[is_tree_cell $master $pin]} {
             set child [$inst getName]
             lappend children($node) $child

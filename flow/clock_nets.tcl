@@ -4,7 +4,8 @@
 
 # Returns {net leaf} pairs for every net of the clock networks of the given
 # ports, walking through buffers, inverters and, unless gates is 0, clock
-# gates. A net is a leaf where it reaches a register or macro clock pin.
+# gates. A net is a leaf where it reaches a register or macro clock pin, and
+# an antenna diode makes no net a leaf.
 proc clock_networks {ports {gates 1}} {
     set block  [ord::get_db_block]
     set result {}
@@ -34,7 +35,7 @@ proc clock_networks {ports {gates 1}} {
                         lappend queue [$output getNet]
                     }
                 }
-            } elseif {![regexp {__s?dlclkp_[0-9]+$} $master]} {
+            } elseif {![regexp {__s?dlclkp_[0-9]+$|__diode_[0-9]+$} $master]} {
                 set leaf 1
             }
         }

@@ -62,7 +62,7 @@ proc clock_spread {clock_port} {
                 continue
             }
             set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|bufinv)_[0-9]+$|dlclkp} $master]} {
+            if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|bufinv|diode)_[0-9]+$|dlclkp} $master]} {
                 continue
             }
             set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]

@@ -154,7 +154,10 @@ foreach clock [all_clocks] {
                     set inst [$iterm getInst]
                     set pin  [[$iterm getMTerm] getName]
                     set full "[$inst getName]/$pin"
-                    if {[passes_clock [$inst getMaster] $pin]} {
+                    if {[regexp {__diode_[0-9]+$} [[$inst getMaster] getName]]} {
+                        # An antenna diode is no clock sink, but its pin's slew counts
+                        lappend tree_pins [list $clock_name tree $full]
+                    } elseif {[passes_clock [$inst getMaster] $pin]} {
                         lappend tree_pins [list $clock_name tree $full]
                         foreach output [$inst getITerms] {
                             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

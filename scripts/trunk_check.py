@@ -14,6 +14,8 @@ CLOCK_PORTS = ("clk", "pclk")
 TRUNK_LAYERS = ("met3", "met4")
 TREE_CELL = re.compile(r"^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|bufbuf|bufinv|clkdlybuf4s\d*|dlygate\w*|dlymetal\w*)_\d+$")
 GATE_CELL = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
+# An antenna diode on a clock net makes no net a leaf
+DIODE_CELL = re.compile(r"sky130_fd_sc_hd__diode_\d+$")
 TREE_INPUTS = {"A"}
 GATE_INPUTS = {"CLK"}
 TREE_OUTPUTS = {"X", "Y", "GCLK"}
@@ -265,7 +267,7 @@ def trunk_nets(nets, components):
                     for output in TREE_OUTPUTS:
                         if (owner, output) in driven_by:
                             queue.append(driven_by[(owner, output)])
-                elif GATE_CELL.match(master):
+                elif GATE_CELL.match(master) or DIODE_CELL.match(master):
                     continue
                 else:
                     leaf = True
