@@ -6,6 +6,8 @@ POPPY         ?= poppy
 OPENROAD      ?= openroad
 CHECK_THREADS ?= 4
 CHECKS_DIR    ?= build/checks
+# --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # Layout products the checks read, the final ones unless named otherwise
 PNR_DIR           ?= build/pnr
@@ -126,6 +128,6 @@ signoff: lib synth $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 
 signoff-command:
 	@mkdir -p $(CHECKS_DIR)
-	$(SIGNOFF) run signoff/shp.toml -j $(CORES) > $(CHECKS_DIR)/signoff.log 2>&1; \
+	$(SIGNOFF) run signoff/shp.toml -j $(CORES) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff.log 2>&1; \
 	    tail -n 30 $(CHECKS_DIR)/signoff.log; \
 	    tail -n 1 $(CHECKS_DIR)/signoff.log | grep -Eq "^SIGNOFF (PASS|OPEN)"
