@@ -1,9 +1,9 @@
 # ===========================================================================
-# layout_picture.py : PNG of the placed design for the README
+# layout_picture.py : PNG of a layout and its clock trunks
 # ===========================================================================
 
 # Run with the Python that has the klayout module:
-#   $PYTHON_EXE scripts/layout_picture.py PLACED.def OUT.png [WIDTH_PX]
+#   $PYTHON_EXE scripts/layout_picture.py LAYOUT.def OUT.png [WIDTH_PX]
 
 import glob
 import os
@@ -36,10 +36,11 @@ lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_placement_blockages = True
 lefdef.placement_blockage_layer = "BLOCKAGE"
 lefdef.produce_obstructions = False
-lefdef.produce_routing = False
+lefdef.produce_routing = True
 lefdef.produce_special_routing = False
 lefdef.produce_via_geometry = False
 lefdef.produce_pins = True
+lefdef.net_property_name = "NET"
 
 placed = kdb.Layout()
 placed.read(def_file, options)
@@ -50,6 +51,14 @@ with open(def_file) as handle:
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(value) for value in re.search(
     r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+# Clock trunk nets carry the trunk routing rule
+trunk_nets = set()
+with open(def_file) as handle:
+    for line in handle:
+        match = re.match(r"\s+- (\S+) .*NONDEFAULTRULE clock_trunk", line)
+        if match:
+            trunk_nets.add(match.group(1))
 
 # ---------------------------------------------------------------------------
 # Picture layers: die, cells, macros, blockages, pins
@@ -63,6 +72,7 @@ cell_layer = picture.layer(2, 0)
 macro_layer = picture.layer(3, 0)
 blockage_layer = picture.layer(4, 0)
 pin_layer = picture.layer(5, 0)
+wire_layer = picture.layer(6, 0)
 
 cell.shapes(die_layer).insert(kdb.Box(*die))
 for instance in top.each_inst():
@@ -77,6 +87,12 @@ for index in placed.layer_indexes():
     info = placed.get_info(index)
     if info.name == "BLOCKAGE":
         cell.shapes(blockage_layer).insert(top.shapes(index))
+    elif re.fullmatch(r"met[34]", info.name) and trunk_nets:
+        # Only the clock trunks of a routed DEF, since the signal wires
+        # would cover the whole picture
+        for shape in top.shapes(index).each():
+            if shape.properties().get("NET") in trunk_nets:
+                cell.shapes(wire_layer).insert(shape)
     elif info.name.endswith(".PIN") and not info.name.startswith("met5"):
         for shape in top.shapes(index).each():
             # Pins are a fraction of a pixel: draw them 12 um long
@@ -97,6 +113,7 @@ for source, fill, frame, pattern in (
         ("1/0", 0xffffff, 0x404040, 1),
         ("4/0", 0xd0d0ff, 0x8080c0, 5),
         ("2/0", 0x3070c0, 0x3070c0, 0),
+        ("6/0", 0xc02020, 0xc02020, 0),
         ("3/0", 0xc8a060, 0x805020, 0),
         ("5/0", 0xd02020, 0xd02020, 0)):
     layer = klay.LayerPropertiesNode()
