@@ -96,8 +96,8 @@ $(eval $(call content_stamp,pnr-gds,\
     scripts/gds_merge.py $(PNR_DIR)/6_final.def $(PNR_PLATFORM)/sky130hd.lyt $(PNR_KIT_LEFS) $(PNR_SRAM_LEFS) \
     $(PNR_PLATFORM)/gds/sky130_fd_sc_hd.gds $(PNR_SRAM_GDS),,$(PNR_DIR)/6_final.def $(PNR_SRAM_LEFS)))
 
-$(eval $(call content_stamp,pnr-picture,scripts/layout_picture.py $(PNR_DIR)/3_place.def $(PNR_KIT_LEFS) $(PNR_KIT_SRAM_LEFS),,\
-    $(PNR_DIR)/3_place.def))
+$(eval $(call content_stamp,pnr-picture,scripts/layout_picture.py $(PNR_DIR)/6_final.def $(PNR_KIT_LEFS) $(PNR_KIT_SRAM_LEFS),,\
+    $(PNR_DIR)/6_final.def))
 
 # ---------------------------------------------------------------------------
 # SRAM views with antenna gate areas
@@ -170,10 +170,10 @@ $(PNR_DIR)/6_final.gds: $(STAMP_DIR)/pnr-gds.sha256
 # Picture and checks
 # ---------------------------------------------------------------------------
 
-picture: $(PNR_DIR)/3_place.png
+picture: $(PNR_DIR)/6_final.png
 
-$(PNR_DIR)/3_place.png: $(STAMP_DIR)/pnr-picture.sha256
-	$(PYTHON_EXE) scripts/layout_picture.py $(PNR_DIR)/3_place.def $@ > $(PNR_DIR)/picture.log 2>&1
+$(PNR_DIR)/6_final.png: $(STAMP_DIR)/pnr-picture.sha256
+	$(PYTHON_EXE) scripts/layout_picture.py $(PNR_DIR)/6_final.def $@ > $(PNR_DIR)/picture.log 2>&1
 
 check-floorplan: $(PNR_DIR)/3_place.def
 	$(PNR_PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --settings flow/settings.tcl
