@@ -22,6 +22,7 @@ module shp_tb;
   localparam int FINAL_QUIET     = 1000;
   localparam int LANE_CYCLES     = 160;
   localparam int LATENCY_LIMIT   = 180;
+  localparam int BUILT_LANES     = 2;
 
   localparam logic [7:0] OP_RUN          = 8'h00;
   localparam logic [7:0] OP_DRAIN        = 8'h01;
@@ -362,6 +363,8 @@ module shp_tb;
   int  row_first_cycle;
   int  row_max;
   bit  row_seen;
+  int  lanes;
+  int  row_limit;
 
   function automatic int find_in_group(input int g, input logic [127:0] value);
     int entry;
@@ -463,6 +466,13 @@ module shp_tb;
           row_max = cycle - row_first_cycle + LANE_CYCLES;
         end
         row_seen = 1'b1;
+
+        // Each lane measures one object in LANE_CYCLES
+        row_limit = LANE_CYCLES * ((group_size[g] + lanes - 1) / lanes);
+        if (cycle - row_first_cycle + LANE_CYCLES > row_limit) begin
+          fail($sformatf("row of %0d closures cleared in %0d cycles, above %0d for %0d lanes", group_size[g],
+                         cycle - row_first_cycle + LANE_CYCLES, row_limit, lanes));
+        end
       end
     end
 
@@ -814,6 +824,10 @@ module shp_tb;
     row_first_cycle = 0;
     row_max = 0;
     row_seen = 1'b0;
+    row_limit = 0;
+    lanes = BUILT_LANES;
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes < 1) fail("+lanes must be at least 1");
 
     // Case files while the first reset is held, once both clocks run
     pclk_fall();
