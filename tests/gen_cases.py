@@ -930,6 +930,20 @@ def case_flush():
     case.line([(10, 20)], period=400)
     case.line([], period=400)
     case.check_status()
+
+    # Join across 16,386 lines of the line counter
+    # A bar opens on line 0 after a flush and a dot on line 16,385, left of
+    # it. The joining run touches the dot first, and the bar must survive,
+    # which only bits 13 and 14 of the opening lines decide.
+    case.line([], period=400, flush=True)
+    for _ in range(16385):
+        case.line([(200, 201)])
+    case.line([(150, 160), (200, 201)])
+    case.line([(150, 201)])
+    for _ in range(140):
+        case.line([(200, 201)])
+    case.line([])
+    case.check_status()
     return case
 
 
