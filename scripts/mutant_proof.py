@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# mutant_proof.py : prove surviving mutants change no output
+# ===========================================================================
+
+import argparse
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# ---------------------------------------------------------------------------
+# Proofs
+# ---------------------------------------------------------------------------
+
+# Each proof copies one frozen module, applies the mutant to the copy and
+# adds assertions that the mutated logic never differs from the frozen logic
+# where the module uses it. The copy then behaves exactly as the frozen module
+# in every cycle, so the mutant changes no output.
+
+BOUNDARY_CHECK = """
+  // Proof: the frozen op_go, wherever the slot stage uses op_go
+  logic proof_op_go;
+
+  always_comb begin
+    proof_op_go = 1'b1;
+    if (op_kind == OP_MERGE && op_phase == 3'd2)
+      proof_op_go = join_over || (!walk_queue_valid && !hull_cmd_valid);
+    else if (op_kind == OP_EOL && op_phase == 3'd0)
+      proof_op_go = eol_over || !hull_cmd_valid;
+  end
+
+  always_comb begin
+    if (op_valid)
+      assert (op_go == proof_op_go);
+  end
+"""
+
+HULL_MUTANT_SELECT = """  function automatic logic [7:0] select_x_mutant(input logic [7:0] select);
+    logic [7:0] x;
+    x = 8'd0;
+    for (int k = 0; k < 8; k++)
+      x |= (k == 0 ? chain_x[k] ^ 8'h08 : chain_x[k]) & {8{select[k]}};
+    return x;
+  endfunction
+
+"""
+
+# The turn registers feed only the pop decision in ST_DECIDE, through the
+# products formed in ST_PRODUCT, so they must match the frozen ones there.
+HULL_CHECK = """
+  // Proof: turn registers of the frozen module
+  logic [29:0] proof_differences_pop;
+  logic [29:0] proof_turn;
+
+  assign proof_differences_pop = differences(select_x(third_select), select_y(third_select),
+                                             select_x(second_select), select_y(second_select),
+                                             point_x, point_y);
+
+  always_ff @(posedge clk) begin
+    if (state == ST_DECIDE)
+      proof_turn <= pop ? proof_differences_pop : differences_keep;
+    else if (state == ST_POINT || state == ST_PICK)
+      proof_turn <= differences_new;
+  end
+
+  always_comb begin
+    if (state == ST_PRODUCT)
+      assert ({edge_dx, edge_dy, point_dx, point_dy} == proof_turn);
+  end
+
+  // Proof: no chain is longer than eight vertices
+  always_comb begin
+    assert (chain_n <= 4'd8);
+    for (int s = 0; s < 64; s++)
+      assert (count[s] <= 4'd8);
+  end
+"""
+
+PROOFS = {
+    "boundary_op_go": {
+        "file": "rtl/shp_boundary.sv",
+        "top": "shp_boundary",
+        "mutant": "op_phase[2] stuck at 0 in the end-of-line test of op_go",
+        "edits": [
+            ("    else if (op_kind == OP_EOL && op_phase == 3'd0)\n      op_go =",
+             "    else if (op_kind == OP_EOL && op_phase[1:0] == 2'd0)\n      op_go ="),
+            ("\nendmodule", BOUNDARY_CHECK + "\nendmodule"),
+        ],
+    },
+    "hull_pop_operand": {
+        "file": "rtl/shp_hull.sv",
+        "top": "shp_hull",
+        "mutant": "bit 3 of chain_x[0] inverted in the second vertex of differences_pop, right side",
+        "edits": [
+            ("parameter int SIDE = 0", "parameter int SIDE = 1"),
+            ("  function automatic logic [5:0] select_y(",
+             HULL_MUTANT_SELECT + "  function automatic logic [5:0] select_y("),
+            ("                                        select_x(second_select), select_y(second_select),\n"
+             "                                        point_x, point_y);",
+             "                                        select_x_mutant(second_select), select_y(second_select),\n"
+             "                                        point_x, point_y);"),
+            ("\nendmodule", HULL_CHECK + "\nendmodule"),
+        ],
+    },
+}
+
+SBY_TEMPLATE = """[options]
+mode prove
+depth {depth}
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang --top {top} --compat vcs {name}.sv
+prep -top {top}
+setundef -undriven -zero
+setundef -init -zero
+
+[files]
+{name}.sv
+"""
+
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+def mutated_copy(proof):
+    text = (ROOT / proof["file"]).read_text()
+    for old, new in proof["edits"]:
+        if text.count(old) != 1:
+            raise SystemExit(f"{proof['file']}: the text to change is not found exactly once: {old.strip()[:60]}")
+        text = text.replace(old, new)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove that surviving mutants change no output.")
+    parser.add_argument("names", nargs="*", help="proofs to run, all by default")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "mutant_proof")
+    parser.add_argument("--depth", type=int, default=6)
+    arguments = parser.parse_args()
+
+    failed = []
+    for name in arguments.names or PROOFS:
+        proof = PROOFS[name]
+        folder = arguments.out / name
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        (folder / f"{name}.sv").write_text(mutated_copy(proof))
+        (folder / f"{name}.sby").write_text(SBY_TEMPLATE.format(depth=arguments.depth, top=proof["top"],
+                                                                 name=name))
+        result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=folder, capture_output=True, text=True)
+        status = "PASS" if result.returncode == 0 else "FAIL"
+        print(f"{status}  {name}: {proof['mutant']}")
+        if result.returncode != 0:
+            failed.append(name)
+            print(result.stdout[-2000:])
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
