@@ -94,7 +94,8 @@ is the testbench run ``+test=NAME``.
      - medium
      - Lanes fetch their records in their own read slots. A lane starts
        its next object 159 cycles after the previous start.
-     - ``run:workload``, ``row_clear_cycles`` against 1,760
+     - ``run:workload``, which fails a row of 64 above 160 x ceil(64 /
+       ``LANES``) cycles, and ``row_clear_cycles`` against the goal
    * - R9
      - The trunk rule failed on every clock net, because buffer pins are on
        li1 and reach met3 through met1 and met2.
