@@ -931,10 +931,10 @@ def case_flush():
     case.line([], period=400)
     case.check_status()
 
-    # Join across 16,386 lines of the line counter
+    # Join 16,385 lines after a flush
     # A bar opens on line 0 after a flush and a dot on line 16,385, left of
-    # it. The joining run touches the dot first, and the bar must survive,
-    # which only bits 13 and 14 of the opening lines decide.
+    # it. The joining run touches the dot first and the bar must survive,
+    # which depends on the upper bits of the line counter.
     case.line([], period=400, flush=True)
     for _ in range(16385):
         case.line([(200, 201)])
