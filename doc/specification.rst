@@ -294,9 +294,9 @@ Entry and trunk    ``clkbuf_16`` 8 um inside the west     equal segments of 350 
                    edge, repeaters on the line to the     the 1,950 um to the centre), about 0.1 pF
                    die centre                             on each
 Root               ``clkbuf_16`` at the die centre        drives the distribution levels
-Distribution       ``clkbuf_16`` and ``clkbuf_8`` placed  slew at most 0.42 ns at the aged corner
-                   by the tree builder towards the        (measured); twice-width trunk rule on
-                   clusters                               met3 and met4
+Distribution       ``clkbuf_16`` and ``clkbuf_8`` placed  slew under 0.5 ns at the aged corner
+                   by the tree builder towards the        (0.46 ns in run R07); twice-width trunk
+                   clusters                               rule on met3 and met4
 Clock gates        ``sdlclkp_1`` beside the enable        each gate's input is taken from the level
                    logic of its unit (two lanes, two      at which its own subtree reaches the
                    hull engines, merge buffer, APB        common insertion delay

@@ -14,14 +14,18 @@ Run    What                            Stage reached  WNS         TNS     Hold  
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 R01    first synthesis, LANES choice   synthesis      +0.006 est  0                                    4.01 mm2
 R02    first placement                 placement      +0.518      0       +0.123      est. 119%        7.46 mm2
-R03    clock tree, routing, GDS        GDS            +0.179      0       +0.089      0          0     7.46 mm2
-R03    sign-off timing of R03          GDS            -1.137      n/a     +0.064
+R03    clock tree, routing, GDS        GDS            -1.137      n/a     +0.064      0          0     7.46 mm2
 R04    whole sign-off, 2a44a2d         GDS            +0.145      0       +0.027      0          0     7.42 mm2
 R05    hand-off views of 5438957       GDS            +0.249      0       +0.090                       7.42 mm2
 R06    clock trunk rule met            final DEF      +0.081      0       +0.091      0          0     7.42 mm2
+R07    clock tree to the plan          GDS            +0.217      0       +0.072      0          0     7.42 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
-R03, R04 and R05 areas are core areas. R05 is the sign-off's slack run on
-the layout of commit 5438957, from which the hand-off views were written.
+R03 gives the sign-off's timing of its layout, whose shift-mode recovery
+failed; the flow's own figures were +0.179 ns and +0.089 ns. R06 gives the
+flow's own figures. R03 to R07 areas are core areas. R05 is the sign-off's
+slack run on the layout of commit 5438957, from which the hand-off views
+were written, and R07 the sign-off of every layout and timing check on the
+layout of commit 90ee239.
 The overflow of R02 is the placement estimate's worst spot against easy
 capacity, and the routed runs report no overflow.
