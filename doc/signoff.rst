@@ -51,6 +51,11 @@ Target                 Check                                Fails when
                                                             not rise by one bit from south to north
 =====================  ===================================  ==========================================
 
+The clock check takes every register and macro clock pin as a sink, and
+writes the late arrivals by branch (each clock gate's registers, the macro
+pins and the ungated registers) beside its summary. An antenna diode on a
+clock net counts for slew but not as a sink.
+
 2 Running
 =========
 
