@@ -84,14 +84,13 @@ $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_DEF) scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DEF) --intended $(CHECK_PIN_ORDER) --out $@
 
-# The trunk check fails while trunk pieces stand outside the rule, which the
-# pending list records. Its report goes with the views all the same, once it
-# is complete.
+# The trunk report goes out with the views, and a trunk piece outside the
+# rule stops the build.
 $(HANDOFF_DIR)/trunk_segments.txt: $(HANDOFF_DEF) scripts/trunk_check.py
 	@mkdir -p $(HANDOFF_LOGS)
-	-$(PYTHON) scripts/trunk_check.py --def $(HANDOFF_DEF) --report $@ > $(HANDOFF_LOGS)/trunk_check.log
-	@grep -h "^TRUNK pieces\|^TRUNK FAIL\|^TRUNK PASS" $(HANDOFF_LOGS)/trunk_check.log
-	@grep -Eq "^[0-9]+ faults$$" $@
+	$(PYTHON) scripts/trunk_check.py --def $(HANDOFF_DEF) --report $@ > $(HANDOFF_LOGS)/trunk_check.log \
+	    || { grep -h "^TRUNK FAULT\|^TRUNK FAIL" $(HANDOFF_LOGS)/trunk_check.log | tail -n 20; exit 1; }
+	@grep -h "^TRUNK pieces\|^TRUNK PASS" $(HANDOFF_LOGS)/trunk_check.log
 
 # ---------------------------------------------------------------------------
 # Constraints against sign-off's slacks
