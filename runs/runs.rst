@@ -19,9 +19,11 @@ R03    sign-off timing of R03          GDS            -1.137      n/a     +0.064
 R04    whole sign-off, 2a44a2d         GDS            +0.145      0       +0.027      0          0     7.42 mm2
 R05    hand-off views of 5438957       GDS            +0.249      0       +0.090                       7.42 mm2
 R06    clock trunk rule met            final DEF      +0.081      0       +0.091      0          0     7.42 mm2
+R09    hand-off views of f65b8db       GDS            +0.217      0       +0.072                       7.42 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
-R03, R04 and R05 areas are core areas. R05 is the sign-off's slack run on
-the layout of commit 5438957, from which the hand-off views were written.
+R03, R04, R05 and R09 areas are core areas. R05 and R09 are the sign-off's
+slack runs on the layouts of commits 5438957 and f65b8db, from which the
+hand-off views were written.
 The overflow of R02 is the placement estimate's worst spot against easy
 capacity, and the routed runs report no overflow.
