@@ -14,10 +14,11 @@ north edge and the test ports are on the south edge. One ``VDD`` and one
 Every view named here is written by ``make handoff`` into ``build/handoff/``
 from the final routed database, and none is kept in the repository.
 
-Unless another run is named, the figures below were measured on the layout
-built by commit 5438957, the current final layout, with the hand-off views
-of commit 58d5ef8 (run R05). The block is not signed off yet, and the
-misses that remain are listed in section 11.
+The figures below were measured on the final layout built by commit
+f65b8db, on its hand-off views and in timing sessions run on them (run
+R09), unless the whole sign-off of the same layout (R08) is named. The
+block is not signed off yet, and the items that remain open are listed in
+section 11.
 
 1 Views
 =======
@@ -51,6 +52,9 @@ a session that loaded only their own corner, so that no slow delay reaches
 the fast model. They were written from the ``func`` constraints without the
 input driving cells, because a driving cell's delay would be counted into
 every arc, the clock arcs included. The chip's own drivers take its place.
+The models leave out the exceptions that name a ``-to`` or ``-through``
+point, such as the 10 ns bounds between the two clocks, so they may be
+tighter than the block on those paths.
 
 2 Outline and Layers
 ====================
@@ -65,6 +69,8 @@ Die area               7.663 mm2
 Core                   3,850.66 x 1,925.76 um
 Core inset             20.24 um (west, east), 21.76 um (south, north)
 Macro class            BLOCK
+Cell area              1.385 mm2 (R08)
+Utilization            59.0% (R08)
 =====================  ==========================================
 
 Inside the block, signals are routed on met1 to met4 and the clock trunks
@@ -128,19 +134,17 @@ are below.
 =================================  ==========================  ====================
 Figure                             Value                       Run
 =================================  ==========================  ====================
-Power, workload run                270.9 mW (150 mA at 1.8 V)  R05
-Static IR drop inside the block    1.28% on VDD (23.0 mV),     R05
-                                   1.31% on VSS (23.6 mV)
+Power, workload run                269.4 mW (150 mA at 1.8 V)  R08
+Static IR drop inside the block    1.31% (23.6 mV), worst      R08
+                                   rail
 Limit per rail, chip and block     3% (54 mV)                  specification
 Share left to the chip grid        1.69% (30.4 mV)             3% less 1.31%
 =================================  ==========================  ====================
 
 The chip grid must therefore deliver the block's current at every supply
 pin with no more than 1.69% of drop on each rail, from the chip's supply to
-the block's pins. Of the power, 130.6 mW is the SRAMs' share, taken from
-their views alone, so the power and the drop are estimates. The whole
-sign-off of the layout of commit 2a44a2d (R04), with the same grid, gave
-269 mW and 1.30%.
+the block's pins. The SRAMs' share of the power is taken from their views
+alone, so the power and the drop are estimates.
 
 5 Clocks
 ========
@@ -148,37 +152,76 @@ sign-off of the layout of commit 2a44a2d (R04), with the same grid, gave
 ``clk`` enters on the west edge (met3, y 980.90 um) and ``pclk`` on the
 north edge (met2, x 140.07 um). Each drives its own tree, and the two
 clocks are asynchronous. The constraints assume a ``sky130_fd_sc_hd__buf_4``
-driving each clock pin. The insertion delay from the pin to the register
-and SRAM clock pins, without on-chip variation, is given below for
-``func``.
+driving each clock pin.
 
-=========  =======  ==================  =====================  ==========
-Clock      Corner   Reference register  Range over clock pins  Skew
-=========  =======  ==================  =====================  ==========
-``clk``    slow     5.786 ns            5.354 to 6.098 ns      0.744 ns
-``clk``    typical  2.994 ns            2.783 to 3.166 ns      0.382 ns
-``clk``    fast     1.988 ns            1.854 to 2.113 ns      0.260 ns
-``pclk``   slow     1.638 ns            1.577 to 1.925 ns      0.348 ns
-``pclk``   typical  0.850 ns            0.815 to 0.968 ns      0.153 ns
-``pclk``   fast     0.577 ns            0.549 to 0.645 ns      0.095 ns
-=========  =======  ==================  =====================  ==========
+5.1 Clock Tree
+--------------
 
-The reference register is the one whose arrival lies nearest the mean of all
-registers of the clock, and its figure is the midpoint of its early and late
-arrival. The range and the skew include the SRAM clock pins. With the 5%
-on-chip variation of the constraints the ``clk`` arrivals spread from 5.086
-to 6.403 ns at the slow corner. The skew limit of the specification is 0.6
-ns, which ``clk`` misses at the slow corner (section 11). The Liberty models
-carry the same insertion delays as clock tree path arcs, so the chip's tree
-can balance its own registers on the block's ports against them.
+The ``clk`` pin drives one ``clkbuf_16`` 8 um inside the core's west edge,
+and five ``clkbuf_16`` repeaters carry the clock in six equal segments to
+the root ``clkbuf_16`` at the die centre. From the root the tree builder
+places the distribution and leaf buffers towards the register clusters, with
+a slew aim of 0.2 ns at the registers at the aged corner. The builder
+balances the ungated registers, the five clock-gate branches and the 28 SRAM
+clock pins against one insertion delay, keeps the cell sizes it chose and
+spends no skew on purpose. ``pclk`` has a small tree of its own from the
+north pin.
 
-The clock nets above the leaf buffers of the block are routed on met3 and
-met4 at twice the minimum width and spacing. The chip's nets to ``clk``
-and ``pclk`` are trunks of the same kind and should keep the same rule up to
-the pins. ``trunk_segments.txt`` lists every trunk segment of the block:
-12,167 pieces keep the rule, 4,332 are exempt pin-access stubs and 170 fail
-it (160 lie closer than twice the minimum spacing to met3 supply wires and
-10 are narrow or on met2).
+Routing adds delay unevenly across the die, so the tree is balanced again on
+the routed wires. The ECO stage reads the extracted arrival at every
+register and SRAM clock pin, takes the latest as the target, and puts a
+delay cell in front of each branch whose pins all arrive more than 0.3 ns
+early. Two rounds, each followed by incremental routing and a new
+extraction, put 515 ``clkbuf_2`` cells into the ``clk`` tree of this layout
+and left the latest arrival within 7 ps of where it was.
+
+The insertion delay and skew of each tree, with the clocks propagated in
+``func`` and the 5% on-chip variation of the constraints, are given below
+(R09). The insertion delay runs from the least early arrival to the largest
+late arrival over the register and SRAM clock pins, and the skew is the
+spread of the late arrivals. The tree slew is the worst over every pin of
+the tree, the clock-pin slew the worst at a register or SRAM clock pin.
+
+=========  =======  =================  ========  ==========  ==============
+Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
+=========  =======  =================  ========  ==========  ==============
+``clk``    slow     6.472 to 7.502 ns  0.348 ns  0.470 ns    214 ps
+``clk``    typical  3.303 to 3.866 ns  0.215 ns  0.274 ns    121 ps
+``clk``    fast     2.181 to 2.566 ns  0.155 ns  0.197 ns    89 ps
+``pclk``   slow     1.398 to 1.732 ns  0.187 ns  0.259 ns    160 ps
+``pclk``   typical  0.711 to 0.865 ns  0.079 ns  0.146 ns    93 ps
+``pclk``   fast     0.473 to 0.575 ns  0.052 ns  0.105 ns    68 ps
+=========  =======  =================  ========  ==========  ==============
+
+The specification's limits are 0.6 ns of skew and 0.5 ns of slew on the
+clock nets at every corner, with a sign-off bar of 150 ps at every clock
+pin at the typical corner. The whole sign-off (R08) measures 0.332 ns of
+``clk`` skew by its own reckoning and 120.9 ps of clock-pin slew at typical.
+The Liberty models carry the insertion delays as clock tree path arcs, so
+the chip's tree can balance its own registers on the block's ports against
+them.
+
+5.2 Trunk Rule
+--------------
+
+Every clock net above the leaf buffers is a trunk net. It is routed on met3
+and met4 at twice the minimum width and spacing, 0.6 um wide at 0.6 um
+spacing on both layers, and goes down to met1 or met2 only in pin-access
+stubs of at most 5 um. The trunk spacing also holds against the
+supply wires, from which the router alone keeps only the layer's own
+0.3 um. After detailed routing every wide trunk piece is therefore measured
+against the supply shapes, and a trunk net found too near is routed again
+with the supply shape blocked by the extra 0.3 um. The delay cells of the
+balance drive trunk nets and take the rule as they are placed. The power
+grid puts the met3 pads of its via stacks on a met3 track, so that a trunk
+wire crossing a strap column keeps 0.895 um from them.
+
+The chip's nets to ``clk`` and ``pclk`` are trunks of the same kind and
+should keep the same rule, the spacing to supply wires included, up to the
+pins. ``trunk_segments.txt`` lists every trunk piece of the block with its
+layer, width and status. The trunk check on the final DEF (R09) found 831
+trunk nets and 17,051 pieces, of which 11,566 are wide pieces on met3 and
+met4 and 5,485 are pin-access stubs, and no piece outside the rule.
 
 6 Port Timing
 =============
@@ -201,38 +244,41 @@ written constraints give each delay as a plain value against the clock
 edge at the port. An input delay gains, and an output delay loses, the
 clock arrival at the reference register nearest the mean, late for the
 maximum delays and early for the minimum ones. The arrivals used are
-given below, and each file states its own in its first lines.
+given below (R09), and each file states its own in its first lines.
 
 ========  ===============  ===============  ===============  ===============
 Corner    ``clk`` early    ``clk`` late     ``pclk`` early   ``pclk`` late
 ========  ===============  ===============  ===============  ===============
-slow      5.496 ns         6.075 ns         1.556 ns         1.719 ns
-typical   2.844 ns         3.143 ns         0.808 ns         0.893 ns
-fast      1.889 ns         2.088 ns         0.548 ns         0.606 ns
+slow      6.626 ns         7.323 ns         1.493 ns         1.650 ns
+typical   3.389 ns         3.745 ns         0.756 ns         0.836 ns
+fast      2.246 ns         2.483 ns         0.503 ns         0.556 ns
 ========  ===============  ===============  ===============  ===============
 
 At the slow corner, for example, ``run_data`` has a maximum input delay of
-10.075 ns and ``desc_data`` a maximum output delay of -1.075 ns against the
+11.323 ns and ``desc_data`` a maximum output delay of -2.323 ns against the
 ``clk`` edge at the pin. The written constraints, read with ``shp.v`` and the
 SPEF of their corner, one corner in each session of the timer, give the
-worst slacks below. Each equals the sign-off's slack run on the same layout
-to within 1 ps, against a tolerance of 10 ps.
+worst slacks below (R09). Each equals the sign-off's slack run on the same
+layout to within 1 ps, against a tolerance of 10 ps.
 
 =======  ========  ============  ===========
 Mode     Corner    Setup slack   Hold slack
 =======  ========  ============  ===========
-func     slow      0.249 ns      0.401 ns
-func     typical   2.351 ns      0.193 ns
-func     fast      3.312 ns      0.090 ns
-shift    slow      1.900 ns      0.401 ns
-shift    typical   5.876 ns      0.193 ns
-shift    fast      7.271 ns      0.090 ns
+func     slow      0.217 ns      0.391 ns
+func     typical   2.628 ns      0.167 ns
+func     fast      3.482 ns      0.072 ns
+shift    slow      2.370 ns      0.391 ns
+shift    typical   6.121 ns      0.171 ns
+shift    fast      7.412 ns      0.072 ns
 =======  ========  ============  ===========
 
-The worst setup path at the slow corner starts at ``desc_ready`` and keeps
-0.249 ns inside the block, so the chip's side of that path must keep to its
-5.0 ns budget. The port delays of a constraint file are right only for the
-layout they were written from, and they are written again with every view.
+The worst setup path at the slow corner lies inside the block, in
+``u_label``. Of the port paths, the one from ``desc_ready`` to the
+descriptor output registers keeps the least, 0.716 ns at the slow corner in
+``func``, and the worst output path, at ``desc_valid``, keeps 1.641 ns. The
+chip's side of each path must keep to its budget. The port delays of a
+constraint file are right only for the layout they were written from, and
+they are written again with every view.
 
 7 Resets
 ========
@@ -260,7 +306,7 @@ delay of 10 ns to the synchronizers in ``func`` and to every register in
 The block has full scan in 16 chains, with ``scan_in[n]`` and
 ``scan_out[n]`` at the ends of chain n. No chain crosses a clock, so no
 lockup latch is needed. The chains are listed below, from the placement
-report of the current layout.
+report of this layout.
 
 ==========  ===========  ============  ====================
 Chains      Clock        Flip-flops    Load at 25 MHz
@@ -275,7 +321,7 @@ Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at
 ``scan_en`` on their test enable, so every gate is open while shifting. The
 scan ports carry 25% of the period as their input and output budgets (10 ns
 in shift), counted as in section 6. A shift through all 16 chains passed on
-the layout of run R04.
+the layout of R04 and was not run on this layout for these notes.
 
 9 SRAM Views
 ============
@@ -325,33 +371,33 @@ View                                 Made from
 ``shp_CORNER.lib``                   the ``func`` file of the corner, without driving cells, and the
                                      corner's SPEF
 ``pin_order.txt``                    the pin check on the final DEF
-``trunk_segments.txt``               the trunk check on the final DEF; kept while the check fails, and
-                                     the build stops if the report is incomplete
+``trunk_segments.txt``               the trunk check on the final DEF; a piece outside the rule stops
+                                     the build
 ===================================  ==================================================================
 
 The constraint check needs the sign-off's figures from
 ``signoff run signoff/shp.toml --only slack -j 4 --out build/signoff/slack``,
 which ``make handoff`` runs again whenever the final DEF or the
 constraints are newer than its report. ``HANDOFF_SDC_DIR`` names another
-folder of constraint files for the check. A copy with the ``desc_ready``
-maximum input delay of ``func`` at the slow corner raised by 0.1 ns was
-refused with a setup slack 100 ps below the sign-off's.
+folder of constraint files for the check. The check compares worst slacks
+only, so it finds a wrong port delay only where it moves the worst path. A
+copy with the ``desc_ready`` maximum input delay of ``func`` at the slow
+corner raised by 0.6 ns was refused (R09) with a setup slack 101 ps below
+the sign-off's, while a raise of 0.1 ns left the worst path inside the
+block and passed.
 
 11 Open Items
 =============
 
-The block is not signed off. The misses below stand in the sign-off pending
-list, or were measured for these notes, and none of them changes a pin, a
-supply or a port budget of the views.
+The block is not signed off. The items below stand in the sign-off pending
+list or were left unchecked for these notes, and none of them changes a
+pin, a supply or a port budget of the views.
 
 ================================  ====================================================  ==========================
-Miss                              Figure                                                Run
+Item                              State                                                 Source
 ================================  ====================================================  ==========================
-Clock-pin slew, typical corner    177.15 ps against 150 ps on 62 of 24,455 pins         R04
-\                                 171.2 ps                                              sign-off timing of the
-                                                                                        current layout (R04 record)
-``clk`` skew                      0.985 ns against 0.6 ns (own clock check)             R04
-\                                 0.744 ns spread of the clock pins, slow corner        current layout (section 5)
-Clock trunks                      170 pieces outside the rule                           current layout (section 5)
-Row clear, six-lane goal          5,090 cycles against 1,760, with two lanes built      testbench ``workload``
+Mutants caught                    23 of 30 against 26                                   sign-off pending list
+Timing models                     not compared with flat timing, since the chip has     R09
+                                  no level yet
+Scan shift                        not run on this layout                                section 8
 ================================  ====================================================  ==========================
