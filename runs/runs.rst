@@ -19,7 +19,7 @@ R04    whole sign-off, 2a44a2d         GDS            +0.145      0       +0.027
 R05    hand-off views of 5438957       GDS            +0.249      0       +0.090                       7.42 mm2
 R06    clock trunk rule met            final DEF      +0.081      0       +0.091      0          0     7.42 mm2
 R07    clock tree to the plan          GDS            +0.217      0       +0.072      0          0     7.42 mm2
-R08    whole sign-off, f65b8db         GDS            R08SETUP    0       R08HOLD     0          0     7.42 mm2
+R08    whole sign-off, f65b8db         GDS            +0.217      0       +0.072      0          0     7.42 mm2
 R09    hand-off views of f65b8db       GDS            +0.217      0       +0.072                       7.42 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
