@@ -321,7 +321,7 @@ Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at
 ``scan_en`` on their test enable, so every gate is open while shifting. The
 scan ports carry 25% of the period as their input and output budgets (10 ns
 in shift), counted as in section 6. A shift through all 16 chains passed on
-the layout of R04 and was not run on this layout for these notes.
+this layout in the whole sign-off (R08).
 
 9 SRAM Views
 ============
@@ -399,5 +399,4 @@ Item                              State                                         
 Mutants caught                    23 of 30 against 26                                   sign-off pending list
 Timing models                     not compared with flat timing, since the chip has     R09
                                   no level yet
-Scan shift                        not run on this layout                                section 8
 ================================  ====================================================  ==========================
