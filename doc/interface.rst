@@ -355,6 +355,48 @@ other clock to run during the reset. The first transfer after either reset
 may start in the first cycle after the release, and it waits for ``run_ready``
 or completes normally as the table says.
 
+6.1 Run Port after rst_n
+------------------------
+
+After the release of ``rst_n`` the run port stays closed until a
+configuration copy that started after the release has loaded the shadow
+registers. Because the synchronized ready flag of the core is low, the APB
+side starts this copy by itself, whether or not ``PENDING`` is set. The
+path from the release to ``run_ready`` is given below in rising edges of
+each clock, counted from the release.
+
+====  ==========================================================  =============
+Step  Register                                                    Earliest edge
+====  ==========================================================  =============
+1     release synchronizer of the crossing, ``clk`` side          ``clk`` 2
+2     release synchronizer of the crossing, ``pclk`` side         ``pclk`` 2
+3     configuration request and snapshot                          ``pclk`` 3
+4     first request synchronizer stage                            ``clk`` 5
+5     second request synchronizer stage                           ``clk`` 6
+6     shadow registers and their ready flag                       ``clk`` 7
+7     ``run_ready``                                               ``clk`` 8
+====  ==========================================================  =============
+
+The core's own release synchronizer lets go at ``clk`` edge 2 and is not on
+this path. The figure for step 4 assumes that the first ``pclk`` edge comes
+just after the release and that no edge of one clock meets an edge of the
+other. ``pclk`` edge 3 then falls just over two ``pclk`` periods (40 ns)
+after the release, while ``clk`` edge 4 falls at most four ``clk`` periods
+(40 ns) after it, so edge 5 is the first that can take the request. With
+other periods ``Tpclk`` and ``Tclk`` the request is taken at the earliest at
+``clk`` edge ``floor(2 * Tpclk / Tclk) + 1``, and ``run_ready`` rises three
+edges later.
+
+``run_ready`` therefore rises at the earliest at ``clk`` edge 8 after the
+release. Where both resets are released, the edges are counted from the
+later release, since the crossing is held by either pin. If ``presetn``
+falls while the core waits, a copy that has not loaded by then is lost, and
+``run_ready`` is either high after the first ``clk`` edge that follows the
+fall of ``presetn`` or rises at the earliest at edge 8 after the ``presetn``
+release. In test mode the release synchronizers are bypassed and the
+request is raised at the first ``pclk`` edge after the release, so
+``run_ready`` rises at the earliest at ``clk`` edge 4.
+
 7 Shared Resources
 ==================
 

@@ -17,12 +17,15 @@ module shp_tb;
   localparam int RUN_STALL_LIMIT = 200000;
   localparam int APB_WAIT_LIMIT  = 1000;
   localparam int APB_RESET_WAITS = 5;
-  localparam int READY_LOW_EDGES = 3;
   localparam int FINAL_DRAIN     = 20000;
   localparam int FINAL_QUIET     = 1000;
   localparam int LANE_CYCLES     = 160;
   localparam int LATENCY_LIMIT   = 180;
   localparam int BUILT_LANES     = 2;
+
+  // Earliest run_ready after a core release, in clk edges
+  localparam int READY_EDGES      = 8;
+  localparam int TEST_READY_EDGES = 4;
 
   localparam logic [7:0] OP_RUN          = 8'h00;
   localparam logic [7:0] OP_DRAIN        = 8'h01;
@@ -490,6 +493,10 @@ module shp_tb;
   logic [127:0] hold_data;
   int           core_release_cycle;
   int           apb_release_pcycle;
+  bit           copy_waiting;
+  bit           copy_cut;
+  int           cut_check_cycle;
+  int           ready_edges;
   logic [31:0]  ready_pattern;
   logic [31:0]  ready_pattern_live;
   bit           marked_first;
@@ -513,9 +520,18 @@ module shp_tb;
           fail($sformatf("descriptor %h changed to %h (valid %b) while desc_ready was low",
                          hold_data, desc_data, desc_valid));
         end
-        if (run_ready && test_mode === 1'b0 && cycle - core_release_cycle < READY_LOW_EDGES) begin
-          fail("run_ready rose before the reset synchronizer could release the core");
+
+        // First configuration copy after a core reset
+        if (run_ready && copy_waiting) begin
+          ready_edges = test_mode === 1'b1 ? TEST_READY_EDGES : READY_EDGES;
+          if (copy_cut) fail("run_ready rose while presetn held back the first configuration copy");
+          if (cycle - core_release_cycle < ready_edges) begin
+            fail($sformatf("run_ready rose at clk edge %0d after the release, edge %0d is the earliest",
+                           cycle - core_release_cycle, ready_edges));
+          end
+          copy_waiting = 1'b0;
         end
+        if (copy_waiting && cycle == cut_check_cycle) copy_cut = 1'b1;
 
         // Closure latency
         marked_first = 1'b0;
@@ -703,23 +719,49 @@ module shp_tb;
     apb_penable = 1'b0;
   endtask
 
+  // Release bookkeeping
+  // A copy that has not landed when presetn falls is lost. It had landed
+  // only if run_ready is high after the first clk edge that follows, and
+  // otherwise the core waits for the copy sent after the presetn release.
+  task automatic core_asserted();
+    copy_waiting = 1'b1;
+    drop_open_groups();
+  endtask
+
+  task automatic core_released();
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic apb_asserted();
+    if (copy_waiting) cut_check_cycle = cycle + 1;
+  endtask
+
+  task automatic apb_released();
+    apb_release_pcycle = pcycle;
+    if (copy_cut) begin
+      copy_cut = 1'b0;
+      core_release_cycle = cycle;
+    end
+  endtask
+
   // In test mode the release synchronizers are bypassed, so the core leaves
   // reset with the pin. The mode then stays on to the end of the run.
   task automatic core_reset(input int count, input bit in_test_mode);
     to_clk_fall();
     if (in_test_mode) test_mode = 1'b1;
     rst_n = 1'b0;
-    drop_open_groups();
+    core_asserted();
     repeat (count) clk_fall();
     rst_n = 1'b1;
-    core_release_cycle = cycle;
+    core_released();
   endtask
 
   task automatic apb_reset(input int count);
     presetn = 1'b0;
+    apb_asserted();
     repeat (count) pclk_fall();
     presetn = 1'b1;
-    apb_release_pcycle = pcycle;
+    apb_released();
   endtask
 
   // Both resets are released in the first free falling edge of each clock,
@@ -727,7 +769,8 @@ module shp_tb;
   task automatic both_reset(input int count);
     rst_n = 1'b0;
     presetn = 1'b0;
-    drop_open_groups();
+    core_asserted();
+    copy_cut = 1'b1;
     if (clk_period_ns > pclk_period_ns) begin
       repeat (count) clk_fall();
     end else begin
@@ -735,10 +778,10 @@ module shp_tb;
     end
     to_clk_fall();
     rst_n = 1'b1;
-    core_release_cycle = cycle;
+    core_released();
     pclk_fall();
     presetn = 1'b1;
-    apb_release_pcycle = pcycle;
+    apb_released();
   endtask
 
   // Checked on falling edges, after the monitor has taken the rising one
@@ -789,6 +832,9 @@ module shp_tb;
     hold_data = '0;
     core_release_cycle = -100;
     apb_release_pcycle = -100;
+    copy_waiting = 1'b1;
+    copy_cut = 1'b1;
+    cut_check_cycle = -100;
     ready_pattern = '1;
     ready_pattern_live = '1;
 
@@ -837,10 +883,10 @@ module shp_tb;
     repeat (4) pclk_fall();
     to_clk_fall();
     rst_n = 1'b1;
-    core_release_cycle = cycle;
+    core_released();
     pclk_fall();
     presetn = 1'b1;
-    apb_release_pcycle = pcycle;
+    apb_released();
 
     // Commands in file order
     for (command_index = 0; command_index < stim_count; command_index++) begin

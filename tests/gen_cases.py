@@ -474,6 +474,25 @@ def threshold_row(case, x, period=300):
     case.image(canvas, period=period)
 
 
+def threshold_pairs(case, x, period=100):
+    # Objects of one pixel column with the rest of their area in the top row,
+    # one step below and at MIN_AREA and MIN_HEIGHT
+    threshold = case.model.threshold
+    min_area = threshold & 0xFFFF
+    min_height = max((threshold >> 16) & 0x7F, 1)
+    shapes = {(max(min_area, min_height), min_height)}
+    if min_area > min_height:
+        shapes.add((min_area - 1, min_height))
+    if min_height > 1:
+        shapes.add((max(min_area, min_height - 1), min_height - 1))
+    canvas = Canvas(max(height for _, height in shapes))
+    for area, height in sorted(shapes):
+        canvas.rect(x, 0, area - height + 1, 1)
+        canvas.rect(x, 1, 1, height - 1)
+        x += area + 8
+    case.image(canvas, period=period)
+
+
 def dot_row(count, x0=32, pitch=62):
     return [x0 + pitch * k for k in range(count)]
 
@@ -1048,6 +1067,33 @@ def case_reset_core():
     return case
 
 
+RESET_THRESHOLDS = [threshold_value(min_area=3), threshold_value(min_area=10),
+                    threshold_value(min_height=3), threshold_value(min_area=5, min_height=2),
+                    threshold_value(min_area=7, min_height=4)]
+
+
+def next_threshold(case, index):
+    value = RESET_THRESHOLDS[index % len(RESET_THRESHOLDS)]
+    if value == case.model.threshold:
+        value = RESET_THRESHOLDS[(index + 1) % len(RESET_THRESHOLDS)]
+    return value
+
+
+def after_core_reset(case, offset):
+    # A run word and an APB access from the first cycle after the release,
+    # in either order, then the core must hold THRESHOLD
+    word = run_word(3000, 3000 + offset, last=True)
+    if offset % 2:
+        case.apb_check(REG_CONFIG_STATE, 1)
+        case.word(word)
+    else:
+        case.word(word)
+        case.apb_check(REG_THRESHOLD)
+    case.quiet()
+    threshold_pairs(case, 100 + 100 * offset)
+    case.check_status()
+
+
 def case_reset_apb():
     case = Case("reset_apb")
     case.apb_write(REG_THRESHOLD, threshold_value(min_area=4))
@@ -1085,25 +1131,43 @@ def case_reset_apb():
     case.check_status()
 
     # A reset in every cycle of a configuration copy
-    values = [threshold_value(min_area=3), threshold_value(min_area=10),
-              threshold_value(min_height=3), threshold_value(min_area=5, min_height=2)]
-    for offset in range(13):
+    # The write command ends on a pclk fall, so offset 1 is the first clk fall
+    # after it, and offset 13 comes after the acknowledge has fallen.
+    for offset in range(1, 14):
         for kind in ("apb", "core"):
-            value = values[(2 * offset + (kind == "core")) % len(values)]
-            if value == case.model.threshold:
-                value = values[(values.index(value) + 1) % len(values)]
-            case.apb_write(REG_THRESHOLD, value)
-            if offset:
-                case.idle(offset)
+            case.apb_write(REG_THRESHOLD, next_threshold(case, 2 * offset + (kind == "core")))
+            case.idle(offset)
             if kind == "apb":
                 case.apb_reset()
+                case.quiet()
+                case.apb_check(REG_THRESHOLD)
+                threshold_row(case, 100 + 200 * offset, period=250)
+                case.settle()
             else:
                 case.core_reset()
-            case.quiet()
-            case.apb_check(REG_THRESHOLD)
-            threshold_row(case, 100 + 200 * offset, period=250)
-            case.settle()
+                after_core_reset(case, offset)
     case.check_status()
+
+    # A core reset in every cycle of the copies that follow a core reset: the
+    # status copy from the third clk edge and the configuration copy
+    for offset in range(1, 21):
+        case.core_reset()
+        case.idle(offset)
+        case.core_reset()
+        after_core_reset(case, offset)
+
+    # presetn in every cycle of the first configuration copy after a core
+    # reset, and a write in the first cycle after it
+    for offset in range(1, 13):
+        case.core_reset()
+        case.idle(offset)
+        case.apb_reset()
+        case.apb_write(REG_THRESHOLD, next_threshold(case, offset))
+        case.word(run_word(3000, 3000 + offset, last=True))
+        case.quiet()
+        case.apb_check(REG_THRESHOLD)
+        threshold_pairs(case, 100 + 100 * offset)
+        case.check_status()
     return case
 
 
