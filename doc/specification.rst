@@ -36,8 +36,8 @@ Lane period            159 cycles          result 156 cycles after start, handed
 Lanes, ``LANES``       2 (2 to 7)          nearest the planned 85,000 cells, 4.2
 Row clear              5,090 cycles        31 lane periods and the 160 cycles of the
                                            measurement, measured for two lanes
-Closure latency        180 cycles at most  requirement, from the end word to
-                                           ``desc_valid``
+Closure latency        167 cycles          isolated closure, section 4.1, against
+                                           the 180 cycles of the requirements
 Line work              inside 2,000        all that one line causes, section 4.4
 =====================  ==================  ===========================================
 
@@ -151,13 +151,14 @@ N has its rows, chains and record complete.
 ---------------------------
 
 Dispatch starts a free lane on the oldest queued closure in every cycle,
-certain closures of a line before its speculative ones. A
-lane reads its object's four record words, eight hull reads of a left and a
-right vertex, and 16 edge reads of four rows, only in its own phase of a
-fixed rotation of ``LANES`` cycles over port 1 of the 13 shared macros. No
-arbitration feeds back into a lane, so its schedule is fixed. The lane's
-result is ready 156 cycles after its start. The descriptor output unit
-takes results in start order, so descriptors leave in closure order.
+certain closures of a line before its speculative ones, and each set in
+slot order. A lane reads its object's four record words, eight hull reads
+of a left and a right vertex, and 16 edge reads of four rows, only in its
+own phase of a fixed rotation of ``LANES`` cycles over port 1 of the 13
+shared macros. No arbitration feeds back into a lane, so its schedule is
+fixed. The lane's result is ready 156 cycles after its start. The
+descriptor output unit takes results in start order, so descriptors leave
+in closure order.
 
 4 Derived Sizes and Margins
 ===========================
@@ -165,21 +166,71 @@ takes results in start order, so descriptors leave in closure order.
 4.1 Closure Latency
 -------------------
 
-The single-closure budget is given below, counted from the edge that
-accepts the end word at the port.
+The latency of a closure is counted in ``clk`` cycles from the edge that
+accepts the end word of its closing line to the first edge at which
+``desc_valid`` is high, which is the first edge at which the ejector
+scheduler can take the descriptor. A closure is isolated when the block is
+otherwise idle at its end word:
 
-=========================================  ======
-Step                                       Cycles
-=========================================  ======
-Skid buffer and word checks                2
-Closure vector                             2
-Closure queue and lane start               3
-Lane, record and object fetch included     156
-Ordering and output register               3
-Total, against the bound of 180            166
-=========================================  ======
+* every earlier closure has left its lane, that is its descriptor has been
+  taken or, for a suppressed object, its measurement has ended,
+* the end word of the line before was accepted at least 165 cycles earlier,
+  so that the speculative lanes of that line have ended,
+* the earlier words of the closing line have been labelled and the work of
+  the line before has ended (section 4.4), so that the end word finds the
+  labeling loop idle.
 
-The testbench measures the real figure (section 8).
+At such an end word ``run_ready`` is high, and the word is accepted in the
+first cycle in which it is offered. An isolated certain closure then takes
+the steps below, each ending at an edge that loads the registers named.
+
+=========================================  ======  ==========================================
+Step                                       Cycles  Registers
+=========================================  ======  ==========================================
+Skid buffer and word checks                2       checked word, labeling word buffer
+Closure vector                             2       loop word, closure pulse
+Closure queue and lane start               3       queue, pick, lane start
+Lane, record and object fetch included     156     lane result
+Ordering and output register               3       result taken, collection buffer,
+                                                   ``desc_valid``
+Port                                       1       none, ``desc_valid`` is seen high
+Total                                      167
+=========================================  ======  ==========================================
+
+The earlier budget of 166 cycles counted only to the edge that sets
+``desc_valid``. The descriptor can be taken at the next edge, which is the
+edge that the bound of 180 cycles counts to, so the latency is 167 cycles.
+
+A closure is certain when its line is empty or a flush line, or when the
+object's previous-line extent cannot reach the last run. It is speculative
+when the extent spans the last run (section 3.3). The scan confirms it at
+most 140 cycles after the end word, before the lane's result is ready, so
+the confirmation adds nothing. Dispatch starts the speculative candidates
+of a line one a cycle in slot order, however. Every object of the line
+above that only the last run touches is such a candidate. With the two
+built lanes the first two candidates always start before the scan cancels
+the others, and each holds its lane for a full lane period. The latency of an isolated closure is
+therefore exactly as given below.
+
+=================================================  ===============
+Closure                                            Latency, cycles
+=================================================  ===============
+Certain                                            167
+Speculative, no other candidate in a lower slot    167
+Speculative, one other candidate in a lower slot   168
+Speculative, two or more in lower slots            326
+=================================================  ===============
+
+The ports do not show slot numbers. The ejector scheduler can rely on
+exactly 167 cycles for a certain closure, and for a speculative one whose
+last run touches no object of the line above that the earlier runs of the
+line did not touch. When an end word finds the loop busy, the descriptor
+leaves later by exactly the cycles that the end word waits there. An end
+word less than 165 cycles after one whose line started two candidates
+waits for a lane, up to 159 cycles. The design does not meet the bound of
+180 cycles in these cases and in the last row of the table. The testbench
+checks the exact figure of every marked closure (Cavelo-SHP Verification,
+section 3).
 
 4.2 Lanes and Row Clear
 -----------------------

@@ -356,6 +356,8 @@ module shp_tb;
   bit  mark_latency_next;
   bit  latency_armed;
   int  latency_start;
+  int  latency_wanted;
+  int  latency_expected;
   int  latency_group;
   int  latency_max;
   bit  latency_seen;
@@ -517,7 +519,7 @@ module shp_tb;
           fail("run_ready rose before the reset synchronizer could release the core");
         end
 
-        // Closure latency
+        // Closure latency, exact for a marked closure
         marked_first = 1'b0;
         if (latency_armed && desc_valid && cycle > latency_start) begin
           marked_first = 1'b1;
@@ -525,6 +527,12 @@ module shp_tb;
           if (!latency_seen || cycle - latency_start > latency_max) latency_max = cycle - latency_start;
           latency_seen = 1'b1;
           latency_armed = 1'b0;
+          if (cycle - latency_start != latency_expected) begin
+            fail($sformatf("closure latency of %0d cycles, exactly %0d expected", cycle - latency_start,
+                           latency_expected));
+          end
+        end else if (latency_armed && cycle - latency_start >= latency_expected) begin
+          fail($sformatf("no descriptor %0d cycles after the marked end word", latency_expected));
         end
 
         if (desc_valid && desc_ready) take_descriptor(desc_data);
@@ -626,6 +634,7 @@ module shp_tb;
       end
       latency_group = closed_before;
       latency_start = cycle;
+      latency_expected = latency_wanted;
       latency_armed = 1'b1;
     end
   endtask
@@ -647,6 +656,11 @@ module shp_tb;
       if (run_ready === 1'b1) break;
       stall = stall + 1;
       if (stall >= RUN_STALL_LIMIT) fail($sformatf("run_ready stayed low for %0d cycles", stall));
+    end
+
+    // The marked end word finds the block idle, where run_ready is high
+    if (stall != 0 && mark_latency_next && word[31:27] == 5'd0 && (word[25] || word[24])) begin
+      fail($sformatf("run_ready was low for %0d cycles at the marked end word", stall));
     end
     word_accepted(word);
 
@@ -818,6 +832,8 @@ module shp_tb;
     mark_latency_next = 1'b0;
     latency_armed = 1'b0;
     latency_start = 0;
+    latency_wanted = 0;
+    latency_expected = 0;
     latency_group = 0;
     latency_max = 0;
     latency_seen = 1'b0;
@@ -866,7 +882,11 @@ module shp_tb;
         OP_CORE_RESET:   core_reset(count, command_index == test_mode_reset);
         OP_APB_RESET:    apb_reset(count);
         OP_BOTH_RESET:   both_reset(count);
-        OP_MARK_LATENCY: mark_latency_next = 1'b1;
+        OP_MARK_LATENCY: begin
+          if (data == 32'd0) fail("MARK_LATENCY without its latency");
+          mark_latency_next = 1'b1;
+          latency_wanted = int'(data);
+        end
         OP_WAIT_CONFIG:  wait_config(count);
         OP_BACKPRESSURE: ready_pattern = data;
         OP_MARK_ROW: begin

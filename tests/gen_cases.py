@@ -55,6 +55,9 @@ LINE_PERIOD = 2000
 NO_BACKPRESSURE = 0xFFFFFFFF
 MIN_RESET = 3
 
+# Closure latency of an isolated closure, from the specification
+CLOSURE_LATENCY = 167
+
 # Rough cycle costs for the run length estimate
 LANE_CYCLES = 160
 LANE_START = 6
@@ -367,10 +370,10 @@ class Case:
         self.latency_marked = False
         self.row_marked = None
 
-    def mark_latency(self):
+    def mark_latency(self, cycles=CLOSURE_LATENCY):
         if self.closed_since_drain:
             raise ValueError(f"{self.name}: closures pending before a latency mark")
-        self.command(OP_MARK_LATENCY, 0, 0)
+        self.command(OP_MARK_LATENCY, 0, cycles)
         self.latency_marked = True
 
     def mark_row(self, size=64):
@@ -567,11 +570,11 @@ def case_basic():
 def case_latency():
     case = Case("latency")
 
-    def closing(runs=(), flush=False, before=()):
+    def closing(runs=(), flush=False, before=(), cycles=CLOSURE_LATENCY):
         case.drain()
         for start, end in before:
             case.word(run_word(start, end), gap=LINE_PERIOD)
-        case.mark_latency()
+        case.mark_latency(cycles)
         if runs:
             *middle, last = runs
             for start, end in middle:
@@ -626,6 +629,24 @@ def case_latency():
     case.line([(500, 505), (540, 545)], period=600)
     case.line([(500, 505), (540, 545), (700, 700)], period=600)
     closing([(544, 549)])
+    closing()
+
+    # Certain closure in slot 58, right of the last run from column 2048,
+    # while the object that only the last run continues is a speculative
+    # candidate in a lower slot. Certain closures start first.
+    dots = [(10 + 4 * k, 10 + 4 * k) for k in range(57)]
+    case.line(dots + [(1000, 1010), (2050, 2060)], period=600)
+    closing(dots + [(1000, 1010)])
+    case.line([], period=600)
+    case.drain()
+
+    # Speculative closure behind one speculative candidate in a lower slot.
+    # The dot takes the lowest slot and closes, and the candidate reopens it.
+    case.line([(10, 10), (100, 305)], period=600)
+    case.line([(100, 105), (300, 305)], period=600)
+    case.drain()
+    case.line([(100, 105), (200, 200), (300, 305)], period=LINE_PERIOD)
+    closing([(199, 201)], cycles=CLOSURE_LATENCY + 1)
     closing()
 
     # Ragged object of 256 runs, the last run in its last gap
