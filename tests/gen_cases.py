@@ -57,6 +57,7 @@ MIN_RESET = 3
 
 # Closure latency of an isolated closure, from the specification
 CLOSURE_LATENCY = 167
+SPECULATIVE_BEHIND_TWO = 326
 
 # Rough cycle costs for the run length estimate
 LANE_CYCLES = 160
@@ -1343,6 +1344,33 @@ def random_canvas(rng, height, shapes):
     return canvas
 
 
+def case_latency_miss():
+    case = Case("latency_miss")
+
+    # Two dots take the lowest slots and close
+    case.line([(10, 10), (14, 14)], gap=200)
+
+    # A U-shaped object opens in the next slot
+    case.line([(100, 305)], period=600)
+    case.line([(100, 105), (300, 305)], period=600)
+    case.drain()
+
+    # Two dots inside the U take the freed lower slots
+    case.line([(100, 105), (200, 200), (203, 203), (300, 305)], period=LINE_PERIOD)
+    case.drain()
+
+    # The closing line's only run joins both dots. The U closes
+    # speculatively behind the two dots, which are candidates too and hold
+    # both lanes for a lane period before the scan cancels them.
+    case.mark_latency(SPECULATIVE_BEHIND_TWO)
+    case.word(run_word(199, 204, last=True), gap=LINE_PERIOD)
+    case.drain()
+    case.line([], period=600)
+    case.drain()
+    case.check_status()
+    return case
+
+
 def case_random():
     for seed in range(1200, 1300):
         case = Case("random")
@@ -1373,6 +1401,7 @@ CASES = {
     "frame": case_frame,
     "threshold": case_threshold,
     "random": case_random,
+    "latency_miss": case_latency_miss,
 }
 
 
