@@ -225,7 +225,8 @@ The ports do not show slot numbers. The ejector scheduler can rely on
 exactly 167 cycles for a certain closure, and for a speculative one whose
 last run touches no object of the line above that the earlier runs of the
 line did not touch. When an end word finds the loop busy, the descriptor
-leaves later by exactly the cycles that the end word waits there. An end
+leaves later by exactly the cycles that the end word waits there. Section
+4.4 gives that wait behind a line whose one run continues an object. An end
 word less than 165 cycles after one whose line started two candidates
 waits for a lane, up to 159 cycles. The design does not meet the bound of
 180 cycles in these cases and in the last row of the table. The testbench
@@ -260,9 +261,47 @@ banks, row r of slot s in bank ``r mod 4`` at address ``{s, r[5:2]}``.
 -------------
 
 All the work that one line causes should end inside the 2,000-cycle line,
-so that at the specified line rate the end-word gate never holds. The
-worst cases are given below, from the unit schedules and measured in the
-unit benches.
+so that at the specified line rate the end-word gate never holds. The next
+end word can close once ``line_done`` is high again (Cavelo-SHP Units,
+section 4.4).
+
+The work is exact for a line whose one run continues one object. The line
+above holds one run, of the same object, and the run ends at or right of
+the end of that run. The object fits its frame, each chain holds at least
+two vertices before the grow, and the grow removes at most two vertices
+from each chain. Counted from the edge that accepts the end word, the work
+takes the steps below, where G is the longer of the two hull grows
+(Cavelo-SHP Units, section 6).
+
+==================================================  ======  ============
+Step                                                Cycles  Ends at edge
+==================================================  ======  ============
+Skid buffer, word checks, loop word, closure pulse  4       4
+Resolve start and two-ended scan of the run above   8       12
+Fetch of the run above, overlap test, run retired   7       19
+Run event stages, end-of-line event queued          4       23
+Events taken, run operation of the boundary unit    3       26
+Merge walk drained, touched slot picked             2       28
+End-of-line operation, grow command taken           2       30
+Hull grow                                           G       30 + G
+End of line taken, ``line_done`` high               1       31 + G
+Closure pulse of a waiting end word                 1       32 + G
+==================================================  ======  ============
+
+An end word that finds the loop idle has its closure pulse 4 cycles after
+it is accepted, so the line work is W = 28 + G cycles. The next end word,
+when it is the only word of its line (an empty line or a line of one run),
+accepted d cycles after this one, waits max(0, W - d) cycles in the loop.
+The run input and the labeling word buffer hold it meanwhile, so
+``run_ready`` stays high and the word is accepted in the first cycle in
+which it is offered. A certain closure at that word then has the latency
+167 + max(0, W - d). For example, a grow that pops one vertex from a left
+chain of four, beside a right chain of two that pops one, gives G = 11 and
+W = 39, and an empty line accepted 36 cycles after the last row closes in
+170 cycles.
+
+The worst cases are given below, from the unit schedules and measured in
+the unit benches.
 
 ==============================================  ================  ========
 Case                                            Bound             Measured

@@ -303,6 +303,32 @@ Port                     Dir   Bits  Function
 
 The engine's registers run on the gated clock given as its ``clk``; see 10.
 
+A grow of a chain of two or more vertices reads the top vertex in the cycle
+that takes the command and the next two in the two cycles after. A read
+reaches the capture register three cycles after its request, and the chain
+registers one cycle later. The first turn test starts when the second
+vertex is in the capture register (``lower_arriving``) and takes two cycles,
+products and decision. A kept point is written in the decision cycle when
+no read is outstanding. A pop tests again at once when the vertex below is
+loaded, and otherwise waits for it to reach the capture register. Each pop
+requests the next vertex down, if the chain has one, so that the top three
+vertices are always read or on their way, and a kept point is written only
+after every read has returned. A pop that leaves one vertex appends the
+point and writes it in the next cycle. The cycles from the edge that takes
+the command to the edge at which ``hull_idle`` rises are given below.
+
+=====  =================  ======
+Pops   Vertices before    Cycles
+=====  =================  ======
+0      2 to 8             6
+1      2                  7
+1      3                  8
+1      4 to 8             11
+2      3                  9
+2      4                  12
+2      5 to 8             13
+=====  =================  ======
+
 7 ``shp_dispatch``, ``shp_lane`` and ``shp_desc_out``
 =====================================================
 

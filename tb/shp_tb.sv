@@ -674,7 +674,8 @@ module shp_tb;
       if (stall >= RUN_STALL_LIMIT) fail($sformatf("run_ready stayed low for %0d cycles", stall));
     end
 
-    // The marked end word finds the block idle, where run_ready is high
+    // A marked end word is taken in the first cycle it is offered, also
+    // when it then waits in the labeling loop for the line before
     if (stall != 0 && mark_latency_next && word[31:27] == 5'd0 && (word[25] || word[24])) begin
       fail($sformatf("run_ready was low for %0d cycles at the marked end word", stall));
     end

@@ -12,7 +12,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from shp_model import (  # noqa: E402
+    ANCHOR_OFFSET,
+    FRAME_COLUMNS,
+    FRAME_ROWS,
     LAST_BIT,
+    LEFT,
+    RIGHT,
     REG_CONFIG_STATE,
     REG_ID,
     REG_STAT_DESCRIPTORS,
@@ -22,6 +27,8 @@ from shp_model import (  # noqa: E402
     REG_STAT_SUPPRESSED,
     REG_THRESHOLD,
     ShapeModel,
+    add_point,
+    cross,
     empty_word,
     run_word,
     unpack_descriptor,
@@ -57,6 +64,10 @@ MIN_RESET = 3
 
 # Closure latency of an isolated closure, from the specification
 CLOSURE_LATENCY = 167
+
+# Line work of one continued run without the hull grow, from the specification
+LINE_WORK_BASE = 28
+LATENCY_LIMIT = 180
 
 # Rough cycle costs for the run length estimate
 LANE_CYCLES = 160
@@ -106,6 +117,49 @@ class TimeEstimate:
         self.lane_free = [self.clock] * self.lanes
         self.output_free = self.clock
         self.last_descriptor = self.clock
+
+
+# ---------------------------------------------------------------------------
+# Line work behind an end word
+# ---------------------------------------------------------------------------
+
+def last_grow(points, side):
+    chain = []
+    for point in points[:-1]:
+        add_point(chain, point, side)
+    count = len(chain)
+    pops = 0
+    while len(chain) >= 2:
+        turn = cross(chain[-2], chain[-1], points[-1])
+        if not ((side == LEFT and turn >= 0) or (side == RIGHT and turn <= 0)):
+            break
+        chain.pop()
+        pops += 1
+    return count, pops
+
+
+def grow_cycles(count, pops):
+    # Hull grow schedule of the units document, section 6
+    if count < 2 or pops > 2:
+        raise ValueError(f"no grow schedule for {pops} pops from {count} vertices")
+    if pops == 0:
+        return 6
+    if pops == 1:
+        return {2: 7, 3: 8}.get(count, 11)
+    return {3: 9, 4: 12}.get(count, 13)
+
+
+def line_work(rows):
+    """Cycles from the end word of the last row to the end word that can close at once."""
+    anchor = rows[0][0] - ANCHOR_OFFSET
+    if len(rows) > FRAME_ROWS or any(start < anchor or end >= anchor + FRAME_COLUMNS
+                                     for start, end in rows):
+        raise ValueError("object outside its frame")
+    if rows[-1][1] < rows[-2][1]:
+        raise ValueError("last run ends left of the run above")
+    grows = [grow_cycles(*last_grow([(row[side], y) for y, row in enumerate(rows)], side))
+             for side in (LEFT, RIGHT)]
+    return LINE_WORK_BASE + max(grows)
 
 
 # ---------------------------------------------------------------------------
@@ -678,6 +732,26 @@ def case_latency():
         ragged.append((16 * k, 16 * k + width - 1))
     case.line(ragged, period=LINE_PERIOD)
     closing([(4070, 4075)])
+    closing()
+
+    # End words offered within the line work of a last row that pops one
+    # vertex from a left chain of 4, 5 or 8 and one from a right chain of 2
+    def closing_behind(lefts, after, run=None):
+        rows = [(1000 + left, 1100) for left in lefts]
+        cycles = CLOSURE_LATENCY + max(0, line_work(rows) - after)
+        if cycles > LATENCY_LIMIT:
+            raise ValueError(f"{case.name}: closure of {cycles} cycles, above the bound")
+        case.drain()
+        for row in rows:
+            case.line([row], period=600)
+        case.mark_latency(cycles)
+        word = empty_word(False) if run is None else run_word(*run, last=True)
+        case.word(word, gap=after - 1)
+
+    closing_behind([20, 16, 13, 11, 9], 36)
+    closing_behind([25, 20, 16, 13, 11, 9], 32)
+    closing_behind([56, 44, 34, 26, 20, 16, 13, 11, 9], 27)
+    closing_behind([20, 16, 13, 11, 9], 38, run=(3000, 3005))
     closing()
 
     # Object closed by a flush word
