@@ -1441,6 +1441,15 @@ def case_latency_miss():
     case.drain()
     case.line([], period=600)
     case.drain()
+
+    # An empty line at once after an object's last row waits for that
+    # row's work in the loop (specification, section 4.4)
+    rows = [(1000 + left, 1100) for left in (20, 16, 13, 11, 9)]
+    for row in rows:
+        case.line([row], period=600)
+    case.mark_latency(CLOSURE_LATENCY + line_work(rows) - 1)
+    case.word(empty_word(False), gap=0)
+    case.drain()
     case.check_status()
     return case
 

@@ -48,13 +48,16 @@ def test_latency_run_passes(bench):
     assert "BENCH PASS" in output, output[-2000:]
 
 
-# Listed miss: a speculative closure behind two speculative candidates in
-# lower slots leaves after a full lane period (specification, section 4.1).
-# The test fails until the design meets the bound, and any other failure
-# than the bound is an error.
+# Listed misses: a speculative closure behind two speculative candidates in
+# lower slots leaves after a full lane period (specification, section 4.1),
+# and an empty line at once after an object's last row waits for that row's
+# work (section 4.4). The run's marks hold the exact figures, so the test
+# fails until the design meets the bound, and any other failure than the
+# bound is an error.
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="listed miss: 326 cycles against the bound of 180 (Cavelo-SHP Verification, 5.4)")
-def test_speculative_closure_behind_two_candidates(bench):
+                   reason="listed misses: 326 and 205 cycles against the bound of 180 "
+                          "(Cavelo-SHP Verification, 5.4)")
+def test_latency_miss_run(bench):
     output = run_case(bench, "latency_miss")
     if "BENCH PASS" in output:
         return
