@@ -1,5 +1,5 @@
 name,figure,value
-shp,bench_closure_latency_cycles,167
+shp,bench_closure_latency_cycles,179
 shp,bench_row_clear_cycles,5090
 shp,cell_area_um2,1.38479e+06
 shp,core_area_um2,7.41545e+06
