@@ -54,8 +54,12 @@ is the testbench run ``+test=NAME``.
      - Per-slot previous-line extents decide closures at the end word.
        Objects whose extent spans the last run close speculatively and are
        resolved by a two-ended scan.
-     - ``run:latency``, comb and spanning cases with
-       ``closure_latency_cycles``
+     - ``run:latency``, comb and spanning cases with the exact latency of
+       each marked closure. The fix leaves a residual: speculative
+       candidates that the scan cancels hold both lanes for a lane period,
+       so a closure behind two of them leaves after 326 cycles. That case
+       is a listed miss, ``tests/test_latency_miss.py`` (Cavelo-SHP
+       Verification, section 5.4)
    * - R4
      - A comb of 62 teeth, each 63 rows tall, joined by one run needs
        2,976 port-0 cycles per bank when each merge rewrites its rows.
@@ -80,7 +84,11 @@ is the testbench run ``+test=NAME``.
        cleared when the snapshot loads. ``run_ready`` stays low until the
        first copy lands.
      - ``run:reset_core`` and ``run:reset_apb``, each reset alone in
-       mid-traffic with an APB write in the first cycle after it
+       mid-traffic with an APB write in the first cycle after it, ``rst_n``
+       at every offset of a configuration and a status copy and
+       ``presetn`` at every offset of the first copy after a core reset,
+       with the earliest ``run_ready`` of the interface specification,
+       section 6.1, checked after each release
    * - R7
      - The ``clk`` trunk from the west pin to the root buffer, driven by the
        port's ``buf_4``, reached 0.79 ns of slew at the aged corner.

@@ -228,8 +228,11 @@ line did not touch. When an end word finds the loop busy, the descriptor
 leaves later by exactly the cycles that the end word waits there. Section
 4.4 gives that wait behind a line whose one run continues an object. An end
 word less than 165 cycles after one whose line started two candidates
-waits for a lane, up to 159 cycles. The design does not meet the bound of
-180 cycles in these cases and in the last row of the table. The testbench
+waits for a lane, up to 159 cycles. The design misses the bound of 180
+cycles wherever such a wait passes 13 cycles, and in the last row of the
+table. These cases stand
+as listed misses of the requirements (Cavelo-SHP Verification, section
+5.4) until an RTL change removes them. The testbench
 checks the exact figure of every marked closure (Cavelo-SHP Verification,
 section 3).
 
