@@ -22,9 +22,11 @@ R07    clock tree to the plan          GDS            +0.217      0       +0.072
 R08    whole sign-off, f65b8db         GDS            +0.217      0       +0.072      0          0     7.42 mm2
 R09    hand-off views of f65b8db       GDS            +0.217      0       +0.072                       7.42 mm2
 R10    release bars, f65b8db           GDS            +0.217      0       +0.072      0          0     7.42 mm2
+R11    release bars 1.1, b0860a3       GDS            +0.217      0       +0.072      0          0     7.42 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
-R03 gives the sign-off's timing of its layout, whose shift-mode recovery
+R11 judges the layout of commit f65b8db with the testbench of release
+1.1. R03 gives the sign-off's timing of its layout, whose shift-mode recovery
 failed; the flow's own figures were +0.179 ns and +0.089 ns. R06 gives the
 flow's own figures. R03 to R10 areas are core areas. R05 and R09 are the
 sign-off's slack runs on the layouts of commits 5438957 and f65b8db, from
