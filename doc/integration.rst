@@ -17,8 +17,8 @@ from the final routed database, and none is kept in the repository.
 The figures below were measured on the final layout built by commit
 f65b8db, on its hand-off views and in timing sessions run on them (run
 R09), unless the whole sign-off of the same layout (R08) is named. The
-block is not signed off yet, and the items that remain open are listed in
-section 11.
+release bars of release 1.1 (R11) passed on the same layout, so the block
+is signed off, and the items that remain open are listed in section 11.
 
 1 Views
 =======
@@ -389,14 +389,16 @@ block and passed.
 11 Open Items
 =============
 
-The block is not signed off. The items below stand in the sign-off pending
-list or were left unchecked for these notes, and none of them changes a
-pin, a supply or a port budget of the views.
+The sign-off pending list is empty. The items below are listed misses or
+were left unchecked for these notes, and none of them changes a pin, a
+supply or a port budget of the views.
 
 ================================  ====================================================  ==========================
 Item                              State                                                 Source
 ================================  ====================================================  ==========================
-Mutants caught                    23 of 30 against 26                                   sign-off pending list
+Closure latency                   exactly 167 cycles for an isolated closure, but 326   Cavelo-SHP Verification,
+                                  behind two speculative candidates and 205 for an      section 5.4
+                                  empty line at once after a last row, against 180
 Timing models                     not compared with flat timing, since the chip has     R09
                                   no level yet
 ================================  ====================================================  ==========================

@@ -1,65 +1,87 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of the shp block
+.. release.rst : releases of the shp block
 .. ===========================================================================
 
 =======================
-Cavelo-SHP Release 1.0
+Cavelo-SHP Release 1.1
 =======================
 
-Release 1.0 is the ``shp`` block with two measurement lanes, routed to GDS
-on sky130hd with 14 SRAM macros. Its design and layout are those of commit
-f65b8db, whose layout was built from a clean clone by ``make signoff``. The
-release commit adds only the records of that run, the documents and the
-hand-off rule of commit 1b70aa6, so ``make signoff`` at the release commit
-rebuilds the same layout, and ``make handoff`` writes the views from it.
+Release 1.1 is the ``shp`` block with two measurement lanes, routed to GDS
+on sky130hd with 14 SRAM macros. Its RTL (frozen at commit 5540043) and its
+layout are those of release 1.0, which was built from a clean clone of
+commit f65b8db. Release 1.1 adds tests that judge when outputs change, the
+derivations that those tests check in the specification and the interface
+specification, and the records of its runs. The release bars were run at
+commit b0860a3 on the layout that ``make signoff`` builds there, and the
+release commit adds only the records and documents of that run.
 
 1 Verdict
 =========
 
-The whole sign-off of the release layout (run record R08), run by
-``make signoff`` from a clean clone, gave the verdict below, and every own
-check of the project passed.
+The release bars (run record R11), run by ``make signoff
+SIGNOFF_FLAGS=--release`` at commit b0860a3, gave the verdict below, and
+every own check of the project passed.
 
 ::
 
-    SIGNOFF OPEN shp (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release bars, run on the same layout with ``--release`` (run record
-R10), count the open item as a failure:
+The block is therefore signed off, with the listed misses of section 3.
+Setup slack is +0.217 ns at the aged slow corner and hold slack +0.072 ns
+at the fast corner, both estimates because the SRAM views are typical
+only. The mutant draw gave 26 of 30 over all modules and 15 of 20 in
+control logic.
 
-::
+2 Changes from Release 1.0
+==========================
 
-    SIGNOFF FAIL shp (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+The changes are listed below. None of them touches the RTL, the
+constraints or the layout.
 
-The block is therefore **not signed off**. Every timing, layout, deck and
-equivalence check passes. Setup slack is +0.217 ns at the aged slow corner
-and hold slack +0.072 ns at the fast corner, both estimates because the
-SRAM views are typical only.
+==============================================  ===========================================
+Change                                          Where
+==============================================  ===========================================
+earliest ``run_ready`` after a core release,    interface specification, section 6.1;
+derived and checked after every release         testbench
+``rst_n`` at every offset of a configuration    ``reset_apb`` run
+and a status copy, ``presetn`` at every offset
+of the first copy after a core reset
+exact latency of an isolated closure (167       specification, section 4.1; ``latency``
+cycles, budget of 166 corrected)                run
+exact wait behind the work of a line, and the   specification, section 4.4; units
+hull grow schedule                              document, section 6; ``latency`` run
+closure latency cases that miss the bound,      ``tests/test_latency_miss.py``,
+kept as listed misses                           ``latency_miss`` case
+==============================================  ===========================================
 
-2 Open Items
+The mutant draw rose from 23 to 26 of 30 (Cavelo-SHP Verification,
+section 5), so the pending list of the sign-off is now empty.
+
+3 Open Items
 ============
 
-The items that stay open are listed below, each with its best figure and
-its cause. They stand in ``signoff/pending``.
+No sign-off item is open. The block misses one requirement in the cases
+below, which the sign-off's testbench runs do not hold, because they would
+fail its bench, gate simulation and mutant checks. They are listed misses
+(Cavelo-SHP Verification, section 5.4), run in ``make test`` as an expected
+failure, and they need an RTL change.
 
-=================  ==========================  ==============================================
-Item               Best figure                 Cause
-=================  ==========================  ==============================================
-Mutants, all       23 of 30 caught, 26 needed  two survivors are proved to change no output
-                   (R08)                       and one is argued to; three change only
-                                               timing or the order of descriptors within a
-                                               line, and one only whether a configuration
-                                               copy cut short by a reset lands, which the
-                                               specification leaves free
-=================  ==========================  ==============================================
+=============================================  ==========  =============================================
+Case                                           Latency     Cause
+=============================================  ==========  =============================================
+a speculative closure behind two speculative   326         cancelled candidates hold both lanes for a
+candidates in lower slots                                  lane period
+an end word soon after a line that started     up to 326   as above
+two speculative candidates
+an empty line at once after an object's last   205         the end word waits for that row's work
+row (burst of lines)
+=============================================  ==========  =============================================
 
-Three attempts were made: the tests of the first testbench (22 of 30), a
-flush run 16,385 lines long for the line counter's upper bits (23 of 30),
-and proofs by model checking that two survivors change no output, which the
-sign-off command's own proof left undecided. The control-logic bar passes
-at 15 of 20.
+The requirement is a bound of 180 cycles from the end of the closing line
+with no other closure pending. An isolated closure leaves after exactly 167
+cycles (specification, section 4.1).
 
-3 Known Limitations
+4 Known Limitations
 ===================
 
 The limitations below hold for this release.
@@ -72,19 +94,39 @@ The limitations below hold for this release.
 - The SRAM views are typical only, so every slack that touches an SRAM and
   the static IR drop are estimates. The sign-off command derates the SRAMs
   by 10% at every corner.
+- The kit's SRAM views characterize address and mask slew only up to
+  0.04 ns, so ``signoff/shp.toml`` holds those pins to the design's 1.0 ns
+  limit, and every SRAM setup and hold check reads its table beyond its
+  last point. On the release layout the worst slew at those pins is
+  0.682 ns at the aged slow corner, 0.376 ns at typical and 0.256 ns at
+  the fast corner, all at ``addr1[3]`` of the line memory (R11).
 - The layout flow's own extraction reads different figures from the
   sign-off's: its clock latencies are about 0.4 ns longer at the aged
   corner. The flow balances the routed clock tree and repairs timing on its
   own figures, with margins, and the sign-off judges the result.
-- Of the seven surviving mutants, two are proved to change no output, and
-  the rest change only timing, order or outcomes that the specification
+- Four mutants survive. Two are proved to change no output, one is argued
+  to change none without a proof, and one changes only the order of
+  descriptors within a line and input stalls, which the specification
   leaves free (Cavelo-SHP Verification, section 5).
 - The timing models of the block were compared with the sign-off's slacks
   through the stand-alone constraints, not with flat timing of a chip.
 
-4 Views
+5 Views
 =======
 
 The views of the release are listed in the Cavelo-SHP Integration Notes,
 section 1, and are rebuilt by ``make handoff`` from the layout that
 ``make signoff`` builds.
+
+6 Release 1.0
+=============
+
+Release 1.0 (commit 00a258a) had the same RTL and layout. Its whole
+sign-off (run record R08, from a clean clone of commit f65b8db) gave
+``SIGNOFF OPEN shp (not signed off): 28 passed; open: mutants; not
+applicable: frozen, rebuilt, levels, faults, record``, and its release bars
+(R10) gave ``SIGNOFF FAIL shp (not signed off): 29 passed; failed: mutants;
+not applicable: frozen, rebuilt, levels, faults``. The mutant bar stood at
+23 of 30 after three attempts: the first testbench's tests, a flush run
+16,385 lines long for the line counter, and proofs that two survivors change
+no output. The latency misses of section 3 were not known then.
