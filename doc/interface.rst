@@ -47,8 +47,11 @@ Port               Dir    Bit  Clock       Edge   Function
 Both data ports use a valid/ready handshake. A word moves in every rising
 ``clk`` edge at which valid and ready are both high. ``desc_valid`` and
 ``desc_data`` stay unchanged while ``desc_valid`` is high and ``desc_ready``
-is low. ``run_ready`` may change in any cycle, whatever ``run_valid`` is, and
-the camera side may raise or drop ``run_valid`` freely.
+is low. ``run_ready`` may change in any cycle, and the camera side may raise
+or drop ``run_valid`` freely: a word that was not taken is not lost, and the
+word offered next may be another one. ``run_ready`` depends within the cycle
+on ``run_valid`` and ``run_data[25:24]`` (section 2.3), so ``run_valid`` and
+``run_data`` must not depend within the cycle on ``run_ready``.
 
 2 Run Word
 ==========
@@ -116,6 +119,42 @@ advances at the end of every line. A flush word is an empty line with
 empty line closes every open object, and the flush word adds two things:
 the descriptors of the objects it closes carry the ``flushed`` flag, and the
 line counter restarts at 0 for the next line.
+
+2.3 End-Word Gate
+-----------------
+
+A word with ``last`` or ``empty`` set (``run_data[25:24]`` not 0) is an end
+word. While ``run_valid`` is high with an end word, ``run_ready`` stays low
+until the block has labelled every earlier word of the line and has finished
+the work of the line before. Other words are not held by the gate. The rule
+is exact:
+
+``run_ready = R & (G | ~(run_valid & (run_data[24] | run_data[25])))``
+
+where R and G are registers. R is low in reset, until the first
+configuration copy has landed (section 6.1), and while the input buffer is
+full. G is high in a cycle when, at the edge that began it, no word was
+accepted, the input buffer held no word and the labeling loop was idle with
+the line before finished (Cavelo-SHP Units, sections 3 and 4.4). The reserved
+bits play no part: an end word with a reserved bit set is held like any
+other end word, and then discarded by check 1.
+
+An end word that the gate holds is taken in the first cycle in which G is
+high and ``run_valid`` is still high. A sender that drops ``run_valid``
+while it is held loses nothing, and may offer the word again later or offer
+another word. The closure latency of the Cavelo-SHP Specification, section
+4.1, is counted from the edge that takes the end word. At 50,000 lines/s the
+gate holds an end word only behind a dense line's own labeling and behind
+the rare shapes whose line work runs past the line (specification,
+section 4.4); a sender that offers the end word at once sees
+``run_ready`` low for the difference.
+
+The arc from ``run_valid`` and ``run_data[25:24]`` to ``run_ready`` is the
+block's only combinational path from an input to an output. It has
+10 - 4.0 - 4.0 - 0.3 = 1.7 ns at the aged slow corner, from the run port's
+input and output budgets and the clock uncertainty of the Cavelo-SHP
+Integration Notes. The pins ``run_valid``, ``run_data[24]``,
+``run_data[25]`` and ``run_ready`` stand side by side on the west edge.
 
 3 Objects
 =========

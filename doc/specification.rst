@@ -36,8 +36,9 @@ Lane period            159 cycles          result 156 cycles after start, handed
 Lanes, ``LANES``       2 (2 to 7)          nearest the planned 85,000 cells, 4.2
 Row clear              5,090 cycles        31 lane periods and the 160 cycles of the
                                            measurement, measured for two lanes
-Closure latency        167 cycles          isolated closure, section 4.1, against
-                                           the 180 cycles of the requirements
+Closure latency        167 cycles          every closure with no other closure
+                                           pending, section 4.1, against the 180
+                                           cycles of the requirements
 Line work              inside 2,000        all that one line causes, section 4.4
 =====================  ==================  ===========================================
 
@@ -122,14 +123,66 @@ finding R1). The stall holds ``run_ready`` low and loses nothing.
 3.3 Closure and Speculation
 ---------------------------
 
-At the end word of line N every slot that was open when line N began and
-has not been touched is a candidate. A candidate whose previous-line extent
-cannot reach the last run closes at once. A candidate whose extent spans the
-last run closes speculatively, and a scan of the remaining runs of the line
-above, from both ends through both memory ports, decides within 140 cycles
-whether the last run touches it. A speculative lane holds its result until
-that decision and drops it if the object stayed open. An empty line closes
-every open object at once.
+At the end word of line N a candidate is a slot that was open when line N
+began and that no earlier run of line N has touched. Every candidate holds
+runs on line N-1, since an object closes at the end of the first line
+without runs. Its extent [a, b] is the lowest ``start`` and the highest
+``end`` of those runs. For an empty or flush line, or an end word whose run
+was discarded, every candidate closes for certain. Otherwise let [s, e] be
+the last run. It touches a run [p, q] of line N-1 exactly when [p, q] meets
+its reach R = [s-1, e+1]. Each candidate falls in one of three classes.
+
+==================  ===========================================  ==============================
+Class               Extent                                       Outcome
+==================  ===========================================  ==============================
+Miss                b < s-1 or a > e+1                           closes for certain
+End inside          a or b lies in R                             not closed: the run that
+                                                                 begins at a or ends at b meets
+                                                                 R, so the last run touches it
+Contains            a < s-1 and b > e+1                          innermost (highest a):
+                                                                 speculative; every other one:
+                                                                 closes for certain
+==================  ===========================================  ==============================
+
+**Lemma (no interleaving).** Two objects X and Y that are open when line N
+begins have no runs x1, y1, x2, y2 on line N-1 in that column order. Each
+object is 8-connected in the rows up to N-1, so an 8-path inside X joins
+x1 to x2 and one inside Y joins y1 to y2, both in the rows up to N-1 with
+their ends on row N-1. Ends that alternate along the boundary row force the
+two paths to cross, and two crossing 8-paths always hold a pixel of each
+that are equal or 8-adjacent (a diagonal step of one path has the other
+path's pixel 4-adjacent to it). X and Y would then be one object. Runs
+that the checks discard are background, so the lemma holds for the kept
+pixels, which are what labeling joins.
+
+It follows that two extents are disjoint or that one object lies inside a
+single gap between two consecutive runs of the other: if the first run of
+Y lies in a gap of X, a run of Y beyond the end of that gap would give
+x1 < y1 < x2 < y2.
+
+**At most one speculative closure a line.** Let X and Y be two candidates of
+class Contains, with a_X < a_Y. Their extents both hold R, so they are not
+disjoint, and Y lies inside one gap G of X. Then R lies strictly inside
+[a_Y, b_Y], which lies inside G, so no run of X meets R, the last run does
+not touch X, and X closes for certain. Hence every candidate of class
+Contains except the one with the highest a closes for certain, and a line
+has at most one speculative closure. A candidate of class End inside is
+touched by the last run, as the table says, and one of class Miss is not.
+The reference model checks these three statements at every end word of
+every image of 4 rows and 5 columns and of the random runs (Cavelo-SHP
+Verification, section 4).
+
+The speculative candidate is decided by a scan of the remaining runs of the
+line above, from both ends through both memory ports, within 140 cycles of
+the end word reaching the loop. A speculative lane holds its result until
+that decision. If the object stayed open, the lane is stopped at once and
+is free in the second cycle after the decision (section 3.5). An empty line
+closes every open object at once.
+
+Where the line has two or more candidates of class Contains, the loop takes
+3 more cycles to find the innermost before it sends the closures (Cavelo-SHP
+Units, section 4.4). Every closure of such a line has another closure
+pending, so the added cycles fall outside the bound of section 4.1.
 
 3.4 Boundary and Hulls
 ----------------------
@@ -151,14 +204,38 @@ N has its rows, chains and record complete.
 ---------------------------
 
 Dispatch starts a free lane on the oldest queued closure in every cycle,
-certain closures of a line before its speculative ones, and each set in
-slot order. A lane reads its object's four record words, eight hull reads
-of a left and a right vertex, and 16 edge reads of four rows, only in its
-own phase of a fixed rotation of ``LANES`` cycles over port 1 of the 13
-shared macros. No arbitration feeds back into a lane, so its schedule is
-fixed. The lane's result is ready 156 cycles after its start. The
-descriptor output unit takes results in start order, so descriptors leave
-in closure order.
+certain closures of a line before its speculative one, and each set in slot
+order. A lane reads its object's four record words, eight hull reads of a
+left and a right vertex, and 16 edge reads of four rows, only in its own
+phase of a fixed rotation of ``LANES`` cycles over port 1 of the 13 shared
+macros. No arbitration feeds back into a lane, so its schedule is fixed.
+The lane's result is ready 156 cycles after its start. The descriptor
+output unit takes results in start order, so descriptors leave in closure
+order.
+
+A lane that holds the speculative candidate of a line is told the outcome
+by the resolve pulse. When the candidate stays open the lane is cancelled:
+it stops reading, drops its reads in flight and is free in the second cycle
+after the resolve pulse, never a full lane period later. Three rules keep
+the rest consistent.
+
+* Sequence order. The speculative candidate is the last closure of its
+  line, and no closure of a later line is queued before the resolve pulse
+  (a second closure pulse never comes before the resolve of the first). A
+  started speculative lane therefore always holds the highest sequence
+  number given out. A cancel gives that number back: dispatch counts its
+  sequence down, and the next start takes the same number. The descriptor
+  output unit never sees a gap, and a cancelled lane never hands over a
+  result, since the decision comes at most 140 cycles after the end word
+  and a result at the earliest 156 cycles after its start.
+* Slot holds. A started lane holds its slot until its last read has
+  returned (``read_done``). A cancelled lane that has not yet sent
+  ``read_done`` sends it in the cycle after the cancel, once. A cancel in
+  the cycle in which the last read returns sends one release, not two. The
+  cancelled slot stays open, so the release only removes the lane's hold.
+* Queue. A speculative candidate that no lane has started when the resolve
+  pulse comes is confirmed or removed in the queue, as before, and a
+  removed one is released at once.
 
 4 Derived Sizes and Margins
 ===========================
@@ -169,26 +246,29 @@ in closure order.
 The latency of a closure is counted in ``clk`` cycles from the edge that
 accepts the end word of its closing line to the first edge at which
 ``desc_valid`` is high, which is the first edge at which the ejector
-scheduler can take the descriptor. A closure is isolated when the block is
-otherwise idle at its end word:
+scheduler can take the descriptor.
 
-* every earlier closure has left its lane, that is its descriptor has been
-  taken or, for a suppressed object, its measurement has ended,
-* the end word of the line before was accepted at least 165 cycles earlier,
-  so that the speculative lanes of that line have ended,
-* the earlier words of the closing line have been labelled and the work of
-  the line before has ended (section 4.4), so that the end word finds the
-  labeling loop idle.
+The run port holds an end word (a word with ``last`` or ``empty`` set)
+until the labeling loop has labelled every earlier word of its line and the
+boundary unit has finished the work of the line before (section 4.4 and
+Cavelo-SHP Interfaces, section 2.3). An accepted end word therefore always
+finds the loop idle, and its closure pulse comes exactly 4 cycles after the
+edge that accepted it. The wait before the port counts in no latency: the
+sender sees it as ``run_ready`` low.
 
-At such an end word ``run_ready`` is high, and the word is accepted in the
-first cycle in which it is offered. An isolated certain closure then takes
-the steps below, each ending at an edge that loads the registers named.
+A closure has no other closure pending when, at the edge that accepts its
+end word, every earlier closure has left its lane (its descriptor has been
+taken or, for a suppressed object, its measurement has ended), no
+speculative candidate is undecided, and its own line closes no other object
+and has no speculative candidate besides itself. Such a closure takes the
+steps below, each ending at an edge that loads the registers named.
 
 =========================================  ======  ==========================================
 Step                                       Cycles  Registers
 =========================================  ======  ==========================================
 Skid buffer and word checks                2       checked word, labeling word buffer
-Closure vector                             2       loop word, closure pulse
+Closure vector                             2       loop word and closure classes, closure
+                                                   pulse
 Closure queue and lane start               3       queue, pick, lane start
 Lane, record and object fetch included     156     lane result
 Ordering and output register               3       result taken, collection buffer,
@@ -197,44 +277,55 @@ Port                                       1       none, ``desc_valid`` is seen 
 Total                                      167
 =========================================  ======  ==========================================
 
-The earlier budget of 166 cycles counted only to the edge that sets
-``desc_valid``. The descriptor can be taken at the next edge, which is the
-edge that the bound of 180 cycles counts to, so the latency is 167 cycles.
+Each step is fixed for such a closure, whatever its class:
 
-A closure is certain when its line is empty or a flush line, or when the
-object's previous-line extent cannot reach the last run. It is speculative
-when the extent spans the last run (section 3.3). The scan confirms it at
-most 140 cycles after the end word, before the lane's result is ready, so
-the confirmation adds nothing. Dispatch starts the speculative candidates
-of a line one a cycle in slot order, however. Every object of the line
-above that only the last run touches is such a candidate. With the two
-built lanes the first two candidates always start before the scan cancels
-the others, and each holds its lane for a full lane period. The latency of an isolated closure is
-therefore exactly as given below.
+* the gate makes the loop idle at the closure pulse, so no word of its own
+  line and no work of the line before adds a cycle,
+* its line has at most one candidate of class Contains (section 3.3), so no
+  search for the innermost is needed,
+* the queue is empty and both lanes are free: every earlier closure has
+  left its lane, and a lane cancelled by the line before was freed two
+  cycles after that line's resolve pulse, which comes before the end of
+  that line's labeling and so before the gate opens,
+* a speculative closure is decided at most 140 cycles after its end word,
+  before its result is ready, so the decision adds nothing,
+* every earlier result has been taken, so the result leaves at once.
 
-=================================================  ===============
-Closure                                            Latency, cycles
-=================================================  ===============
-Certain                                            167
-Speculative, no other candidate in a lower slot    167
-Speculative, one other candidate in a lower slot   168
-Speculative, two or more in lower slots            326
-=================================================  ===============
+The latency of every closure with no other closure pending is therefore
+exactly 167 cycles. The table gives each class before this change (release
+1.1) and after it.
 
-The ports do not show slot numbers. The ejector scheduler can rely on
-exactly 167 cycles for a certain closure, and for a speculative one whose
-last run touches no object of the line above that the earlier runs of the
-line did not touch. When an end word finds the loop busy, the descriptor
-leaves later by exactly the cycles that the end word waits there. Section
-4.4 gives that wait behind a line whose one run continues an object. An end
-word less than 165 cycles after one whose line started two candidates
-waits for a lane, up to 159 cycles. The design misses the bound of 180
-cycles wherever such a wait passes 13 cycles, and in the last row of the
-table. These cases stand
-as listed misses of the requirements (Cavelo-SHP Verification, section
-5.4) until an RTL change removes them. The testbench
-checks the exact figure of every marked closure (Cavelo-SHP Verification,
-section 3).
+==========================================================  ============  =====
+Closure with no other closure pending                       Release 1.1   Now
+==========================================================  ============  =====
+Certain, end word finds the loop idle                       167           167
+Certain or speculative, end word accepted while earlier     167 + wait    167
+words of its line are labelled (a dense line)
+Certain, empty line at once after a line whose work runs    167 + W - d   167
+past it (section 4.4; 205 for the worst single-run line)
+Speculative, no other candidate in a lower slot             167           167
+Speculative, one candidate in a lower slot that the last    168           167
+run touches
+Speculative, two or more such candidates                    326           167
+Any, end word soon after a line that started two such       up to 326     167
+candidates
+==========================================================  ============  =====
+
+The candidates that the last run touches at an extent end are no longer
+closed at all, and at most one candidate a line is speculative, so no
+cancelled candidate holds a lane behind a closure. The figures of release
+1.1 were derived in its specification and measured in its testbench.
+
+Closures with other closures pending leave later, by the cycles that they
+wait for a lane or behind an earlier result. Two cases have fixed figures,
+which the testbench checks. A line with k certain closures and no other
+work in progress starts them one a cycle on the two lanes, and a lane
+starts again 159 cycles after its previous start, so the j-th start
+(counting from 0) leaves at 167 + 159 x floor(j / 2) + (j mod 2). A line
+whose last run lies inside two or more nested candidates first finds the
+innermost (section 3.3), which adds 2 cycles to every closure of that line.
+The ejector scheduler can rely on 167 cycles for a closure with no other
+closure pending, and on these figures where the case is known.
 
 4.2 Lanes and Row Clear
 -----------------------

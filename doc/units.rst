@@ -53,9 +53,12 @@ Port                   Dir   Bits  Function
 =====================  ====  ====  ==================================================
 ``run_valid``          in    1     from the port
 ``run_ready``          out   1     to the port; low in reset, until ``config_ready``,
-                                   and while the skid buffer is full
+                                   while the skid buffer is full, and while an end
+                                   word is offered and the gate is closed
 ``run_data``           in    32    from the port
 ``config_ready``       in    1     the first configuration copy has landed
+``loop_idle``          in    1     from the labeling unit: the loop holds no word and
+                                   the line before is finished (4.4)
 ``word_valid``         out   1     checked word to the labeling unit
 ``word_ready``         in    1
 ``word_has_run``       out   1     the word carries a kept run
@@ -72,6 +75,22 @@ Port                   Dir   Bits  Function
 A word that carries neither a kept run nor an end of line is not passed on.
 The checks use registered state only, so the port's input path ends in the
 skid buffer's registers.
+
+**End-word gate.** ``run_ready`` is the AND of two registers and one
+combinational term:
+
+``run_ready = ready_q & (gate_open_q | ~(run_valid & (run_data[24] | run_data[25])))``
+
+``ready_q`` is the registered flag of the skid buffer above. ``gate_open_q``
+is loaded at every edge with ``loop_idle & ~head_valid & ~spare_valid &
+~word_valid & ~push``: the skid buffer and the checked-word register are
+empty, no word is accepted at that edge, and the labeling loop is idle. An
+end word accepted while ``gate_open_q`` is high therefore finds every
+earlier word labelled and the loop idle when it arrives. Its closure pulse
+comes 4 cycles after the edge that accepted it. The only combinational arc
+of the block from an input to an output runs from ``run_valid``,
+``run_data[24]`` and ``run_data[25]`` to ``run_ready``, through two gates.
+Both registers are placed beside the west run pins.
 
 4 ``shp_label``
 ===============
@@ -132,20 +151,44 @@ removes the lane's hold.
 4.4 Closure
 -----------
 
-At the end word of line N the set of candidates is every slot that was open
-at the start of line N and has not been touched by a run of line N so far.
-A candidate whose previous-line extent (the lowest ``start`` and highest
-``end`` of its runs in line N-1, kept in flip-flops) cannot touch the last
-run is closed at once. A candidate whose extent could touch the last run is
-closed speculatively. Both sets leave on the closure port within 2 cycles of
-the end word reaching the loop. The loop then finds which speculative
-candidates the last run really touches, reading the remaining previous runs
+At the end word of line N the candidates are every slot that was open at
+the start of line N and has not been touched by a run of line N so far.
+Each candidate keeps its previous-line extent (the lowest ``start`` and
+highest ``end`` of its runs in line N-1) in flip-flops, and falls in one of
+the classes of the specification, section 3.3: Miss, End inside and
+Contains, against the reach of the last run.
+
+The classes are computed in the cycle in which the end word is loaded into
+the loop, from the word buffer, and registered with a flag ``classes_fresh``.
+The flag is set only when no run retired, no slot opened, no merge ended
+and no line ended in that cycle, so that the registered classes hold for
+the slot state of the next cycle. While the word waits in the loop the
+classes are computed again every cycle from the loop word.
+
+* With at most one candidate of class Contains, the closure pulse comes in
+  the first cycle with ``classes_fresh`` high (and ``line_done`` high, as
+  below): Miss and every Contains candidate but the innermost close for
+  certain, the innermost (the only one) closes speculatively, End inside
+  stays open.
+* With two or more, a two-stage search finds the innermost, the candidate of
+  class Contains with the highest extent start: the highest in each group
+  of eight slots in the first cycle, the highest of the eight groups in the
+  second. The closure pulse comes 2 cycles later than it would otherwise.
+
+Both sets leave on the closure port. The loop then finds whether the last
+run touches the speculative candidate, reading the remaining previous runs
 from both ends through both memory ports, and reports the outcome on the
 resolve port at most 140 cycles after the end word reached the loop (136
 by construction). The end word counts as in the loop once ``line_done`` is
-high and the previous end-of-line event has been taken. The
-merges of the last run, and its run event, follow after that. For an empty line there is no last run and every candidate is
-closed at once.
+high and the previous end-of-line event has been taken. The merges of the
+last run, and its run event, follow after that. For an empty line there is
+no last run and every candidate is closed at once.
+
+``loop_idle`` is high in a cycle in which the loop is in its run state and
+holds no word, the word buffer is empty, no run is in the retire stage,
+``line_done`` is high, and no end-of-line event is queued or was taken in
+the cycle before. The run input turns it into the end-word gate
+(section 3).
 
 4.5 Ports
 ---------
@@ -173,11 +216,12 @@ Port                    Dir   Bits  Function
                                     (see 5.3); an end word waits in the loop until it is high
 ``close_valid``         out   1     pulse: closures of one line end
 ``close_certain``       out   64    slots closed for certain
-``close_spec``          out   64    slots closed speculatively
+``close_spec``          out   64    slot closed speculatively, at most one bit set
 ``close_flush``         out   1     the closures come from a flush line
 ``resolve_valid``       out   1     pulse: outcome of the speculative closures of the last
                                     ``close_valid``; it follows that pulse, never with it
 ``resolve_closed``      out   64    speculative slots that really closed; the others stay open
+``loop_idle``           out   1     the loop could take an end word at once (4.4)
 ``merge_release``       in    1     pulse: the absorbed slot ``merge_release_slot`` is done
 ``merge_release_slot``  in    6
 ``lane_release``        in    1     pulse: a lane has finished reading ``lane_release_slot``
@@ -342,10 +386,12 @@ sequence number (8 bits, counting starts), the flush flag, whether the
 closure is speculative, and from the per-slot ports the first row, height,
 oversize flag, vertex counts and live halves. When the resolve pulse comes
 it tells each lane that holds a speculative slot whether to keep its result
-(``lane_confirm``) or drop it (``lane_cancel``). A slot that the queue still
-holds is confirmed or cancelled there. A cancelled slot that no lane has
-started is released at once. Dispatch forwards every lane's read release to
-the labeling unit, one a cycle, in a small queue.
+(``lane_confirm``) or stop (``lane_cancel``), in the cycle after the pulse.
+A lane cancel also counts the sequence number down by one, so that the next
+start takes the cancelled number (specification, section 3.5). A slot that
+the queue still holds is confirmed or cancelled there. A cancelled slot that
+no lane has started is released at once. Dispatch forwards every lane's read
+release to the labeling unit, one a cycle, in a small queue.
 
 7.2 Lane
 --------
@@ -358,9 +404,11 @@ shape fields of the interface specification, 4.2 to 4.4, and builds the
 descriptor. An oversize object has zero shape fields. The result is ready
 exactly ``LANE_CYCLES`` = 156 cycles after the start pulse, and the lane can
 take a new start in the cycle after it hands over its result. A result that
-is speculative and not yet confirmed or cancelled waits. A cancelled result
-is handed over with its drop flag set. The lane pulses ``read_done`` once all
-its reads of the slot have returned.
+is speculative and not yet confirmed waits. A cancel stops the lane: it
+clears its reads in flight, so that nothing that arrives later is captured,
+and is free in the next cycle. The lane pulses ``read_done`` once all its
+reads of the slot have returned, or in the cycle after a cancel if it had
+not yet done so; it never pulses twice for one start.
 
 Each lane tells dispatch when it is free. A lane holds its result until
 ``result_ready``.
@@ -368,8 +416,9 @@ Each lane tells dispatch when it is free. A lane holds its result until
 7.3 Descriptor Output
 ---------------------
 
-The descriptor output unit takes lane results strictly in sequence order,
-drops cancelled ones, applies the thresholds (``MIN_AREA``, ``MIN_HEIGHT``
+The descriptor output unit takes lane results strictly in sequence order
+(a cancelled lane hands over nothing and its number is given out again),
+applies the thresholds (``MIN_AREA``, ``MIN_HEIGHT``
 from the shadow registers), counts suppressed and sent descriptors, and
 drives ``desc_valid`` and ``desc_data`` from registers.
 
