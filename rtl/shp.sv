@@ -102,6 +102,7 @@ module shp #(
   logic        stat_malformed;
   logic        stat_rejected_run;
   logic        stat_line;
+  logic        loop_idle;
 
   shp_run_in u_run_in (
     .clk            (clk),
@@ -110,6 +111,7 @@ module shp #(
     .run_ready      (run_ready),
     .run_data       (run_data),
     .config_ready   (config_ready),
+    .loop_idle      (loop_idle),
     .word_valid     (word_valid),
     .word_ready     (word_ready),
     .word_has_run   (word_has_run),
@@ -200,6 +202,7 @@ module shp #(
     .close_flush        (close_flush),
     .resolve_valid      (resolve_valid),
     .resolve_closed     (resolve_closed),
+    .loop_idle          (loop_idle),
     .merge_release      (merge_release),
     .merge_release_slot (merge_release_slot),
     .lane_release       (lane_release),
@@ -429,7 +432,6 @@ module shp #(
   logic [63:0]          read_edge;
 
   logic [LANES-1:0]     result_valid;
-  logic [LANES-1:0]     result_drop;
   logic [LANES*8-1:0]   result_sequence;
   logic [LANES*128-1:0] result_descriptor;
   logic [LANES-1:0]     result_ready;
@@ -482,7 +484,6 @@ module shp #(
       .read_done         (lane_read_done[lane]),
       .read_done_slot    (lane_read_done_slot[lane * 6 +: 6]),
       .result_valid      (result_valid[lane]),
-      .result_drop       (result_drop[lane]),
       .result_sequence   (result_sequence[lane * 8 +: 8]),
       .result_descriptor (result_descriptor[lane * 128 +: 128]),
       .result_ready      (result_ready[lane])
@@ -597,7 +598,6 @@ module shp #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .result_valid      (result_valid),
-    .result_drop       (result_drop),
     .result_sequence   (result_sequence),
     .result_descriptor (result_descriptor),
     .result_ready      (result_ready),

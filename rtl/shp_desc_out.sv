@@ -9,7 +9,6 @@ module shp_desc_out #(
   input  logic                 rst_n,
 
   input  logic [LANES-1:0]     result_valid,
-  input  logic [LANES-1:0]     result_drop,
   input  logic [LANES*8-1:0]   result_sequence,
   input  logic [LANES*128-1:0] result_descriptor,
   output logic [LANES-1:0]     result_ready,
@@ -59,27 +58,26 @@ module shp_desc_out #(
   // Collection buffer
   // ===========================================================================
 
-  logic [129:0] entry [DEPTH];
+  logic [128:0] entry [DEPTH];
   logic [1:0]   write_index;
   logic [1:0]   read_index;
-  logic [128:0] arriving;
+  logic [127:0] arriving;
 
   always_comb begin
-    arriving = 129'd0;
+    arriving = 128'd0;
     for (int lane = 0; lane < LANES; lane++)
       if (result_ready[lane])
-        arriving = arriving | {result_drop[lane], result_descriptor[lane * 128 +: 128]};
+        arriving = arriving | result_descriptor[lane * 128 +: 128];
   end
 
   // Thresholds are applied as a result enters the buffer
   wire         push           = |result_ready;
   wire         arriving_small = (arriving[57:42] < min_area) | (arriving[41:35] < min_height);
-  wire [129:0] head           = read_index[1] ? entry[2] : read_index[0] ? entry[1] : entry[0];
+  wire [128:0] head           = read_index[1] ? entry[2] : read_index[0] ? entry[1] : entry[0];
   wire         head_valid     = fill != 2'd0;
-  wire         head_small     = head[129];
-  wire         head_drop      = head[128];
+  wire         head_small     = head[128];
   wire         port_free      = ~desc_valid | desc_ready;
-  wire         pop            = head_valid & (head_drop | head_small | port_free);
+  wire         pop            = head_valid & (head_small | port_free);
 
   function automatic logic [1:0] next_index(input logic [1:0] index);
     return index == 2'(DEPTH - 1) ? 2'd0 : index + 2'd1;
@@ -114,17 +112,17 @@ module shp_desc_out #(
       stat_suppressed <= 1'b0;
       stat_sent       <= 1'b0;
     end else begin
-      if (pop & ~head_drop & ~head_small)
+      if (pop & ~head_small)
         desc_valid <= 1'b1;
       else if (desc_ready)
         desc_valid <= 1'b0;
-      stat_suppressed <= pop & ~head_drop & head_small;
+      stat_suppressed <= pop & head_small;
       stat_sent       <= desc_valid & desc_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop & ~head_drop & ~head_small)
+    if (pop & ~head_small)
       desc_data <= head[127:0];
   end
 

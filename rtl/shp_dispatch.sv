@@ -169,14 +169,18 @@ module shp_dispatch #(
   logic [LANES-1:0] lane_holds_speculative;
   logic [5:0]       lane_slot [LANES];
 
+  // A cancelled lane gives its sequence number back (specification, section
+  // 3.5). It held the highest number given out: a speculative candidate is the
+  // last closure of its line, and the next line's closures are queued only
+  // after the resolve pulse, so no start falls between its start and the
+  // cancel one cycle after that pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_start     <= '0;
       sequence_count <= 8'd0;
     end else begin
-      lane_start <= launch ? lane_choice : '0;
-      if (launch)
-        sequence_count <= sequence_count + 8'd1;
+      lane_start     <= launch ? lane_choice : '0;
+      sequence_count <= sequence_count + {7'd0, launch} - {7'd0, |lane_cancel};
     end
   end
 

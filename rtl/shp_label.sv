@@ -44,6 +44,7 @@ module shp_label (
   output logic        close_flush,
   output logic        resolve_valid,
   output logic [63:0] resolve_closed,
+  output logic        loop_idle,
 
   input  logic        merge_release,
   input  logic [5:0]  merge_release_slot,
@@ -266,12 +267,33 @@ module shp_label (
   // closure
   logic        close_fire;
   logic [63:0] close_candidates;
-  logic [63:0] close_reach;
   logic [63:0] close_certain_next;
   logic [63:0] close_spec_next;
   logic        resolve_fire;
   logic [63:0] resolve_closed_next;
   logic        line_end_commit;
+
+  // closure classes
+  word_t       class_word;
+  logic [12:0] class_low;
+  logic [12:0] class_high;
+  logic [63:0] class_miss_next;
+  logic [63:0] class_contain_next;
+  logic        class_multi_next;
+  logic [63:0] class_miss;
+  logic [63:0] class_contain;
+  logic        class_multi;
+  logic        class_fresh;
+  logic [1:0]  class_age;
+  logic [63:0] class_inner;
+  logic [11:0] group_best_min [8];
+  logic [2:0]  group_best_index [8];
+  logic [7:0]  group_best_any;
+  logic [11:0] group_min_r [8];
+  logic [2:0]  group_index_r [8];
+  logic [7:0]  group_any_r;
+  logic [63:0] inner_next;
+  logic        classes_ready;
 
   // events
   event_t      event_queue [EventDepth];
@@ -919,22 +941,159 @@ module shp_label (
 
   // The end word may close only after the boundary unit has finished the
   // previous line, so it waits for line_done and for the previous end-of-line
-  // event to have left, with one cycle of margin after it left.
+  // event to have left, with one cycle of margin after it left. It also waits
+  // for registered closure classes that hold for the slot state of this cycle.
   assign close_fire = loop_state == LoopClose && !r1_valid && line_done
-                      && !eol_event_pending && !eol_event_taken;
+                      && !eol_event_pending && !eol_event_taken && classes_ready;
 
   assign close_candidates = slot_open & ~slot_touched;
 
-  // An untouched slot still holds the extent of its runs in the line above.
+  // ---------------------------------------------------------------------------
+  // Closure classes (specification, section 3.3)
+  // ---------------------------------------------------------------------------
+
+  // Each untouched slot still holds the extent [a, b] of its runs in the line
+  // above. Against the reach [s-1, e+1] of the last run it is a Miss (closes
+  // for certain), End inside (the last run touches it: not closed) or
+  // Contains (only the innermost, the highest a, is speculative). The classes
+  // are computed from the word that enters the loop in this cycle, or from
+  // the loop word while it waits, and registered. They hold in the next cycle
+  // only when no slot changes in this one.
+
+  assign class_word = current_load ? buffer_word[0] : current;
+  assign class_low  = current_load ? {1'b0, buffer_word[0].start_col} - 13'd1 : current_low;
+  assign class_high = current_load ? {1'b0, buffer_word[0].end_col} + 13'd1 : current_high;
+
   always_comb begin
     for (int s = 0; s < 64; s++) begin
-      close_reach[s] = {1'b0, slot_min[s]} <= current_high
-                       && $signed({1'b0, slot_max[s]}) >= $signed(current_low);
+      logic a_left;
+      logic a_right;
+      logic b_left;
+      logic b_right;
+      a_left  = $signed({1'b0, slot_min[s]}) < $signed(class_low);
+      a_right = {1'b0, slot_min[s]} > class_high;
+      b_left  = $signed({1'b0, slot_max[s]}) < $signed(class_low);
+      b_right = {1'b0, slot_max[s]} > class_high;
+      class_miss_next[s]    = close_candidates[s] && (b_left || a_right);
+      class_contain_next[s] = close_candidates[s] && class_word.has_run && a_left && b_right;
     end
   end
 
-  assign close_certain_next = current.has_run ? close_candidates & ~close_reach : close_candidates;
-  assign close_spec_next    = current.has_run ? close_candidates & close_reach : '0;
+  // at least two Contains candidates, as a tree of (any, two) pairs
+  always_comb begin
+    logic [63:0] any_level;
+    logic [63:0] two_level;
+    any_level = class_contain_next;
+    two_level = '0;
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two_level[i] = two_level[2*i] || two_level[2*i+1] || (any_level[2*i] && any_level[2*i+1]);
+        any_level[i] = any_level[2*i] || any_level[2*i+1];
+      end
+    end
+    class_multi_next = two_level[0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      class_fresh <= 1'b0;
+      class_age   <= 2'd0;
+    end else begin
+      class_fresh <= !r1_valid && !allocate && !merge_commit && !line_end_commit;
+      if (loop_state == LoopClose && class_fresh && !close_fire) begin
+        class_age <= class_age == 2'd2 ? 2'd2 : class_age + 2'd1;
+      end else begin
+        class_age <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    class_miss    <= class_miss_next;
+    class_contain <= class_contain_next;
+    class_multi   <= class_multi_next;
+  end
+
+  // Innermost of two or more Contains candidates: the highest a in each group
+  // of eight slots in the first cycle, the highest group in the second. Two
+  // candidates never share a, since their runs on line N-1 are distinct.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      logic [11:0] level_min [8];
+      logic [2:0]  level_index [8];
+      logic [7:0]  level_any;
+      for (int i = 0; i < 8; i++) begin
+        level_min[i]   = slot_min[8*g + i];
+        level_index[i] = 3'(i);
+        level_any[i]   = class_contain[8*g + i];
+      end
+      for (int width = 4; width >= 1; width = width / 2) begin
+        for (int i = 0; i < width; i++) begin
+          logic take_right;
+          take_right = level_any[2*i+1] && (!level_any[2*i] || level_min[2*i+1] > level_min[2*i]);
+          level_min[i]   = take_right ? level_min[2*i+1] : level_min[2*i];
+          level_index[i] = take_right ? level_index[2*i+1] : level_index[2*i];
+          level_any[i]   = level_any[2*i] || level_any[2*i+1];
+        end
+      end
+      group_best_min[g]   = level_min[0];
+      group_best_index[g] = level_index[0];
+      group_best_any[g]   = level_any[0];
+    end
+  end
+
+  always_comb begin
+    logic [11:0] level_min [8];
+    logic [5:0]  level_slot [8];
+    logic [7:0]  level_any;
+    for (int g = 0; g < 8; g++) begin
+      level_min[g]  = group_min_r[g];
+      level_slot[g] = {3'(g), group_index_r[g]};
+      level_any[g]  = group_any_r[g];
+    end
+    for (int width = 4; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        logic take_right;
+        take_right = level_any[2*i+1] && (!level_any[2*i] || level_min[2*i+1] > level_min[2*i]);
+        level_min[i]  = take_right ? level_min[2*i+1] : level_min[2*i];
+        level_slot[i] = take_right ? level_slot[2*i+1] : level_slot[2*i];
+        level_any[i]  = level_any[2*i] || level_any[2*i+1];
+      end
+    end
+    inner_next = '0;
+    inner_next[level_slot[0]] = level_any[0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      group_min_r[g]   <= group_best_min[g];
+      group_index_r[g] <= group_best_index[g];
+    end
+    group_any_r <= group_best_any;
+    class_inner <= inner_next;
+  end
+
+  // One Contains candidate or none needs no search; two or more need the two
+  // search stages, which have run once the classes have been fresh for two
+  // cycles before this one.
+  assign classes_ready = class_fresh && (!class_multi || class_age == 2'd2);
+
+  always_comb begin
+    logic [63:0] inner;
+    inner = class_multi ? class_inner : class_contain;
+    if (current.has_run) begin
+      close_certain_next = class_miss | (class_contain & ~inner);
+      close_spec_next    = class_contain & inner;
+    end else begin
+      close_certain_next = close_candidates;
+      close_spec_next    = '0;
+    end
+  end
+
+  // The loop could take an end word at once: it holds no word, none waits in
+  // the word buffer, no run is retiring, and the line before is finished.
+  assign loop_idle = loop_state == LoopRun && !current_valid && buffer_count == 2'd0 && !r1_valid
+                     && line_done && !eol_event_pending && !eol_event_taken;
 
   assign resolve_fire = (loop_state == LoopResolveStart && (!current.has_run || close_spec == '0))
                         || scan_done;

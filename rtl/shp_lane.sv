@@ -42,7 +42,6 @@ module shp_lane #(
   output logic [5:0]   read_done_slot,
 
   output logic         result_valid,
-  output logic         result_drop,
   output logic [7:0]   result_sequence,
   output logic [127:0] result_descriptor,
   input  logic         result_ready
@@ -86,36 +85,38 @@ module shp_lane #(
   wire [4:0] start_groups = start_shape ? start_last_position[6:2] + 5'd1 : 5'd0;
 
   assign free         = ~busy;
-  assign clock_enable = begin_object | (busy & ~finished) | confirm | cancel | result_ready;
+  // read_done needs the clock in the cycle after a cancel, to fall again
+  assign clock_enable = begin_object | (busy & ~finished) | confirm | cancel | read_done | result_ready;
 
+  // A cancel stops the lane at once: it is free in the next cycle and hands
+  // over nothing. The decision comes before the result is composed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy         <= 1'b0;
       finished     <= 1'b0;
       age          <= 8'd0;
       resolved     <= 1'b0;
-      result_drop  <= 1'b0;
       result_valid <= 1'b0;
     end else if (begin_object) begin
       busy         <= 1'b1;
       finished     <= 1'b0;
       age          <= 8'd1;
       resolved     <= 1'b0;
-      result_drop  <= 1'b0;
       result_valid <= 1'b0;
     end else if (busy) begin
       if (!finished)
         age <= age + 8'd1;
       if (compose)
         finished <= 1'b1;
-      if (confirm | cancel)
+      if (confirm)
         resolved <= 1'b1;
-      if (cancel)
-        result_drop <= 1'b1;
-      if (handover) begin
+      if (cancel) begin
         busy         <= 1'b0;
-          result_valid <= 1'b0;
-      end else if ((compose | finished) & (~speculative | resolved | confirm | cancel)) begin
+        result_valid <= 1'b0;
+      end else if (handover) begin
+        busy         <= 1'b0;
+        result_valid <= 1'b0;
+      end else if ((compose | finished) & (~speculative | resolved | confirm)) begin
         result_valid <= 1'b1;
       end
     end
@@ -207,9 +208,10 @@ module shp_lane #(
       for (int stage = 1; stage <= READ_LATENCY; stage++)
         read_tag[stage] <= 9'd0;
     end else begin
-      read_tag[1] <= own_slot ? {record_en, hull_en, edge_en, read_count[2:0], edge_count[2:0]} : 9'd0;
+      // a cancel drops the reads in flight, so nothing arriving later is captured
+      read_tag[1] <= own_slot & ~cancel ? {record_en, hull_en, edge_en, read_count[2:0], edge_count[2:0]} : 9'd0;
       for (int stage = 2; stage <= READ_LATENCY; stage++)
-        read_tag[stage] <= read_tag[stage - 1];
+        read_tag[stage] <= cancel ? 9'd0 : read_tag[stage - 1];
     end
   end
 
@@ -237,8 +239,9 @@ module shp_lane #(
       read_done      <= 1'b0;
       read_done_sent <= 1'b0;
     end else begin
-      read_done <= busy & reads_presented & ~reads_in_flight & ~read_done_sent;
-      if (busy & reads_presented & ~reads_in_flight)
+      // once for each start: when the last read has returned, or at a cancel
+      read_done <= busy & ((reads_presented & ~reads_in_flight) | cancel) & ~read_done_sent;
+      if (busy & ((reads_presented & ~reads_in_flight) | cancel))
         read_done_sent <= 1'b1;
     end
   end

@@ -9,6 +9,7 @@ module shp_run_in (
   output logic        run_ready,
   input  logic [31:0] run_data,
   input  logic        config_ready,
+  input  logic        loop_idle,
   output logic        word_valid,
   input  logic        word_ready,
   output logic        word_has_run,
@@ -33,8 +34,17 @@ module shp_run_in (
   logic        push;
   logic        pop;
   logic        spare_valid_next;
+  logic        ready_q;
+  logic        gate_open_q;
+  logic        end_offered;
 
-  assign push = run_valid && run_ready;
+  // End-word gate (Cavelo-SHP Interfaces, section 2.3): an end word is taken
+  // only while the labeling loop is idle and no earlier word is on its way,
+  // so that it reaches the loop with nothing ahead of it. This is the block's
+  // one combinational arc from an input to an output.
+  assign end_offered = run_valid && (run_data[24] || run_data[25]);
+  assign run_ready   = ready_q && (gate_open_q || !end_offered);
+  assign push        = run_valid && run_ready;
 
   always_comb begin
     spare_valid_next = spare_valid;
@@ -48,14 +58,16 @@ module shp_run_in (
     if (!rst_n) begin
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
-      run_ready   <= 1'b0;
+      ready_q     <= 1'b0;
+      gate_open_q <= 1'b0;
     end else begin
       spare_valid <= spare_valid_next;
       if (pop)
         head_valid <= spare_valid || push;
       else if (push)
         head_valid <= 1'b1;
-      run_ready <= config_ready && !spare_valid_next;
+      ready_q     <= config_ready && !spare_valid_next;
+      gate_open_q <= loop_idle && !head_valid && !spare_valid && !word_valid && !push;
     end
   end
 
