@@ -110,6 +110,8 @@ module shp_label (
   // word buffer
   word_t       word_in;
   word_t       buffer_word [2];
+  logic [12:0] buffer_low  [2];
+  logic [12:0] buffer_high [2];
   logic [1:0]  buffer_count;
   logic        buffer_push;
   logic        buffer_pop;
@@ -330,19 +332,28 @@ module shp_label (
     end
   end
 
+  // Each buffered word keeps the reach of its run, [start - 1, end + 1]
   always_ff @(posedge clk) begin
     if (buffer_pop) begin
       if (buffer_count == 2'd2) begin
         buffer_word[0] <= buffer_word[1];
+        buffer_low[0]  <= buffer_low[1];
+        buffer_high[0] <= buffer_high[1];
       end else if (buffer_push) begin
         buffer_word[0] <= word_in;
+        buffer_low[0]  <= {1'b0, word_start} - 13'd1;
+        buffer_high[0] <= {1'b0, word_end} + 13'd1;
       end
     end else if (buffer_push && buffer_count == 2'd0) begin
       buffer_word[0] <= word_in;
+      buffer_low[0]  <= {1'b0, word_start} - 13'd1;
+      buffer_high[0] <= {1'b0, word_end} + 13'd1;
     end
 
     if (buffer_push && buffer_count == 2'd1 && !buffer_pop) begin
       buffer_word[1] <= word_in;
+      buffer_low[1]  <= {1'b0, word_start} - 13'd1;
+      buffer_high[1] <= {1'b0, word_end} + 13'd1;
     end
   end
 
@@ -478,8 +489,8 @@ module shp_label (
   always_ff @(posedge clk) begin
     if (current_load) begin
       current       <= buffer_word[0];
-      current_low   <= {1'b0, buffer_word[0].start_col} - 13'd1;
-      current_high  <= {1'b0, buffer_word[0].end_col} + 13'd1;
+      current_low   <= buffer_low[0];
+      current_high  <= buffer_high[0];
     end
 
     if (run_cycle && touch && !current_has_slot) begin
@@ -958,11 +969,14 @@ module shp_label (
   // Contains (only the innermost, the highest a, is speculative). The classes
   // are computed from the word that enters the loop in this cycle, or from
   // the loop word while it waits, and registered. They hold in the next cycle
-  // only when no slot changes in this one.
+  // only when no slot changes in this one. Outside the closure state they are
+  // computed from the head of the word buffer, which is the word that the
+  // loop loads whenever the closure state comes next; the state register
+  // alone chooses, so the choice is early in the cycle.
 
-  assign class_word = current_load ? buffer_word[0] : current;
-  assign class_low  = current_load ? {1'b0, buffer_word[0].start_col} - 13'd1 : current_low;
-  assign class_high = current_load ? {1'b0, buffer_word[0].end_col} + 13'd1 : current_high;
+  assign class_word = loop_state == LoopClose ? current : buffer_word[0];
+  assign class_low  = loop_state == LoopClose ? current_low : buffer_low[0];
+  assign class_high = loop_state == LoopClose ? current_high : buffer_high[0];
 
   always_comb begin
     for (int s = 0; s < 64; s++) begin
