@@ -52,6 +52,11 @@ set_input_delay  {*}$core_outside -max 4.0 $run_inputs
 set_input_delay  {*}$core_outside -min 0.0 $run_inputs
 set_output_delay {*}$core_outside -max 4.0 [get_ports run_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports run_ready]
+# The end-word gate makes run_ready depend within the cycle on run_valid,
+# run_data[24] and run_data[25] (Cavelo-SHP Interfaces, section 2.3). These
+# budgets time that arc as a path from an input to an output: 10 - 4.0 - 4.0
+# - 0.3 = 1.7 ns at the aged slow corner, and 0.05 ns of hold against the
+# minimum budgets of 0.0. No other input reaches an output within the cycle.
 
 # Descriptor output, east edge
 set desc_outputs [get_ports {desc_valid desc_data[*]}]

@@ -231,10 +231,15 @@ proc bus {name low high} {
     return $bits
 }
 
-# West and east pins rise with the bit index from south to north, north and
+# West and east pins rise with the bit index from south to north (but for
+# run_data[24] and run_data[25], below), north and
 # south pins from west to east. The clock sits in the middle of the west
 # group, so the trunk to the root buffer runs straight along mid-height.
-set west_pins  [concat [bus run_data 0 15] clk rst_n run_valid run_ready [bus run_data 16 31]]
+# run_ready stands between run_valid, run_data[24] and run_data[25], the
+# inputs of the end-word gate, which is the block's one path from an input
+# to an output (Cavelo-SHP Interfaces, section 2.3).
+set west_pins  [concat [bus run_data 0 15] clk rst_n run_valid {run_data[24]} run_ready {run_data[25]} \
+    [bus run_data 16 23] [bus run_data 26 31]]
 set east_pins  [concat [bus desc_data 0 127] desc_valid desc_ready]
 set north_pins [concat pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
     [bus apb_paddr 0 11] [bus apb_pwdata 0 31] [bus apb_prdata 0 31]]
