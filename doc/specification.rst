@@ -180,7 +180,7 @@ is free in the second cycle after the decision (section 3.5). An empty line
 closes every open object at once.
 
 Where the line has two or more candidates of class Contains, the loop takes
-3 more cycles to find the innermost before it sends the closures (Cavelo-SHP
+2 more cycles to find the innermost before it sends the closures (Cavelo-SHP
 Units, section 4.4). Every closure of such a line has another closure
 pending, so the added cycles fall outside the bound of section 4.1.
 
@@ -355,44 +355,47 @@ banks, row r of slot s in bank ``r mod 4`` at address ``{s, r[5:2]}``.
 -------------
 
 All the work that one line causes should end inside the 2,000-cycle line,
-so that at the specified line rate the end-word gate never holds. The next
-end word can close once ``line_done`` is high again (Cavelo-SHP Units,
-section 4.4).
+so that at the specified line rate the end-word gate holds the next end
+word only behind the labeling of its own line. The gate opens once
+``line_done`` is high again (Cavelo-SHP Units, sections 3 and 4.4).
 
 The work is exact for a line whose one run continues one object. The line
 above holds one run, of the same object, and the run ends at or right of
-the end of that run. The object fits its frame, each chain holds at least
-two vertices before the grow, and the grow removes at most two vertices
-from each chain. Counted from the edge that accepts the end word, the work
-takes the steps below, where G is the longer of the two hull grows
-(Cavelo-SHP Units, section 6).
+the end of that run, so the object is of class End inside (section 3.3):
+nothing closes and there is no scan. The object fits its frame, each chain
+holds at least two vertices before the grow, and the grow removes at most
+two vertices from each chain. Counted from the edge that accepts the end
+word, the work takes the steps below, where G is the longer of the two hull
+grows (Cavelo-SHP Units, section 6).
 
 ==================================================  ======  ============
 Step                                                Cycles  Ends at edge
 ==================================================  ======  ============
 Skid buffer, word checks, loop word, closure pulse  4       4
-Resolve start and two-ended scan of the run above   8       12
-Fetch of the run above, overlap test, run retired   7       19
-Run event stages, end-of-line event queued          4       23
-Events taken, run operation of the boundary unit    3       26
-Merge walk drained, touched slot picked             2       28
-End-of-line operation, grow command taken           2       30
-Hull grow                                           G       30 + G
-End of line taken, ``line_done`` high               1       31 + G
-Closure pulse of a waiting end word                 1       32 + G
+Resolve pulse, no speculative candidate             1       5
+Run labelled against the run above, run retired     2       7
+Run event stages, run event queued                  3       10
+End-of-line event queued                            1       11
+Events taken, run operation of the boundary unit    3       14
+Merge walk drained, touched slot picked             2       16
+End-of-line operation, grow command taken           2       18
+Hull grow                                           G       18 + G
+End of line taken, ``line_done`` high               1       19 + G
+Loop idle seen, end-word gate open                  1       20 + G
+Next end word accepted                              1       21 + G
 ==================================================  ======  ============
 
-An end word that finds the loop idle has its closure pulse 4 cycles after
-it is accepted, so the line work is W = 28 + G cycles. The next end word,
-when it is the only word of its line (an empty line or a line of one run),
-accepted d cycles after this one, waits max(0, W - d) cycles in the loop.
-The run input and the labeling word buffer hold it meanwhile, so
-``run_ready`` stays high and the word is accepted in the first cycle in
-which it is offered. A certain closure at that word then has the latency
-167 + max(0, W - d). For example, a grow that pops one vertex from a left
-chain of four, beside a right chain of two that pops one, gives G = 11 and
-W = 39, and an empty line accepted 36 cycles after the last row closes in
-170 cycles.
+The run above was already read before the end word came, since the loop
+reads the line above one word ahead, so labeling the run takes 2 cycles.
+The next end word, offered from edge d on (d = 0 when the sender offers it
+at once), is therefore accepted at edge max(d + 1, 21 + G), and
+``run_ready`` is low for max(0, 20 + G - d) cycles while it is offered.
+Its closures then take exactly the latency of section 4.1, 167 cycles
+where no other closure is pending. For example, a grow that pops one
+vertex from a left chain of four, beside a right chain of two that pops
+one, gives G = 11: an empty line offered at once is accepted at edge 32 and
+its closure leaves 167 cycles later, where release 1.1 took it at edge 1
+and sent the descriptor 205 cycles later.
 
 The worst cases are given below, from the unit schedules and measured in
 the unit benches.
