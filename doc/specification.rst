@@ -128,7 +128,10 @@ began and that no earlier run of line N has touched. Every candidate holds
 runs on line N-1, since an object closes at the end of the first line
 without runs. Its extent [a, b] is the lowest ``start`` and the highest
 ``end`` of those runs. For an empty or flush line, or an end word whose run
-was discarded, every candidate closes for certain. Otherwise let [s, e] be
+was discarded by checks 4 to 6 of the Cavelo-SHP Interfaces, section 2.1,
+every candidate closes for certain. A last run that check 7 rejects touches
+no object, so it finds no candidate of class End inside, and every
+candidate again closes (the speculative one after the scan). Otherwise let [s, e] be
 the last run. It touches a run [p, q] of line N-1 exactly when [p, q] meets
 its reach R = [s-1, e+1]. Each candidate falls in one of three classes.
 
@@ -302,7 +305,8 @@ Certain, end word finds the loop idle                       167           167
 Certain or speculative, end word accepted while earlier     167 + wait    167
 words of its line are labelled (a dense line)
 Certain, empty line at once after a line whose work runs    167 + W - d   167
-past it (section 4.4; 205 for the worst single-run line)
+past it (section 4.4; 205 for its example shape, up to 207 for the worst
+single-run line, G = 13)
 Speculative, no other candidate in a lower slot             167           167
 Speculative, one candidate in a lower slot that the last    168           167
 run touches
@@ -324,6 +328,9 @@ starts again 159 cycles after its previous start, so the j-th start
 (counting from 0) leaves at 167 + 159 x floor(j / 2) + (j mod 2). A line
 whose last run lies inside two or more nested candidates first finds the
 innermost (section 3.3), which adds 2 cycles to every closure of that line.
+Such a line may close only one object: the outer of two nested candidates
+whose innermost the last run touches. The innermost is pending until the
+scan cancels it, and the outer one leaves at 169 cycles.
 The ejector scheduler can rely on 167 cycles for a closure with no other
 closure pending, and on these figures where the case is known.
 

@@ -156,13 +156,24 @@ the start of line N and has not been touched by a run of line N so far.
 Each candidate keeps its previous-line extent (the lowest ``start`` and
 highest ``end`` of its runs in line N-1) in flip-flops, and falls in one of
 the classes of the specification, section 3.3: Miss, End inside and
-Contains, against the reach of the last run.
+Contains, against the reach of the last run. The classes are only safe
+with exact extents, which three rules keep. The first run of a slot in a
+line, or the run that opens it, sets both ends. A later run of the line
+sets the high end, since runs come in column order. A merge gives the
+survivor the lower of the two low ends (of those touched in the line), and
+the merging run, which retires into the survivor after it, sets the high
+end. Ends and reach are compared in 13-bit signed arithmetic, so a last run
+at column 0 (low end of the reach -1) or 4,095 (high end 4,096) is classed
+correctly.
 
 The classes are computed in the cycle in which the end word is loaded into
 the loop, from the word buffer, and registered with a flag ``classes_fresh``.
 The flag is set only when no run retired, no slot opened, no merge ended
 and no line ended in that cycle, so that the registered classes hold for
-the slot state of the next cycle. While the word waits in the loop the
+the slot state of the next cycle. An end word that the gate lets in finds
+the loop idle, so none of these happens in its load cycle and the flag is
+set at once. Without the gate, a merge or retire that ends in the load
+cycle would delay the closure pulse by a cycle. While the word waits in the loop the
 classes are computed again every cycle from the loop word.
 
 * With at most one candidate of class Contains, the closure pulse comes in
@@ -380,8 +391,8 @@ Pops   Vertices before    Cycles
 ------------
 
 Dispatch queues closed slots (certain and speculative) in closure order and
-starts a lane on the head of the queue whenever one is free, up to
-``LANES`` lanes in one cycle. It gives each started lane the slot, a
+starts a lane on the head of the queue whenever one is free, one lane a
+cycle. It gives each started lane the slot, a
 sequence number (8 bits, counting starts), the flush flag, whether the
 closure is speculative, and from the per-slot ports the first row, height,
 oversize flag, vertex counts and live halves. When the resolve pulse comes
