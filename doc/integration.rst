@@ -280,6 +280,81 @@ chip's side of each path must keep to its budget. The port delays of a
 constraint file are right only for the layout they were written from, and
 they are written again with every view.
 
+6.1 End-Word Gate in the Timing Models
+--------------------------------------
+
+From release 1.2, ``run_ready`` depends within the cycle on ``run_valid``,
+``run_data[24]`` and ``run_data[25]`` through the end-word gate (Cavelo-SHP
+Interfaces, section 2.3). This is the block's only path from an input to an
+output. The run port budgets leave it 10 - 4.0 - 4.0 - 0.3 = 1.7 ns at the
+slow corner, and its minimum delay must exceed the 0.05 ns hold uncertainty.
+Each timing model must therefore hold a combinational arc from each of the
+three inputs to ``run_ready``, and the chip times the path from its own
+drivers of those inputs through the block to its own receiver.
+
+``make handoff-liberty-check`` reads the three models and times each one
+alone in the open timer, as the only cell of a netlist with the block's
+ports, under the ``func`` constraints written for its corner. Its results
+are compared with the sign-off's timing of the same layout, one corner to a
+session, and the check fails in the cases below.
+
+==============  ================================================================================
+Item            Fails when
+==============  ================================================================================
+Gate arcs       a model lacks a combinational arc from ``run_valid``, ``run_data[24]`` or
+                ``run_data[25]`` to ``run_ready``, or has one between any other input and output
+Gate path       the slack of the path into ``run_ready`` that the sign-off reports as worst,
+                setup or hold, is more than 25 ps from the sign-off's, or the sign-off's worst
+                setup path there does not start at one of the three inputs
+Outputs         the setup or hold slack at an output is more than 25 ps from the sign-off's
+Inputs          the setup or hold slack at an input exceeds by more than 25 ps the sign-off's
+                least slack on a path that starts there
+Missing input   a model, a constraint file, the sign-off's timing report or the timer is missing,
+                or a model cannot be read
+==============  ================================================================================
+
+The written constraints keep their 5% derates, driving cells and 10 fF
+loads in these sessions, and lose only the SRAM derates, which name cells
+that a model does not contain. The models' delay arcs (clock to output and
+the gate) carry no on-chip variation, while their setup and hold arcs
+include it. The chip must therefore apply its own 5% derates to the
+block's cell, as the written constraints do. Without them, the setup slack
+at ``desc_valid`` at the slow corner reads 2.129 ns against the sign-off's
+1.641 ns.
+
+The tolerance comes from the release 1.1 models (R09) checked against the
+sign-off of the same layout (R11). The largest difference at an output was
+11.5 ps at the slow corner (setup at ``scan_out[13]``, with the model on the
+pessimistic side), 5.4 ps at typical and 2.9 ps at fast. No input showed
+more than 4.1 ps above the sign-off. A tolerance of 25 ps is about twice the
+largest difference seen and a quarter of a 0.1 ns error in an arc, which
+must fail.
+
+The release 1.1 models have no gate arc and were refused at every corner.
+In that layout the sign-off's worst path to ``run_ready`` starts at a
+register, so the gate path had no sign-off figure either. The other 512
+port figures of each corner were within the tolerance. ``make handoff`` also runs ``make handoff-liberty-refusal``, which
+slows the three gate arcs by 0.1 ns in a copy of each model and passes only
+when the check refuses the gate path at every corner. The release 1.1
+models cannot show this, since they lack the arc. In them, 0.1 ns added to
+the clock-to-output arc of ``desc_valid`` was refused at every corner, by
+106 to 112 ps at setup and 93 to 95 ps at hold. ``LIBERTY_SHIFT`` (for
+example ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
+``HANDOFF_LIB_DIR`` names another folder of models.
+
+Some port timing is left out of the comparison. The sign-off reports only
+the worst path at each endpoint, so the worst slack of an input is known
+only where its path is the worst at some endpoint. At the inputs the check
+therefore finds a model that shows too much slack, but not one that shows
+too little. Of the gate arcs, only the one that the sign-off reports is
+compared as a path, and the other two only through the worst slack at
+``run_ready``. The 10 ns bound on ``rst_n`` and ``presetn`` ignores clock
+latency, which a setup arc to a clock pin cannot express, so those inputs
+are not compared (their models show 1.9 ns more slack than the sign-off at
+the slow corner). The clock ports' insertion delay, pulse width and period
+arcs and the ``shift`` mode, for which no model is written, are not
+compared either.
+
 7 Resets
 ========
 
@@ -343,15 +418,19 @@ holds the kit's SRAM layouts unchanged.
 All views are rebuilt from whatever final layout ``build/pnr`` holds. The
 make targets and what each one runs are listed below.
 
-==========================  =====================================================================
-Target                      Builds
-==========================  =====================================================================
-``make handoff``            every view of section 1 that is older than the final layout, then
-                            the constraint check below
-``make handoff-sdc-check``  times each written constraint file with ``shp.v`` and its SPEF, one
-                            mode and corner to a session, and fails when a worst setup or hold
-                            slack is more than 10 ps from the sign-off's, or missing
-==========================  =====================================================================
+================================  ===================================================================
+Target                            Builds
+================================  ===================================================================
+``make handoff``                  every view of section 1 that is older than the final layout, then
+                                  the three checks below
+``make handoff-sdc-check``        times each written constraint file with ``shp.v`` and its SPEF,
+                                  one mode and corner to a session, and fails when a worst setup or
+                                  hold slack is more than 10 ps from the sign-off's, or missing
+``make handoff-liberty-check``    checks the end-word gate's arcs in each timing model and times
+                                  the model alone against the sign-off's port slacks (section 6.1)
+``make handoff-liberty-refusal``  runs that check on copies of the models with the gate 0.1 ns
+                                  slower, and fails unless every corner is refused
+================================  ===================================================================
 
 The views are made in the order below. Each step runs in a session of its
 own, and each corner in a session of its own.
@@ -375,7 +454,7 @@ View                                 Made from
                                      the build
 ===================================  ==================================================================
 
-The constraint check needs the sign-off's figures from
+The constraint and model checks need the sign-off's figures from
 ``signoff run signoff/shp.toml --only slack -j 4 --out build/signoff/slack``,
 which ``make handoff`` runs again whenever the final DEF or the
 constraints are newer than its report. ``HANDOFF_SDC_DIR`` names another

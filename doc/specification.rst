@@ -227,7 +227,10 @@ the rest consistent.
   (a second closure pulse never comes before the resolve of the first). A
   started speculative lane therefore always holds the highest sequence
   number given out. A cancel gives that number back: dispatch counts its
-  sequence down, and the next start takes the same number. The descriptor
+  sequence down in the cycle after the resolve pulse, and the next start
+  takes the same number. That start comes later: the next closure pulse
+  needs the last run labelled and its line ended after the resolve pulse
+  (at least 6 cycles, section 4.4), and a start follows its pulse by 3. The descriptor
   output unit never sees a gap, and a cancelled lane never hands over a
   result, since the decision comes at most 140 cycles after the end word
   and a result at the earliest 156 cycles after its start.

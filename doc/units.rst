@@ -168,8 +168,9 @@ correctly.
 
 The classes are computed in the cycle in which the end word is loaded into
 the loop, from the word buffer, and registered with a flag ``classes_fresh``.
-The flag is set only when no run retired, no slot opened, no merge ended
-and no line ended in that cycle, so that the registered classes hold for
+The flag is set only when no run retired, no slot opened, the loop
+committed no merge and no line ended in that cycle (``merge_release`` from
+the boundary unit changes only the free list, so it does not count), so that the registered classes hold for
 the slot state of the next cycle. An end word that the gate lets in finds
 the loop idle, so none of these happens in its load cycle and the flag is
 set at once. Without the gate, a merge or retire that ends in the load
