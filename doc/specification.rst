@@ -183,7 +183,7 @@ is free in the second cycle after the decision (section 3.5). An empty line
 closes every open object at once.
 
 Where the line has two or more candidates of class Contains, the loop takes
-2 more cycles to find the innermost before it sends the closures (Cavelo-SHP
+7 more cycles to find the innermost before it sends the closures (Cavelo-SHP
 Units, section 4.4). Every closure of such a line has another closure
 pending, so the added cycles fall outside the bound of section 4.1.
 
@@ -330,10 +330,10 @@ work in progress starts them one a cycle on the two lanes, and a lane
 starts again 159 cycles after its previous start, so the j-th start
 (counting from 0) leaves at 167 + 159 x floor(j / 2) + (j mod 2). A line
 whose last run lies inside two or more nested candidates first finds the
-innermost (section 3.3), which adds 2 cycles to every closure of that line.
+innermost (section 3.3), which adds 7 cycles to every closure of that line.
 Such a line may close only one object: the outer of two nested candidates
 whose innermost the last run touches. The innermost is pending until the
-scan cancels it, and the outer one leaves at 169 cycles.
+scan cancels it, and the outer one leaves at 174 cycles.
 The ejector scheduler can rely on 167 cycles for a closure with no other
 closure pending, and on these figures where the case is known.
 

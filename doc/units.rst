@@ -182,10 +182,16 @@ classes are computed again every cycle from the loop word.
   below): Miss and every Contains candidate but the innermost close for
   certain, the innermost (the only one) closes speculatively, End inside
   stays open.
-* With two or more, a two-stage search finds the innermost, the candidate of
-  class Contains with the highest extent start: the highest in each group
-  of eight slots in the first cycle, the highest of the eight groups in the
-  second. The closure pulse comes 2 cycles later than it would otherwise.
+* With two or more, a search finds the innermost, the candidate of class
+  Contains with the highest extent start. It loads every Contains candidate
+  into a set and then takes two bits of the start a cycle, from the top:
+  of the slots in the set, only those with the highest value of the two
+  bits stay. After six steps one slot is left, since two candidates never
+  share a start. Each slot looks only at its own start, and all slots share
+  three signals, so the search adds little wiring across the unit (a tree
+  of comparators, tried first, crowded the corner between the line memory
+  and the north macro row). The closure pulse comes 7 cycles later than it
+  would otherwise.
 
 Both sets leave on the closure port. The loop then finds whether the last
 run touches the speculative candidate, reading the remaining previous runs

@@ -286,15 +286,9 @@ module shp_label (
   logic [63:0] class_contain;
   logic        class_multi;
   logic        class_fresh;
-  logic [1:0]  class_age;
-  logic [63:0] class_inner;
-  logic [11:0] group_best_min [8];
-  logic [2:0]  group_best_index [8];
-  logic [7:0]  group_best_any;
-  logic [11:0] group_min_r [8];
-  logic [2:0]  group_index_r [8];
-  logic [7:0]  group_any_r;
-  logic [63:0] inner_next;
+  logic [2:0]  search_step;
+  logic [63:0] search_alive;
+  logic [63:0] search_next;
   logic        classes_ready;
 
   // events
@@ -1011,14 +1005,8 @@ module shp_label (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       class_fresh <= 1'b0;
-      class_age   <= 2'd0;
     end else begin
       class_fresh <= !r1_valid && !allocate && !merge_commit && !line_end_commit;
-      if (loop_state == LoopClose && class_fresh && !close_fire) begin
-        class_age <= class_age == 2'd2 ? 2'd2 : class_age + 2'd1;
-      end else begin
-        class_age <= 2'd0;
-      end
     end
   end
 
@@ -1028,73 +1016,70 @@ module shp_label (
     class_multi   <= class_multi_next;
   end
 
-  // Innermost of two or more Contains candidates: the highest a in each group
-  // of eight slots in the first cycle, the highest group in the second. Two
-  // candidates never share a, since their runs on line N-1 are distinct.
+  // Innermost of two or more Contains candidates, the one with the highest a.
+  // The search keeps a set of slots that may still be it, starting from every
+  // Contains candidate, and looks at two bits of a a cycle from the top: of
+  // the slots left, only those with the highest value of the two bits stay.
+  // After six steps one slot is left, since two candidates never share a
+  // (their runs on line N-1 are distinct). Each slot needs only its own low
+  // end and three bits that every slot shares, so the search adds little
+  // wiring across the unit.
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      logic [11:0] level_min [8];
-      logic [2:0]  level_index [8];
-      logic [7:0]  level_any;
-      for (int i = 0; i < 8; i++) begin
-        level_min[i]   = slot_min[8*g + i];
-        level_index[i] = 3'(i);
-        level_any[i]   = class_contain[8*g + i];
-      end
-      for (int width = 4; width >= 1; width = width / 2) begin
-        for (int i = 0; i < width; i++) begin
-          logic take_right;
-          take_right = level_any[2*i+1] && (!level_any[2*i] || level_min[2*i+1] > level_min[2*i]);
-          level_min[i]   = take_right ? level_min[2*i+1] : level_min[2*i];
-          level_index[i] = take_right ? level_index[2*i+1] : level_index[2*i];
-          level_any[i]   = level_any[2*i] || level_any[2*i+1];
-        end
-      end
-      group_best_min[g]   = level_min[0];
-      group_best_index[g] = level_index[0];
-      group_best_any[g]   = level_any[0];
+    logic [63:0] digit_three;
+    logic [63:0] digit_two;
+    logic [63:0] digit_one;
+    logic [63:0] digit_zero;
+    for (int s = 0; s < 64; s++) begin
+      logic [1:0] digit;
+      case (search_step)
+        3'd1:    digit = slot_min[s][11:10];
+        3'd2:    digit = slot_min[s][9:8];
+        3'd3:    digit = slot_min[s][7:6];
+        3'd4:    digit = slot_min[s][5:4];
+        3'd5:    digit = slot_min[s][3:2];
+        default: digit = slot_min[s][1:0];
+      endcase
+      digit_three[s] = search_alive[s] && digit == 2'd3;
+      digit_two[s]   = search_alive[s] && digit == 2'd2;
+      digit_one[s]   = search_alive[s] && digit == 2'd1;
+      digit_zero[s]  = search_alive[s] && digit == 2'd0;
+    end
+    if (|digit_three) begin
+      search_next = digit_three;
+    end else if (|digit_two) begin
+      search_next = digit_two;
+    end else if (|digit_one) begin
+      search_next = digit_one;
+    end else begin
+      search_next = digit_zero;
     end
   end
 
-  always_comb begin
-    logic [11:0] level_min [8];
-    logic [5:0]  level_slot [8];
-    logic [7:0]  level_any;
-    for (int g = 0; g < 8; g++) begin
-      level_min[g]  = group_min_r[g];
-      level_slot[g] = {3'(g), group_index_r[g]};
-      level_any[g]  = group_any_r[g];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_step <= 3'd0;
+    end else if (loop_state == LoopClose && class_fresh && class_multi && !close_fire) begin
+      search_step <= search_step == 3'd7 ? 3'd7 : search_step + 3'd1;
+    end else begin
+      search_step <= 3'd0;
     end
-    for (int width = 4; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        logic take_right;
-        take_right = level_any[2*i+1] && (!level_any[2*i] || level_min[2*i+1] > level_min[2*i]);
-        level_min[i]  = take_right ? level_min[2*i+1] : level_min[2*i];
-        level_slot[i] = take_right ? level_slot[2*i+1] : level_slot[2*i];
-        level_any[i]  = level_any[2*i] || level_any[2*i+1];
-      end
-    end
-    inner_next = '0;
-    inner_next[level_slot[0]] = level_any[0];
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) begin
-      group_min_r[g]   <= group_best_min[g];
-      group_index_r[g] <= group_best_index[g];
+    if (search_step == 3'd0) begin
+      search_alive <= class_contain;
+    end else if (search_step != 3'd7) begin
+      search_alive <= search_next;
     end
-    group_any_r <= group_best_any;
-    class_inner <= inner_next;
   end
 
-  // One Contains candidate or none needs no search; two or more need the two
-  // search stages, which have run once the classes have been fresh for two
-  // cycles before this one.
-  assign classes_ready = class_fresh && (!class_multi || class_age == 2'd2);
+  // One Contains candidate or none needs no search; two or more need the
+  // load and six steps, 7 cycles after the classes are first fresh.
+  assign classes_ready = class_fresh && (!class_multi || search_step == 3'd7);
 
   always_comb begin
     logic [63:0] inner;
-    inner = class_multi ? class_inner : class_contain;
+    inner = class_multi ? search_alive : class_contain;
     if (current.has_run) begin
       close_certain_next = class_miss | (class_contain & ~inner);
       close_spec_next    = class_contain & inner;
