@@ -171,8 +171,13 @@ not touch X, and X closes for certain. Hence every candidate of class
 Contains except the one with the highest a closes for certain, and a line
 has at most one speculative closure. A candidate of class End inside is
 touched by the last run, as the table says, and one of class Miss is not.
-The reference model checks these three statements at every end word of
-every image of 4 rows and 5 columns and of the random runs (Cavelo-SHP
+The reference model's unit tests check these statements at every end word:
+on every image of 4 rows and 5 columns at column 0 and of 3 rows and 5
+columns at columns 4,091 to 4,095, on 100 images of the random run's
+generator, and on 600 seeded images of nested cups, 40 rows by 200 columns.
+Images of 5 columns cannot hold two candidates of class Contains, which need
+at least 4 rows and 9 columns; the nested images hold 117 lines with two or
+more, and chains of three and five are checked class by class (Cavelo-SHP
 Verification, section 4).
 
 The speculative candidate is decided by a scan of the remaining runs of the
