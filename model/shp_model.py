@@ -203,6 +203,42 @@ def curvature_histogram(left_edges, right_edges):
 
 
 # ---------------------------------------------------------------------------
+# Closure classes
+# ---------------------------------------------------------------------------
+
+MISS = "miss"
+END_INSIDE = "end_inside"
+CONTAINS_OUTER = "contains_outer"
+CONTAINS_INNER = "contains_inner"
+
+
+# The extents map each candidate's key to the lowest start and highest end of
+# its runs on the line above. Without a last run (an empty line, or a last run
+# discarded by rules 4 to 6) every candidate is a Miss.
+def closure_classes(extents, last_run):
+    if last_run is None:
+        return {key: MISS for key in extents}
+
+    start, end = last_run
+    classes = {}
+    contains = []
+    for key, (low, high) in extents.items():
+        if high < start - 1 or low > end + 1:
+            classes[key] = MISS
+        elif start - 1 <= low <= end + 1 or start - 1 <= high <= end + 1:
+            classes[key] = END_INSIDE
+        else:
+            classes[key] = CONTAINS_OUTER
+            contains.append(key)
+
+    # Extents of two objects never start on one column, so the highest is unique
+    if contains:
+        inner = max(contains, key=lambda key: extents[key][0])
+        classes[inner] = CONTAINS_INNER
+    return classes
+
+
+# ---------------------------------------------------------------------------
 # Descriptor packing
 # ---------------------------------------------------------------------------
 
@@ -281,6 +317,10 @@ class LineEnd:
     suppressed: list
     status: dict
     flushed: bool
+    classes: dict = field(default_factory=dict)
+    touched_by_last: set = field(default_factory=set)
+    extents: dict = field(default_factory=dict)
+    last_run: tuple = None
 
 
 # ---------------------------------------------------------------------------
@@ -342,12 +382,14 @@ class ShapeModel:
             return None
 
         if word & EMPTY_BIT:
-            return self._end_line(flush=bool(word & FLUSH_BIT))
+            return self._end_line(flush=bool(word & FLUSH_BIT), last_run=None, last_kept=False)
 
         # A word counts once as malformed, whichever rules it breaks
         flush_misplaced = bool(word & FLUSH_BIT)
         start = word & COLUMN_MASK
         end = (word >> 12) & COLUMN_MASK
+        kept_before = len(self.current_runs)
+        last_run = None
 
         run_malformed = False
         if start > end:
@@ -362,6 +404,7 @@ class ShapeModel:
             else:
                 self.kept_runs += 1
                 self._label(start, end)
+                last_run = (start, end)
             if flush_misplaced and self.counters["rejected"] != rejected_before:
                 self.ambiguities.append("a word breaks rule 3 and rule 6 or 7")
 
@@ -371,14 +414,19 @@ class ShapeModel:
             self._count("malformed")
 
         if word & LAST_BIT:
-            return self._end_line(flush=False)
+            return self._end_line(flush=False, last_run=last_run,
+                                  last_kept=len(self.current_runs) > kept_before)
         return None
 
     # -- labeling ------------------------------------------------------------
 
     def _label(self, start, end):
-        touched = [run for run in self.previous_runs
-                   if run.start <= end + 1 and run.end >= start - 1]
+        touched = []
+        reached = set()
+        for index, run in enumerate(self.previous_runs):
+            if run.start <= end + 1 and run.end >= start - 1:
+                touched.append(run)
+                reached.add(self.line_start_labels[index])
 
         if not touched:
             if len(self.objects) >= MAX_OPEN_OBJECTS:
@@ -404,6 +452,7 @@ class ShapeModel:
         if not target.frame_holds(start, end):
             target.oversize = True
         self.current_runs.append(Run(start, end, target.label))
+        self.run_reaches.append(reached)
 
     def _open(self, start, end):
         label = self.next_label
@@ -468,8 +517,39 @@ class ShapeModel:
         self.kept_runs = 0
         self.previous_end = None
 
-    def _end_line(self, flush):
+        # Joins rewrite labels during the line, so the classes use these copies
+        self.line_start_labels = [run.label for run in self.previous_runs]
+        self.line_start_keys = {label: shape.raster_key()
+                                for label, shape in self.objects.items()}
+        self.run_reaches = []
+
+    # A last run that rule 7 rejects is still classed, and touches nothing
+    def _closure_classes(self, last_run, last_kept):
+        # Objects reached by an earlier run of the line are not candidates
+        reaches = self.run_reaches[:-1] if last_kept else self.run_reaches
+        earlier = set().union(*reaches)
+        candidates = set(self.line_start_keys) - earlier
+
+        extents = {}
+        for run, label in zip(self.previous_runs, self.line_start_labels):
+            if label not in candidates:
+                continue
+            key = self.line_start_keys[label]
+            if key in extents:
+                low, high = extents[key]
+                extents[key] = (min(low, run.start), max(high, run.end))
+            else:
+                extents[key] = (run.start, run.end)
+
+        touched = set()
+        if last_kept:
+            touched = {self.line_start_keys[label]
+                       for label in self.run_reaches[-1] & candidates}
+        return closure_classes(extents, last_run), touched, extents
+
+    def _end_line(self, flush, last_run, last_kept):
         index = self.line_index
+        classes, touched_by_last, candidates = self._closure_classes(last_run, last_kept)
 
         # Rows and hull points
         extents = {}
@@ -515,7 +595,8 @@ class ShapeModel:
         self.previous_runs = self.current_runs
         self.current_runs = []
         self._start_line()
-        return LineEnd(descriptors, suppressed, self.status(), flush)
+        return LineEnd(descriptors, suppressed, self.status(), flush,
+                       classes, touched_by_last, candidates, last_run)
 
     def _suppressed(self, value):
         fields = unpack_descriptor(value)
