@@ -210,6 +210,17 @@ set south_top [expr {$south_y + $bank_height}]
 soft_blockage [expr {$row_x - $mouth_depth}] $north_top [expr {$row_end + $mouth_depth}] $core_y1
 soft_blockage [expr {$row_x - $mouth_depth}] $core_y0 [expr {$row_end + $mouth_depth}] $south_y
 
+# The pocket above the line memory is closed by the die edge, the north row
+# and the line memory, and reaches the rest of the core only through the
+# corridor between the line memory and the first bank, whose mouth the two
+# macros' corners pinch. Labeling logic placed in the pocket had to cross
+# that mouth, which global routing then overflowed, so the pocket holds only
+# a band along the line memory's port 0 pins, and the mouth holds no logic.
+set line_right [expr {$core_x0 + $line_width}]
+set line_top   [expr {$line_y + $line_height}]
+soft_blockage $line_right [expr {$north_y - $mouth_depth}] $row_x [expr {$line_top + $mouth_depth}]
+soft_blockage $core_x0 [expr {$line_top + $port_band}] $row_x $core_y1
+
 set x $row_x
 for {set i 0} {$i < 5} {incr i} {
     set gap_x0 [expr {$x + $bank_width}]

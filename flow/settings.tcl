@@ -65,6 +65,9 @@ set west_gap               140.0
 # Soft blockages reach this far past each channel mouth
 set mouth_depth            20.0
 
+# Band above the line memory that stays open for the logic at its port 0 pins
+set port_band              40.0
+
 # Macro names by master and by instance, hull and edge index from the name
 set master_line            sky130_sram_2kbyte_1rw1r_32x512_8
 set master_record          sky130_sram_1kbyte_1rw1r_32x256_8
