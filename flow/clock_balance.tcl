@@ -46,9 +46,15 @@ proc read_branch {node net} {
             continue
         }
         if {[is_tree_cell $master $pin]} {
+            # A dummy load that the tree builder added drives nothing and
+            # holds no register
+            set child_net [tree_output $inst]
+            if {$child_net eq "NULL"} {
+                continue
+            }
             set child [$inst getName]
             lappend children($node) $child
-            read_branch $child [tree_output $inst]
+            read_branch $child $child_net
             set low($node)  [expr {min($low($node), $low($child))}]
             set high($node) [expr {max($high($node), $high($child))}]
         } else {
