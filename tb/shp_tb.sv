@@ -22,6 +22,15 @@ module shp_tb;
   localparam int LANE_CYCLES     = 160;
   localparam int LATENCY_LIMIT   = 180;
   localparam int BUILT_LANES     = 2;
+  localparam int MARK_LIMIT      = 256;
+
+  // The end-word gate register is low in the cycle after an edge that
+  // accepts a word and in the one after that, while the word is still in
+  // the input buffer, so no end word is taken at those two edges
+  localparam int GATE_CLOSED_EDGES = 2;
+
+  // Input buffer of the run port, in words
+  localparam int INPUT_BUFFER_WORDS = 2;
 
   // Earliest run_ready after a core release, in clk edges
   localparam int READY_EDGES      = 8;
@@ -39,6 +48,8 @@ module shp_tb;
   localparam logic [7:0] OP_BACKPRESSURE = 8'h09;
   localparam logic [7:0] OP_MARK_ROW     = 8'h0A;
   localparam logic [7:0] OP_IDLE         = 8'h0B;
+  localparam logic [7:0] OP_MARK_ACCEPT  = 8'h0C;
+  localparam logic [7:0] OP_OFFER        = 8'h0D;
 
   // The last core reset of this run is applied in test mode
   localparam string TEST_MODE_RUN = "reset_core";
@@ -207,6 +218,8 @@ module shp_tb;
       OP_BACKPRESSURE: return "BACKPRESSURE";
       OP_MARK_ROW:     return "MARK_ROW";
       OP_IDLE:         return "IDLE";
+      OP_MARK_ACCEPT:  return "MARK_ACCEPT";
+      OP_OFFER:        return "OFFER";
       default:         return "an unknown command";
     endcase
   endfunction
@@ -244,7 +257,7 @@ module shp_tb;
         stim_count = i;
         break;
       end
-      if ($isunknown(stim[i]) || stim[i][63:56] > OP_IDLE) begin
+      if ($isunknown(stim[i]) || stim[i][63:56] > OP_OFFER) begin
         fail($sformatf("%s line %0d is not a command", stim_path, i + 1));
       end
     end
@@ -356,14 +369,34 @@ module shp_tb;
   int  dropped_groups;
   logic [15:0] line_number;
 
-  bit  mark_latency_next;
-  bit  latency_armed;
-  int  latency_start;
-  int  latency_wanted;
-  int  latency_expected;
-  int  latency_group;
-  int  latency_max;
-  bit  latency_seen;
+  // Latency marks waiting for their end word
+  int  mark_count;
+  int  mark_position [MARK_LIMIT];
+  int  mark_cycles   [MARK_LIMIT];
+  bit  mark_pending  [MARK_LIMIT];
+
+  // Marked closures whose descriptor is awaited
+  bit           armed_live     [MARK_LIMIT];
+  logic [127:0] armed_value    [MARK_LIMIT];
+  int           armed_start    [MARK_LIMIT];
+  int           armed_expected [MARK_LIMIT];
+  bit           armed_bound    [MARK_LIMIT];
+  int           armed_count;
+  int           marks_checked;
+  int           marks_bound;
+  int           latency_max;
+  bit           latency_seen;
+
+  // Exact acceptance edge of the next word
+  bit  accept_marked;
+  bit  accept_at_once;
+  int  accept_wanted;
+  int  accepts_checked;
+  int  last_end_cycle;
+
+  // Run port history for the end-word gate
+  int  last_accept_cycle;
+  int  words_after_end;
 
   int  row_first_cycle;
   int  row_max;
@@ -425,8 +458,11 @@ module shp_tb;
     end
     current_group = next_close;
     line_number = '0;
-    latency_armed = 1'b0;
-    mark_latency_next = 1'b0;
+    for (int m = 0; m < MARK_LIMIT; m++) armed_live[m] = 1'b0;
+    armed_count = 0;
+    mark_count = 0;
+    accept_marked = 1'b0;
+    last_end_cycle = -1;
   endtask
 
   task automatic take_descriptor(input logic [127:0] value);
@@ -501,8 +537,7 @@ module shp_tb;
   int           ready_edges;
   logic [31:0]  ready_pattern;
   logic [31:0]  ready_pattern_live;
-  bit           marked_first;
-  bit           marked_match;
+  bit           gate_end;
 
   // Core side, sampled before the edge takes effect
   always @(posedge clk) begin
@@ -535,27 +570,54 @@ module shp_tb;
         end
         if (copy_waiting && cycle == cut_check_cycle) copy_cut = 1'b1;
 
-        // Closure latency, exact for a marked closure
-        marked_first = 1'b0;
-        if (latency_armed && desc_valid && cycle > latency_start) begin
-          marked_first = 1'b1;
-          marked_match = find_in_group(latency_group, desc_data) >= 0;
-          if (!latency_seen || cycle - latency_start > latency_max) latency_max = cycle - latency_start;
-          latency_seen = 1'b1;
-          latency_armed = 1'b0;
-          if (cycle - latency_start != latency_expected) begin
-            fail($sformatf("closure latency of %0d cycles, exactly %0d expected", cycle - latency_start,
-                           latency_expected));
+        // End-word gate (Cavelo-SHP Interfaces, section 2.3)
+        // With no end word offered run_ready is the buffer flag alone, which
+        // is low only while the two-word input buffer is full. The gate takes
+        // an end word only into an empty buffer and an empty checked-word
+        // register, so the end word leaves the buffer at the next edge and
+        // only the words after it count.
+        gate_end = run_valid === 1'b1 && (run_data[24] === 1'b1 || run_data[25] === 1'b1);
+        if (!copy_waiting && run_ready === 1'b0 && !gate_end && words_after_end < INPUT_BUFFER_WORDS) begin
+          fail($sformatf("run_ready low with no end word offered and the input buffer not full (%0d of %0d words)",
+                         words_after_end, INPUT_BUFFER_WORDS));
+        end
+        if (run_valid === 1'b1 && run_ready === 1'b1) begin
+          if (gate_end) begin
+            if (cycle - last_accept_cycle <= GATE_CLOSED_EDGES) begin
+              fail($sformatf("end word taken at edge %0d after the word before, while the gate is closed",
+                             cycle - last_accept_cycle));
+            end
+            words_after_end = 0;
+          end else begin
+            words_after_end = words_after_end + 1;
           end
-        end else if (latency_armed && cycle - latency_start >= latency_expected) begin
-          fail($sformatf("no descriptor %0d cycles after the marked end word", latency_expected));
+          last_accept_cycle = cycle;
+        end
+
+        // Closure latency, exact for every marked closure
+        if (armed_count != 0) begin
+          for (int m = 0; m < MARK_LIMIT; m++) begin
+            if (armed_live[m] && desc_valid && desc_data == armed_value[m] && cycle > armed_start[m]) begin
+              armed_live[m] = 1'b0;
+              armed_count = armed_count - 1;
+              marks_checked = marks_checked + 1;
+              if (armed_bound[m]) begin
+                if (!latency_seen || cycle - armed_start[m] > latency_max) latency_max = cycle - armed_start[m];
+                latency_seen = 1'b1;
+                marks_bound = marks_bound + 1;
+              end
+              if (cycle - armed_start[m] != armed_expected[m]) begin
+                fail($sformatf("closure latency of %0d cycles, exactly %0d expected (descriptor %h)",
+                               cycle - armed_start[m], armed_expected[m], armed_value[m]));
+              end
+            end else if (armed_live[m] && cycle - armed_start[m] >= armed_expected[m]) begin
+              fail($sformatf("no descriptor %h %0d cycles after the marked end word", armed_value[m],
+                             armed_expected[m]));
+            end
+          end
         end
 
         if (desc_valid && desc_ready) take_descriptor(desc_data);
-        if (marked_first && !marked_match) begin
-          fail($sformatf("descriptor %h came first after the marked end word instead of group %0d",
-                         desc_data, group_number[latency_group]));
-        end
       end
     end
     hold_valid <= rst_n === 1'b1 && desc_valid === 1'b1 && desc_ready === 1'b0;
@@ -628,33 +690,117 @@ module shp_tb;
   endtask
 
   // Word accepted at the run port
-  // A latency mark stays armed through the runs before the end word of its
-  // line, so a closing line may hold runs of objects that stay open.
-  task automatic word_accepted(input logic [31:0] word);
+  // Latency marks wait through the runs before the end word of their line,
+  // so a closing line may hold runs of objects that stay open. Each mark
+  // names one descriptor of the group that the end word closes, found again
+  // at the port by its content, since the order within a line is free.
+  task automatic word_accepted(input logic [31:0] word, input int stall);
     bit is_end;
     bit flush;
     bit marked;
     int closed_before;
+    int entry;
+    int free;
 
     is_end = word[31:27] == 5'd0 && (word[25] || word[24]);
     flush = is_end && word[25] && word[26];
-    marked = mark_latency_next && is_end;
-    if (marked) mark_latency_next = 1'b0;
+    marked = mark_count != 0 && is_end;
     closed_before = next_close;
     if (is_end) end_line(flush);
 
+    if (accept_marked) begin
+      accept_marked = 1'b0;
+      if (accept_at_once) begin
+        if (stall != 0) fail($sformatf("word %h held for %0d edges, it must be taken at once", word, stall));
+      end else begin
+        if (last_end_cycle < 0) fail("MARK_ACCEPT with no end word taken before it");
+        if (cycle - last_end_cycle != accept_wanted) begin
+          fail($sformatf("word %h taken %0d edges after the end word before, exactly %0d expected", word,
+                         cycle - last_end_cycle, accept_wanted));
+        end
+      end
+      accepts_checked = accepts_checked + 1;
+    end
+    if (word[25] || word[24]) last_end_cycle = cycle;
+
     if (marked) begin
       if (next_close == closed_before) fail("the marked end word closes no expected group");
-      if (group_size[closed_before] != 1) begin
-        fail($sformatf("the marked end word closes %0d objects", group_size[closed_before]));
+      for (int k = 0; k < mark_count; k++) begin
+        if (mark_position[k] >= group_size[closed_before]) begin
+          fail($sformatf("mark of descriptor %0d, but the marked end word closes %0d objects", mark_position[k],
+                         group_size[closed_before]));
+        end
+        entry = entry_order[group_first[closed_before] + mark_position[k]];
+        free = -1;
+        for (int m = 0; m < MARK_LIMIT; m++) begin
+          if (armed_live[m] && armed_value[m] == expected[entry][127:0]) begin
+            fail($sformatf("two marked closures give descriptor %h", expected[entry][127:0]));
+          end
+          if (!armed_live[m] && free < 0) free = m;
+        end
+        if (free < 0) fail($sformatf("more than %0d marked closures at once", MARK_LIMIT));
+        armed_live[free] = 1'b1;
+        armed_value[free] = expected[entry][127:0];
+        armed_start[free] = cycle;
+        armed_expected[free] = mark_cycles[k];
+        armed_bound[free] = !mark_pending[k];
+        armed_count = armed_count + 1;
       end
-      latency_group = closed_before;
-      latency_start = cycle;
-      latency_expected = latency_wanted;
-      latency_armed = 1'b1;
+      mark_count = 0;
     end
   endtask
 
+  // Run-port probe within one cycle
+  // The gate is combinational from run_valid and run_data[25:24] alone. While
+  // the clock is low the offered end word is varied and put back, and each
+  // variant's run_ready must follow the rule of the interface specification.
+  task automatic probe_gate(input logic [31:0] word);
+    real  step;
+    logic offered;
+    logic idle;
+    logic plain;
+    logic reserved;
+    logic both;
+
+    step = clk_period_ns / 16.0;
+    #(step);
+    offered = run_ready;
+    run_valid = 1'b0;
+    #(step);
+    idle = run_ready;
+    run_valid = 1'b1;
+    run_data = word & ~32'h0300_0000;
+    #(step);
+    plain = run_ready;
+    run_data = word ^ 32'hF800_0000;
+    #(step);
+    reserved = run_ready;
+    run_data = word | 32'h0300_0000;
+    #(step);
+    both = run_ready;
+    run_data = word;
+    #(step);
+
+    if (rst_n === 1'b1) begin
+      if (idle !== plain) begin
+        fail($sformatf("run_ready %b with run_valid low but %b for word %h without its end bits", idle, plain,
+                       word));
+      end
+      if (reserved !== offered || both !== offered) begin
+        fail($sformatf("run_ready %b for end word %h, %b with its reserved bits inverted, %b with both end bits",
+                       offered, word, reserved, both));
+      end
+      if (offered === 1'b1 && idle !== 1'b1) begin
+        fail($sformatf("run_ready high for end word %h but low with run_valid low", word));
+      end
+      if (!copy_waiting && idle !== 1'b1 && words_after_end < INPUT_BUFFER_WORDS) begin
+        fail($sformatf("run_ready low with run_valid low and the input buffer not full (%0d of %0d words)",
+                       words_after_end, INPUT_BUFFER_WORDS));
+      end
+    end
+  endtask
+
+  // The end word is probed in the cycle in which it is first offered
   task automatic run_word(input int gap, input logic [31:0] word);
     logic [63:0] next;
     int          stall;
@@ -666,6 +812,7 @@ module shp_tb;
     end
     run_valid = 1'b1;
     run_data = word;
+    if (word[25] || word[24]) probe_gate(word);
     stall = 0;
     forever begin
       clk_rise();
@@ -673,18 +820,30 @@ module shp_tb;
       stall = stall + 1;
       if (stall >= RUN_STALL_LIMIT) fail($sformatf("run_ready stayed low for %0d cycles", stall));
     end
-
-    // A marked end word is taken in the first cycle it is offered, also
-    // when it then waits in the labeling loop for the line before
-    if (stall != 0 && mark_latency_next && word[31:27] == 5'd0 && (word[25] || word[24])) begin
-      fail($sformatf("run_ready was low for %0d cycles at the marked end word", stall));
-    end
-    word_accepted(word);
+    word_accepted(word, stall);
 
     // Valid stays high only into a following word without gap
     clk_fall();
     next = command_index + 1 < stim_count ? stim[command_index + 1] : '1;
     if (!(next[63:56] == OP_RUN && next[55:32] == 24'd0)) run_valid = 1'b0;
+  endtask
+
+  // An end word that the gate holds is offered and withdrawn untaken
+  task automatic offer_word(input int count, input logic [31:0] word);
+    if (!(word[25] || word[24])) fail($sformatf("OFFER of word %h, which is no end word", word));
+    to_clk_fall();
+    run_valid = 1'b1;
+    run_data = word;
+    for (int k = 1; k <= count; k++) begin
+      probe_gate(word);
+      clk_rise();
+      if (run_ready === 1'b1) begin
+        fail($sformatf("end word %h taken at edge %0d of its offer, the gate must hold it for %0d", word, k,
+                       count));
+      end
+      clk_fall();
+    end
+    run_valid = 1'b0;
   endtask
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -741,6 +900,8 @@ module shp_tb;
   task automatic core_asserted();
     copy_waiting = 1'b1;
     drop_open_groups();
+    last_accept_cycle = -100;
+    words_after_end = 0;
   endtask
 
   task automatic core_released();
@@ -876,14 +1037,20 @@ module shp_tb;
     received_total = 0;
     dropped_groups = 0;
     line_number = '0;
-    mark_latency_next = 1'b0;
-    latency_armed = 1'b0;
-    latency_start = 0;
-    latency_wanted = 0;
-    latency_expected = 0;
-    latency_group = 0;
+    mark_count = 0;
+    for (int m = 0; m < MARK_LIMIT; m++) armed_live[m] = 1'b0;
+    armed_count = 0;
+    marks_checked = 0;
+    marks_bound = 0;
     latency_max = 0;
     latency_seen = 1'b0;
+    accept_marked = 1'b0;
+    accept_at_once = 1'b0;
+    accept_wanted = 0;
+    accepts_checked = 0;
+    last_end_cycle = -1;
+    last_accept_cycle = -100;
+    words_after_end = 0;
     row_first_cycle = 0;
     row_max = 0;
     row_seen = 1'b0;
@@ -931,9 +1098,19 @@ module shp_tb;
         OP_BOTH_RESET:   both_reset(count);
         OP_MARK_LATENCY: begin
           if (data == 32'd0) fail("MARK_LATENCY without its latency");
-          mark_latency_next = 1'b1;
-          latency_wanted = int'(data);
+          if (mark_count >= MARK_LIMIT) fail($sformatf("more than %0d marks for one end word", MARK_LIMIT));
+          mark_position[mark_count] = count & 16'hFFFF;
+          mark_pending[mark_count] = count[16];
+          mark_cycles[mark_count] = int'(data);
+          mark_count = mark_count + 1;
         end
+        OP_MARK_ACCEPT: begin
+          if (data == 32'd0 && count[0] == 1'b0) fail("MARK_ACCEPT without its edge");
+          accept_marked = 1'b1;
+          accept_at_once = count[0];
+          accept_wanted = int'(data);
+        end
+        OP_OFFER:        offer_word(count, data);
         OP_WAIT_CONFIG:  wait_config(count);
         OP_BACKPRESSURE: ready_pattern = data;
         OP_MARK_ROW: begin
@@ -946,14 +1123,15 @@ module shp_tb;
     end
 
     // Final checks
-    if (mark_latency_next) fail("MARK_LATENCY at the end of the stimulus");
+    if (mark_count != 0) fail("MARK_LATENCY at the end of the stimulus");
+    if (accept_marked) fail("MARK_ACCEPT at the end of the stimulus");
     drain(FINAL_DRAIN, "at the end");
     if (next_close < group_count) begin
       fail($sformatf("expected group %0d never closed: no line of the stimulus ends it",
                      group_number[next_close]));
     end
     repeat (FINAL_QUIET) clk_fall();
-    if (latency_armed) fail("the marked closure gave no descriptor");
+    if (armed_count != 0) fail($sformatf("%0d marked closures gave no descriptor", armed_count));
     if (latency_seen && latency_max > LATENCY_LIMIT) begin
       fail($sformatf("closure latency of %0d cycles, above %0d", latency_max, LATENCY_LIMIT));
     end
@@ -961,6 +1139,10 @@ module shp_tb;
     if (!failed) begin
       $display("shp_tb: %s: %0d commands, %0d descriptors in %0d groups, %0d groups dropped by resets, %0d cycles",
                test_name, stim_count, received_total, group_count, dropped_groups, cycle);
+      if (marks_checked != 0 || accepts_checked != 0) begin
+        $display("shp_tb: %s: %0d marked closures, %0d with no other closure pending, %0d marked acceptances",
+                 test_name, marks_checked, marks_bound, accepts_checked);
+      end
       if (latency_seen) $display("FIGURE closure_latency_cycles %0d", latency_max);
       if (row_seen) $display("FIGURE row_clear_cycles %0d", row_max);
       $display("BENCH PASS");

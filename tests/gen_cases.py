@@ -13,10 +13,16 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from shp_model import (  # noqa: E402
     ANCHOR_OFFSET,
+    CONTAINS_INNER,
+    CONTAINS_OUTER,
+    EMPTY_BIT,
     FRAME_COLUMNS,
     FRAME_ROWS,
     LAST_BIT,
     LEFT,
+    LINE_FIELD_MODULO,
+    MAX_OPEN_OBJECTS,
+    MISS,
     RIGHT,
     REG_CONFIG_STATE,
     REG_ID,
@@ -52,6 +58,12 @@ OP_WAIT_CONFIG = 0x08
 OP_BACKPRESSURE = 0x09
 OP_MARK_ROW = 0x0A
 OP_IDLE = 0x0B
+OP_MARK_ACCEPT = 0x0C
+OP_OFFER = 0x0D
+
+# MARK_LATENCY count field: the descriptor's place in its group, and a flag
+# for a closure with another closure pending
+MARK_PENDING = 1 << 16
 
 STATUS_OFFSETS = (REG_STAT_MALFORMED, REG_STAT_REJECTED, REG_STAT_SUPPRESSED,
                   REG_STAT_DESCRIPTORS, REG_STAT_LINES)
@@ -59,16 +71,22 @@ STATUS_OFFSETS = (REG_STAT_MALFORMED, REG_STAT_REJECTED, REG_STAT_SUPPRESSED,
 DRAIN_LIMIT = 40000
 CONFIG_LIMIT = 4000
 LINE_PERIOD = 2000
+QUIESCE_IDLE = 600
 NO_BACKPRESSURE = 0xFFFFFFFF
 MIN_RESET = 3
 
-# Closure latency of an isolated closure, from the specification
+# Closure latency with no other closure pending, the lane period, the
+# search for the innermost of two or more Contains candidates and the built
+# lane count, from the specification (sections 4.1 and 4.2)
 CLOSURE_LATENCY = 167
-SPECULATIVE_BEHIND_TWO = 326
+LANE_PERIOD = 159
+INNERMOST_SEARCH = 7
+BUILT_LANES = 2
 
-# Line work of one continued run without the hull grow, from the specification
-LINE_WORK_BASE = 28
-LATENCY_LIMIT = 180
+# Behind a line whose one run continues one object, the next end word is
+# taken at edge 21 + G after that line's end word, or at once when offered
+# later (specification, section 4.4, G the longer hull grow)
+GATE_OPEN_BASE = 21
 
 # Rough cycle costs for the run length estimate
 LANE_CYCLES = 160
@@ -150,8 +168,8 @@ def grow_cycles(count, pops):
     return {3: 9, 4: 12}.get(count, 13)
 
 
-def line_work(rows):
-    """Cycles from the end word of the last row to the end word that can close at once."""
+def gate_opening(rows):
+    """Edge, counted from the end word of the last row, at which a held end word is taken."""
     anchor = rows[0][0] - ANCHOR_OFFSET
     if len(rows) > FRAME_ROWS or any(start < anchor or end >= anchor + FRAME_COLUMNS
                                      for start, end in rows):
@@ -160,7 +178,7 @@ def line_work(rows):
         raise ValueError("last run ends left of the run above")
     grows = [grow_cycles(*last_grow([(row[side], y) for y, row in enumerate(rows)], side))
              for side in (LEFT, RIGHT)]
-    return LINE_WORK_BASE + max(grows)
+    return GATE_OPEN_BASE + max(grows)
 
 
 # ---------------------------------------------------------------------------
@@ -268,8 +286,15 @@ class Case:
         self.latency_marked = False
         self.row_marked = None
         self.latency_count = 0
+        self.accept_count = 0
         self.row_count = 0
         self.suppressed_in_flight = []
+        self.accept_mark = None
+
+        # Slot of each open object by model label, None where it is not known
+        self.slots = {}
+        self.held = set()
+        self.held_unknown = False
 
         # Thresholds that may apply while a copy is in flight
         self.thresholds = [0]
@@ -287,11 +312,24 @@ class Case:
             estimate.advance(cycles)
 
     def word(self, value, gap=0):
+        position = len(self.stimulus)
         self.command(OP_RUN, gap, value)
         self.advance(gap + 1)
+        if self.accept_mark is not None:
+            edges, at_once = self.accept_mark
+            self.stimulus.insert(position, (OP_MARK_ACCEPT << 56) | (int(at_once) << 32) | edges)
+            self.accept_mark = None
+            self.accept_count += 1
+            position += 1
+
+        before = self._snapshot()
         result = self.model.push(value)
+        figures = None
+        if result is not None and self.latency_marked:
+            figures = self._closure_figures(before, result)
+        self._track_slots(before)
         if result is None:
-            if self.latency_marked and value & LAST_BIT:
+            if self.latency_marked and value & (LAST_BIT | EMPTY_BIT):
                 raise ValueError(f"{self.name}: marked word does not end the line")
             return None
 
@@ -308,10 +346,16 @@ class Case:
         self._check_thresholds()
 
         if self.latency_marked:
-            if closures != 1 or len(result.descriptors) != 1 or self.closed_since_drain:
-                raise ValueError(f"{self.name}: marked end word must close one object alone")
+            group = sorted(result.descriptors)
+            if len(set(group)) != len(group):
+                raise ValueError(f"{self.name}: a marked line closes two equal objects")
+            marks = []
+            for descriptor, (cycles, pending) in figures.items():
+                count = group.index(descriptor) | (MARK_PENDING if pending else 0)
+                marks.append((OP_MARK_LATENCY << 56) | (count << 32) | cycles)
+            self.stimulus[position:position] = sorted(marks)
             self.latency_marked = False
-            self.latency_count += 1
+            self.latency_count += len(marks)
         if self.row_marked is not None and result.descriptors:
             if len(result.descriptors) != self.row_marked:
                 raise ValueError(f"{self.name}: marked row closes {len(result.descriptors)}")
@@ -322,6 +366,83 @@ class Case:
         if result.descriptors:
             self.groups.append(sorted(result.descriptors))
         return result
+
+    # -- slots and closure figures --------------------------------------------
+
+    def _snapshot(self):
+        return dict(self.model.objects)
+
+    def _track_slots(self, before):
+        """Follow the slot of each object: the lowest free one when it opens."""
+        after = self.model.objects
+        for label in before:
+            if label not in after:
+                slot = self.slots.pop(label)
+                if slot is None:
+                    self.held_unknown = True
+                else:
+                    self.held.add(slot)
+        for label in after:
+            if label in before:
+                continue
+            used = set(self.slots.values())
+            free = [slot for slot in range(MAX_OPEN_OBJECTS)
+                    if slot not in used and slot not in self.held]
+            known = None not in used and not self.held_unknown and free
+            if known and all(slot > free[0] for slot in self.held):
+                self.slots[label] = free[0]
+            else:
+                self.slots[label] = None
+
+    def _release_slots(self):
+        self.held = set()
+        self.held_unknown = False
+
+    def _closure_figures(self, before, result):
+        """Exact latency of every closure of a marked line (specification, 3.3, 3.5 and 4.1)."""
+        if result.suppressed:
+            raise ValueError(f"{self.name}: a marked line closes a suppressed object")
+        if self.closed_since_drain:
+            raise ValueError(f"{self.name}: closures pending at a marked line")
+        classes = result.classes
+        touched = result.touched_by_last
+
+        # Closing objects found by content
+        closing = {}
+        for descriptor in result.descriptors:
+            fields = unpack_descriptor(descriptor)
+            labels = [label for label, shape in before.items()
+                      if (shape.x_min, shape.x_max, shape.first_number % LINE_FIELD_MODULO)
+                      == (fields["x_min"], fields["x_max"], fields["first_line"])]
+            if len(labels) != 1:
+                raise ValueError(f"{self.name}: a closing object is not found by its descriptor")
+            closing[before[labels[0]].raster_key()] = (descriptor, labels[0])
+
+        inner = [key for key, kind in classes.items() if kind == CONTAINS_INNER]
+        speculative = inner[0] if inner and inner[0] not in touched else None
+        cancelled = bool(inner) and inner[0] in touched
+        certain = {key for key, kind in classes.items() if kind in (MISS, CONTAINS_OUTER)}
+        if set(closing) != certain | ({speculative} if speculative else set()):
+            raise ValueError(f"{self.name}: the closures of a marked line differ from its classes")
+
+        contains = sum(kind in (CONTAINS_OUTER, CONTAINS_INNER) for kind in classes.values())
+        search = INNERMOST_SEARCH if contains >= 2 else 0
+        slots = {key: self.slots[closing[key][1]] for key in certain}
+        if len(certain) > 1 and None in slots.values():
+            raise ValueError(f"{self.name}: the start order of a marked line depends on "
+                             f"unknown slots")
+
+        # Certain closures in slot order, then the speculative one
+        order = sorted(certain, key=lambda key: slots[key])
+        if speculative:
+            order.append(speculative)
+        pending = len(order) > 1 or cancelled or search != 0
+        figures = {}
+        for start, key in enumerate(order):
+            cycles = (CLOSURE_LATENCY + search + LANE_PERIOD * (start // BUILT_LANES)
+                      + start % BUILT_LANES)
+            figures[closing[key][0]] = (cycles, pending)
+        return figures
 
     def line(self, runs, gap=0, period=None, flush=False):
         if period is not None and self.line_start is not None:
@@ -420,16 +541,34 @@ class Case:
         self.recent = []
 
     def _after_reset(self):
+        self.slots = {}
+        self._release_slots()
         self.closed_since_drain = 0
         self.suppressed_in_flight = []
         self.latency_marked = False
         self.row_marked = None
 
-    def mark_latency(self, cycles=CLOSURE_LATENCY):
+    def mark(self):
         if self.closed_since_drain:
             raise ValueError(f"{self.name}: closures pending before a latency mark")
-        self.command(OP_MARK_LATENCY, 0, cycles)
         self.latency_marked = True
+
+    def mark_accept(self, edges=0, at_once=False):
+        # The next word is taken exactly edges after the last end word, or
+        # at the first edge at which it is offered
+        self.accept_mark = (edges, at_once)
+
+    def offer(self, value, cycles):
+        # An end word offered while the gate holds it, and withdrawn untaken
+        self.command(OP_OFFER, cycles, value)
+        self.advance(cycles)
+
+    def quiesce(self):
+        # Every slot free again, so new objects take known slots. The merge
+        # work of the small shapes before it ends well inside the idle time.
+        self.settle()
+        self.idle(QUIESCE_IDLE)
+        self._release_slots()
 
     def mark_row(self, size=64):
         self.command(OP_MARK_ROW, 0, 0)
@@ -465,8 +604,10 @@ class Case:
         if self.model.ambiguities:
             raise ValueError(f"{self.name}: {self.model.ambiguities[0]}")
         directory.mkdir(parents=True, exist_ok=True)
-        stimulus = [f"{value:016x}" for value in self.stimulus] + ["f" * 16]
-        expected = []
+        header = [f"// {self.name}: written by tests/gen_cases.py from the reference model, "
+                  f"do not edit"]
+        stimulus = header + [f"{value:016x}" for value in self.stimulus] + ["f" * 16]
+        expected = list(header)
         for number, group in enumerate(self.groups):
             for value in group:
                 expected.append(f"{(number << 128) | value:036x}")
@@ -478,6 +619,7 @@ class Case:
         count = sum(len(group) for group in self.groups)
         return (f"{self.name:<13} {len(self.stimulus):>5} commands {len(self.groups):>4} groups "
                 f"{count:>4} descriptors {self.latency_count:>3} latency marks "
+                f"{self.accept_count:>2} accept marks "
                 f"{self.row_count:>2} rows  about {self.estimates[0].clock:>6} cycles "
                 f"at 6 lanes, {self.estimates[1].clock:>6} at 2")
 
@@ -644,17 +786,21 @@ def case_basic():
 def case_latency():
     case = Case("latency")
 
-    def closing(runs=(), flush=False, before=(), cycles=CLOSURE_LATENCY):
+    # The end word offered after an idle line finds the gate open
+    def closing(runs=(), flush=False, before=()):
         case.drain()
         for start, end in before:
             case.word(run_word(start, end), gap=LINE_PERIOD)
-        case.mark_latency(cycles)
+        case.mark()
         if runs:
             *middle, last = runs
             for start, end in middle:
                 case.word(run_word(start, end))
+            if not before:
+                case.mark_accept(at_once=True)
             case.word(run_word(*last, last=True), gap=0 if before else LINE_PERIOD)
         else:
+            case.mark_accept(at_once=True)
             case.word(empty_word(flush), gap=LINE_PERIOD)
 
     # Plain objects
@@ -698,7 +844,8 @@ def case_latency():
     closing([(520, 525)])
     closing()
 
-    # Spanning object that the last run does touch, beside a dot that closes
+    # Spanning object that the last run touches at its extent end, beside a
+    # dot that closes
     case.line([(500, 545)], period=600)
     case.line([(500, 505), (540, 545)], period=600)
     case.line([(500, 505), (540, 545), (700, 700)], period=600)
@@ -706,21 +853,34 @@ def case_latency():
     closing()
 
     # Certain closure in slot 58, right of the last run from column 2048,
-    # while the object that only the last run continues is a speculative
-    # candidate in a lower slot. Certain closures start first.
+    # beside the object that only the last run continues
+    case.quiesce()
     dots = [(10 + 4 * k, 10 + 4 * k) for k in range(57)]
     case.line(dots + [(1000, 1010), (2050, 2060)], period=600)
     closing(dots + [(1000, 1010)])
     case.line([], period=600)
     case.drain()
 
-    # Speculative closure behind one speculative candidate in a lower slot.
-    # The dot takes the lowest slot and closes, and the candidate reopens it.
+    # Speculative closure of an object whose last run touches a dot inside
+    # it in a lower slot (release 1.1: 168 cycles)
+    case.quiesce()
     case.line([(10, 10), (100, 305)], period=600)
     case.line([(100, 105), (300, 305)], period=600)
     case.drain()
     case.line([(100, 105), (200, 200), (300, 305)], period=LINE_PERIOD)
-    closing([(199, 201)], cycles=CLOSURE_LATENCY + 1)
+    closing([(199, 201)])
+    closing()
+
+    # Speculative closure of an object whose last run joins two dots inside
+    # it in lower slots (release 1.1: 326 cycles)
+    case.quiesce()
+    case.line([(10, 10), (14, 14)], period=600)
+    case.line([(100, 305)], period=600)
+    case.line([(100, 105), (300, 305)], period=600)
+    case.drain()
+    case.line([(100, 105), (200, 200), (203, 203), (300, 305)], period=LINE_PERIOD)
+    case.drain()
+    closing([(199, 204)])
     closing()
 
     # Ragged object of 256 runs, the last run in its last gap
@@ -735,25 +895,83 @@ def case_latency():
     closing([(4070, 4075)])
     closing()
 
+    # Dense line offered at once: 252 runs over one wide object, then four
+    # runs that each join two objects. The object right of them closes.
+    case.quiesce()
+    pairs = [3010 + 4 * k for k in range(8)]
+    case.line([(0, 2999)] + [(x, x + 1) for x in pairs] + [(4000, 4005)], period=LINE_PERIOD)
+    dense = [(11 * k, 11 * k + 5) for k in range(252)]
+    dense += [(pairs[2 * k], pairs[2 * k + 1] + 1) for k in range(4)]
+    case.drain()
+    case.mark()
+    case.line(dense, period=LINE_PERIOD)
+    closing()
+
     # End words offered within the line work of a last row that pops one
-    # vertex from a left chain of 4, 5 or 8 and one from a right chain of 2
+    # vertex from a left chain of 4, 5 or 8 and one from a right chain of 2,
+    # or two from a left chain of 5, the longest grow of the units document.
+    # after counts the edges from the last row's end word to the first
+    # offer. The gate holds each end word offered before it opens.
+    def rows_of(lefts):
+        return [(1000 + left, 1100) for left in lefts]
+
     def closing_behind(lefts, after, run=None):
-        rows = [(1000 + left, 1100) for left in lefts]
-        cycles = CLOSURE_LATENCY + max(0, line_work(rows) - after)
-        if cycles > LATENCY_LIMIT:
-            raise ValueError(f"{case.name}: closure of {cycles} cycles, above the bound")
+        rows = rows_of(lefts)
         case.drain()
         for row in rows:
-            case.line([row], period=600)
-        case.mark_latency(cycles)
+            case.line([row], period=200)
+        case.mark()
+        case.mark_accept(max(after, gate_opening(rows)))
         word = empty_word(False) if run is None else run_word(*run, last=True)
         case.word(word, gap=after - 1)
 
-    closing_behind([20, 16, 13, 11, 9], 36)
-    closing_behind([25, 20, 16, 13, 11, 9], 32)
+    popped_one = [20, 16, 13, 11, 9]
+    popped_two = [26, 16, 12, 9, 8, 1]
+    opening = gate_opening(rows_of(popped_one))
+    closing_behind(popped_one, opening - 1)
+    closing_behind(popped_one, opening)
+    closing_behind(popped_one, opening + 1)
+    closing_behind([25, 20, 16, 13, 11, 9], 20)
     closing_behind([56, 44, 34, 26, 20, 16, 13, 11, 9], 27)
-    closing_behind([20, 16, 13, 11, 9], 38, run=(3000, 3005))
+    closing_behind(popped_one, 14, run=(3000, 3005))
     closing()
+
+    # Empty lines offered at once after the last row (release 1.1: 205 and
+    # 207 cycles)
+    closing_behind(popped_one, 1)
+    closing_behind(popped_two, 1)
+
+    # A held end word withdrawn after 10 edges and offered again 5 edges
+    # later, held through the last edge before the gate opens and replaced
+    # by another end word, or replaced by a run word, which the gate does not
+    # hold. The run is labelled long before the gate opens.
+    rows = rows_of(popped_two)
+    opening = gate_opening(rows)
+    for replacement in ("same", "end", "run"):
+        case.drain()
+        for row in rows:
+            case.line([row], period=200)
+        if replacement == "same":
+            case.offer(empty_word(False), 10)
+            case.mark()
+            case.mark_accept(opening)
+            case.word(empty_word(False), gap=5)
+        elif replacement == "end":
+            case.offer(empty_word(False), opening - 1)
+            case.mark()
+            case.mark_accept(opening + 3)
+            case.word(run_word(3000, 3005, last=True), gap=3)
+            closing()
+        else:
+            case.offer(empty_word(False), 10)
+            case.mark_accept(10 + 2 + 1)
+            case.word(run_word(3000, 3005), gap=2)
+            case.mark()
+            case.mark_accept(opening)
+            case.word(run_word(3010, 3012, last=True))
+            case.drain()
+            case.line([], period=600)
+            case.drain()
 
     # Object closed by a flush word
     for _ in range(4):
@@ -769,15 +987,61 @@ def case_latency():
     case.line([(50, 60)], period=600)
     closing()
 
-    # Two certain closures hold both lanes while a speculative one waits for
-    # a lane, once confirmed and once cancelled
-    case.drain()
+    # Five certain closures of one line start one a cycle on the two lanes
+    case.quiesce()
+    case.line([(100 + 20 * k, 101 + 20 * k) for k in range(5)], period=600)
+    case.mark()
+    case.line([], period=600)
+
+    # Two certain closures and a speculative one behind them, confirmed, and
+    # the same object touched by the last run at its extent end
     for last in ((520, 525), (544, 549)):
+        case.quiesce()
         case.line([(100, 100), (200, 200), (500, 545)], period=600)
         case.line([(100, 100), (200, 200), (500, 505), (540, 545)], period=600)
+        case.mark()
         case.line([last], period=600)
-        case.line([], period=600)
-        case.drain()
+        closing()
+
+    # Chains of three and five nested objects around the last run, which
+    # touches none of them, the innermost, or the innermost's extent end
+    def nested(depth, touch):
+        case.quiesce()
+        left, right = 1000, 1060
+        middle = (left + right) // 2
+        for row in range(2 * depth):
+            runs = []
+            for level in range(depth):
+                low, high = left + 4 * level, right - 4 * level
+                if row == 2 * level:
+                    runs.append((low, high))
+                elif row > 2 * level:
+                    runs += [(low, low + 1), (high - 1, high)]
+            if touch == "inner" and row == 2 * depth - 1:
+                runs.append((middle, middle + 1))
+            case.line(sorted(runs), period=200)
+        innermost = left + 4 * (depth - 1)
+        case.mark()
+        if touch == "end":
+            case.line([(innermost - 1, innermost - 1)], period=600)
+        else:
+            case.line([(middle, middle + 1)], period=600)
+        closing()
+
+    nested(2, "inner")
+    for depth in (3, 5):
+        for touch in ("none", "inner", "end"):
+            nested(depth, touch)
+
+    # Three lines at once, each with a candidate that its last run cancels,
+    # then the empty line that closes that object (release 1.1: each
+    # cancelled candidate held a lane for a lane period)
+    case.quiesce()
+    case.line([(100, 300)], period=600)
+    for inset in (10, 20, 30):
+        case.line([(100 + inset, 300 - inset)])
+    case.mark()
+    case.line([])
 
     case.check_status()
     return case
@@ -1418,42 +1682,6 @@ def random_canvas(rng, height, shapes):
     return canvas
 
 
-def case_latency_miss():
-    case = Case("latency_miss")
-
-    # Two dots take the lowest slots and close
-    case.line([(10, 10), (14, 14)], gap=200)
-
-    # A U-shaped object opens in the next slot
-    case.line([(100, 305)], period=600)
-    case.line([(100, 105), (300, 305)], period=600)
-    case.drain()
-
-    # Two dots inside the U take the freed lower slots
-    case.line([(100, 105), (200, 200), (203, 203), (300, 305)], period=LINE_PERIOD)
-    case.drain()
-
-    # The closing line's only run joins both dots. The U closes
-    # speculatively behind the two dots, which are candidates too and hold
-    # both lanes for a lane period before the scan cancels them.
-    case.mark_latency(SPECULATIVE_BEHIND_TWO)
-    case.word(run_word(199, 204, last=True), gap=LINE_PERIOD)
-    case.drain()
-    case.line([], period=600)
-    case.drain()
-
-    # An empty line at once after an object's last row waits for that
-    # row's work in the loop (specification, section 4.4)
-    rows = [(1000 + left, 1100) for left in (20, 16, 13, 11, 9)]
-    for row in rows:
-        case.line([row], period=600)
-    case.mark_latency(CLOSURE_LATENCY + line_work(rows) - 1)
-    case.word(empty_word(False), gap=0)
-    case.drain()
-    case.check_status()
-    return case
-
-
 def case_random():
     for seed in range(1200, 1300):
         case = Case("random")
@@ -1484,7 +1712,6 @@ CASES = {
     "frame": case_frame,
     "threshold": case_threshold,
     "random": case_random,
-    "latency_miss": case_latency_miss,
 }
 
 

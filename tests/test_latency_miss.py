@@ -1,5 +1,5 @@
 # ===========================================================================
-# test_latency_miss.py : closure latency cases the design misses
+# test_latency_miss.py : former latency misses held to the bound
 # ===========================================================================
 
 import os
@@ -14,6 +14,9 @@ ROOT = Path(__file__).resolve().parent.parent
 SRAM_MODELS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8",
                "sky130_sram_1kbyte_1rw1r_8x1024_8")
 LATENCY_BOUND = 180
+OP_MARK_LATENCY = 0x07
+OP_MARK_ACCEPT = 0x0C
+MARK_PENDING = 1 << 16
 
 
 @pytest.fixture(scope="module")
@@ -35,33 +38,50 @@ def bench(tmp_path_factory):
     return work / "bench"
 
 
-def run_case(bench, name):
-    result = subprocess.run([str(bench), "+verilator+seed+1", "+verilator+rand+reset+1", f"+test={name}",
+@pytest.fixture(scope="module")
+def latency_run(bench):
+    result = subprocess.run([str(bench), "+verilator+seed+1", "+verilator+rand+reset+1", "+test=latency",
                              "+period_ns=10"], cwd=ROOT, capture_output=True, text=True, timeout=600)
     return result.stdout + result.stderr
 
 
-# The bench still runs the cases that it passes, so a failure below is the
-# design's and not the build's.
-def test_latency_run_passes(bench):
-    output = run_case(bench, "latency")
-    assert "BENCH PASS" in output, output[-2000:]
+def stimulus_marks():
+    closures = 0
+    bound = 0
+    accepts = 0
+    for line in (ROOT / "tests/cases/latency.stim").read_text().splitlines():
+        if line.startswith("//") or set(line) == {"f"}:
+            continue
+        value = int(line, 16)
+        opcode = value >> 56
+        count = (value >> 32) & 0xFFFFFF
+        if opcode == OP_MARK_LATENCY:
+            closures += 1
+            bound += not count & MARK_PENDING
+        elif opcode == OP_MARK_ACCEPT:
+            accepts += 1
+    return closures, bound, accepts
 
 
-# Listed misses: a speculative closure behind two speculative candidates in
-# lower slots leaves after a full lane period (specification, section 4.1),
-# and an empty line at once after an object's last row waits for that row's
-# work (section 4.4). The run's marks hold the exact figures, so the test
-# fails until the design meets the bound, and any other failure than the
-# bound is an error.
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="listed misses: 326 and 205 cycles against the bound of 180 "
-                          "(Cavelo-SHP Verification, 5.4)")
-def test_latency_miss_run(bench):
-    output = run_case(bench, "latency_miss")
-    if "BENCH PASS" in output:
-        return
-    miss = re.search(r"closure latency of (\d+) cycles, above (\d+)", output)
-    if miss is None:
-        raise RuntimeError(f"the run failed for another reason:\n{output[-2000:]}")
-    assert int(miss.group(1)) <= LATENCY_BOUND, f"closure latency of {miss.group(1)} cycles"
+# The cases that release 1.1 missed (the speculative closure behind two
+# candidates in lower slots, the empty line at once after a last row, and
+# closures soon after lines whose cancelled candidates held a lane) are
+# marked closures of the latency run, with the exact figures of the
+# specification, section 4.1. The run must pass, every mark must have been
+# judged, and the worst closure with no other closure pending must meet the
+# bound of the requirements.
+def test_latency_run_passes(latency_run):
+    assert "BENCH PASS" in latency_run, latency_run[-2000:]
+
+
+def test_every_mark_judged(latency_run):
+    judged = re.search(r"(\d+) marked closures, (\d+) with no other closure pending, "
+                       r"(\d+) marked acceptances", latency_run)
+    assert judged is not None, latency_run[-2000:]
+    assert tuple(int(group) for group in judged.groups()) == stimulus_marks()
+
+
+def test_latency_bound(latency_run):
+    figure = re.search(r"FIGURE closure_latency_cycles (\d+)", latency_run)
+    assert figure is not None, latency_run[-2000:]
+    assert int(figure.group(1)) <= LATENCY_BOUND

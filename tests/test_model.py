@@ -2,8 +2,11 @@
 # test_model.py : hand-worked checks of the reference model
 # ===========================================================================
 
+import multiprocessing
 import random
 import sys
+from collections import Counter
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 import pytest
@@ -11,6 +14,10 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from shp_model import (  # noqa: E402
+    CONTAINS_INNER,
+    CONTAINS_OUTER,
+    END_INSIDE,
+    MISS,
     REG_STAT_DESCRIPTORS,
     REG_STAT_LINES,
     REG_STAT_MALFORMED,
@@ -18,6 +25,7 @@ from shp_model import (  # noqa: E402
     REG_STAT_SUPPRESSED,
     REG_THRESHOLD,
     ShapeModel,
+    closure_classes,
     empty_word,
     pack_descriptor,
     run_word,
@@ -606,6 +614,338 @@ def test_uncapped_chains_form_the_hull(seed):
 
 
 # ---------------------------------------------------------------------------
+# Closure classes
+# ---------------------------------------------------------------------------
+
+CLASS_WORKERS = 4
+EXHAUSTIVE_ROWS = 4
+EXHAUSTIVE_COLUMNS = 5
+RIGHT_EDGE_ROWS = 3
+
+
+def class_misses(result):
+    found = []
+    touched = result.touched_by_last
+    for key, kind in result.classes.items():
+        if kind == END_INSIDE and key not in touched:
+            found.append(f"End inside {key} is not touched by {result.last_run}")
+        if kind in (MISS, CONTAINS_OUTER) and key in touched:
+            found.append(f"{kind} {key} is touched by {result.last_run}")
+
+    inner = [key for key, kind in result.classes.items() if kind == CONTAINS_INNER]
+    if len(inner) > 1:
+        found.append(f"speculative closures {inner}")
+
+    # Candidates that the last run misses are exactly the closures of the line
+    if not touched <= set(result.classes):
+        found.append(f"touched {touched - set(result.classes)} are not candidates")
+    closures = len(result.descriptors) + len(result.suppressed)
+    if closures != len(result.classes) - len(touched):
+        found.append(f"{closures} closures for {len(result.classes)} candidates, "
+                     f"{len(touched)} touched")
+    if result.classes != closure_classes(result.extents, result.last_run):
+        found.append("classes differ from the extents")
+    return found
+
+
+class ClassTally:
+    def __init__(self):
+        self.seen = Counter()
+        self.misses = []
+
+    def end_word(self, result, where):
+        for problem in class_misses(result):
+            if len(self.misses) < 10:
+                self.misses.append(f"{where}: {problem}")
+
+        contains = 0
+        for key, kind in result.classes.items():
+            self.seen[kind, key in result.touched_by_last] += 1
+            contains += kind in (CONTAINS_OUTER, CONTAINS_INNER)
+            if result.last_run is None:
+                continue
+
+            # Position of each extent end against each reach end
+            low, high = result.extents[key]
+            start, end = result.last_run
+            for name, offset in (("a-(s-1)", low - start + 1), ("a-(e+1)", low - end - 1),
+                                 ("b-(s-1)", high - start + 1), ("b-(e+1)", high - end - 1)):
+                self.seen[name, max(-2, min(2, offset))] += 1
+        if contains >= 2:
+            self.seen["lines with two or more Contains"] += 1
+        if result.last_run is not None and result.classes:
+            self.seen["last run from", result.last_run[0]] += 1
+            self.seen["last run to", result.last_run[1]] += 1
+
+    def merge(self, other):
+        self.seen.update(other.seen)
+        self.misses.extend(other.misses[:10 - len(self.misses)])
+
+
+def feed_checked(model, lines, tally, where):
+    for number, runs in enumerate(list(lines) + [[]]):
+        tally.end_word(feed_line(model, runs), f"{where} line {number}")
+
+
+def in_workers(job, shares):
+    tally = ClassTally()
+    context = multiprocessing.get_context("fork")
+    with ProcessPoolExecutor(max_workers=CLASS_WORKERS, mp_context=context) as pool:
+        for part in pool.map(job, shares):
+            tally.merge(part)
+    return tally
+
+
+def row_words(columns, offset):
+    table = []
+    for value in range(1 << columns):
+        runs = image_runs([value >> x & 1 for x in range(columns)])
+        runs = [(start + offset, end + offset) for start, end in runs]
+        words = [run_word(start, end, last=position == len(runs) - 1)
+                 for position, (start, end) in enumerate(runs)]
+        table.append(words or [empty_word()])
+    return table
+
+
+def every_image(share):
+    rows, columns, offset, first, stop = share
+    table = row_words(columns, offset)
+    mask = (1 << columns) - 1
+    tally = ClassTally()
+    for image in range(first, stop):
+        model = ShapeModel()
+        for row in range(rows):
+            for word in table[image >> (row * columns) & mask]:
+                result = model.push(word)
+            tally.end_word(result, f"image {image:#x} at column {offset} line {row}")
+        tally.end_word(model.push(empty_word()), f"image {image:#x} at column {offset} end")
+    return tally
+
+
+def exhaustive_shares(rows, columns, offset, count=64):
+    total = 1 << (rows * columns)
+    step = -(-total // count)
+    return [(rows, columns, offset, first, min(first + step, total))
+            for first in range(0, total, step)]
+
+
+def test_closure_classes_of_every_image():
+    # Images at column 0 and at the right edge of the line. Two Contains
+    # candidates need 4 rows by 9 columns, so the outer class is left to the
+    # random and nested images.
+    tally = in_workers(every_image, exhaustive_shares(EXHAUSTIVE_ROWS, EXHAUSTIVE_COLUMNS, 0)
+                       + exhaustive_shares(RIGHT_EDGE_ROWS, EXHAUSTIVE_COLUMNS,
+                                           4096 - EXHAUSTIVE_COLUMNS))
+    assert tally.misses == []
+
+    seen = tally.seen
+    for outcome in ((MISS, False), (END_INSIDE, True),
+                    (CONTAINS_INNER, False), (CONTAINS_INNER, True)):
+        assert seen[outcome] > 0, outcome
+    for name in ("a-(s-1)", "a-(e+1)", "b-(s-1)", "b-(e+1)"):
+        for offset in (-1, 0, 1):
+            assert seen[name, offset] > 0, (name, offset)
+
+    # Reach ends beyond the line at both edges
+    assert seen["last run from", 0] > 0
+    assert seen["last run to", 4095] > 0
+
+
+def canvas_stream(seed):
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import gen_cases
+
+    # The same draws as the random run of the case generator
+    rng = random.Random(seed)
+    tally = ClassTally()
+    for height, shapes in ((90, 260), (80, 230)):
+        canvas = gen_cases.random_canvas(rng, height, shapes)
+        lines = [canvas.runs(y) for y in range(canvas.height)]
+        feed_checked(ShapeModel(), lines, tally, f"canvas seed {seed} height {height}")
+    return tally
+
+
+def nested_image(seed, height=40, width=200):
+    rng = random.Random(seed)
+    pixels = [[0] * width for _ in range(height)]
+
+    def paint(y, x0, x1):
+        if 0 <= y < height:
+            for x in range(max(0, x0), min(width - 1, x1) + 1):
+                pixels[y][x] = 1
+
+    # Groups of nested cups with a probe run below or inside
+    for _ in range(rng.randint(4, 12)):
+        depth = rng.randint(1, 6)
+        left = rng.randrange(width - 8)
+        right = left + rng.randint(4 * depth + 4, 4 * depth + 24)
+        top = rng.randrange(height - 4)
+        bottom = min(height - 2, top + rng.randint(2 * depth + 1, 2 * depth + 16))
+        for _ in range(depth):
+            if right - left < 4 or bottom <= top:
+                break
+            paint(top, left, right)
+            leg_bottom = bottom if rng.random() < 0.8 else bottom - rng.randint(1, 3)
+            for y in range(top + 1, leg_bottom + 1):
+                paint(y, left, left + rng.randint(0, 1))
+                paint(y, right - rng.randint(0, 1), right)
+            left += rng.randint(2, 4)
+            right -= rng.randint(2, 4)
+            top += 2
+        x = rng.randint(min(left, right) - 2, max(left, right) + 2)
+        y = bottom + 1 if rng.random() < 0.7 else rng.randint(min(top, bottom), bottom)
+        paint(y, x, x + rng.randint(0, 3))
+
+    for _ in range(rng.randint(0, 40)):
+        x = rng.randrange(width)
+        paint(rng.randrange(height), x, x + rng.randint(0, 3))
+    return pixels
+
+
+def nested_stream(seeds):
+    tally = ClassTally()
+    for seed in seeds:
+        lines = [image_runs(row) for row in nested_image(seed)]
+        feed_checked(ShapeModel(), lines, tally, f"nested seed {seed}")
+    return tally
+
+
+def test_closure_classes_of_random_canvases():
+    tally = in_workers(canvas_stream, range(1200, 1250))
+    assert tally.misses == []
+    assert tally.seen[MISS, False] > 1000
+    assert tally.seen[END_INSIDE, True] > 1000
+    assert tally.seen[CONTAINS_INNER, True] > 100
+
+
+def test_closure_classes_of_nested_images():
+    shares = [range(first, first + 25) for first in range(0, 600, 25)]
+    tally = in_workers(nested_stream, shares)
+    assert tally.misses == []
+    for outcome in ((MISS, False), (END_INSIDE, True), (CONTAINS_OUTER, False),
+                    (CONTAINS_INNER, False), (CONTAINS_INNER, True)):
+        assert tally.seen[outcome] > 50, outcome
+    assert tally.seen["lines with two or more Contains"] > 50
+
+
+def nested_cups(depth, x0, probe):
+    # Cup i spans columns 2i to width-1-2i from row 2i down to the last row
+    width = 4 * depth + 3
+    height = 2 * depth + 1
+    pixels = [[0] * (width + 12) for _ in range(height)]
+    for cup in range(depth):
+        left = 2 * cup
+        right = width - 1 - 2 * cup
+        pixels[2 * cup][left + 4:right + 5] = [1] * (right - left + 1)
+        for y in range(2 * cup + 1, height):
+            pixels[y][left + 4] = 1
+            pixels[y][right + 4] = 1
+
+    # Innermost cup closed below, or a dot under its top
+    inner = 2 * depth - 2
+    if probe == "closed":
+        pixels[height - 1][inner + 4:inner + 11] = [1] * 7
+    else:
+        pixels[height - 1][inner + 6] = 1
+
+    # A post on the left that an earlier run touches, and a dot on the right
+    pixels[height - 1][0] = 1
+    pixels[height - 1][width + 8] = 1
+
+    lines = [[(x0 + start, x0 + end) for start, end in image_runs(row)] for row in pixels]
+    center = x0 + 4 + width // 2
+    lines.append([(x0, x0), (center, center)])
+    return lines, height
+
+
+@pytest.mark.parametrize("depth", [3, 5])
+@pytest.mark.parametrize("probe", ["dot", "closed"])
+def test_nested_candidates(depth, probe):
+    x0 = 1000
+    lines, height = nested_cups(depth, x0, probe)
+    model = ShapeModel()
+    for runs in lines[:-1]:
+        feed_line(model, runs)
+    result = feed_line(model, lines[-1])
+    assert class_misses(result) == []
+
+    # Cups open at row 2i and column x0 + 4 + 2i
+    width = 4 * depth + 3
+    inner = (2 * depth - 2, x0 + 2 * depth + 2)
+    dot = (height - 1, x0 + 2 * depth + 4)
+    far = (height - 1, x0 + width + 8)
+    expected = {(2 * cup, x0 + 4 + 2 * cup): CONTAINS_OUTER for cup in range(depth - 1)}
+    expected[inner] = CONTAINS_INNER
+    expected[far] = MISS
+    if probe == "dot":
+        expected[dot] = END_INSIDE
+    assert result.classes == expected
+    assert result.touched_by_last == ({dot} if probe == "dot" else {inner})
+    assert result.extents[inner] == (x0 + 2 * depth + 2, x0 + 2 * depth + 8)
+    assert result.last_run == (x0 + 2 * depth + 5, x0 + 2 * depth + 5)
+
+    counts = Counter(result.classes.values())
+    assert counts[CONTAINS_OUTER] == depth - 1
+    assert counts[CONTAINS_INNER] == 1
+    assert len(result.descriptors) == depth + (1 if probe == "dot" else 0)
+
+
+def test_closure_class_table():
+    extents = {"left": (0, 7), "left touch": (0, 9), "right touch": (13, 20),
+               "right": (14, 20), "inner": (8, 14), "outer": (5, 20), "left edge": (0, 8)}
+    assert closure_classes(extents, (10, 12)) == {
+        "left": MISS, "left edge": MISS, "left touch": END_INSIDE, "right touch": END_INSIDE,
+        "right": MISS, "inner": CONTAINS_INNER, "outer": CONTAINS_OUTER}
+    assert set(closure_classes(extents, None).values()) == {MISS}
+
+
+def test_closure_classes_after_joins_and_discarded_end_word():
+    model = ShapeModel()
+    feed_line(model, [(10, 10), (12, 12), (20, 20), (24, 24), (40, 40)])
+
+    # The first run joins two objects, the last run joins two candidates
+    result = feed_line(model, [(10, 12), (21, 23)])
+    assert result.classes == {(0, 20): END_INSIDE, (0, 24): END_INSIDE, (0, 40): MISS}
+    assert result.touched_by_last == {(0, 20), (0, 24)}
+    assert len(result.descriptors) == 1
+
+    # A malformed end word leaves no last run, so every candidate closes
+    model.push(run_word(10, 12))
+    result = model.push(run_word(11, 30, last=True))
+    assert result.last_run is None
+    assert result.classes == {(0, 20): MISS}
+    assert len(result.descriptors) == 1
+
+
+def test_closure_classes_of_rejected_last_run():
+    # A cup and 63 dots fill every object place
+    model = ShapeModel()
+    feed_line(model, [(0, 6)])
+    feed_line(model, [(0, 0), (6, 6)] + [(10 + 4 * k, 10 + 4 * k) for k in range(63)])
+
+    # Rule 7 rejects a last run inside the cup, which is classed but touches nothing
+    result = feed_line(model, [(3, 3)])
+    assert model.status()["rejected"] == 1
+    assert result.last_run == (3, 3)
+    assert result.classes[(0, 0)] == CONTAINS_INNER
+    assert Counter(result.classes.values()) == {MISS: 63, CONTAINS_INNER: 1}
+    assert result.touched_by_last == set()
+    assert class_misses(result) == []
+    assert len(result.descriptors) == 64
+
+    # Rule 6 discards a last run inside a cup, so the cup is a Miss
+    model = ShapeModel()
+    feed_line(model, [(2000, 2006)])
+    feed_line(model, [(2000, 2000), (2006, 2006)])
+    result = feed_line(model, [(4 * k, 4 * k) for k in range(256)] + [(2003, 2003)])
+    assert model.status()["rejected"] == 193 + 1
+    assert result.last_run is None
+    assert result.classes == {(0, 2000): MISS}
+    assert class_misses(result) == []
+    assert len(result.descriptors) == 1
+
+
+# ---------------------------------------------------------------------------
 # Committed case files
 # ---------------------------------------------------------------------------
 
@@ -624,9 +964,26 @@ def test_case_files_are_current(tmp_path):
             assert fresh == committed, f"{name}{suffix} differs from the generator"
 
 
+def case_file_lines(path):
+    lines = path.read_text().splitlines()
+
+    # An optional title line names the generator
+    if lines and lines[0].startswith("//"):
+        assert lines[0].startswith(f"// {path.stem}: written by tests/gen_cases.py")
+        lines = lines[1:]
+    return "\n".join(lines).split()
+
+
+def highest_opcode():
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import gen_cases
+
+    return max(value for name, value in vars(gen_cases).items() if name.startswith("OP_"))
+
+
 @pytest.mark.parametrize("path", sorted(CASE_DIRECTORY.glob("*.exp")), ids=lambda p: p.stem)
 def test_expected_file_format(path):
-    lines = path.read_text().split()
+    lines = case_file_lines(path)
     assert lines[-1] == "f" * 36
     groups = [int(line, 16) >> 128 for line in lines[:-1]]
     assert all(len(line) == 36 for line in lines)
@@ -636,7 +993,8 @@ def test_expected_file_format(path):
 
 @pytest.mark.parametrize("path", sorted(CASE_DIRECTORY.glob("*.stim")), ids=lambda p: p.stem)
 def test_stimulus_file_format(path):
-    lines = path.read_text().split()
+    lines = case_file_lines(path)
     assert lines[-1] == "f" * 16
     assert all(len(line) == 16 for line in lines)
-    assert all(int(line, 16) >> 56 <= 0x0B for line in lines[:-1])
+    highest = highest_opcode()
+    assert all(int(line, 16) >> 56 <= highest for line in lines[:-1])
