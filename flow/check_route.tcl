@@ -201,7 +201,17 @@ dict for {item count} $rules {
 # ---------------------------------------------------------------------------
 
 source flow/report.tcl
+source flow/gate_arc.tcl
 extract_corners check
+set setup [gate_arc_slack max slow]
+set hold  [gate_arc_slack min fast]
+puts [format "CHECK end-word gate arc: setup %.3f ns, hold %.3f ns against its own budget" $setup $hold]
+if {$setup < 0} {
+    fault slack setup/func/ss_100C_1v60_aged/end_word_gate [format %.3f $setup]
+}
+if {$hold < 0} {
+    fault slack hold/func/ff_n40C_1v95/end_word_gate [format %.3f $hold]
+}
 foreach group $timing_groups {
     set setup [lindex [group_slack $group max slow] 0]
     set hold  [lindex [group_slack $group min fast] 0]

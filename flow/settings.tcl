@@ -123,7 +123,10 @@ set scan_enable_fanout     32
 # ---------------------------------------------------------------------------
 
 set place_density          0.60
-set dont_use               {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+# Probe cells carry their supply on met5, which the grid does not reach in the
+# rows: a repair buffer of the kind (probec_p_8) was left cut off from VDD
+# and VSS
+set dont_use               {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 
 # Gap between an SRAM edge and the row of its capture registers, in um
 set capture_offset         4.0
