@@ -333,13 +333,15 @@ must fail.
 The release 1.1 models have no gate arc and were refused at every corner.
 In that layout the sign-off's worst path to ``run_ready`` starts at a
 register, so the gate path had no sign-off figure either. The other 512
-port figures of each corner were within the tolerance. ``make handoff`` also runs ``make handoff-liberty-refusal``, which
-slows the three gate arcs by 0.1 ns in a copy of each model and passes only
-when the check refuses the gate path at every corner. The release 1.1
-models cannot show this, since they lack the arc. In them, 0.1 ns added to
-the clock-to-output arc of ``desc_valid`` was refused at every corner, by
-106 to 112 ps at setup and 93 to 95 ps at hold. ``LIBERTY_SHIFT`` (for
-example ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
+port figures of each corner were within the tolerance.
+
+``make handoff`` also runs ``make handoff-liberty-refusal``, which slows
+the three gate arcs by 0.1 ns in a copy of each model and passes only when
+the check refuses the gate path at every corner. The release 1.1 models
+cannot show this, since they lack the arc. In them, 0.1 ns added to the
+clock-to-output arc of ``desc_valid`` was refused at every corner, by 106
+to 112 ps at setup and 93 to 95 ps at hold. ``LIBERTY_SHIFT`` (for example
+``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
 ``HANDOFF_LIB_DIR`` names another folder of models.
 
 Some port timing is left out of the comparison. The sign-off reports only
@@ -350,8 +352,8 @@ too little. Of the gate arcs, only the one that the sign-off reports is
 compared as a path, and the other two only through the worst slack at
 ``run_ready``. The 10 ns bound on ``rst_n`` and ``presetn`` ignores clock
 latency, which a setup arc to a clock pin cannot express, so those inputs
-are not compared (their models show 1.9 ns more slack than the sign-off at
-the slow corner). The clock ports' insertion delay, pulse width and period
+are not compared (their models show up to 1.9 ns more slack than the
+sign-off at the slow corner). The clock ports' insertion delay, pulse width and period
 arcs and the ``shift`` mode, for which no model is written, are not
 compared either.
 
