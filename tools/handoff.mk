@@ -29,10 +29,10 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/shp.gds $(HANDOFF_DIR)/shp.lef $(HANDOFF_DIR)/sh
                  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) \
                  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/trunk_segments.txt
 
-.PHONY: handoff-sdc-check
+.PHONY: handoff-sdc-check handoff-liberty-check handoff-liberty-refusal
 
 # What make handoff builds and runs
-HANDOFF_TARGETS := $(HANDOFF_VIEWS) handoff-sdc-check
+HANDOFF_TARGETS := $(HANDOFF_VIEWS) handoff-sdc-check handoff-liberty-check handoff-liberty-refusal
 
 # ---------------------------------------------------------------------------
 # GDS, abstract and netlists
@@ -107,3 +107,34 @@ handoff-sdc-check: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/shp.v $(SLACK_R
 	$(PYTHON) scripts/handoff_sdc_check.py --handoff $(HANDOFF_DIR) --sdc-dir $(HANDOFF_SDC_DIR) \
 	    --report $(SLACK_REPORT) --lib-dir $(LIB_DIR) --sta $(HANDOFF_STA) --jobs 4 \
 	    --work $(HANDOFF_LOGS)/sdc_check_$(notdir $(HANDOFF_SDC_DIR))
+
+# ---------------------------------------------------------------------------
+# Timing models against sign-off's port figures
+# ---------------------------------------------------------------------------
+
+# HANDOFF_LIB_DIR names another folder of Liberty views, and LIBERTY_SHIFT
+# adds a delay to arcs of a copy of each view (RELATED:PIN=NS, several may be
+# given), for a check that must refuse them.
+HANDOFF_LIB_DIR ?= $(HANDOFF_DIR)
+LIBERTY_SHIFT   ?=
+LIBERTY_CHECK    = $(PYTHON) scripts/liberty_port_check.py --handoff $(HANDOFF_DIR) \
+                   --timing $(SLACK_DIR)/timing --lib-dir $(LIB_DIR) --sta $(HANDOFF_STA)
+
+handoff-liberty-check: $(HANDOFF_LIB) $(HANDOFF_SDC) $(SLACK_REPORT) scripts/liberty_port_check.py
+	$(LIBERTY_CHECK) --liberty-dir $(HANDOFF_LIB_DIR) $(foreach arc,$(LIBERTY_SHIFT),--shift '$(arc)') \
+	    --work $(HANDOFF_LOGS)/liberty_check
+
+# The end-word gate's three arcs, 0.1 ns slower in a copy of each view, must
+# be refused at the path into run_ready that sign-off reports, at every corner.
+LIBERTY_REFUSED := run_valid:run_ready=0.1 run_data[24]:run_ready=0.1 run_data[25]:run_ready=0.1
+LIBERTY_REFUSAL  = $(HANDOFF_LOGS)/liberty_refusal.log
+
+handoff-liberty-refusal: $(HANDOFF_LIB) $(HANDOFF_SDC) $(SLACK_REPORT) scripts/liberty_port_check.py
+	@mkdir -p $(HANDOFF_LOGS)
+	! $(LIBERTY_CHECK) $(foreach arc,$(LIBERTY_REFUSED),--shift '$(arc)') \
+	    --work $(HANDOFF_LOGS)/liberty_refusal > $(LIBERTY_REFUSAL)
+	@grep "FAULT gate .*run_ready max" $(LIBERTY_REFUSAL) || true
+	@test "$$(grep -c 'FAULT gate .*run_ready max' $(LIBERTY_REFUSAL))" -eq 3 \
+	    || { echo "LIBERTY REFUSAL FAIL the slowed gate was not refused at every corner"; \
+	         tail -n 20 $(LIBERTY_REFUSAL); exit 1; }
+	@echo "LIBERTY REFUSAL PASS the slowed gate was refused at every corner"
