@@ -221,11 +221,17 @@ proc repair_trunk_spacing {route_args} {
         foreach fault $faults {
             lassign $fault net_name layer_name kind x0 y0 x1 y1
             dict set nets $net_name 1
+            set layer  [$tech findLayer $layer_name]
             if {$kind eq "width"} {
+                # A narrow piece is a patch that the router drew where the
+                # wide wire does not fit, here beside a macro's edge: the
+                # spot is closed to the next routing, as a spacing fault's is
                 lappend narrow [list $layer_name $x0 $y0 $x1 $y1]
+                set margin [[$rule getLayerRule $layer] getSpacing]
+                lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $margin}] \
+                    [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
                 continue
             }
-            set layer  [$tech findLayer $layer_name]
             set margin [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
             lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x0 - $margin}] \
                 [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
