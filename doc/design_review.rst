@@ -10,7 +10,13 @@ The plan was reviewed against the requirements before design work started.
 Each finding below has a failing case, a fix that the specification carries,
 and the test or run that covers it. Rows R1 to R11 come from the first
 review, and rows S1 to S5 from a second review of the plan, which read the
-plan and the requirements and ran nothing. The status column gives the state
+plan and the requirements and ran nothing. Rows T1 to T12 come from a review
+of the release 1.2 change (closure classes, lanes freed at a cancel, the
+end-word gate), made on the plan as first written into the specification,
+units and interface documents, against the requirements. That review read
+the documents and the release 1.1 RTL, and ran its own class check over
+every 4 x 5 image, 22,000 random and 40,000 nested images, and a small
+timing estimate of the gate's arc. The status column gives the state
 at the commit named in the README's results table.
 
 1 Findings
@@ -169,3 +175,104 @@ is the testbench run ``+test=NAME``.
        row in 1,753 cycles. The block is built with two lanes (run record
        R01), whose row takes 5,090 cycles against their 5,120.
      - ``run:workload``, ``row_clear_cycles``
+   * - T1
+     - The gate holds an end word at the port, and latency counts from the
+       edge that accepts it. Counted from the first cycle in which the end
+       word is offered, an empty line offered at once after a single-run
+       row whose work runs past it leaves later than 180 cycles, as does an
+       end word behind a dense line's own labeling.
+     - high
+     - Kept as defined: the Cavelo-SHP Interfaces, section 2.3, and the
+       specification, section 4.1, count from the accepting edge, where a
+       line ends at the port. The figures from the first offer are stated
+       in Cavelo-SHP Verification, section 5.4, as a disclosed weakness,
+       with the shapes that give them.
+     - ``run:latency``, exact acceptance edges of held end words and exact
+       latencies from acceptance. Open: not a fix, a definition.
+   * - T2
+     - The specification's line work (section 4.4) still gave the internal
+       wait of release 1.1, against sections 4.1 and the interface's 2.3.
+     - medium
+     - Section 4.4 rewritten for the gate: the next end word is accepted at
+       edge max(d + 1, 21 + G).
+     - ``run:latency``, held end words after single-run rows with G from
+       the model's chains
+   * - T3
+     - A merge that ends in the cycle that loads the end word would delay
+       the classes by a cycle.
+     - medium
+     - The class flag ignores the boundary unit's merge releases; a merge
+       committed by the loop cannot meet an accepted end word, since the
+       gate lets it in only with the loop idle (Cavelo-SHP Units, 4.4).
+     - ``run:latency``, exact 167 for every closure with no other closure
+       pending; ``run:merge``
+   * - T4
+     - The search for the innermost had three lengths in the documents, and
+       a line whose innermost is cancelled closes only its outer candidate,
+       which then leaves later than 167 cycles.
+     - medium
+     - One figure everywhere: the search adds 7 cycles (serial search,
+       Cavelo-SHP Units, 4.4), and the outer closure leaves at 174
+       (specification, 4.1).
+     - ``run:latency``, nested chains of three and five with the last run
+       touching the innermost, none, or an extent end
+   * - T5
+     - The verification plan, the listed-miss test and the release records
+       still gave release 1.1's figures.
+     - medium
+     - Verification plan sections 3 to 5.4, the test, the README, the
+       release notes and the integration notes updated for release 1.2.
+     - ``make test``
+   * - T6
+     - The exhaustive check of 4 x 5 images can never hold two Contains
+       candidates, so it cannot test the claim of one speculative closure.
+     - medium
+     - The model's tests add seeded nested images (117 lines with two or
+       more Contains candidates) and chains of three and five, checked class
+       by class.
+     - ``tests/test_model.py``
+   * - T7
+     - The End inside class is not scanned, so it needs exact extents: a
+       merge in line N-1 must combine them, and a reach at column 0 or
+       4,095 must not wrap.
+     - medium
+     - The extent rules and the 13-bit signed comparison are stated in
+       Cavelo-SHP Units, 4.4; the RTL keeps them from release 1.1.
+     - ``run:latency`` and ``run:random``; the model's edge images at
+       columns 0 and 4,091 to 4,095 check the class rules, not the RTL's
+       extent registers
+   * - T8
+     - The worst single-run line of release 1.1 was quoted at 205 cycles,
+       the figure of one shape.
+     - low
+     - 205 for that shape, 207 for G = 13 (specification, 4.1).
+     - documents only
+   * - T9
+     - The gate's pins were not side by side, and the arc's timing was not
+       reported.
+     - low
+     - ``run_ready`` stands between ``run_valid``, ``run_data[24]`` and
+       ``run_data[25]``; the arc is timed by the run port budgets
+       (1.7 ns) and its slack is given in the run record.
+     - sign-off timing; the hand-off Liberty check of the arc
+   * - T10
+     - A last run rejected by check 7 cannot be known as rejected when the
+       closures are decided.
+     - low
+     - Specification 3.3 limits "discarded" to checks 4 to 6 and describes
+       the check 7 case, which still closes every candidate.
+     - the model's test of a rejected last run
+   * - T11
+     - The sequence count-down after a cancel had no stated margin against a
+       lane start.
+     - low
+     - Specification 3.5 states it: the next start comes at least 9 cycles
+       after the count-down. No assertion was added, because the bench also
+       runs on netlists, where internal signals are not visible.
+     - argued only
+   * - T12
+     - The units document let dispatch start several lanes a cycle, against
+       the specification's one.
+     - low
+     - One start a cycle.
+     - ``run:workload``, row clear

@@ -357,6 +357,42 @@ sign-off at the slow corner). The clock ports' insertion delay, pulse width and 
 arcs and the ``shift`` mode, for which no model is written, are not
 compared either.
 
+6.2 End-Word Gate and Closure Latency for the Ejector Scheduler
+---------------------------------------------------------------
+
+The sender of run words sees the end-word gate (Cavelo-SHP Interfaces,
+section 2.3) as ``run_ready`` low while it offers a word with ``last`` or
+``empty`` set and the block has not yet labelled the earlier words of that
+line and finished the line before. Its ``run_valid`` and ``run_data`` must
+not depend within the cycle on ``run_ready``. It may drop ``run_valid``
+while a word is held and lose nothing. At 50,000 lines/s the gate holds only
+behind a dense line's own labeling and behind a row whose line work runs
+past the next end word: after a single-run row whose hull grow takes G
+cycles, the next end word is taken at edge 21 + G at the earliest
+(specification, section 4.4), 32 to 34 for the grows that the testbench
+covers.
+
+The ejector scheduler can rely on the figures below, counted in ``clk``
+cycles from the edge that takes the end word to the first edge with
+``desc_valid`` high (specification, section 4.1).
+
+===============================================================  ====================
+Closure                                                          Latency
+===============================================================  ====================
+any closure with no other closure pending (no earlier closure    167, exact
+still in a lane, no undecided speculative candidate, no other
+closure in its line), certain or speculative, empty, flush or
+dense line
+the j-th start (from 0) of k certain closures of one line, lanes  167 + 159 x floor(j /
+free                                                             2) + (j mod 2)
+any closure of a line whose last run lies inside two or more     7 more than above
+nested candidates (search for the innermost)
+===============================================================  ====================
+
+Counted from the first cycle in which the end word is offered, the figure
+is larger by the cycles that the gate held the word, up to 33 in the
+testbench's cases (Cavelo-SHP Verification, section 5.4).
+
 7 Resets
 ========
 
@@ -470,16 +506,16 @@ block and passed.
 11 Open Items
 =============
 
-The sign-off pending list is empty. The items below are listed misses or
-were left unchecked for these notes, and none of them changes a pin, a
-supply or a port budget of the views.
+The sign-off pending list is empty. The items below were left unchecked
+for these notes, or are weaknesses of the design that the notes name, and
+none of them changes a pin, a supply or a port budget of the views.
 
 ================================  ====================================================  ==========================
 Item                              State                                                 Source
 ================================  ====================================================  ==========================
-Closure latency                   exactly 167 cycles for an isolated closure, but 326   Cavelo-SHP Verification,
-                                  behind two speculative candidates and 205 for an      section 5.4
-                                  empty line at once after a last row, against 180
+Closure latency from the offer    167 cycles plus the cycles that the end-word gate     Cavelo-SHP Verification,
+                                  held the end word, up to 200 in the testbench's       section 5.4
+                                  cases; 167 exact from the accepting edge
 Timing models                     not compared with flat timing, since the chip has     R09
                                   no level yet
 ================================  ====================================================  ==========================

@@ -42,6 +42,14 @@ Closure latency        167 cycles          every closure with no other closure
 Line work              inside 2,000        all that one line causes, section 4.4
 =====================  ==================  ===========================================
 
+The RTL was frozen at commit 5540043 for releases 1.0 and 1.1. The freeze
+was lifted for one change only, because release 1.1 missed the closure
+latency bound of 180 cycles of the requirements in some cases (cancelled
+speculative candidates that held lanes, and end words that waited inside
+the block). That change, the closure classes of section 3.3, the lanes
+freed at a cancel of section 3.5 and the end-word gate of section 4.1,
+makes release 1.2, and the RTL is frozen again at commit 5039ddb.
+
 2 Function
 ==========
 

@@ -238,8 +238,58 @@ shapes, every check rule and the join rules.
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and the testbench must catch 26 and 14 of them. The draw depends only on
-the RTL, which is frozen, so every attempt below met the same mutants. Each
-figure is from ``signoff run signoff/shp.toml --only
+the RTL. Release 1.2 changed the RTL (specification, section 3.3 and
+Cavelo-SHP Units, section 4.4), so it met a new draw.
+
+5.0 Release 1.2 Draw
+--------------------
+
+``signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants
+-j 8`` on commit cfdc130 (the release 1.2 RTL and testbench) caught 26 of
+30 over all modules (one more proved equivalent by the command) and 16 of
+20 in control logic (two proved equivalent, one set aside by the command's
+rules), against the bars of 26 and 14. Coverage was 99.86% of lines and
+99.58% of branches. The survivors are listed below with what was found
+about each. No test was added for them in this release.
+
+======  ======================================  ==================================================  ===========
+Number  Change                                  Effect at the ports                                 State
+======  ======================================  ==================================================  ===========
+2       ``shp_hull``, right side: bit 3 of      none for vertex 0 (proof ``hull_pop_operand``,      survives
+        ``chain_x[k]`` inverted in the select   which passes on this RTL); the draw names the
+        of ``differences_pop``                  select for every k, which was not proved
+20      ``shp_label``: ``merge_commit`` stuck   as release 1.1's survivor 20: only descriptor      survives
+        at 0 in the merge hold                  order within a line and input stalls, both free
+26      ``shp_boundary``: ``op_phase[2]``       none (proof ``boundary_op_go``, which passes on     survives
+        stuck at 0 in ``op_phase == 0`` of      this RTL)
+        ``op_go``
+27      ``shp_label``: ``slot_used`` set        as release 1.1's survivor 28: argued, not proved,   survives
+        instead of cleared at line end          to change no output
+93      ``shp_lane``: ``start_speculative``     none, by argument: the resolve pulse comes at most  survives
+        stuck at 0                              140 cycles after the end word and a result at the   (control)
+                                                earliest 156 cycles after its start, so a lane
+                                                never waits for the decision; a cancel still stops
+                                                it
+99      ``shp_hull``: ``next_state ==           not analysed                                        survives
+        ST_IDLE`` stuck at 1 in the logic of                                                        (control)
+        ``count``
+101     ``shp_dispatch``: ``resolve_valid &     none, by argument: it clears the pick's             survives
+        pick_valid`` stuck at 1 in the update   speculative flag while no pick is held, and a new   (control)
+        of ``pick_speculative``                 pick loads the flag again
+109     ``shp_boundary``: the merge phase-2     not analysed                                        survives
+        condition of ``join_left`` stuck at 1                                                       (control)
+======  ======================================  ==================================================  ===========
+
+``python3 scripts/mutant_proof.py`` was run on this RTL and both of its
+proofs passed. Survivors 99 and 109 were not analysed, and the arguments
+for 27, 93 and 101 are not proofs. These are open items of the verification
+(section 5.4).
+
+5.0.1 Release 1.1 Attempts
+--------------------------
+
+The RTL of release 1.1 was frozen, so every attempt below met the same
+draw. Each figure is from ``signoff run signoff/shp.toml --only
 lock,design,bench,coverage,mutants`` on the commit named.
 
 =======  ================================================  ========  ==========  ============
@@ -538,3 +588,23 @@ testbench judged every mark of the stimulus file and that the worst
 closure with no other closure pending meets 180 cycles. On the RTL of
 release 1.1 all three of its tests failed.
 
+
+Latency from the first offer. The figures above count from the edge that
+takes the end word, as the specification, section 4.1, and the Cavelo-SHP
+Interfaces, section 2.3, define it. The end-word gate may hold an end word
+for some cycles first, and the sender sees that wait as ``run_ready`` low.
+Counted from the first cycle in which the end word is offered, a closure
+with no other closure pending leaves 167 cycles plus that wait. Among the
+marked end words of the ``latency`` run (commit cfdc130) the gate held 49
+for no cycle and the others for 1 to 33 cycles, the longest behind the
+single-run row with G = 13 (held 20 + G = 33 cycles when offered at once).
+Counted that way, such a closure leaves after up to 200 cycles, over the
+bound of 180 wherever the wait passes 13 cycles: behind a dense line's own
+labeling and behind a row whose work runs past the next end word. At the
+specified line rate a line leaves 2,000 cycles for both, but the rate is an
+average over 64 lines, so a burst may meet them. This is a weakness of the
+definition of release 1.2, not a failing check: it is listed here and in
+the plan review (row T1), and it is not judged by any test.
+
+Open items of the verification: mutant survivors 99 and 109 not analysed,
+and 27, 93 and 101 argued without proof (section 5.0).
