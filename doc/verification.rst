@@ -270,9 +270,11 @@ Number  Change                                  Effect at the ports             
                                                 earliest 156 cycles after its start, so a lane
                                                 never waits for the decision; a cancel still stops
                                                 it
-99      ``shp_hull``: ``next_state ==           not analysed                                        survives
-        ST_IDLE`` stuck at 1 in the logic of                                                        (control)
-        ``count``
+99      ``shp_hull``: ``next_state ==           none, by argument: the join's write then sets the   survives
+        ST_IDLE`` stuck at 1 in the logic of    survivor's count and half in every cycle of its     (control)
+        ``count``                               write state, not only the last, and the last
+                                                cycle leaves the same values; nothing reads the
+                                                survivor's count while it is open
 101     ``shp_dispatch``: ``resolve_valid &     none, by argument: it clears the pick's             survives
         pick_valid`` stuck at 1 in the update   speculative flag while no pick is held, and a new   (control)
         of ``pick_speculative``                 pick loads the flag again
@@ -281,8 +283,8 @@ Number  Change                                  Effect at the ports             
 ======  ======================================  ==================================================  ===========
 
 ``python3 scripts/mutant_proof.py`` was run on this RTL and both of its
-proofs passed. Survivors 99 and 109 were not analysed, and the arguments
-for 27, 93 and 101 are not proofs. These are open items of the verification
+proofs passed. Survivor 109 was not analysed, and the arguments for 27, 93,
+99 and 101 are not proofs. These are open items of the verification
 (section 5.4).
 
 5.0.1 Release 1.1 Attempts
@@ -606,5 +608,5 @@ average over 64 lines, so a burst may meet them. This is a weakness of the
 definition of release 1.2, not a failing check: it is listed here and in
 the plan review (row T1), and it is not judged by any test.
 
-Open items of the verification: mutant survivors 99 and 109 not analysed,
-and 27, 93 and 101 argued without proof (section 5.0).
+Open items of the verification: mutant survivor 109 not analysed, and 27,
+93, 99 and 101 argued without proof (section 5.0).
