@@ -68,6 +68,12 @@ set mouth_depth            20.0
 # Band above the line memory that stays open for the logic at its port 0 pins
 set port_band              40.0
 
+# Rounds of trunk repair after the ECO's routing. Each round routes the
+# faulty trunk nets again with the faults' spots closed; on the release 1.2
+# layout three rounds went from 15 faults to 3, 3 and 1, each round at other
+# spots, so the loop may take up to six.
+set trunk_repair_rounds    6
+
 # Macro names by master and by instance, hull and edge index from the name
 set master_line            sky130_sram_2kbyte_1rw1r_32x512_8
 set master_record          sky130_sram_1kbyte_1rw1r_32x256_8

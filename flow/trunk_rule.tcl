@@ -206,7 +206,7 @@ proc nets_through {pieces skip} {
 # instead, the signal nets routed through that gcell make way. Elsewhere
 # signal wires keep the layer's spacing to the supply.
 proc repair_trunk_spacing {route_args} {
-    global trunk_ndr
+    global trunk_ndr trunk_repair_rounds
     set block  [ord::get_db_block]
     set tech   [[ord::get_db] getTech]
     set rule   [$block findNonDefaultRule $trunk_ndr]
@@ -214,7 +214,7 @@ proc repair_trunk_spacing {route_args} {
     set obstructions {}
     set faults [trunk_supply_faults]
     puts "TRUNK faults after routing: [llength $faults]"
-    while {[llength $faults] > 0 && $rounds < 3} {
+    while {[llength $faults] > 0 && $rounds < $trunk_repair_rounds} {
         incr rounds
         set nets   [dict create]
         set narrow {}
