@@ -323,6 +323,9 @@ def check_blockages(design, settings, core, boxes, north, south):
                 fault("no soft blockage at the %s" % label)
 
 
+GATE_INPUTS = ("run_valid", "run_data[24]", "run_data[25]")
+GATE_OUTPUT = "run_ready"
+
 EDGE_RULES = [
     (r"^(run_|clk$|rst_n$)", "west"),
     (r"^desc_", "east"),
@@ -362,8 +365,23 @@ def check_pins(design, settings):
         if bit:
             position = y if edge in ("west", "east") else x
             buses.setdefault(bit.group(1), []).append((int(bit.group(2)), position))
+    # The end-word gate's inputs stand beside run_ready (Cavelo-SHP
+    # Interfaces, section 2.3), out of their bus's order: the four pins
+    # must be neighbours, within three pin pitches from first to last, and
+    # the rest of the bus stays in order.
+    pitch = settings["pin_pitch_h"]
+    gate = []
+    for name in GATE_INPUTS + (GATE_OUTPUT,):
+        pin = design["pins"].get(name)
+        if not pin or not pin["ports"]:
+            fault("gate pin %s is not placed" % name)
+        else:
+            gate.append(pin["ports"][0][2])
+    if len(gate) == len(GATE_INPUTS) + 1 and max(gate) - min(gate) > 3 * pitch + 1e-3:
+        fault("the end-word gate's pins span %.2f um, over three pin pitches (%.2f um)"
+              % (max(gate) - min(gate), 3 * pitch))
     for bus, bits in buses.items():
-        positions = [position for _, position in sorted(bits)]
+        positions = [position for bit, position in sorted(bits) if "%s[%d]" % (bus, bit) not in GATE_INPUTS]
         if positions != sorted(positions):
             fault("bus %s is out of bit order along its edge" % bus)
 
