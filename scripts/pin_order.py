@@ -14,6 +14,9 @@ EDGE_OF = [
 ]
 GRID_TOLERANCE = 0.001
 
+# The end-word gate's inputs and output, placed side by side
+GATE_PINS = ("run_valid", "run_data[24]", "run_ready", "run_data[25]")
+
 
 class PinError(Exception):
     pass
@@ -119,14 +122,26 @@ def main():
             if name in pins and abs(pins[name]["y"] - y) > GRID_TOLERANCE:
                 faults.append("%s lies at y %.3f, the floorplan has %.3f" % (name, pins[name]["y"], y))
 
-    # Every bus rises with its bit index from south to north
+    # Every bus rises with its bit index from south to north, but for the
+    # end-word gate's inputs, which stand beside run_ready (Cavelo-SHP
+    # Interfaces, section 2.3): the gate's four pins must be neighbours.
+    west = edges["west"]
+    places = [west.index(name) for name in GATE_PINS if name in west]
+    if len(places) != len(GATE_PINS):
+        faults.append("the end-word gate's pins %s are not all on the west edge" % ", ".join(GATE_PINS))
+    elif max(places) - min(places) != len(GATE_PINS) - 1:
+        faults.append("the end-word gate's pins %s are not neighbours on the west edge (places %s)"
+                      % (", ".join(GATE_PINS), ", ".join(str(place) for place in sorted(places))))
     for edge in ("west", "east"):
         last = {}
         for name in edges[edge]:
             match = re.match(r"^(\w+)\[(\d+)\]$", name)
-            if match:
+            if match and name not in GATE_PINS:
                 bus, bit = match.group(1), int(match.group(2))
-                if bus in last and bit != last[bus] + 1:
+                following = last.get(bus, -1) + 1
+                while "%s[%d]" % (bus, following) in GATE_PINS:
+                    following += 1
+                if bus in last and bit != following:
                     faults.append("%s follows %s[%d] on the %s edge" % (name, bus, last[bus], edge))
                 last[bus] = bit
 
