@@ -244,38 +244,39 @@ written constraints give each delay as a plain value against the clock
 edge at the port. An input delay gains, and an output delay loses, the
 clock arrival at the reference register nearest the mean, late for the
 maximum delays and early for the minimum ones. The arrivals used are
-given below (R09), and each file states its own in its first lines.
+given below (R13, the views of release 1.2), and each file states its own
+in its first lines.
 
 ========  ===============  ===============  ===============  ===============
 Corner    ``clk`` early    ``clk`` late     ``pclk`` early   ``pclk`` late
 ========  ===============  ===============  ===============  ===============
-slow      6.626 ns         7.323 ns         1.493 ns         1.650 ns
-typical   3.389 ns         3.745 ns         0.756 ns         0.836 ns
-fast      2.246 ns         2.483 ns         0.503 ns         0.556 ns
+slow      6.436 ns         7.113 ns         1.834 ns         2.027 ns
+typical   3.297 ns         3.645 ns         0.958 ns         1.059 ns
+fast      2.186 ns         2.416 ns         0.645 ns         0.713 ns
 ========  ===============  ===============  ===============  ===============
 
 At the slow corner, for example, ``run_data`` has a maximum input delay of
-11.323 ns and ``desc_data`` a maximum output delay of -2.323 ns against the
+11.113 ns and ``desc_data`` a maximum output delay of -2.113 ns against the
 ``clk`` edge at the pin. The written constraints, read with ``shp.v`` and the
 SPEF of their corner, one corner in each session of the timer, give the
-worst slacks below (R09). Each equals the sign-off's slack run on the same
+worst slacks below (R13). Each equals the sign-off's slack run on the same
 layout to within 1 ps, against a tolerance of 10 ps.
 
 =======  ========  ============  ===========
 Mode     Corner    Setup slack   Hold slack
 =======  ========  ============  ===========
-func     slow      0.217 ns      0.391 ns
-func     typical   2.628 ns      0.167 ns
-func     fast      3.482 ns      0.072 ns
-shift    slow      2.370 ns      0.391 ns
-shift    typical   6.121 ns      0.171 ns
-shift    fast      7.412 ns      0.072 ns
+func     slow      0.186 ns      0.395 ns
+func     typical   1.196 ns      0.157 ns
+func     fast      1.365 ns      0.091 ns
+shift    slow      2.254 ns      0.487 ns
+shift    typical   6.052 ns      0.225 ns
+shift    fast      7.394 ns      0.112 ns
 =======  ========  ============  ===========
 
 The worst setup path at the slow corner lies inside the block, in
-``u_label``. Of the port paths, the one from ``desc_ready`` to the
-descriptor output registers keeps the least, 0.716 ns at the slow corner in
-``func``, and the worst output path, at ``desc_valid``, keeps 1.641 ns. The
+``u_dispatch``. At the typical and fast corners the worst setup path is the
+end-word gate's arc from ``run_data[24]`` to ``run_ready``, whose slack
+there stays above 1.1 ns; at the slow corner it keeps 0.699 ns. The
 chip's side of each path must keep to its budget. The port delays of a
 constraint file are right only for the layout they were written from, and
 they are written again with every view.
@@ -335,10 +336,22 @@ In that layout the sign-off's worst path to ``run_ready`` starts at a
 register, so the gate path had no sign-off figure either. The other 512
 port figures of each corner were within the tolerance.
 
+On the release 1.2 views (R13) the check passed at every corner: the three
+combinational arcs are present, and of 511 figures compared a corner the
+largest difference was 16.8 ps at an output at the slow corner (7.3 ps at
+typical, 2.8 ps at fast), with no input more than 8.6 ps above the
+sign-off. The gate path from ``run_data[24]`` to ``run_ready`` read
+0.6975 ns of setup slack in the slow model against the sign-off's
+0.6993 ns, and the path from ``run_valid`` 0.7176 ns of hold slack against
+0.7166 ns.
+
 ``make handoff`` also runs ``make handoff-liberty-refusal``, which slows
 the three gate arcs by 0.1 ns in a copy of each model and passes only when
-the check refuses the gate path at every corner. The release 1.1 models
-cannot show this, since they lack the arc. In them, 0.1 ns added to the
+the check refuses the gate path at every corner. On the release 1.2 views
+(R13) it did: the slowed models read 0.5925, 1.0909 and 1.2594 ns of
+setup slack at the slow, typical and fast corners against the sign-off's
+0.6993, 1.1962 and 1.3647 ns. The release 1.1 models cannot show this,
+since they lack the arc. In them, 0.1 ns added to the
 clock-to-output arc of ``desc_valid`` was refused at every corner, by 106
 to 112 ps at setup and 93 to 95 ps at hold. ``LIBERTY_SHIFT`` (for example
 ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and

@@ -606,7 +606,13 @@ labeling and behind a row whose work runs past the next end word. At the
 specified line rate a line leaves 2,000 cycles for both, but the rate is an
 average over 64 lines, so a burst may meet them. This is a weakness of the
 definition of release 1.2, not a failing check: it is listed here and in
-the plan review (row T1), and it is not judged by any test.
+the plan review (row T1), and it is not judged by any test. Three changes
+would shorten it, none of them made: opening the gate a few cycles before
+the loop is idle, by the cycles that an accepted word takes to reach it
+(about 4 of the wait); letting the closure pulse of an end word go ahead
+while the boundary unit still writes the line before, for the slots whose
+rows are complete; or an interface condition on the spacing of end words,
+agreed with the requirements' owner.
 
 Open items of the verification: mutant survivor 109 not analysed, and 27,
 93, 99 and 101 argued without proof (section 5.0).
