@@ -1,9 +1,9 @@
 name,figure,value
 shp,bench_closure_latency_cycles,167
 shp,bench_row_clear_cycles,5090
-shp,cell_area_um2,1.38479e+06
-shp,core_area_um2,7.41545e+06
-shp,die_area_um2,7.66274e+06
+shp,cell_area_um2,1.43407e+06
+shp,core_area_um2,7.48512e+06
+shp,die_area_um2,7.73361e+06
 shp,excepted_endpoints,8080
 shp,exceptions,10
 shp,hold_slack_ns,0.091063
