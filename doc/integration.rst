@@ -396,8 +396,8 @@ any closure with no other closure pending (no earlier closure    167, exact
 still in a lane, no undecided speculative candidate, no other
 closure in its line), certain or speculative, empty, flush or
 dense line
-the j-th start (from 0) of k certain closures of one line, lanes  167 + 159 x floor(j /
-free                                                             2) + (j mod 2)
+the j-th start (from 0) of k certain closures of one line, with  167 + 159 x floor(j /
+both lanes free                                                  2) + (j mod 2)
 any closure of a line whose last run lies inside two or more     7 more than above
 nested candidates (search for the innermost)
 ===============================================================  ====================

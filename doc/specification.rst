@@ -321,8 +321,8 @@ Certain, end word finds the loop idle                       167           167
 Certain or speculative, end word accepted while earlier     167 + wait    167
 words of its line are labelled (a dense line)
 Certain, empty line at once after a line whose work runs    167 + W - d   167
-past it (section 4.4; 205 for its example shape, up to 207 for the worst
-single-run line, G = 13)
+past it (section 4.4; 205 for its example shape, up to
+207 for the worst single-run line, G = 13)
 Speculative, no other candidate in a lower slot             167           167
 Speculative, one candidate in a lower slot that the last    168           167
 run touches

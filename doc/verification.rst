@@ -258,7 +258,7 @@ Number  Change                                  Effect at the ports             
 2       ``shp_hull``, right side: bit 3 of      none for vertex 0 (proof ``hull_pop_operand``,      survives
         ``chain_x[k]`` inverted in the select   which passes on this RTL); the draw names the
         of ``differences_pop``                  select for every k, which was not proved
-20      ``shp_label``: ``merge_commit`` stuck   as release 1.1's survivor 20: only descriptor      survives
+20      ``shp_label``: ``merge_commit`` stuck   as release 1.1's survivor 20: only descriptor       survives
         at 0 in the merge hold                  order within a line and input stalls, both free
 26      ``shp_boundary``: ``op_phase[2]``       none (proof ``boundary_op_go``, which passes on     survives
         stuck at 0 in ``op_phase == 0`` of      this RTL)
