@@ -249,7 +249,9 @@ Cavelo-SHP Units, section 4.4), so it met a new draw.
 30 over all modules (one more proved equivalent by the command) and 16 of
 20 in control logic (two proved equivalent, one set aside by the command's
 rules), against the bars of 26 and 14. Coverage was 99.86% of lines and
-99.58% of branches. The survivors are listed below with what was found
+99.58% of branches. The release bars of R12 drew the same mutants and
+caught 26 of 30 and 17 of 20: there the command's rules set survivor 101
+aside, where this run had left it a survivor. The survivors are listed below with what was found
 about each. No test was added for them in this release.
 
 ======  ======================================  ==================================================  ===========
