@@ -47,8 +47,11 @@ Target                 Check                                Fails when
                        core, at the floorplan and at the    60% (56% and the floorplan's tolerance of
                        end                                  4 points)
 ``check-pins``         west and east pin order of the       a pin is on another edge, out of the
-                       final layout                         floorplan's order or place, or a bus does
+                       final layout                         floorplan's order or place, a bus does
                                                             not rise by one bit from south to north
+                                                            (``run_data[24]`` and ``[25]`` aside), or
+                                                            the end-word gate's four pins are not
+                                                            neighbours
 =====================  ===================================  ==========================================
 
 The clock check takes every register and macro clock pin as a sink, and
@@ -200,4 +203,23 @@ utilization        floorplan copy with the top fifth of the rows   70.0%, outsid
                    removed
 pin order          placed DEF copy with ``run_data[3]`` and        six faults of order, place and bus order
                    ``run_data[4]`` swapped
+pin order          final DEF of release 1.1, whose gate pins       the gate's pins at places 18, 19, 28 and 29
+                   stand apart                                     are not neighbours
+floorplan check    placed DEF of release 1.1                       the gate's pins span 29.92 um, over three
+                                                                   pitches (8.16 um)
+routed-layout      release 1.2 final DEF, the gate arc's budget    setup fault on the arc, -0.078 ns
+check              set to 0.9 ns (``GATE_ARC_SETUP_BUDGET``)
+routed-layout      the same, the hold need set to 0.3 ns           hold fault on the arc, -0.051 ns
+check              (``GATE_ARC_HOLD_NEED``)
 =================  ==============================================  ==============================================
+
+The routed-layout check (``make check-route``, part of ``make test``)
+judges the end-word gate's arc from ``run_valid``, ``run_data[24]`` and
+``run_data[25]`` to ``run_ready`` by the arc's own delay: at most 1.7 ns at
+the aged slow corner and at least 0.05 ns at the fast one (Cavelo-SHP
+Interfaces, section 2.3). The router's timer derates the one reference
+latency of the arc's port budgets late at one end and early at the other,
+about 0.75 ns at the slow corner, without taking it back as common path,
+and reads the arc 0.04 to 0.08 ns short; sign-off's timer reads it with
+0.699 ns to spare (R12). On the release 1.2 layout the check read 0.722 ns
+of setup and 0.199 ns of hold against those limits.
