@@ -207,7 +207,7 @@ pin order          final DEF of release 1.1, whose gate pins       the gate's pi
                    stand apart                                     are not neighbours
 floorplan check    placed DEF of release 1.1                       the gate's pins span 29.92 um, over three
                                                                    pitches (8.16 um)
-routed-layout      release 1.2 final DEF, the gate arc's budget    setup fault on the arc, -0.078 ns
+routed-layout      final DEF of e176531, the gate arc's budget     setup fault on the arc, -0.078 ns
 check              set to 0.9 ns (``GATE_ARC_SETUP_BUDGET``)
 routed-layout      the same, the hold need set to 0.3 ns           hold fault on the arc, -0.051 ns
 check              (``GATE_ARC_HOLD_NEED``)
@@ -221,5 +221,5 @@ Interfaces, section 2.3). The router's timer derates the one reference
 latency of the arc's port budgets late at one end and early at the other,
 about 0.75 ns at the slow corner, without taking it back as common path,
 and reads the arc 0.04 to 0.08 ns short; sign-off's timer reads it with
-0.699 ns to spare (R12). On the release 1.2 layout the check read 0.722 ns
+0.699 ns to spare (R12). On the layout of commit e176531 the check read 0.722 ns
 of setup and 0.199 ns of hold against those limits.
