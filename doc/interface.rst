@@ -149,6 +149,13 @@ the rare shapes whose line work runs past the line (specification,
 section 4.4); a sender that offers the end word at once sees
 ``run_ready`` low for the difference.
 
+The gate is combinational by choice. A registered ``run_ready`` cannot
+see the word offered in its own cycle, so to keep end words out of a busy
+loop it would have to hold every word whenever the loop is busy. Words
+would then move at most one in about five cycles behind each other, and a
+line of 256 runs would take more than the 2,000 cycles of a line, so the
+registered scheme loses throughput and was not chosen.
+
 The arc from ``run_valid`` and ``run_data[25:24]`` to ``run_ready`` is the
 block's only combinational path from an input to an output. It has
 10 - 4.0 - 4.0 - 0.3 = 1.7 ns at the aged slow corner, from the run port's
