@@ -151,10 +151,13 @@ section 4.4); a sender that offers the end word at once sees
 
 The gate is combinational by choice. A registered ``run_ready`` cannot
 see the word offered in its own cycle, so to keep end words out of a busy
-loop it would have to hold every word whenever the loop is busy. Words
-would then move at most one in about five cycles behind each other, and a
-line of 256 runs would take more than the 2,000 cycles of a line, so the
-registered scheme loses throughput and was not chosen.
+loop it would have to hold every word whenever the loop is busy. Each word
+would then wait until the one before it had passed the input buffer and
+the loop, some six cycles, where the buffer now takes one word a cycle. A
+line of 256 runs would need about 1,500 cycles for its words alone,
+against the labeling bound of 1,045 cycles (specification, section 4.4),
+so the registered scheme loses throughput and was not chosen. This was
+reasoned from the unit schedules; no registered gate was built.
 
 The arc from ``run_valid`` and ``run_data[25:24]`` to ``run_ready`` is the
 block's only combinational path from an input to an output. It has
