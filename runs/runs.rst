@@ -23,12 +23,14 @@ R08    whole sign-off, f65b8db         GDS            +0.217      0       +0.072
 R09    hand-off views of f65b8db       GDS            +0.217      0       +0.072                       7.42 mm2
 R10    release bars, f65b8db           GDS            +0.217      0       +0.072      0          0     7.42 mm2
 R11    release bars 1.1, b0860a3       GDS            +0.217      0       +0.072      0          0     7.42 mm2
-R12    release bars 1.2, 3e5762a       GDS            +0.186      0       +0.091      0          0     7.49 mm2
+R12    release bars 1.2, 6e12bef       GDS            +0.186      0       +0.091      0          0     7.49 mm2
 R13    hand-off views of 3e5762a       GDS            +0.186      0       +0.091                       7.49 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
 R12 judges the layout of release 1.2, built from a clean clone of commit
-3e5762a, and R13 gives the views written from it. R11 judges the layout of
+6e12bef, whose layout inputs are those of commit 3e5762a, and R13 gives
+the views written from the same layout built from a clean clone of
+3e5762a. R11 judges the layout of
 commit f65b8db with the testbench of release 1.1. R03 gives the sign-off's timing of its layout, whose shift-mode recovery
 failed; the flow's own figures were +0.179 ns and +0.089 ns. R06 gives the
 flow's own figures. R03 to R10 areas are core areas. R05 and R09 are the
