@@ -3,8 +3,124 @@
 .. ===========================================================================
 
 =======================
-Cavelo-SHP Release 1.1
+Cavelo-SHP Release 1.2
 =======================
+
+Release 1.2 is the ``shp`` block with two measurement lanes, routed to GDS
+on sky130hd with 14 SRAM macros, with the closure latency change of the
+specification, sections 3.3, 3.5 and 4.1. The RTL freeze was lifted for
+that change only, because release 1.1 missed the latency bound of 180
+cycles in some cases, and the RTL is frozen again at commit 5039ddb. The
+layout was built from a clean clone of commit 6e12bef, whose layout
+inputs are those of commit 3e5762a, on the same floorplan, whose outline
+follows the cell area: it grew to 3,910.9 x 1,977.4 um (7,733,610 um2),
+within the locked goal of 7,740,000 um2. The release bars were run there,
+in the same ``make signoff`` run, against figures recorded earlier from
+the same layout; the release commit adds only records and documents.
+
+1 Verdict
+=========
+
+The release bars (run record R12), run by ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 6e12bef, gave the
+verdict below, and every own check of the project passed.
+
+::
+
+    SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack is +0.186 ns at the aged slow corner and hold slack +0.091 ns at
+the fast corner, both estimates because the SRAM views are typical only.
+The mutant draw of the new RTL gave 26 of 30 over all modules and 16 of 20
+in control logic (control mutant 90 set aside by the command's rules).
+
+2 Changes from Release 1.1
+==========================
+
+=================================================  ===========================================
+Change                                             Where
+=================================================  ===========================================
+closure classes Miss, End inside and Contains:     specification, section 3.3; units document,
+at most one speculative closure a line, a search   section 4.4; ``shp_label``
+for the innermost of nested candidates
+a cancelled lane stops at once, gives its          specification, section 3.5; units document,
+sequence number back and releases its hold once    section 7; ``shp_dispatch``, ``shp_lane``,
+                                                   ``shp_desc_out``
+end-word gate: ``run_ready`` holds an end word     interface specification, section 2.3; units
+until the loop is idle; one combinational arc      document, section 3; ``shp_run_in``;
+from ``run_valid`` and ``run_data[25:24]``         constraints; west pin order; timing models
+exact latency of every closure with no other       specification, sections 4.1 and 4.4;
+closure pending: 167 cycles                        ``latency`` run
+former listed misses now met, held to exact        ``latency`` run; ``tests/test_latency_miss.py``
+figures in the sign-off's bench                    passes
+floorplan: no logic in the pocket above the line   ``flow/floorplan.tcl``
+memory nor in the mouth beside the north row
+probe cells barred from repair; trunk repair       ``flow/settings.tcl``, ``flow/trunk_rule.tcl``
+closes the spots of narrow pieces
+Liberty models checked against the sign-off's      ``scripts/liberty_port_check.py``,
+port figures                                       ``make handoff``
+=================================================  ===========================================
+
+3 Closure Latency Before and After
+==================================
+
+===================================================  ===========  =====
+Closure with no other closure pending                Release 1.1  1.2
+===================================================  ===========  =====
+certain, end word finds the loop idle                167          167
+speculative behind one candidate in a lower slot     168          167
+speculative behind two such candidates               326          167
+empty line at once after a row whose work runs past  205 to 207   167
+it
+end word at once behind a dense line                 190          167
+three lines at once, each with a cancelled           339          167
+candidate
+===================================================  ===========  =====
+
+The figures count from the edge that takes the end word (specification,
+section 4.1). Release 1.2 holds an end word at the port until the block
+can take it, and counted from the first cycle in which it is offered a
+closure leaves up to 200 cycles after, in the testbench's cases (Cavelo-SHP
+Verification, section 5.4). Closures of a line whose last run lies inside
+two or more nested candidates leave 7 cycles later than before (174 and
+more), and have other closures pending.
+
+4 Known Limitations
+===================
+
+- Latency from the first offer of an end word is not bounded by 180 cycles
+  where the gate holds the word for more than 13 cycles (section 3).
+- Two lanes clear a row of 64 closures in 5,090 cycles, within the 5,120
+  that the requirements give two lanes, but a line lasts 2,000 cycles. A
+  line that closes more than about 25 objects therefore holds the run input
+  until the lanes catch up.
+- The SRAM views are typical only, so every slack that touches an SRAM and
+  the static IR drop are estimates. The kit's SRAM views characterize
+  address and mask slew only up to 0.04 ns; on the release 1.2 layout the
+  worst slew at those pins is 0.790 ns at the aged slow corner, 0.463 ns
+  at typical and 0.328 ns at the fast corner (R12).
+- The layout flow's own timer derates the shared reference latency of the
+  end-word gate's port budgets at both ends and reads about -0.04 ns on
+  that arc, where the sign-off reads it with its common path removed. The
+  routed-layout check judges the arc by its own delay against 1.7 ns.
+- Mutant survivors: 109 not analysed; 27, 93, 99 and 101 argued without
+  proof (Cavelo-SHP Verification, section 5.0).
+- The timing models were compared with the sign-off's figures, not with
+  flat timing of a chip.
+- The testbench's twelve runs took 56 s in R12, over the bound of 40 s
+  that the release 1.2 change set for them; on the same machine release
+  1.1's twelve runs took 60 s, and on the machine where the release 1.2
+  cases were written 27 to 31 s (Cavelo-SHP Verification, section 3).
+
+5 Views
+=======
+
+The views are listed in the Cavelo-SHP Integration Notes, section 1, and
+are rebuilt by ``make handoff`` from the layout that ``make signoff``
+builds.
+
+6 Release 1.1
+=============
 
 Release 1.1 is the ``shp`` block with two measurement lanes, routed to GDS
 on sky130hd with 14 SRAM macros. Its RTL (frozen at commit 5540043) and its
@@ -15,8 +131,8 @@ specification, and the records of its runs. The release bars were run at
 commit b0860a3 on the layout that ``make signoff`` builds there, and the
 release commit adds only the records and documents of that run.
 
-1 Verdict
-=========
+6.1 Verdict
+-----------
 
 The release bars (run record R11), run by ``make signoff
 SIGNOFF_FLAGS=--release`` at commit b0860a3, gave the verdict below, and
@@ -32,8 +148,8 @@ at the fast corner, both estimates because the SRAM views are typical
 only. The mutant draw gave 26 of 30 over all modules and 15 of 20 in
 control logic.
 
-2 Changes from Release 1.0
-==========================
+6.2 Changes from Release 1.0
+----------------------------
 
 The changes are listed below. None of them touches the RTL, the
 constraints or the layout.
@@ -57,8 +173,8 @@ kept as listed misses                           ``latency_miss`` case
 The mutant draw rose from 23 to 26 of 30 (Cavelo-SHP Verification,
 section 5), so the pending list of the sign-off is now empty.
 
-3 Open Items
-============
+6.3 Open Items
+--------------
 
 No sign-off item is open. The block misses one requirement in the cases
 below, which the sign-off's testbench runs do not hold, because they would
@@ -81,8 +197,8 @@ The requirement is a bound of 180 cycles from the end of the closing line
 with no other closure pending. An isolated closure leaves after exactly 167
 cycles (specification, section 4.1).
 
-4 Known Limitations
-===================
+6.4 Known Limitations
+---------------------
 
 The limitations below hold for this release.
 
@@ -111,15 +227,15 @@ The limitations below hold for this release.
 - The timing models of the block were compared with the sign-off's slacks
   through the stand-alone constraints, not with flat timing of a chip.
 
-5 Views
-=======
+6.5 Views
+---------
 
 The views of the release are listed in the Cavelo-SHP Integration Notes,
 section 1, and are rebuilt by ``make handoff`` from the layout that
 ``make signoff`` builds.
 
-6 Release 1.0
-=============
+6.6 Release 1.0
+---------------
 
 Release 1.0 (commit 00a258a) had the same RTL and layout. Its whole
 sign-off (run record R08, from a clean clone of commit f65b8db) gave

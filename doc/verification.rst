@@ -222,10 +222,20 @@ Run               Contents
 ``random``        several hundred random objects from fixed seeds
 ================  ==========================================================================
 
-The twelve runs take 27 to 31 s together in Verilator on the RTL of release
-1.2, 7 to 10 s of them in ``flush``, which sends 16,528 lines after its last
-flush so that the line counter passes 16,384, and 3 to 4.5 s in
-``latency`` (5.3).
+The twelve runs took 27 to 31 s together in Verilator on the RTL of
+release 1.2, 7 to 10 s of them in ``flush``, which sends 16,528 lines after
+its last flush so that the line counter passes 16,384, and 3 to 4.5 s in
+``latency`` (5.3), on the machine of the release 1.2 change. On the
+machine of the release bars (R12) each simulated cycle took about twice as
+long: the sign-off's bench check reported 56 s for the twelve runs there
+(18.5 s in ``flush``, 6.8 s in ``latency``), and 60 s for release 1.1's
+twelve runs (commit aef9df3, ``signoff run --only design,bench``) on the
+same machine. The bound of 40 s for the twelve runs is therefore met on the
+first machine and missed on the second, by the machine and not by the
+release 1.2 cases; it is listed as open in the README. A sampled profile of
+eight seconds of the ``flush`` run there spread its time over many of the
+simulator's generated evaluation functions, none above 7%, so no single
+hot spot was found to remove.
 
 The cases that release 1.1 missed are part of the ``latency`` run (5.4).
 
@@ -249,9 +259,9 @@ Cavelo-SHP Units, section 4.4), so it met a new draw.
 30 over all modules (one more proved equivalent by the command) and 16 of
 20 in control logic (two proved equivalent, one set aside by the command's
 rules), against the bars of 26 and 14. Coverage was 99.86% of lines and
-99.58% of branches. The release bars of R12 drew the same mutants and
-caught 26 of 30 and 17 of 20: there the command's rules set survivor 101
-aside, where this run had left it a survivor. The survivors are listed below with what was found
+99.58% of branches. The release bars of R12 (commit 6e12bef, the same
+RTL) caught 26 of 30 and 16 of 20, with the same survivors; there the
+command's rules set control mutant 90 aside. The survivors are listed below with what was found
 about each. No test was added for them in this release.
 
 ======  ======================================  ==================================================  ===========
