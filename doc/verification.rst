@@ -194,7 +194,8 @@ Run               Contents
                   extent end; chains of two, three and five nested objects whose last run
                   touches none of them, the innermost, or the innermost's extent end; three
                   lines at once, each with a candidate that its last run cancels, and the
-                  closure of that object after them
+                  closure of that object after them; a join of slot 9 into slot 8 followed
+                  by a new object in the same line, which must take slot 11 (5.0)
 ``workload``      sustained 50,000 lines/s with rows of 64 closures, and 64 new objects in
                   the line after a row (R1)
 ``merge``         merge and new object in one line with a continuation (R2), the 62-tooth
@@ -261,43 +262,139 @@ Cavelo-SHP Units, section 4.4), so it met a new draw.
 rules), against the bars of 26 and 14. Coverage was 99.86% of lines and
 99.58% of branches. The release bars of R12 (commit 6e12bef, the same
 RTL) caught 26 of 30 and 16 of 20, with the same survivors; there the
-command's rules set control mutant 90 aside. The survivors are listed below with what was found
-about each. No test was added for them in this release.
+command's rules set control mutant 90 aside.
 
-======  ======================================  ==================================================  ===========
+Each of the eight survivors of that draw was then examined at the ports.
+One is caught by a new case of the ``latency`` run, four are proved to
+change nothing that the block uses (one of them only in part), and three
+are argued to change no output. The survivors are listed below with the
+result.
+
+======  ======================================  ==================================================  ============
 Number  Change                                  Effect at the ports                                 State
-======  ======================================  ==================================================  ===========
-2       ``shp_hull``, right side: bit 3 of      none for vertex 0 (proof ``hull_pop_operand``,      survives
-        ``chain_x[k]`` inverted in the select   which passes on this RTL); the draw names the
-        of ``differences_pop``                  select for every k, which was not proved
-20      ``shp_label``: ``merge_commit`` stuck   as release 1.1's survivor 20: only descriptor       survives
-        at 0 in the merge hold                  order within a line and input stalls, both free
-26      ``shp_boundary``: ``op_phase[2]``       none (proof ``boundary_op_go``, which passes on     survives
-        stuck at 0 in ``op_phase == 0`` of      this RTL)
+======  ======================================  ==================================================  ============
+2       ``shp_hull``, right side: bit 3 of      none (proof ``hull_pop_operand``): the pop test     survives,
+        ``chain_x[0]`` inverted in the second   takes vertex 0 as its second vertex only with a     proved
+        vertex of ``differences_pop``           chain of two, which appends the point instead of
+                                                testing again
+20      ``shp_label``: ``merge_commit`` stuck   absorbed slot 9 is free at once, so the next run    caught
+        at 0 in the merge hold of slot 9        of the line opens a new object in that slot; when
+                                                that object closes beside one in a higher slot, it
+                                                starts first and both leave one cycle off their
+                                                marks
+26      ``shp_boundary``: ``op_phase[2]``       none (proof ``boundary_op_go``): an end-of-line     survives,
+        stuck at 0 in ``op_phase == 0`` of      operation never passes phase 3                      proved
         ``op_go``
-27      ``shp_label``: ``slot_used`` set        as release 1.1's survivor 28: argued, not proved,   survives
-        instead of cleared at line end          to change no output
-93      ``shp_lane``: ``start_speculative``     none, by argument: the resolve pulse comes at most  survives
-        stuck at 0                              140 cycles after the end word and a result at the   (control)
-                                                earliest 156 cycles after its start, so a lane
-                                                never waits for the decision; a cancel still stops
-                                                it
-99      ``shp_hull``: ``next_state ==           none, by argument: the join's write then sets the   survives
-        ST_IDLE`` stuck at 1 in the logic of    survivor's count and half in every cycle of its     (control)
-        ``count``                               write state, not only the last, and the last
-                                                cycle leaves the same values; nothing reads the
-                                                survivor's count while it is open
-101     ``shp_dispatch``: ``resolve_valid &     none, by argument: it clears the pick's             survives
-        pick_valid`` stuck at 1 in the update   speculative flag while no pick is held, and a new   (control)
-        of ``pick_speculative``                 pick loads the flag again
-109     ``shp_boundary``: the merge phase-2     not analysed                                        survives
-        condition of ``join_left`` stuck at 1                                                       (control)
-======  ======================================  ==================================================  ===========
+27      ``shp_label``: ``slot_used`` set        none, by argument (below)                           survives
+        instead of cleared at line end
+93      ``shp_lane``, lane 1:                   none, by argument and measured margin (below)       survives
+        ``start_speculative`` stuck at 0                                                            (control)
+99      ``shp_hull``, right side:               none outside the join write (proof                  survives
+        ``next_state == ST_IDLE`` stuck at 1    ``hull_join_count``), and by argument during it     (control),
+        in the join write of ``count``          (below)                                             proved in
+                                                                                                    part
+101     ``shp_dispatch``: ``resolve_valid &     none, by argument (below)                           survives
+        pick_valid`` stuck at 1 in the update                                                       (control)
+        of ``pick_speculative``
+109     ``shp_boundary``: the merge phase-2     none (proof ``boundary_join_edges``): the joined    survives
+        condition of ``join_left`` stuck at 1   edges are used only when the merge leaves at        (control),
+                                                phase 5, and their operands hold from phase 2 on    proved
+======  ======================================  ==================================================  ============
 
-``python3 scripts/mutant_proof.py`` was run on this RTL and both of its
-proofs passed. Survivor 109 was not analysed, and the arguments for 27, 93,
-99 and 101 are not proofs. These are open items of the verification
-(section 5.4).
+Survivor 20 is caught by a case added near the end of the ``latency`` run.
+The draw changes the hold of one slot of the unrolled slot loop, slot 9,
+as its mutated netlist shows. One line opens objects in slots 0 to 10. In
+the next line one run joins slot 9 into slot 8, the following run opens a
+new object, and slot 10 continues. A join holds the absorbed slot until the
+merge walk has made its 32 reads and both hull engines are idle, so the new
+object takes slot 11. The third line touches slots 0 to 8 only, so slots 10
+and 11 close for certain and start in slot order, at 167 and 168 cycles.
+With the mutant the new object took slot 9 and started first, and the run
+failed with ``closure latency of 167 cycles, exactly 168 expected`` (cycle
+161258, command 1552). This was seen with ``signoff run signoff/shp.toml
+--only design,bench -j 2`` on a copy of the RTL that carried the mutant,
+and the same runs passed on the RTL without it. The generator knows the new
+object's slot because an object that opens in the run right after a join
+cannot meet the release of the absorbed slot. The case holds the release
+of slot 9 only, so the same change at another slot would not be caught.
+
+The proofs are run by ``python3 scripts/mutant_proof.py`` as in section
+5.1. Each was run on this RTL and passed, and each new proof was seen to
+fail on a wrong mutant: ``boundary_join_edges`` with the joined edges
+loaded at phase 1, and ``hull_join_count`` with the count and half loaded
+in ``ST_JOIN_READ``. The proofs are listed below.
+
+=======================  ===========  ======================================================
+Proof                    Result       Assertions
+=======================  ===========  ======================================================
+``boundary_join_edges``  pass, 94 s   ``join_left`` and ``join_right`` equal the frozen ones
+                                      whenever a merge leaves the slot stage
+``hull_join_count``      pass, 330 s  every slot's ``count`` and ``half`` equal the frozen
+                                      ones, except the survivor's in ``ST_JOIN_WRITE``
+``hull_pop_operand``     pass, 82 s   as section 5.1
+``boundary_op_go``       pass, 16 s   as section 5.1
+=======================  ===========  ======================================================
+
+The draw's change for survivor 2 is the vertex 0 term of the second
+operand. In the draw's mutated netlist the inverted bit is masked by the
+select of vertex chain length minus two, and it feeds only
+``differences_pop``. A temporary copy of the proof script ran the same
+proof for bit 3 of every other vertex in both operands. It passes for
+vertex 7 of the second operand and vertices 6 and 7 of the third, which the
+pop test never uses, and induction does not close for the other twelve,
+which are other mutants.
+
+The arguments for the other four survivors are given below.
+
+* Survivor 27 gives a new object generation 1 where the design gives
+  generation 0, that is when its slot holds no run earlier in the line.
+  Only the label stored with the object's one run in that line and the
+  slot's entry in the current table differ. In the next line the
+  generation 1 entry of the table for the line above maps that run to its
+  own slot, as the generation 0 entry would. The stale generation 0 entry
+  is read only for runs of the line stored with that label, and there are
+  none, since any earlier run in the slot would have set ``slot_used``.
+* Survivor 93 lets lane 1 hand over a speculative result without waiting
+  for the decision. A lane composes its result at age 155, and the resolve
+  pulse comes at most 140 cycles after the end word, which precedes the
+  lane start (specification, section 3.5). A cancel still stops the lane.
+  A temporary copy of the RTL with display statements was run through the
+  twelve runs: lane 1 started 6 speculative closures, each decided at age 5
+  to 7, and lane 0 started 13, decided at age 6 or 7 and once at 133 (the
+  256-run object of the ``latency`` run). No speculative lane reached
+  composition undecided.
+* Survivor 99 loads the survivor's ``count`` and ``half`` in every cycle
+  of the join write instead of the last, with the same values at its end,
+  which ``hull_join_count`` proves for every other cycle and slot. During
+  the join write the survivor is open and touched in the current line, so
+  it is no closure candidate and no lane reads its count or half, and the
+  engine's next command waits for ``ST_IDLE``.
+* Survivor 101 clears the pick's speculative flag whenever
+  ``resolve_closed`` is set for the picked slot, also without a resolve
+  pulse. ``resolve_closed`` is cleared with every close pulse and loaded
+  only with the resolve pulse, with at most the line's speculative
+  candidate, whose flag that pulse clears in the design too. So a held
+  speculative pick never meets a set bit outside a resolve pulse. The same
+  instrumented copy saw a speculative pick held without a resolve pulse in
+  37 cycles, and never with ``resolve_closed`` set for it. A proof on
+  ``shp_dispatch`` alone, with these input rules as assumptions, did not
+  finish within 25 minutes and was stopped.
+
+The mutant draw with the added cases (``signoff run signoff/shp.toml
+--only lock,design,bench,coverage,mutants -j 4``) passed. It caught 26 of
+30 over all modules and 16 of 20 in control logic (two proved equivalent
+by the command, one set aside by its rules), against the bars of 26 and
+14. Survivor 20 is caught there by the ``latency`` run. Mutant 29
+(``!walk_queue_valid`` stuck at 1 in ``walk_idle``), which the command had
+proved equivalent and replaced in the earlier draw, was left undecided by
+its proof in this run, on a machine busy with other jobs, so it counts as
+a survivor and the score over all modules stays at 26. The survivors were
+2, 26, 27 and 29 over all modules and 93, 99, 101 and 109 in control logic.
+Coverage was 99.86% of lines and 99.58% of branches. The bench check
+passed the twelve runs and reported 76 s for them together
+(``rtl_simulation_s`` = 75.9), four at a time beside those jobs, so the
+bound of 40 s stays open (section 3). The added case takes 4,830 cycles of
+the ``latency`` run (166,077 against 161,247), about 0.3 s.
 
 5.0.1 Release 1.1 Attempts
 --------------------------
@@ -388,7 +485,9 @@ Proof                 Result      Assertions
                                   and no chain holds more than 8 vertices
 ====================  ==========  ============================================================
 
-The two survivors still count in the mutant score.
+The two survivors still count in the mutant score. The proofs of the
+release 1.2 draw, among them ``boundary_join_edges`` and
+``hull_join_count``, are listed in section 5.0.
 
 5.2 First Copy after a Core Reset
 ---------------------------------
@@ -626,5 +725,7 @@ while the boundary unit still writes the line before, for the slots whose
 rows are complete; or an interface condition on the spacing of end words,
 agreed with the requirements' owner.
 
-Open items of the verification: mutant survivor 109 not analysed, and 27,
-93, 99 and 101 argued without proof (section 5.0).
+Open items of the verification: mutant survivors 27, 93 and 101 argued
+without proof, and 99 proved only outside the join write (section 5.0);
+the bench's run time over its bound of 40 s on the release machine
+(section 3).

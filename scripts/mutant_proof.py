@@ -38,6 +38,64 @@ BOUNDARY_CHECK = """
   end
 """
 
+# The joined edges are written to the slot only when a merge leaves, so the
+# mutated registers must match the frozen ones there.
+BOUNDARY_JOIN_CHECK = """
+  // Proof: the frozen joined edges, wherever the slot write uses them
+  logic [7:0] proof_join_left;
+  logic [7:0] proof_join_right;
+
+  always_ff @(posedge clk) begin
+    if (op_valid && op_kind == OP_MERGE && op_phase == 3'd2) begin
+      if (!abs_touched || (cur_touched && cur_left < merge_left))
+        proof_join_left <= cur_left;
+      else
+        proof_join_left <= merge_left;
+      if (!abs_touched || (cur_touched && cur_right > merge_right))
+        proof_join_right <= cur_right;
+      else
+        proof_join_right <= merge_right;
+    end
+  end
+
+  always_comb begin
+    if (op_done && op_kind == OP_MERGE)
+      assert (join_left == proof_join_left && join_right == proof_join_right);
+  end
+"""
+
+# The mutated join write may load the survivor's count and half in every
+# cycle of ST_JOIN_WRITE. Outside that state, and for every other slot, they
+# must match the frozen ones.
+HULL_COUNT_CHECK = """
+  // Proof: the frozen slot counts and halves
+  logic [3:0]  proof_count [64];
+  logic [63:0] proof_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 64; s++)
+        proof_count[s] <= 4'd0;
+      proof_half <= 64'd0;
+    end else begin
+      if (state == ST_GROW_WRITE && tags_empty)
+        proof_count[cmd_slot] <= chain_n;
+      if (!cmd_join && append && next_state == ST_IDLE)
+        proof_count[cmd_slot] <= (append_base == 4'd8) ? 4'd8 : append_base + 4'd1;
+      if (state == ST_JOIN_WRITE && next_state == ST_IDLE) begin
+        proof_count[cmd_slot] <= chain_n;
+        proof_half[cmd_slot]  <= !cmd_half;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 64; s++)
+      if (state != ST_JOIN_WRITE || cmd_slot != 6'(s))
+        assert (count[s] == proof_count[s] && half[s] == proof_half[s]);
+  end
+"""
+
 HULL_MUTANT_SELECT = """  function automatic logic [7:0] select_x_mutant(input logic [7:0] select);
     logic [7:0] x;
     x = 8'd0;
@@ -80,6 +138,29 @@ HULL_CHECK = """
 """
 
 PROOFS = {
+    "boundary_join_edges": {
+        "file": "rtl/shp_boundary.sv",
+        "top": "shp_boundary",
+        "mutant": "the merge phase-2 condition of join_left and join_right stuck at 1",
+        "edits": [
+            ("    if (op_valid && op_kind == OP_MERGE && op_phase == 3'd2) begin\n"
+             "      if (!abs_touched",
+             "    if (1'b1) begin\n"
+             "      if (!abs_touched"),
+            ("\nendmodule", BOUNDARY_JOIN_CHECK + "\nendmodule"),
+        ],
+    },
+    "hull_join_count": {
+        "file": "rtl/shp_hull.sv",
+        "top": "shp_hull",
+        "mutant": "next_state == ST_IDLE stuck at 1 in the join write of count and half, right side",
+        "edits": [
+            ("parameter int SIDE = 0", "parameter int SIDE = 1"),
+            ("      if (state == ST_JOIN_WRITE && next_state == ST_IDLE) begin\n        count[cmd_slot] <= chain_n;",
+             "      if (state == ST_JOIN_WRITE && 1'b1) begin\n        count[cmd_slot] <= chain_n;"),
+            ("\nendmodule", HULL_COUNT_CHECK + "\nendmodule"),
+        ],
+    },
     "boundary_op_go": {
         "file": "rtl/shp_boundary.sv",
         "top": "shp_boundary",

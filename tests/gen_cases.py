@@ -295,6 +295,8 @@ class Case:
         self.slots = {}
         self.held = set()
         self.held_unknown = False
+        self.joined = {}
+        self.word_count = 0
 
         # Thresholds that may apply while a copy is in flight
         self.thresholds = [0]
@@ -327,7 +329,8 @@ class Case:
         figures = None
         if result is not None and self.latency_marked:
             figures = self._closure_figures(before, result)
-        self._track_slots(before)
+        self._track_slots(before, ends_line=bool(value & (LAST_BIT | EMPTY_BIT)))
+        self.word_count += 1
         if result is None:
             if self.latency_marked and value & (LAST_BIT | EMPTY_BIT):
                 raise ValueError(f"{self.name}: marked word does not end the line")
@@ -372,7 +375,7 @@ class Case:
     def _snapshot(self):
         return dict(self.model.objects)
 
-    def _track_slots(self, before):
+    def _track_slots(self, before, ends_line=False):
         """Follow the slot of each object: the lowest free one when it opens."""
         after = self.model.objects
         for label in before:
@@ -382,6 +385,13 @@ class Case:
                     self.held_unknown = True
                 else:
                     self.held.add(slot)
+                    if not ends_line:
+                        self.joined[slot] = self.word_count
+
+        # A slot absorbed by a join is held until the boundary unit has read
+        # both objects' rows (32 reads) and the hull engines have joined the
+        # chains, so the next run of the line cannot open an object in it.
+        surely_held = {slot for slot, word in self.joined.items() if word == self.word_count - 1}
         for label in after:
             if label in before:
                 continue
@@ -389,7 +399,7 @@ class Case:
             free = [slot for slot in range(MAX_OPEN_OBJECTS)
                     if slot not in used and slot not in self.held]
             known = None not in used and not self.held_unknown and free
-            if known and all(slot > free[0] for slot in self.held):
+            if known and all(slot > free[0] or slot in surely_held for slot in self.held):
                 self.slots[label] = free[0]
             else:
                 self.slots[label] = None
@@ -397,6 +407,7 @@ class Case:
     def _release_slots(self):
         self.held = set()
         self.held_unknown = False
+        self.joined = {}
 
     def _closure_figures(self, before, result):
         """Exact latency of every closure of a marked line (specification, 3.3, 3.5 and 4.1)."""
@@ -1032,6 +1043,18 @@ def case_latency():
     for depth in (3, 5):
         for touch in ("none", "inner", "end"):
             nested(depth, touch)
+
+    # A new object opened by the run after a join, in the same line, skips
+    # the absorbed slot 9, which the join still holds, and takes slot 11. It
+    # then starts after the object in slot 10 when both close.
+    case.quiesce()
+    dots = [(100 + 40 * k, 100 + 40 * k) for k in range(11)]
+    case.line(dots, period=600)
+    case.line(dots[:8] + [(420, 460), (480, 480), (500, 500)], period=600)
+    case.drain()
+    case.mark()
+    case.line(dots[:8] + [(420, 460)], period=600)
+    closing()
 
     # Three lines at once, each with a candidate that its last run cancels,
     # then the empty line that closes that object (release 1.1: each
