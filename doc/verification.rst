@@ -231,9 +231,14 @@ machine of the release bars (R12) each simulated cycle took about twice as
 long: the sign-off's bench check reported 56 s for the twelve runs there
 (18.5 s in ``flush``, 6.8 s in ``latency``), and 60 s for release 1.1's
 twelve runs (commit aef9df3, ``signoff run --only design,bench``) on the
-same machine. The bound of 40 s for the twelve runs is therefore met on the
-first machine and missed on the second, by the machine and not by the
-release 1.2 cases; it is listed as open in the README. A sampled profile of
+same machine. Later on that machine the twelve runs of commit 60f7c78
+took 74.5 s run one after the other with nothing else running (22.6 s in
+``flush``), and 82 s in the bench check twelve at a time, so the figure
+there varies by a third from run to run. The bound of 40 s for the twelve
+runs is therefore met on the first machine and missed on the second.
+Release 1.1's runs took as long there, so the machine rather than the
+release 1.2 cases accounts for most of the difference; the miss is listed
+as open in the README. A sampled profile of
 eight seconds of the ``flush`` run there spread its time over many of the
 simulator's generated evaluation functions, none above 7%, so no single
 hot spot was found to remove.
@@ -380,21 +385,29 @@ The arguments for the other four survivors are given below.
   ``shp_dispatch`` alone, with these input rules as assumptions, did not
   finish within 25 minutes and was stopped.
 
-The mutant draw with the added cases (``signoff run signoff/shp.toml
---only lock,design,bench,coverage,mutants -j 4``) passed. It caught 26 of
-30 over all modules and 16 of 20 in control logic (two proved equivalent
-by the command, one set aside by its rules), against the bars of 26 and
-14. Survivor 20 is caught there by the ``latency`` run. Mutant 29
-(``!walk_queue_valid`` stuck at 1 in ``walk_idle``), which the command had
-proved equivalent and replaced in the earlier draw, was left undecided by
-its proof in this run, on a machine busy with other jobs, so it counts as
-a survivor and the score over all modules stays at 26. The survivors were
-2, 26, 27 and 29 over all modules and 93, 99, 101 and 109 in control logic.
-Coverage was 99.86% of lines and 99.58% of branches. The bench check
-passed the twelve runs and reported 76 s for them together
-(``rtl_simulation_s`` = 75.9), four at a time beside those jobs, so the
-bound of 40 s stays open (section 3). The added case takes 4,830 cycles of
-the ``latency`` run (166,077 against 161,247), about 0.3 s.
+The mutant draw with the added cases was run twice with ``signoff run
+signoff/shp.toml --only lock,design,bench,coverage,mutants``, and passed
+both times against the bars of 26 and 14:
+
+* on a working copy with the added cases, at ``-j 4`` on a machine busy
+  with other jobs: 26 of 30 over all modules and 16 of 20 in control logic
+  (two proved equivalent by the command, one set aside by its rules).
+  Survivor 20 was caught by the ``latency`` run. Mutant 29
+  (``!walk_queue_valid`` stuck at 1 in ``walk_idle``), which the command
+  had proved equivalent in the earlier draw, was left undecided by its
+  proof there and counted as a survivor. The bench check reported 76 s
+  for the twelve runs.
+* on a clean clone of commit 60f7c78, at ``-j 12`` on an otherwise idle
+  machine: 27 of 30 over all modules (mutant 29 set aside by the command's
+  rules) and 16 of 20 in control logic (two proved equivalent, mutant 90
+  set aside). Survivor 20 was caught by the ``latency`` run. The survivors
+  were 2, 26 and 27 over all modules and 93, 99, 101 and 109 in control
+  logic. Coverage was 99.86% of lines and 99.58% of branches, and the
+  bench check reported 82 s for the twelve runs, twelve at a time.
+
+The added case takes 4,830 cycles of the ``latency`` run (166,077 against
+161,247), about 0.3 s. The release bars of R12 ran before the case was
+added, so their draw still counts survivor 20.
 
 5.0.1 Release 1.1 Attempts
 --------------------------
