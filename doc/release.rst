@@ -16,7 +16,11 @@ inputs are those of commit 3e5762a, on the same floorplan, whose outline
 follows the cell area: it grew to 3,910.9 x 1,977.4 um (7,733,610 um2),
 within the locked goal of 7,740,000 um2. The release bars were run there,
 in the same ``make signoff`` run, against figures recorded earlier from
-the same layout; the release commit adds only records and documents.
+the same layout. The release commit is 1d52e7b, which adds to commit
+6e12bef only records, documents, the layout picture and a change to the
+continuous integration script. Later commits add a testbench case that
+catches one more mutant (Cavelo-SHP Verification, section 5.0); they
+change neither the RTL nor the layout.
 
 1 Verdict
 =========
