@@ -110,3 +110,18 @@ max    = 5120
 [[goal]]
 figure = "die_area_um2"
 max    = 7740000
+
+# Power on the workload run, final netlist with parasitics: 271.6 mW at
+# release 1.2, about 78 mW of it in the 14 SRAMs. The goal takes 10% off the
+# whole, 14% off the standard cells, from the clock tree and from registers
+# that are clocked while their value holds. The clock and register shares are
+# recorded without a bound.
+[[goal]]
+figure = "power_mw"
+max    = 245
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
