@@ -19,7 +19,7 @@ KIT_LIBS  := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 LIB_FILES := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60_aged.lib \
              $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all lib synth equiv handoff test clean FORCE
+.PHONY: all lib synth equiv handoff test power-groups clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -89,6 +89,17 @@ else
 	$(MAKE) equiv EQ_NETLIST=$(PNR_PLACED_NETLIST)
 endif
 endif
+
+# ---------------------------------------------------------------------------
+# Power by cell group, from the sign-off power run
+# ---------------------------------------------------------------------------
+SIGNOFF_OUT ?= build/signoff/shp
+TYPICAL_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+power-groups: $(SIGNOFF_OUT)/power/instances.tsv
+	$(PYTHON) scripts/power_groups.py --instances $< --report $(SIGNOFF_OUT)/report.json \
+	    --limits signoff/shp.limits.toml --netlist $(CHECK_NETLIST) --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	    --liberty $(TYPICAL_LIB) --macro-liberty $(wildcard $(SIGNOFF_OUT)/power/macro*.lib)
 
 clean:
 	rm -rf $(LIB_DIR) $(SYNTH_DIR) $(STAMP_DIR) build/signoff $(PNR_CLEAN) $(HANDOFF_DIR)
