@@ -26,7 +26,7 @@ XCHECK_RTL_FILES ?= $(RTL_FILES)
 
 OWN_CHECKS := check-utilization check-pins check-xcheck check-scan check-clocks check-trunk
 
-.PHONY: signoff signoff-command own-checks $(OWN_CHECKS) check-xcheck-rtl check-xcheck-netlist
+.PHONY: signoff signoff-command own-checks $(OWN_CHECKS) check-xcheck-rtl check-xcheck-netlist bank-loads
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
@@ -131,3 +131,23 @@ signoff-command:
 	$(SIGNOFF) run signoff/shp.toml -j $(CORES) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff.log 2>&1; \
 	    tail -n 30 $(CHECKS_DIR)/signoff.log; \
 	    tail -n 1 $(CHECKS_DIR)/signoff.log | grep -Eq "^SIGNOFF (PASS|OPEN)"
+
+# ---------------------------------------------------------------------------
+# Register bank loads on the workload run
+# ---------------------------------------------------------------------------
+
+# The monitor samples every register bank of the final layout's instance
+# power table and every SRAM chip select, beside the unchanged testbench.
+SIGNOFF_OUT ?= build/signoff/shp
+BANK_DIR    ?= build/bank
+
+bank-loads: $(SIGNOFF_OUT)/power/instances.tsv
+	@mkdir -p $(BANK_DIR)
+	$(PYTHON) scripts/bank_loads.py monitor --instances $< --out $(BANK_DIR)/bank_monitor.sv
+	timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	    -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS) \
+	    --top shp_tb --top bank_monitor $(RTL_FILES) tb/shp_tb.sv $(BANK_DIR)/bank_monitor.sv \
+	    +test=workload +period_ns=10 > $(BANK_DIR)/workload.log 2>&1 || { tail -n 20 $(BANK_DIR)/workload.log; exit 1; }
+	@grep -q "^BENCH PASS" $(BANK_DIR)/workload.log
+	$(PYTHON) scripts/bank_loads.py table --instances $< --log $(BANK_DIR)/workload.log \
+	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --out $(BANK_DIR)/bank_loads.tsv
