@@ -279,6 +279,13 @@ proc line {handle text} {
     puts $text
 }
 
+# Insertion delay aim of clk in func at the aged slow corner, from the
+# specification's clock tree section (6.1)
+set insertion_clock  clk
+set insertion_corner slow
+set insertion_mode   func
+set insertion_limit  5.0
+
 set faults 0
 set summary [open $out_dir/summary.txt w]
 line $summary "CLOCK corner $corner, mode $mode, parasitics $parasitics"
@@ -315,6 +322,21 @@ foreach clock [all_clocks] {
     line $summary [format "CLOCK %-5s %6d %6d %9.4f %9.4f %9.4f %9.4f  %s" \
         $clock_name $pins $count $slew $least $last $skew $status]
     line $summary "CLOCK $clock_name earliest sink $first_pin, latest $last_pin"
+
+    # Latest rising arrival at any register or SRAM clock pin
+    if {$clock_name eq $insertion_clock} {
+        if {$corner eq $insertion_corner && $mode eq $insertion_mode} {
+            if {$last > $insertion_limit} {
+                incr faults
+                set verdict "FAIL over $insertion_limit ns"
+            } else {
+                set verdict "ok, limit $insertion_limit ns"
+            }
+        } else {
+            set verdict "not checked, limit $insertion_limit ns in $insertion_mode at the $insertion_corner corner"
+        }
+        line $summary [format "CLOCK %s insertion delay %.4f ns at %s (%s)" $clock_name $last $last_pin $verdict]
+    }
 }
 
 if {$faults > 0} {
