@@ -85,6 +85,28 @@ check-clocks: $(CHECK_DEF) $(LIB_FILES)
 	exit $$failed
 
 # ---------------------------------------------------------------------------
+# Clock tree by level, on sign-off's parasitics of each corner
+# ---------------------------------------------------------------------------
+
+# A measurement for the run records, not one of the own checks
+LAYPNR          ?= laypnr
+LEVELS_DB       ?= $(PNR_DIR)/6_final.odb
+LEVELS_SPEF_DIR ?= build/signoff/shp/parasitics
+LEVELS_CORNERS  := slow:ss_100C_1v60_aged typical:tt_025C_1v80 fast:ff_n40C_1v95
+
+.PHONY: clock-levels
+clock-levels: $(LIB_FILES)
+	@mkdir -p $(CHECKS_DIR)/levels
+	@for entry in $(LEVELS_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    LEVELS_DB=$(LEVELS_DB) LEVELS_SPEF=$(LEVELS_SPEF_DIR)/$${entry#*:}.spef LEVELS_CORNER=$$corner \
+	    LEVELS_OUT=$(CHECKS_DIR)/levels/$$corner \
+	    $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/clock_levels.tcl \
+	        > $(CHECKS_DIR)/levels/$$corner.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/levels/$$corner.log; exit 1; }; \
+	    grep "sink arrival earliest" $(CHECKS_DIR)/levels/$$corner.log; \
+	done
+
+# ---------------------------------------------------------------------------
 # Clock trunks on the routed layout
 # ---------------------------------------------------------------------------
 
