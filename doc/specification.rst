@@ -484,57 +484,104 @@ Clock      Port      func                          shift
 The mode ``func`` has ``test_mode`` and ``scan_en`` at 0, and ``shift`` has
 both at 1. Setup uncertainty is 0.3 ns on ``clk`` and 0.6 ns on ``pclk``,
 and hold uncertainty 50 ps. Full scan uses 16 chains, chains 0 to 14 on
-``clk`` and chain 15 on ``pclk``. Clock gates are ``sdlclkp`` cells with
-``scan_en`` on the test enable, one for each lane, each hull engine, the
-boundary unit's merge buffer and the APB register bank.
+``clk`` and chain 15 on ``pclk``. Clock gates are ``sdlclkp`` cells. The
+six unit gates (each lane, each hull engine, the boundary unit's merge
+buffer and the APB register bank) take ``scan_en`` on the test enable, and
+the gates of the SRAM ports and of the held register banks (section 9) take
+``scan_en`` or ``test_mode``.
 
 6.1 Clock Tree
 --------------
 
 The ``clk`` tree is planned for the limits of the Cavelo-SHP requirements
-(0.5 ns on clock nets at every corner and 0.6 ns of skew) and for the
-sign-off bar of 150 ps at every register clock pin at the typical corner. It
-is built to meet them at the aged slow corner, where its delays are longest.
-Its levels from the pin to the registers are listed below.
+(0.5 ns on clock nets at every corner and 0.6 ns of skew), for the sign-off
+bar of 150 ps at every register clock pin at the typical corner, and for an
+insertion delay of at most 5.0 ns at the aged slow corner in ``func``, taken
+as the latest arrival at any register or SRAM clock pin. It is built to meet
+them at the aged slow corner, where its delays are longest.
 
-=================  =====================================  ==========================================
-Level              Cells and place                        Sizing rule
-=================  =====================================  ==========================================
-Entry and trunk    ``clkbuf_16`` 8 um inside the west     equal segments of 350 um or less (six for
-                   edge, repeaters on the line to the     the 1,950 um to the centre), about 0.1 pF
-                   die centre                             on each
-Root               ``clkbuf_16`` at the die centre        drives the distribution levels
-Distribution       ``clkbuf_16`` and ``clkbuf_8`` placed  slew under 0.5 ns at the aged corner
-                   by the tree builder towards the        (0.46 ns in run R07); twice-width trunk
-                   clusters                               rule on met3 and met4
-Clock gates        ``sdlclkp_1`` beside the enable        each gate's input is taken from the level
-                   logic of its unit (two lanes, two      at which its own subtree reaches the
-                   hull engines, merge buffer, APB        common insertion delay
-                   registers)
-Leaves             ``clkbuf_4`` or ``clkbuf_8`` at the    at most 24 clock pins within 60 um, slew
-                   centre of a register cluster           aim 0.2 ns at the aged corner
-SRAM clock pins    a leaf buffer of their own beside      balanced with the registers by their
-                   the macro pin                          Liberty insertion delay
-Balance cells      ``clkbuf_2`` in front of a branch      added on the routed wires (section 6.2)
-=================  =====================================  ==========================================
+At that corner a ``clkbuf_16`` stage costs 0.35 to 0.45 ns however lightly
+it is loaded, while a millimetre of twice-width met3 or met4 adds only about
+7 ps of wire delay (0.078 ohm/um, 0.15 to 0.22 fF/um as extracted). The
+insertion delay is therefore set by the number of cell stages between the
+pin and a register, not by the wire, and the tree is laid out to cover the
+die and the fan-out with as few stages as the slew limit allows. The release
+1.2 tree took 15 to 19 stages (run record R14), and this one takes ten.
 
-The leaf aim follows from the library. At equal load the aged slow transition
-of ``clkbuf_4`` and ``clkbuf_8`` is 1.7 times the typical one, so the aim of
-0.2 ns at the aged corner gives about 0.12 ns at typical, 30 ps under the
-150 ps bar, and leaves 0.3 ns to the 0.5 ns limit. At that aim a ``clkbuf_8``
-drives about 0.06 pF, which is 24 register clock pins of 2 fF and 60 um of
-met1 and met2. A trunk segment of 350 um of twice-width met3 or met4 with
-the next ``clkbuf_16`` is about 0.1 pF, which that cell drives with 0.3 ns of
-transition at the aged corner.
+========================  =======================================  ==============================================
+Level                     Cells and place                          Sizing rule
+========================  =======================================  ==============================================
+Entry                     ``clkbuf_16`` 8 um inside the south      one segment of about 1,080 um to the die
+                          edge, in the macro channel nearest the   centre
+                          die centre
+H-tree                    ``clkbuf_16`` at each fork, splitting    branches of at most 1,000 um on one cell,
+                          the register band in x three times and   two short branches on one cell
+                          in y once (16 taps)
+Taps                      ``clkbuf_16`` at the centre of each of   drives at most 12 cells and 0.18 pF
+                          the 16 regions
+Middle level              ``clkbuf_16`` at the centre of a group   at most 12 leaves and 0.15 pF
+                          of leaves
+Leaves and clock gates    ``clkbuf_16``, or a copy of the          at most 24 clock pins within 80 um and
+                          register group's own gate                0.10 pF
+                          (``sdlclkp_4``)
+Balance cells             ``clkbuf_2`` in front of a branch        added on the routed wires (section 6.2)
+========================  =======================================  ==============================================
 
-The tree builder balances the gated branches, the SRAM clock pins and the
-ungated registers against one insertion delay and is given no skew to spend
-on purpose, because the skew limit holds over the whole clock. Registers on
-port paths whose clock arrives more than 0.25 ns from the mean of all port
-registers get a delay buffer of their own, since the port budgets count from
-that mean. The builder's cells keep the sizes it chose. The trunk rule gives
-every net above the leaves twice the minimum width and spacing on met3 and
-met4.
+The entry segment and the branch rule follow from the library and the wire.
+The aged ``clkbuf_16`` drives 0.18 pF in 0.45 ns with a 0.31 ns transition,
+and 0.21 pF with about 0.37 ns, inside the 0.5 ns limit. That is 900 to
+1,100 um of twice-width met3 with the next cell's 7.5 fF, so the entry is
+one segment and each H-tree branch of up to 1,000 um is one cell. The
+release 1.2 trunk used segments of 350 um, which doubled its stages for no
+gain in slew that the limit needed.
+
+The ``clk`` pin moves from the west edge to the south edge, to the channel
+between the hull memory H3 and the edge memory E4, about 125 um west of the
+die centre. From the west pin the trunk to the centre is 1,950 um and two
+segments, from the south channel 1,080 um and one, which takes one stage
+(about 0.6 ns) off every clock path. The pin order of the west edge and the
+chip's clock route change with it (Cavelo-SHP Integration Notes, section 5).
+
+The H-tree is centred on the die and covers the band in which the registers
+lie, between the two macro rows. Its forks split the band at x into 2, 4 and
+8 columns of about 480 um and then at y into 16 regions of about 480 x 500
+um. A branch of the first two levels is longer than 480 um and gets a cell
+of its own, and the shorter branches of the later forks share one cell. The
+wire lengths from the centre to each tap are equal by construction, so the
+taps differ only by their loads.
+
+Below each tap the local tree is built by splitting the region's clock pins
+at the median of the longer side of their spread until each group meets the
+leaf rule, and then grouping the leaves the same way for the middle level.
+The SRAM clock pins (behind their port gates) are leaves like the register
+groups. The leaf aim follows from the library: at the aged corner a
+``clkbuf_16`` drives 0.10 pF with about 0.2 ns of transition, which is about
+0.12 ns at typical, 30 ps under the 150 ps bar. 24 register clock pins of
+2 fF and the wire of an 80 um group add up to about 0.09 pF.
+
+Every clock gate whose input is on the ``clk`` root is copied at the leaf
+level: each leaf group of its registers gets a copy of the gate in place of
+the leaf buffer, and every copy takes the gate's enable and test enable. A
+gated register is then reached through the same number of stages as an
+ungated one, its own gate standing in for the leaf buffer, and the wires
+behind a closed gate carry no clock. A gate behind another gate would add a
+stage, so no gate is placed behind another (section 9).
+
+The tree builder of the layout flow builds only the ``pclk`` tree. The
+``clk`` cells are placed by the flow's script, legalized, and kept from
+resizing. Registers on port paths whose clock arrives more than 0.25 ns from
+the mean of all port registers get a delay buffer of their own, since the
+port budgets count from that mean. The trunk rule gives every net above the
+leaves twice the minimum width and spacing on met3 and met4.
+
+The gate enables are timed against the gate's own clock, which arrives one
+leaf stage (about 0.4 ns at the aged corner) before the clock of the
+registers that launch the enable. Setup of an enable therefore has about
+0.4 ns less than a register-to-register path of the same logic, and the
+deepest enables (the boundary unit's slot write and the labeling unit's
+minimum write, four to five levels from registers) must close with that.
+Hold of an enable at the fast corner gains the same 0.4 ns, since the
+launching register is clocked after the gate.
 
 6.2 Balance on the Routed Wires
 -------------------------------
@@ -613,6 +660,48 @@ Signals use met1 to met4, and the power grid met4 and met5.
 
 9 Power
 =======
+
+The block is judged on the workload run of the testbench, at the typical
+corner with the parasitics of the final layout, against 245 mW. Release 1.2
+drew 271.6 mW, of which 76 mW is the fixed figure of the 14 SRAMs and
+195.6 mW the cells' own power (run record R14). Of the latter, 54.6 mW is
+the SRAMs' clock pins, which the Liberty views charge at every edge whether
+the port is selected or not, 91.9 mW the register clock pins, and 47.2 mW
+the clock tree. Logic is 1.9 mW.
+
+The power is cut at those causes by clock gates, listed below with their
+enables and the savings estimated from the load shares of R14 (18.8 pJ for
+a cycle of a 1024x8 port, about 4 uW for a ``sdfxtp_1`` clocked while it
+holds).
+
+=========================  =====  ==================================  ======  ====================
+Gated group                Gates  Enable                              Flops   Estimated saving
+=========================  =====  ==================================  ======  ====================
+SRAM ports                 28     the port's enable register          (pins)  53 mW
+Boundary slot records      128    slot written, or reset for the      6,912   28 mW
+                                  reset fields
+Labeling slot fields       192    each field's own write condition    2,944   12 mW
+Lane vertices and edge     32     arriving read tag and slot          1,472   up to 6 mW
+rows
+Descriptor entries         3      entry pushed                        387     1.5 mW
+=========================  =====  ==================================  ======  ====================
+
+The ungated leaf buffers in front of these registers go with them, since a
+gate copy stands in for the leaf buffer (section 6.1). The total estimate is
+about 100 mW before the gates' own clock power, against the 26.6 mW needed,
+so the goal holds even if half of it is lost. The figures are measured again
+on the final layout of the release and recorded with it.
+
+Every gate goes through the ``shp_clock_gate`` wrapper. A gate's enable is
+exactly the write condition of the registers behind it, which are written
+without a condition of their own, so the enable is high in every cycle in
+which one of them changes, and their enable multiplexers are removed. A gate
+that opens in reset holds the registers that reset synchronously. Every new
+gate takes ``scan_en`` or ``test_mode`` on its test enable, so it is
+transparent in ``shift`` and whenever ``test_mode`` is set, and the scan
+chains and the capture cycle see every register clocked. Lane registers that
+sit behind the lane's gate take one gate whose enable joins the lane's
+enable and their own, so that no gate stands behind another.
 
 The grid uses met4 vertical and met5 horizontal straps over the met1 rails,
 and the block's supply pins are the met5 strap ends on the west and east
