@@ -16,8 +16,13 @@ end-word gate), made on the plan as first written into the specification,
 units and interface documents, against the requirements. That review read
 the documents and the release 1.1 RTL, and ran its own class check over
 every 4 x 5 image, 22,000 random and 40,000 nested images, and a small
-timing estimate of the gate's arc. The status column gives the state
-at the commit named in the README's results table.
+timing estimate of the gate's arc. Rows C1 to C13 come from a review of the
+release 1.3 clock and power plan (specification sections 6, 6.1, 6.2 and 9
+at commit f8bc78d), made against the requirements, run record R14 and the
+sign-off limits. That review read the documents, the release 1.2 RTL and the
+Liberty tables, and ran no simulation or layout. Its fix column gives the
+recommended fix and then the decision taken. The status column gives the
+state at the commit named in the README's results table.
 
 1 Findings
 ==========
@@ -276,3 +281,337 @@ is the testbench run ``+test=NAME``.
      - low
      - One start a cycle.
      - ``run:workload``, row clear
+   * - C1
+     - A gate copy standing in for a leaf is an ``sdlclkp_4``, and the
+       leaf rule lets it drive 24 clock pins and 0.10 pF. The leaf aim
+       was derived for ``clkbuf_16``, and the gate is much weaker. At
+       0.10 pF the aged ``sdlclkp_4`` gives 0.74 ns of delay and 0.50 ns
+       of transition before the 5% derate, which is at the 0.5 ns clock
+       net limit. At typical it gives 0.30 ns, twice the 150 ps bar at
+       the clock pin. A ``clkbuf_16`` leaf at the same load gives
+       0.43 ns and 0.19 ns. Gated and ungated leaves in one region
+       therefore differ by about 0.3 ns at the aged corner. After gating,
+       most leaves are copies, so half of the 0.6 ns skew is spent before
+       routing.
+     - high
+     - Give gate copies a leaf rule of their own: at most about 0.045 pF
+       (about 10 clock pins within 40 um), which is 0.15 ns at typical and
+       about 0.27 ns and 0.54 ns at the aged corner. Or put a
+       ``clkbuf_16`` behind the copy and count the extra stage in C2.
+       Load ungated leaves so that their delay matches the copies within
+       0.1 ns at the aged corner. Count copies, middle cells and enable
+       loads again with the new rule (C3, C8).
+
+       Taken in the first tree script: a gate copy stands in for a
+       middle cell and drives ``clkbuf_16`` leaves, so no copy
+       drives clock pins (section 6.1).
+     - the clock check's slew at every tree pin, at each corner and mode
+       on the routed layout; sign-off ``clock_slew_ps`` and
+       ``clock_skew_ns``; the clock-levels run on the placed tree, with
+       each leaf's load, delay and slew by master
+   * - C2
+     - The insertion aim of 5.0 ns cannot be met by the ten stages of
+       section 6.1 at their own loads. The stages are the entry, a fork
+       cell and a branch cell at each of the first two forks, two later
+       forks, a tap, a middle cell and a leaf. Each stage's input slew
+       comes from the stage before, and the aged tables then give
+       4.45 ns of cells with a ``clkbuf_16`` leaf and 4.73 ns with a
+       gate copy. The late derate of 5% and about 0.2 ns of wire bring
+       this to about 4.9 and 5.2 ns (est.). Section 6.2 then adds 0.1 to
+       0.5 ns of routing. The latest sinks are gated (all 28 SRAM pins
+       stand behind port gates, and R14's latest sink was an SRAM pin), so
+       the gated figure sets the insertion delay. The two fork cells at
+       the first two forks drive only the two branch cells beside them
+       (about 0.02 pF), and they cost 0.41 to 0.43 ns each.
+     - high
+     - Remove the lone fork cells, so that a branch's wire ends at its
+       two child branch cells (eight stages, about 4.2 to 4.4 ns est.
+       with a gate-copy leaf). Section 6.1 should carry a budget per stage
+       with the aged delay, the derate, the wire and the allowance for
+       routing, and state the margin of the aim after routing.
+
+       Partly taken: the tree has no lone fork cells (a long
+       branch starts at its own cell, two short ones share a
+       cell). The stage budget is to be written into section 6.1
+       from the first routed tree; open.
+     - the clock check's insertion delay in func at the aged slow corner,
+       on the placed and on the routed layout; the clock-levels run by
+       stage, compared with the budget
+   * - C3
+     - The tap rule (at most 12 cells and 0.18 pF) and the middle rule
+       (12 leaves and 0.15 pF) leave out the wire that reaches those
+       cells, and every such net is a twice-width trunk at about 0.19
+       fF/um. Twelve middle cells spread over a region of 480 x 500 um
+       need about 1,200 um of Steiner wire (0.7 x sqrt(n x area)). That
+       is 0.23 pF, and with the pins 0.32 pF, which gives about 0.5 ns of
+       slew at the aged corner. Twelve leaves of 24 pins each (about
+       45,000 um2 at the band's pin density) need about 510 um, so
+       0.19 pF. The labeling unit (6,385 flip-flops between x 193 and
+       1,417 um) puts more pins in a region than 12 x 12 x 24 = 3,456,
+       and more than 1,440 with the 10-pin gate leaves of C1.
+     - medium
+     - Size the tap and middle fan-out from the wire of the region (for
+       example at most 5 middle cells on a tap and 6 to 8 leaves on a
+       middle cell). Count pins per region on the placement of release
+       1.2 before the tree script is written. Where a region needs
+       another level, add that level to the budget of C2.
+
+       Open. The first placed trial gave 1.22 ns of slew at one
+       leaf input, which bears this out; the rules are to count
+       the wire to their cells.
+     - the clock-levels run on the placed tree, giving each cell's load
+       and slew at the aged corner against its rule; the clock check's
+       slew on the routed layout
+   * - C4
+     - The H-tree covers only the band between the macro rows. Yet R14
+       finds clock pins in the edge channels at y 58.5 to 61.2 um and up
+       to 1,921.7 um: the registers of ``u_boundary`` and
+       ``u_read_fabric`` beside the macro ports, and the clock pins of
+       ``g_edge_mem[6]`` and ``[7]``, which carry balance cells there.
+       These pins lie 450 to 700 um from the nearest tap, which is about
+       0.1 to 0.13 pF of trunk. The tap's 0.18 pF has no room for that,
+       so the farthest, latest pins need one more stage that the plan
+       does not count.
+     - medium
+     - Give the north and south channels their own branches. Either
+       extend the y split into the channels, or add branch cells from the
+       third-level forks sized for the distance. Put them in the stage
+       budget of C2, and list the channel sinks in the clock-levels
+       report.
+
+       Open, to be measured on the first routed tree.
+     - the clock-levels run (arrival and stage count of the channel
+       sinks); the clock check's insertion delay and skew
+   * - C5
+     - Row R11 puts each capture register "on the macro's clock leaf",
+       but in the plan a port gate copy replaces that leaf. Section 9
+       does not say where the capture registers go. ``capture_*`` in
+       ``shp_read_fabric`` loads on every edge, and data read in cycle N
+       is taken at the rising edge of N+1. Behind the port gate (enable
+       high in N only) every read would be lost. On an ungated leaf of
+       its own, the half-cycle read (0.8 to 1.0 ns at the aged corner,
+       R11) loses the difference between the copy's delay and the
+       capture leaf's delay, up to 0.3 ns by C1.
+     - medium
+     - Keep the capture registers ungated, on a leaf whose arrival is
+       held within 0.1 ns of the gated macro pin at the aged corner.
+       Rewrite the fix of R11 for the new tree, and state in section 9
+       that no register that samples SRAM read data stands behind a port
+       gate.
+
+       The capture registers stay ungated in the RTL. Their leaf
+       is not tied to the macro's gated pin; the read paths are
+       judged by sign-off setup. Open.
+     - ``run:workload`` and every other run on the RTL and the netlists;
+       setup of the capture paths at the aged slow corner in the release
+       1.3 run record
+   * - C6
+     - The kit's SRAM model sets ``dout`` to x at ``T_HOLD`` after every
+       rising clock edge, whether the port is selected or not. In release
+       1.2, read data used after an idle port cycle is therefore x and
+       shows in the bench. With the port clock gated, an idle cycle has no
+       edge, so ``dout`` keeps the last word, and the same mistake becomes
+       stale data that looks valid. The bench loses that check on every
+       gated port. Also, the macro registers ``csb`` at the rising edge,
+       and a clock stopped after an access leaves the macro's registered
+       chip select asserted for the whole idle time. The kit's views do
+       not characterize that state. This is a risk, not shown.
+     - medium
+     - Add a simulation-only check in each SRAM wrapper that data is
+       taken from a port only one cycle after a selected read, so the x
+       check is not lost. For the silicon risk, consider an enable of
+       the port's enable register OR its value one cycle earlier, which
+       gives the macro one deselected edge before the clock stops. That
+       costs at most one extra port cycle per access, at most about 2 mW of the
+       53 mW estimated at the duties of R14.
+
+       Open. Neither the wrapper check nor the extra deselected
+       edge is in the RTL yet; the lockstep comparison with the
+       release 1.2 RTL covers read data taken in a wrong cycle
+       only where it changes a compared bank or output.
+     - the wrapper check on ``run:workload``, ``run:random`` and
+       ``run:merge``, RTL and netlist; the macro's stopped-clock state
+       listed as not checked in the release record
+   * - C7
+     - "A gate's enable is exactly the write condition" does not hold for
+       banks with more than one condition. In ``shp_boundary``,
+       ``slot_touched`` is written for ``op_slot`` at ``op_done`` (not
+       end of line), cleared for ``op_absorbed`` at a merge's
+       ``op_done``, and cleared for ``pick_slot`` at ``eol_pick``. With a
+       per-slot enable of "slot written" (``op_done`` and ``op_slot`` =
+       s), the clear of ``pick_slot`` is dropped. Slot 5, touched in line
+       N, then stays touched, and ``pick_next`` picks it again at every
+       end of line, so the end-of-line walk never ends. After a merge of
+       slot 5 into slot 2, slot 5 also stays touched. In ``shp_label``,
+       ``slot_min`` is written on a run (``r1_new`` or untouched) and on
+       ``merge_commit`` for ``merge_survivor``. Section 9 also counts
+       6,912 boundary flip-flops, but the RTL holds 101 bits per slot,
+       which is 6,464.
+     - high
+     - Section 9 should list each gated bank with its enable as the OR of
+       every condition under which the RTL assigns it. Leave the one-bit
+       vectors ``slot_touched`` and ``slot_over`` ungated (128
+       flip-flops, about 0.6 mW). Prove for each gated bank on the release
+       1.2 RTL that the next state differs from the present state only
+       when the enable is high. Run the gated RTL in lockstep with the
+       release 1.2 RTL on every bench run, comparing every bank in every
+       cycle. Correct the count.
+
+       The RTL gates neither ``slot_touched`` nor ``slot_over``,
+       and the labeling unit's ``slot_min`` gate takes the merge-
+       commit term. Section 9 now counts 6,464 boundary flip-
+       flops. The lockstep comparison with the release 1.2 RTL is
+       added; a proof per bank is not.
+     - the proof per bank (new make target); the lockstep comparison on
+       every bench run; ``run:merge`` and ``run:latency`` (167 cycles
+       exactly)
+   * - C8
+     - Section 6.1 gives enable setup 0.4 ns less than a register path.
+       The loss is the copy's whole leaf delay (0.43 to 0.74 ns at the
+       aged corner, C1). Add to it the gate's GATE-to-CLK setup (about
+       0.26 ns at sharp slews in the aged table), less the DE setup of the removed enable flip-flops.
+       The enable also fans out to every copy. A lane's enable reaches
+       about 120 copies over x 1,488 to 3,629 um (R14), and a slot gate's
+       enable reaches wherever that slot's flip-flops are placed. A
+       buffer tree over 2 mm at the aged corner is about 1 ns. Release
+       1.2 closed setup at +0.186 ns (R12). The labeling unit's
+       ``slot_min`` enable comes from ``merge_commit`` on the merge loop,
+       which the requirements name as a timing risk.
+     - medium
+     - State the enable budget per gate in section 6.1: period, less
+       uncertainty, gate setup, the copy's leaf delay and the fan-out
+       tree. Time every enable on a trial netlist with the copies'
+       estimated load before the RTL lands. Where the budget fails,
+       register the enable a cycle earlier (for example from the
+       ``r1`` stage), or keep that unit's gate uncopied at the middle
+       level.
+
+       Open. On the first placed trial, repair after the tree
+       closed ``clk`` setup at +0.168 ns at the aged corner on
+       estimated parasitics; sign-off timing decides.
+     - sign-off setup and gating checks in func at the aged slow corner,
+       and hold at the fast corner; the trial timing in the release 1.3
+       run record
+   * - C9
+     - Section 6 lets the new gates take "``scan_en`` or ``test_mode``"
+       without saying which gate takes which. A gate whose test enable
+       is ``test_mode`` is forced open in capture, and section 9 removes
+       the enable multiplexers, so the write-condition logic of that gate
+       then drives only its GATE pin. That logic (the 64-way slot decoders
+       among it) can no longer be observed, and its stuck-at faults become
+       untestable under full scan. Section 9 also claims that the capture
+       cycle sees every register clocked. That is false for registers
+       behind the six unit gates, which take ``scan_en`` only and follow
+       their functional enable in capture (Cavelo-SHP Integration Notes,
+       section 8).
+     - medium
+     - Give every gate ``scan_en`` on its test enable: open in shift and
+       functional in capture, as the unit gates and integration section 8
+       already are. State it once, drop the claim about the capture cycle,
+       and tie the test enable of each copy to the same net as its
+       original.
+
+       Not taken: the release's scan rule asks every new gate to
+       be transparent under ``test_mode`` as well as in shift. The
+       enable logic's faults that become untestable in capture are
+       listed as a weakness, and section 9 no longer claims that
+       capture clocks every register.
+     - the scan shift simulation through every chain on the final
+       netlist; sign-off timing in shift; a count of gate test-enable
+       nets in the netlist check of the flow
+   * - C10
+     - The equivalence check compares the last netlist of the flow with
+       the RTL. The RTL instantiates one ``shp_clock_gate`` (an
+       ``sdlclkp_1``) per group, about 389 in all. The layout script will
+       place about 1,000 to 2,000 ``sdlclkp_4`` copies (est., from C1 and
+       C7), each a latch with no RTL counterpart, and the register clock
+       pins will be driven by other instances. CI fails if the check
+       cannot map the copies. Synthesis keeps the wrapper gates
+       untouched, and the layout script must clone and resize them as the
+       same kind of cell.
+     - medium
+     - Before the release's RTL lands, clone the merge-buffer gate of the
+       release 1.2 layout into two copies and run the CI equivalence
+       check on the result. If the copies cannot be mapped, name the
+       copies by a rule that the check's hints map, or check the
+       netlist before copying for equivalence and each copy's
+       ``CLK``/``GATE``/``SCE`` nets against its original in the flow's
+       own netlist check.
+
+       Open: the equivalence check of a netlist with gate copies
+       is still to be run.
+     - the CI equivalence check of the last netlist; the trial on release
+       1.2 in the release 1.3 run record
+   * - C11
+     - Moving ``clk`` to the south edge at x about 1,820 um changes
+       deliverables that the plan does not list. The west pin order
+       (``clk`` sits between ``run_data[15:0]`` and ``rst_n``) changes,
+       and so do the CI floorplan check's pin sides. The chip must route
+       its clock trunk into the middle of the south macro row, between H3
+       and E4. The hand-off views change too: the clock tree path arcs,
+       and the arrivals of integration section 6 (7.113 ns late at the
+       slow corner). The entry segment runs about 490 um up a 60 um
+       channel beside the met4 straps and must keep the trunk spacing to
+       them (integration section 5.2). Its ``clkbuf_16`` sits in the
+       south channel mouth, which soft blockages keep free and where the
+       port-0 registers of the south row stand (C4).
+     - medium
+     - List the changes in the Cavelo-SHP Integration Notes, sections 3,
+       5 and 6, and in the pin order file. Place the entry cell and
+       reserve the channel's track for the entry segment in the floorplan
+       script by query. Rebuild and check the hand-off views.
+
+       Open: the integration notes, pin order file and hand-off
+       views are to be updated with the first routed tree. The
+       floorplan and the CI pin check carry the move.
+     - the CI floorplan check (pin sides); the trunk check on the routed
+       layout; the hand-off view checks and the port budgets in sign-off
+   * - C12
+     - Part of the saving estimate is optimistic or missing. Section 9
+       counts 6,912 boundary flip-flops, 448 more than the RTL (2.2 mW,
+       C7). The estimate leaves out the copies' own clock power, about
+       0.03 to 0.04 pJ a cycle at the ``sdlclkp_4`` clock pin (typical
+       Liberty), or 3 to 8 mW for 1,000 to 2,000 copies with their input
+       nets, and it leaves out larger leaves. The lane rows take "up to
+       6 mW" from 1,472 flip-flops that already stand behind a lane gate
+       open about half the time (R14: 6.6 mW for 2,788 flip-flops), which
+       is about 3.5 mW. More than half of the total (53 of about 100 mW)
+       is the SRAMs' Liberty clock-pin energy, from typical-only views.
+       The locked limits' note says the cut comes from the clock tree and
+       the registers, and quotes 78 mW and 14%, which R14 shows do not
+       agree.
+     - low
+     - Recompute the estimate with these terms. The register and tree
+       share alone still exceeds 26.6 mW (about 35 mW est.). Record the
+       measured saving by source (SRAM pins, registers, tree, gates), mark
+       the SRAM share as an estimate, and keep the workload, the 10 ns
+       period and the fixed 76 mW unchanged. State the difference from
+       the limits' note in the run record.
+
+       Taken in section 9: the lane share is about 3.5 mW, the
+       copies' own clock power is counted against the saving, and
+       the measured split is to be recorded by source.
+     - sign-off ``power_mw`` (at most 245), ``clock_power_mw`` and
+       ``sequential_power_mw`` on the workload run; the power-groups and
+       bank-loads runs on the release 1.3 layout
+   * - C13
+     - Section 9 has a gate "open in reset" for registers that reset
+       synchronously. The reset fields behind the boundary gates
+       (``slot_first``, ``slot_hgt``, ``slot_over``, ``slot_touched``)
+       reset asynchronously, and the labeling slot fields have no reset,
+       so the reset term is not needed. If it were taken from ``rst_n``
+       before its synchronizer, it would enter the gate's latch as an
+       untimed input. A release near a rising edge could then give a runt
+       pulse to the whole group. An enable whose sources are not reset
+       leaves the gate's output x after reset in the four-state
+       simulation.
+     - low
+     - Drop the reset term where the registers reset asynchronously.
+       Where a reset term is needed, take it from the synchronized reset
+       only. Every enable source must be reset.
+
+       Taken: the boundary unit's reset fields share the slot's
+       gate, with no reset term.
+     - the four-state simulation after reset, extended to every gate
+       output; ``run:reset_core`` with an access in the first cycle
+       after the reset

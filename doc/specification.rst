@@ -519,11 +519,11 @@ H-tree                    ``clkbuf_16`` at each fork, splitting    branches of a
                           in y once (16 taps)
 Taps                      ``clkbuf_16`` at the centre of each of   drives at most 12 cells and 0.18 pF
                           the 16 regions
-Middle level              ``clkbuf_16`` at the centre of a group   at most 12 leaves and 0.15 pF
-                          of leaves
-Leaves and clock gates    ``clkbuf_16``, or a copy of the          at most 24 clock pins within 80 um and
-                          register group's own gate                0.10 pF
-                          (``sdlclkp_4``)
+Middle level and gates    ``clkbuf_16``, or for a gated group a    at most 12 leaves and 0.15 pF
+                          copy of its gate (``sdlclkp_4``), at
+                          the centre of a group of leaves
+Leaves                    ``clkbuf_16`` at the centre of a group   at most 24 clock pins within 80 um and
+                          of clock pins                            0.10 pF
 Balance cells             ``clkbuf_2`` in front of a branch        added on the routed wires (section 6.2)
 ========================  =======================================  ==============================================
 
@@ -559,13 +559,15 @@ groups. The leaf aim follows from the library: at the aged corner a
 0.12 ns at typical, 30 ps under the 150 ps bar. 24 register clock pins of
 2 fF and the wire of an 80 um group add up to about 0.09 pF.
 
-Every clock gate whose input is on the ``clk`` root is copied at the leaf
-level: each leaf group of its registers gets a copy of the gate in place of
-the leaf buffer, and every copy takes the gate's enable and test enable. A
-gated register is then reached through the same number of stages as an
-ungated one, its own gate standing in for the leaf buffer, and the wires
-behind a closed gate carry no clock. A gate behind another gate would add a
-stage, so no gate is placed behind another (section 9).
+Every clock gate whose input is on the ``clk`` root is copied at the middle
+level: the leaves of its registers are grouped by the middle rule, and each
+group gets a copy of the gate in place of the middle cell. Every copy takes
+the gate's enable and test enable. A gated register is then reached through
+the same number of stages as an ungated one, and the leaves and wires behind
+a closed gate carry no clock. A gate copy drives only leaf cells, since an
+``sdlclkp_4`` driving 24 clock pins would give 0.5 ns of transition at the
+aged corner and twice the 150 ps bar at typical. A gate behind another gate
+would add a stage, so no gate is placed behind another (section 9).
 
 The tree builder of the layout flow builds only the ``pclk`` tree. The
 ``clk`` cells are placed by the flow's script, legalized, and kept from
@@ -577,7 +579,8 @@ leaves twice the minimum width and spacing on met3 and met4.
 The gate enables are timed against the gate's own clock, which arrives one
 leaf stage (about 0.4 ns at the aged corner) before the clock of the
 registers that launch the enable. Setup of an enable therefore has about
-0.4 ns less than a register-to-register path of the same logic, and the
+0.4 ns less than a register-to-register path of the same logic, less the
+gate's own setup and the enable's wire to every copy, and the
 deepest enables (the boundary unit's slot write and the labeling unit's
 minimum write, four to five levels from registers) must close with that.
 Hold of an enable at the fast corner gains the same 0.4 ns, since the
@@ -678,28 +681,35 @@ holds).
 Gated group                Gates  Enable                              Flops   Estimated saving
 =========================  =====  ==================================  ======  ====================
 SRAM ports                 28     the port's enable register          (pins)  53 mW
-Boundary slot records      128    slot written, or reset for the      6,912   28 mW
-                                  reset fields
-Labeling slot fields       192    each field's own write condition    2,944   12 mW
-Lane vertices and edge     32     arriving read tag and slot          1,472   up to 6 mW
-rows
+Boundary slot records      64     the slot's write at ``op_done``     6,464   28 mW
+Labeling slot fields       192    each field's own write condition,   2,944   12 mW
+                                  merge commit included for
+                                  ``slot_min``
+Lane vertices and edge     32     arriving read tag and slot, joined  1,472   about 3.5 mW
+rows                              with the lane's enable
 Descriptor entries         3      entry pushed                        387     1.5 mW
 =========================  =====  ==================================  ======  ====================
 
-The ungated leaf buffers in front of these registers go with them, since a
-gate copy stands in for the leaf buffer (section 6.1). The total estimate is
-about 100 mW before the gates' own clock power, against the 26.6 mW needed,
-so the goal holds even if half of it is lost. The figures are measured again
-on the final layout of the release and recorded with it.
+The leaf buffers behind these gates stop with them, since the gate copies
+stand at the middle level (section 6.1). The total estimate is about 98 mW.
+The copies' own clock pins take back about 0.03 pJ a cycle each (typical
+Liberty of ``sdlclkp_4``), 3 to 8 mW for 1,000 to 2,000 copies. More than
+half of the estimate is the SRAMs' clock-pin energy from views that exist at
+typical only, and the registers and tree alone give about 35 mW against the
+26.6 mW needed. The split is measured again by source on the final layout of
+the release and recorded with it.
 
 Every gate goes through the ``shp_clock_gate`` wrapper. A gate's enable is
-exactly the write condition of the registers behind it, which are written
-without a condition of their own, so the enable is high in every cycle in
-which one of them changes, and their enable multiplexers are removed. A gate
-that opens in reset holds the registers that reset synchronously. Every new
-gate takes ``scan_en`` or ``test_mode`` on its test enable, so it is
-transparent in ``shift`` and whenever ``test_mode`` is set, and the scan
-chains and the capture cycle see every register clocked. Lane registers that
+the OR of every condition under which the RTL writes the registers behind
+it, which are then written without a condition of their own, so the enable
+is high in every cycle in which one of them changes, and their enable
+multiplexers are removed. One-bit vectors with several writers, such as the
+boundary unit's ``slot_touched`` and ``slot_over``, stay ungated. Registers
+with an asynchronous reset need no reset term in their gate's enable. Every
+new gate takes ``scan_en`` or ``test_mode`` on its test enable, so it is
+transparent in ``shift`` and whenever ``test_mode`` is set. Under
+``test_mode`` the enable logic of these gates drives only the gate, so its
+faults cannot be observed in capture. Lane registers that
 sit behind the lane's gate take one gate whose enable joins the lane's
 enable and their own, so that no gate stands behind another.
 
