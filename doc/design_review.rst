@@ -610,8 +610,10 @@ is the testbench run ``+test=NAME``.
        Where a reset term is needed, take it from the synchronized reset
        only. Every enable source must be reset.
 
-       Taken: the boundary unit's reset fields share the slot's
-       gate, with no reset term.
+       Not taken: the reset term is the synchronized core reset, timed as
+       a data path into the gate, and it lets the reset fields take the
+       reset on a clock edge in a simulation that starts with the reset
+       already low.
      - the four-state simulation after reset, extended to every gate
        output; ``run:reset_core`` with an access in the first cycle
        after the reset

@@ -151,7 +151,16 @@ alone, so the power and the drop are estimates.
 
 ``clk`` enters on the west edge (met3, y 980.90 um) and ``pclk`` on the
 north edge (met2, x 140.07 um). Each drives its own tree, and the two
-clocks are asynchronous. The constraints assume a ``sky130_fd_sc_hd__buf_4``
+clocks are asynchronous.
+
+Release 1.3, not yet signed off, moves ``clk`` to the south edge (met2), to
+the channel between the hull memory H3 and the edge memory E4 (x 1,830.80
+um on its first trial layout, run record R15), because one entry segment
+from there reaches the die centre where two are needed from the west pin
+(specification, section 6.1). The chip's clock route then ends in that
+channel, and ``clk`` leaves the west pin order. The pin tables, figures and
+views of this document are those of release 1.2 until release 1.3 is signed
+off. The constraints assume a ``sky130_fd_sc_hd__buf_4``
 driving each clock pin.
 
 5.1 Clock Tree
@@ -443,8 +452,9 @@ Chains      Clock        Flip-flops    Load at 25 MHz
 ==========  ===========  ============  ====================
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at
-40 ns (25 MHz). Operation holds both at 0. The clock gates take
-``scan_en`` on their test enable, so every gate is open while shifting. The
+40 ns (25 MHz). Operation holds both at 0. The unit clock gates take
+``scan_en`` on their test enable, and the gates of release 1.3 take
+``scan_en`` or ``test_mode``, so every gate is open while shifting. The
 scan ports carry 25% of the period as their input and output budgets (10 ns
 in shift), counted as in section 6. A shift through all 16 chains passed on
 this layout in the whole sign-off (R08).

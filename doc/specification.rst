@@ -681,7 +681,8 @@ holds).
 Gated group                Gates  Enable                              Flops   Estimated saving
 =========================  =====  ==================================  ======  ====================
 SRAM ports                 28     the port's enable register          (pins)  53 mW
-Boundary slot records      64     the slot's write at ``op_done``     6,464   28 mW
+Boundary slot records      128    the slot's write at ``op_done``,    6,464   28 mW
+                                  and reset for the reset fields
 Labeling slot fields       192    each field's own write condition,   2,944   12 mW
                                   merge commit included for
                                   ``slot_min``
@@ -704,8 +705,11 @@ the OR of every condition under which the RTL writes the registers behind
 it, which are then written without a condition of their own, so the enable
 is high in every cycle in which one of them changes, and their enable
 multiplexers are removed. One-bit vectors with several writers, such as the
-boundary unit's ``slot_touched`` and ``slot_over``, stay ungated. Registers
-with an asynchronous reset need no reset term in their gate's enable. Every
+boundary unit's ``slot_touched`` and ``slot_over``, stay ungated. The
+boundary unit's fields with an asynchronous reset have a gate of their own
+that also opens while the synchronized core reset is asserted, so that they
+take the reset on a clock edge in a simulation that starts with the reset
+already low. Every
 new gate takes ``scan_en`` or ``test_mode`` on its test enable, so it is
 transparent in ``shift`` and whenever ``test_mode`` is set. Under
 ``test_mode`` the enable logic of these gates drives only the gate, so its

@@ -11,6 +11,7 @@ This document gives the ports, schedules and duties of every unit inside
 defines the block. All units run on ``clk`` and its gated branches, except
 the APB side of ``shp_apb`` and ``shp_cdc``. Every unit takes ``clk`` and
 ``rst_n`` (the synchronized core reset, asynchronous assertion, active low).
+The units with gates of their own (section 10) also take ``test_enable``.
 ``LANES`` is a parameter of the top, 2 to 7.
 
 1 Common Rules
@@ -18,7 +19,8 @@ the APB side of ``shp_apb`` and ``shp_cdc``. Every unit takes ``clk`` and
 
 * One module per file, file name equal to the module name, in ``rtl/``.
 * Registers use ``always_ff @(posedge clk or negedge rst_n)`` where they need
-  a reset, and ``always_ff @(posedge clk)`` for pure data registers. No
+  a reset, and ``always_ff @(posedge clk)`` for pure data registers, or the
+  same on a gated clock of section 10. No
   latches, no ``initial`` blocks, no system tasks (assertions aside), no
   ``ifdef`` on a tool.
 * Slots are 6 bits (64 objects). A slot vector is ``[63:0]`` with bit s for
@@ -214,6 +216,7 @@ the cycle before. The run input turns it into the end-word gate
 ======================  ====  ====  =============================================================
 Port                    Dir   Bits  Function
 ======================  ====  ====  =============================================================
+``test_enable``         in    1     holds the unit's clock gates open (section 10)
 ``word_*``              in          checked words from ``shp_run_in``
 ``stat_rejected``       out   1     pulse per run rejected by rule 7
 ``line_p0_*``           out         port 0 of the line memory: ``en``, ``we``, ``addr[8:0]``,
@@ -299,6 +302,7 @@ saturate where they meet the field's limit.
 =======================  ====  ====  ============================================================
 Port                     Dir   Bits  Function
 =======================  ====  ====  ============================================================
+``test_enable``          in    1     holds the unit's clock gates open (section 10)
 ``event_*``              in          events from the labeling unit
 ``line_done``            out   1     every end-of-line event taken so far, and every event
                                      before it, is complete: rows and records written, hull
@@ -468,28 +472,73 @@ Wrapper                Kit cell                               Use
 ``shp_sram_512x32``    ``sky130_sram_2kbyte_1rw1r_32x512_8``  line memory
 ``shp_sram_256x32``    ``sky130_sram_1kbyte_1rw1r_32x256_8``  record memory
 ``shp_sram_1024x8``    ``sky130_sram_1kbyte_1rw1r_8x1024_8``  hull H0 to H3, edge E0 to E7
-``shp_clock_gate``     ``sky130_fd_sc_hd__sdlclkp_1``         gated clocks, ``scan_en`` on SCE
+``shp_clock_gate``     ``sky130_fd_sc_hd__sdlclkp_1``         gated clocks, test enable on SCE
 ``shp_sync``           two flip-flops                         synchronizer, parameter WIDTH
 ``shp_reset_sync``     two flip-flops                         reset release, bypassed by
                                                               ``test_mode``
 =====================  =====================================  =============================
 
-A memory wrapper has ports ``clk``, ``p0_en``, ``p0_we``, ``p0_addr``,
-``p0_wdata``, ``p0_rdata``, ``p1_en``, ``p1_addr`` and ``p1_rdata``, with
-active high controls, write mask all ones, and ``p*_rdata`` driven straight
-from the macro (the capture registers are in the unit that reads, placed
-beside the macro).
+A memory wrapper has ports ``clk``, ``test_enable``, ``p0_en``, ``p0_we``,
+``p0_addr``, ``p0_wdata``, ``p0_rdata``, ``p1_en``, ``p1_addr`` and
+``p1_rdata``, with active high controls, write mask all ones, and
+``p*_rdata`` driven straight from the macro (the capture registers are in the
+unit that reads, placed beside the macro). Each port's clock pin is driven
+through a gate of its own, enabled by that port's enable, because the macro
+draws its clock-pin energy on every edge whether it is selected or not. A
+port's read data therefore holds while the port is idle, where the kit's
+model turns it unknown after every edge. No unit uses read data except in
+the cycle tagged by the read that it issued.
 
 10 Clock Gates
 ==============
 
-One gate for each lane, each hull engine, the boundary unit's merge buffer,
-and the APB register bank. Each gated unit drives ``clock_enable`` from its
-own registers and inputs, and the top feeds it to the gate's enable. The
-gate latches the enable while the clock is low, so a register behind it
-sees an edge only in cycles where the enable was high before that edge. The
-enable must be high in every cycle in which a register behind the gate has
-to change, including the cycle of a start pulse.
+Every gate is an ``sdlclkp_1`` cell behind ``shp_clock_gate``. The gate
+latches the enable while the clock is low, so a register behind it sees an
+edge only in cycles where the enable was high before that edge. The enable
+must be high in every cycle in which a register behind the gate has to
+change, including the cycle of a start pulse. The macro, slot, vertex,
+edge-row and entry gates are enabled by exactly the write condition of the
+registers behind them, and those registers are written without a condition
+of their own, so they need no enable multiplexer. Registers with an asynchronous
+reset keep it, and their gate also opens while the core is in reset, so that
+they see the reset on a clock edge in simulators that never see ``rst_n``
+fall. The gates are listed below.
+
+=============================  =====  ========================================  ===========================================
+Gate                           Count  Enable                                    Registers behind each gate
+=============================  =====  ========================================  ===========================================
+lane (top)                     1 a    ``clock_enable`` of the lane, or reset    every register of the lane
+                               lane
+hull engine (top)              2      ``clock_enable`` of the engine, or reset  every register of the engine
+merge buffer (top)             1      ``merge_clock_enable``, or reset          64 x 16 merge buffer
+APB registers (top)            1      ``clock_enable`` of ``shp_apb``, or       the APB register bank, on ``pclk``
+                                      APB reset
+macro port 0 (wrapper)         14     ``p0_en``                                 port 0 of the macro
+macro port 1 (wrapper)         14     ``p1_en``                                 port 1 of the macro
+slot record (boundary)         64     slot s written (``op_done``, ``op_slot``  ``x_min``, ``x_max``, area, perimeter,
+                                      = s)                                      anchor, left, right: 90 flip-flops
+slot record reset (boundary)   64     the same, or reset                        ``first_line`` and height, 18 flip-flops
+slot minimum (labeling)        64     run of slot s that opens it or is its     ``slot_min``, 12 flip-flops
+                                      first in the line, or merge survivor s
+slot maximum (labeling)        64     run of slot s                             ``slot_max``, 12 flip-flops
+slot opening (labeling)        64     run that opens slot s                     opening line and order, 22 flip-flops
+vertex pair (lane)             8 a    arriving hull read of index i             left and right vertex i, 28 flip-flops
+                               lane
+edge-row slot (lane)           8 a    arriving edge read for buffer slot i      four edge rows, 64 flip-flops
+                               lane
+descriptor entry (output)      3      result pushed into entry i                one entry, 129 flip-flops
+=============================  =====  ========================================  ===========================================
+
+The gates of the lanes, hull engines, merge buffer and APB registers take
+``scan_en`` on their test enable. All others take ``scan_en`` or
+``test_mode``, so that they are open in shift and in scan capture. The
+vertex and edge-row gates of a lane take the free clock, and their enable
+joins the lane gate's enable (``clock_enable`` or reset) to their own, so
+that no gate stands behind another. The enables of the
+macro gates are registers. Those of the slot, vertex, edge-row and entry
+gates decode registers through at most about four gates (the slot number
+and the stage's valid and phase), because a gate's clock arrives earlier
+than its registers' clocks and leaves its enable less of the cycle.
 
 11 Top ``shp``
 ==============

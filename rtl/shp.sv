@@ -53,6 +53,12 @@ module shp #(
   assign core_in_reset = !core_rst_n;
   assign apb_in_reset  = !apb_rst_n;
 
+  // Gates added for power keep their clocks running under test_mode as
+  // well as in shift, so that scan capture clocks every register and macro
+  logic test_clock_enable;
+
+  assign test_clock_enable = scan_en || test_mode;
+
   shp_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -167,6 +173,7 @@ module shp #(
   shp_label u_label (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (test_clock_enable),
     .word_valid         (word_valid),
     .word_ready         (word_ready),
     .word_has_run       (word_has_run),
@@ -210,15 +217,16 @@ module shp #(
   );
 
   shp_sram_512x32 u_line_mem (
-    .clk      (clk),
-    .p0_en    (line_p0_en),
-    .p0_we    (line_p0_we),
-    .p0_addr  (line_p0_addr),
-    .p0_wdata (line_p0_wdata),
-    .p0_rdata (line_p0_rdata),
-    .p1_en    (line_p1_en),
-    .p1_addr  (line_p1_addr),
-    .p1_rdata (line_p1_rdata)
+    .clk         (clk),
+    .test_enable (test_clock_enable),
+    .p0_en       (line_p0_en),
+    .p0_we       (line_p0_we),
+    .p0_addr     (line_p0_addr),
+    .p0_wdata    (line_p0_wdata),
+    .p0_rdata    (line_p0_rdata),
+    .p1_en       (line_p1_en),
+    .p1_addr     (line_p1_addr),
+    .p1_rdata    (line_p1_rdata)
   );
 
   // ===========================================================================
@@ -256,6 +264,7 @@ module shp #(
   shp_boundary u_boundary (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (test_clock_enable),
     .event_valid        (event_valid),
     .event_ready        (event_ready),
     .event_kind         (event_kind),
@@ -452,7 +461,10 @@ module shp #(
       .INDEX (lane)
     ) u_lane (
       .clk               (lane_clk[lane]),
+      .free_clk          (clk),
       .rst_n             (core_rst_n),
+      .core_in_reset     (core_in_reset),
+      .test_enable       (test_clock_enable),
       .clock_enable      (lane_clock_enable[lane]),
       .start             (lane_start[lane]),
       .start_slot        (start_slot),
@@ -542,44 +554,47 @@ module shp #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   shp_sram_256x32 u_record_mem (
-    .clk      (clk),
-    .p0_en    (record_en),
-    .p0_we    (record_we),
-    .p0_addr  (record_addr),
-    .p0_wdata (record_wdata),
-    .p0_rdata (record_p0_rdata),
-    .p1_en    (record_p1_en),
-    .p1_addr  (record_p1_addr),
-    .p1_rdata (record_p1_rdata)
+    .clk         (clk),
+    .test_enable (test_clock_enable),
+    .p0_en       (record_en),
+    .p0_we       (record_we),
+    .p0_addr     (record_addr),
+    .p0_wdata    (record_wdata),
+    .p0_rdata    (record_p0_rdata),
+    .p1_en       (record_p1_en),
+    .p1_addr     (record_p1_addr),
+    .p1_rdata    (record_p1_rdata)
   );
 
   // H0 and H1 hold the left chains, H2 and H3 the right, low byte first
   for (genvar macro = 0; macro < 4; macro++) begin : g_hull_mem
     shp_sram_1024x8 u_hull_mem (
-      .clk      (clk),
-      .p0_en    (hull_mem_en[macro / 2]),
-      .p0_we    (hull_mem_we[macro / 2]),
-      .p0_addr  (hull_mem_addr[macro / 2]),
-      .p0_wdata (hull_mem_wdata[macro / 2][(macro % 2) * 8 +: 8]),
-      .p0_rdata (hull_mem_rdata[macro / 2][(macro % 2) * 8 +: 8]),
-      .p1_en    (hull_p1_en[macro]),
-      .p1_addr  (hull_p1_addr[macro * 10 +: 10]),
-      .p1_rdata (hull_p1_rdata[macro * 8 +: 8])
+      .clk         (clk),
+      .test_enable (test_clock_enable),
+      .p0_en       (hull_mem_en[macro / 2]),
+      .p0_we       (hull_mem_we[macro / 2]),
+      .p0_addr     (hull_mem_addr[macro / 2]),
+      .p0_wdata    (hull_mem_wdata[macro / 2][(macro % 2) * 8 +: 8]),
+      .p0_rdata    (hull_mem_rdata[macro / 2][(macro % 2) * 8 +: 8]),
+      .p1_en       (hull_p1_en[macro]),
+      .p1_addr     (hull_p1_addr[macro * 10 +: 10]),
+      .p1_rdata    (hull_p1_rdata[macro * 8 +: 8])
     );
   end
 
   // Bank b is E[b] for the left edge and E[b+4] for the right edge
   for (genvar macro = 0; macro < 8; macro++) begin : g_edge_mem
     shp_sram_1024x8 u_edge_mem (
-      .clk      (clk),
-      .p0_en    (edge_en[macro % 4]),
-      .p0_we    (edge_we[macro % 4]),
-      .p0_addr  (edge_addr[(macro % 4) * 10 +: 10]),
-      .p0_wdata (edge_wdata[(macro % 4) * 16 + (macro / 4) * 8 +: 8]),
-      .p0_rdata (edge_rdata[(macro % 4) * 16 + (macro / 4) * 8 +: 8]),
-      .p1_en    (edge_p1_en[macro]),
-      .p1_addr  (edge_p1_addr[macro * 10 +: 10]),
-      .p1_rdata (edge_p1_rdata[macro * 8 +: 8])
+      .clk         (clk),
+      .test_enable (test_clock_enable),
+      .p0_en       (edge_en[macro % 4]),
+      .p0_we       (edge_we[macro % 4]),
+      .p0_addr     (edge_addr[(macro % 4) * 10 +: 10]),
+      .p0_wdata    (edge_wdata[(macro % 4) * 16 + (macro / 4) * 8 +: 8]),
+      .p0_rdata    (edge_rdata[(macro % 4) * 16 + (macro / 4) * 8 +: 8]),
+      .p1_en       (edge_p1_en[macro]),
+      .p1_addr     (edge_p1_addr[macro * 10 +: 10]),
+      .p1_rdata    (edge_p1_rdata[macro * 8 +: 8])
     );
   end
 
@@ -597,6 +612,7 @@ module shp #(
   ) u_desc_out (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (test_clock_enable),
     .result_valid      (result_valid),
     .result_sequence   (result_sequence),
     .result_descriptor (result_descriptor),

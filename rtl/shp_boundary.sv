@@ -5,6 +5,7 @@
 module shp_boundary (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   input  logic          event_valid,
   output logic          event_ready,
   input  logic [1:0]    event_kind,
@@ -509,32 +510,57 @@ module shp_boundary (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (op_done) begin
-      slot_xmin[op_slot]   <= new_xmin;
-      slot_xmax[op_slot]   <= new_xmax;
-      slot_area[op_slot]   <= new_area;
-      slot_perim[op_slot]  <= new_perim;
-      slot_anchor[op_slot] <= new_anchor;
-      slot_left[op_slot]   <= new_left;
-      slot_right[op_slot]  <= new_right;
+  // Each slot's record is clocked only when the slot is written. The
+  // fields with a reset have a gate of their own that also opens in reset.
+  logic [63:0] slot_write;
+  logic [63:0] slot_clk;
+  logic [63:0] slot_reset_clk;
+
+  assign slot_write = {64{op_done}} & (64'd1 << op_slot);
+
+  for (genvar s = 0; s < 64; s++) begin : g_slot
+    shp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[s]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk[s])
+    );
+
+    shp_clock_gate u_reset_gate (
+      .clk         (clk),
+      .enable      (slot_write[s] || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (slot_reset_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      slot_xmin[s]   <= new_xmin;
+      slot_xmax[s]   <= new_xmax;
+      slot_area[s]   <= new_area;
+      slot_perim[s]  <= new_perim;
+      slot_anchor[s] <= new_anchor;
+      slot_left[s]   <= new_left;
+      slot_right[s]  <= new_right;
+    end
+
+    always_ff @(posedge slot_reset_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_first[s] <= 11'd0;
+        slot_hgt[s]   <= 7'd0;
+      end else begin
+        slot_first[s] <= new_first;
+        slot_hgt[s]   <= new_hgt;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 64; s++) begin
-        slot_first[s] <= 11'd0;
-        slot_hgt[s]   <= 7'd0;
-      end
       slot_over    <= 64'd0;
       slot_touched <= 64'd0;
     end else begin
-      if (op_done) begin
-        slot_first[op_slot] <= new_first;
-        slot_hgt[op_slot]   <= new_hgt;
-        slot_over[op_slot]  <= new_over;
-      end
+      if (op_done)
+        slot_over[op_slot] <= new_over;
       if (op_done && op_kind == OP_MERGE)
         slot_touched[op_absorbed] <= 1'b0;
       if (op_done && op_kind != OP_EOL)

@@ -7,6 +7,7 @@ module shp_desc_out #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic [LANES-1:0]     result_valid,
   input  logic [LANES*8-1:0]   result_sequence,
@@ -97,9 +98,19 @@ module shp_desc_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_index] <= {arriving_small, arriving};
+  // Each entry is clocked only when a result is written into it
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : entry_store
+    shp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_index == 2'(index)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index])
+      entry[index] <= {arriving_small, arriving};
   end
 
   // ===========================================================================

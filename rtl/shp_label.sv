@@ -5,6 +5,7 @@
 module shp_label (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        word_valid,
   output logic        word_ready,
@@ -923,20 +924,50 @@ module shp_label (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 64; s++) begin
-      if (r1_valid && r1_slot == 6'(s)) begin
-        if (r1_new || !slot_touched[s]) begin
-          slot_min[s] <= r1_start;
-        end
-        slot_max[s] <= r1_end;
-        if (r1_new) begin
-          slot_open_line[s]  <= r1_line;
-          slot_open_order[s] <= open_order;
-        end
-      end else if (merge_commit && merge_survivor == 6'(s)) begin
-        slot_min[s] <= merge_min;
-      end
+  // Slot extents and opening fields, each word on a clock that runs only
+  // in the cycle that writes it
+  logic [63:0] run_hit;
+  logic [63:0] survivor_hit;
+  logic [63:0] min_write;
+  logic [63:0] min_clk;
+  logic [63:0] max_clk;
+  logic [63:0] opening_clk;
+
+  assign run_hit      = {64{r1_valid}} & (64'd1 << r1_slot);
+  assign survivor_hit = {64{merge_commit}} & (64'd1 << merge_survivor);
+  assign min_write    = (run_hit & ({64{r1_new}} | ~slot_touched)) | (~run_hit & survivor_hit);
+
+  for (genvar s = 0; s < 64; s++) begin : g_slot
+    shp_clock_gate u_min_gate (
+      .clk         (clk),
+      .enable      (min_write[s]),
+      .test_enable (test_enable),
+      .gated_clk   (min_clk[s])
+    );
+
+    shp_clock_gate u_max_gate (
+      .clk         (clk),
+      .enable      (run_hit[s]),
+      .test_enable (test_enable),
+      .gated_clk   (max_clk[s])
+    );
+
+    shp_clock_gate u_opening_gate (
+      .clk         (clk),
+      .enable      (run_hit[s] && r1_new),
+      .test_enable (test_enable),
+      .gated_clk   (opening_clk[s])
+    );
+
+    always_ff @(posedge min_clk[s])
+      slot_min[s] <= run_hit[s] ? r1_start : merge_min;
+
+    always_ff @(posedge max_clk[s])
+      slot_max[s] <= r1_end;
+
+    always_ff @(posedge opening_clk[s]) begin
+      slot_open_line[s]  <= r1_line;
+      slot_open_order[s] <= open_order;
     end
   end
 

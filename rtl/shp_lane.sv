@@ -7,7 +7,10 @@ module shp_lane #(
   parameter int INDEX = 0
 ) (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
+  input  logic         core_in_reset,
+  input  logic         test_enable,
   output logic         clock_enable,
 
   input  logic         start,
@@ -257,13 +260,45 @@ module shp_lane #(
   logic [63:0] edge_buffer  [EDGE_SLOTS];
   logic        hull_complete;
 
-  always_ff @(posedge clk) begin
-    if (arriving_hull) begin
-      left_vertex[arriving_index]  <= read_hull_left[13:0];
-      right_vertex[arriving_index] <= read_hull_right[13:0];
+  // Each vertex pair and each buffer slot is clocked only by its own arrival
+  logic [7:0]            vertex_write;
+  logic [7:0]            vertex_clk;
+  logic [EDGE_SLOTS-1:0] buffer_write;
+  logic [EDGE_SLOTS-1:0] buffer_clk;
+
+  // These gates take the free clock and join the lane gate's enable to their
+  // own, which is the same clocking as a gate behind the lane gate but keeps
+  // every register one gate from the clock tree.
+  logic lane_open;
+
+  assign lane_open    = clock_enable | core_in_reset;
+  assign vertex_write = {8{arriving_hull & lane_open}} & (8'd1 << arriving_index);
+  assign buffer_write = {EDGE_SLOTS{arriving_edge & lane_open}} & (EDGE_SLOTS'(1) << arriving_slot);
+
+  for (genvar index = 0; index < 8; index++) begin : vertex_store
+    shp_clock_gate u_gate (
+      .clk         (free_clk),
+      .enable      (vertex_write[index]),
+      .test_enable (test_enable),
+      .gated_clk   (vertex_clk[index])
+    );
+
+    always_ff @(posedge vertex_clk[index]) begin
+      left_vertex[index]  <= read_hull_left[13:0];
+      right_vertex[index] <= read_hull_right[13:0];
     end
-    if (arriving_edge)
-      edge_buffer[arriving_slot] <= read_edge;
+  end
+
+  for (genvar index = 0; index < EDGE_SLOTS; index++) begin : buffer_store
+    shp_clock_gate u_gate (
+      .clk         (free_clk),
+      .enable      (buffer_write[index]),
+      .test_enable (test_enable),
+      .gated_clk   (buffer_clk[index])
+    );
+
+    always_ff @(posedge buffer_clk[index])
+      edge_buffer[index] <= read_edge;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
