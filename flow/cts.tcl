@@ -10,20 +10,21 @@ source flow/clock_nets.tcl
 source flow/report.tcl
 
 # ---------------------------------------------------------------------------
-# Trunk from the clk pin to the die centre
+# Entry from the clk pin to the die centre
 # ---------------------------------------------------------------------------
 
-# The port's driver sees only the clkbuf_16 beside the pin, and the root
-# buffer at the die centre feeds the tree.
+# The pin sits on the south edge in the macro channel nearest the centre. A
+# clkbuf_16 just inside the core takes the port, and repeaters split the way
+# to the centre into equal segments of at most trunk_segment um; the last
+# segment ends at the first cells of the H-tree.
 set pin_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x    [expr {[[$block getCoreArea] xMin] / double($dbu) + $trunk_pin_offset}]
-set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set core     [$block getCoreArea]
+set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y    [expr {[$core yMin] / double($dbu) + $trunk_pin_offset}]
 set die      [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
-# Repeaters split the way from the pin to the root into equal segments of at
-# most trunk_segment um, so that no trunk net carries more than about 0.1 pF.
 set length   [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
 set segments [expr {int(ceil($length / $trunk_segment))}]
 set places   [list clk_pin_buffer $pin_x $pin_y]
@@ -32,7 +33,6 @@ for {set step 1} {$step < $segments} {incr step} {
     lappend places clk_trunk_repeater_$step [expr {$pin_x + $share * ($centre_x - $pin_x)}] \
         [expr {$pin_y + $share * ($centre_y - $pin_y)}]
 }
-lappend places clk_root_buffer $centre_x $centre_y
 
 set trunk {}
 set net [get_nets -of_objects [get_ports clk]]
@@ -46,12 +46,13 @@ set_dont_touch $trunk
 set root_net [get_full_name $net]
 
 # ---------------------------------------------------------------------------
-# Trees
+# H-tree and local trees of clk, tree of pclk
 # ---------------------------------------------------------------------------
 
+source flow/clock_tree.tcl
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $trunk_cell -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $trunk_cell -buf_list $clock_buffers -clk_nets $tree_build_nets \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -apply_ndr none {*}[setting CTS_ARGS ""]
 
@@ -70,7 +71,13 @@ foreach entry [clock_networks {clk pclk}] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [[$iterm getInst] getMaster]
+            if {[lsearch -exact $tree_cells [[$iterm getInst] getName]] >= 0} {
+                set driver tree
+            }
         }
+    }
+    if {$driver eq "tree"} {
+        continue
     }
     if {$driver eq "" || [regexp {dlclkp} [$driver getName]]} {
         set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
@@ -95,7 +102,6 @@ set_false_path -from [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 report_stage cts-tree
-
 # ---------------------------------------------------------------------------
 # Early branches
 # ---------------------------------------------------------------------------

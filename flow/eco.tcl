@@ -38,7 +38,17 @@ extract_corners 5_3_eco_in
 # ---------------------------------------------------------------------------
 
 source flow/clock_balance.tcl
-set clock_root [root_instance clk_root_buffer]
+
+# The tree's own cells are kept from resizing until now; the balance puts
+# delay cells in front of them
+foreach entry [clock_networks clk] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            unset_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+set clock_root [root_instance clk_pin_buffer]
 foreach round {1 2} {
     set before [net_pins]
     global_route -start_incremental

@@ -222,9 +222,11 @@ soft_blockage $line_right [expr {$north_y - $mouth_depth}] $row_x [expr {$line_t
 soft_blockage $core_x0 [expr {$line_top + $port_band}] $row_x $core_y1
 
 set x $row_x
+set gaps {}
 for {set i 0} {$i < 5} {incr i} {
     set gap_x0 [expr {$x + $bank_width}]
     set gap_x1 [expr {$gap_x0 + $macro_spacing}]
+    lappend gaps [expr {($gap_x0 + $gap_x1) / 2.0}]
     soft_blockage $gap_x0 [expr {$north_y - $mouth_depth}] $gap_x1 $north_top
     soft_blockage $gap_x0 $south_y $gap_x1 [expr {$south_top + $mouth_depth}]
     set x [snap [expr {$x + $bank_width + $macro_spacing}] $mfg_grid]
@@ -244,12 +246,11 @@ proc bus {name low high} {
 
 # West and east pins rise with the bit index from south to north (but for
 # run_data[24] and run_data[25], below), north and
-# south pins from west to east. The clock sits in the middle of the west
-# group, so the trunk to the root buffer runs straight along mid-height.
+# south pins from west to east.
 # run_ready stands between run_valid, run_data[24] and run_data[25], the
 # inputs of the end-word gate, which is the block's one path from an input
 # to an output (Cavelo-SHP Interfaces, section 2.3).
-set west_pins  [concat [bus run_data 0 15] clk rst_n run_valid {run_data[24]} run_ready {run_data[25]} \
+set west_pins  [concat [bus run_data 0 15] rst_n run_valid {run_data[24]} run_ready {run_data[25]} \
     [bus run_data 16 23] [bus run_data 26 31]]
 set east_pins  [concat [bus desc_data 0 127] desc_valid desc_ready]
 set north_pins [concat pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
@@ -275,6 +276,16 @@ place_edge $west_pins west [expr {$core_mid - $pin_pitch_h * ([llength $west_pin
 place_edge $east_pins east [expr {$core_mid - $pin_pitch_h * ([llength $east_pins] - 1) / 2.0}] $pin_pitch_h $pin_layer_h
 place_edge $north_pins north [expr {$core_x0 + $apb_pin_start}] $pin_pitch_v $pin_layer_v
 place_edge $south_pins south [expr {$core_x0 + $scan_pin_start}] $pin_pitch_v $pin_layer_v
+
+# The clock enters from the south in the macro channel nearest the die
+# centre, from where one segment reaches the centre (section 6.1 of the
+# specification)
+set clock_gap [lindex [lsort -real -command {apply {{a b} {
+    set middle [expr {$::die_width / 2.0}]
+    expr {abs($a - $middle) < abs($b - $middle) ? -1 : (abs($a - $middle) > abs($b - $middle) ? 1 : 0)}
+}}} $gaps] 0]
+place_pin -pin_name clk -layer $pin_layer_v -location [list [snap $clock_gap $site_width] 0] -force_to_die_boundary
+puts [format "FLOORPLAN clk pin on the south edge at x %.2f um" [snap $clock_gap $site_width]]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

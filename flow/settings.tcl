@@ -143,8 +143,26 @@ set capture_offset         4.0
 
 set trunk_cell             sky130_fd_sc_hd__clkbuf_16
 set trunk_pin_offset       8.0
-set trunk_segment          350.0
+set trunk_segment          1100.0
 set trunk_ndr              clock_trunk
+
+# H-tree, taps and local trees of clk (specification, section 6.1)
+set tree_cell              sky130_fd_sc_hd__clkbuf_16
+set tap_cell               sky130_fd_sc_hd__clkbuf_16
+set tree_segment           1000.0
+set tree_axes              {x x x y}
+set tree_band_share        0.01
+set leaf_cell              sky130_fd_sc_hd__clkbuf_16
+set gate_cell              sky130_fd_sc_hd__sdlclkp_4
+set leaf_size              24
+set leaf_load              0.10
+set leaf_span              80.0
+set mid_fanout             12
+set mid_load               0.15
+set tree_wire_cap          0.00017
+set tree_pin_cap           0.002
+set tap_fanout             12
+set tap_load               0.18
 set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size       24
 set cts_cluster_diameter   60

@@ -327,10 +327,10 @@ GATE_INPUTS = ("run_valid", "run_data[24]", "run_data[25]")
 GATE_OUTPUT = "run_ready"
 
 EDGE_RULES = [
-    (r"^(run_|clk$|rst_n$)", "west"),
+    (r"^(run_|rst_n$)", "west"),
     (r"^desc_", "east"),
     (r"^(apb_|pclk$|presetn$)", "north"),
-    (r"^(test_mode$|scan_)", "south"),
+    (r"^(test_mode$|scan_|clk$)", "south"),
 ]
 
 

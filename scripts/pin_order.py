@@ -9,7 +9,8 @@ import sys
 
 # Edge of every port, by interface
 EDGE_OF = [
-    (re.compile(r"^(run_\w+|clk|rst_n)$"), "west"),
+    (re.compile(r"^(run_\w+|rst_n)$"), "west"),
+    (re.compile(r"^clk$"), "south"),
     (re.compile(r"^desc_\w+$"), "east"),
 ]
 GRID_TOLERANCE = 0.001

@@ -1,0 +1,378 @@
+# ===========================================================================
+# clock_tree.tcl : H-tree, taps and local trees of clk
+# ===========================================================================
+
+# Sourced by cts.tcl once the entry segment ends at the die centre (root_net).
+# The clk tree is placed here, and the tree builder only builds pclk.
+
+set tree_cells {}
+set tree_taps  {}
+
+proc tree_um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# A tree cell centred on x y, driven by in_net, clamped into the core
+proc tree_buffer {name x y in_net {cell ""}} {
+    global block tree_cells tree_cell
+    if {$cell eq ""} {
+        set cell $tree_cell
+    }
+    set master [[ord::get_db] findMaster $cell]
+    set core   [$block getCoreArea]
+    set inst   [odb::dbInst_create $block $master $name]
+    set lx [expr {min(max([tree_um $x] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set ly [expr {min(max([tree_um $y] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $lx $ly
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {$in_net ne ""} {
+                $iterm connect $in_net
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $out
+        }
+    }
+    lappend tree_cells $name
+    return $out
+}
+
+# The point at distance s along the L-shaped way from x0 y0 to x1 y1, which
+# runs along x first
+proc tree_along {x0 y0 x1 y1 s} {
+    set dx [expr {abs($x1 - $x0)}]
+    if {$s <= $dx} {
+        return [list [expr {$x0 + ($x1 >= $x0 ? $s : -$s)}] $y0]
+    }
+    set rest [expr {$s - $dx}]
+    return [list $x1 [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]]
+}
+
+# A branch from x0 y0 to x1 y1: a cell at its start and repeaters at equal
+# steps of at most tree_segment; returns the net that arrives at x1 y1
+proc tree_wire {name x0 y0 x1 y1 net} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps  [expr {max(1, int(ceil($length / $::tree_segment)))}]
+    for {set step 0} {$step < $steps} {incr step} {
+        lassign [tree_along $x0 $y0 $x1 $y1 [expr {double($step) / $steps * $length}]] x y
+        set net [tree_buffer ${name}_$step $x $y $net]
+    }
+    return $net
+}
+
+# A node of the H-tree at x y serving box; axes lists the splits still to come
+proc tree_fork {name net x y box axes} {
+    global tree_taps tree_segment tap_cell
+    if {[llength $axes] == 0} {
+        lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tap_cell] $box]
+        return
+    }
+    lassign $box x0 y0 x1 y1
+    if {[lindex $axes 0] eq "x"} {
+        set middle [expr {($x0 + $x1) / 2.0}]
+        set boxes  [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+    } else {
+        set middle [expr {($y0 + $y1) / 2.0}]
+        set boxes  [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+    }
+    set centres {}
+    set length  0.0
+    foreach child $boxes {
+        lassign $child cx0 cy0 cx1 cy1
+        set cx [expr {($cx0 + $cx1) / 2.0}]
+        set cy [expr {($cy0 + $cy1) / 2.0}]
+        lappend centres [list $cx $cy]
+        set length [expr {$length + abs($cx - $x) + abs($cy - $y)}]
+    }
+    if {$length <= $tree_segment} {
+        # Both short branches hang on one cell at the node
+        set out [tree_buffer ${name}_f $x $y $net]
+        foreach child $boxes centre $centres side {0 1} {
+            tree_fork ${name}$side $out {*}$centre $child [lrange $axes 1 end]
+        }
+    } else {
+        foreach child $boxes centre $centres side {0 1} {
+            set out [tree_wire ${name}${side}_w $x $y {*}$centre $net]
+            tree_fork ${name}$side $out {*}$centre $child [lrange $axes 1 end]
+        }
+    }
+}
+
+# The tap whose box holds x y, else the nearest one
+proc tree_tap_of {x y} {
+    global tree_taps
+    set best ""
+    set best_distance 1e12
+    foreach tap $tree_taps {
+        lassign $tap net box
+        lassign $box x0 y0 x1 y1
+        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0.0)}]
+        set distance [expr {$dx + $dy}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    return $best
+}
+
+proc tree_iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc tree_is_gate {inst} {
+    return [regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc tree_output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# ---------------------------------------------------------------------------
+# The band of the registers and the H-tree over it
+# ---------------------------------------------------------------------------
+
+set root_db     [$block findNet $root_net]
+set register_ys {}
+set root_sinks  {}
+foreach iterm [$root_db getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lappend root_sinks $iterm
+}
+foreach entry [clock_networks clk] {
+    lassign $entry net leaf
+    if {!$leaf} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {sram} [[[$iterm getInst] getMaster] getName]]} {
+            lappend register_ys [lindex [tree_iterm_xy $iterm] 1]
+        }
+    }
+}
+set register_ys [lsort -real $register_ys]
+set count [llength $register_ys]
+set band_y0 [lindex $register_ys [expr {int($count * $tree_band_share)}]]
+set band_y1 [lindex $register_ys [expr {int($count * (1.0 - $tree_band_share)) - 1}]]
+# The H-tree is centred on the die, where the trunk ends, and its band is
+# made symmetric about the centre line
+set half    [expr {max($centre_y - $band_y0, $band_y1 - $centre_y)}]
+set core    [$block getCoreArea]
+set band    [list [expr {[$core xMin] / double($dbu)}] [expr {$centre_y - $half}] [expr {[$core xMax] / double($dbu)}] [expr {$centre_y + $half}]]
+lassign $band band_x0 band_y0 band_x1 band_y1
+puts [format "TREE band of the registers x %.1f to %.1f um, y %.1f to %.1f um, %d register clock pins" \
+    $band_x0 $band_x1 $band_y0 $band_y1 $count]
+set start_net $root_db
+tree_fork clk_tree_ $start_net $centre_x $centre_y $band $tree_axes
+puts "TREE cells [llength $tree_cells], taps [llength $tree_taps], axes $tree_axes, segment $tree_segment um"
+
+# ---------------------------------------------------------------------------
+# Local trees below the taps
+# ---------------------------------------------------------------------------
+
+# Load of a group of items {handle x y}: a Steiner estimate of its wire at
+# tree_wire_cap pF/um and tree_pin_cap pF a pin
+proc tree_load {items width height} {
+    global tree_wire_cap tree_pin_cap
+    set count  [llength $items]
+    set length [expr {0.6 * sqrt($count * max($width, 1.0) * max($height, 1.0)) + 0.5 * ($width + $height)}]
+    return [expr {$length * $tree_wire_cap + $count * $tree_pin_cap}]
+}
+
+# Splits items at the median of their longer side until each group holds at
+# most limit items and its load is at most load pF
+proc tree_split {items limit load {span 1e9}} {
+    set xs [lsort -real [lmap item $items {lindex $item 1}]]
+    set ys [lsort -real [lmap item $items {lindex $item 2}]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $items] < 2 ||
+        ([llength $items] <= $limit && max($width, $height) <= $span && [tree_load $items $width $height] <= $load)} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [tree_split [lrange $sorted 0 [expr {$half - 1}]] $limit $load $span] \
+                   [tree_split [lrange $sorted $half end] $limit $load $span]]
+}
+
+proc tree_centroid {items} {
+    set sx 0.0
+    set sy 0.0
+    foreach item $items {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+    }
+    return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
+}
+
+proc tree_input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ($pin eq "A" || $pin eq "CLK")} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A driver for one group: a buffer, or for a gated group a copy of its gate
+# (the gate itself for the first group). Returns the driver's clock input as
+# an item for the level above.
+proc tree_driver {name items gate} {
+    global block tree_cells leaf_cell gate_cell gate_used gate_copies
+    lassign [tree_centroid $items] x y
+    if {$gate eq ""} {
+        set net  [tree_buffer $name $x $y "" $leaf_cell]
+        set inst [$block findInst $name]
+    } else {
+        set original [$block findInst $gate]
+        if {![dict exists $gate_used $gate]} {
+            dict set gate_used $gate 1
+            set inst $original
+            $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+            set output [tree_output_iterm $inst]
+            set net [$output getNet]
+        } else {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] $name]
+            incr gate_copies
+            set net [odb::dbNet_create $block ${name}_clk]
+            $net setSigType CLOCK
+            foreach pin [$inst getITerms] {
+                set mterm [[$pin getMTerm] getName]
+                if {[$pin isOutputSignal]} {
+                    $pin connect $net
+                } elseif {$mterm ne "CLK"} {
+                    set source [[$original findITerm $mterm] getNet]
+                    if {$source ne "NULL"} {
+                        $pin connect $source
+                    }
+                }
+            }
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {[tree_um $x] - [$master getWidth] / 2}] [expr {[tree_um $y] - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        lappend tree_cells [$inst getName]
+    }
+    foreach item $items {
+        set iterm [lindex $item 0]
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    set input [tree_input_iterm $inst]
+    if {[$input getNet] ne "NULL" && $gate eq ""} {
+        $input disconnect
+    }
+    return [list $input $x $y]
+}
+
+set domains     [dict create]
+set gate_used   [dict create]
+set gate_copies 0
+set leaf_count  0
+set mid_count   0
+
+# Sinks by tap and by clock domain: the ungated pins, and the registers of
+# each gate on the root net
+foreach iterm $root_sinks {
+    set inst [$iterm getInst]
+    if {[tree_is_gate $inst]} {
+        foreach load [[[tree_output_iterm $inst] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [tree_iterm_xy $load] x y
+                dict lappend domains [list [[tree_tap_of $x $y] getName] [$inst getName]] [list $load $x $y]
+            }
+        }
+        $iterm disconnect
+    } else {
+        lassign [tree_iterm_xy $iterm] x y
+        dict lappend domains [list [[tree_tap_of $x $y] getName] ""] [list $iterm $x $y]
+        $iterm disconnect
+    }
+}
+
+foreach tap $tree_taps {
+    set tap_net  [lindex $tap 0]
+    set tap_name [$tap_net getName]
+    # Leaves of at most leaf_size pins within leaf_span; a gated domain's
+    # leaves hang on copies of its gate, which stand in for middle cells
+    set level {}
+    set gated {}
+    dict for {key items} $domains {
+        lassign $key owner gate
+        if {$owner ne $tap_name} {
+            continue
+        }
+        set leaves {}
+        foreach group [tree_split $items $leaf_size $leaf_load $leaf_span] {
+            lappend leaves [tree_driver ${tap_name}_leaf$leaf_count $group ""]
+            incr leaf_count
+        }
+        if {$gate eq ""} {
+            set level [concat $level $leaves]
+            continue
+        }
+        foreach group [tree_split $leaves $mid_fanout $mid_load] {
+            lappend gated [tree_driver ${tap_name}_gate$mid_count $group $gate]
+            incr mid_count
+        }
+    }
+    # One middle level over the ungated leaves, then more only where the tap
+    # still cannot drive what is left
+    if {[llength $level] > 0} {
+        set upper {}
+        foreach group [tree_split $level $mid_fanout $mid_load] {
+            lappend upper [tree_driver ${tap_name}_mid$mid_count $group ""]
+            incr mid_count
+        }
+        set level $upper
+    }
+    set level [concat $level $gated]
+    while {[llength $level] > 1 && [llength [tree_split $level $tap_fanout $tap_load]] > 1} {
+        set groups [tree_split $level $mid_fanout $mid_load]
+        if {[llength $groups] == [llength $level]} {
+            break
+        }
+        set upper {}
+        foreach group $groups {
+            lappend upper [tree_driver ${tap_name}_mid$mid_count $group ""]
+            incr mid_count
+        }
+        set level $upper
+    }
+    foreach item $level {
+        [lindex $item 0] connect $tap_net
+    }
+}
+puts "TREE local trees: leaves $leaf_count (gate copies $gate_copies), middle cells $mid_count"
+set_dont_touch $tree_cells
+
+# Nets that the tree builder builds on: the pclk network alone
+set tree_build_nets {}
+foreach entry [clock_networks pclk] {
+    set net [lindex $entry 0]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {($driver ne "" && [tree_is_gate $driver]) || $net eq [[$block findBTerm pclk] getNet]} {
+        lappend tree_build_nets [$net getName]
+    }
+}
