@@ -173,3 +173,36 @@ bank-loads: $(SIGNOFF_OUT)/power/instances.tsv
 	@grep -q "^BENCH PASS" $(BANK_DIR)/workload.log
 	$(PYTHON) scripts/bank_loads.py table --instances $< --log $(BANK_DIR)/workload.log \
 	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --out $(BANK_DIR)/bank_loads.tsv
+
+# ---------------------------------------------------------------------------
+# Lockstep of a changed RTL against a reference release
+# ---------------------------------------------------------------------------
+
+# The reference RTL (LOCKSTEP_REF, a revision) runs renamed beside the RTL in
+# LOCKSTEP_RTL_DIR under the unchanged bench, on every case; the wrapper fails
+# a run with $error on the first differing output or gated register bank.
+LOCKSTEP_REF     ?= ce33ff7
+LOCKSTEP_RTL_DIR ?= rtl
+LOCKSTEP_DIR     ?= build/lockstep
+LOCKSTEP_CASES   ?= $(basename $(notdir $(wildcard tests/cases/*.stim)))
+
+.PHONY: lockstep
+lockstep:
+	@rm -rf $(LOCKSTEP_DIR)/ref_src $(LOCKSTEP_DIR)/old $(LOCKSTEP_DIR)/new $(LOCKSTEP_DIR)/runs
+	@mkdir -p $(LOCKSTEP_DIR)/ref_src $(LOCKSTEP_DIR)/runs
+	@for f in $$(git ls-tree --name-only $(LOCKSTEP_REF) rtl/); do git show $(LOCKSTEP_REF):$$f > $(LOCKSTEP_DIR)/ref_src/$$(basename $$f); done
+	$(PYTHON) scripts/lockstep_rename.py --prefix shp_old --out $(LOCKSTEP_DIR)/old $(LOCKSTEP_DIR)/ref_src/*.sv > /dev/null
+	$(PYTHON) scripts/lockstep_rename.py --prefix shp_new --only shp --out $(LOCKSTEP_DIR)/new $(LOCKSTEP_RTL_DIR)/*.sv > /dev/null
+	$(PYTHON) scripts/lockstep_wrapper.py --ports $(LOCKSTEP_RTL_DIR)/shp.sv --lanes $(LANES) --out $(LOCKSTEP_DIR)/shp_lockstep.sv
+	@failed=""; \
+	for case in $(LOCKSTEP_CASES); do \
+	    timeout 1800 $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	        -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS) \
+	        --top shp_tb $(LOCKSTEP_DIR)/new/*.sv $(LOCKSTEP_DIR)/old/*.sv $(LOCKSTEP_DIR)/shp_lockstep.sv tb/shp_tb.sv \
+	        +test=$$case +period_ns=10 > $(LOCKSTEP_DIR)/runs/$$case.log 2>&1 || failed="$$failed $$case"; \
+	    grep -q "^BENCH PASS" $(LOCKSTEP_DIR)/runs/$$case.log && grep -q "^LOCKSTEP PASS" $(LOCKSTEP_DIR)/runs/$$case.log \
+	        || case " $$failed " in *" $$case "*) ;; *) failed="$$failed $$case";; esac; \
+	    echo "$$case: $$(grep -h '^LOCKSTEP SUMMARY' $(LOCKSTEP_DIR)/runs/$$case.log || echo 'no summary')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LOCKSTEP FAILED:$$failed"; exit 1; fi; \
+	echo "LOCKSTEP PASSED"
