@@ -457,11 +457,19 @@ is the testbench run ``+test=NAME``.
        release 1.2 RTL on every bench run, comparing every bank in every
        cycle. Correct the count.
 
-       The RTL gates neither ``slot_touched`` nor ``slot_over``,
-       and the labeling unit's ``slot_min`` gate takes the merge-
-       commit term. Section 9 now counts 6,464 boundary flip-
-       flops. The lockstep comparison with the release 1.2 RTL is
-       added; a proof per bank is not.
+       The RTL gates neither ``slot_touched`` nor ``slot_over``, and the
+       labeling unit's ``slot_min`` gate takes the merge-commit
+       term. Section 9 counts 6,464 boundary flip-flops. The
+       lockstep comparison with the release 1.2 RTL (four-state,
+       every output, every gated bank and the SRAM words at each
+       edge) ran the bench's 12 cases on the RTL of commit
+       282c1fb: no mismatch in 11. In ``reset_core`` every gated
+       bank diverges once ``test_mode`` is 1, since the new gates
+       are transparent under ``test_mode`` by the release's scan
+       rule, with no output or SRAM word mismatched. A
+       ``slot_min`` enable without its merge term was caught in
+       ``merge`` and ``basic``, where the locked testbench passed.
+       A proof per bank is not made.
      - the proof per bank (new make target); the lockstep comparison on
        every bench run; ``run:merge`` and ``run:latency`` (167 cycles
        exactly)
