@@ -65,9 +65,9 @@ proc tree_wire {name x0 y0 x1 y1 net} {
 
 # A node of the H-tree at x y serving box; axes lists the splits still to come
 proc tree_fork {name net x y box axes} {
-    global tree_taps tree_segment tap_cell
+    global tree_taps tree_segment tree_tap_cell
     if {[llength $axes] == 0} {
-        lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tap_cell] $box]
+        lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tree_tap_cell] $box]
         return
     }
     lassign $box x0 y0 x1 y1

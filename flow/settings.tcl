@@ -148,7 +148,7 @@ set trunk_ndr              clock_trunk
 
 # H-tree, taps and local trees of clk (specification, section 6.1)
 set tree_cell              sky130_fd_sc_hd__clkbuf_16
-set tap_cell               sky130_fd_sc_hd__clkbuf_16
+set tree_tap_cell          sky130_fd_sc_hd__clkbuf_16
 set tree_segment           1000.0
 set tree_axes              {x x x y}
 set tree_band_share        0.01

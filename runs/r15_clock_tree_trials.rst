@@ -44,27 +44,22 @@ Trial of the Release 1.3 RTL
 ============================
 
 The clock-gated RTL (389 gates in synthesis) was taken through synthesis,
-placement and the clock tree with the pin on the south edge (die
-3,882.4 x 1,942.1 um, 56.0% utilization).
+placement and the clock tree with the pin on the south edge. That trial is
+void. The tree's tap cell was set under the name that the grid stage
+already used for its well-tap cell, so the grid stage placed 58,400
+``clkbuf_16`` where the well taps belong, and the layout had no well taps
+and 1.46 mm2 of extra cells. The figures it gave (4.24 to 6.08 ns of
+arrival, setup +0.015 to +0.168 ns and hold +0.021 to +0.100 ns after the
+stage's repair) are not counted. The CI's early placement check found the
+missing taps. The tree's cell now has a name of its own, and the trial is
+to be run again.
 
-=================================================  ================  ============  ===========
-Tree                                               Arrivals (ns)     Setup (ns)    Hold (ns)
-=================================================  ================  ============  ===========
-Gate copies as leaves, pins at cell centres        4.242 to 5.901    +0.015        +0.100
-Same, after global route                           4.705 to 6.941    +0.138        +0.021
-Gate copies at the middle level, pins at the pin   4.368 to 6.077    +0.168        +0.029
-=================================================  ================  ============  ===========
-
-With a copy of the gate for every leaf group, the 389 gates became 3,472
-copies, since a slot's registers lie spread over its unit. Standing at the
-middle level they became 443. The worst transition, 0.93 ns at the line
-memory's port 1 clock pin in the first run, came from placing the port gates
-at the macros' centres, and went with the pin's own position. In the last
-run a middle cell drove one leaf 1.22 ns slowly, so the middle and tap rules
-must count the wire to their cells (C3). Setup and hold met after the
-stage's repair in every run. The first run stopped in the routed stage's
-balance, which could not put a delay cell in front of the tree's own cells;
-they are now released from their hold on resizing before it.
+Two things learnt in that trial hold whatever the taps: with a copy of the
+gate for every leaf group the 389 gates became 3,472 copies, since a slot's
+registers lie spread over its unit, and standing at the middle level they
+became 443. A port gate placed at a macro's centre, where the first script
+put a macro pin, drove the pin with 0.93 ns of transition; the script now
+takes each pin's own position.
 
 The tree does not yet meet the 5.0 ns aim, and no layout of it has been
 routed to the end or signed off.

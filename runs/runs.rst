@@ -26,7 +26,7 @@ R11    release bars 1.1, b0860a3       GDS            +0.217      0       +0.072
 R12    release bars 1.2, 6e12bef       GDS            +0.186      0       +0.091      0          0     7.49 mm2
 R13    hand-off views of 3e5762a       GDS            +0.186      0       +0.091                       7.49 mm2
 R14    power and tree of release 1.2   measurement                                                     7.49 mm2
-R15    first designed clock trees      clock tree     +0.168 est  0       +0.029 est                   7.54 mm2
+R15    first designed clock trees      clock tree                                                      7.49 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
 R12 judges the layout of release 1.2, built from a clean clone of commit
