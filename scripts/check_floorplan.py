@@ -224,7 +224,9 @@ def check_macros(design, masters, settings, core):
             fault("macro %s is off the manufacturing grid" % name)
         box = box_of(component, masters)
         boxes[name] = box
-        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+        # Database units summed as floats; a macro flush with the core edge is inside
+        if (box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6
+                or box[3] > core[3] + 1e-6):
             fault("macro %s lies outside the core" % name)
         for side, distance in (("west", box[0] - core[0]), ("east", core[2] - box[2]),
                                ("south", box[1] - core[1]), ("north", core[3] - box[3])):
