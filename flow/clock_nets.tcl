@@ -28,7 +28,7 @@ proc clock_networks {ports {gates 1}} {
             }
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|bufinv)_[0-9]+$} $master] ||
+            if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s[0-9]*|bufinv)_[0-9]+$} $master] ||
                 ($gates && [regexp {__s?dlclkp_[0-9]+$} $master])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

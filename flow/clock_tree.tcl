@@ -64,39 +64,71 @@ proc tree_wire {name x0 y0 x1 y1 net} {
 }
 
 # A node of the H-tree at x y serving box; axes lists the splits still to come
-proc tree_fork {name net x y box axes} {
-    global tree_taps tree_segment tree_tap_cell
-    if {[llength $axes] == 0} {
-        lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tree_tap_cell] $box]
-        return
-    }
+# The two halves of box along axis, with their centres
+proc tree_halves {box axis} {
     lassign $box x0 y0 x1 y1
-    if {[lindex $axes 0] eq "x"} {
+    if {$axis eq "x"} {
         set middle [expr {($x0 + $x1) / 2.0}]
         set boxes  [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
     } else {
         set middle [expr {($y0 + $y1) / 2.0}]
         set boxes  [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
     }
-    set centres {}
-    set length  0.0
+    set result {}
     foreach child $boxes {
         lassign $child cx0 cy0 cx1 cy1
-        set cx [expr {($cx0 + $cx1) / 2.0}]
-        set cy [expr {($cy0 + $cy1) / 2.0}]
-        lappend centres [list $cx $cy]
+        lappend result $child [expr {($cx0 + $cx1) / 2.0}] [expr {($cy0 + $cy1) / 2.0}]
+    }
+    return $result
+}
+
+proc tree_fork {name net x y box axes} {
+    global tree_taps tree_segment tree_tap_cell
+    if {[llength $axes] == 0} {
+        lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tree_tap_cell] $box]
+        return
+    }
+    set halves [tree_halves $box [lindex $axes 0]]
+    set length 0.0
+    foreach {child cx cy} $halves {
         set length [expr {$length + abs($cx - $x) + abs($cy - $y)}]
+    }
+    # Two short levels in one: an H of wire on one cell reaches the four
+    # quarters where its wire fits one segment
+    if {[llength $axes] >= 2} {
+        set quarters {}
+        set total $length
+        foreach {child cx cy} $halves {
+            set inner [tree_halves $child [lindex $axes 1]]
+            foreach {grandchild gx gy} $inner {
+                set total [expr {$total + abs($gx - $cx) + abs($gy - $cy)}]
+            }
+            lappend quarters {*}$inner
+        }
+        if {$total <= $tree_segment} {
+            set out [tree_buffer ${name}_h $x $y $net]
+            set side 0
+            foreach {grandchild gx gy} $quarters {
+                tree_fork ${name}q$side $out $gx $gy $grandchild [lrange $axes 2 end]
+                incr side
+            }
+            return
+        }
     }
     if {$length <= $tree_segment} {
         # Both short branches hang on one cell at the node
         set out [tree_buffer ${name}_f $x $y $net]
-        foreach child $boxes centre $centres side {0 1} {
-            tree_fork ${name}$side $out {*}$centre $child [lrange $axes 1 end]
+        set side 0
+        foreach {child cx cy} $halves {
+            tree_fork ${name}$side $out $cx $cy $child [lrange $axes 1 end]
+            incr side
         }
     } else {
-        foreach child $boxes centre $centres side {0 1} {
-            set out [tree_wire ${name}${side}_w $x $y {*}$centre $net]
-            tree_fork ${name}$side $out {*}$centre $child [lrange $axes 1 end]
+        set side 0
+        foreach {child cx cy} $halves {
+            set out [tree_wire ${name}${side}_w $x $y $cx $cy $net]
+            tree_fork ${name}$side $out $cx $cy $child [lrange $axes 1 end]
+            incr side
         }
     }
 }
@@ -182,18 +214,25 @@ puts "TREE cells [llength $tree_cells], taps [llength $tree_taps], axes $tree_ax
 # Local trees below the taps
 # ---------------------------------------------------------------------------
 
-# Load of a group of items {handle x y}: a Steiner estimate of its wire at
-# tree_wire_cap pF/um and tree_pin_cap pF a pin
+# Load of a group of items {handle x y cap}: its pins and a Steiner estimate
+# of its wire at tree_wire_cap pF/um
 proc tree_load {items width height} {
-    global tree_wire_cap tree_pin_cap
+    global tree_wire_cap
     set count  [llength $items]
-    set length [expr {0.6 * sqrt($count * max($width, 1.0) * max($height, 1.0)) + 0.5 * ($width + $height)}]
-    return [expr {$length * $tree_wire_cap + $count * $tree_pin_cap}]
+    set length [expr {$width + $height + 0.6 * sqrt($count * $width * $height)}]
+    set load   [expr {$length * $tree_wire_cap}]
+    foreach item $items {
+        set load [expr {$load + [lindex $item 3]}]
+    }
+    return $load
 }
 
 # Splits items at the median of their longer side until each group holds at
-# most limit items and its load is at most load pF
+# most limit items within span um and its load is at most load pF
 proc tree_split {items limit load {span 1e9}} {
+    if {[llength $items] == 0} {
+        return {}
+    }
     set xs [lsort -real [lmap item $items {lindex $item 1}]]
     set ys [lsort -real [lmap item $items {lindex $item 2}]]
     set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
@@ -206,6 +245,37 @@ proc tree_split {items limit load {span 1e9}} {
     set half   [expr {[llength $sorted] / 2}]
     return [concat [tree_split [lrange $sorted 0 [expr {$half - 1}]] $limit $load $span] \
                    [tree_split [lrange $sorted $half end] $limit $load $span]]
+}
+
+# Estimated load of each group, the largest of a level
+proc tree_largest_load {groups} {
+    set largest 0.0
+    foreach items $groups {
+        if {[llength $items] == 0} {
+            continue
+        }
+        set xs [lsort -real [lmap item $items {lindex $item 1}]]
+        set ys [lsort -real [lmap item $items {lindex $item 2}]]
+        set largest [expr {max($largest, [tree_load $items [expr {[lindex $xs end] - [lindex $xs 0]}] \
+            [expr {[lindex $ys end] - [lindex $ys 0]}]])}]
+    }
+    return $largest
+}
+
+# Input capacitance of a clock pin, from the aged library's values
+proc tree_pin_cap {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set name   [$master getName]
+    if {[regexp {sram} $name]} {
+        return 0.0069
+    }
+    if {[regexp {clkbuf_16$} $name]} {
+        return 0.0075
+    }
+    if {[regexp {dlclkp_4$} $name]} {
+        return 0.0040
+    }
+    return 0.0020
 }
 
 proc tree_centroid {items} {
@@ -278,7 +348,7 @@ proc tree_driver {name items gate} {
     if {[$input getNet] ne "NULL" && $gate eq ""} {
         $input disconnect
     }
-    return [list $input $x $y]
+    return [list $input $x $y [tree_pin_cap $input]]
 }
 
 set domains     [dict create]
@@ -295,70 +365,136 @@ foreach iterm $root_sinks {
         foreach load [[[tree_output_iterm $inst] getNet] getITerms] {
             if {[$load isInputSignal]} {
                 lassign [tree_iterm_xy $load] x y
-                dict lappend domains [list [[tree_tap_of $x $y] getName] [$inst getName]] [list $load $x $y]
+                dict lappend domains [list [[tree_tap_of $x $y] getName] [$inst getName]] [list $load $x $y [tree_pin_cap $load]]
             }
         }
         $iterm disconnect
     } else {
         lassign [tree_iterm_xy $iterm] x y
-        dict lappend domains [list [[tree_tap_of $x $y] getName] ""] [list $iterm $x $y]
+        dict lappend domains [list [[tree_tap_of $x $y] getName] ""] [list $iterm $x $y [tree_pin_cap $iterm]]
         $iterm disconnect
     }
 }
 
+set largest [dict create leaf 0.0 middle 0.0 upper 0.0 tap 0.0]
+proc tree_note_load {level groups} {
+    upvar #0 largest largest
+    dict set largest $level [expr {max([dict get $largest $level], [tree_largest_load $groups])}]
+}
+
+# Leaves, then a middle cell or a copy of the register group's gate
+set tops [dict create]
 foreach tap $tree_taps {
-    set tap_net  [lindex $tap 0]
-    set tap_name [$tap_net getName]
-    # Leaves of at most leaf_size pins within leaf_span; a gated domain's
-    # leaves hang on copies of its gate, which stand in for middle cells
-    set level {}
-    set gated {}
+    set tap_name [[lindex $tap 0] getName]
+    set middle {}
+    set plain  {}
     dict for {key items} $domains {
         lassign $key owner gate
         if {$owner ne $tap_name} {
             continue
         }
+        # A small gated group takes copies of its gate as its leaves, which
+        # the middle cells drive beside the ungated leaves
+        if {$gate ne "" && [llength $items] <= $gate_leaf_pins} {
+            set groups [tree_split $items $gate_leaf_pins $gate_leaf_load]
+            tree_note_load leaf $groups
+            foreach group $groups {
+                lappend plain [tree_driver ${tap_name}_gate_leaf$leaf_count $group $gate]
+                incr leaf_count
+            }
+            continue
+        }
         set leaves {}
-        foreach group [tree_split $items $leaf_size $leaf_load $leaf_span] {
+        set groups [tree_split $items $leaf_size $leaf_load $leaf_span]
+        tree_note_load leaf $groups
+        foreach group $groups {
             lappend leaves [tree_driver ${tap_name}_leaf$leaf_count $group ""]
             incr leaf_count
         }
         if {$gate eq ""} {
-            set level [concat $level $leaves]
+            set plain [concat $plain $leaves]
             continue
         }
-        foreach group [tree_split $leaves $mid_fanout $mid_load] {
-            lappend gated [tree_driver ${tap_name}_gate$mid_count $group $gate]
-            incr mid_count
-        }
-    }
-    # One middle level over the ungated leaves, then more only where the tap
-    # still cannot drive what is left
-    if {[llength $level] > 0} {
-        set upper {}
-        foreach group [tree_split $level $mid_fanout $mid_load] {
-            lappend upper [tree_driver ${tap_name}_mid$mid_count $group ""]
-            incr mid_count
-        }
-        set level $upper
-    }
-    set level [concat $level $gated]
-    while {[llength $level] > 1 && [llength [tree_split $level $tap_fanout $tap_load]] > 1} {
-        set groups [tree_split $level $mid_fanout $mid_load]
-        if {[llength $groups] == [llength $level]} {
-            break
-        }
-        set upper {}
+        set groups [tree_split $leaves $gate_fanout $gate_load]
+        tree_note_load middle $groups
         foreach group $groups {
-            lappend upper [tree_driver ${tap_name}_mid$mid_count $group ""]
+            lappend middle [tree_driver ${tap_name}_gate$mid_count $group $gate]
             incr mid_count
         }
-        set level $upper
     }
-    foreach item $level {
-        [lindex $item 0] connect $tap_net
+    set groups [tree_split $plain $mid_fanout $mid_load]
+    tree_note_load middle $groups
+    foreach group $groups {
+        lappend middle [tree_driver ${tap_name}_mid$mid_count $group ""]
+        incr mid_count
+    }
+    if {[llength $middle] > 0} {
+        dict set tops $tap_name $middle
     }
 }
+
+# Upper levels, as many under every tap as the fullest tap needs, so that
+# every clock pin lies the same number of cells below its tap
+set upper_levels 0
+while {1} {
+    set fits 1
+    dict for {tap_name items} $tops {
+        if {[llength [tree_split $items $tap_fanout $tap_load]] > $tap_copies} {
+            set fits 0
+        }
+    }
+    if {$fits || $upper_levels >= 4} {
+        break
+    }
+    incr upper_levels
+    dict for {tap_name items} $tops {
+        set upper  {}
+        set groups [tree_split $items $upper_fanout $upper_load]
+        tree_note_load upper $groups
+        foreach group $groups {
+            lappend upper [tree_driver ${tap_name}_upper$mid_count $group ""]
+            incr mid_count
+        }
+        dict set tops $tap_name $upper
+    }
+}
+# A tap whose load is too much for one cell gets copies of the cell beside
+# it, each driving a group of the cells below
+set tap_copy_count 0
+dict for {tap_name items} $tops {
+    set tap_net  [$block findNet $tap_name]
+    set tap_inst ""
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tap_inst [$iterm getInst]
+        }
+    }
+    set feed   [[tree_input_iterm $tap_inst] getNet]
+    set groups [tree_split $items $tap_fanout $tap_load]
+    tree_note_load tap $groups
+    set first 1
+    foreach group $groups {
+        if {$first} {
+            set first 0
+            set net $tap_net
+            lassign [tree_centroid $group] x y
+            set master [$tap_inst getMaster]
+            $tap_inst setLocation [expr {[tree_um $x] - [$master getWidth] / 2}] [expr {[tree_um $y] - [$master getHeight] / 2}]
+        } else {
+            lassign [tree_centroid $group] x y
+            set net [tree_buffer ${tap_name}_copy$tap_copy_count $x $y $feed $tree_tap_cell]
+            incr tap_copy_count
+        }
+        foreach item $group {
+            [lindex $item 0] connect $net
+        }
+    }
+}
+puts "TREE tap copies $tap_copy_count"
+
+puts "TREE upper levels below every tap: $upper_levels"
+puts [format "TREE largest estimated loads: leaf %.3f pF, middle %.3f pF, upper %.3f pF, tap %.3f pF" \
+    [dict get $largest leaf] [dict get $largest middle] [dict get $largest upper] [dict get $largest tap]]
 puts "TREE local trees: leaves $leaf_count (gate copies $gate_copies), middle cells $mid_count"
 set_dont_touch $tree_cells
 

@@ -150,19 +150,25 @@ set trunk_ndr              clock_trunk
 set tree_cell              sky130_fd_sc_hd__clkbuf_16
 set tree_tap_cell          sky130_fd_sc_hd__clkbuf_16
 set tree_segment           1000.0
-set tree_axes              {x x x y}
-set tree_band_share        0.01
+set tree_axes              {x x x y x y x}
+set tree_band_share        0.05
 set leaf_cell              sky130_fd_sc_hd__clkbuf_16
 set gate_cell              sky130_fd_sc_hd__sdlclkp_4
 set leaf_size              24
-set leaf_load              0.10
-set leaf_span              80.0
-set mid_fanout             12
-set mid_load               0.15
-set tree_wire_cap          0.00017
-set tree_pin_cap           0.002
-set tap_fanout             12
-set tap_load               0.18
+set leaf_load              0.08
+set leaf_span              1000.0
+set mid_fanout             8
+set mid_load               0.14
+set gate_fanout            4
+set gate_load              0.05
+set gate_leaf_pins         24
+set gate_leaf_load         0.05
+set tree_wire_cap          0.00018
+set upper_fanout           8
+set upper_load             0.16
+set tap_fanout             8
+set tap_load               0.20
+set tap_copies             4
 set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size       24
 set cts_cluster_diameter   60
