@@ -86,15 +86,15 @@ module shp_boundary (
   // Slot records
   // ---------------------------------------------------------------------------
 
-  logic [11:0] slot_xmin    [64];
-  logic [11:0] slot_xmax    [64];
-  logic [15:0] slot_area    [64];
-  logic [11:0] slot_perim   [64];
-  logic [12:0] slot_anchor  [64];
-  logic [7:0]  slot_left    [64];
-  logic [7:0]  slot_right   [64];
-  logic [10:0] slot_first   [64];
-  logic [6:0]  slot_hgt     [64];
+  logic [63:0][11:0] slot_xmin;
+  logic [63:0][11:0] slot_xmax;
+  logic [63:0][15:0] slot_area;
+  logic [63:0][11:0] slot_perim;
+  logic [63:0][12:0] slot_anchor;
+  logic [63:0][7:0]  slot_left;
+  logic [63:0][7:0]  slot_right;
+  logic [63:0][10:0] slot_first;
+  logic [63:0][6:0]  slot_hgt;
   logic [63:0] slot_over;
   logic [63:0] slot_touched;
 

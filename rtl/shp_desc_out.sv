@@ -59,7 +59,7 @@ module shp_desc_out #(
   // Collection buffer
   // ===========================================================================
 
-  logic [128:0] entry [DEPTH];
+  logic [DEPTH-1:0][128:0] entry;
   logic [1:0]   write_index;
   logic [1:0]   read_index;
   logic [127:0] arriving;

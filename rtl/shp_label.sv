@@ -136,10 +136,10 @@ module shp_label (
   logic [63:0] slot_generation;
   logic [63:0] slot_free;
   logic [2:0]  slot_lane_holds [64];
-  logic [15:0] slot_open_line  [64];
-  logic [5:0]  slot_open_order [64];
-  logic [11:0] slot_min        [64];
-  logic [11:0] slot_max        [64];
+  logic [63:0][15:0] slot_open_line;
+  logic [63:0][5:0]  slot_open_order;
+  logic [63:0][11:0] slot_min;
+  logic [63:0][11:0] slot_max;
   logic [5:0]  free_slot;
   logic        free_any;
   logic [7:0]  free_group_any;

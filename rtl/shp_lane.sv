@@ -255,9 +255,9 @@ module shp_lane #(
   // Read capture
   // ===========================================================================
 
-  logic [13:0] left_vertex  [8];
-  logic [13:0] right_vertex [8];
-  logic [63:0] edge_buffer  [EDGE_SLOTS];
+  logic [7:0][13:0] left_vertex;
+  logic [7:0][13:0] right_vertex;
+  logic [EDGE_SLOTS-1:0][63:0] edge_buffer;
   logic        hull_complete;
 
   // Each vertex pair and each buffer slot is clocked only by its own arrival
