@@ -506,7 +506,7 @@ it is loaded, while a millimetre of twice-width met3 or met4 adds only about
 insertion delay is therefore set by the number of cell stages between the
 pin and a register, not by the wire, and the tree is laid out to cover the
 die and the fan-out with as few stages as the slew limit allows. The release
-1.2 tree took 15 to 19 stages (run record R14), and this one takes ten.
+1.2 tree took 15 to 19 stages (run record R14), and this one takes nine.
 
 ========================  =======================================  ==============================================
 Level                     Cells and place                          Sizing rule
@@ -514,17 +514,20 @@ Level                     Cells and place                          Sizing rule
 Entry                     ``clkbuf_16`` 8 um inside the south      one segment of about 1,080 um to the die
                           edge, in the macro channel nearest the   centre
                           die centre
-H-tree                    ``clkbuf_16`` at each fork, splitting    branches of at most 1,000 um on one cell,
-                          the register band in x three times and   two short branches on one cell
-                          in y once (16 taps)
-Taps                      ``clkbuf_16`` at the centre of each of   drives at most 12 cells and 0.18 pF
-                          the 16 regions
-Middle level and gates    ``clkbuf_16``, or for a gated group a    at most 12 leaves and 0.15 pF
-                          copy of its gate (``sdlclkp_4``), at
-                          the centre of a group of leaves
-Leaves                    ``clkbuf_16`` at the centre of a group   at most 24 clock pins within 80 um and
-                          of clock pins                            0.10 pF
-Balance cells             ``clkbuf_2`` in front of a branch        added on the routed wires (section 6.2)
+H-tree                    ``clkbuf_16`` at each fork, splitting    branches of at most 1,000 um on one cell, two
+                          the register band in x three times and   short branches on one cell, and two short
+                          then in y, x, y and x (128 taps)         levels on one cell where their H of wire fits
+                                                                   1,000 um
+Taps                      ``clkbuf_16`` at the centre of the       at most 8 cells and 0.20 pF, with up to three
+                          cells it drives in its region            copies beside it where one cell is not enough
+Middle level              ``clkbuf_16``, or for a large gated      at most 8 leaves and 0.14 pF; a gate copy
+                          group a copy of its gate                 at most 4 leaves and 0.05 pF
+                          (``sdlclkp_4``)
+Leaves                    ``clkbuf_16``, or for a small gated      at most 24 clock pins and 0.08 pF; a gate
+                          group (24 pins or fewer in a region) a   copy at most 0.05 pF
+                          copy of its gate
+Balance cells             ``clkbuf_2`` and delay cells in front    added on the routed wires (section 6.2)
+                          of a branch
 ========================  =======================================  ==============================================
 
 The entry segment and the branch rule follow from the library and the wire.
@@ -542,32 +545,45 @@ segments, from the south channel 1,080 um and one, which takes one stage
 (about 0.6 ns) off every clock path. The pin order of the west edge and the
 chip's clock route change with it (Cavelo-SHP Integration Notes, section 5).
 
-The H-tree is centred on the die and covers the band in which the registers
-lie, between the two macro rows. Its forks split the band at x into 2, 4 and
-8 columns of about 480 um and then at y into 16 regions of about 480 x 500
-um. A branch of the first two levels is longer than 480 um and gets a cell
-of its own, and the shorter branches of the later forks share one cell. The
+The H-tree is centred on the die and covers the band in which 90% of the
+register clock pins lie, between the two macro rows. Its forks split the
+band at x into 2, 4 and 8 columns of about 480 um, and then into 128 regions
+of about 240 x 230 um. A branch of the first level is 968 um long and gets
+a cell of its own, the two branches of a later fork share one cell, and two
+short levels share one cell where their H of wire is at most 1,000 um. The
 wire lengths from the centre to each tap are equal by construction, so the
-taps differ only by their loads.
+taps differ only by their loads. Clock pins outside the band (the macros'
+port registers in the edge channels and the SRAM clock pins) belong to the
+nearest region.
 
-Below each tap the local tree is built by splitting the region's clock pins
-at the median of the longer side of their spread until each group meets the
-leaf rule, and then grouping the leaves the same way for the middle level.
-The SRAM clock pins (behind their port gates) are leaves like the register
-groups. The leaf aim follows from the library: at the aged corner a
-``clkbuf_16`` drives 0.10 pF with about 0.2 ns of transition, which is about
-0.12 ns at typical, 30 ps under the 150 ps bar. 24 register clock pins of
-2 fF and the wire of an 80 um group add up to about 0.09 pF.
+Below each tap every clock pin lies exactly three cells down: a leaf, a
+middle cell and the tap, so that regions of different density give the same
+delay. The region's pins are split at the median of the longer side of their
+spread until each group meets the leaf rule, and the leaves are grouped the
+same way for the middle level. A tap whose cells exceed its rule gets copies
+of itself beside it, driven from the same H-tree net, in place of another
+level. The loads are estimated from each pin's capacitance in the aged
+library and a Steiner estimate of the group's wire, ``w + h + 0.6 *
+sqrt(n * w * h)`` um at 0.18 fF/um.
 
-Every clock gate whose input is on the ``clk`` root is copied at the middle
-level: the leaves of its registers are grouped by the middle rule, and each
-group gets a copy of the gate in place of the middle cell. Every copy takes
-the gate's enable and test enable. A gated register is then reached through
-the same number of stages as an ungated one, and the leaves and wires behind
-a closed gate carry no clock. A gate copy drives only leaf cells, since an
+Every clock gate whose input is on the ``clk`` root is copied into the
+levels below the taps, and every copy takes the gate's enable and test
+enable. Where a region holds 24 or fewer of a gate's registers, copies of
+the gate stand in for their leaves, each driving at most 0.05 pF, since an
 ``sdlclkp_4`` driving 24 clock pins would give 0.5 ns of transition at the
-aged corner and twice the 150 ps bar at typical. A gate behind another gate
-would add a stage, so no gate is placed behind another (section 9).
+aged corner and twice the 150 ps bar at typical. Larger groups get
+``clkbuf_16`` leaves behind copies of the gate that stand in for middle
+cells. A gated register is therefore reached through the same number of
+stages as an ungated one, and the wires behind a closed gate carry no clock.
+A gate behind another gate would add a stage, so no gate is placed behind
+another (section 9).
+
+The stages of the latest path of the first routed trial (run record R16)
+show where the aim is missed: the entry 0.49 ns, the three forks 0.65, 0.66
+and 0.54 ns, the two H levels 0.68 and 0.61 ns, an overloaded tap 0.80 ns,
+the middle cell 0.56 ns and a gate copy standing in for a leaf 0.51 ns,
+5.56 ns in all at the aged corner. The copies of the tap cell were added
+for that tap stage.
 
 The tree builder of the layout flow builds only the ``pclk`` tree. The
 ``clk`` cells are placed by the flow's script, legalized, and kept from

@@ -27,9 +27,11 @@ R12    release bars 1.2, 6e12bef       GDS            +0.186      0       +0.091
 R13    hand-off views of 3e5762a       GDS            +0.186      0       +0.091                       7.49 mm2
 R14    power and tree of release 1.2   measurement                                                     7.49 mm2
 R15    first designed clock trees      clock tree                                                      7.49 mm2
+R16    first routed layouts of 1.3     final DEF      +0.174      0       +0.106      0          n/r   7.54 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
-R12 judges the layout of release 1.2, built from a clean clone of commit
+R16 ran no DRC or LVS deck, so its DRC column is not run (n/r). R12 judges
+the layout of release 1.2, built from a clean clone of commit
 6e12bef, whose layout inputs are those of commit 3e5762a, and R13 gives
 the views written from the same layout built from a clean clone of
 3e5762a. R11 judges the layout of
