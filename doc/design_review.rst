@@ -302,9 +302,10 @@ is the testbench run ``+test=NAME``.
        0.1 ns at the aged corner. Count copies, middle cells and enable
        loads again with the new rule (C3, C8).
 
-       Taken in the first tree script: a gate copy stands in for a
-       middle cell and drives ``clkbuf_16`` leaves, so no copy
-       drives clock pins (section 6.1).
+       Taken: a gate copy drives either at most 0.05 pF of clock pins as
+       a leaf, or at most 4 ``clkbuf_16`` leaves as a middle cell
+       (section 6.1). Clock-pin slew at typical was 142 ps on the
+       routed layout of R16, trial B.
      - the clock check's slew at every tree pin, at each corner and mode
        on the routed layout; sign-off ``clock_slew_ps`` and
        ``clock_skew_ns``; the clock-levels run on the placed tree, with
@@ -330,10 +331,11 @@ is the testbench run ``+test=NAME``.
        with the aged delay, the derate, the wire and the allowance for
        routing, and state the margin of the aim after routing.
 
-       Partly taken: the tree has no lone fork cells (a long
-       branch starts at its own cell, two short ones share a
-       cell). The stage budget is to be written into section 6.1
-       from the first routed tree; open.
+       Partly taken: no lone fork cells, two short levels share one cell
+       as an H, and every pin lies three cells below its tap.
+       Section 6.1 gives the stages of the latest routed path
+       (5.56 ns in R16, trial A). The aim is still missed: 5.38 ns
+       in R16, trial B. Open.
      - the clock check's insertion delay in func at the aged slow corner,
        on the placed and on the routed layout; the clock-levels run by
        stage, compared with the budget
@@ -356,9 +358,12 @@ is the testbench run ``+test=NAME``.
        1.2 before the tree script is written. Where a region needs
        another level, add that level to the budget of C2.
 
-       Open. The first placed trial gave 1.22 ns of slew at one
-       leaf input, which bears this out; the rules are to count
-       the wire to their cells.
+       Taken: the rules count each pin's capacitance and the group's
+       wire, and a tap that cannot drive its region gets copies of
+       its cell. In R16, trial B, the copies stood at their groups
+       and loaded the H-tree net with 0.634 ns of transition; the
+       next version places them beside the tap. Open until a
+       layout passes the clock check.
      - the clock-levels run on the placed tree, giving each cell's load
        and slew at the aged corner against its rule; the clock check's
        slew on the routed layout
@@ -379,7 +384,9 @@ is the testbench run ``+test=NAME``.
        budget of C2, and list the channel sinks in the clock-levels
        report.
 
-       Open, to be measured on the first routed tree.
+       Channel pins belong to the nearest region. In R16, trial B, the
+       latest clock pin was an SRAM port pin in the south channel
+       (5.38 ns). Open.
      - the clock-levels run (arrival and stage count of the channel
        sinks); the clock check's insertion delay and skew
    * - C5
@@ -494,9 +501,9 @@ is the testbench run ``+test=NAME``.
        ``r1`` stage), or keep that unit's gate uncopied at the middle
        level.
 
-       Open. On the first placed trial, repair after the tree
-       closed ``clk`` setup at +0.168 ns at the aged corner on
-       estimated parasitics; sign-off timing decides.
+       Measured: the sign-off's setup slack at aged slow was +0.174 ns on
+       the routed layout of R16, trial B, with 2,280 gate copies.
+       Every gate check passed there.
      - sign-off setup and gating checks in func at the aged slow corner,
        and hold at the fast corner; the trial timing in the release 1.3
        run record
@@ -546,8 +553,9 @@ is the testbench run ``+test=NAME``.
        ``CLK``/``GATE``/``SCE`` nets against its original in the flow's
        own netlist check.
 
-       Open: the equivalence check of a netlist with gate copies
-       is still to be run.
+       Measured: the sign-off's equivalence check passed on the routed
+       netlist of R16, trial B, with 2,669 clock gates (2,280 of
+       them copies).
      - the CI equivalence check of the last netlist; the trial on release
        1.2 in the release 1.3 run record
    * - C11
