@@ -585,7 +585,10 @@ the middle cell 0.56 ns and a gate copy standing in for a leaf 0.51 ns,
 5.56 ns in all at the aged corner. The copies of the tap cell were added
 for that tap stage.
 
-The tree builder of the layout flow builds only the ``pclk`` tree. The
+The tree builder of the layout flow builds only the ``pclk`` tree, from
+the pin, after the APB register gate has been copied into leaves of at most
+24 registers, so that it balances the gated and ungated registers as one
+tree. The
 ``clk`` cells are placed by the flow's script, legalized, and kept from
 resizing. Registers on port paths whose clock arrives more than 0.25 ns from
 the mean of all port registers get a delay buffer of their own, since the
@@ -612,9 +615,12 @@ register and macro clock pin, takes the latest as the target, and walks the
 tree from the root. A branch whose pins all arrive more than 0.3 ns before
 the target gets one delay cell in front of it, the longest of ``clkbuf_2``,
 ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and ``clkdlybuf4s50_2`` that keeps
-its latest pin under the target. Two rounds are run, each followed by
-incremental routing and a new extraction. The latest arrival, and with it the
-insertion delay of the whole tree, is unchanged by the balance.
+its latest pin under the target. No delay cell goes in front of the entry,
+the H-tree or a tap, whose nets are long: a small cell at their end breaks
+the antenna rule once the net is routed again. Two rounds are run, each
+followed by incremental routing and a new extraction. The latest arrival,
+and with it the insertion delay of the whole tree, is unchanged by the
+balance.
 
 6.3 Resets
 ----------

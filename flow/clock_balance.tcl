@@ -119,6 +119,15 @@ proc plan_branch {node offset target window} {
     if {$need <= 0} {
         return
     }
+    # No delay cell goes in front of the entry, the H-tree or a tap: their
+    # nets are long, and a small cell at their end breaks the antenna rule
+    if {[regexp {^clk_(pin_buffer|trunk_repeater|tree_)} $node] &&
+        (![regexp {_tap_out_} $node] || [regexp {_tap_out_copy[0-9]+$} $node])} {
+        foreach child $children($node) {
+            plan_branch $child $offset $target $window
+        }
+        return
+    }
     set room   [expr {$target - ($high($node) + $offset)}]
     set choice [pick_delay $need $room]
     if {$choice ne ""} {

@@ -82,7 +82,8 @@ proc tree_halves {box axis} {
     return $result
 }
 
-proc tree_fork {name net x y box axes} {
+# Forks whose short branches share one cell (the second version of the tree)
+proc tree_fork_shared {name net x y box axes} {
     global tree_taps tree_segment tree_tap_cell
     if {[llength $axes] == 0} {
         lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tree_tap_cell] $box]
@@ -130,6 +131,46 @@ proc tree_fork {name net x y box axes} {
             tree_fork ${name}$side $out $cx $cy $child [lrange $axes 1 end]
             incr side
         }
+    }
+}
+
+proc tree_fork {name net x y box axes} {
+    global tree_taps tree_segment tree_tap_cell tree_split_forks
+    if {!$tree_split_forks} {
+        tree_fork_shared $name $net $x $y $box $axes
+        return
+    }
+    if {[llength $axes] == 0} {
+        lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tree_tap_cell] $box]
+        return
+    }
+    set halves [tree_halves $box [lindex $axes 0]]
+    # Every branch has a cell of its own at the node. Where the two levels
+    # below are short, the node's cells reach the four quarters directly.
+    if {[llength $axes] >= 2} {
+        set quarters {}
+        set longest  0.0
+        foreach {child cx cy} $halves {
+            foreach {grandchild gx gy} [tree_halves $child [lindex $axes 1]] {
+                lappend quarters $grandchild $gx $gy
+                set longest [expr {max($longest, abs($gx - $x) + abs($gy - $y))}]
+            }
+        }
+        if {$longest <= $tree_segment / 2.0} {
+            set side 0
+            foreach {grandchild gx gy} $quarters {
+                set out [tree_wire ${name}q${side}_w $x $y $gx $gy $net]
+                tree_fork ${name}q$side $out $gx $gy $grandchild [lrange $axes 2 end]
+                incr side
+            }
+            return
+        }
+    }
+    set side 0
+    foreach {child cx cy} $halves {
+        set out [tree_wire ${name}${side}_w $x $y $cx $cy $net]
+        tree_fork ${name}$side $out $cx $cy $child [lrange $axes 1 end]
+        incr side
     }
 }
 
@@ -477,11 +518,11 @@ dict for {tap_name items} $tops {
         if {$first} {
             set first 0
             set net $tap_net
-            lassign [tree_centroid $group] x y
-            set master [$tap_inst getMaster]
-            $tap_inst setLocation [expr {[tree_um $x] - [$master getWidth] / 2}] [expr {[tree_um $y] - [$master getHeight] / 2}]
         } else {
-            lassign [tree_centroid $group] x y
+            # Beside the tap, so that the H-tree's net sees no more wire
+            set box [$tap_inst getBBox]
+            set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             set net [tree_buffer ${tap_name}_copy$tap_copy_count $x $y $feed $tree_tap_cell]
             incr tap_copy_count
         }
@@ -498,17 +539,26 @@ puts [format "TREE largest estimated loads: leaf %.3f pF, middle %.3f pF, upper 
 puts "TREE local trees: leaves $leaf_count (gate copies $gate_copies), middle cells $mid_count"
 set_dont_touch $tree_cells
 
-# Nets that the tree builder builds on: the pclk network alone
-set tree_build_nets {}
-foreach entry [clock_networks pclk] {
-    set net [lindex $entry 0]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+# The pclk gates are copied into groups of their registers, each copy a
+# leaf, and the tree builder builds the pclk tree to them and the ungated
+# registers from the pin, so that it balances both
+set pclk_net [[$block findBTerm pclk] getNet]
+foreach iterm [$pclk_net getITerms] {
+    if {![$iterm isInputSignal] || ![tree_is_gate [$iterm getInst]]} {
+        continue
+    }
+    set inst  [$iterm getInst]
+    set items {}
+    foreach load [[[tree_output_iterm $inst] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [tree_iterm_xy $load] x y
+            lappend items [list $load $x $y [tree_pin_cap $load]]
         }
     }
-    if {($driver ne "" && [tree_is_gate $driver]) || $net eq [[$block findBTerm pclk] getNet]} {
-        lappend tree_build_nets [$net getName]
+    foreach group [tree_split $items $gate_leaf_pins $gate_leaf_load] {
+        set copy [tree_driver pclk_gate_leaf$leaf_count $group [$inst getName]]
+        [lindex $copy 0] connect $pclk_net
+        incr leaf_count
     }
 }
+set tree_build_nets [list [$pclk_net getName]]

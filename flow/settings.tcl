@@ -150,6 +150,9 @@ set trunk_ndr              clock_trunk
 set tree_cell              sky130_fd_sc_hd__clkbuf_16
 set tree_tap_cell          sky130_fd_sc_hd__clkbuf_16
 set tree_segment           1000.0
+# A cell of its own for every branch of a fork (1), or one cell for two short
+# branches (0); see run record R16
+set tree_split_forks       0
 set tree_axes              {x x x y x y x}
 set tree_band_share        0.05
 set leaf_cell              sky130_fd_sc_hd__clkbuf_16

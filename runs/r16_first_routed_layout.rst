@@ -6,8 +6,10 @@
 R16 First Routed Layouts of Release 1.3
 ==========================================
 
-Two layouts of the clock-gated RTL with the designed ``clk`` tree were
-routed to the end and judged by the sign-off, without the DRC and LVS decks.
+Four layouts of the clock-gated RTL with the designed ``clk`` tree were
+routed to the end. Trials A and B were judged by the sign-off without the
+DRC and LVS decks, trial C by its antenna and routing checks and the own
+clock check at aged slow, and trial D by the flow's own figures only.
 Trial A was built in a working copy with tree settings that no commit holds:
 128 taps, no copies of the tap cell, and taps allowed up to 0.40 pF. Trial
 B is a clean clone of commit e2e25e6 (RTL of 282c1fb, the tree's second
@@ -76,6 +78,35 @@ What Failed
   where the limit is 0.6 ns.
 * The balance needed 1,245 cells against 239 in release 1.2, since the tree
   left 0.85 ns of spread at the clock tree stage.
+
+Trials C and D
+==============
+
+Trial C took commit 62e8d60 with three changes, built in a working copy from
+synthesis to the final layout: the routed balance puts no cell in front of
+the entry, the H-tree or a tap (their nets are long, and a small cell at
+their end broke the antenna rule in trial B), the copies of a tap cell stand
+beside it, and the ``pclk`` tree is built from the pin alone with copies of
+the APB gate as its leaves. The sign-off's antenna and routing checks
+passed on it, ``pclk`` skew fell to 0.121 ns, and the own clock check at
+aged slow gave ``clk`` arrivals of 4.36 to 5.21 ns, 0.389 ns of skew and
+0.514 ns of transition at one tap input (over 0.5 ns). The flow's own setup
+slack was -0.045 ns; the sign-off's timing was not run on it. The balance
+took 1,653 cells.
+
+Trial D gave every branch of a fork a cell of its own, and let a node's
+cells reach the four quarters below directly where the two levels are short,
+so that no cell drives two branches. The clock stage gave 3.49 to 4.37 ns,
+global route 3.62 to 4.90 ns and the final layout 4.34 to 4.69 ns after the
+balance (flow's figures), which meets the aim. Setup failed by 1.06 ns in the
+flow's timing: the enables of the copied unit gates (lanes, hull engines,
+merge buffer) join ``core_in_reset``, whose net reaches every copy through
+about 25 buffers (9 ns of the path), and the copies at the middle level were
+clocked 1.0 ns before the reset synchronizer that launches it, since the
+balance padded the registers below the copies but not the copies. The flow
+keeps trial C's forks (``tree_split_forks`` at 0), and trial D's forks stay
+in the script as the setting's other value, until the enables of the unit
+gates have a budget that holds with them.
 
 Where the Insertion Delay Goes
 ==============================
