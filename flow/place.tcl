@@ -31,6 +31,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ---------------------------------------------------------------------------
 
 global_placement -density $place_density
+
+# The core reset synchronizer goes to the die centre before the chains are
+# stitched, so that its registers join a chain there
+source flow/reset_place.tcl
+set reset_cells [place_core_reset $reset_offset_x $reset_offset_y]
+puts [format "PLACE core reset synchronizer at the die centre  %d cells" [llength $reset_cells]]
 source flow/stitch.tcl
 
 # ---------------------------------------------------------------------------
@@ -43,7 +49,7 @@ source flow/stitch.tcl
 source flow/capture.tcl
 set captures [place_capture_registers $capture_offset]
 detailed_placement
-foreach register $captures {
+foreach register [concat $captures $reset_cells] {
     $register setPlacementStatus FIRM
 }
 puts [format "PLACE capture registers fixed beside their macros  %d" [llength $captures]]

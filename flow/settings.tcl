@@ -146,13 +146,18 @@ set trunk_pin_offset       8.0
 set trunk_segment          1100.0
 set trunk_ndr              clock_trunk
 
+# Core reset synchronizer, east and south of the die centre (um), off the
+# tree's root cells there
+set reset_offset_x         40.0
+set reset_offset_y         -20.0
+
 # H-tree, taps and local trees of clk (specification, section 6.1)
 set tree_cell              sky130_fd_sc_hd__clkbuf_16
 set tree_tap_cell          sky130_fd_sc_hd__clkbuf_16
 set tree_segment           1000.0
 # A cell of its own for every branch of a fork (1), or one cell for two short
 # branches (0); see run record R16
-set tree_split_forks       0
+set tree_split_forks       1
 set tree_axes              {x x x y x y x}
 set tree_band_share        0.05
 set leaf_cell              sky130_fd_sc_hd__clkbuf_16
