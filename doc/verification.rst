@@ -195,7 +195,7 @@ Run               Contents
                   touches none of them, the innermost, or the innermost's extent end; three
                   lines at once, each with a candidate that its last run cancels, and the
                   closure of that object after them; a join of slot 9 into slot 8 followed
-                  by a new object in the same line, which must take slot 11 (5.0)
+                  by a new object in the same line, which must take slot 11 (5.0.1)
 ``workload``      sustained 50,000 lines/s with rows of 64 closures, and 64 new objects in
                   the line after a row (R1)
 ``merge``         merge and new object in one line with a continuation (R2), the 62-tooth
@@ -255,10 +255,165 @@ shapes, every check rule and the join rules.
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and the testbench must catch 26 and 14 of them. The draw depends only on
 the RTL. Release 1.2 changed the RTL (specification, section 3.3 and
-Cavelo-SHP Units, section 4.4), so it met a new draw.
+Cavelo-SHP Units, section 4.4), so it met a new draw, and release 1.3
+changed it again with its clock gates and met another.
 
-5.0 Release 1.2 Draw
+5.0 Release 1.3 Draw
 --------------------
+
+Release 1.3 added the clock gates of the SRAM ports and of the held register
+banks (Cavelo-SHP Specification, section 6.1), so its RTL (commit 62e8d60)
+met a new draw. ``signoff run signoff/shp.toml --only
+lock,design,bench,coverage,mutants -j 6`` on a clean clone of commit
+de66699 (the release 1.3 RTL and cases) caught 26 of 30 over all modules
+(mutant 29 proved equivalent by the command) and 15 of 20 in control logic
+(mutant 102 proved equivalent, mutant 90 set aside by the command's rules
+and redrawn), against the bars of 26 and 14. Coverage was 99.86% of lines
+and 99.57% of branches, and the twelve runs took 89 s in all.
+
+Seven of the nine survivors are survivors of the release 1.2 draw (5.0.1),
+and the merge phase-2 condition that was 109 there is 110 here. Survivors 8
+and 111 are new. The survivors are listed below with the result.
+
+======  ======================================  ==================================================  ============
+Number  Change                                  Effect at the ports                                 State
+======  ======================================  ==================================================  ============
+2       ``shp_hull``, right side: bit 3 of      none (proof ``hull_pop_operand``), as in the        survives,
+        ``chain_x[0]`` inverted in the second   release 1.2 draw                                    proved
+        vertex of ``differences_pop``
+8       ``shp``: the gate test enable           none in ``func``; in test mode slot 45's right      survives,
+        (``scan_en`` or ``test_mode``) stuck    extent is written only under its own enable, as     argued
+        at 0 at the gate of slot 45's right     in ``func`` (below)
+        extent in ``shp_label``
+26      ``shp_boundary``: ``op_phase[2]``       none (proof ``boundary_op_go``): an end-of-line     survives,
+        stuck at 0 in ``op_phase == 0`` of      operation never passes phase 3                      proved
+        ``op_go``
+27      ``shp_label``: ``slot_used`` set        none, by argument (5.0.1)                           survives
+        instead of cleared at line end
+93      ``shp_lane``, lane 1:                   none, by argument and measured margin (5.0.1)       survives
+        ``start_speculative`` stuck at 0                                                            (control)
+99      ``shp_hull``, right side:               none outside the join write (proof                  survives
+        ``next_state == ST_IDLE`` stuck at 1    ``hull_join_count``), and by argument during it     (control),
+        in the join write of ``count``          (5.0.1)                                             proved in
+                                                                                                    part
+101     ``shp_dispatch``: ``resolve_valid &     none, by argument (5.0.1)                           survives
+        pick_valid`` stuck at 1 in the update                                                       (control)
+        of ``pick_speculative``
+110     ``shp_boundary``: the merge phase-2     none (proof ``boundary_join_edges``): the joined    survives
+        condition of ``join_left`` stuck at 1   edges are used only when the merge leaves at        (control),
+                                                phase 5, and their operands hold from phase 2 on    proved
+111     ``shp_lane``, lane 0: ``steps !=        none (proof ``lane_width_steps``): the extra step   survives
+        3'd6`` stuck at 1 in the width step     comes after the quotient's only read, and the       (control),
+        of divider 1                            next read follows a new load                        proved
+======  ======================================  ==================================================  ============
+
+Release 1.3 changed ``shp_label`` and ``shp_lane`` only by the gated banks,
+and ``shp_hull`` and ``shp_dispatch`` not at all, so the arguments for
+survivors 27, 93, 99 and 101 in section 5.0.1 apply unchanged. They were
+not measured again on this RTL. In the draw's mutated netlist, survivor 2
+inverts bit 3 of vertex 0 under bit 0 of ``second_select``, which decodes
+the chain length minus two, in the term that feeds ``differences_pop``
+alone, as in release 1.2. The stuck condition of survivor 110 selects only
+the load of ``join_left``, and ``join_right`` keeps the design's
+condition. ``boundary_join_edges`` sticks the condition of both registers.
+``join_left`` loads in the same way in both cases, so the proof covers this
+mutant too.
+
+The proofs were run by ``python3 scripts/mutant_proof.py`` (5.1) on the
+release 1.3 RTL. The two proofs on ``shp_hull`` ran unchanged. Each hull
+engine sits behind its unit gate as a whole, so its proofs count the
+engine's own clock cycles. The two proofs on ``shp_boundary`` did not
+build at first, because the boundary unit now instantiates
+``shp_clock_gate`` and writes each slot record and the merge buffer on a
+gated clock. The proofs run on one clock, so the script now models every
+gated bank as registers on ``clk`` that load only under their gate's
+enable. While the test enable is low, that is the gated bank's behaviour in
+every cycle. The merge buffer's gate, in ``shp``, opens under
+``tag_valid[2]`` or the core reset, and the buffer loads only under
+``tag_valid[2]``, which the reset clears, so it is clocked by ``clk`` in the
+proof. The script keeps a model of the gate that no register reads, and it
+stops with an error if a proof copy still holds a register on another
+clock, as it did on the boundary unit's copy without the new edits. The
+assertions are unchanged. The results of one run of all five, one after
+another on a machine busy with other jobs, are given below. The run took
+234 s in all.
+
+=======================  ===========  ======================================================
+Proof                    Result       Change for release 1.3
+=======================  ===========  ======================================================
+``boundary_join_edges``  pass, 11 s   gated slot records and merge buffer on ``clk``
+``hull_join_count``      pass, 172 s  none
+``hull_pop_operand``     pass, 41 s   none
+``boundary_op_go``       pass, 4 s    gated slot records and merge buffer on ``clk``
+``lane_width_steps``     pass, 1 s    new (below)
+=======================  ===========  ======================================================
+
+Each changed or new proof was seen to fail on a wrong mutant, by an
+induction counterexample at depth 6. The base case of six cycles from reset
+passed for each. The wrong mutants were the joined edges loaded at phase 1
+for ``boundary_join_edges`` (148 s), ``op_phase[0]`` stuck at 0 in the
+end-of-line test of ``op_go``, so that phase 1 also waits, for
+``boundary_op_go`` (461 s), and divider 1 taking its last width step one
+cycle late, after the quotient is read, for ``lane_width_steps`` (1,434 s).
+The last also failed at depth 1 in 3 s, where the proof itself passes,
+since its assertions hold by induction over one cycle.
+
+Survivor 111 is in the divider pair of lane 0, which divides two products
+of each hull edge, one for the width and one for the rectangle, by the
+edge's length, the two dividers taking edges in turn. A load starts a
+divider at ``steps`` 0. It takes two restoring steps of the width quotient
+in each cycle from ``steps`` 0 to 5 and two of the rectangle quotient from
+0 to 6, and it goes idle after ``steps`` 6. ``width_ready`` is high in the
+cycle with ``steps`` 6, and the descriptor takes the width quotient in that
+cycle only. The mutant lets divider 1 take a seventh width step at the end
+of that cycle. Its width registers are read again only after the next load,
+which writes both of them, so no stimulus can show the change, and no case
+was added. ``lane_width_steps`` proves it on a copy of ``shp_lane`` with
+``LANES`` 2, ``INDEX`` 0 and the mutant in divider 1. For each divider it
+asserts that the width registers equal copies loaded by the design's rule
+in every active cycle, that ``width_ready`` is high only in an active
+cycle, and that the quotient then equals the one from those copies. The
+lane's vertex and edge-row stores, gated from the free clock, load under
+enables that include the lane gate's enable, so the proof models them on
+the lane clock under those enables.
+
+Survivor 8 sticks at 0 the test enable of one gate, the gate of slot 45's
+right extent (``slot_max``) in the labeling unit, whose test enable is
+``scan_en`` or ``test_mode``. In ``func`` both are 0, and the gate follows
+its enable as in the design. The testbench never raises ``scan_en``. It
+raises ``test_mode`` only in the ``reset_core`` run, from the last core
+reset (50 cycles) to the end of the run, and that part of the run holds one
+object, in slot 0. In test mode the slot-bank gates are open (Cavelo-SHP
+Specification, section 6.1), so every slot's extent and opening registers
+load in every cycle. With the mutant, slot 45's right extent loads only
+with a run of slot 45, as in ``func``. This could show at the ports only
+while slot 45 is open in test mode, which needs 46 objects open at once,
+since a new object takes the lowest free slot. The model describes
+``func`` only, and in test mode the design departs from it with many
+objects open, so no case with the model's expectations can hold slot 45
+open there. A temporary copy of the generator added 48 objects of two rows, 40
+of them continued by a third row, to the test-mode part of ``reset_core``.
+The design without a mutant failed there with ``unexpected descriptor
+4000...ed5020 while group 21 waits for 40 more`` (cycle 26124, command 668),
+and the mutant failed in the same way. The same lines placed before the
+last reset, in ``func``, passed with and without the mutant. These runs used
+the sign-off command's mutant bench of the draw, from a directory holding
+the copy's case files, as ``bench +verilator+seed+1 +verilator+rand+reset+1
++test=reset_core +period_ns=10 +signoff_mutant=N``, with 150 for the design
+without a mutant.
+
+The command sets aside a mutant that shows only when a gate's test pin
+rises where the ``[[inserted]]`` table holds that input at 0. The table
+holds ``scan_en``, but the pin here also takes ``test_mode``, which the
+testbench drives, so survivor 8 counts. The scan shift check (Cavelo-SHP
+Own Sign-Off Checks, section 3) would see the change on a netlist. In
+shift, slot 45's right-extent gate would open only under its functional
+enable, so its 12 flip-flops would not shift and their chain would compare
+wrong bits. It was not run on a mutated netlist, because the chains are
+stitched only in the layout flow.
+
+5.0.1 Release 1.2 Draw
+----------------------
 
 ``signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants
 -j 8`` on commit cfdc130 (the release 1.2 RTL and testbench) caught 26 of
@@ -409,7 +564,7 @@ The added case takes 4,830 cycles of the ``latency`` run (166,077 against
 161,247), about 0.3 s. The release bars of R12 ran before the case was
 added, so their draw still counts survivor 20.
 
-5.0.1 Release 1.1 Attempts
+5.0.2 Release 1.1 Attempts
 --------------------------
 
 The RTL of release 1.1 was frozen, so every attempt below met the same
@@ -500,7 +655,7 @@ Proof                 Result      Assertions
 
 The two survivors still count in the mutant score. The proofs of the
 release 1.2 draw, among them ``boundary_join_edges`` and
-``hull_join_count``, are listed in section 5.0.
+``hull_join_count``, are listed in sections 5.0 and 5.0.1.
 
 5.2 First Copy after a Core Reset
 ---------------------------------
@@ -738,7 +893,7 @@ while the boundary unit still writes the line before, for the slots whose
 rows are complete; or an interface condition on the spacing of end words,
 agreed with the requirements' owner.
 
-Open items of the verification: mutant survivors 27, 93 and 101 argued
+Open items of the verification: mutant survivors 8, 27, 93 and 101 argued
 without proof, and 99 proved only outside the join write (section 5.0);
 the bench's run time over its bound of 40 s on the release machine
 (section 3).

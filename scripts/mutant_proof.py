@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import re
 import shutil
 import subprocess
 import sys
@@ -19,6 +20,45 @@ ROOT = Path(__file__).resolve().parent.parent
 # adds assertions that the mutated logic never differs from the frozen logic
 # where the module uses it. The copy then behaves exactly as the frozen module
 # in every cycle, so the mutant changes no output.
+
+# The proofs run on one clock. A bank written under its own clock gate is
+# modelled as registers on clk that load only under the gate's enable, which
+# is the same cycle behaviour while the test enable is low. The gate itself is
+# kept as an instance whose output nothing reads.
+CLOCK_GATE_MODEL = """
+module shp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  assign gated_clk = clk;
+
+endmodule
+"""
+
+# The merge buffer's gate opens under tag_valid[2] or the core reset, and the
+# buffer loads only under tag_valid[2], which the reset clears.
+BOUNDARY_GATED_BANKS = [
+    ("    always_ff @(posedge slot_clk[s]) begin\n",
+     "    always_ff @(posedge clk) if (slot_write[s]) begin\n"),
+    ("    always_ff @(posedge slot_reset_clk[s] or negedge rst_n) begin\n",
+     "    always_ff @(posedge clk or negedge rst_n) begin\n"),
+    ("      end else begin\n        slot_first[s] <= new_first;",
+     "      end else if (slot_write[s]) begin\n        slot_first[s] <= new_first;"),
+    ("  always_ff @(posedge merge_clk) begin\n",
+     "  always_ff @(posedge clk) begin\n"),
+]
+
+# The lane's stores are gated from the free clock under enables that include
+# the lane gate's own enable, so they load only in cycles of the lane clock.
+LANE_GATED_BANKS = [
+    ("    always_ff @(posedge vertex_clk[index]) begin\n",
+     "    always_ff @(posedge clk) if (vertex_write[index]) begin\n"),
+    ("    always_ff @(posedge buffer_clk[index])\n",
+     "    always_ff @(posedge clk) if (buffer_write[index])\n"),
+]
 
 BOUNDARY_CHECK = """
   // Proof: the frozen op_go, wherever the slot stage uses op_go
@@ -96,6 +136,35 @@ HULL_COUNT_CHECK = """
   end
 """
 
+# Each divider's width quotient is read only while width_ready is high, in
+# the last active cycle. The mutated divider 1 takes one more step after that
+# cycle, so its registers must match the frozen ones while it is active.
+LANE_WIDTH_CHECK = """
+    // Proof: the frozen width registers of this divider
+    logic [16:0] proof_width_rest;
+    logic [11:0] proof_width_bits;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        proof_width_rest <= edge8_square[28:12];
+        proof_width_bits <= {edge8_square[11:2], 1'b0, edge8_square_odd};
+      end else if (active && steps != 3'd6) begin
+        proof_width_rest <= width_second[18] ? {width_middle[15:0], width_bits[10]} : width_second[16:0];
+        proof_width_bits <= {width_bits[9:0], ~width_first[18], ~width_second[18]};
+      end
+    end
+
+    always_comb begin
+      if (active)
+        assert (width_rest == proof_width_rest && width_bits == proof_width_bits);
+      if (width_ready[unit]) begin
+        assert (active);
+        assert (width_quotient[unit] == (width_full ? 12'd4095 : proof_width_bits));
+      end
+    end
+
+"""
+
 HULL_MUTANT_SELECT = """  function automatic logic [7:0] select_x_mutant(input logic [7:0] select);
     logic [7:0] x;
     x = 8'd0;
@@ -142,7 +211,7 @@ PROOFS = {
         "file": "rtl/shp_boundary.sv",
         "top": "shp_boundary",
         "mutant": "the merge phase-2 condition of join_left and join_right stuck at 1",
-        "edits": [
+        "edits": BOUNDARY_GATED_BANKS + [
             ("    if (op_valid && op_kind == OP_MERGE && op_phase == 3'd2) begin\n"
              "      if (!abs_touched",
              "    if (1'b1) begin\n"
@@ -165,10 +234,22 @@ PROOFS = {
         "file": "rtl/shp_boundary.sv",
         "top": "shp_boundary",
         "mutant": "op_phase[2] stuck at 0 in the end-of-line test of op_go",
-        "edits": [
+        "edits": BOUNDARY_GATED_BANKS + [
             ("    else if (op_kind == OP_EOL && op_phase == 3'd0)\n      op_go =",
              "    else if (op_kind == OP_EOL && op_phase[1:0] == 2'd0)\n      op_go ="),
             ("\nendmodule", BOUNDARY_CHECK + "\nendmodule"),
+        ],
+    },
+    "lane_width_steps": {
+        "file": "rtl/shp_lane.sv",
+        "top": "shp_lane",
+        "mutant": "steps != 3'd6 stuck at 1 in the width step of divider 1, lane 0",
+        "edits": LANE_GATED_BANKS + [
+            ("parameter int LANES = 6", "parameter int LANES = 2"),
+            ("        if (steps != 3'd6) begin\n          width_rest <=",
+             "        if (steps != 3'd6 || unit == 1) begin\n          width_rest <="),
+            ("    assign width_quotient[unit] = width_full ? 12'd4095 : width_bits;\n",
+             LANE_WIDTH_CHECK + "    assign width_quotient[unit] = width_full ? 12'd4095 : width_bits;\n"),
         ],
     },
     "hull_pop_operand": {
@@ -216,6 +297,11 @@ def mutated_copy(proof):
         if text.count(old) != 1:
             raise SystemExit(f"{proof['file']}: the text to change is not found exactly once: {old.strip()[:60]}")
         text = text.replace(old, new)
+    if "shp_clock_gate" in text:
+        text += CLOCK_GATE_MODEL
+    for clock in re.findall(r"posedge\s+([\w\[\]]+)", text):
+        if clock != "clk":
+            raise SystemExit(f"{proof['file']}: registers on {clock}, which the one-clock proof cannot model")
     return text
 
 
