@@ -331,11 +331,12 @@ is the testbench run ``+test=NAME``.
        with the aged delay, the derate, the wire and the allowance for
        routing, and state the margin of the aim after routing.
 
-       Partly taken: no lone fork cells, two short levels share one cell
-       as an H, and every pin lies three cells below its tap.
-       Section 6.1 gives the stages of the latest routed path
-       (5.56 ns in R16, trial A). The aim is still missed: 5.38 ns
-       in R16, trial B. Open.
+       Taken: every fork branch has a cell of its own, a node reaches
+       four short quarters directly, and every pin lies three cells
+       below its tap. Section 6.1 gives the stages of the latest routed
+       path. The first trees missed the aim (5.38 ns in R16, trial B);
+       the release layout meets it, with 4.508 ns at aged slow in the
+       own clock check (R17, the layout of R18).
      - the clock check's insertion delay in func at the aged slow corner,
        on the placed and on the routed layout; the clock-levels run by
        stage, compared with the budget
@@ -360,10 +361,11 @@ is the testbench run ``+test=NAME``.
 
        Taken: the rules count each pin's capacitance and the group's
        wire, and a tap that cannot drive its region gets copies of
-       its cell. In R16, trial B, the copies stood at their groups
-       and loaded the H-tree net with 0.634 ns of transition; the
-       next version places them beside the tap. Open until a
-       layout passes the clock check.
+       its cell beside it. In R16, trial B, the copies stood at their
+       groups and loaded the H-tree net with 0.634 ns of transition.
+       The release layout passes the own clock check at every corner,
+       with 0.424 ns of tree slew at aged slow (R17, the layout of
+       R18).
      - the clock-levels run on the placed tree, giving each cell's load
        and slew at the aged corner against its rule; the clock check's
        slew on the routed layout
@@ -384,9 +386,11 @@ is the testbench run ``+test=NAME``.
        budget of C2, and list the channel sinks in the clock-levels
        report.
 
-       Channel pins belong to the nearest region. In R16, trial B, the
-       latest clock pin was an SRAM port pin in the south channel
-       (5.38 ns). Open.
+       Not taken: channel pins belong to the nearest region. In R16,
+       trial B, the latest clock pin was an SRAM port pin in the south
+       channel (5.38 ns). In the release layout the latest is a hull
+       capture register, ``g_hull[1].u_hull.capture[13]``, at 4.508 ns,
+       within the aim (R17).
      - the clock-levels run (arrival and stage count of the channel
        sinks); the clock check's insertion delay and skew
    * - C5
@@ -503,7 +507,13 @@ is the testbench run ``+test=NAME``.
 
        Measured: the sign-off's setup slack at aged slow was +0.174 ns on
        the routed layout of R16, trial B, with 2,280 gate copies.
-       Every gate check passed there.
+       Every gate check passed there. Trial D (R16) missed setup by
+       1.06 ns into the gate copies: every unit gate's enable joins the
+       synchronized core reset, whose synchronizer stood by the west
+       pin, 4 mm of buffered wire from the far copies. The synchronizer
+       now stands at the die centre (specification, section 6.3), and
+       the release layout closes setup at +0.221 ns with 2,300 gate
+       copies (R17, R18).
      - sign-off setup and gating checks in func at the aged slow corner,
        and hold at the fast corner; the trial timing in the release 1.3
        run record
@@ -555,7 +565,8 @@ is the testbench run ``+test=NAME``.
 
        Measured: the sign-off's equivalence check passed on the routed
        netlist of R16, trial B, with 2,669 clock gates (2,280 of
-       them copies).
+       them copies), and in the release bars (R18) on the release
+       layout, whose local trees hold 2,300 gate copies.
      - the CI equivalence check of the last netlist; the trial on release
        1.2 in the release 1.3 run record
    * - C11
@@ -605,8 +616,12 @@ is the testbench run ``+test=NAME``.
        the limits' note in the run record.
 
        Taken in section 9: the lane share is about 3.5 mW, the
-       copies' own clock power is counted against the saving, and
-       the measured split is to be recorded by source.
+       copies' own clock power is counted against the saving. The
+       split measured on the release layout (R18) is 192.9 mW against
+       271.6 mW: registers 40.6 mW (91.9), SRAM Liberty power 1.1 mW
+       (54.6), clock tree 73.4 mW (47.2), of which the gates and their
+       copies draw 8.6 mW and the upper cells with the balance cells
+       40.8 mW.
      - sign-off ``power_mw`` (at most 245), ``clock_power_mw`` and
        ``sequential_power_mw`` on the workload run; the power-groups and
        bank-loads runs on the release 1.3 layout

@@ -514,10 +514,10 @@ Level                     Cells and place                          Sizing rule
 Entry                     ``clkbuf_16`` 8 um inside the south      one segment of about 1,080 um to the die
                           edge, in the macro channel nearest the   centre
                           die centre
-H-tree                    ``clkbuf_16`` at each fork, splitting    branches of at most 1,000 um on one cell, two
-                          the register band in x three times and   short branches on one cell, and two short
-                          then in y, x, y and x (128 taps)         levels on one cell where their H of wire fits
-                                                                   1,000 um
+H-tree                    ``clkbuf_16`` for every branch of each   a cell of its own for every branch of up to
+                          fork, splitting the register band in x   1,000 um; where the two levels below a node
+                          three times and then in y, x, y and x    are short, a cell for each of the four
+                          (128 taps)                               quarters, which it reaches directly
 Taps                      ``clkbuf_16`` at the centre of the       at most 8 cells and 0.20 pF, with up to three
                           cells it drives in its region            copies beside it where one cell is not enough
 Middle level              ``clkbuf_16``, or for a large gated      at most 8 leaves and 0.14 pF; a gate copy
@@ -548,11 +548,14 @@ chip's clock route change with it (Cavelo-SHP Integration Notes, section 5).
 The H-tree is centred on the die and covers the band in which 90% of the
 register clock pins lie, between the two macro rows. Its forks split the
 band at x into 2, 4 and 8 columns of about 480 um, and then into 128 regions
-of about 240 x 230 um. A branch of the first level is 968 um long and gets
-a cell of its own, the two branches of a later fork share one cell, and two
-short levels share one cell where their H of wire is at most 1,000 um. The
-wire lengths from the centre to each tap are equal by construction, so the
-taps differ only by their loads. Clock pins outside the band (the macros'
+of about 240 x 230 um. Every branch of a fork has a cell of its own at the
+node, so that no cell drives two long wires, and where the two levels below
+a node are short (each of the four quarters within half a segment of it),
+the node has a cell for each quarter that reaches it directly, which saves
+a stage. The first version of the tree let two short branches share one
+cell; its shared cells drove two wires and were the slowest stages of the
+path (run record R16). The wire lengths from the centre to each tap are
+equal by construction, so the taps differ only by their loads. Clock pins outside the band (the macros'
 port registers in the edge channels and the SRAM clock pins) belong to the
 nearest region.
 
@@ -632,6 +635,17 @@ register behind it sees the reset, and need no edge of the other clock,
 because the crossing logic of each side returns to idle on its own reset.
 The behaviour of each reset is given in the Cavelo-SHP Interfaces document,
 section 6.
+
+The core reset synchronizer and its test bypass multiplexer stand at the die
+centre, 40 um east and 20 um south of it, fixed there before the scan
+chains are stitched. Its output resets every ``clk`` register and, as
+``core_in_reset``, joins the enable of every unit clock gate and so reaches
+every copy of those gates (section 6.1). Beside the west reset pin, where the
+placer first put it, its farthest loads lay about 4 mm of buffered wire
+away, and with every register clocked at one latency from the die centre
+that wire missed setup into the gate copies by 1.06 ns and recovery at the
+east registers by 0.44 ns (run record R16, trial D). From the centre its
+farthest load lies about 2.9 mm away (run record R17).
 
 7 Timing
 ========
