@@ -159,8 +159,19 @@ less that ends within 5 um of a cell or port of its own net is a pin-access
 stub and is exempt, as are vias. Where the net's non-default rule sets a
 spacing on met3 or met4, that spacing must be at least twice the minimum
 (0.6 um), and every wide piece is measured against every other wire on its
-layer, supply straps included, and must keep it. A trunk net without wire
-fails. A clock net that drives nothing is left out and reported.
+layer, supply straps included, and must keep it. The spacing is measured as
+a design rule measures it: the gap along x or y where the two wires face
+each other, and the distance between their nearest corners where they lie
+apart in both x and y. Until the release 1.3 layout the check took the
+larger of the x and y gaps for corners too, which is stricter. On that
+layout it then found six corner pairs at 0.605 to 0.610 um (two trunk nets
+of the local trees, beside signal wires on met3 and met4), which meet the
+rule; the router, which keeps the rule's spacing, measures corners the same
+way. Each wide piece is compared with every wire in the bins that it
+reaches grown by the spacing, so that a wire across a bin edge is measured
+too (887,395 pairs on the release 1.3 layout, 807,043 before). A trunk net
+without wire fails. A clock net that drives nothing is left out and
+reported.
 
 7 Utilization and Pin Order
 ===========================
@@ -201,6 +212,9 @@ trunk check        final DEF copy whose trunk rule is made twice   29 faults aga
                    242 um met3 wire marked as tapered              wide and 242.50 um long
 utilization        floorplan copy with the top fifth of the rows   70.0%, outside 52% to 60%
                    removed
+trunk check        final DEF copy of release 1.3 with one met3     one spacing fault, the corner 0.519 um from
+                   wire end of ``u_boundary._08576_`` moved 0.1    a trunk piece of
+                   um nearer a trunk wire's corner                 ``clk_tree_10q0q31_tap_out_mid470_out``
 pin order          placed DEF copy with ``run_data[3]`` and        six faults of order, place and bus order
                    ``run_data[4]`` swapped
 pin order          final DEF of release 1.1, whose gate pins       the gate's pins at places 18, 19, 28 and 29

@@ -309,7 +309,15 @@ def rectangle(piece, width):
 
 
 def gap(a, b):
-    return max(a[0] - b[2], b[0] - a[2], a[1] - b[3], b[1] - a[3])
+    """Spacing of two boxes as a design rule measures it: the gap along x or
+    y where they face each other, and the distance between the nearest
+    corners where they lie apart in both x and y. Negative where they
+    overlap."""
+    dx = max(a[0] - b[2], b[0] - a[2])
+    dy = max(a[1] - b[3], b[1] - a[3])
+    if dx > 0 and dy > 0:
+        return (dx * dx + dy * dy) ** 0.5
+    return max(dx, dy)
 
 
 def bins_of(box):
@@ -403,7 +411,10 @@ def main():
         if not args.no_spacing and trunk_boxes:
             index = defaultdict(list)
             for layer, box, name, spacing in trunk_boxes:
-                for key in bins_of(box):
+                # Indexed over the box grown by the spacing, so that a wire
+                # across a bin edge from it is still measured
+                grown = (box[0] - spacing, box[1] - spacing, box[2] + spacing, box[3] + spacing)
+                for key in bins_of(grown):
                     index[(layer, key)].append((box, name, spacing))
             others = [(name, net["body"]) for name, net in nets.items()]
             others += [(match.group(1), match.group(2))
