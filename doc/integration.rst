@@ -9,43 +9,63 @@ Cavelo-SHP Integration Notes
 ``shp`` is placed in the chip as one hard macro. It is a single flat level
 on sky130hd with 14 sky130 SRAM macros inside. The run input enters on the
 west edge and the descriptor output leaves on the east edge, APB is on the
-north edge and the test ports are on the south edge. One ``VDD`` and one
-``VSS`` net are supplied at the met5 strap ends on the west and east edges.
-Every view named here is written by ``make handoff`` into ``build/handoff/``
-from the final routed database, and none is kept in the repository.
+north edge, and the test ports and, from release 1.3, the core clock
+``clk`` are on the south edge. One ``VDD`` and one ``VSS`` net are supplied
+at the met5 strap ends on the west and east edges. Every view named here is
+written by ``make handoff`` into ``build/handoff/`` from the final routed
+database, and none is kept in the repository.
 
-The figures below were measured on the final layout built by commit
-f65b8db, on its hand-off views and in timing sessions run on them (run
-R09), unless the whole sign-off of the same layout (R08) is named. The
-release bars of release 1.1 (R11) passed on the same layout, so the block
-is signed off, and the items that remain open are listed in section 11.
+The figures below are those of release 1.3. They were measured on the final
+layout of commit 1753f11 (the layout flow of commit dcf5b3d, trial E of run
+record R17), on its hand-off views and in timing sessions run on them (run
+R19), unless the sign-off of the same layout is named: the release bars of
+release 1.3 (R18), or the sign-off's record run and the own clock check of
+R17. R18 rebuilt the layout in a clean clone, and its final DEF and netlist
+are byte for byte those from which R17 and R19 worked; its slack tables
+equal R17's. The sign-off command of R18 ended with ``SIGNOFF PASS shp: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, and its own
+checks are given in R18. Its trunk check, of commit 1753f11, took the
+larger of the x and y gaps as the spacing of two corners and failed on six
+corner pairs at 0.605 to 0.610 um. The check of commit 85312e7 measures
+corners as design rules do and passes on the same DEF (section 5.2). The
+items that remain open are listed in section 11.
 
 1 Views
 =======
 
-The views handed to chip integration are listed below.
+The views handed to chip integration are listed below, with the sizes that
+R19 wrote.
 
-======================================  ===============================================================
-View                                    Content
-======================================  ===============================================================
-``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin
+======================================  ===============================================================  ==================
+View                                    Content                                                          Size (bytes, R19)
+======================================  ===============================================================  ==================
+``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin       230,009,508
                                         shapes on datatypes 16 and 20
-``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions
-``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner
+``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions   115,072
+``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner                    615,440
                                         (``ss_100C_1v60_aged``), library ``shp_slow``
-``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),
+``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),  719,550
                                         library ``shp_typical``
-``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),
+``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),     732,770
                                         library ``shp_fast``
-``shp.v``                               final netlist, without tap, fill and decap cells
-``shp_pg.v``                            final netlist with supply connections, decap cells included
-``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at
-                                        nominal RC serves the typical model)
-``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and
-                                        ``shift`` at each corner
-``pin_order.txt``                       pin order of the west and east edges
-``trunk_segments.txt``                  every clock trunk segment with its layer, width and status
-======================================  ===============================================================
+``shp.v``                               final netlist, without tap, fill and decap cells                 22,225,633
+``shp_pg.v``                            final netlist with supply connections, decap cells included      53,831,837
+``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at    195,159,905,
+                                        nominal RC serves the typical model)                             191,259,089
+                                                                                                         (typical
+                                                                                                         192,906,950)
+``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and       82,153 to 82,202
+                                        ``shift`` at each corner                                         each
+``pin_order.txt``                       pin order of the west and east edges                             9,919
+``trunk_segments.txt``                  every clock trunk segment with its layer, width and status       4,124,306
+======================================  ===============================================================  ==================
+
+R19 ran ``make handoff CORES=4 PNR_THREADS=4`` in a working copy on the
+final layout of R17. At commit 1753f11 the target wrote every view above
+but the trunk report and stopped there, on the six corner pairs of section
+5.2. At commit 85312e7, with the corrected trunk check, it wrote the trunk
+report and ran the sign-off's slack run, the constraint check and the two
+model checks, which all passed (run record R19).
 
 The three timing models contain one cell, ``shp``, and were each written in
 a session that loaded only their own corner, so that no slow delay reaches
@@ -59,44 +79,55 @@ tighter than the block on those paths.
 2 Outline and Layers
 ====================
 
-The outline is given below.
+The outline is given below, from the final DEF and the abstract of R19, and
+the areas from the sign-off of R18.
 
 =====================  ==========================================
 Item                   Value
 =====================  ==========================================
-Die (macro size)       3,891.14 x 1,969.28 um, origin at (0, 0)
-Die area               7.663 mm2
-Core                   3,850.66 x 1,925.76 um
+Die (macro size)       3,882.40 x 1,942.08 um, origin at (0, 0)
+Die area               7.540 mm2
+Core                   3,841.92 x 1,898.56 um
 Core inset             20.24 um (west, east), 21.76 um (south, north)
 Macro class            BLOCK
-Cell area              1.385 mm2 (R08)
-Utilization            59.0% (R08)
+Cell area              1.404 mm2 (R18)
+Utilization            56.0% at the floorplan, 59.2% at the end (R18)
 =====================  ==========================================
+
+The floorplan sizes the core from the synthesized cell area at a starting
+utilization of 56%, so the outline shrank with the release 1.3 logic from
+the 7,733,610 um2 of release 1.2 (R12) to 7,539,931 um2. The utilization
+figures are the own check's, which passed in R18 and counts 60.2% at the
+end with the tap cells, as the sign-off does.
 
 Inside the block, signals are routed on met1 to met4 and the clock trunks
 on met3 and met4. The power grid uses the met1 rails, met4 straps 1.6 um
-wide, and met5 straps 3.2 um wide running west to east. Of the 45 met5
-straps, 43 run from edge to edge, one every 45 um with the nets
-alternating, and two shorter ``VDD`` straps lie over the SRAM rows at
-y 32.30 and 1,926.10 um. The abstract obstructs li1 and met1 to met4 over
-the whole die, and met5 only along its straps. The chip may therefore route
-met5 over the block in the gaps between straps (41.8 um between edge-to-edge
-straps), at the usual met5 spacing to them. Sky130 has no layer above met5.
+wide, and met5 straps 3.2 um wide running west to east. Of the 44 met5
+straps, 42 run from edge to edge, one every 45 um with the nets
+alternating, and two shorter straps lie over the SRAM rows, a ``VDD`` strap
+at y 32.30 um and a ``VSS`` strap at y 1,898.90 um. The abstract obstructs
+li1 and met1 to met4 over the whole die, and met5 only along its straps.
+The chip may therefore route met5 over the block in the gaps between straps
+(41.8 um between edge-to-edge straps), at the usual met5 spacing to them.
+Sky130 has no layer above met5.
 
 3 Signal Pins
 =============
 
-Every signal pin lies on the die edge of its interface, as listed below.
-Buses rise by one bit per pitch from south to north on the west and east
-edges and from west to east on the north and south edges.
+Every signal pin lies on the die edge of its interface, as listed below
+from the final DEF. Buses rise by one bit per pitch from south to north on
+the west and east edges and from west to east on the north and south edges,
+but for ``run_data[24]`` and ``run_data[25]``, which stand beside
+``run_ready`` so that the end-word gate's four pins are neighbours.
 
 =================  =====  =====  ====  ======================  =======  =============================================
 Interface          Edge   Layer  Pins  Span (um)               Pitch    Order
 =================  =====  =====  ====  ======================  =======  =============================================
-Run input, core    west   met3   36    y 937.38 to 1,032.58    2.72 um  ``run_data[15:0]``, ``clk``, ``rst_n``,
-clock and reset                                                         ``run_valid``, ``run_ready``,
-                                                                        ``run_data[31:16]``
-Descriptor output  east   met3   130   y 809.54 to 1,160.42    2.72 um  ``desc_data[127:0]``, ``desc_valid``,
+Run input and      west   met3   35    y 925.14 to 1,017.62    2.72 um  ``run_data[15:0]``, ``rst_n``, ``run_valid``,
+core reset                                                              ``run_data[24]``, ``run_ready``,
+                                                                        ``run_data[25]``, ``run_data[23:16]``,
+                                                                        ``run_data[31:26]``
+Descriptor output  east   met3   130   y 795.94 to 1,146.82    2.72 um  ``desc_data[127:0]``, ``desc_valid``,
                                                                         ``desc_ready``
 APB, APB clock     north  met2   83    x 140.07 to 290.95      1.84 um  ``pclk``, ``presetn``, ``apb_psel``,
 and reset                                                               ``apb_penable``, ``apb_pwrite``,
@@ -104,116 +135,145 @@ and reset                                                               ``apb_pe
                                                                         ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
 Test               south  met2   34    x 140.07 to 200.79      1.84 um  ``test_mode``, ``scan_en``, ``scan_in``,
                                                                         ``scan_out``
+Core clock         south  met2   1     x 1,831.03                       ``clk``
 =================  =====  =====  ====  ======================  =======  =============================================
 
 The met3 pins are 0.80 x 0.30 um and the met2 pins 0.14 x 0.49 um, each at
-the die edge. ``pin_order.txt`` lists every west and east pin with its
-position, and the pin check found both edges in the floorplan's order and
-places. The ports and their functions are specified in the Cavelo-SHP
-Interfaces document, section 1.
+the die edge. ``clk`` is no longer on the west edge, which holds 35 pins,
+centred on the die's height as before. ``pin_order.txt`` lists every west
+and east pin with its position, and the pin check (which also requires
+``clk`` on the south edge) found both edges in the floorplan's order and
+places, in R19 and in the own checks of R18. The ports and their
+functions are specified in the Cavelo-SHP Interfaces document, section 1.
 
 4 Supplies
 ==========
 
 The block has one supply and one ground, with pins on the met5 strap ends
-only, as given below.
+only, as given below from the abstract of R19.
 
 =====  ====  ==============================  ===================================================
 Net    Pins  Straps (strap centre)           Pin shape
 =====  ====  ==============================  ===================================================
-VDD    42    21, y = 89.26 + 90k um, k 0-20  met5, 6.0 x 3.2 um, x 0 to 6 and 3,885.14 to 3,891.14
-VSS    44    22, y = 44.26 + 90k um, k 0-21  met5, 6.0 x 3.2 um, x 0 to 6 and 3,885.14 to 3,891.14
+VDD    42    21, y = 89.26 + 90k um, k 0-20  met5, 6.0 x 3.2 um, x 0 to 6 and 3,876.40 to 3,882.40
+VSS    42    21, y = 44.26 + 90k um, k 0-20  met5, 6.0 x 3.2 um, x 0 to 6 and 3,876.40 to 3,882.40
 =====  ====  ==============================  ===================================================
 
-The block's static IR drop was judged with the grid fed from these pins
-alone, so the chip grid must reach every one of them on both edges. The
-drop of the chip grid up to the pins and the drop inside the block add, and
-the specification's limit of 3% per rail holds for their sum. The figures
-are below.
+The two short straps over the SRAM rows (section 2) end inside the block
+and have no pin. The block's static IR drop is judged with the grid fed from
+the pins alone, so the chip grid must reach every one of them on both
+edges. The drop of the chip grid up to the pins and the drop inside the
+block add, and the specification's limit of 3% per rail holds for their
+sum. The figures are below.
 
 =================================  ==========================  ====================
 Figure                             Value                       Run
 =================================  ==========================  ====================
-Power, workload run                269.4 mW (150 mA at 1.8 V)  R08
-Static IR drop inside the block    1.31% (23.6 mV), worst      R08
-                                   rail
+Power, workload run                192.9 mW (107 mA at 1.8 V)  R18
+Static IR drop inside the block    0.97% (17.5 mV), worst      R18
+                                   rail (``VSS``; ``VDD``
+                                   0.95%, 17.1 mV)
 Limit per rail, chip and block     3% (54 mV)                  specification
-Share left to the chip grid        1.69% (30.4 mV)             3% less 1.31%
+Share left to the chip grid        2.03% (36.5 mV)             3% less 0.97%
 =================================  ==========================  ====================
 
 The chip grid must therefore deliver the block's current at every supply
-pin with no more than 1.69% of drop on each rail, from the chip's supply to
-the block's pins. The SRAMs' share of the power is taken from their views
-alone, so the power and the drop are estimates.
+pin with no more than 2.03% of drop on each rail, from the chip's supply to
+the block's pins. Release 1.2 drew 271.6 mW with 1.35% of drop (R12). The
+worst points of both rails lie beside each other, at a tap of the ``clk``
+tree and its copy near x 1,740 to 1,772 um, y 642 um (R18). The SRAMs'
+share of the power is taken from their views alone, so the power and the
+drop are estimates.
 
 5 Clocks
 ========
 
-``clk`` enters on the west edge (met3, y 980.90 um) and ``pclk`` on the
+``clk`` enters on the south edge (met2, x 1,831.03 um) and ``pclk`` on the
 north edge (met2, x 140.07 um). Each drives its own tree, and the two
 clocks are asynchronous.
 
-Release 1.3, not yet signed off, moves ``clk`` to the south edge (met2), to
-the channel between the hull memory H3 and the edge memory E4 (x 1,830.80
-um on its first trial layout, run record R15), because one entry segment
-from there reaches the die centre where two are needed from the west pin
-(specification, section 6.1). The chip's clock route then ends in that
-channel, and ``clk`` leaves the west pin order. The pin tables, figures and
-views of this document are those of release 1.2 until release 1.3 is signed
-off. The constraints assume a ``sky130_fd_sc_hd__buf_4``
-driving each clock pin.
+Release 1.3 moved ``clk`` from the middle of the west edge to the south
+edge, at the mouth of the 60 um channel between the hull memory H3 (up to
+x 1,800.96 um) and the edge memory E4 (from x 1,860.96 um), 110 um west of
+the die centre. From there one entry segment of about
+1,080 um reaches the die centre, where the west pin needed about 1,950 um
+and two segments, which takes one cell stage (about 0.6 ns at the aged slow
+corner) off every clock path (specification, section 6.1). The chip's clock
+route must therefore reach the block's south edge at that channel, and
+``clk`` has left the west pin order (section 3). The constraints assume a
+``sky130_fd_sc_hd__buf_4`` driving each clock pin.
 
 5.1 Clock Tree
 --------------
 
-The ``clk`` pin drives one ``clkbuf_16`` 8 um inside the core's west edge,
-and five ``clkbuf_16`` repeaters carry the clock in six equal segments to
-the root ``clkbuf_16`` at the die centre. From the root the tree builder
-places the distribution and leaf buffers towards the register clusters, with
-a slew aim of 0.2 ns at the registers at the aged corner. The builder
-balances the ungated registers, the five clock-gate branches and the 28 SRAM
-clock pins against one insertion delay, keeps the cell sizes it chose and
-spends no skew on purpose. ``pclk`` has a small tree of its own from the
-north pin.
+The ``clk`` tree was laid out by the flow's script to the plan of the
+specification, section 6.1. The ``clk`` pin drives one ``clkbuf_16`` 8 um
+inside the core's south edge, in the channel, and its one segment runs north
+to the two cells of the first fork at the die centre. From there an H-tree
+of ``clkbuf_16`` cells, with a cell of its own for every branch of a fork,
+splits the register band in x three times and then in y, x, y and x, down to
+128 taps. The H-tree holds 342 cells, the taps included, and 54 copies of
+tap cells stand beside the taps that one cell could not drive. Below each
+tap every register and SRAM clock pin lies three cells down, through the
+tap, a middle cell and a leaf: 830 middle cells and 3,571 leaves, with
+2,300 copies of clock gates among them (the flow's counts, R17). A register is
+therefore nine cells from the pin, or more where a balance cell stands in
+front of its branch. The layout holds 2,692 clock gates: the 389 gates of
+the RTL, each placed as one of its own copies, 2,300 copies in the ``clk``
+tree and three copies of the APB register gate in the ``pclk`` tree (final
+DEF, R17). ``pclk`` has a small tree of its own from the north pin, built
+by the tree builder with those three copies as leaves.
 
 Routing adds delay unevenly across the die, so the tree is balanced again on
 the routed wires. The ECO stage reads the extracted arrival at every
 register and SRAM clock pin, takes the latest as the target, and puts a
 delay cell in front of each branch whose pins all arrive more than 0.3 ns
-early. Two rounds, each followed by incremental routing and a new
-extraction, put 515 ``clkbuf_2`` cells into the ``clk`` tree of this layout
-and left the latest arrival within 7 ps of where it was.
+early, but not in front of the entry, the H-tree or a tap (specification,
+section 6.2). Two rounds, each followed by incremental routing and a new
+extraction, put 929 and 465 delay cells, 1,394 in all, into the ``clk``
+tree of this layout, took the spread of the arrivals from 1.113 to 0.350 ns,
+and left the latest arrival within 5 ps of where it was (the flow's
+figures, R17). Release 1.2 needed 239 such cells (R12).
 
-The insertion delay and skew of each tree, with the clocks propagated in
-``func`` and the 5% on-chip variation of the constraints, are given below
-(R09). The insertion delay runs from the least early arrival to the largest
-late arrival over the register and SRAM clock pins, and the skew is the
-spread of the late arrivals. The tree slew is the worst over every pin of
-the tree, the clock-pin slew the worst at a register or SRAM clock pin.
+The insertion delay and skew of each tree, with the clocks propagated and
+the 5% on-chip variation of the constraints, are given below from the own
+clock check of R17, which gave the same figures in ``func`` and ``shift``.
+The insertion delay runs from the least early arrival to the largest late
+arrival over the register and SRAM clock pins, and the skew is the spread of
+the late arrivals. The tree slew is the worst over every pin of the tree,
+the clock-pin slew the worst at a register or SRAM clock pin (the check's
+slew report).
 
 =========  =======  =================  ========  ==========  ==============
 Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
 =========  =======  =================  ========  ==========  ==============
-``clk``    slow     6.472 to 7.502 ns  0.348 ns  0.470 ns    214 ps
-``clk``    typical  3.303 to 3.866 ns  0.215 ns  0.274 ns    121 ps
-``clk``    fast     2.181 to 2.566 ns  0.155 ns  0.197 ns    89 ps
-``pclk``   slow     1.398 to 1.732 ns  0.187 ns  0.259 ns    160 ps
-``pclk``   typical  0.711 to 0.865 ns  0.079 ns  0.146 ns    93 ps
-``pclk``   fast     0.473 to 0.575 ns  0.052 ns  0.105 ns    68 ps
+``clk``    slow     3.705 to 4.508 ns  0.413 ns  0.424 ns    263 ps
+``clk``    typical  1.899 to 2.327 ns  0.228 ns  0.253 ns    146 ps
+``clk``    fast     1.260 to 1.554 ns  0.162 ns  0.187 ns    102 ps
+``pclk``   slow     1.491 to 1.802 ns  0.154 ns  0.263 ns    232 ps
+``pclk``   typical  0.777 to 0.920 ns  0.061 ns  0.157 ns    128 ps
+``pclk``   fast     0.522 to 0.612 ns  0.035 ns  0.115 ns    90 ps
 =========  =======  =================  ========  ==========  ==============
 
-The specification's limits are 0.6 ns of skew and 0.5 ns of slew on the
-clock nets at every corner, with a sign-off bar of 150 ps at every clock
-pin at the typical corner. The whole sign-off (R08) measures 0.332 ns of
-``clk`` skew by its own reckoning and 120.9 ps of clock-pin slew at typical.
-The Liberty models carry the insertion delays as clock tree path arcs, so
-the chip's tree can balance its own registers on the block's ports against
-them.
+The ``clk`` insertion delay at the aged slow corner, the latest arrival in
+``func``, is 4.508 ns, under the release 1.3 aim of 5.0 ns (release 1.2:
+7.37 ns, R14). The specification's limits are 0.6 ns of skew and 0.5 ns of
+slew on the clock nets at every corner, with a sign-off bar of 150 ps at
+every clock pin at the typical corner. The worst clock pin at typical, a
+boundary slot register behind a gate copy, has 146.4 ps, 3.6 ps under that
+bar (release 1.2: 120.7 ps, R12). The sign-off's clock check (R18) passed.
+By its own reckoning it measures 0.391 ns of ``clk`` skew and 146.55 ps of
+clock-pin slew at typical, at a register of the same bank, and of the 233
+``clk`` port registers the farthest from their mean arrival lies 0.180 ns
+from it at the aged slow corner, against its limit of 0.5 ns (0.060 ns for
+the 60 on ``pclk``). The Liberty models carry the insertion delays as clock
+tree path arcs, so the chip's tree can balance its own registers on the
+block's ports against them.
 
 5.2 Trunk Rule
 --------------
 
-Every clock net above the leaf buffers is a trunk net. It is routed on met3
+Every clock net above the leaf cells is a trunk net. It is routed on met3
 and met4 at twice the minimum width and spacing, 0.6 um wide at 0.6 um
 spacing on both layers, and goes down to met1 or met2 only in pin-access
 stubs of at most 5 um. The trunk spacing also holds against the
@@ -227,16 +287,42 @@ wire crossing a strap column keeps 0.895 um from them.
 
 The chip's nets to ``clk`` and ``pclk`` are trunks of the same kind and
 should keep the same rule, the spacing to supply wires included, up to the
-pins. ``trunk_segments.txt`` lists every trunk piece of the block with its
-layer, width and status. The trunk check on the final DEF (R09) found 831
-trunk nets and 17,051 pieces, of which 11,566 are wide pieces on met3 and
-met4 and 5,485 are pin-access stubs, and no piece outside the rule.
+pins. For ``clk`` that is the route up to the south edge at the channel.
+The trunk check
+on the final DEF (R19, commit 85312e7) found 2,626 trunk nets and 32,289
+pieces, of which 20,923 are wide pieces on met3 and met4 and 11,366 are
+pin-access stubs, with none off its layer or width, and measured 887,395
+pairs of a wide piece and a nearby wire with none under the rule's
+spacing. It left out four trunk nets that drive nothing: the outputs of
+four taps with no load, such as ``clk_tree_00q0q01_tap_out``.
+
+The check of commit 1753f11 took the larger of the x and y gaps as the
+spacing of two wires that lie apart in both x and y, and on this DEF it
+found six such corner pairs on two trunk nets, against signal wires, which
+meet the rule as a design rule measures corners:
+
+=========================================  =====  =======================  ====================
+Trunk net                                  Layer  Other wire               Corner spacing
+=========================================  =====  =======================  ====================
+``clk_tree_10q0q10_tap_out``               met4   ``net2032``              0.610 um (gaps 0.470
+                                                                           and 0.390 um), 4 pairs
+                                                                           near x 2,002, y 842
+``clk_tree_10q0q31_tap_out_mid470_out``    met3   ``u_boundary._08576_``   0.605 um (gaps 0.565
+                                                                           and 0.230 um), 2 pairs
+                                                                           near x 2,305, y 782
+=========================================  =====  =======================  ====================
+
+The corrected check measures the distance between the nearest corners
+there, as the router does when it keeps the rule's spacing (Cavelo-SHP Own
+Sign-Off Checks, section 6). The chip's own trunk checks should measure
+corners the same way, or leave 0.61 um where they do not.
 
 6 Port Timing
 =============
 
 The port budgets below count from the mean clock arrival at the block's
-registers, in both modes. Every input is assumed driven by
+registers, in both modes (4.076 ns for ``clk`` at the aged slow corner in the
+sign-off's clock check, R18). Every input is assumed driven by
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF.
 
 ===========  ===========  ==============  ==============  ==============================
@@ -253,42 +339,52 @@ written constraints give each delay as a plain value against the clock
 edge at the port. An input delay gains, and an output delay loses, the
 clock arrival at the reference register nearest the mean, late for the
 maximum delays and early for the minimum ones. The arrivals used are
-given below (R13, the views of release 1.2), and each file states its own
-in its first lines.
+given below (R19, the views of release 1.3), and each file states its own
+in its first lines, with its reference register. Both modes of a corner use
+the same arrivals.
 
 ========  ===============  ===============  ===============  ===============
 Corner    ``clk`` early    ``clk`` late     ``pclk`` early   ``pclk`` late
 ========  ===============  ===============  ===============  ===============
-slow      6.436 ns         7.113 ns         1.834 ns         2.027 ns
-typical   3.297 ns         3.645 ns         0.958 ns         1.059 ns
-fast      2.186 ns         2.416 ns         0.645 ns         0.713 ns
+slow      3.872 ns         4.280 ns         1.549 ns         1.712 ns
+typical   1.996 ns         2.206 ns         0.808 ns         0.893 ns
+fast      1.335 ns         1.475 ns         0.544 ns         0.601 ns
 ========  ===============  ===============  ===============  ===============
 
-At the slow corner, for example, ``run_data`` has a maximum input delay of
-11.113 ns and ``desc_data`` a maximum output delay of -2.113 ns against the
-``clk`` edge at the pin. The written constraints, read with ``shp.v`` and the
-SPEF of their corner, one corner in each session of the timer, give the
-worst slacks below (R13). Each equals the sign-off's slack run on the same
-layout to within 1 ps, against a tolerance of 10 ps.
+The ``clk`` arrivals are 0.85 to 2.83 ns earlier than those of release 1.2
+(7.113 ns late at the slow corner, R13), so every ``clk`` port delay of the
+release 1.2 files changes. At the slow corner, for example, ``run_data`` has
+a maximum input delay of 8.280 ns and ``desc_data`` a maximum output delay
+of 0.720 ns against the ``clk`` edge at the pin. The written constraints,
+read with ``shp.v`` and the SPEF of their corner, one corner in each
+session of the timer, give the worst slacks below (the constraint check
+of ``make handoff``, R19). Each equals the sign-off's slack run of the same
+layout to within 0.1 ps, against a tolerance of 10 ps, and the check
+passed.
 
 =======  ========  ============  ===========
 Mode     Corner    Setup slack   Hold slack
 =======  ========  ============  ===========
-func     slow      0.186 ns      0.395 ns
-func     typical   1.196 ns      0.157 ns
-func     fast      1.365 ns      0.091 ns
-shift    slow      2.254 ns      0.487 ns
-shift    typical   6.052 ns      0.225 ns
-shift    fast      7.394 ns      0.112 ns
+func     slow      0.221 ns      0.360 ns
+func     typical   1.138 ns      0.194 ns
+func     fast      1.333 ns      0.102 ns
+shift    slow      0.981 ns      0.360 ns
+shift    typical   5.446 ns      0.194 ns
+shift    fast      6.996 ns      0.102 ns
 =======  ========  ============  ===========
 
-The worst setup path at the slow corner lies inside the block, in
-``u_dispatch``. At the typical and fast corners the worst setup path is the
-end-word gate's arc from ``run_data[24]`` to ``run_ready``, whose slack
-there stays above 1.1 ns; at the slow corner it keeps 0.699 ns. The
-chip's side of each path must keep to its budget. The port delays of a
-constraint file are right only for the layout they were written from, and
-they are written again with every view.
+The worst setup path at the slow corner lies inside the block, in lane 0,
+with 0.221 ns. At the typical and fast corners the worst setup path is the
+end-word gate's arc from ``run_data[24]`` to ``run_ready``, with 1.138 and
+1.333 ns; at the slow corner that arc keeps 0.576 ns (release 1.2: 0.699
+ns), and the arc from ``run_valid`` keeps 0.841 ns of hold slack there and
+0.245 ns at the fast corner (the sign-off's slack check, R17). The worst
+setup slack of ``shift`` at the slow corner is the recovery of the registers
+from ``rst_n``, whose release reaches them through the synchronizer's test
+bypass at the die centre (section 7). The chip's side of each path must
+keep to its budget. The port delays of a constraint file are right only for
+the layout they were written from, and they are written again with every
+view.
 
 6.1 End-Word Gate in the Timing Models
 --------------------------------------
@@ -329,8 +425,9 @@ that a model does not contain. The models' delay arcs (clock to output and
 the gate) carry no on-chip variation, while their setup and hold arcs
 include it. The chip must therefore apply its own 5% derates to the
 block's cell, as the written constraints do. Without them, the setup slack
-at ``desc_valid`` at the slow corner reads 2.129 ns against the sign-off's
-1.641 ns.
+at ``desc_valid`` in the release 1.3 slow model reads 2.201 ns against the
+sign-off's 1.873 ns, and with them 1.862 ns (a session of R19 on the slow
+model alone, with the derates left out).
 
 The tolerance comes from the release 1.1 models (R09) checked against the
 sign-off of the same layout (R11). The largest difference at an output was
@@ -338,31 +435,30 @@ sign-off of the same layout (R11). The largest difference at an output was
 pessimistic side), 5.4 ps at typical and 2.9 ps at fast. No input showed
 more than 4.1 ps above the sign-off. A tolerance of 25 ps is about twice the
 largest difference seen and a quarter of a 0.1 ns error in an arc, which
-must fail.
+must fail. The release 1.1 models have no gate arc and were refused at every
+corner.
 
-The release 1.1 models have no gate arc and were refused at every corner.
-In that layout the sign-off's worst path to ``run_ready`` starts at a
-register, so the gate path had no sign-off figure either. The other 512
-port figures of each corner were within the tolerance.
+The release 1.3 models were checked by ``make handoff`` (R19) against the
+sign-off's port timing of the same layout. The check passed at every
+corner: the three combinational arcs are present, and
+of 511, 511 and 512 figures compared at the slow, typical and fast corners
+the largest difference at an output was 11.0 ps at the slow corner (setup
+at ``scan_out[7]``, with the model on the pessimistic side), 4.0 ps at
+typical and 2.3 ps at fast, with no input more than 12.1 ps above the
+sign-off (hold at ``scan_in[9]``, slow corner). The gate path from
+``run_data[24]`` to ``run_ready`` read 0.5734 ns of setup slack in the slow
+model against the sign-off's 0.5758 ns, and the path from ``run_valid``
+0.8418 ns of hold slack against 0.8406 ns. Release 1.2's models (R13) read
+0.6975 ns against 0.6993 ns on that path.
 
-On the release 1.2 views (R13) the check passed at every corner: the three
-combinational arcs are present, and of 511 figures compared a corner the
-largest difference was 16.8 ps at an output at the slow corner (7.3 ps at
-typical, 2.8 ps at fast), with no input more than 8.6 ps above the
-sign-off. The gate path from ``run_data[24]`` to ``run_ready`` read
-0.6975 ns of setup slack in the slow model against the sign-off's
-0.6993 ns, and the path from ``run_valid`` 0.7176 ns of hold slack against
-0.7166 ns.
-
-``make handoff`` also runs ``make handoff-liberty-refusal``, which slows
-the three gate arcs by 0.1 ns in a copy of each model and passes only when
-the check refuses the gate path at every corner. On the release 1.2 views
-(R13) it did: the slowed models read 0.5925, 1.0909 and 1.2594 ns of
-setup slack at the slow, typical and fast corners against the sign-off's
-0.6993, 1.1962 and 1.3647 ns. The release 1.1 models cannot show this,
-since they lack the arc. In them, 0.1 ns added to the
-clock-to-output arc of ``desc_valid`` was refused at every corner, by 106
-to 112 ps at setup and 93 to 95 ps at hold. ``LIBERTY_SHIFT`` (for example
+The refusal of the same sessions, with the three gate arcs slowed by 0.1 ns
+in a copy of each model, refused the gate path at every corner, as ``make
+handoff-liberty-refusal`` requires (R19): the slowed models read 0.4684,
+1.0315 and 1.2276 ns of setup slack at the slow, typical and fast corners
+against the sign-off's 0.5758, 1.1376 and 1.3334 ns. In the release 1.1
+models, which lack the gate arc, 0.1 ns added to the clock-to-output arc of
+``desc_valid`` was refused at every corner, by 106 to 112 ps at setup and
+93 to 95 ps at hold (R09). ``LIBERTY_SHIFT`` (for example
 ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
 ``HANDOFF_LIB_DIR`` names another folder of models.
 
@@ -374,8 +470,11 @@ too little. Of the gate arcs, only the one that the sign-off reports is
 compared as a path, and the other two only through the worst slack at
 ``run_ready``. The 10 ns bound on ``rst_n`` and ``presetn`` ignores clock
 latency, which a setup arc to a clock pin cannot express, so those inputs
-are not compared (their models show up to 1.9 ns more slack than the
-sign-off at the slow corner). The clock ports' insertion delay, pulse width and period
+are not compared: at the slow corner the release 1.3 model shows 11.018 ns
+of slack at ``rst_n`` and 10.588 ns at ``presetn``, against the sign-off's
+6.738 and 8.533 ns on their worst known paths (R19, R17), so the chip must
+time those bounds from the written constraints, not from the models. The
+clock ports' insertion delay, pulse width and period
 arcs and the ``shift`` mode, for which no model is written, are not
 compared either.
 
@@ -435,29 +534,50 @@ The reset pins are timed as asynchronous inputs, bounded by a maximum
 delay of 10 ns to the synchronizers in ``func`` and to every register in
 ``shift``, with no hold check.
 
+From release 1.3 the core reset synchronizer and its test bypass
+multiplexer stand at the die centre, 40 um east and 20 um south of it,
+fixed there by the layout flow before the scan chains are stitched
+(specification, section 6.3); ``presetn`` and the APB side are unchanged
+in the north-west corner. The synchronizer's output resets every ``clk``
+register and joins the enable of every unit clock gate; from the centre
+its farthest load lies about 2.9 mm away (R17). ``rst_n`` still enters on
+the west edge, about 2 mm from the synchronizer. In
+``func`` it reaches it with at least 6.738 ns of the 10 ns bound to spare at
+the aged slow corner, and the synchronizer's release reaches the registers
+with 2.560 ns of recovery slack. In ``shift``, where ``test_mode`` bypasses
+the synchronizer, ``rst_n`` itself runs from the west pin through the
+centre to every ``clk`` register, and keeps 0.981 ns of the 10 ns bound at
+the aged slow corner (the sign-off's slack check, R17 and R18). The bound
+counts from the pin, so the chip's own path to ``rst_n`` is not part of it.
+The own four-state reset check passed on the RTL and on the final netlist
+of this layout (R18).
+
 8 Scan
 ======
 
 The block has full scan in 16 chains, with ``scan_in[n]`` and
 ``scan_out[n]`` at the ends of chain n. No chain crosses a clock, so no
 lockup latch is needed. The chains are listed below, from the placement
-report of this layout.
+log of this layout (R17).
 
 ==========  ===========  ============  ====================
 Chains      Clock        Flip-flops    Load at 25 MHz
 ==========  ===========  ============  ====================
-0 to 13     ``clk``      1,618 each    64.72 us
-14          ``clk``      1,607         64.28 us
+0 to 13     ``clk``      1,634 each    65.36 us
+14          ``clk``      1,628         65.12 us
 15          ``pclk``     196           7.84 us
 ==========  ===========  ============  ====================
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at
-40 ns (25 MHz). Operation holds both at 0. The unit clock gates take
-``scan_en`` on their test enable, and the gates of release 1.3 take
-``scan_en`` or ``test_mode``, so every gate is open while shifting. The
-scan ports carry 25% of the period as their input and output budgets (10 ns
-in shift), counted as in section 6. A shift through all 16 chains passed on
-this layout in the whole sign-off (R08).
+40 ns (25 MHz). Operation holds both at 0. The six unit clock gates take
+``scan_en`` on their test enable, and the gates of the SRAM ports and of
+the held register banks take ``scan_en`` or ``test_mode``, as does every
+copy of a gate, so every gate is open while shifting. The scan ports carry
+25% of the period as their input and output budgets (10 ns in shift),
+counted as in section 6. The own scan check of R18 traced every chain from
+``scan_out`` back to ``scan_in`` with the lengths above and found all 24,700
+scan flip-flops in chains; its shift simulation had not ended when these
+notes were written.
 
 9 SRAM Views
 ============
@@ -469,9 +589,14 @@ instead of 5%, so every figure of a path that starts or ends at an SRAM,
 in the sign-off and in the three timing models, is an estimate. The kit's
 views limit the slew on the address and mask pins to 0.04 ns, which no
 standard cell meets, and the block holds those pins to its own 1.0 ns limit
-instead. The block's SRAM LEF views carry an antenna gate area of
-0.06 um2 on every input, which the kit's views leave out. ``shp.gds``
-holds the kit's SRAM layouts unchanged.
+instead; the worst slew there is 0.712 ns at the aged slow corner, at
+``addr1[3]`` of the record memory, 0.384 ns at typical and 0.278 ns at the
+fast corner (the sign-off's timing reports, R17). The block's SRAM LEF views
+carry an antenna gate area of 0.06 um2 on every input, which the kit's
+views leave out. ``shp.gds`` holds the kit's SRAM layouts unchanged. From
+release 1.3 every SRAM port's clock pin stands behind a clock gate on the
+port's enable (specification, section 9), so the clock-pin power that the
+views charge at every edge is drawn only while the gate is open.
 
 10 Rebuilding the Views
 =======================
@@ -520,25 +645,45 @@ The constraint and model checks need the sign-off's figures from
 which ``make handoff`` runs again whenever the final DEF or the
 constraints are newer than its report. ``HANDOFF_SDC_DIR`` names another
 folder of constraint files for the check. The check compares worst slacks
-only, so it finds a wrong port delay only where it moves the worst path. A
-copy with the ``desc_ready`` maximum input delay of ``func`` at the slow
-corner raised by 0.6 ns was refused (R09) with a setup slack 101 ps below
-the sign-off's, while a raise of 0.1 ns left the worst path inside the
-block and passed.
+only, so it finds a wrong port delay only where it moves the worst path. On
+the release 1.1 views, a copy with the ``desc_ready`` maximum input delay
+of ``func`` at the slow corner raised by 0.6 ns was refused (R09) with a
+setup slack 101 ps below the sign-off's, while a raise of 0.1 ns left the
+worst path inside the block and passed; this was not repeated on the
+release 1.3 views.
+
+A trunk piece outside the rule stops ``make handoff`` before the trunk
+report is kept, and so before the sign-off's slack run and the three checks
+of the table above. On the release 1.3 layout it did (R19, section 5.2).
 
 11 Open Items
 =============
 
-The sign-off pending list is empty. The items below were left unchecked
-for these notes, or are weaknesses of the design that the notes name, and
-none of them changes a pin, a supply or a port budget of the views.
+The sign-off pending list is empty. The items below are open for release
+1.3, were left unchecked for these notes, or are weaknesses of the design
+that the notes name. None of the items changes a pin or a port budget.
 
 ================================  ====================================================  ==========================
 Item                              State                                                 Source
 ================================  ====================================================  ==========================
+Own trunk check of 1753f11        failed on six corner pairs at 0.605 to 0.610 um,      R18, R19
+                                  which meet the rule; the check of 85312e7 measures
+                                  corners as design rules do and passes (section 5.2)
+Clock-pin slew at typical         146.55 ps against the bar of 150 ps (section 5.1)     R18 clock check
+Balance cells                     1,394 against 239 in release 1.2, from the spread     R17
+                                  that the taps' loads leave at the clock tree stage
 Closure latency from the offer    167 cycles plus the cycles that the end-word gate     Cavelo-SHP Verification,
                                   held the end word, up to 200 in the testbench's       section 5.4
                                   cases; 167 exact from the accepting edge
-Timing models                     not compared with flat timing, since the chip has     R09
+Mutant survivors                  the draw of R18 passed with survivors 2, 8, 26 and    R18 mutants, Cavelo-SHP
+                                  27 over all modules and 93, 99, 101, 110 and 111 in   Verification, section 5.0
+                                  control logic; of these, 8, 27, 93 and 101 are
+                                  argued without proof and 99 proved only outside the
+                                  join write
+Testbench run time                96 s for the runs of the bench against a bound of     R18 bench, Cavelo-SHP
+                                  40 s                                                  Verification, section 3
+Design rule check                 density not checked; the SRAMs are black boxes to     R18
+                                  the design rule and layout-versus-schematic decks
+Timing models                     not compared with flat timing, since the chip has     R19
                                   no level yet
 ================================  ====================================================  ==========================
