@@ -588,9 +588,11 @@ is the testbench run ``+test=NAME``.
        reserve the channel's track for the entry segment in the floorplan
        script by query. Rebuild and check the hand-off views.
 
-       Open: the integration notes, pin order file and hand-off
-       views are to be updated with the first routed tree. The
-       floorplan and the CI pin check carry the move.
+       Taken: the floorplan and the CI pin check carry the move, and
+       the integration notes (sections 3, 5 and 6), the pin order file
+       and the hand-off views were renewed on the release layout
+       (R19), with the new clock tree path arcs and port arrivals
+       (``clk`` late 4.280 ns at slow against 7.113 ns).
      - the CI floorplan check (pin sides); the trunk check on the routed
        layout; the hand-off view checks and the port budgets in sign-off
    * - C12

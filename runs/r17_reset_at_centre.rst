@@ -93,6 +93,22 @@ check's reports was 0.712 ns at aged slow (``addr1[3]`` of
 ``u_record_mem``), 0.384 ns at typical and 0.278 ns at fast, under release
 1.2's 0.790 ns.
 
+Trial F: Balance Cells at the Taps
+==================================
+
+The balance may not put a small cell in front of a tap, whose input ends a
+long H-tree net (R16, trial B's antenna faults). Trial F let a tap or a tap
+copy take a ``clkbuf_16`` as its balance cell, as strong as the tap itself,
+so that the long net ends on the same input, with an estimated delay of
+0.22 ns. It reran only the ECO and final stages on trial E's detailed
+route, in a working copy with that change (not committed). The first round
+put 778 cells in (929 in trial E), but the pads overshot: the latest
+arrival rose from 4.628 to 4.705 ns, the second round added 714 cells, and
+the final spread was 0.367 ns at 4.371 to 4.737 ns, with 1,492 cells in
+all, setup +0.049 ns and hold +0.093 ns (flow's figures). The estimate of
+the pad's delay was short, and with it the room that the plan checks. The
+change was not kept.
+
 Open
 ====
 
