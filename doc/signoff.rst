@@ -103,6 +103,13 @@ has left every chain. Every output bit from the first chain length on is
 compared with the input bit one chain length earlier, and the first one must
 leave after exactly the chain's length.
 
+The simulator build and the run each have a time-out of an hour, and a
+time-out fails the check and stops every compiler that the build started.
+The build splits large functions and compiles the C++ without optimization:
+on the release 1.3 netlist, whose gate copies gave one C++ file of 7.6 MB,
+the build at the default ``-Os`` was still compiling that file after an
+hour, and with these options the build and the shift took about 7 minutes.
+
 4 Reset Check
 =============
 
@@ -201,6 +208,8 @@ scan shift         placed netlist copy with one scan input tied    chain 5 stops
 scan shift         final netlist, testbench told 1,614 for a       chain 3 fails with 773 mismatches in 3,301
                    1,613-bit chain                                 bits, its first pattern bit leaving after
                                                                    1,613 cycles
+scan shift         final netlist of release 1.3 with a time-out    fails with the build's time-out, and no
+                   of 60 s                                         compiler of the build is left running
 reset check        RTL copy in which reset sets ``run_ready`` to   18 errors, ``run_ready`` unknown inside both
                    an unknown value                                resets
 reset check        final netlist copy with the ``run_ready``       ``run_ready`` unknown at every edge and

@@ -135,17 +135,35 @@ def trace_chain(chain, cells, drivers, aliases):
 # Simulation
 # ---------------------------------------------------------------------------
 
+def run_group(command, log, timeout):
+    """Runs a command in a session of its own, so that a time-out stops the
+    compilers it starts too, and raises the time-out."""
+    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+    try:
+        process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, 9)
+        process.wait()
+        raise
+    return process
+
+
 def build(netlist, work, threads, timeout):
     work.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--build-jobs", str(threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--top-module", "scan_shift_tb",
+               # The release 1.3 netlist, with its clock gate copies, gave a
+               # C++ file of 7.6 MB that took over an hour to compile at the
+               # default -Os: its large functions are split, and the short
+               # shift run is compiled without optimization
+               "--output-split-cfuncs", "5000", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--Mdir", str(work / "obj"), "-o", "scan_shift",
                *map(str, CELL_MODELS), *map(str, SRAM_MODELS), str(netlist), str(BENCH)]
     with open(work / "build.log", "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        result = run_group(command, log, timeout)
     if result.returncode != 0:
         raise ChainError("the simulator build failed, see %s" % (work / "build.log"))
     return work / "obj/scan_shift"
