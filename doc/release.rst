@@ -3,8 +3,151 @@
 .. ===========================================================================
 
 =======================
-Cavelo-SHP Release 1.2
+Cavelo-SHP Release 1.3
 =======================
+
+Release 1.3 is the ``shp`` block of release 1.2 with clock gating and a
+designed ``clk`` tree, which cut the power on the workload run from 271.6
+to 192.9 mW and the ``clk`` insertion delay at the aged slow corner from
+7.39 to 4.52 ns. The RTL freeze was lifted for the clock gating only, for
+the power report of run record R14, and the RTL is frozen again at commit
+62e8d60. The testbench and the ``workload`` and ``latency`` cases are
+those of release 1.2, unchanged, and the closure latency is still exactly
+167 cycles. The layout was built from a clean clone of commit 1753f11 on
+the same floorplan at 56% starting utilization. Its outline follows the
+cell area and shrank to 3,882.4 x 1,942.1 um (7,539,930 um2), within the
+locked goal of 7,740,000 um2. The ``clk`` pin moved from the west edge to
+the south edge. The release bars were run there, in the same ``make
+signoff`` run, against figures recorded earlier from the same layout (run
+record R17). The commits after 1753f11 add the proofs of the new mutant
+draw, the corrected trunk and scan shift checks of the own checks,
+records, documents and the layout picture; they change neither the RTL nor
+the layout.
+
+1 Verdict
+=========
+
+The release bars (run record R18), run by ``make signoff
+SIGNOFF_FLAGS=--release CORES=10`` in a clean clone of commit 1753f11,
+gave the verdict below.
+
+::
+
+    SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Of the project's own checks, utilization, pin order, the four-state reset
+check and the clock check passed in the same run. The trunk check and the
+scan shift check of commit 1753f11 failed: the trunk check measured a
+corner's spacing as the larger of the x and y gaps and found six corner
+pairs at 0.605 to 0.610 um, and the scan check's simulator build timed out
+after an hour. Both were corrected after the run (commits 85312e7 and
+744e1d1) and passed on the same layout (R18). No design or layout file
+changed.
+
+Setup slack is +0.221 ns at the aged slow corner and hold slack +0.102 ns at
+the fast corner, both estimates because the SRAM views are typical only.
+The power goal of 245 mW is met with 192.9 mW, and the ``clk`` insertion
+delay aim of 5.0 ns with 4.508 ns (own clock check). The mutant draw of the
+new RTL gave 26 of 30 over all modules and 15 of 20 in control logic
+(Cavelo-SHP Verification, section 5.0).
+
+2 Changes from Release 1.2
+==========================
+
+=================================================  ===========================================
+Change                                             Where
+=================================================  ===========================================
+389 clock gates in the RTL through                 specification, section 9; ``rtl/``
+``shp_clock_gate``: the SRAM ports, the held
+register banks of the labeling, boundary and
+descriptor units, the lane stores; transparent in
+shift and under ``test_mode``
+``clk`` pin on the south edge, in the channel      specification, section 6.1; integration
+between H3 and E4 near the die centre              notes, sections 3 and 5; pin order
+designed ``clk`` tree: one entry segment, an       specification, section 6.1;
+H-tree with a cell for every branch to 128 taps,   ``flow/clock_tree.tcl``
+three cells below every tap, copies of each gate
+at the middle or leaf level
+routed balance kept off the entry, H-tree and      specification, section 6.2;
+tap nets                                           ``flow/clock_balance.tcl``
+``pclk`` tree from the pin, with copies of the     specification, section 6.1
+APB gate as its leaves
+core reset synchronizer at the die centre          specification, section 6.3;
+                                                   ``flow/reset_place.tcl``
+own clock check: insertion delay at every corner,  ``scripts/clock_report.tcl``
+failing over 5.0 ns in ``func`` at aged slow
+own trunk check: corner spacing as design rules    ``scripts/trunk_check.py``; own checks,
+measure it                                         section 6
+power by group and register bank loads             ``make power-groups``, ``make bank-loads``;
+                                                   run record R14
+equivalence: registers paired one to one, copies   ``tools/``
+of a clock gate allowed
+mutant proofs on the gated banks                   verification, section 5.0
+=================================================  ===========================================
+
+3 Power and Clock Before and After
+==================================
+
+================================  ==================  ==================
+Figure                            Release 1.2 (R12)   Release 1.3 (R18)
+================================  ==================  ==================
+Power, workload run               271.6 mW            192.9 mW
+Registers                         91.9 mW             40.6 mW
+Clock tree and gates              47.2 mW             73.4 mW
+SRAM Liberty power                54.6 mW             1.1 mW
+SRAM fixed figure (limits)        76.0 mW             76.0 mW
+``clk`` insertion, aged slow      6.253 to 7.390 ns   3.721 to 4.523 ns
+``clk`` skew, aged slow           0.478 ns            0.410 ns
+Cells from pin to clock pin       15 to 19            9 to 11
+Clock gates                       6                   2,692
+Balance cells                     239                 1,394
+Setup, aged slow                  +0.186 ns           +0.221 ns
+Hold, fast                        +0.091 ns           +0.102 ns
+Synthesized cells                 89,447              87,597
+Die area                          7,733,610 um2       7,539,930 um2
+================================  ==================  ==================
+
+The figures and their sources are in run record R18.
+
+4 Known Limitations
+===================
+
+- The clock tree draws more than before (73.4 mW against 47.2 mW), 40.8 mW
+  of it in the ungated upper cells and the 1,394 balance cells, since the
+  taps' loads differ and routing spreads the arrivals by 1.1 ns before the
+  balance (run record R17). Release 1.2 needed 239 balance cells.
+- The latest ``clk`` pin lies in the south channel, 609 um of wire from its
+  tap (design review C4); the aim holds with 0.48 ns to spare at aged slow.
+- Under ``test_mode`` the new gates are open, so the gated banks load at
+  every edge and their enable logic cannot be observed in capture (design
+  review C9). The model does not describe functional operation in test
+  mode with several objects open (Cavelo-SHP Verification, section 5.0).
+- An SRAM port's clock stops after an access with its registered chip
+  select still asserted, a state the kit's views do not characterize
+  (design review C6).
+- Mutant survivors 8, 27, 93 and 101 are argued without proof, and 99 is
+  proved only outside the join write (Cavelo-SHP Verification, section 5.0).
+- The SRAM views are typical only, so every slack that touches an SRAM and
+  the static IR drop are estimates. The views characterize address and
+  mask slew only up to 0.04 ns; on the release 1.3 layout the worst slew
+  at those pins is 0.712 ns at the aged slow corner, 0.384 ns at typical
+  and 0.278 ns at fast (R18).
+- Latency from the first offer of an end word is not bounded by 180 cycles
+  where the gate holds the word for more than 13 cycles, as in release 1.2.
+- The timing models were compared with the sign-off's figures, not with
+  flat timing of a chip.
+- The testbench's twelve runs took 96 s in R18, over the bound of
+  40 s (Cavelo-SHP Verification, section 3).
+
+5 Views
+=======
+
+The views are listed in the Cavelo-SHP Integration Notes, section 1, and
+are rebuilt by ``make handoff`` from the layout that ``make signoff``
+builds (run record R19).
+
+6 Release 1.2
+=============
 
 Release 1.2 is the ``shp`` block with two measurement lanes, routed to GDS
 on sky130hd with 14 SRAM macros, with the closure latency change of the
@@ -19,11 +162,11 @@ in the same ``make signoff`` run, against figures recorded earlier from
 the same layout. The release commit is 1d52e7b, which adds to commit
 6e12bef only records, documents, the layout picture and a change to the
 continuous integration script. Later commits add a testbench case that
-catches one more mutant (Cavelo-SHP Verification, section 5.0); they
+catches one more mutant (Cavelo-SHP Verification, section 5.0.1); they
 change neither the RTL nor the layout.
 
-1 Verdict
-=========
+6.1 Verdict
+-----------
 
 The release bars (run record R12), run by ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean clone of commit 6e12bef, gave the
@@ -38,8 +181,8 @@ the fast corner, both estimates because the SRAM views are typical only.
 The mutant draw of the new RTL gave 26 of 30 over all modules and 16 of 20
 in control logic (control mutant 90 set aside by the command's rules).
 
-2 Changes from Release 1.1
-==========================
+6.2 Changes from Release 1.1
+----------------------------
 
 =================================================  ===========================================
 Change                                             Where
@@ -65,8 +208,8 @@ Liberty models checked against the sign-off's      ``scripts/liberty_port_check.
 port figures                                       ``make handoff``
 =================================================  ===========================================
 
-3 Closure Latency Before and After
-==================================
+6.3 Closure Latency Before and After
+------------------------------------
 
 ===================================================  ===========  =====
 Closure with no other closure pending                Release 1.1  1.2
@@ -89,11 +232,11 @@ Verification, section 5.4). Closures of a line whose last run lies inside
 two or more nested candidates leave 7 cycles later than before (174 and
 more), and have other closures pending.
 
-4 Known Limitations
-===================
+6.4 Known Limitations
+---------------------
 
 - Latency from the first offer of an end word is not bounded by 180 cycles
-  where the gate holds the word for more than 13 cycles (section 3).
+  where the gate holds the word for more than 13 cycles (section 6.3).
 - Two lanes clear a row of 64 closures in 5,090 cycles, within the 5,120
   that the requirements give two lanes, but a line lasts 2,000 cycles. A
   line that closes more than about 25 objects therefore holds the run input
@@ -108,7 +251,7 @@ more), and have other closures pending.
   that arc, where the sign-off reads it with its common path removed. The
   routed-layout check judges the arc by its own delay against 1.7 ns.
 - Mutant survivors: 109 not analysed; 27, 93, 99 and 101 argued without
-  proof (Cavelo-SHP Verification, section 5.0).
+  proof (Cavelo-SHP Verification, section 5.0.1).
 - The timing models were compared with the sign-off's figures, not with
   flat timing of a chip.
 - The testbench's twelve runs took 56 s in R12, over the bound of 40 s
@@ -116,14 +259,14 @@ more), and have other closures pending.
   1.1's twelve runs took 60 s, and on the machine where the release 1.2
   cases were written 27 to 31 s (Cavelo-SHP Verification, section 3).
 
-5 Views
-=======
+6.5 Views
+---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is the ``shp`` block with two measurement lanes, routed to GDS
@@ -135,7 +278,7 @@ specification, and the records of its runs. The release bars were run at
 commit b0860a3 on the layout that ``make signoff`` builds there, and the
 release commit adds only the records and documents of that run.
 
-6.1 Verdict
+7.1 Verdict
 -----------
 
 The release bars (run record R11), run by ``make signoff
@@ -146,13 +289,13 @@ every own check of the project passed.
 
     SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The block is therefore signed off, with the listed misses of section 3.
+The block is therefore signed off, with the listed misses of section 7.3.
 Setup slack is +0.217 ns at the aged slow corner and hold slack +0.072 ns
 at the fast corner, both estimates because the SRAM views are typical
 only. The mutant draw gave 26 of 30 over all modules and 15 of 20 in
 control logic.
 
-6.2 Changes from Release 1.0
+7.2 Changes from Release 1.0
 ----------------------------
 
 The changes are listed below. None of them touches the RTL, the
@@ -177,7 +320,7 @@ kept as listed misses                           ``latency_miss`` case
 The mutant draw rose from 23 to 26 of 30 (Cavelo-SHP Verification,
 section 5), so the pending list of the sign-off is now empty.
 
-6.3 Open Items
+7.3 Open Items
 --------------
 
 No sign-off item is open. The block misses one requirement in the cases
@@ -201,7 +344,7 @@ The requirement is a bound of 180 cycles from the end of the closing line
 with no other closure pending. An isolated closure leaves after exactly 167
 cycles (specification, section 4.1).
 
-6.4 Known Limitations
+7.4 Known Limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -231,14 +374,14 @@ The limitations below hold for this release.
 - The timing models of the block were compared with the sign-off's slacks
   through the stand-alone constraints, not with flat timing of a chip.
 
-6.5 Views
+7.5 Views
 ---------
 
 The views of the release are listed in the Cavelo-SHP Integration Notes,
 section 1, and are rebuilt by ``make handoff`` from the layout that
 ``make signoff`` builds.
 
-6.6 Release 1.0
+7.6 Release 1.0
 ---------------
 
 Release 1.0 (commit 00a258a) had the same RTL and layout. Its whole

@@ -2,9 +2,9 @@
 .. r17_reset_at_centre.rst : trial E, the core reset synchronizer at the centre
 .. ===========================================================================
 
-===========================================
+============================================
 R17 Trial E: Core Reset Synchronizer Centred
-===========================================
+============================================
 
 Trial D of R16 met the insertion aim and missed setup by 1.06 ns. This
 trial keeps its tree (a cell for every branch of a fork) and moves the core

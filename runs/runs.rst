@@ -28,9 +28,15 @@ R13    hand-off views of 3e5762a       GDS            +0.186      0       +0.091
 R14    power and tree of release 1.2   measurement                                                     7.49 mm2
 R15    first designed clock trees      clock tree                                                      7.49 mm2
 R16    first routed layouts of 1.3     final DEF      +0.174      0       +0.106      0          n/r   7.54 mm2
+R17    trial E, reset at the centre    final DEF      +0.221      0       +0.102      0          n/r   7.54 mm2
+R18    release bars 1.3, 1753f11       GDS            +0.221      0       +0.102      0          0     7.54 mm2
+R19    hand-off views of 1753f11       GDS            +0.221      0       +0.102                       7.54 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
-R16 ran no DRC or LVS deck, so its DRC column is not run (n/r). R12 judges
+R16 and R17 ran no DRC or LVS deck, so their DRC column is not run (n/r).
+R17 gives the sign-off's figures of its record run, on the layout that R18
+built again byte for byte from a clean clone of commit 1753f11, and R19
+the views written from it. R12 judges
 the layout of release 1.2, built from a clean clone of commit
 6e12bef, whose layout inputs are those of commit 3e5762a, and R13 gives
 the views written from the same layout built from a clean clone of
