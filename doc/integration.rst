@@ -576,8 +576,10 @@ copy of a gate, so every gate is open while shifting. The scan ports carry
 25% of the period as their input and output budgets (10 ns in shift),
 counted as in section 6. The own scan check of R18 traced every chain from
 ``scan_out`` back to ``scan_in`` with the lengths above and found all 24,700
-scan flip-flops in chains; its shift simulation had not ended when these
-notes were written.
+scan flip-flops in chains, but its simulator build timed out after an
+hour. The check of commit 744e1d1, whose build compiles without
+optimization, shifted a pattern through all 16 chains of the same netlist
+and passed (R18).
 
 9 SRAM Views
 ============
@@ -669,6 +671,9 @@ Item                              State                                         
 Own trunk check of 1753f11        failed on six corner pairs at 0.605 to 0.610 um,      R18, R19
                                   which meet the rule; the check of 85312e7 measures
                                   corners as design rules do and passes (section 5.2)
+Own scan check of 1753f11         its simulator build timed out after an hour; the      R18
+                                  check of 744e1d1 passes on the same netlist
+                                  (section 8)
 Clock-pin slew at typical         146.55 ps against the bar of 150 ps (section 5.1)     R18 clock check
 Balance cells                     1,394 against 239 in release 1.2, from the spread     R17
                                   that the taps' loads leave at the clock tree stage
