@@ -412,7 +412,10 @@ is the testbench run ``+test=NAME``.
 
        The capture registers stay ungated in the RTL. Their leaf
        is not tied to the macro's gated pin; the read paths are
-       judged by sign-off setup. Open.
+       judged by sign-off setup, which passed at +0.221 ns on the
+       release layout (R18), with the SRAM paths as estimates from
+       the typical-only views. The 0.1 ns window is not held by the
+       flow. Open.
      - ``run:workload`` and every other run on the RTL and the netlists;
        setup of the capture paths at the aged slow corner in the release
        1.3 run record

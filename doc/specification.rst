@@ -582,11 +582,16 @@ A gate behind another gate would add a stage, so no gate is placed behind
 another (section 9).
 
 The stages of the latest path of the first routed trial (run record R16)
-show where the aim is missed: the entry 0.49 ns, the three forks 0.65, 0.66
-and 0.54 ns, the two H levels 0.68 and 0.61 ns, an overloaded tap 0.80 ns,
-the middle cell 0.56 ns and a gate copy standing in for a leaf 0.51 ns,
-5.56 ns in all at the aged corner. The copies of the tap cell were added
-for that tap stage.
+showed where the aim was missed: the entry 0.49 ns, the three forks 0.65,
+0.66 and 0.54 ns, the two H levels 0.68 and 0.61 ns, an overloaded tap
+0.80 ns, the middle cell 0.56 ns and a gate copy standing in for a leaf
+0.51 ns, 5.56 ns in all at the aged corner. The copies of the tap cell were
+added for that tap stage, and a cell for every fork branch took the forks'
+second wire off. On the release layout (run record R18) the latest path
+takes the entry 0.44 ns, the H-tree 0.61, 0.55, 0.46, 0.38 and 0.31 ns, the
+tap 0.54 ns, a middle cell 0.60 ns and a gate copy 0.40 ns, with 0.23 ns of
+wire, 4.52 ns in all. Its tap drives a middle cell 609 um away in the south
+channel, which makes that stage and the next the slowest.
 
 The tree builder of the layout flow builds only the ``pclk`` tree, from
 the pin, after the APB register gate has been copied into leaves of at most
