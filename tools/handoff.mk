@@ -29,10 +29,11 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/shp.gds $(HANDOFF_DIR)/shp.lef $(HANDOFF_DIR)/sh
                  $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) \
                  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/trunk_segments.txt
 
-.PHONY: handoff-sdc-check handoff-liberty-check handoff-liberty-refusal
+.PHONY: handoff-sdc-check handoff-liberty-check handoff-liberty-refusal handoff-liberty-corner-refusal
 
 # What make handoff builds and runs
-HANDOFF_TARGETS := $(HANDOFF_VIEWS) handoff-sdc-check handoff-liberty-check handoff-liberty-refusal
+HANDOFF_TARGETS := $(HANDOFF_VIEWS) handoff-sdc-check handoff-liberty-check handoff-liberty-refusal \
+                   handoff-liberty-corner-refusal
 
 # ---------------------------------------------------------------------------
 # GDS, abstract and netlists
@@ -138,3 +139,27 @@ handoff-liberty-refusal: $(HANDOFF_LIB) $(HANDOFF_SDC) $(SLACK_REPORT) scripts/l
 	    || { echo "LIBERTY REFUSAL FAIL the slowed gate was not refused at every corner"; \
 	         tail -n 20 $(LIBERTY_REFUSAL); exit 1; }
 	@echo "LIBERTY REFUSAL PASS the slowed gate was refused at every corner"
+
+# A fast view that carries the slow corner's delays, as a view written with
+# several corners loaded in one session does, must be refused at the fast
+# corner and at no other. The copy's fast view is the view of the corner
+# LIBERTY_MIXED_FROM names; with LIBERTY_MIXED_FROM=fast the copy is sound,
+# the check passes and this target must fail.
+LIBERTY_MIXED_FROM ?= slow
+LIBERTY_MIXED_DIR   = $(HANDOFF_LOGS)/liberty_mixed
+LIBERTY_MIXED       = $(HANDOFF_LOGS)/liberty_mixed.log
+
+handoff-liberty-corner-refusal: $(HANDOFF_LIB) $(HANDOFF_SDC) $(SLACK_REPORT) scripts/liberty_port_check.py
+	@rm -rf $(LIBERTY_MIXED_DIR) && mkdir -p $(LIBERTY_MIXED_DIR)
+	cp $(HANDOFF_DIR)/shp_slow.lib $(HANDOFF_DIR)/shp_typical.lib $(LIBERTY_MIXED_DIR)/
+	cp $(HANDOFF_DIR)/shp_$(LIBERTY_MIXED_FROM).lib $(LIBERTY_MIXED_DIR)/shp_fast.lib
+	! $(LIBERTY_CHECK) --liberty-dir $(LIBERTY_MIXED_DIR) --work $(LIBERTY_MIXED_DIR)/work > $(LIBERTY_MIXED) 2>&1
+	@grep "^LIBERTY FAIL" $(LIBERTY_MIXED) \
+	    || { echo "LIBERTY CORNER REFUSAL FAIL the check did not refuse the mixed views"; \
+	         tail -n 20 $(LIBERTY_MIXED); exit 1; }
+	@fast=$$(grep -c "^fast  *FAULT " $(LIBERTY_MIXED)); \
+	 other=$$(grep -c "^\(slow\|typical\)  *FAULT " $(LIBERTY_MIXED)); \
+	 echo "faults at the fast corner $$fast, at slow and typical $$other"; \
+	 test "$$fast" -gt 0 -a "$$other" -eq 0 \
+	    || { echo "LIBERTY CORNER REFUSAL FAIL the faults do not lie at the fast corner alone"; exit 1; }
+	@echo "LIBERTY CORNER REFUSAL PASS a fast view with the $(LIBERTY_MIXED_FROM) corner's delays was refused"
