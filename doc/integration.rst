@@ -462,6 +462,15 @@ models, which lack the gate arc, 0.1 ns added to the clock-to-output arc of
 ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
 ``HANDOFF_LIB_DIR`` names another folder of models.
 
+A fast model that carries another corner's delays, as a model written with
+several corners loaded in one session may, is refused too. With the slow
+release 1.3 model copied in as the fast one, the check found 421 faults,
+all at the fast corner; the hold slack at ``apb_pready`` read 2.377 ns
+against the sign-off's 0.400 ns. With the typical model copied in, it found
+407. ``make handoff-liberty-corner-refusal`` requires that refusal, and
+fails when the copy's fast model is the sound one (run record R19,
+section 3).
+
 Some port timing is left out of the comparison. The sign-off reports only
 the worst path at each endpoint, so the worst slack of an input is known
 only where its path is the worst at some endpoint. At the inputs the check
@@ -606,19 +615,21 @@ views charge at every edge is drawn only while the gate is open.
 All views are rebuilt from whatever final layout ``build/pnr`` holds. The
 make targets and what each one runs are listed below.
 
-================================  ===================================================================
-Target                            Builds
-================================  ===================================================================
-``make handoff``                  every view of section 1 that is older than the final layout, then
-                                  the three checks below
-``make handoff-sdc-check``        times each written constraint file with ``shp.v`` and its SPEF,
-                                  one mode and corner to a session, and fails when a worst setup or
-                                  hold slack is more than 10 ps from the sign-off's, or missing
-``make handoff-liberty-check``    checks the end-word gate's arcs in each timing model and times
-                                  the model alone against the sign-off's port slacks (section 6.1)
-``make handoff-liberty-refusal``  runs that check on copies of the models with the gate 0.1 ns
-                                  slower, and fails unless every corner is refused
-================================  ===================================================================
+========================================  ===================================================================
+Target                                    Builds
+========================================  ===================================================================
+``make handoff``                          every view of section 1 that is older than the final layout, then
+                                          the four checks below
+``make handoff-sdc-check``                times each written constraint file with ``shp.v`` and its SPEF,
+                                          one mode and corner to a session, and fails when a worst setup or
+                                          hold slack is more than 10 ps from the sign-off's, or missing
+``make handoff-liberty-check``            checks the end-word gate's arcs in each timing model and times
+                                          the model alone against the sign-off's port slacks (section 6.1)
+``make handoff-liberty-refusal``          runs that check on copies of the models with the gate 0.1 ns
+                                          slower, and fails unless every corner is refused
+``make handoff-liberty-corner-refusal``   runs that check with the slow model copied in as the fast one, and
+                                          fails unless it is refused at the fast corner and no other
+========================================  ===================================================================
 
 The views are made in the order below. Each step runs in a session of its
 own, and each corner in a session of its own.

@@ -76,3 +76,37 @@ left out, read 2.201 ns of setup slack at ``desc_valid`` against the
 sign-off's 1.873 ns, and 1.862 ns with them: the model's arcs carry no
 on-chip variation, so the chip must apply its own (Cavelo-SHP Integration
 Notes, section 6.1).
+
+3 One Corner to a Session
+=========================
+
+Each timing model is written by a session of the layout tool that loads
+only its own corner's libraries and parasitics (``flow/timing_model.tcl``
+with ``HANDOFF_CORNER``). A session with several corners loaded can give
+the fast model the slow corner's clock-to-output, which would hide hold
+misses at the chip. In the release 1.3 models, the clock-to-output of
+``apb_pready`` from ``pclk`` at the smallest input slew and load reads
+3.021 ns in the slow model, 1.508 ns in the typical model and 0.987 ns in
+the fast model (the first value of each model's ``cell_rise`` table).
+
+The target ``handoff-liberty-corner-refusal`` was added after R19 and run
+on the same views and slack run, in the same working copy, with the
+inputs left as built. It hands the Liberty port check a folder whose fast
+model is a copy of another corner's model, and fails unless the check
+refuses that folder with faults at the fast corner and none at the others:
+
+==========================  ========================================  ==============================
+Fast model in the copy      Check                                     Target
+==========================  ========================================  ==============================
+the slow model              ``LIBERTY FAIL``, 421 faults, all at      ``LIBERTY CORNER REFUSAL
+                            fast (180 output setup, 180 output        PASS``
+                            hold, 59 input, both gate paths)
+the typical model           ``LIBERTY FAIL``, 407 faults, all at      ``LIBERTY CORNER REFUSAL
+                            fast                                      PASS``
+the fast model (sound)      ``LIBERTY PASS``                          fails, as it must
+==========================  ========================================  ==============================
+
+With the slow model in its place, the fast corner's hold slack at
+``apb_pready`` read 2.377 ns against the sign-off's 0.400 ns, and at
+``desc_valid`` 4.923 ns against 0.714 ns: a chip timed with such a model
+would see about 2 to 4 ns of hold slack that the block does not have.
