@@ -469,6 +469,86 @@ logic in between by a register beside the macro, and crosses the outline in
 the following cycle. The kit has typical views only, so every SRAM timing
 figure is an estimate.
 
+5.1 Port Inputs
+---------------
+
+Every SRAM input pin other than the clocks has a driver of its own beside
+it: the address, mask, data, chip select and write enable pins of both
+ports, 484 pins on the 14 macros (31 on each 1024x8 macro, 57 on the 512x32
+and 55 on the 256x32). Every one of them is 6.89 fF in the kit's views, and
+the views limit the address and mask pins to 0.04 ns of input slew, at the
+typical corner, the only one they are characterized at. Release 1.3 drove
+those pins from registers and repair buffers up to several hundred microns
+away, with a worst slew of 0.712 ns at the aged slow corner (0.384 ns at
+typical and 0.278 ns at fast, run record R18), so every SRAM setup and hold
+figure was read far off the views' tables.
+
+The driver is ``sky130_fd_sc_hd__buf_12``, placed by the layout script in the
+row just outside the macro edge, beside the pin it drives, and fixed there.
+Its output net and the cell itself are kept from repair, so that any hold or
+slew buffer that repair adds stands in front of it, never between it and
+the pin. The script finds the macro pins by query, so no cycle of any port
+or unit changes: the driver is a buffer on the existing net. The kit's
+tables give the driver's output slew into 10.8 fF (the pin and about 20 um
+of wire) as below.
+
+===========================  ===========  ===============================  ========
+Corner                       Input slew   Output slew, rise / fall (ns)    Aim (ns)
+===========================  ===========  ===============================  ========
+typical, tt 1.80 V 25 C      0.10 ns      0.031 / 0.025                    0.040
+                             0.30 ns      0.035 / 0.029
+fast, ff 1.95 V -40 C        0.10 ns      0.024 / 0.019                    0.040
+                             0.30 ns      0.028 / 0.026
+aged slow (ss x 1.07)        0.10 ns      0.052 / 0.045                    0.080
+                             0.30 ns      0.055 / 0.046
+===========================  ===========  ===============================  ========
+
+``buf_8`` gives 0.033 ns rising at typical and 0.058 ns at aged slow;
+``buf_12`` is taken for the margin to the typical aim, and ``buf_16`` gives
+no more. The driver's own input may have up to 0.3 ns of slew for these
+figures, which the constraints ask of its input net. The aims are the
+views' own limit of 0.040 ns on address and mask pins at typical and at
+fast, and 0.080 ns on every SRAM input at aged slow. The constraints hold
+every SRAM input to 0.080 ns, which the sign-off then judges at every
+corner, and the own SRAM slew check judges the 0.040 ns aims at typical and
+fast on the final layout. At aged slow a cell at the pin gives about
+0.05 ns, beyond the views' 0.04 ns, which is why the sign-off's entry for
+those pins stays (``[[timing.macro_pin]]``), with that reason.
+
+5.2 Deselected Edge
+-------------------
+
+Each SRAM port's clock stands behind a clock gate (section 9). The macro
+registers its chip select at the rising edge, and in release 1.3 the gate's
+enable was the port's enable register alone, so after an access the clock
+stopped with the macro's registered chip select asserted, for as long as
+the port stayed idle. The kit's views do not characterize that state. The
+kit's model also sets the read data to x after every rising edge, and with
+no edge in an idle cycle the read data kept the last word, so a read taken
+in the wrong cycle read stale data that looked valid.
+
+The gate's enable is therefore the port's enable register OR its value one
+cycle earlier, held in a flip-flop of the wrapper on the free clock. After
+every access the macro gets one rising edge with the port deselected, and
+its registered chip select is deasserted whenever the port's clock is
+stopped. An access in the cycle after an access is a normal access, so the
+added edge costs one port cycle after the last access of each burst and
+changes no cycle of any port or unit. On the workload run of release 1.3
+the SRAMs' clock pins drew 1.107 mW in all (run record R18, the SRAM
+Liberty power), and the added edges are at most one for each access, so
+they cost at most about 1.1 mW there, under the 2 mW that design review C6
+estimated. The measured burst counts and power are given in the release run
+record.
+
+Each SRAM wrapper holds two simulation-only checks, written as assertions:
+read data is taken from a port only in the cycle after a selected read of
+that port (each consumer marks the cycles in which it takes a capture that
+it uses), and the port's registered chip select, as the macro model holds
+it, is deasserted whenever its gate is closed. The checks run in every run
+of the testbench on the RTL, and the same two checks, rebuilt on the macro
+instances and the consumers' registers of the flat netlist, in the runs of
+the testbench on the final netlist.
+
 6 Clocks, Resets and Modes
 ==========================
 
@@ -484,11 +564,19 @@ Clock      Port      func                          shift
 The mode ``func`` has ``test_mode`` and ``scan_en`` at 0, and ``shift`` has
 both at 1. Setup uncertainty is 0.3 ns on ``clk`` and 0.6 ns on ``pclk``,
 and hold uncertainty 50 ps. Full scan uses 16 chains, chains 0 to 14 on
-``clk`` and chain 15 on ``pclk``. Clock gates are ``sdlclkp`` cells. The
-six unit gates (each lane, each hull engine, the boundary unit's merge
-buffer and the APB register bank) take ``scan_en`` on the test enable, and
-the gates of the SRAM ports and of the held register banks (section 9) take
-``scan_en`` or ``test_mode``.
+``clk`` and chain 15 on ``pclk``. Clock gates are ``sdlclkp`` cells.
+
+Every clock gate takes ``scan_en`` on its test enable: the six unit gates
+(each lane, each hull engine, the boundary unit's merge buffer and the APB
+register bank), the gates of the SRAM ports and of the held register banks
+(section 9), and every copy of a gate that the clock tree makes, which takes
+its original's nets. A gate is then open in shift and follows its
+functional enable in capture, so its enable logic (the 64-way slot decoders
+among it) is observed through the registers behind the gate, and its
+stuck-at faults can be tested under full scan. ``test_mode`` stays only on
+the bypass multiplexers of the four reset synchronizers (section 6.3), so
+that scan controls both resets directly. The layout's netlist check counts
+the gates whose test enable is not ``scan_en`` and fails on one.
 
 6.1 Clock Tree
 --------------
@@ -721,7 +809,8 @@ holds).
 =========================  =====  ==================================  ======  ====================
 Gated group                Gates  Enable                              Flops   Estimated saving
 =========================  =====  ==================================  ======  ====================
-SRAM ports                 28     the port's enable register          (pins)  53 mW
+SRAM ports                 28     the port's enable register OR its   (pins)  53 mW
+                                  value one cycle earlier (5.2)
 Boundary slot records      128    the slot's write at ``op_done``,    6,464   28 mW
                                   and reset for the reset fields
 Labeling slot fields       192    each field's own write condition,   2,944   12 mW
@@ -751,10 +840,12 @@ boundary unit's fields with an asynchronous reset have a gate of their own
 that also opens while the synchronized core reset is asserted, so that they
 take the reset on a clock edge in a simulation that starts with the reset
 already low. Every
-new gate takes ``scan_en`` or ``test_mode`` on its test enable, so it is
-transparent in ``shift`` and whenever ``test_mode`` is set. Under
-``test_mode`` the enable logic of these gates drives only the gate, so its
-faults cannot be observed in capture. Lane registers that
+gate takes ``scan_en`` on its test enable (section 6), so it is transparent
+in ``shift`` and follows its enable in capture; release 1.3 also opened the
+new gates under ``test_mode``, which left their enable logic unobservable in
+capture. A sample of stuck-at faults on the gate enables is simulated on the
+final netlist in shift, capture and shift, and its share detected is given in
+the release run record. Lane registers that
 sit behind the lane's gate take one gate whose enable joins the lane's
 enable and their own, so that no gate stands behind another.
 
