@@ -343,7 +343,7 @@ proc tree_input_iterm {inst} {
 # (the gate itself for the first group). Returns the driver's clock input as
 # an item for the level above.
 proc tree_driver {name items gate} {
-    global block tree_cells leaf_cell gate_cell gate_used gate_copies
+    global block tree_cells leaf_cell gate_cell gate_used gate_copies gate_copy_of
     lassign [tree_centroid $items] x y
     if {$gate eq ""} {
         set net  [tree_buffer $name $x $y "" $leaf_cell]
@@ -359,6 +359,7 @@ proc tree_driver {name items gate} {
         } else {
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_cell] $name]
             incr gate_copies
+            dict set gate_copy_of $name $gate
             set net [odb::dbNet_create $block ${name}_clk]
             $net setSigType CLOCK
             foreach pin [$inst getITerms] {
@@ -394,6 +395,7 @@ proc tree_driver {name items gate} {
 
 set domains     [dict create]
 set gate_used   [dict create]
+set gate_copy_of [dict create]
 set gate_copies 0
 set leaf_count  0
 set mid_count   0
@@ -537,6 +539,80 @@ puts "TREE upper levels below every tap: $upper_levels"
 puts [format "TREE largest estimated loads: leaf %.3f pF, middle %.3f pF, upper %.3f pF, tap %.3f pF" \
     [dict get $largest leaf] [dict get $largest middle] [dict get $largest upper] [dict get $largest tap]]
 puts "TREE local trees: leaves $leaf_count (gate copies $gate_copies), middle cells $mid_count"
+
+# ---------------------------------------------------------------------------
+# Branches without a load
+# ---------------------------------------------------------------------------
+
+# The H-tree puts a tap in every region of the band, and a region that holds
+# no clock pin left its tap driving nothing: four in release 1.3, three of
+# them over the line and record memories at the west end of the band and
+# one near the east end with no register in it. Such a tap is removed, and
+# then every tree cell above it whose output drives nothing once its branch
+# is gone, up to the cell that still drives another branch. No clock pin
+# changes its number of stages, since a removed branch reached none. The
+# cell above drives one branch fewer, so its other branches arrive a little
+# earlier; the routed balance (specification, section 6.2) takes that up.
+proc tree_load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {__diode_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc tree_prune {} {
+    global block tree_cells gate_used
+    set removed {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set kept {}
+        foreach name $tree_cells {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set net [[tree_output_iterm $inst] getNet]
+            if {$net ne "NULL" && [tree_load_count $net] > 0} {
+                lappend kept $name
+                continue
+            }
+            # A gate of the design is never removed, since the netlist would
+            # then differ from the RTL
+            if {[dict exists $gate_used $name]} {
+                error "TREE clock gate $name of the design drives nothing"
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            lappend removed $name
+            set changed 1
+        }
+        set tree_cells $kept
+    }
+    return $removed
+}
+
+# The nets of removed taps are gone, so the taps are named first
+set tap_names [lmap tap $tree_taps {[lindex $tap 0] getName}]
+set removed [tree_prune]
+set removed_taps {}
+set kept_taps {}
+foreach tap $tree_taps tap_net $tap_names {
+    set tap_inst [string range $tap_net 0 end-4]
+    if {[lsearch -exact $removed $tap_inst] >= 0} {
+        lappend removed_taps $tap_inst
+    } else {
+        lappend kept_taps $tap
+    }
+}
+set tree_taps $kept_taps
+puts "TREE cells without a load removed: [llength $removed] ([llength $removed_taps] taps without a clock pin in their region: [lsort $removed_taps])"
+puts "TREE cells [llength $tree_cells], taps [llength $tree_taps]"
 set_dont_touch $tree_cells
 
 # The pclk gates are copied into groups of their registers, each copy a
@@ -562,3 +638,27 @@ foreach iterm [$pclk_net getITerms] {
     }
 }
 set tree_build_nets [list [$pclk_net getName]]
+
+# Every gate copy takes its original's enable and test enable: each of its
+# signal inputs but the clock must sit on the net of its original's pin.
+set copy_faults 0
+dict for {copy gate} $gate_copy_of {
+    set original [$block findInst $gate]
+    foreach iterm [[$block findInst $copy] getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] || $pin eq "CLK" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set source [$original findITerm $pin]
+        set want   [expr {$source eq "NULL" || [$source getNet] eq "NULL" ? "" : [[$source getNet] getName]}]
+        set have   [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        if {$have ne $want || $have eq ""} {
+            puts "TREE gate copy $copy pin $pin on net '$have', its original $gate on '$want'"
+            incr copy_faults
+        }
+    }
+}
+if {$copy_faults > 0} {
+    error "TREE $copy_faults gate copy pins off their original's nets"
+}
+puts "TREE gate copies [dict size $gate_copy_of]: enable and test enable on the nets of their originals"

@@ -2,6 +2,9 @@
 # clock_report.tcl : clock-tree slew, skew and insertion delay
 # ===========================================================================
 
+# Also fails on any cell of a clock tree whose output drives nothing, and
+# counts the tree cells of each clock.
+
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
@@ -129,8 +132,26 @@ proc passes_clock {master pin} {
     return 0
 }
 
+# Loads of a tree cell's output net: input pins other than antenna diodes,
+# and ports
+proc load_count {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![regexp {__diode_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set tree_pins {}
 set sink_pins {}
+# Tree cells by clock, and those whose output drives nothing
+set tree_cells [dict create]
+set unloaded   [dict create]
 set branch_of [dict create]
 set visited   [dict create]
 foreach clock [all_clocks] {
@@ -159,6 +180,16 @@ foreach clock [all_clocks] {
                         lappend tree_pins [list $clock_name tree $full]
                     } elseif {[passes_clock [$inst getMaster] $pin]} {
                         lappend tree_pins [list $clock_name tree $full]
+                        dict set tree_cells $clock_name [$inst getName] [[$inst getMaster] getName]
+                        set loads 0
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal]} {
+                                incr loads [load_count [$output getNet]]
+                            }
+                        }
+                        if {$loads == 0} {
+                            dict set unloaded [$inst getName] [list $clock_name [[$inst getMaster] getName]]
+                        }
                         foreach output [$inst getITerms] {
                             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                                 lappend tree_pins [list $clock_name tree "[$inst getName]/[[$output getMTerm] getName]"]
@@ -289,6 +320,30 @@ set insertion_limit  5.0
 set faults 0
 set summary [open $out_dir/summary.txt w]
 line $summary "CLOCK corner $corner, mode $mode, parasitics $parasitics"
+
+# Every cell of a clock tree drives a load: a cell whose output drives
+# nothing is a fault, whatever its level
+set unloaded_file [open $out_dir/unloaded.txt w]
+dict for {name entry} $unloaded {
+    lassign $entry clock_name master
+    puts $unloaded_file "$clock_name $name $master"
+    line $summary "CLOCK FAIL $clock_name tree cell $name ($master) drives nothing"
+    incr faults
+}
+close $unloaded_file
+foreach clock [all_clocks] {
+    set clock_name [get_property $clock name]
+    set cells    [expr {[dict exists $tree_cells $clock_name] ? [dict get $tree_cells $clock_name] : {}}]
+    set balance  [llength [lsearch -all [dict keys $cells] clock_balance_*]]
+    set dangling 0
+    dict for {name entry} $unloaded {
+        if {[lindex $entry 0] eq $clock_name} {
+            incr dangling
+        }
+    }
+    line $summary [format "CLOCK %s tree cells %d (balance cells %d), without a load %d" \
+        $clock_name [dict size $cells] $balance $dangling]
+}
 line $summary [format "CLOCK %-5s %6s %6s %9s %9s %9s %9s  %s" clock pins sinks slew_ns ins_min ins_max skew_ns status]
 foreach clock [all_clocks] {
     set clock_name [get_property $clock name]
