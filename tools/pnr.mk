@@ -45,7 +45,7 @@ PNR_TIMING = $(wildcard $(dir $(PNR_SDC))*.sdc) $(PNR_LIBS) $(PNR_PLATFORM)/setR
 PNR_COMMON = flow/settings.tcl flow/load.tcl flow/clock_nets.tcl flow/report.tcl $(PNR_TIMING) \
              $(PNR_RCX_DIR)/rules.openrcx.sky130A.max.calibre $(PNR_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
-.PHONY: floorplan pdn scan place cts route eco final gds picture check-floorplan check-route
+.PHONY: floorplan pdn scan place cts route eco final gds picture check-floorplan check-route check-gate-enables
 
 # Names the Makefile's test and clean targets use
 PNR_PLACED_DEF      = $(PNR_DIR)/3_place.def
@@ -183,7 +183,23 @@ CHECK_DEF ?= $(PNR_DIR)/6_final.def
 CHECK_OUT ?= $(PNR_DIR)/reports/check_route.txt
 export CHECK_DEF CHECK_OUT
 
+# The netlist written beside the routed DEF, whose clock gates' test enables
+# the check traces; CHECK_GATE_NETLIST names another, such as an edited copy.
+CHECK_GATE_NETLIST ?= $(basename $(CHECK_DEF)).v
+CHECK_GATE_REPORT  ?= $(PNR_DIR)/reports/gate_enables.txt
+
+# Both parts run, and the target fails if either does.
 check-route: $(CHECK_DEF)
 	rm -f $(CHECK_OUT)
 	-$(PNR_RUN) -log $(PNR_DIR)/check_route.log flow/check_route.tcl > /dev/null
-	$(PNR_PYTHON) scripts/check_route.py --faults $(CHECK_OUT) --pending signoff/pending
+	@failed=0; \
+	$(PNR_PYTHON) scripts/check_route.py --faults $(CHECK_OUT) --pending signoff/pending || failed=1; \
+	$(MAKE) --no-print-directory check-gate-enables || failed=1; \
+	exit $$failed
+
+# Every clock gate takes scan_en on its test enable
+check-gate-enables:
+	@mkdir -p $(dir $(CHECK_GATE_REPORT))
+	$(PNR_PYTHON) scripts/gate_enables.py --netlist $(CHECK_GATE_NETLIST) \
+	    --lef $(PNR_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(PNR_KIT_SRAM_LEFS)) \
+	    --report $(CHECK_GATE_REPORT)
