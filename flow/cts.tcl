@@ -8,6 +8,7 @@ set clock_tree_built 0
 source flow/load.tcl
 source flow/clock_nets.tcl
 source flow/report.tcl
+source flow/sram_drive.tcl
 
 # ---------------------------------------------------------------------------
 # Entry from the clk pin to the die centre
@@ -249,6 +250,7 @@ source flow/trunk_rule.tcl
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "CTS feed buffers before SRAM drivers: [repair_sram_driver_inputs $sram_driver_input_slew $sram_feed_cell]"
 detailed_placement
 check_placement -verbose
 global_connect

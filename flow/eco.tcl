@@ -8,6 +8,7 @@ set clock_tree_built 1
 source flow/load.tcl
 source flow/clock_nets.tcl
 source flow/report.tcl
+source flow/sram_drive.tcl
 
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -92,6 +93,7 @@ if {$setup < $eco_setup_margin} {
 if {$hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
+puts "ECO feed buffers before SRAM drivers: [repair_sram_driver_inputs $sram_driver_input_slew $sram_feed_cell]"
 detailed_placement
 
 puts "ECO nets rerouted: [destroy_touched_wires $before]"

@@ -62,10 +62,10 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set line_master [$db findMaster $master_line]
 set line_width  [expr {[$line_master getWidth] / double($dbu)}]
 set row_length  [expr {6 * $bank_width + 5 * $macro_spacing}]
-set row_offset  [expr {max($row_start_x, $line_width + $macro_spacing)}]
+set row_offset  [expr {$side_channel + max($row_start_x, $line_width + $macro_spacing)}]
 
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {max(sqrt($core_target * $aspect), $row_offset + $row_length)}]
+set core_width  [expr {max(sqrt($core_target * $aspect), $row_offset + $row_length + $side_channel)}]
 set core_width  [expr {$site_width * ceil($core_width / $site_width)}]
 set core_height [expr {$row_height * round($core_target / $core_width / $row_height)}]
 set die_width   [expr {$core_width + 2 * $die_margin_x}]
@@ -140,22 +140,23 @@ if {[llength $line_macro] != 1 || [llength $record_macro] != 1 ||
 set hull_macros [lsort -integer -index 0 $hull_macros]
 set edge_macros [lsort -integer -index 0 $edge_macros]
 
-# West zone, flush with the west core edge
+# West zone, a side channel from the west core edge
+set west_x      [expr {$core_x0 + $side_channel}]
 set line_height [expr {[$line_master getHeight] / double($dbu)}]
 set line_y [sram_bottom [expr {$core_mid + $west_gap / 2.0}] $line_height 1]
-place_macro -macro_name [[lindex $line_macro 0] getName] -location [list $core_x0 $line_y] -orientation MX -exact
+place_macro -macro_name [[lindex $line_macro 0] getName] -location [list $west_x $line_y] -orientation MX -exact
 
 set record_master [[lindex $record_macro 0] getMaster]
 set record_height [expr {[$record_master getHeight] / double($dbu)}]
 set record_y [sram_bottom [expr {$core_mid - $west_gap / 2.0 - $record_height}] $record_height -1]
-place_macro -macro_name [[lindex $record_macro 0] getName] -location [list $core_x0 $record_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $record_macro 0] getName] -location [list $west_x $record_y] -orientation R0 -exact
 
 # North row H0 H1 E0..E3 flipped, south row H2 H3 E4..E7 upright, so that
 # port 1 of every bank faces the middle band.
 set row_x [expr {$core_x0 + $site_width * ceil($row_offset / $site_width)}]
 set east_gap [expr {$core_x1 - ($row_x + $row_length)}]
-if {$east_gap < $min_row_width} {
-    set row_x [snap [expr {$core_x1 - $row_length}] $mfg_grid]
+if {$east_gap < $side_channel} {
+    set row_x [snap [expr {$core_x1 - $side_channel - $row_length}] $mfg_grid]
 }
 
 set north_y [sram_bottom [expr {$core_y1 - $edge_channel - $bank_height}] $bank_height -1]
@@ -216,7 +217,7 @@ soft_blockage [expr {$row_x - $mouth_depth}] $core_y0 [expr {$row_end + $mouth_d
 # macros' corners pinch. Labeling logic placed in the pocket had to cross
 # that mouth, which global routing then overflowed, so the pocket holds only
 # a band along the line memory's port 0 pins, and the mouth holds no logic.
-set line_right [expr {$core_x0 + $line_width}]
+set line_right [expr {$west_x + $line_width}]
 set line_top   [expr {$line_y + $line_height}]
 soft_blockage $line_right [expr {$north_y - $mouth_depth}] $row_x [expr {$line_top + $mouth_depth}]
 soft_blockage $core_x0 [expr {$line_top + $port_band}] $row_x $core_y1

@@ -48,11 +48,23 @@ source flow/stitch.tcl
 # lanes. The captured data crosses the outline in the following cycle.
 source flow/capture.tcl
 set captures [place_capture_registers $capture_offset]
+
+# ---------------------------------------------------------------------------
+# SRAM input drivers
+# ---------------------------------------------------------------------------
+
+# Every SRAM input pin gets a buffer of its own on the nearest free site,
+# fixed there before the capture registers and the logic are legalised
+# around it, and kept from repair, so that the pin's slew is the buffer's
+# into a short wire. Repair buffers go in front of it.
+source flow/sram_drive.tcl
+place_sram_drivers $sram_driver_cell
 detailed_placement
 foreach register [concat $captures $reset_cells] {
     $register setPlacementStatus FIRM
 }
 puts [format "PLACE capture registers fixed beside their macros  %d" [llength $captures]]
+report_sram_drivers PLACE $sram_driver_cell $sram_driver_reach
 
 # ---------------------------------------------------------------------------
 # Slack by path group
@@ -115,6 +127,7 @@ estimate_parasitics -placement
 report_groups repaired
 
 repair_timing -setup
+puts "PLACE feed buffers before SRAM drivers: [repair_sram_driver_inputs $sram_driver_input_slew $sram_feed_cell]"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -46,6 +46,11 @@ set mfg_grid               0.005
 # Macro rows
 set macro_spacing          60.0
 
+# Rows left between the core's west and east edges and the macros beside
+# them, for the drivers of the SRAM pins on those sides (44 sites, over the
+# 14 um under which a row gets no tap cells)
+set side_channel           20.24
+
 # The rows start 50 um east of 760 um, which widens the corridor between the
 # line memory and H0 from 77 to 107 um. At 77 um it was the worst spot of the
 # placed routing estimate (139% of easy capacity).
@@ -136,6 +141,14 @@ set dont_use               {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* s
 
 # Gap between an SRAM edge and the row of its capture registers, in um
 set capture_offset         4.0
+
+# SRAM input drivers (specification, section 5): cell, the distance beyond
+# which a driver is reported (um), and the largest slew at a driver's input
+# (ns) with the buffer put before one that is over it
+set sram_driver_cell       sky130_fd_sc_hd__buf_12
+set sram_driver_reach      20.0
+set sram_driver_input_slew 0.20
+set sram_feed_cell         sky130_fd_sc_hd__buf_4
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -19,6 +19,13 @@ SRAM_VIEWS = [
     "sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib",
 ]
 SRAM_LIMITED_BUSES = ("addr0", "addr1", "wmask0")
+# The kit's 0.04 ns on address and mask is its typical corner's, and no
+# cell meets it at aged slow. The layout holds every SRAM input to the
+# specification's 0.080 ns at every corner instead (section 5). The limit
+# stands in these copies because the timer takes set_max_transition on the
+# design, ports and clocks only, not on a pin.
+SRAM_PIN_SLEW = "0.080"
+SRAM_INPUT_GROUPS = ("din0", "addr0", "wmask0", "csb0", "web0", "addr1", "csb1")
 
 SCALED_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 TABLE_HEAD = re.compile(r"^\s*(%s)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{\s*$" % "|".join(SCALED_TABLES))
@@ -160,34 +167,47 @@ def age_library(source, target):
     return counts
 
 
-def relax_sram(source, target):
-    """Copy an SRAM view without the 0.04 ns max_transition on its address and mask pins."""
-    bus = None
-    removed = []
+def limit_sram(source, target):
+    """Copy an SRAM view with one slew limit on every input other than a clock."""
+    group = None
+    clock = False
+    limited = []
     kept = []
     for line in source.read_text().split("\n"):
         opening = re.match(r"^\s*(bus|pin)\s*\(\s*([A-Za-z0-9_]+)(\[?)", line)
         if opening and (opening.group(1) == "bus" or not opening.group(3)):
-            bus = opening.group(2)
+            group = opening.group(2)
+            clock = False
+            direction = None
+        if re.match(r"^\s*clock\s*:\s*true\s*;", line):
+            clock = True
+        found = re.match(r"^\s*direction\s*:\s*(\w+)\s*;", line)
+        if found:
+            direction = found.group(1)
         limit = re.match(r"^\s*max_transition\s*:\s*([0-9.]+)\s*;\s*$", line)
-        if limit and Decimal(limit.group(1)) == Decimal("0.04"):
-            if bus not in SRAM_LIMITED_BUSES:
-                raise LibertyError(f"{source.name}: 0.04 ns limit on unexpected bus {bus}")
-            removed.append(bus)
+        if limit:
+            if Decimal(limit.group(1)) != Decimal("0.04") or group not in SRAM_LIMITED_BUSES:
+                raise LibertyError(f"{source.name}: unexpected limit {limit.group(1)} on {group}")
             continue
         kept.append(line)
+        if re.match(r"^\s*capacitance\s*:", line) and group and direction == "input" and not clock:
+            if group in limited:
+                raise LibertyError(f"{source.name}: two capacitances on {group}")
+            kept.append(f"        max_transition : {SRAM_PIN_SLEW} ;")
+            limited.append(group)
 
-    if sorted(removed) != sorted(SRAM_LIMITED_BUSES):
-        raise LibertyError(f"{source.name}: found limits on {removed}, expected {list(SRAM_LIMITED_BUSES)}")
+    missing = [bus for bus in SRAM_INPUT_GROUPS if bus not in limited]
+    if missing or len(limited) != len(SRAM_INPUT_GROUPS):
+        raise LibertyError(f"{source.name}: limited {limited}, expected {list(SRAM_INPUT_GROUPS)}")
     target.write_text("\n".join(kept))
-    return removed
+    return limited
 
 
 def main():
     root = Path(__file__).resolve().parent.parent
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
 
-    parser = argparse.ArgumentParser(description="Write the aged slow library and the relaxed SRAM views.")
+    parser = argparse.ArgumentParser(description="Write the aged slow library and the SRAM views with the layout's pin limit.")
     parser.add_argument("--out", type=Path, default=root / "build" / "lib")
     parser.add_argument("--kit", type=Path, default=kit)
     arguments = parser.parse_args()
@@ -203,9 +223,9 @@ def main():
         print(f"aged_lib: wrote {target}")
 
         for name in SRAM_VIEWS:
-            relaxed = arguments.out / name
-            buses = relax_sram(arguments.kit / "sky130_sram_macros" / "lib" / name, relaxed)
-            print(f"aged_lib: wrote {relaxed} without the limit on {', '.join(buses)}")
+            limited = arguments.out / name
+            groups = limit_sram(arguments.kit / "sky130_sram_macros" / "lib" / name, limited)
+            print(f"aged_lib: wrote {limited} with {SRAM_PIN_SLEW} ns on {', '.join(groups)}")
     except (LibertyError, OSError) as error:
         print(f"aged_lib: {error}", file=sys.stderr)
         return 1
