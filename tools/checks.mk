@@ -24,7 +24,7 @@ SRAM_MODELS  := $(sort $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macro
 XCHECK_BENCH := tests/xcheck/reset_xcheck_tb.sv
 XCHECK_RTL_FILES ?= $(RTL_FILES)
 
-OWN_CHECKS := check-utilization check-pins check-xcheck check-scan check-clocks check-trunk
+OWN_CHECKS := check-utilization check-pins check-xcheck check-scan check-clocks check-trunk check-sram-slew
 
 .PHONY: signoff signoff-command own-checks $(OWN_CHECKS) check-xcheck-rtl check-xcheck-netlist bank-loads
 
@@ -83,6 +83,35 @@ check-clocks: $(CHECK_DEF) $(LIB_FILES)
 	    done; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Slew at every SRAM input pin, every corner and mode
+# ---------------------------------------------------------------------------
+
+# Each run writes its pin table, its slack by macro and a summary. A run
+# fails the check when it exits non-zero, prints no verdict, or leaves a
+# table that is empty or holds a line of another form.
+SRAM_SLEW_DIR = $(CHECKS_DIR)/sram_slew
+
+check-sram-slew: $(CHECK_DEF) $(LIB_FILES)
+	@rm -rf $(SRAM_SLEW_DIR)
+	@mkdir -p $(SRAM_SLEW_DIR)
+	@failed=0; \
+	for corner in slow typical fast; do \
+	    for mode in func shift; do \
+	        run=$(SRAM_SLEW_DIR)/$$corner-$$mode; \
+	        SRAM_DEF=$(CHECK_DEF) SRAM_CORNER=$$corner SRAM_MODE=$$mode \
+	        SRAM_OUT=$$run SRAM_SPEF=$(SRAM_SLEW_DIR)/$$corner.spef \
+	        timeout 3600 $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit scripts/sram_slew.tcl \
+	            > $$run.log 2>&1 || failed=1; \
+	        grep "^SRAM $$corner $$mode:" $$run.log || { tail -n 5 $$run.log; failed=1; }; \
+	        grep -q "^SRAM PASS $$corner $$mode$$" $$run.log || failed=1; \
+	        awk 'NR > 1 && (NF != 9 || $$7 !~ /^(ok|OVER|tied)$$/) { bad = 1 } END { exit bad || NR < 2 }' \
+	            $$run/slew.txt 2> /dev/null || { echo "SRAM $$corner $$mode: no table or an unread line"; failed=1; }; \
+	    done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "SRAM SLEW FAIL"; exit 1; fi; \
+	echo "SRAM SLEW PASS"
 
 # ---------------------------------------------------------------------------
 # Clock tree by level, on sign-off's parasitics of each corner

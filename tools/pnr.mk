@@ -42,7 +42,7 @@ PNR_KIT_LEFS := $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM)/lef/sky
 # database through load.tcl
 PNR_TIMING = $(wildcard $(dir $(PNR_SDC))*.sdc) $(PNR_LIBS) $(PNR_PLATFORM)/setRC.tcl \
              $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-PNR_COMMON = flow/settings.tcl flow/load.tcl flow/clock_nets.tcl flow/report.tcl $(PNR_TIMING) \
+PNR_COMMON = flow/settings.tcl flow/load.tcl flow/clock_nets.tcl flow/report.tcl flow/sram_drive.tcl $(PNR_TIMING) \
              $(PNR_RCX_DIR)/rules.openrcx.sky130A.max.calibre $(PNR_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 .PHONY: floorplan pdn scan place cts route eco final gds picture check-floorplan check-route check-gate-enables
@@ -85,7 +85,8 @@ $(eval $(call content_stamp,pnr-1_floorplan,\
 
 $(eval $(call pnr_stamp,2_1_pdn,1_floorplan,flow/settings.tcl flow/pdn.tcl))
 $(eval $(call pnr_stamp,2_2_scan,2_1_pdn,flow/settings.tcl flow/scan.tcl))
-$(eval $(call pnr_stamp,3_place,2_2_scan,flow/settings.tcl flow/place.tcl flow/stitch.tcl flow/capture.tcl flow/reset_place.tcl $(PNR_TIMING)))
+$(eval $(call pnr_stamp,3_place,2_2_scan,flow/settings.tcl flow/place.tcl flow/stitch.tcl flow/capture.tcl flow/reset_place.tcl \
+    flow/sram_drive.tcl $(PNR_TIMING)))
 $(eval $(call pnr_stamp,4_cts,3_place,flow/cts.tcl flow/clock_tree.tcl flow/trunk_rule.tcl $(PNR_COMMON),cts=$(CTS_ARGS)))
 $(eval $(call pnr_stamp,5_1_grt,4_cts,flow/grt.tcl flow/trunk_rule.tcl $(PNR_COMMON)))
 $(eval $(call pnr_stamp,5_2_route,5_1_grt,flow/route.tcl flow/trunk_rule.tcl $(PNR_COMMON),route=$(DETAILED_ROUTE_ARGS)))

@@ -11,8 +11,8 @@ set_thread_count 4
 # ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
-# The aged library comes first, so its units hold. The SRAM views are the run-time copies without the
-# 0.04 ns pin limit, which no cell can meet.
+# The aged library comes first, so its units hold. The SRAM views are the run-time copies that hold every
+# input to 0.080 ns in place of the kit's 0.04 ns on address and mask, which no cell meets at aged slow.
 read_liberty build/lib/sky130_fd_sc_hd__ss_100C_1v60_aged.lib
 read_liberty build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_liberty build/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
