@@ -53,12 +53,9 @@ module shp #(
   assign core_in_reset = !core_rst_n;
   assign apb_in_reset  = !apb_rst_n;
 
-  // Gates added for power keep their clocks running under test_mode as
-  // well as in shift, so that scan capture clocks every register and macro
-  logic test_clock_enable;
-
-  assign test_clock_enable = scan_en || test_mode;
-
+  // test_mode only bypasses the release synchronizers. Every clock gate
+  // takes scan_en alone on its test enable, so in capture it follows its
+  // own enable and the enable logic is observed.
   shp_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -141,9 +138,11 @@ module shp #(
   logic [8:0]  line_p0_addr;
   logic [31:0] line_p0_wdata;
   logic [31:0] line_p0_rdata;
+  logic        line_p0_take;
   logic        line_p1_en;
   logic [8:0]  line_p1_addr;
   logic [31:0] line_p1_rdata;
+  logic        line_p1_take;
 
   logic        event_valid;
   logic        event_ready;
@@ -173,7 +172,7 @@ module shp #(
   shp_label u_label (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .test_enable        (test_clock_enable),
+    .test_enable        (scan_en),
     .word_valid         (word_valid),
     .word_ready         (word_ready),
     .word_has_run       (word_has_run),
@@ -188,9 +187,11 @@ module shp #(
     .line_p0_addr       (line_p0_addr),
     .line_p0_wdata      (line_p0_wdata),
     .line_p0_rdata      (line_p0_rdata),
+    .line_p0_take       (line_p0_take),
     .line_p1_en         (line_p1_en),
     .line_p1_addr       (line_p1_addr),
     .line_p1_rdata      (line_p1_rdata),
+    .line_p1_take       (line_p1_take),
     .event_valid        (event_valid),
     .event_ready        (event_ready),
     .event_kind         (event_kind),
@@ -218,15 +219,18 @@ module shp #(
 
   shp_sram_512x32 u_line_mem (
     .clk         (clk),
-    .test_enable (test_clock_enable),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .p0_en       (line_p0_en),
     .p0_we       (line_p0_we),
     .p0_addr     (line_p0_addr),
     .p0_wdata    (line_p0_wdata),
     .p0_rdata    (line_p0_rdata),
+    .p0_take     (line_p0_take),
     .p1_en       (line_p1_en),
     .p1_addr     (line_p1_addr),
-    .p1_rdata    (line_p1_rdata)
+    .p1_rdata    (line_p1_rdata),
+    .p1_take     (line_p1_take)
   );
 
   // ===========================================================================
@@ -238,6 +242,7 @@ module shp #(
   logic [39:0]  edge_addr;
   logic [63:0]  edge_wdata;
   logic [63:0]  edge_rdata;
+  logic         edge_take;
   logic         record_en;
   logic         record_we;
   logic [7:0]   record_addr;
@@ -264,7 +269,7 @@ module shp #(
   shp_boundary u_boundary (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .test_enable        (test_clock_enable),
+    .test_enable        (scan_en),
     .event_valid        (event_valid),
     .event_ready        (event_ready),
     .event_kind         (event_kind),
@@ -282,6 +287,7 @@ module shp #(
     .edge_addr          (edge_addr),
     .edge_wdata         (edge_wdata),
     .edge_rdata         (edge_rdata),
+    .edge_take          (edge_take),
     .record_en          (record_en),
     .record_we          (record_we),
     .record_addr        (record_addr),
@@ -324,6 +330,7 @@ module shp #(
   logic [9:0]   hull_mem_addr  [2];
   logic [15:0]  hull_mem_wdata [2];
   logic [15:0]  hull_mem_rdata [2];
+  logic [1:0]   hull_mem_take;
   logic [255:0] slot_count     [2];
   logic [63:0]  slot_half      [2];
 
@@ -356,6 +363,7 @@ module shp #(
       .mem_addr      (hull_mem_addr[side]),
       .mem_wdata     (hull_mem_wdata[side]),
       .mem_rdata     (hull_mem_rdata[side]),
+      .mem_take      (hull_mem_take[side]),
       .slot_count    (slot_count[side]),
       .slot_half     (slot_half[side]),
       .clock_enable  (hull_clock_enable[side])
@@ -435,6 +443,9 @@ module shp #(
   logic [LANES*10-1:0]  lane_hull_right_addr;
   logic [LANES-1:0]     lane_edge_en;
   logic [LANES*10-1:0]  lane_edge_addr;
+  logic [LANES-1:0]     lane_record_take;
+  logic [LANES-1:0]     lane_hull_take;
+  logic [LANES-1:0]     lane_edge_take;
   logic [31:0]          read_record;
   logic [15:0]          read_hull_left;
   logic [15:0]          read_hull_right;
@@ -464,7 +475,7 @@ module shp #(
       .free_clk          (clk),
       .rst_n             (core_rst_n),
       .core_in_reset     (core_in_reset),
-      .test_enable       (test_clock_enable),
+      .test_enable       (scan_en),
       .clock_enable      (lane_clock_enable[lane]),
       .start             (lane_start[lane]),
       .start_slot        (start_slot),
@@ -489,6 +500,9 @@ module shp #(
       .hull_right_addr   (lane_hull_right_addr[lane * 10 +: 10]),
       .edge_en           (lane_edge_en[lane]),
       .edge_addr         (lane_edge_addr[lane * 10 +: 10]),
+      .record_take       (lane_record_take[lane]),
+      .hull_take         (lane_hull_take[lane]),
+      .edge_take         (lane_edge_take[lane]),
       .read_record       (read_record),
       .read_hull_left    (read_hull_left),
       .read_hull_right   (read_hull_right),
@@ -553,32 +567,49 @@ module shp #(
   logic [31:0] record_p0_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The lanes share the read ports in rotation, so a port's data is taken
+  // for whichever lane has a read in its capture cycle
+  logic record_p1_take;
+  logic hull_p1_take;
+  logic edge_p1_take;
+
+  assign record_p1_take = |lane_record_take;
+  assign hull_p1_take   = |lane_hull_take;
+  assign edge_p1_take   = |lane_edge_take;
+
+  // Port 0 of the record memory only writes, so its data is never taken
   shp_sram_256x32 u_record_mem (
     .clk         (clk),
-    .test_enable (test_clock_enable),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .p0_en       (record_en),
     .p0_we       (record_we),
     .p0_addr     (record_addr),
     .p0_wdata    (record_wdata),
     .p0_rdata    (record_p0_rdata),
+    .p0_take     (1'b0),
     .p1_en       (record_p1_en),
     .p1_addr     (record_p1_addr),
-    .p1_rdata    (record_p1_rdata)
+    .p1_rdata    (record_p1_rdata),
+    .p1_take     (record_p1_take)
   );
 
   // H0 and H1 hold the left chains, H2 and H3 the right, low byte first
   for (genvar macro = 0; macro < 4; macro++) begin : g_hull_mem
     shp_sram_1024x8 u_hull_mem (
       .clk         (clk),
-      .test_enable (test_clock_enable),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
       .p0_en       (hull_mem_en[macro / 2]),
       .p0_we       (hull_mem_we[macro / 2]),
       .p0_addr     (hull_mem_addr[macro / 2]),
       .p0_wdata    (hull_mem_wdata[macro / 2][(macro % 2) * 8 +: 8]),
       .p0_rdata    (hull_mem_rdata[macro / 2][(macro % 2) * 8 +: 8]),
+      .p0_take     (hull_mem_take[macro / 2]),
       .p1_en       (hull_p1_en[macro]),
       .p1_addr     (hull_p1_addr[macro * 10 +: 10]),
-      .p1_rdata    (hull_p1_rdata[macro * 8 +: 8])
+      .p1_rdata    (hull_p1_rdata[macro * 8 +: 8]),
+      .p1_take     (hull_p1_take)
     );
   end
 
@@ -586,15 +617,18 @@ module shp #(
   for (genvar macro = 0; macro < 8; macro++) begin : g_edge_mem
     shp_sram_1024x8 u_edge_mem (
       .clk         (clk),
-      .test_enable (test_clock_enable),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
       .p0_en       (edge_en[macro % 4]),
       .p0_we       (edge_we[macro % 4]),
       .p0_addr     (edge_addr[(macro % 4) * 10 +: 10]),
       .p0_wdata    (edge_wdata[(macro % 4) * 16 + (macro / 4) * 8 +: 8]),
       .p0_rdata    (edge_rdata[(macro % 4) * 16 + (macro / 4) * 8 +: 8]),
+      .p0_take     (edge_take),
       .p1_en       (edge_p1_en[macro]),
       .p1_addr     (edge_p1_addr[macro * 10 +: 10]),
-      .p1_rdata    (edge_p1_rdata[macro * 8 +: 8])
+      .p1_rdata    (edge_p1_rdata[macro * 8 +: 8]),
+      .p1_take     (edge_p1_take)
     );
   end
 
@@ -612,7 +646,7 @@ module shp #(
   ) u_desc_out (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .test_enable       (test_clock_enable),
+    .test_enable       (scan_en),
     .result_valid      (result_valid),
     .result_sequence   (result_sequence),
     .result_descriptor (result_descriptor),

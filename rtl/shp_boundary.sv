@@ -23,6 +23,7 @@ module shp_boundary (
   output logic [39:0]   edge_addr,
   output logic [63:0]   edge_wdata,
   input  logic [63:0]   edge_rdata,
+  output logic          edge_take,
   output logic          record_en,
   output logic          record_we,
   output logic [7:0]    record_addr,
@@ -815,6 +816,9 @@ module shp_boundary (
   // The capture register takes the macro output with no logic in front.
   always_ff @(posedge clk)
     capture <= edge_rdata;
+
+  // Capture cycle of a walk read, for the memory wrappers' checks
+  assign edge_take = tag_valid[1];
 
   always_ff @(posedge merge_clk) begin
     if (tag_valid[2])

@@ -23,6 +23,7 @@ module shp_hull #(
   output logic [9:0]    mem_addr,
   output logic [15:0]   mem_wdata,
   input  logic [15:0]   mem_rdata,
+  output logic          mem_take,
   output logic [255:0]  slot_count,
   output logic [63:0]   slot_half,
   output logic          clock_enable
@@ -593,6 +594,9 @@ module shp_hull #(
     else if (state == ST_JOIN_WRITE)
       written <= written + 3'd1;
   end
+
+  // Capture cycle of a read, for the memory wrappers' checks
+  assign mem_take = tag_valid[1];
 
   assign hull_ready   = state == ST_IDLE;
   assign hull_idle    = state == ST_IDLE;

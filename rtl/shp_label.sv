@@ -22,9 +22,11 @@ module shp_label (
   output logic [8:0]  line_p0_addr,
   output logic [31:0] line_p0_wdata,
   input  logic [31:0] line_p0_rdata,
+  output logic        line_p0_take,
   output logic        line_p1_en,
   output logic [8:0]  line_p1_addr,
   input  logic [31:0] line_p1_rdata,
+  output logic        line_p1_take,
 
   output logic        event_valid,
   input  logic        event_ready,
@@ -623,6 +625,10 @@ module shp_label (
     fetch_capture <= line_p1_rdata[30:0];
     back_capture  <= line_p0_rdata[30:0];
   end
+
+  // Capture cycles of the reads that are used, for the memory wrapper's checks
+  assign line_p1_take = fetch_stage[1];
+  assign line_p0_take = back_stage[1];
 
   always_ff @(posedge clk) begin
     line_p1_addr <= {prev_half, fetch_ptr[7:0]};

@@ -37,6 +37,9 @@ module shp_lane #(
   output logic [9:0]   hull_right_addr,
   output logic         edge_en,
   output logic [9:0]   edge_addr,
+  output logic         record_take,
+  output logic         hull_take,
+  output logic         edge_take,
   input  logic [31:0]  read_record,
   input  logic [15:0]  read_hull_left,
   input  logic [15:0]  read_hull_right,
@@ -217,6 +220,12 @@ module shp_lane #(
         read_tag[stage] <= cancel ? 9'd0 : read_tag[stage - 1];
     end
   end
+
+  // The read fabric captures the macros' data at the end of the cycle of
+  // stage 2, so that stage marks the capture for the memory wrappers' checks
+  assign record_take = read_tag[2][8];
+  assign hull_take   = read_tag[2][7];
+  assign edge_take   = read_tag[2][6];
 
   wire [8:0] arriving        = read_tag[READ_LATENCY];
   wire       arriving_record = arriving[8];
