@@ -473,47 +473,70 @@ figure is an estimate.
 ---------------
 
 Every SRAM input pin other than the clocks has a driver of its own beside
-it: the address, mask, data, chip select and write enable pins of both
-ports, 484 pins on the 14 macros (31 on each 1024x8 macro, 57 on the 512x32
-and 55 on the 256x32). Every one of them is 6.89 fF in the kit's views, and
-the views limit the address and mask pins to 0.04 ns of input slew, at the
-typical corner, the only one they are characterized at. Release 1.3 drove
-those pins from registers and repair buffers up to several hundred microns
-away, with a worst slew of 0.712 ns at the aged slow corner (0.384 ns at
-typical and 0.278 ns at fast, run record R18), so every SRAM setup and hold
-figure was read far off the views' tables.
+it. The 14 macros have 496 such inputs: the address, mask, data, chip
+select and write enable pins of both ports, 32 on each 1024x8 macro, 57 on
+the 512x32 and 55 on the 256x32. The wrappers tie every mask pin high (20
+pins), and each of those has its own tie cell beside it, so 476 pins switch
+and get a driver. Every input is 6.89 fF in the kit's views, which limit the
+address and mask pins to 0.04 ns of input slew at the typical corner, the
+only one they are characterized at. Release 1.3 drove those pins from
+registers and repair buffers up to several hundred microns away, with a
+worst slew of 0.712 ns at the aged slow corner (0.384 ns at typical and
+0.278 ns at fast, run record R18), so every SRAM setup and hold figure was
+read far off the views' tables.
 
-The driver is ``sky130_fd_sc_hd__buf_12``, placed by the layout script in the
-row just outside the macro edge, beside the pin it drives, and fixed there.
-Its output net and the cell itself are kept from repair, so that any hold or
-slew buffer that repair adds stands in front of it, never between it and
-the pin. The script finds the macro pins by query, so no cycle of any port
-or unit changes: the driver is a buffer on the existing net. The kit's
-tables give the driver's output slew into 10.8 fF (the pin and about 20 um
-of wire) as below.
+The driver is ``sky130_fd_sc_hd__buf_12``. The layout script finds the
+macro pins by query, inserts one driver on each switching pin's net, puts it
+on the nearest free site outside the macro and fixes it there before the
+other cells are legalised, so that the legaliser cannot push it away. The
+driver and its output net are kept from repair, so any hold or slew buffer
+stands in front of the driver, never between it and the pin. No cycle of
+any port or unit changes: the driver is a buffer on the existing net.
 
-===========================  ===========  ===============================  ========
-Corner                       Input slew   Output slew, rise / fall (ns)    Aim (ns)
-===========================  ===========  ===============================  ========
-typical, tt 1.80 V 25 C      0.10 ns      0.031 / 0.025                    0.040
-                             0.30 ns      0.035 / 0.029
-fast, ff 1.95 V -40 C        0.10 ns      0.024 / 0.019                    0.040
-                             0.30 ns      0.028 / 0.026
-aged slow (ss x 1.07)        0.10 ns      0.052 / 0.045                    0.080
-                             0.30 ns      0.055 / 0.046
-===========================  ===========  ===============================  ========
+The kit's cells measure slew from 20% to 80% of the swing and the SRAM views
+from 10% to 90%, and the timer gives the slew at an SRAM pin in the view's
+measure, 4/3 of the cell's figure for a ramp. The table below gives the
+driver's slew from the kit's tables into 10.8 fF (the pin and about 20 um of
+wire) in both measures.
 
-``buf_8`` gives 0.033 ns rising at typical and 0.058 ns at aged slow;
-``buf_12`` is taken for the margin to the typical aim, and ``buf_16`` gives
-no more. The driver's own input may have up to 0.3 ns of slew for these
-figures, which the constraints ask of its input net. The aims are the
-views' own limit of 0.040 ns on address and mask pins at typical and at
-fast, and 0.080 ns on every SRAM input at aged slow. The constraints hold
-every SRAM input to 0.080 ns, which the sign-off then judges at every
-corner, and the own SRAM slew check judges the 0.040 ns aims at typical and
-fast on the final layout. At aged slow a cell at the pin gives about
-0.05 ns, beyond the views' 0.04 ns, which is why the sign-off's entry for
-those pins stays (``[[timing.macro_pin]]``), with that reason.
+===========================  ===========  ===========================  =========================  ========
+Corner                       Input slew   Cell's 20-80, rise (ns)      At the pin, 10-90 (ns)     Aim (ns)
+===========================  ===========  ===========================  =========================  ========
+typical, tt 1.80 V 25 C      0.08 ns      0.030                        0.040                      0.040
+                             0.20 ns      0.033                        0.044
+fast, ff 1.95 V -40 C        0.08 ns      0.023                        0.031                      0.040
+                             0.20 ns      0.026                        0.035
+aged slow (ss x 1.07)        0.08 ns      0.052                        0.070                      0.080
+                             0.20 ns      0.053                        0.071
+===========================  ===========  ===========================  =========================  ========
+
+So 10.8 fF leaves no margin at typical, and the typical aim needs a load of
+about 10.5 fF at most, a driver within about 20 um of routed wire. The
+placement log names any driver more than 20 um from its pin. ``buf_8`` gives
+0.033 ns (20-80) at typical and 0.057 ns at aged slow, and ``buf_16`` no
+better below 30 fF, so ``buf_12`` is taken. A driver's input may have up
+to 0.20 ns of slew at aged slow for these figures: the layout script puts a
+``buf_4`` in front of every driver whose input is slower after each repair,
+so in effect each pin has a two-stage driver.
+
+Four macros stood flush with a core edge in release 1.3, with input pins on
+that edge and no row beside them: the line and record memories on the west
+edge, E3 and E7 on the east edge (section 8). Their drivers stood 89 to
+218 um from those pins, and 30 pins missed 0.080 ns at aged slow. A channel
+of rows 20.24 um wide (44 sites, above the 14 um under which a row gets no
+tap cell) now lies between those macros and the core edge.
+
+The aims are the views' own limit of 0.040 ns on the address and mask pins
+at typical and at fast, and 0.080 ns on every SRAM input at aged slow, all
+in the views' measure. The constraints cannot carry them: both timers take
+``set_max_transition`` on the design, its ports and its clocks only, never
+on a pin. The layout's run-time copies of the SRAM views therefore carry
+0.080 ns on every input in place of the kit's 0.04 ns, so that placement and
+repair see that limit, and the own SRAM slew check judges every aim on the
+final layout at the three corners in both modes. At aged slow a cell at the
+pin gives about 0.065 ns, beyond the views' 0.04 ns, so the sign-off's entry
+for the address and mask pins stays (``[[timing.macro_pin]]``), with that
+reason, and holds them to the design's 1.0 ns limit.
 
 5.2 Deselected Edge
 -------------------
@@ -533,7 +556,10 @@ every access the macro gets one rising edge with the port deselected, and
 its registered chip select is deasserted whenever the port's clock is
 stopped. An access in the cycle after an access is a normal access, so the
 added edge costs one port cycle after the last access of each burst and
-changes no cycle of any port or unit. On the workload run of release 1.3
+changes no cycle of any port or unit. The delayed copy is set while the
+core is in reset, so the gates stay open through a reset and every edge of
+it deselects the macro, whatever the macro held at power-up or after a scan
+shift. On the workload run of release 1.3
 the SRAMs' clock pins drew 1.107 mW in all (run record R18, the SRAM
 Liberty power), and the added edges are at most one for each access, so
 they cost at most about 1.1 mW there, under the 2 mW that design review C6
@@ -545,9 +571,14 @@ read data is taken from a port only in the cycle after a selected read of
 that port (each consumer marks the cycles in which it takes a capture that
 it uses), and the port's registered chip select, as the macro model holds
 it, is deasserted whenever its gate is closed. The checks run in every run
-of the testbench on the RTL, and the same two checks, rebuilt on the macro
-instances and the consumers' registers of the flat netlist, in the runs of
-the testbench on the final netlist.
+of the testbench on the RTL, in the sign-off's two-state simulator and in
+the four-state one. A flat netlist has no wrappers, and a consumer's mark
+drives only an assertion, so synthesis removes it. The own SRAM port check
+therefore rebuilds both checks on the final netlist from the macro
+instances, the model's registered chip select and the registers from which
+the consumers' marks are taken, and runs the testbench on that netlist in
+the four-state simulator, where the model's x after every edge also shows a
+read taken in the wrong cycle in the descriptors.
 
 6 Clocks, Resets and Modes
 ==========================
@@ -575,8 +606,15 @@ functional enable in capture, so its enable logic (the 64-way slot decoders
 among it) is observed through the registers behind the gate, and its
 stuck-at faults can be tested under full scan. ``test_mode`` stays only on
 the bypass multiplexers of the four reset synchronizers (section 6.3), so
-that scan controls both resets directly. The layout's netlist check counts
-the gates whose test enable is not ``scan_en`` and fails on one.
+that scan controls both resets directly. The layout's netlist check traces
+every gate's test enable through the buffer tree of ``scan_en`` and fails on
+a gate that takes anything else.
+
+``scan_en`` is static in both modes, held by case analysis, so no timing
+check sees its transition. In capture it must have fallen at every scan
+flip-flop and every gate before the capture edge, as it must at the scan
+flip-flops in release 1.3; the latest arrival of ``scan_en`` at those pins
+on the final layout is given in the Cavelo-SHP Integration Notes, section 8.
 
 6.1 Clock Tree
 --------------
@@ -788,6 +826,9 @@ East edge, mid-height             descriptor output under the ``desc_*`` pins
 
 Macros sit 60 um apart, with a channel of 40 um or more between each row and
 the core edge, and soft blockages keep the channel mouths free of logic.
+The west memories and the east end of the two rows keep a channel of
+20.24 um from the west and east core edges, for the drivers of the SRAM
+pins on those edges (section 5.1).
 Signals use met1 to met4, and the power grid met4 and met5.
 
 9 Power

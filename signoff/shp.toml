@@ -42,7 +42,7 @@ lef  = "build/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "The kit's SRAM views limit address and mask slew to 0.04 ns, which no standard cell can drive, so these pins are held to the design's 1.0 ns limit"
+reason = "The kit's SRAM views are characterized at typical only and limit address and mask slew to 0.04 ns there. A buf_12 beside each pin meets that at typical and fast, but at aged slow it gives about 0.065 ns in the views' 10-90 measure, so these pins are held to the design's 1.0 ns limit here, and the own SRAM slew check holds them to 0.040 ns at typical and fast and every SRAM input to 0.080 ns at aged slow"
 
 # ---------------------------------------------------------------------------
 # Crossings
