@@ -27,7 +27,7 @@ SCAN_ENABLE = "scan_en"
 # Cells that pass a signal unchanged from A to their output, and those that
 # invert it, by their names without the library prefix and drive strength
 BUFFERS = re.compile(r"^(buf|clkbuf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)$")
-INVERTERS = re.compile(r"^(inv|clkinv|clkinvlp)$")
+INVERTERS = re.compile(r"^(inv|clkinv|clkinvlp|bufinv)$")
 GATES = re.compile(r"^(s?dlclkp)$")
 CELL_NAME = re.compile(r"^(?:sky130_fd_sc_hd__)?(.*?)(?:_[0-9]+)?$")
 
