@@ -22,7 +22,13 @@ at commit f8bc78d), made against the requirements, run record R14 and the
 sign-off limits. That review read the documents, the release 1.2 RTL and the
 Liberty tables, and ran no simulation or layout. Its fix column gives the
 recommended fix and then the decision taken. The status column gives the
-state at the commit named in the README's results table.
+state at the commit named in the README's results table. Rows D1 to D13
+come from a review of the release 1.4 plan (specification sections 5, 5.1,
+5.2, 6 and 9 at commit fd543bd), made against the requirements, the
+sign-off configuration and limits, run record R18 and the kit's views. That
+review read the documents, the release 1.3 RTL and layout scripts and the
+kit's Liberty, LEF and model files, computed slews and pin spacings from
+them, and ran no simulation, layout or sign-off.
 
 1 Findings
 ==========
@@ -653,3 +659,207 @@ is the testbench run ``+test=NAME``.
      - the four-state simulation after reset, extended to every gate
        output; ``run:reset_core`` with an access in the first cycle
        after the reset
+   * - D1
+     - Section 5.1 puts each driver beside its pin, but four macros stood
+       flush with a core edge that carries input pins, with no row beyond
+       it: the line and record memories on the west edge (``csb0``,
+       ``web0`` and seven address pins each) and E3 and E7 on the east
+       edge (``csb1`` and ``addr1[3]`` to ``addr1[9]``). Their drivers can
+       stand no nearer than the first row past a macro corner, 48 to
+       192 um away, and 28 address pins then miss 0.040 ns at typical and
+       18 miss 0.080 ns at aged slow (est.).
+     - high
+     - Keep a strip of rows at least 12 um wide between every macro edge
+       with input pins and the core edge; the die stays about 7.54 mm2.
+
+       Taken: a channel of 20.24 um (44 sites, wider than the 14 um
+       under which a row gets no tap) lies west of the west memories and
+       east of the bank rows (section 8). The first trial, without it,
+       had drivers 89 to 218 um from those pins and 30 pins over
+       0.080 ns at aged slow.
+     - the own SRAM slew check on the final layout at every corner; the
+       CI floorplan check; the die and utilization in the release run
+       record
+   * - D2
+     - Section 5.1 says the constraints hold every SRAM input to
+       0.080 ns. Both timers take ``set_max_transition`` on the design,
+       its ports and clocks only: given pins, the command stops every
+       timing session (STA-0100). The sign-off therefore cannot judge the
+       pins' aims, and the kit's SRAM setup and hold tables are flat, so
+       no timing figure shows the drivers either.
+     - high
+     - Let the own SRAM slew check judge every aim on the final layout,
+       and keep the driver's input bound in the layout script.
+
+       Taken: the layout's run-time SRAM views carry 0.080 ns on every
+       input, so placement and repair see it; the layout script puts a
+       ``buf_4`` in front of any driver whose input is over 0.20 ns at
+       aged slow after each repair; the own SRAM slew check judges
+       0.040 ns on address and mask pins at typical and fast and 0.080 ns
+       on every input at aged slow, in both modes. The sign-off's
+       ``macro_pin`` reason was rewritten. The check does not judge the
+       drivers' input bound, which only the layout script holds.
+     - the own SRAM slew check, seen to fail on the release 1.3 layout
+       (476, 274 and 274 pins over at aged slow, typical and fast) and on
+       an unrouted layout
+   * - D3
+     - The SRAM port gates stay closed through reset, so the macro's
+       registered chip select keeps its power-up or last-shift value
+       until the port's first access. The check of the registered chip
+       select then fails from time 0 in a run that starts it selected,
+       and in silicon the uncharacterized state follows every power-up
+       and scan test. A delayed enable that resets to 0 also stops the
+       clock with the chip select asserted if the reset lands in the
+       cycle after an access.
+     - high
+     - Give every SRAM port gate the core reset term, or state the
+       delayed enable's reset.
+
+       Taken: the delayed enable is set while the core is in reset, so
+       the gates stay open through a reset and every edge of it
+       deselects the macro (section 5.2). The four-state reset bench
+       with a port monitor found no unknown gate enable or registered
+       chip select in 17,976 port samples.
+     - every testbench run with the wrapper checks (zero, ones and random
+       starts); the four-state reset check
+   * - D4
+     - Section 5.1 counted 484 inputs. The 1024x8 has 32, ``wmask0``
+       included, so the 14 macros have 496, and the 20 mask pins are tied
+       high, each by its own tie cell. A driver on a tied pin has no
+       function, and a check that wants a figure on every aimed pin fails
+       on them.
+     - medium
+     - Count 476 driven inputs and 20 constant ones, and list the constant
+       pins in the check.
+
+       Taken: the layout script skips pins whose net a tie cell drives,
+       and the own check lists them with their slew.
+     - the placement log's driver counts; the own SRAM slew check's table
+   * - D5
+     - A ``buf_12`` input (9.19 fF) is heavier than the SRAM pin, so the
+       old nets give at least their old slews at the driver, and the new
+       stage adds 0.19 to 0.54 ns at aged slow to every SRAM input path.
+       The plan gives no setup slack for those paths.
+     - medium
+     - Give the SRAM input setup slack at aged slow before and after, and
+       bound the driver's input.
+
+       Taken: the driver's input is bounded as in D2, and the release run
+       record gives the input and read-path slacks by macro at aged slow
+       and fast, before and after.
+     - the own SRAM slew check's slack table; sign-off setup at aged slow
+   * - D6
+     - The netlist is flat, so the wrapper checks are gone from it; the
+       consumers' take marks drive only an assertion and synthesis removes
+       them; the sign-off's bench may not reach inside the design and runs
+       two-state, where the model's x is a plain value. Neither check is
+       shown to fail.
+     - medium
+     - Run the checks on the RTL and say so, or make an own four-state run
+       of the final netlist. Show each check failing once.
+
+       Taken: the checks are assertions in the wrappers and run in every
+       bench run on the RTL, in both simulators. The own SRAM port check
+       rebuilds both on the final netlist from the macro instances, the
+       model's registered chip select and the consumers' take registers,
+       and runs the testbench there in the four-state simulator. On the
+       release 1.3 RTL the chip-select check failed in all 12 runs; the
+       take check did not fail there, since release 1.3 takes its data in
+       the right cycle, and failed with every take delayed by one cycle
+       (Cavelo-SHP Verification).
+     - every bench run on the RTL; the own SRAM port check on the final
+       netlist
+   * - D7
+     - With every gate's test enable on ``scan_en``, capture is right only
+       if ``scan_en`` has fallen at about 2,600 gate pins as well as
+       24,700 scan flip-flops before the capture edge, and both modes hold
+       ``scan_en`` by case analysis, so no timing check sees its
+       transition.
+     - medium
+     - Add a capture mode to the sign-off, or time ``scan_en`` in shift
+       without the case, and record its arrival against the capture edge.
+
+       Partly taken: the modes stay ``func`` and ``shift``, as the
+       sign-off limits name them. A measurement on the final layout takes
+       the case off in shift and times ``scan_en`` from the port with its
+       input budget, and the integration notes (section 8) give its
+       latest arrival at the gates and scan flip-flops, which the tester
+       must allow before a capture edge.
+     - the ``scan_en`` arrival measurement on the final layout (release
+       run record)
+   * - D8
+     - The stuck-at sample has no size, pattern source or bar. With one
+       capture edge the SRAM port gates cannot be observed (read data
+       leave the macro after the falling edge), capture registers fed by
+       SRAM outputs hold model values, and random patterns reach a 64-way
+       slot decoder's output about once in 64 patterns.
+     - medium
+     - Define the sample, patterns and masking, list the SRAM port gates
+       apart, and show the sample failing on a bad netlist.
+
+       Taken: the sample is drawn with a fixed seed over the gate enable
+       pins and the nets that feed only enables, with its size, patterns
+       and masking in Cavelo-SHP Verification; the share is reported by
+       gate kind, with the SRAM port gates apart. It has no bar: it
+       reports the share on the release 1.3 and 1.4 netlists.
+     - the stuck-at sample on the final netlist (release run record)
+   * - D9
+     - The plan has no rule that removes the four unloaded tap cells of
+       release 1.3, and the trunk check only reports a clock net that
+       drives nothing, so the goal can be missed with every check
+       passing.
+     - medium
+     - Build no tap for a region without a clock pin, and fail the own
+       clock check on a tree cell without a sink.
+
+       Taken: the tree script removes every tree cell that drives
+       nothing, from the taps upward (eight cells in the release 1.3
+       tree: four taps and the branch cell above each), and the own
+       clock check fails on one. On the release 1.3 layout it failed,
+       naming the four taps.
+     - the own clock check, seen to fail on the release 1.3 layout
+   * - D10
+     - After repair the ``SCE`` pins hang on a buffer tree of ``scan_en``,
+       so a check by net name fails on every gate and one that accepts
+       any net cannot fail.
+     - low
+     - Trace each ``SCE`` pin through buffers and inverter pairs to
+       ``scan_en``.
+
+       Taken: the routed-layout check traces every gate's ``SCE`` through
+       buffers and inverters to a port, with even inversion, and counts
+       the gates by source. On the release 1.3 netlist it failed with
+       2,411 of 2,692 gates on ``scan_en || test_mode``.
+     - the routed-layout check in CI, seen to fail on the release 1.3
+       netlist, on one gate moved to ``test_mode`` and on an odd inversion
+   * - D11
+     - Input pins on the bottom edges stand closer than a ``buf_12`` is
+       wide (down to 0.68 um), so one row outside the edge cannot hold
+       their drivers.
+     - low
+     - Pack two rows per horizontal edge, keep the taps' sites, and
+       report the longest driver-to-pin wire.
+
+       Taken: each driver goes to the nearest free site, found over the
+       rows around the macro, before the other cells are legalised.
+     - the placement log's longest driver distance; the own SRAM slew
+       check
+   * - D12
+     - Design review C5 (capture registers on a leaf not tied to the
+       gated macro pin) is left without an answer, while the sign-off's
+       read window is about 4 ns (est.).
+     - low
+     - Close C5 with the capture paths' slack at aged slow from the
+       release layout, marked as resting on a typical-only view.
+
+       Taken in row C5.
+     - setup of the capture paths at aged slow in the release run record
+   * - D13
+     - The integration notes (sections 8 and 9), the sign-off's
+       ``macro_pin`` reason and rows C6 and C9 still describe release 1.3.
+     - low
+     - Rewrite them with the release 1.4 decisions.
+
+       Taken.
+     - documents; the sign-off's ``lock`` and ``sdc`` checks
+
