@@ -42,7 +42,8 @@ puts "TRUNK nets with the $trunk_ndr rule: $trunk_nets, given it now: $ruled"
 # The router keeps the rule's spacing from other signal wires but only the
 # layer's own from supply wires, so trunk ends and turns can stop short of a
 # strap or a via pad. Supply wires are taken as a DEF path reads, their ends
-# extended by half their width.
+# extended by half their width. A trunk piece narrower than the rule, and
+# one below the clock layers that is no pin-access stub, are faults too.
 proc trunk_supply_faults {} {
     global trunk_ndr clock_layers
     set block [ord::get_db_block]
@@ -111,6 +112,12 @@ proc trunk_supply_faults {} {
             }
             set name [[$shape getTechLayer] getName]
             if {![dict exists $layers $name]} {
+                # A trunk wire below the clock layers is allowed only as a
+                # pin-access stub; any longer piece is routed again
+                if {[[$shape getTechLayer] getType] eq "ROUTING" &&
+                    ![pin_access_stub $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                    lappend faults [list [$net getName] $name layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
                 continue
             }
             lassign [dict get $layers $name] width spacing
@@ -222,6 +229,11 @@ proc repair_trunk_spacing {route_args} {
             lassign $fault net_name layer_name kind x0 y0 x1 y1
             dict set nets $net_name 1
             set layer  [$tech findLayer $layer_name]
+            if {$kind eq "layer"} {
+                # Routed again with a new seed, with no obstruction, since
+                # the net may need that layer for a short pin access
+                continue
+            }
             if {$kind eq "width"} {
                 # A narrow piece is a patch that the router drew where the
                 # wide wire does not fit, here beside a macro's edge: the
