@@ -24,7 +24,7 @@ SRAM_MODELS  := $(sort $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macro
 XCHECK_BENCH := tests/xcheck/reset_xcheck_tb.sv
 XCHECK_RTL_FILES ?= $(RTL_FILES)
 
-OWN_CHECKS := check-utilization check-pins check-xcheck check-scan check-clocks check-trunk check-sram-slew
+OWN_CHECKS := check-utilization check-pins check-xcheck check-sram-ports check-scan check-clocks check-trunk check-sram-slew
 
 .PHONY: signoff signoff-command own-checks $(OWN_CHECKS) check-xcheck-rtl check-xcheck-netlist bank-loads
 
@@ -62,6 +62,53 @@ check-xcheck-netlist: $(CHECK_NETLIST)
 	    || { grep XCHECK $(CHECKS_DIR)/xcheck/netlist.log; exit 1; }
 	@grep "^XCHECK" $(CHECKS_DIR)/xcheck/netlist.log
 	@grep -q "^XCHECK PASS" $(CHECKS_DIR)/xcheck/netlist.log
+
+# ---------------------------------------------------------------------------
+# SRAM ports on the netlist: reads taken in their cycle, chip select
+# deasserted while a port's clock is stopped
+# ---------------------------------------------------------------------------
+
+# The locked bench runs unchanged on the netlist with the kit's cell and SRAM
+# models, four-state, with the port monitor written from the same netlist as a
+# second top. A run passes only if the simulator exits 0 and its log ends the
+# bench with BENCH PASS and the monitor with PORTS PASS, with no error line;
+# a run that cannot build, times out or crashes fails. SRAM_PORTS_FLAGS passes
+# options to the monitor's generator (--late-take 1 reads every take mark a
+# cycle late, a wrong monitor that check (a) must refuse).
+SRAM_PORTS_DIR     ?= $(CHECKS_DIR)/sram_ports
+SRAM_PORTS_TESTS   ?= workload random merge
+SRAM_PORTS_FLAGS   ?=
+SRAM_PORTS_TIMEOUT ?= 1800
+
+.PHONY: check-sram-ports
+check-sram-ports: $(CHECK_NETLIST)
+	@rm -rf $(SRAM_PORTS_DIR)
+	@mkdir -p $(SRAM_PORTS_DIR)
+	$(PYTHON) scripts/sram_port_monitor.py --netlist $(CHECK_NETLIST) --lanes $(LANES) \
+	    --out $(SRAM_PORTS_DIR)/sram_port_monitor.sv $(SRAM_PORTS_FLAGS)
+	@failed=""; \
+	for test in $(SRAM_PORTS_TESTS); do \
+	    log=$(SRAM_PORTS_DIR)/$$test.log; start=$$(date +%s); \
+	    timeout $(SRAM_PORTS_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	        -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	        -v $(KIT_MODELS)/primitives.v -v $(KIT_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS) \
+	        --top shp_tb --top sram_port_monitor $(CHECK_NETLIST) tb/shp_tb.sv $(SRAM_PORTS_DIR)/sram_port_monitor.sv \
+	        +test=$$test +period_ns=10 > $$log 2>&1; status=$$?; \
+	    verdict=pass; \
+	    [ $$status -eq 0 ] || verdict="exit $$status"; \
+	    grep -q "^BENCH PASS" $$log || verdict="$$verdict, no BENCH PASS"; \
+	    grep -q "^PORTS PASS" $$log || verdict="$$verdict, no PORTS PASS"; \
+	    ! grep -Eq "^(ERROR|FATAL)|: error:" $$log || verdict="$$verdict, errors"; \
+	    echo "$$test: $${verdict#pass, } in $$(( $$(date +%s) - start )) s, $$(grep -h '^PORTS [0-9]* cycles' $$log || echo 'no monitor summary')"; \
+	    grep -E "^PORTS totals|^shp_tb: .*: " $$log; \
+	    for kind in "SRAM ports (a)" "registered asserted" "not deasserted" "SRAM ports (c)"; do \
+	        grep -m 1 -F "$$kind" $$log; \
+	    done; \
+	    grep -E "^(ERROR|FATAL)|: error:" $$log | grep -v "SRAM ports" | head -n 4; \
+	    [ "$$verdict" = pass ] || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SRAM PORTS FAIL:$$failed"; exit 1; fi; \
+	echo "SRAM PORTS PASS"
 
 # ---------------------------------------------------------------------------
 # Clock tree slew, skew and insertion delay, every corner and mode
