@@ -282,3 +282,21 @@ lockstep:
 	done; \
 	if [ -n "$$failed" ]; then echo "LOCKSTEP FAILED:$$failed"; exit 1; fi; \
 	echo "LOCKSTEP PASSED"
+
+# ---------------------------------------------------------------------------
+# scan_en's arrival at the scan flip-flops and clock gates
+# ---------------------------------------------------------------------------
+
+# A measurement for the run records, not one of the own checks: both modes
+# hold scan_en by case analysis, so this run takes the case off in shift and
+# times scan_en from its port at the aged slow corner, on the flow's final
+# parasitics of that corner.
+ARRIVAL_SPEF ?= $(PNR_DIR)/6_final_slow.spef
+
+.PHONY: scan-enable-arrival
+scan-enable-arrival: $(CHECK_DEF) $(LIB_FILES)
+	@mkdir -p $(CHECKS_DIR)
+	ARRIVAL_DEF=$(CHECK_DEF) ARRIVAL_SPEF=$(ARRIVAL_SPEF) ARRIVAL_OUT=$(CHECKS_DIR)/scan_enable_arrival.txt \
+	timeout 1800 $(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_enable_arrival.tcl \
+	    > $(CHECKS_DIR)/scan_enable_arrival.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/scan_enable_arrival.log; exit 1; }
+	@grep "^ARRIVAL" $(CHECKS_DIR)/scan_enable_arrival.log
