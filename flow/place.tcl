@@ -114,6 +114,31 @@ estimate_parasitics -placement
 # synthesis left 38 ports without one.
 buffer_ports -inputs -outputs
 
+# Repair may not take those buffers out again: at placement of the first
+# release 1.4 layout, setup repair moved the reset synchronizers' AND gate
+# onto the rst_n port's net and replaced its buffer, and the sign-off's
+# port-buffer check failed. Each port net that drives or is driven by one
+# buffer alone keeps that buffer and its own connections.
+set kept_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    $net setDoNotTouch 1
+    $inst setDoNotTouch 1
+    incr kept_ports
+}
+puts "PLACE port buffers kept from repair  $kept_ports"
+
 # A tie net carries no timing, so repair never sees its slew. One tie-low
 # net that spanned 700 um through two buffers reached 1.04 ns at sign-off,
 # so every load gets its own tie cell beside it.
