@@ -421,7 +421,13 @@ is the testbench run ``+test=NAME``.
        judged by sign-off setup, which passed at +0.221 ns on the
        release layout (R18), with the SRAM paths as estimates from
        the typical-only views. The 0.1 ns window is not held by the
-       flow. Open.
+       flow. Closed in release 1.4 with measured figures (row D12): the
+       own SRAM slew check reports, for every macro, the worst setup and
+       hold of its read path to the capture registers at aged slow and
+       at fast, from the typical-only views. On the release 1.3 layout
+       the worst read setup at aged slow was 3.575 ns, so the capture
+       leaf's offset from the gated macro pin is far inside the margin;
+       the figures of the release 1.4 layout are in its run record.
      - ``run:workload`` and every other run on the RTL and the netlists;
        setup of the capture paths at the aged slow corner in the release
        1.3 run record
@@ -445,13 +451,21 @@ is the testbench run ``+test=NAME``.
        costs at most one extra port cycle per access, at most about 2 mW of the
        53 mW estimated at the duties of R14.
 
-       Open. Neither the wrapper check nor the extra deselected
-       edge is in the RTL yet; the lockstep comparison with the
-       release 1.2 RTL covers read data taken in a wrong cycle
-       only where it changes a compared bank or output.
-     - the wrapper check on ``run:workload``, ``run:random`` and
-       ``run:merge``, RTL and netlist; the macro's stopped-clock state
-       listed as not checked in the release record
+       Taken in release 1.4 (specification, section 5.2): each port's
+       gate enable is the port's enable OR its value one cycle earlier,
+       set in reset, so the macro gets one deselected edge after every
+       access and through every reset. Each wrapper asserts that read
+       data is taken only in the cycle after a selected read and that
+       the registered chip select is deasserted whenever the gate is
+       closed. On the release 1.3 RTL the second check failed in all 12
+       runs; the first did not fail there, since release 1.3 takes its
+       data in the right cycle, and failed with every take delayed by a
+       cycle. The own SRAM port check runs both on the final netlist in
+       the four-state simulator, where the model's x after the
+       deselected edge also reaches the descriptors.
+     - the wrapper checks in every run on the RTL; the own SRAM port
+       check (``run:workload``, ``run:random`` and ``run:merge`` on the
+       final netlist), seen to fail on the release 1.3 netlist
    * - C7
      - "A gate's enable is exactly the write condition" does not hold for
        banks with more than one condition. In ``shp_boundary``,
@@ -545,11 +559,16 @@ is the testbench run ``+test=NAME``.
        and tie the test enable of each copy to the same net as its
        original.
 
-       Not taken: the release's scan rule asks every new gate to
-       be transparent under ``test_mode`` as well as in shift. The
-       enable logic's faults that become untestable in capture are
-       listed as a weakness, and section 9 no longer claims that
-       capture clocks every register.
+       Not taken in release 1.3, whose scan rule made every new gate
+       transparent under ``test_mode`` as well as in shift. Taken in
+       release 1.4 (specification, section 6): every gate and every copy
+       takes ``scan_en``, and ``test_mode`` stays only on the reset
+       synchronizers' bypass. The routed-layout check traces every
+       gate's test enable to ``scan_en`` and failed on the release 1.3
+       netlist (2,411 of 2,692 gates on ``scan_en || test_mode``). The
+       lockstep run against the release 1.2 RTL has no bank departure
+       under ``test_mode`` any more (row C7), and a stuck-at sample on
+       the gate enables is simulated on the final netlist.
      - the scan shift simulation through every chain on the final
        netlist; sign-off timing in shift; a count of gate test-enable
        nets in the netlist check of the flow
