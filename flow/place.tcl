@@ -117,8 +117,11 @@ buffer_ports -inputs -outputs
 # Repair may not take those buffers out again: at placement of the first
 # release 1.4 layout, setup repair moved the reset synchronizers' AND gate
 # onto the rst_n port's net and replaced its buffer, and the sign-off's
-# port-buffer check failed. Each port net that drives or is driven by one
-# buffer alone keeps that buffer and its own connections.
+# port-buffer check failed. A port net that connects one buffer alone is
+# kept from repair, so that no logic joins it and the buffer stays, while
+# repair may still resize the buffer: with the buffers kept from resizing
+# too, the end-word gate's arc from run_valid to run_ready missed setup by
+# 0.22 ns at aged slow.
 set kept_ports 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -134,10 +137,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         continue
     }
     $net setDoNotTouch 1
-    $inst setDoNotTouch 1
     incr kept_ports
 }
-puts "PLACE port buffers kept from repair  $kept_ports"
+puts "PLACE port nets kept from repair  $kept_ports"
 
 # A tie net carries no timing, so repair never sees its slew. One tie-low
 # net that spanned 700 um through two buffers reached 1.04 ns at sign-off,
