@@ -4,10 +4,13 @@
 # ===========================================================================
 
 import argparse
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -20,6 +23,11 @@ ROOT = Path(__file__).resolve().parent.parent
 # adds assertions that the mutated logic never differs from the frozen logic
 # where the module uses it. The copy then behaves exactly as the frozen module
 # in every cycle, so the mutant changes no output.
+
+# Each proof also names a wrong mutant, a change that does alter what the
+# module uses. With --wrong the script puts it in place of the drawn change
+# and expects the proof to fail with a failed assertion, so that each proof
+# is seen to fail on a bad input.
 
 # The proofs run on one clock. A bank written under its own clock gate is
 # modelled as registers on clk that load only under the gate's enable, which
@@ -218,6 +226,11 @@ PROOFS = {
              "      if (!abs_touched"),
             ("\nendmodule", BOUNDARY_JOIN_CHECK + "\nendmodule"),
         ],
+        "wrong": ("the joined edges loaded at phase 1",
+                  "    if (1'b1) begin\n"
+                  "      if (!abs_touched",
+                  "    if (op_valid && op_kind == OP_MERGE && op_phase == 3'd1) begin\n"
+                  "      if (!abs_touched"),
     },
     "hull_join_count": {
         "file": "rtl/shp_hull.sv",
@@ -229,6 +242,9 @@ PROOFS = {
              "      if (state == ST_JOIN_WRITE && 1'b1) begin\n        count[cmd_slot] <= chain_n;"),
             ("\nendmodule", HULL_COUNT_CHECK + "\nendmodule"),
         ],
+        "wrong": ("the count and half loaded in ST_JOIN_READ",
+                  "      if (state == ST_JOIN_WRITE && 1'b1) begin\n        count[cmd_slot] <= chain_n;",
+                  "      if (state == ST_JOIN_READ) begin\n        count[cmd_slot] <= chain_n;"),
     },
     "boundary_op_go": {
         "file": "rtl/shp_boundary.sv",
@@ -239,6 +255,9 @@ PROOFS = {
              "    else if (op_kind == OP_EOL && op_phase[1:0] == 2'd0)\n      op_go ="),
             ("\nendmodule", BOUNDARY_CHECK + "\nendmodule"),
         ],
+        "wrong": ("op_phase[0] stuck at 0 in the end-of-line test of op_go, so that phase 1 also waits",
+                  "    else if (op_kind == OP_EOL && op_phase[1:0] == 2'd0)\n      op_go =",
+                  "    else if (op_kind == OP_EOL && op_phase[2:1] == 2'd0)\n      op_go ="),
     },
     "lane_width_steps": {
         "file": "rtl/shp_lane.sv",
@@ -251,6 +270,9 @@ PROOFS = {
             ("    assign width_quotient[unit] = width_full ? 12'd4095 : width_bits;\n",
              LANE_WIDTH_CHECK + "    assign width_quotient[unit] = width_full ? 12'd4095 : width_bits;\n"),
         ],
+        "wrong": ("divider 1 takes its last width step one cycle late, after the quotient is read",
+                  "        if (steps != 3'd6 || unit == 1) begin\n          width_rest <=",
+                  "        if (unit == 1 ? steps != 3'd5 : steps != 3'd6) begin\n          width_rest <="),
     },
     "hull_pop_operand": {
         "file": "rtl/shp_hull.sv",
@@ -266,6 +288,9 @@ PROOFS = {
              "                                        point_x, point_y);"),
             ("\nendmodule", HULL_CHECK + "\nendmodule"),
         ],
+        "wrong": ("bit 3 of chain_x[1] inverted in the second vertex of differences_pop, right side",
+                  HULL_MUTANT_SELECT + "  function automatic logic [5:0] select_y(",
+                  HULL_MUTANT_SELECT.replace("k == 0 ?", "k == 1 ?") + "  function automatic logic [5:0] select_y("),
     },
 }
 
@@ -291,9 +316,15 @@ setundef -init -zero
 # Run
 # ---------------------------------------------------------------------------
 
-def mutated_copy(proof):
+def mutated_copy(proof, wrong=False):
     text = (ROOT / proof["file"]).read_text()
-    for old, new in proof["edits"]:
+    edits = proof["edits"]
+    if wrong:
+        _, drawn, bad = proof["wrong"]
+        if sum(new == drawn for _, new in edits) != 1:
+            raise SystemExit(f"{proof['file']}: the drawn change to replace by the wrong mutant is not one edit")
+        edits = [(old, bad if new == drawn else new) for old, new in edits]
+    for old, new in edits:
         if text.count(old) != 1:
             raise SystemExit(f"{proof['file']}: the text to change is not found exactly once: {old.strip()[:60]}")
         text = text.replace(old, new)
@@ -305,12 +336,45 @@ def mutated_copy(proof):
     return text
 
 
+def run_sby(name, folder, timeout):
+    """Run one proof. Returns (return code or None on time-out, output, seconds)."""
+    start = time.monotonic()
+    process = subprocess.Popen(["sby", "-f", f"{name}.sby"], cwd=folder, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=timeout or None)
+        code = process.returncode
+    except subprocess.TimeoutExpired:
+        # The solver processes run in the proof's own process group
+        os.killpg(process.pid, signal.SIGTERM)
+        try:
+            output, _ = process.communicate(timeout=30)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            output, _ = process.communicate()
+        code = None
+    return code, output, time.monotonic() - start
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Prove that surviving mutants change no output.")
-    parser.add_argument("names", nargs="*", help="proofs to run, all by default")
+    parser = argparse.ArgumentParser(
+        description="Prove that surviving mutants change no output. A proof passes only when the "
+                    "prover finishes with a proof; a failure, an error and a proof that does not "
+                    "finish within the time-out all fail the run.")
+    parser.add_argument("names", nargs="*", metavar="NAME",
+                        help="proofs to run, all by default: " + ", ".join(PROOFS))
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "mutant_proof")
     parser.add_argument("--depth", type=int, default=6)
+    parser.add_argument("--timeout", type=float, default=3600,
+                        help="seconds a proof may take before it is stopped and counted as not "
+                             "finished (0 for no limit); default 3600")
+    parser.add_argument("--wrong", action="store_true",
+                        help="put each proof's wrong mutant in place of the drawn change; each "
+                             "proof must then fail with a failed assertion")
     arguments = parser.parse_args()
+    for name in arguments.names:
+        if name not in PROOFS:
+            parser.error(f"no proof named {name}")
 
     failed = []
     for name in arguments.names or PROOFS:
@@ -318,15 +382,28 @@ def main():
         folder = arguments.out / name
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
-        (folder / f"{name}.sv").write_text(mutated_copy(proof))
+        (folder / f"{name}.sv").write_text(mutated_copy(proof, arguments.wrong))
         (folder / f"{name}.sby").write_text(SBY_TEMPLATE.format(depth=arguments.depth, top=proof["top"],
                                                                  name=name))
-        result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=folder, capture_output=True, text=True)
-        status = "PASS" if result.returncode == 0 else "FAIL"
-        print(f"{status}  {name}: {proof['mutant']}")
-        if result.returncode != 0:
+        code, output, seconds = run_sby(name, folder, arguments.timeout)
+        # The prover gives 0 for a proof, 2 for a counterexample from the start
+        # and 4 where induction fails; any other code is an error.
+        assertion_failed = code in (2, 4) and "failed assertion" in output
+        if code is None:
+            status = "NOT FINISHED"
+        elif arguments.wrong:
+            status = "FAILS AS EXPECTED" if assertion_failed else "WRONG MUTANT NOT CAUGHT"
+        else:
+            status = "PASS" if code == 0 else "FAIL"
+        mutant = f"WRONG MUTANT: {proof['wrong'][0]}" if arguments.wrong else proof["mutant"]
+        print(f"{status}  {name}: {mutant} ({seconds:.0f} s)", flush=True)
+        if status not in ("PASS", "FAILS AS EXPECTED"):
             failed.append(name)
-            print(result.stdout[-2000:])
+            print(output[-2000:], flush=True)
+        elif arguments.wrong:
+            for line in output.splitlines():
+                if "failed assertion" in line or "returned FAIL" in line:
+                    print("    " + line.split("summary:", 1)[-1].strip(), flush=True)
     sys.exit(1 if failed else 0)
 
 
