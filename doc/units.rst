@@ -221,7 +221,11 @@ Port                    Dir   Bits  Function
 ``stat_rejected``       out   1     pulse per run rejected by rule 7
 ``line_p0_*``           out         port 0 of the line memory: ``en``, ``we``, ``addr[8:0]``,
                                     ``wdata[31:0]``; ``line_p0_rdata[31:0]`` in
+``line_p0_take``        out   1     capture cycle of a back-scan read through port 0
+                                    (``back_stage[1]``), for the wrapper's check (section 9)
 ``line_p1_*``           out         port 1: ``en``, ``addr[8:0]``; ``line_p1_rdata[31:0]`` in
+``line_p1_take``        out   1     capture cycle of a fetch of the line above through port 1
+                                    (``fetch_stage[1]``), for the wrapper's check
 ``event_valid``         out   1     event to the boundary unit
 ``event_ready``         in    1
 ``event_kind``          out   2     0 run, 1 merge, 2 end of line
@@ -312,6 +316,8 @@ Port                     Dir   Bits  Function
 ``edge_addr``            out   40    10 bits a bank
 ``edge_wdata``           out   64    16 bits a bank, ``{right, left}``
 ``edge_rdata``           in    64    16 bits a bank, ``{right, left}``
+``edge_take``            out   1     capture cycle of a walk read of the edge banks
+                                     (``tag_valid[1]``), for the wrappers' check (section 9)
 ``record_en``            out   1     port 0 of the record memory
 ``record_we``            out   1
 ``record_addr``          out   8
@@ -362,6 +368,8 @@ Port                     Dir   Bits  Function
 ``mem_addr``             out   10
 ``mem_wdata``            out   16
 ``mem_rdata``            in    16
+``mem_take``             out   1     capture cycle of a read (``tag_valid[1]``), for the
+                                     wrappers' check (section 9)
 ``slot_count``           out   256   per slot: vertex count, 1 to 8
 ``slot_half``            out   64    per slot: live half
 ``clock_enable``         out   1     the engine's gated clock may run
@@ -435,6 +443,14 @@ not yet done so; it never pulses twice for one start.
 Each lane tells dispatch when it is free. A lane holds its result until
 ``result_ready``.
 
+Besides its read request (section 8), each lane drives ``record_take``,
+``hull_take`` and ``edge_take``, bits 8, 7 and 6 of its read tag at stage
+2. Each is high in the cycle at whose end the read fabric captures the
+macros' data for one of the lane's reads of that group, and drives only
+the wrappers' check (section 9). The top ORs each over the lanes into the
+take of port 1 of the record, hull and edge memories, since the lanes share
+those ports in rotation.
+
 7.3 Descriptor Output
 ---------------------
 
@@ -478,16 +494,60 @@ Wrapper                Kit cell                               Use
                                                               ``test_mode``
 =====================  =====================================  =============================
 
-A memory wrapper has ports ``clk``, ``test_enable``, ``p0_en``, ``p0_we``,
-``p0_addr``, ``p0_wdata``, ``p0_rdata``, ``p1_en``, ``p1_addr`` and
-``p1_rdata``, with active high controls, write mask all ones, and
+A memory wrapper has ports ``clk``, ``rst_n`` (the synchronized core
+reset), ``test_enable``, ``p0_en``, ``p0_we``, ``p0_addr``, ``p0_wdata``,
+``p0_rdata``, ``p0_take``, ``p1_en``, ``p1_addr``, ``p1_rdata`` and
+``p1_take``, with active high controls, write mask all ones, and
 ``p*_rdata`` driven straight from the macro (the capture registers are in the
 unit that reads, placed beside the macro). Each port's clock pin is driven
-through a gate of its own, enabled by that port's enable, because the macro
-draws its clock-pin energy on every edge whether it is selected or not. A
-port's read data therefore holds while the port is idle, where the kit's
-model turns it unknown after every edge. No unit uses read data except in
-the cycle tagged by the read that it issued.
+through a gate of its own, because the macro draws its clock-pin energy on
+every edge whether it is selected or not.
+
+The gate of port N (0 or 1) is enabled by ``pN_en`` OR ``pN_en_q``, a
+flip-flop of the wrapper on the free clock that holds the port's enable of
+the cycle before and is set while ``rst_n`` is low (Cavelo-SHP Specification, section 5.2).
+The port's clock therefore runs in every cycle of an access, in the cycle
+after it and through a core reset, and its last edge before it stops finds
+the port deselected: the chip select that the macro registered is
+deasserted whenever the port's clock is stopped. No cycle of a port or of
+a unit's schedule changes. The kit's model turns a port's read data unknown
+after every rising edge and drives it on the falling edge of a selected
+cycle. After the deselected edge the read data is therefore unknown, and it
+stays unknown while the port is idle. No unit uses read data except in the
+cycle tagged by the read that it issued.
+
+``pN_take`` is high in the cycle at whose end a unit takes the port's read
+data into its capture register. Each take is the register of the reading
+unit that marks that cycle, as listed below. The take ports feed only the
+wrapper's checks, so synthesis drops them, and the registers stay for the
+units' own use.
+
+========================  ==============================================================
+Wrapper port              Take
+========================  ==============================================================
+line memory, port 0       labeling unit ``back_stage[1]`` (back-scan reads)
+line memory, port 1       labeling unit ``fetch_stage[1]`` (fetch of the line above)
+record memory, port 0     tied low: the port only writes, so its data is never taken
+record memory, port 1     OR over the lanes of ``read_tag[2][8]``
+hull H0 and H1, port 0    ``tag_valid[1]`` of the left hull engine
+hull H2 and H3, port 0    ``tag_valid[1]`` of the right hull engine
+hull H0 to H3, port 1     OR over the lanes of ``read_tag[2][7]``
+edge E0 to E7, port 0     boundary unit ``tag_valid[1]``: a walk read enables all four
+                          banks
+edge E0 to E7, port 1     OR over the lanes of ``read_tag[2][6]``
+========================  ==============================================================
+
+Each memory wrapper holds two simulation-only checks, written as named
+assertions on the free clock and judged only while ``rst_n`` is 1
+(Cavelo-SHP Verification, section 6):
+
+* ``pN_take_after_read``: a take is high only in the cycle after a
+  selected read of that port (``p1_en``; ``p0_en`` with ``p0_we`` low).
+* ``pN_deselected_when_stopped``: in every cycle in which the port's gate
+  is closed (gate enable and ``test_enable`` low), ``pN_csb_q`` is high.
+  ``pN_csb_q`` loads the inverted port enable at every edge of the port's
+  gated clock, as the macro registers its chip select. It drives only the
+  check, and synthesis removes it.
 
 10 Clock Gates
 ==============
@@ -496,13 +556,15 @@ Every gate is an ``sdlclkp_1`` cell behind ``shp_clock_gate``. The gate
 latches the enable while the clock is low, so a register behind it sees an
 edge only in cycles where the enable was high before that edge. The enable
 must be high in every cycle in which a register behind the gate has to
-change, including the cycle of a start pulse. The macro, slot, vertex,
-edge-row and entry gates are enabled by exactly the write condition of the
-registers behind them, and those registers are written without a condition
-of their own, so they need no enable multiplexer. Registers with an asynchronous
-reset keep it, and their gate also opens while the core is in reset, so that
-they see the reset on a clock edge in simulators that never see ``rst_n``
-fall. The gates are listed below.
+change, including the cycle of a start pulse. The slot, vertex, edge-row
+and entry gates are enabled by exactly the write condition of the registers
+behind them, and those registers are written without a condition of their
+own, so they need no enable multiplexer. A macro port's gate is enabled by
+the port's enable and, for one cycle more, by its delayed copy, which also
+holds the gate open through a core reset (section 9). Registers with an
+asynchronous reset keep it, and their gate also opens while the core is in
+reset, so that they see the reset on a clock edge in simulators that never
+see ``rst_n`` fall. The gates are listed below.
 
 =============================  =====  ========================================  ===========================================
 Gate                           Count  Enable                                    Registers behind each gate
@@ -513,8 +575,9 @@ hull engine (top)              2      ``clock_enable`` of the engine, or reset  
 merge buffer (top)             1      ``merge_clock_enable``, or reset          64 x 16 merge buffer
 APB registers (top)            1      ``clock_enable`` of ``shp_apb``, or       the APB register bank, on ``pclk``
                                       APB reset
-macro port 0 (wrapper)         14     ``p0_en``                                 port 0 of the macro
-macro port 1 (wrapper)         14     ``p1_en``                                 port 1 of the macro
+macro port 0 (wrapper)         14     ``p0_en`` or ``p0_en_q`` (``p0_en`` one     port 0 of the macro
+                                      cycle earlier, set in reset)
+macro port 1 (wrapper)         14     ``p1_en`` or ``p1_en_q``, the same        port 1 of the macro
 slot record (boundary)         64     slot s written (``op_done``, ``op_slot``  ``x_min``, ``x_max``, area, perimeter,
                                       = s)                                      anchor, left, right: 90 flip-flops
 slot record reset (boundary)   64     the same, or reset                        ``first_line`` and height, 18 flip-flops
@@ -529,13 +592,14 @@ edge-row slot (lane)           8 a    arriving edge read for buffer slot i      
 descriptor entry (output)      3      result pushed into entry i                one entry, 129 flip-flops
 =============================  =====  ========================================  ===========================================
 
-The gates of the lanes, hull engines, merge buffer and APB registers take
-``scan_en`` on their test enable. All others take ``scan_en`` or
-``test_mode``, so that they are open in shift and in scan capture. The
-vertex and edge-row gates of a lane take the free clock, and their enable
-joins the lane gate's enable (``clock_enable`` or reset) to their own, so
-that no gate stands behind another. The enables of the
-macro gates are registers. Those of the slot, vertex, edge-row and entry
+Every gate takes ``scan_en`` on its test enable, so it is open in shift and
+follows its own enable in scan capture, where its enable logic is observed
+through the registers behind it. ``test_mode`` reaches only the bypass of
+the reset synchronizers (section 9). The vertex and edge-row gates of a
+lane take the free clock, and their enable joins the lane gate's enable
+(``clock_enable`` or reset) to their own, so that no gate stands behind
+another. The enable of a macro gate is the OR of two registers, the port's
+enable and its delayed copy. Those of the slot, vertex, edge-row and entry
 gates decode registers through at most about four gates (the slot number
 and the stage's valid and phase), because a gate's clock arrives earlier
 than its registers' clocks and leaves its enable less of the cycle.
@@ -544,5 +608,8 @@ than its registers' clocks and leaves its enable less of the cycle.
 ==============
 
 The top instantiates every unit, the 14 wrappers, the clock gates and the
-reset synchronizers, and ties ``scan_out`` low. The scan chains are stitched
-after placement and the scan ports then drive them.
+reset synchronizers, and ties ``scan_out`` low. It drives the test enable
+of every unit and wrapper from ``scan_en``, each memory wrapper's ``rst_n``
+from the synchronized core reset, and each wrapper's takes as in section 9.
+The scan chains are stitched after placement and the scan ports then drive
+them.

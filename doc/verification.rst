@@ -88,7 +88,9 @@ Besides the descriptors, the testbench checks at every cycle that
 ``apb_pready`` low while ``presetn`` is low, that no control output is
 unknown after the resets have been released, that ``apb_prdata`` and
 ``apb_pslverr`` are zero from the edge after ``apb_psel`` is sampled low,
-and that ``apb_prdata`` is zero in writes.
+and that ``apb_prdata`` is zero in writes. Each SRAM wrapper of the RTL adds
+two checks of its own, on the cycle in which read data is taken and on the
+chip select that the macro holds while its clock is stopped (section 6).
 
 The latency of every marked closure is checked exactly. Each mark names
 one descriptor of the group that its end word closes, and the run fails
@@ -195,7 +197,7 @@ Run               Contents
                   touches none of them, the innermost, or the innermost's extent end; three
                   lines at once, each with a candidate that its last run cancels, and the
                   closure of that object after them; a join of slot 9 into slot 8 followed
-                  by a new object in the same line, which must take slot 11 (5.0.1)
+                  by a new object in the same line, which must take slot 11 (5.0.2)
 ``workload``      sustained 50,000 lines/s with rows of 64 closures, and 64 new objects in
                   the line after a row (R1)
 ``merge``         merge and new object in one line with a continuation (R2), the 62-tooth
@@ -255,11 +257,180 @@ shapes, every check rule and the join rules.
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and the testbench must catch 26 and 14 of them. The draw depends only on
 the RTL. Release 1.2 changed the RTL (specification, section 3.3 and
-Cavelo-SHP Units, section 4.4), so it met a new draw, and release 1.3
-changed it again with its clock gates and met another.
+Cavelo-SHP Units, section 4.4), so it met a new draw, release 1.3
+changed it again with its clock gates and met another, and release 1.4
+changed it with the deselected edge of the SRAM ports and the scan rule of
+the clock gates and met a third.
 
-5.0 Release 1.3 Draw
+5.0 Release 1.4 Draw
 --------------------
+
+Release 1.4 gives every SRAM port's gate a deselected edge after each
+access, adds the takes and the two checks of the SRAM wrappers (section 6),
+and puts ``scan_en`` on the test enable of every clock gate (Cavelo-SHP
+Specification, sections 5.2 and 6), so its RTL (commit e238277) met a new
+draw. The function run of the release 1.4 RTL (``make lib``, then
+``signoff run signoff/shp.toml -j 4 --only
+lock,design,bench,coverage,mutants``) passed all five of its groups in
+26 min 49 s. It caught 27 of 30 over all modules (90%, against at least
+85%) and 16 of 20 in control logic (80%, against at least 70%), that is
+against the bars of 26 and 14. The command proved mutant 29 over all
+modules and mutant 103 in control logic equivalent. Control mutant 98
+(``current_valid`` of the labeling unit inverted) hung ``reset_core``,
+which the command counts as caught. Coverage was 99.86% of lines (2,167 of
+2,170) and 99.57% of branches (937 of 941). The twelve runs took 95 s in
+all, with every marked closure at 167 cycles and a row clear of 5,090
+cycles. The same run on a state of the change that differed from commit
+e238277 in comments only gave the same verdicts, survivors and figures.
+
+The command set four mutants aside by its rules, without proof, and drew
+others in their place. Its note gives one reason for all of them: "Each
+changes only a RAM's idle pins, unused reads or order of words, or scan
+mode". They are listed below with the part of that reason that applies to
+each.
+
+======  ======================================  ==================================================
+Number  Change                                  Reason
+======  ======================================  ==================================================
+8       ``shp``: the test enable stuck at 0 at  scan mode: the pin takes ``scan_en`` alone, which
+        pin SCE of the gate of slot 45's right  the ``[[inserted]]`` table of the sign-off
+        extent (``slot_max``) in ``shp_label``  configuration holds at 0
+11      ``shp_sram_1024x8``, edge macro E1:     a RAM's idle pins: port 0's clock stops after an
+        ``p0_en_q`` stuck at 0                  access with no deselected edge, and the gate is
+                                                not held open through a reset
+16      ``shp_sram_256x32``, record memory:     the same, on port 0 of the record memory
+        ``p0_en_q`` stuck at 0 in ``p0_en ||
+        p0_en_q``
+90      ``shp_sram_512x32``, line memory:       unused reads: port 1 reads at every edge of its
+        ``~p1_en`` stuck at 0 at port 1's chip  clock, also at the deselected edge and in reset,
+        select                                  and the labeling unit takes its data only in the
+                                                cycle after its own reads (control draw)
+======  ======================================  ==================================================
+
+The sign-off's mutant runs leave the assertions out, so the wrappers'
+checks cannot catch a drawn mutant there. Check (b) of section 6 catches
+the change of mutants 11 and 16 in the bench. A temporary copy of the RTL
+of commit e238277 had ``p0_en_q`` removed from the gate enable of the
+1024x8 wrapper, which all twelve hull and edge macros share (a superset of
+mutant 11), and of the 256x32 wrapper (mutant 16). It was built in
+Verilator as ``tests/test_latency_miss.py`` builds the testbench and run
+as ``bench +verilator+seed+1 +test=NAME +period_ns=10``, the start of the
+sign-off's bench. ``basic`` and ``workload`` failed at 135 ns, the first
+checked edge after the core reset, with
+``u_record_mem.p0_deselected_when_stopped``: without the set in reset the
+gate stays closed through the reset, and the macro's registered chip select
+keeps its start value. That run stops at the record memory, so a second
+temporary copy stuck ``p0_en_q`` at 0 in the wrapper of edge macro E1
+alone, as mutant 11 does, and was built and run in the same way.
+``basic`` and ``workload`` failed with
+``g_edge_mem[1].u_edge_mem.p0_deselected_when_stopped``: from zeros at
+135 ns, and from ones (``+verilator+rand+reset+1``) at 8,555 ns and
+160,445 ns, after the port's first access. The RTL of commit e238277,
+built and run in the same way, passed the same four runs (``BENCH PASS``,
+no assertion message).
+
+Survivor 8 of release 1.3 (5.0.1) is drawn again as mutant 8, at the same
+pin, and is now set aside. It can no longer be caught by any case: the
+change shows only while ``scan_en`` is high, the testbench never raises
+``scan_en``, and the RTL has no scan chains, which are stitched in the
+layout. Under ``test_mode`` with ``scan_en`` low the gate follows its
+enable with and without the mutant, so the test-mode part of
+``reset_core`` no longer bears on it. Only the scan shift check on a
+mutated final netlist could see it, since slot 45's 12 right-extent
+flip-flops would not shift. That was not run.
+
+The survivors are listed below with the result. Survivors 2, 26 and 27
+over all modules and 93 in control logic are the same changes as in the
+release 1.3 draw. Survivors 100, 102 and 111 are that draw's 99, 101 and
+110 with the same changes. That draw's survivor 111 (divider 1's width
+step in lane 0) is not in this draw, and its proof was run again all the
+same.
+
+======  ======================================  ==================================================  ============
+Number  Change                                  Effect at the ports                                 State
+======  ======================================  ==================================================  ============
+2       ``shp_hull``, right side: bit 3 of      none (proof ``hull_pop_operand``), as in the        survives,
+        ``chain_x[0]`` inverted in the second   release 1.2 and 1.3 draws                           proved
+        vertex of ``differences_pop``
+26      ``shp_boundary``: ``op_phase[2]``       none (proof ``boundary_op_go``): an end-of-line     survives,
+        stuck at 0 in ``op_phase == 0`` of      operation never passes phase 3                      proved
+        ``op_go``
+27      ``shp_label``: ``slot_used`` set        none, by argument (5.0.2)                           survives
+        instead of cleared at line end
+93      ``shp_lane``, lane 1:                   none, by argument and measured margin (5.0.2)       survives
+        ``start_speculative`` stuck at 0                                                            (control)
+100     ``shp_hull``, right side:               none outside the join write (proof                  survives
+        ``next_state == ST_IDLE`` stuck at 1    ``hull_join_count``), and by argument during it     (control),
+        in the join write of ``count``          (5.0.2)                                             proved in
+                                                                                                    part
+102     ``shp_dispatch``: ``resolve_valid &     none, by argument (5.0.2)                           survives
+        pick_valid`` stuck at 1 in the update                                                       (control)
+        of ``pick_speculative``
+111     ``shp_boundary``: the merge phase-2     none (proof ``boundary_join_edges``): the joined    survives
+        condition of ``join_left`` stuck at 1   edges are used only when the merge leaves at        (control),
+                                                phase 5, and their operands hold from phase 2 on    proved
+======  ======================================  ==================================================  ============
+
+Release 1.4 changed ``shp_label``, ``shp_boundary``, ``shp_hull`` and
+``shp_lane`` only by the take outputs, which drive nothing but the
+wrappers' checks, and ``shp_dispatch`` not at all, so the arguments for
+survivors 27, 93, 100 and 102 in section 5.0.2 apply unchanged. They were
+not measured again on this RTL. In the draw's mutated netlist, survivor 2
+inverts bit 3 of vertex 0 under bit 0 of ``second_select``, which decodes
+the chain length minus two, in the term that reaches only the turn
+registers, through the pop difference, as in the earlier draws. The stuck
+condition of survivor 111 selects the load of one 8-bit register,
+``join_left`` by the command's change text, and ``join_right`` keeps the
+design's condition. ``boundary_join_edges`` sticks the condition of both
+registers, and ``join_left`` loads in the same way in both cases, so the
+proof covers this mutant too. The stuck condition of survivor 100 selects
+the loads of both ``count`` and ``half``, as in ``hull_join_count``.
+
+The five proofs of ``scripts/mutant_proof.py`` (5.1) were run on the RTL
+of commit e238277, with the script as changed for this draw. The edited
+copies of ``shp_boundary``, ``shp_hull`` and ``shp_lane`` gained only the
+new take outputs, which no assertion reads, and every text that the script
+changes was found exactly once, so no edit of the proofs was needed. The script now stops a proof that has not finished
+within its time-out (3,600 s by default) and counts it as not finished,
+which fails the run as a failed proof does, and it prints each proof's
+time. With ``--wrong`` it puts each proof's wrong mutant in place of the
+drawn change, and passes only if every proof then fails on a failed
+assertion. ``python3 scripts/mutant_proof.py`` and ``python3
+scripts/mutant_proof.py --wrong --out build/mutant_proof_wrong`` ran side
+by side, each proof on two solver processes, on a machine busy with other
+jobs. Their results are given below.
+
+=======================  ===========  ========================================  ========================================
+Proof                    Drawn        Wrong mutant                              With ``--wrong``
+=======================  ===========  ========================================  ========================================
+``boundary_join_edges``  pass, 35 s   the joined edges loaded at phase 1        fails, 356 s: induction; the joined-edge
+                                                                                assertion
+``hull_join_count``      pass, 188 s  the count and half loaded in              fails, 7 s: a trace from reset, the
+                                      ``ST_JOIN_READ``                          count and half assertion at step 3
+``boundary_op_go``       pass, 5 s    ``op_phase[0]`` stuck at 0 in the         fails, 211 s: induction; the ``op_go``
+                                      end-of-line test of ``op_go``, so that    assertion
+                                      phase 1 also waits
+``lane_width_steps``     pass, 2 s    divider 1 takes its last width step one   fails, 1,938 s: induction; the width
+                                      cycle late, after the quotient is read    register and quotient assertions
+``hull_pop_operand``     pass, 40 s   bit 3 of ``chain_x[1]`` inverted instead  fails, 85 s: induction; the turn
+                                      of ``chain_x[0]``                         register assertion
+=======================  ===========  ========================================  ========================================
+
+Both runs passed: all five proofs hold on the release 1.4 RTL, in 271 s
+together, and every wrong mutant made its proof fail on the assertion that
+guards the drawn change, in 2,598 s together. A first run of the five
+proofs with the script as it was before this draw, all five at once, gave
+the same verdicts. Only the wrong mutant of
+``hull_join_count`` gave a trace from reset. The other four failed only in
+the induction step at depth 6, while the base case of six cycles from reset
+passed: an induction counterexample may start in a state that no run
+reaches, so those failures show that the assertions bind the changed
+logic, not that the wrong mutant shows within six cycles of a reset. At
+depth 1 ``lane_width_steps`` passed in 3 s and its wrong mutant failed in
+4 s.
+
+5.0.1 Release 1.3 Draw
+----------------------
 
 Release 1.3 added the clock gates of the SRAM ports and of the held register
 banks (Cavelo-SHP Specification, section 6.1), so its RTL (commit 62e8d60)
@@ -271,7 +442,7 @@ de66699 (the release 1.3 RTL and cases) caught 26 of 30 over all modules
 and redrawn), against the bars of 26 and 14. Coverage was 99.86% of lines
 and 99.57% of branches, and the twelve runs took 89 s in all.
 
-Seven of the nine survivors are survivors of the release 1.2 draw (5.0.1),
+Seven of the nine survivors are survivors of the release 1.2 draw (5.0.2),
 and the merge phase-2 condition that was 109 there is 110 here. Survivors 8
 and 111 are new. The survivors are listed below with the result.
 
@@ -288,15 +459,15 @@ Number  Change                                  Effect at the ports             
 26      ``shp_boundary``: ``op_phase[2]``       none (proof ``boundary_op_go``): an end-of-line     survives,
         stuck at 0 in ``op_phase == 0`` of      operation never passes phase 3                      proved
         ``op_go``
-27      ``shp_label``: ``slot_used`` set        none, by argument (5.0.1)                           survives
+27      ``shp_label``: ``slot_used`` set        none, by argument (5.0.2)                           survives
         instead of cleared at line end
-93      ``shp_lane``, lane 1:                   none, by argument and measured margin (5.0.1)       survives
+93      ``shp_lane``, lane 1:                   none, by argument and measured margin (5.0.2)       survives
         ``start_speculative`` stuck at 0                                                            (control)
 99      ``shp_hull``, right side:               none outside the join write (proof                  survives
         ``next_state == ST_IDLE`` stuck at 1    ``hull_join_count``), and by argument during it     (control),
-        in the join write of ``count``          (5.0.1)                                             proved in
+        in the join write of ``count``          (5.0.2)                                             proved in
                                                                                                     part
-101     ``shp_dispatch``: ``resolve_valid &     none, by argument (5.0.1)                           survives
+101     ``shp_dispatch``: ``resolve_valid &     none, by argument (5.0.2)                           survives
         pick_valid`` stuck at 1 in the update                                                       (control)
         of ``pick_speculative``
 110     ``shp_boundary``: the merge phase-2     none (proof ``boundary_join_edges``): the joined    survives
@@ -309,7 +480,7 @@ Number  Change                                  Effect at the ports             
 
 Release 1.3 changed ``shp_label`` and ``shp_lane`` only by the gated banks,
 and ``shp_hull`` and ``shp_dispatch`` not at all, so the arguments for
-survivors 27, 93, 99 and 101 in section 5.0.1 apply unchanged. They were
+survivors 27, 93, 99 and 101 in section 5.0.2 apply unchanged. They were
 not measured again on this RTL. In the draw's mutated netlist, survivor 2
 inverts bit 3 of vertex 0 under bit 0 of ``second_select``, which decodes
 the chain length minus two, in the term that feeds ``differences_pop``
@@ -412,7 +583,7 @@ enable, so its 12 flip-flops would not shift and their chain would compare
 wrong bits. It was not run on a mutated netlist, because the chains are
 stitched only in the layout flow.
 
-5.0.1 Release 1.2 Draw
+5.0.2 Release 1.2 Draw
 ----------------------
 
 ``signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants
@@ -564,7 +735,7 @@ The added case takes 4,830 cycles of the ``latency`` run (166,077 against
 161,247), about 0.3 s. The release bars of R12 ran before the case was
 added, so their draw still counts survivor 20.
 
-5.0.2 Release 1.1 Attempts
+5.0.3 Release 1.1 Attempts
 --------------------------
 
 The RTL of release 1.1 was frozen, so every attempt below met the same
@@ -642,7 +813,13 @@ survivors (93, 98, 100, 107 and 108) are left, since that bar passes.
 mutant and adds assertions that the mutated logic equals the frozen logic
 wherever the module uses it. The copy then behaves as the frozen module in
 every cycle. Each proof is run by SBY with smtbmc z3, by induction of depth
-6 from a start of zeros. The results are given below.
+6 from a start of zeros. A proof passes only when the prover returns a
+proof; a counterexample, an error, or a proof still running after
+``--timeout`` seconds (3,600 by default, then stopped) fails the run. Each
+proof also holds a wrong mutant, a change that does alter what the module
+uses, and ``--wrong`` runs every proof with it in place of the drawn change
+and passes only if each proof then fails on a failed assertion. The first
+results, on the RTL of release 1.1, are given below.
 
 ====================  ==========  ============================================================
 Proof                 Result      Assertions
@@ -653,9 +830,10 @@ Proof                 Result      Assertions
                                   and no chain holds more than 8 vertices
 ====================  ==========  ============================================================
 
-The two survivors still count in the mutant score. The proofs of the
-release 1.2 draw, among them ``boundary_join_edges`` and
-``hull_join_count``, are listed in sections 5.0 and 5.0.1.
+The two survivors still count in the mutant score. The later proofs,
+``boundary_join_edges``, ``hull_join_count`` and ``lane_width_steps``, and
+the results of all five on the RTL of each later release are given in
+sections 5.0 to 5.0.2.
 
 5.2 First Copy after a Core Reset
 ---------------------------------
@@ -893,7 +1071,207 @@ while the boundary unit still writes the line before, for the slots whose
 rows are complete; or an interface condition on the spacing of end words,
 agreed with the requirements' owner.
 
-Open items of the verification: mutant survivors 8, 27, 93 and 101 argued
-without proof, and 99 proved only outside the join write (section 5.0);
-the bench's run time over its bound of 40 s on the release machine
-(section 3).
+6 SRAM Wrapper Checks
+=====================
+
+Each SRAM wrapper holds two simulation-only checks, written as named
+assertions (Cavelo-SHP Units, section 9, and Cavelo-SHP Specification,
+section 5.2), for design review C6. Both sample at the rising edge of the
+free clock, and both are judged only while the wrapper's core reset is 1
+(``disable iff (rst_n !== 1'b1)``). Without that condition the first edge
+of a two-state run that starts at zero, and the edges before the first
+reset of the four-state reset bench, whose inputs are unknown by design,
+were judged before any reset had acted.
+
+=====  ===============================  ==============================================================
+Check  Assertions                       The run fails when
+=====  ===============================  ==============================================================
+a      ``p0_take_after_read``,          a port's take is high at an edge and the port was not enabled
+       ``p1_take_after_read``           for a read at the edge before (``p1_en``; ``p0_en`` with
+                                        ``p0_we`` low)
+b      ``p0_deselected_when_stopped``,  the port's gate is closed (its enable and ``test_enable`` low)
+       ``p1_deselected_when_stopped``   and the chip select that the macro registered at the port's
+                                        last clock edge, kept in the wrapper as ``pN_csb_q``, is
+                                        asserted
+=====  ===============================  ==============================================================
+
+A port's take is the register of the reading unit that marks its capture
+cycle, the cycle at whose end the capture register beside the macro
+samples the read data. They are listed below.
+
+==============================  ============================================================  =============
+Port                            Take                                                          Registers
+==============================  ============================================================  =============
+line memory, port 0             ``u_label.back_stage[1]`` (back-scan reads)                   1
+line memory, port 1             ``u_label.fetch_stage[1]`` (fetch of the line above)          1
+record memory, port 0           tied low: the port only writes (``record_we`` loads with the  0
+                                same condition as ``record_en``), so its data is never taken
+record memory, port 1           ``g_lane[l].u_lane.read_tag[2][8]``, ORed over the lanes      ``LANES``
+hull H0 and H1, port 0          ``g_hull[0].u_hull.tag_valid[1]``                             1
+hull H2 and H3, port 0          ``g_hull[1].u_hull.tag_valid[1]``                             1
+hull H0 to H3, port 1           ``g_lane[l].u_lane.read_tag[2][7]``, ORed over the lanes      ``LANES``
+edge E0 to E7, port 0           ``u_boundary.tag_valid[1]``: a walk read enables all four     1
+                                banks
+edge E0 to E7, port 1           ``g_lane[l].u_lane.read_tag[2][6]``, ORed over the lanes      ``LANES``
+==============================  ============================================================  =============
+
+The lanes share port 1 of the record, hull and edge memories in rotation,
+so one register per port is not possible there without added logic. The
+lane and hull registers sit behind their unit gates, whose enables include
+these tag bits. ``make synth`` on the RTL of commit e238277 kept every
+take register under its own name in its register record, removed all 28
+``pN_csb_q`` as unused, and kept all 28 ``pN_en_q`` as flip-flops that
+the reset sets. The takes and ``pN_csb_q`` drive only the assertions, so
+the checks exist in RTL runs only. The flat netlist's runs do not hold
+them, and rebuilding them there (Cavelo-SHP Specification, section 5.2) is
+not covered by this section.
+
+Runs on the RTL of commit e238277. Verilator compiles the assertions by
+default, and a failure stops the run with an error. The four-state
+simulator prints an error for each failure and ends with a non-zero exit
+code.
+
+* The function run of the release 1.4 RTL: the bench check's twelve runs
+  (``+verilator+seed+1``, from zeros) passed, and their logs hold no
+  assertion message.
+* The twelve runs built as ``tests/test_latency_miss.py`` builds the
+  testbench and run as ``bench +verilator+seed+3 +verilator+rand+reset+R
+  +test=NAME +period_ns=10`` with R = 0, 1 and 2 (zeros, ones and random
+  start values): 36 of 36 ``BENCH PASS``, no assertion message.
+* The 24 lockstep runs of section 7, in the four-state simulator: no
+  failure of either check. Every error line was a lockstep mismatch of
+  ``reset_core`` against release 1.3.
+* ``make check-xcheck-rtl CHECK_THREADS=4``: ``XCHECK PASS``, no error line.
+
+Both checks were seen to fail on the release 1.3 RTL. A temporary copy of
+the RTL of commit e238277 was given the gate enable of release 1.3
+(``pN_en`` alone, the delayed copy left unread) and the test enable of
+release 1.3 (``scan_en`` or ``test_mode``) on the units and wrappers.
+Against the release 1.3 RTL (commit e8cc7d8) it differs only in the
+takes and the wrappers' checks. It was built as above, and each run
+stopped at its first failure.
+
+Check (b) failed in every run of that copy, as listed below.
+
+==========================================  ===============================  =============================================
+Start                                       Runs                             First failure
+==========================================  ===============================  =============================================
+zeros (``+verilator+seed+1``)               all twelve                       135 ns (clk edge 14, the first checked edge
+                                                                             after the core reset),
+                                                                             ``u_line_mem.p0_deselected_when_stopped``:
+                                                                             the macro's registered chip select was never
+                                                                             clocked; the sign-off's bench starts so
+ones (``+verilator+rand+reset+1``)          ``basic``, ``workload``,         285 ns (edge 29), the same check, after the
+                                            ``merge``, ``frame``,            port's first access
+                                            ``backpressure``
+ones                                        ``flush``, ``malformed``         305 ns (edge 31), the same check
+ones                                        ``random``, ``reset_core``,      605 ns (edge 61), the same check
+                                            ``reset_apb``
+ones                                        ``threshold``                    1,305 ns (edge 131), the same check
+ones                                        ``latency``                      2,225 ns (edge 223), the same check
+==========================================  ===============================  =============================================
+
+Built so that a failure does not stop the run, and run with a raised
+error limit, ``basic`` failed check (b) on every one of the 28 ports,
+33,048 to 38,241 times each before the limit. In the four-state simulator
+``basic`` failed first at 125 ns (``u_line_mem``, port 0), with 1,702,786
+error lines over all 28 ports. The reset bench on the same copy failed
+from 15 ns, before the first reset, where its unknown inputs take the
+release branch of the synchronizer, and then in every sample after the
+release at 140 ns.
+
+Check (a) does not fail on the release 1.3 RTL, because release 1.3 takes
+read data in the right cycle: the same copy without check (b) passed all
+twelve runs at R = 0, 1 and 2 (36 of 36 ``BENCH PASS``) with no assertion
+message. To see it fail, a second copy delayed every take by one cycle
+(``back_stage[2]``, ``fetch_stage[2]``, ``tag_valid[2]``,
+``read_tag[3]``), with the data path unchanged. ``basic`` failed first at
+1,055 ns on ``u_line_mem.p1_take_after_read``, and every read port
+failed: line memory port 0 4 times and port 1 1,539, record memory port 1
+122, hull port 0 2,443 and 2,491, hull port 1 214 each, edge port 0 3 each
+and edge port 1 159 each. The four-state simulator gave the same counts
+(exit code 1). ``workload``, ``merge`` and ``random`` failed too
+(``workload`` first at 1,715 ns). The testbench itself printed ``BENCH
+PASS`` in those runs, since only the check's input was moved. Port 0 of
+the record memory cannot fail, since its take is tied low.
+
+The checks have these limits, listed as weaknesses:
+
+* Check (a) is one-directional. It requires a read before each take, but
+  does not judge a read that no take follows, nor that the register the
+  unit uses is aligned with its take: the take is a tag of the same
+  pipeline that drives the use (``fetch_stage[2]``, ``tag_valid[2]``,
+  ``read_tag[4]``), not the use itself, so a capture moved one stage with
+  its tag left in place would pass it. The four-state runs would then see
+  unknown data, since the model turns the read data unknown at the
+  deselected edge.
+* On port 1 of the record, hull and edge memories the take is an OR over
+  the lanes, so check (a) does not tell which lane's read is taken.
+* Check (b) reads the gate's enable nets (``pN_gate_enable`` or
+  ``test_enable``), not the gated clock, so a gate wired to another net
+  would not be seen.
+* The sign-off's mutant runs leave the assertions out, so neither check
+  counts in the mutant score (5.0).
+
+7 Lockstep against Earlier Releases
+===================================
+
+``make lockstep`` runs a reference RTL (``LOCKSTEP_REF``, a revision)
+renamed beside the RTL under the unchanged testbench, in the four-state
+simulator, on every case. At each rising ``clk`` edge after both copies'
+core resets are released, it compares every output, every register bank
+that the clock gating put behind gates (the slot banks of the labeling and
+boundary units, the descriptor entries and each lane's vertices and edge
+rows) and the SRAM macros (the read data of each access, the word of each
+write one edge later, and the whole arrays at intervals). Equal means equal
+in all four states, and compares with x in both copies are counted. A
+port-1 read of a word written in the same cycle is counted as a collision,
+not as a mismatch, since the macro leaves that read undefined and the
+design never uses it (Cavelo-SHP Units, section 2). A case fails on a
+mismatch or when the testbench fails.
+
+The RTL of commit e238277 was run against the RTL of releases 1.2 and 1.3
+with ``CHECK_THREADS=4``, and the release 1.3 RTL against release 1.2 for
+comparison. The results are given below.
+
+=======  ============  ======================================  ==============================================
+RTL      Reference     Command                                 Result
+=======  ============  ======================================  ==============================================
+e238277  1.2, ce33ff7  ``make lockstep LOCKSTEP_REF=ce33ff7``  ``LOCKSTEP PASSED``: 0 mismatches in all 12
+                       (the target's default reference)        cases, ``reset_core`` included (1 min 17 s)
+e238277  1.3, e8cc7d8  ``make lockstep LOCKSTEP_REF=e8cc7d8``  ``LOCKSTEP FAILED: reset_core``, 1,400,670
+                                                               bank mismatches; 0 in the other 11 cases
+e8cc7d8  1.2, ce33ff7  ``make lockstep LOCKSTEP_REF=ce33ff7    ``LOCKSTEP FAILED: reset_core``, the same
+                       LOCKSTEP_RTL_DIR=DIR``, with DIR a      1,400,670 mismatches in the same banks, with
+                       copy of the release 1.3 ``rtl/``        the same count in each bank
+=======  ============  ======================================  ==============================================
+
+Every mismatch of ``reset_core`` against release 1.3 has ``test_mode`` at
+1 and ``scan_en`` at 0. The first is at core cycle 23,996 (clk edge
+24,079, 240.785 us), ``u_label.slot_min[0]`` old fc, new bb8. They lie in
+the labeling unit's ``slot_min``, ``slot_max``, ``slot_open_line`` and
+``slot_open_order``, the boundary unit's ``slot_xmin``, ``slot_xmax``,
+``slot_area``, ``slot_perim``, ``slot_anchor``, ``slot_right`` and
+``slot_hgt``, the descriptor entries and each lane's ``left_vertex``,
+``right_vertex`` and ``edge_buffer``. No output, SRAM word or read data
+differs in any case. The departures are on the reference side: release 1.3
+opens every ``scan_en || test_mode`` gate under ``test_mode``, so its banks
+load in every cycle, while release 1.4 follows its enables, as release 1.2
+does. The release 1.3 RTL against release 1.2 gives exactly these
+mismatches, and the release 1.4 RTL against release 1.2 none. The
+test-mode departures of design review C7 are therefore gone, and the
+target against commit e8cc7d8 fails by construction and will keep failing
+while release 1.3 is the reference.
+
+Against release 1.2, port-1 collision reads whose data differs number 9
+in ``basic``, 2 in ``latency`` and 1 in ``random`` (of 12, 7 and 1
+collision reads), the same for the release 1.3 RTL against release 1.2,
+and 0 for release 1.4 against release 1.3. The change of release 1.4 does
+not cause them, and no compared bank or output differs with them.
+
+Open items of the verification: mutant survivors 27, 93 and 102 argued
+without proof, and 100 proved only outside the join write (section 5.0);
+mutant 8, set aside by the sign-off command, caught by no run (5.0); the
+wrapper checks not rebuilt on the netlist and their limits (section 6);
+the bench's run time over its bound of 40 s, 95 s in the function run of
+the release 1.4 RTL (sections 4 and 5.0).
