@@ -692,12 +692,12 @@ Closure latency from the offer    167 cycles plus the cycles that the end-word g
                                   held the end word, up to 200 in the testbench's       section 5.4
                                   cases; 167 exact from the accepting edge
 Mutant survivors                  the draw of R18 passed with survivors 2, 8, 26 and    R18 mutants, Cavelo-SHP
-                                  27 over all modules and 93, 99, 101, 110 and 111 in   Verification, section 5.0
+                                  27 over all modules and 93, 99, 101, 110 and 111 in   Verification, section 5.0.1
                                   control logic; of these, 8, 27, 93 and 101 are
                                   argued without proof and 99 proved only outside the
                                   join write
 Testbench run time                96 s for the runs of the bench against a bound of     R18 bench, Cavelo-SHP
-                                  40 s                                                  Verification, section 3
+                                  40 s                                                  Verification, section 4
 Design rule check                 density not checked; the SRAMs are black boxes to     R18
                                   the design rule and layout-versus-schematic decks
 Timing models                     not compared with flat timing, since the chip has     R19

@@ -49,7 +49,7 @@ the fast corner, both estimates because the SRAM views are typical only.
 The power goal of 245 mW is met with 192.9 mW, and the ``clk`` insertion
 delay aim of 5.0 ns with 4.508 ns (own clock check). The mutant draw of the
 new RTL gave 26 of 30 over all modules and 15 of 20 in control logic
-(Cavelo-SHP Verification, section 5.0).
+(Cavelo-SHP Verification, section 5.0.1).
 
 2 Changes from Release 1.2
 ==========================
@@ -82,7 +82,7 @@ power by group and register bank loads             ``make power-groups``, ``make
                                                    run record R14
 equivalence: registers paired one to one, copies   ``tools/``
 of a clock gate allowed
-mutant proofs on the gated banks                   verification, section 5.0
+mutant proofs on the gated banks                   verification, section 5.0.1
 =================================================  ===========================================
 
 3 Power and Clock Before and After
@@ -121,12 +121,12 @@ The figures and their sources are in run record R18.
 - Under ``test_mode`` the new gates are open, so the gated banks load at
   every edge and their enable logic cannot be observed in capture (design
   review C9). The model does not describe functional operation in test
-  mode with several objects open (Cavelo-SHP Verification, section 5.0).
+  mode with several objects open (Cavelo-SHP Verification, section 5.0.1).
 - An SRAM port's clock stops after an access with its registered chip
   select still asserted, a state the kit's views do not characterize
   (design review C6).
 - Mutant survivors 8, 27, 93 and 101 are argued without proof, and 99 is
-  proved only outside the join write (Cavelo-SHP Verification, section 5.0).
+  proved only outside the join write (Cavelo-SHP Verification, section 5.0.1).
 - The SRAM views are typical only, so every slack that touches an SRAM and
   the static IR drop are estimates. The views characterize address and
   mask slew only up to 0.04 ns; on the release 1.3 layout the worst slew
@@ -137,7 +137,7 @@ The figures and their sources are in run record R18.
 - The timing models were compared with the sign-off's figures, not with
   flat timing of a chip.
 - The testbench's twelve runs took 96 s in R18, over the bound of
-  40 s (Cavelo-SHP Verification, section 3).
+  40 s (Cavelo-SHP Verification, section 4).
 
 5 Views
 =======
@@ -162,7 +162,7 @@ in the same ``make signoff`` run, against figures recorded earlier from
 the same layout. The release commit is 1d52e7b, which adds to commit
 6e12bef only records, documents, the layout picture and a change to the
 continuous integration script. Later commits add a testbench case that
-catches one more mutant (Cavelo-SHP Verification, section 5.0.1); they
+catches one more mutant (Cavelo-SHP Verification, section 5.0.2); they
 change neither the RTL nor the layout.
 
 6.1 Verdict
@@ -251,13 +251,13 @@ more), and have other closures pending.
   that arc, where the sign-off reads it with its common path removed. The
   routed-layout check judges the arc by its own delay against 1.7 ns.
 - Mutant survivors: 109 not analysed; 27, 93, 99 and 101 argued without
-  proof (Cavelo-SHP Verification, section 5.0.1).
+  proof (Cavelo-SHP Verification, section 5.0.2).
 - The timing models were compared with the sign-off's figures, not with
   flat timing of a chip.
 - The testbench's twelve runs took 56 s in R12, over the bound of 40 s
   that the release 1.2 change set for them; on the same machine release
   1.1's twelve runs took 60 s, and on the machine where the release 1.2
-  cases were written 27 to 31 s (Cavelo-SHP Verification, section 3).
+  cases were written 27 to 31 s (Cavelo-SHP Verification, section 4).
 
 6.5 Views
 ---------
