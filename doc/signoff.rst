@@ -8,9 +8,10 @@ Cavelo-SHP Own Sign-Off Checks
 
 The block is signed off by the installed sign-off command with the
 configuration in ``signoff/``. It judges the testbench, equivalence,
-timing, the layout and the decks. Six short scripts of the project measure
-what it does not: scan shift, unknown control outputs after reset, the
-clock tree, the clock trunks, utilization and the edge pin order. Each
+timing, the layout and the decks. Eight short scripts of the project
+measure what it does not: scan shift, unknown control outputs after reset,
+the SRAM ports on the final netlist, the clock tree, the clock trunks,
+utilization, the edge pin order and the slew at the SRAM inputs. Each
 exits non-zero on a fault and also when it cannot run, so a missing file,
 an unread line, a crash or a time-out fails.
 
@@ -36,9 +37,16 @@ Target                 Check                                Fails when
                        and on the final netlist             ``apb_pready`` or ``apb_pslverr`` is
                                                             unknown at any edge of its clock from the
                                                             first edge inside a reset on
+``check-sram-ports``   the testbench's ``workload``,        a read port's data taken at an edge that
+                       ``random`` and ``merge`` runs on     does not follow a selected read of that
+                       the final netlist, four-state,       port, a macro whose clock stopped with its
+                       with a monitor of the 28 SRAM        registered chip select asserted or
+                       ports                                unknown, a macro that registered another
+                                                            chip select or write enable than its pins
+                                                            carried, or a run that does not pass
 ``check-clocks``       clock tree at the slow (aged),       slew above 0.5 ns at any pin of the tree,
-                       typical and fast corners, in         or global skew above 0.6 ns on either
-                       ``func`` and ``shift``               clock
+                       typical and fast corners, in         global skew above 0.6 ns on either
+                       ``func`` and ``shift``               clock, or a tree cell that drives nothing
 ``check-trunk``        routing of every clock net above     any wire of such a net off met3 and met4,
                        the leaf nets                        or narrower than twice the minimum width,
                                                             other than a pin-access stub, or closer
@@ -52,6 +60,12 @@ Target                 Check                                Fails when
                                                             (``run_data[24]`` and ``[25]`` aside), or
                                                             the end-word gate's four pins are not
                                                             neighbours
+``check-sram-slew``    slew at every SRAM input pin of      an address or mask pin over 0.040 ns at
+                       the final layout (address, mask,     typical or fast, any SRAM input over
+                       data, chip select, write enable),    0.080 ns at the aged slow corner, in the
+                       three corners, both modes            views' 10-90 measure; a macro without a
+                                                            pin of each kind, or a switching pin
+                                                            without a figure
 =====================  ===================================  ==========================================
 
 The clock check takes every register and macro clock pin as a sink, and
@@ -180,6 +194,19 @@ too (887,395 pairs on the release 1.3 layout, 807,043 before). A trunk net
 without wire fails. A clock net that drives nothing is left out and
 reported.
 
+6.1 Gate Test Enables
+---------------------
+
+The routed-layout check (``make check-route``, part of ``make test``) also
+runs ``scripts/gate_enables.py`` on the netlist written beside the checked
+DEF. It finds every clock gate (``sdlclkp`` and ``dlclkp``) and traces its
+``SCE`` pin back through buffers and inverters (``bufinv`` counts as an
+inverter, as the kit's view makes it) to the first other cell, port or
+constant, and counts the gates by that source. It fails unless every gate's
+test enable comes from the ``scan_en`` port through an even number of
+inverters, and when it finds no gate. Gates of one enable group whose test
+enables come from different sources are listed.
+
 7 Utilization and Pin Order
 ===========================
 
@@ -194,6 +221,40 @@ The pin order deliverable lists the west and east pins from south to north
 with direction, layer, position and pitch, and states the result of the
 check. The intended order is the one that the floorplan writes
 (``build/pnr/pin_order.txt``).
+
+7.1 SRAM Port Check
+-------------------
+
+``scripts/sram_port_monitor.py`` reads the final netlist and writes a
+monitor that runs as a second top beside the unchanged testbench. For each
+of the 14 macros it names the clock, chip select and write enable nets of
+both ports, the model's registered chip select, and, for each read port,
+the registers from which the reading units take their marks of a used
+capture (Cavelo-SHP Units, section 9); it fails when a name is not found.
+At the falling edge after every rising edge of ``clk``, once the core reset
+is released, it checks that a take follows a selected read of that port at
+its own clock pin in the cycle before, that a port whose clock pin had no
+edge in that cycle holds its registered chip select deasserted, and that
+the model registered the chip select and write enable that the monitor read
+on the pins. The testbench runs ``workload``, ``random`` and ``merge`` on
+the netlist in the four-state simulator, with the kit's cell and SRAM
+models, so a read taken in the wrong cycle after a deselected edge also
+shows as x in the descriptors. A run passes only with ``BENCH PASS`` and
+``PORTS PASS``.
+
+7.2 SRAM Slew Check
+-------------------
+
+``scripts/sram_slew.tcl`` runs in OpenROAD once for each corner and mode,
+as the clock report does, with parasitics extracted by the kit's rules for
+the corner. It finds every SRAM input by query (block masters, input pins
+other than the clocks), classes each as address, mask, data, chip select
+or write enable of its port, and writes its slew, aim, status, driver cell
+and the driver's distance to ``slew.txt``. Pins driven by a tie cell are
+listed and not judged. The timer gives an SRAM pin's slew in the view's
+10-90 measure, 4/3 of the cells' 20-80 figure (Cavelo-SHP Specification,
+section 5.1). ``slack.txt`` gives, for every macro, the worst setup and hold
+slack of its input pins and of its read path to the capture registers.
 
 8 Seen to Fail
 ==============
@@ -234,6 +295,24 @@ routed-layout      final DEF of e176531, the gate arc's budget     setup fault o
 check              set to 0.9 ns (``GATE_ARC_SETUP_BUDGET``)
 routed-layout      the same, the hold need set to 0.3 ns           hold fault on the arc, -0.051 ns
 check              (``GATE_ARC_HOLD_NEED``)
+clock report       final DEF of release 1.3                        fails at every corner and mode on four taps
+                                                                   that drive nothing, such as
+                                                                   ``clk_tree_00q0q01_tap``
+gate test          final netlist of release 1.3                    2,411 of 2,692 gates take
+enables                                                            ``scan_en || test_mode``
+gate test          a copy with one gate's test enable moved to     that gate fails; an odd inversion, a
+enables            ``test_mode``                                   netlist without gates and a missing file
+                                                                   fail too
+SRAM slew          final DEF of release 1.3                        476, 274 and 274 pins over the aim at aged
+                                                                   slow, typical and fast (worst 0.712 ns)
+SRAM slew          an unrouted DEF                                 every run stops with no routed net
+SRAM port check    final netlist of release 1.3                    every port of the three runs: the clock
+                                                                   stops with the chip select registered
+                                                                   asserted
+SRAM port check    final netlist of the release 1.4 RTL, monitor   the take check fails on every read port
+                   told to read the take marks a cycle late
+SRAM port check    the same, the monitor reading a wrong chip      the pin-against-model check fails
+                   select net
 =================  ==============================================  ==============================================
 
 The routed-layout check (``make check-route``, part of ``make test``)
