@@ -38,6 +38,31 @@ check-scan: $(CHECK_NETLIST)
 	    --threads $(CHECK_THREADS) $(if $(wildcard $(CHECK_CHAIN_REPORT)),--lengths $(CHECK_CHAIN_REPORT))
 
 # ---------------------------------------------------------------------------
+# Stuck-at sample of the clock gates' enable logic
+# ---------------------------------------------------------------------------
+
+# A measurement, not one of the own checks: the share of a seeded draw of
+# stuck-at faults on gate enable pins and on the nets that feed only gate
+# enables that random scan patterns detect on CHECK_NETLIST. It fails when
+# the sample cannot be found, built, run or read, and, where
+# GATE_FAULT_MIN_SHARE is given, below that share.
+GATE_FAULT_SEED      ?= 14
+GATE_FAULT_SITES     ?= 48
+GATE_FAULT_PATTERNS  ?= 8
+GATE_FAULT_SAMPLE    ?=
+GATE_FAULT_MIN_SHARE ?=
+
+.PHONY: gate-faults
+gate-faults: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/gate_faults.py --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/gate_faults \
+	    --seed $(GATE_FAULT_SEED) --sites $(GATE_FAULT_SITES) --patterns $(GATE_FAULT_PATTERNS) \
+	    --threads $(CHECK_THREADS) --jobs $(CHECK_THREADS) \
+	    $(if $(wildcard $(CHECK_CHAIN_REPORT)),--lengths $(CHECK_CHAIN_REPORT)) \
+	    $(if $(GATE_FAULT_SAMPLE),--sample $(GATE_FAULT_SAMPLE)) \
+	    $(if $(GATE_FAULT_MIN_SHARE),--min-share $(GATE_FAULT_MIN_SHARE))
+
+# ---------------------------------------------------------------------------
 # Control outputs known after reset, four-state
 # ---------------------------------------------------------------------------
 
