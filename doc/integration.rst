@@ -30,6 +30,14 @@ corner pairs at 0.605 to 0.610 um. The check of commit 85312e7 measures
 corners as design rules do and passes on the same DEF (section 5.2). The
 items that remain open are listed in section 11.
 
+Sections 8 and 9 describe release 1.4 ahead of its release bars: the scan
+rule that puts every clock gate's test enable on ``scan_en``, the
+deselected edge of the SRAM ports and the drivers at the SRAM inputs. Their
+figures come from the working layout of commit a0786f4 and its sign-off
+with ``--record`` and own checks (run record R20). The hand-off views of
+``make handoff`` have not been written from that layout yet, so every other
+section and every view still describe release 1.3.
+
 1 Views
 =======
 
@@ -566,29 +574,42 @@ of this layout (R18).
 
 The block has full scan in 16 chains, with ``scan_in[n]`` and
 ``scan_out[n]`` at the ends of chain n. No chain crosses a clock, so no
-lockup latch is needed. The chains are listed below, from the placement
-log of this layout (R17).
+lockup latch is needed. The chains are listed below, from the own scan
+check of the release 1.4 working layout (run record R20), whose traced
+lengths equal the placement log's.
 
 ==========  ===========  ============  ====================
 Chains      Clock        Flip-flops    Load at 25 MHz
 ==========  ===========  ============  ====================
-0 to 13     ``clk``      1,634 each    65.36 us
+0 to 13     ``clk``      1,636 each    65.44 us
 14          ``clk``      1,628         65.12 us
 15          ``pclk``     196           7.84 us
 ==========  ===========  ============  ====================
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at
-40 ns (25 MHz). Operation holds both at 0. The six unit clock gates take
-``scan_en`` on their test enable, and the gates of the SRAM ports and of
-the held register banks take ``scan_en`` or ``test_mode``, as does every
-copy of a gate, so every gate is open while shifting. The scan ports carry
-25% of the period as their input and output budgets (10 ns in shift),
-counted as in section 6. The own scan check of R18 traced every chain from
-``scan_out`` back to ``scan_in`` with the lengths above and found all 24,700
-scan flip-flops in chains, but its simulator build timed out after an
-hour. The check of commit 744e1d1, whose build compiles without
-optimization, shifted a pattern through all 16 chains of the same netlist
-and passed (R18).
+40 ns (25 MHz). Operation holds both at 0. From release 1.4 every clock
+gate, and every copy of a gate that the clock tree makes, takes ``scan_en``
+alone on its test enable, so every gate is open while shifting and follows
+its functional enable in capture, with ``test_mode`` high and ``scan_en``
+low (Cavelo-SHP Specification, section 6). ``test_mode`` only bypasses the
+four reset synchronizers. In release 1.3 the gates of the SRAM ports and of
+the held register banks were also open under ``test_mode``, so their enable
+logic could not be observed in capture. The routed-layout check traces
+every gate's test enable to ``scan_en``: 2,634 of 2,634 gates on the R20
+layout, against 281 of 2,692 on the release 1.3 layout.
+
+The scan ports carry 25% of the period as their input and output budgets
+(10 ns in shift), counted as in section 6. ``scan_en`` is held by case
+analysis in both modes, so the sign-off does not time its transition. In
+capture it must have fallen at every scan flip-flop and every gate before
+the capture edge. On the R20 layout at the aged slow corner it reaches the
+latest ``clk`` gate 9.22 ns and the latest ``clk`` scan flip-flop 9.46 ns
+after the port, and the ``pclk`` ones 2.58 and 5.38 ns after it (the
+``scan_en`` arrival measurement, ``make scan-enable-arrival``). With the
+shift budget of 10 ns and 40 ns clocks, the ``clk`` pins keep 18.7 ns of
+setup. ``scan_en`` should therefore fall at least 10 ns before a capture
+edge of either clock. The own scan check of R20 shifted a pattern
+through all 16 chains of the final netlist and passed.
 
 9 SRAM Views
 ============
@@ -597,17 +618,34 @@ The kit's SRAM macros (one 512x32, one 256x32 and twelve 1024x8) have a
 Liberty view at the typical corner only (1.8 V, 25 C). The block is timed
 with that view at every corner, with 10% on-chip variation on the SRAMs
 instead of 5%, so every figure of a path that starts or ends at an SRAM,
-in the sign-off and in the three timing models, is an estimate. The kit's
-views limit the slew on the address and mask pins to 0.04 ns, which no
-standard cell meets, and the block holds those pins to its own 1.0 ns limit
-instead; the worst slew there is 0.712 ns at the aged slow corner, at
-``addr1[3]`` of the record memory, 0.384 ns at typical and 0.278 ns at the
-fast corner (the sign-off's timing reports, R17). The block's SRAM LEF views
-carry an antenna gate area of 0.06 um2 on every input, which the kit's
-views leave out. ``shp.gds`` holds the kit's SRAM layouts unchanged. From
-release 1.3 every SRAM port's clock pin stands behind a clock gate on the
-port's enable (specification, section 9), so the clock-pin power that the
-views charge at every edge is drawn only while the gate is open.
+in the sign-off and in the three timing models, is an estimate. The views
+limit the slew at the address and mask pins to 0.04 ns at their typical
+corner. From release 1.4 every switching SRAM input (476 of the 496; the 20
+mask pins are tied high by tie cells of their own) has a ``buf_12`` of its
+own within 15.1 um of the pin (Cavelo-SHP Specification, section 5.1). On
+the R20 layout the worst slew at an address or mask pin is 0.0372 ns at
+typical and 0.0275 ns at fast, within the views' 0.04 ns, and the worst at
+any SRAM input is 0.0657 ns at the aged slow corner (``addr1[7]`` of the
+record memory in each case), against 0.712, 0.384 and 0.278 ns in release
+1.3 (the own SRAM slew check, in the views' 10-90 measure). At the aged slow
+corner no cell at the pin reaches the views' 0.04 ns, so the sign-off holds
+the address and mask pins there to the block's own 1.0 ns limit, and the
+own check to 0.080 ns. The kit's setup and hold tables do not vary with
+the input slew, so the SRAM timing figures do not show the drivers; the
+drivers add a stage to every SRAM input path, whose worst setup slack at
+aged slow is 3.927 ns (the record memory's inputs, R20).
+
+Every SRAM port's clock pin stands behind a clock gate on the port's
+enable (specification, section 9). From release 1.4 the gate also opens in
+the cycle after every access and throughout the core reset, so the macro
+sees one deselected edge after every access and its registered chip select
+is deasserted whenever its clock is stopped (specification, section 5.2);
+in release 1.3 it stayed asserted while the port was idle, a state that the
+views do not characterize. The macros' read data turn unknown in the
+model after that edge, as the kit's model does at every edge. The block's
+SRAM LEF views carry an antenna gate area of 0.06 um2 on every input, which
+the kit's views leave out. ``shp.gds`` holds the kit's SRAM layouts
+unchanged.
 
 10 Rebuilding the Views
 =======================
