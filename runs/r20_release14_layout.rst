@@ -2,9 +2,9 @@
 .. r20_release14_layout.rst : the release 1.4 changes on a working layout
 .. ===========================================================================
 
-=============================================
+==============================================
 R20 Release 1.4 Working Layout, Commit a0786f4
-=============================================
+==============================================
 
 Commit a0786f4 holds the release 1.4 RTL (commit e238277: the SRAM ports'
 deselected edge with the wrapper checks, and ``scan_en`` on every clock
