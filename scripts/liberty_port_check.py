@@ -233,13 +233,29 @@ def shift_tables(text, library, cell, arc, amount):
     pieces = []
     last = 0
     for start, end, arguments in sorted(spans):
-        rows = ['"%s"' % ",".join("%.6g" % (float(value) + amount) for value in row.split(","))
+        rows = ['"%s"' % ",".join(repr(round(float(value) + amount, 9)) for value in row.split(","))
                 for row in arguments]
         pieces.append(text[last:start])
         pieces.append(", \\\n".join(rows))
         last = end
     pieces.append(text[last:])
     return "".join(pieces), len(spans)
+
+
+def shift_view(text, shifts):
+    """Apply each (arc, amount) of shifts in turn to a view's text, and give
+    the new text and the number of tables shifted for each. Every shift
+    changes the length of the text after it, so the view is read again
+    before the next one."""
+    counts = []
+    for arc, amount in shifts:
+        library = parse_liberty(text)
+        cells = library.find("cell")
+        if len(cells) != 1:
+            raise LibertyError("%d cells in the view" % len(cells))
+        text, count = shift_tables(text, library, cells[0], arc, amount)
+        counts.append(count)
+    return text, counts
 
 
 # ---------------------------------------------------------------------------
@@ -407,11 +423,11 @@ def check_corner(arguments, corner, signoff_corner, cell_lib, shifts, work):
         if len(cells) != 1:
             raise LibertyError("%d cells in %s" % (len(cells), view))
         cell = cells[0]
-        for arc, amount in shifts:
-            try:
-                text, count = shift_tables(text, library, cell, arc, amount)
-            except LibertyError as error:
-                return ["view %s: %s" % (view, error)], rows, None
+        try:
+            text, counts = shift_view(text, shifts)
+        except LibertyError as error:
+            return ["view %s: %s" % (view, error)], rows, None
+        for (arc, amount), count in zip(shifts, counts):
             print("%-8s shifted %d tables of %s -> %s by %+.3f ns" % (corner, count, arc[0], arc[1], amount))
         if shifts:
             view = os.path.join(work, "shifted_shp_%s.lib" % corner)
