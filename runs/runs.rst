@@ -32,10 +32,15 @@ R17    trial E, reset at the centre    final DEF      +0.221      0       +0.102
 R18    release bars 1.3, 1753f11       GDS            +0.221      0       +0.102      0          0     7.54 mm2
 R19    hand-off views of 1753f11       GDS            +0.221      0       +0.102                       7.54 mm2
 R20    1.4 working layout, a0786f4     GDS            +0.215      0       +0.050      0          0     7.54 mm2
+R22    hand-off views of a0786f4       GDS            +0.215      0       +0.050                       7.54 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
 R20 is the sign-off of the release 1.4 working layout with ``--record``, not
-the release bars, which have not been run for release 1.4.
+the release bars (R21), whose clean clone built the same final DEF and
+netlists byte for byte.
+R22 is the sign-off's slack run on the layout of R20, from which the
+hand-off views of release 1.4 were written. Its first run failed the
+refusal check on a fault of the check script.
 R16 and R17 ran no DRC or LVS deck, so their DRC column is not run (n/r).
 R17 gives the sign-off's figures of its record run, on the layout that R18
 built again byte for byte from a clean clone of commit 1753f11, and R19
