@@ -15,65 +15,53 @@ at the met5 strap ends on the west and east edges. Every view named here is
 written by ``make handoff`` into ``build/handoff/`` from the final routed
 database, and none is kept in the repository.
 
-The figures below are those of release 1.3. They were measured on the final
-layout of commit 1753f11 (the layout flow of commit dcf5b3d, trial E of run
-record R17), on its hand-off views and in timing sessions run on them (run
-R19), unless the sign-off of the same layout is named: the release bars of
-release 1.3 (R18), or the sign-off's record run and the own clock check of
-R17. R18 rebuilt the layout in a clean clone, and its final DEF and netlist
-are byte for byte those from which R17 and R19 worked; its slack tables
-equal R17's. The sign-off command of R18 ended with ``SIGNOFF PASS shp: 30
-passed; not applicable: frozen, rebuilt, levels, faults``, and its own
-checks are given in R18. Its trunk check, of commit 1753f11, took the
-larger of the x and y gaps as the spacing of two corners and failed on six
-corner pairs at 0.605 to 0.610 um. The check of commit 85312e7 measures
-corners as design rules do and passes on the same DEF (section 5.2). The
-items that remain open are listed in section 11.
-
-Sections 8 and 9 describe release 1.4 ahead of its release bars: the scan
-rule that puts every clock gate's test enable on ``scan_en``, the
-deselected edge of the SRAM ports and the drivers at the SRAM inputs. Their
-figures come from the working layout of commit a0786f4 and its sign-off
-with ``--record`` and own checks (run record R20). The hand-off views of
-``make handoff`` have not been written from that layout yet, so every other
-section and every view still describe release 1.3.
+The figures below are those of release 1.4. The release bars (run record
+R21) built the release layout from a clean clone of commit c4e66dc, and its
+final DEF, final netlist and synthesized netlist are byte for byte those of
+the working layout of commit a0786f4 (R20). The figures were measured on
+that layout by the sign-off with ``--record`` and the own checks of R20, and
+on its hand-off views and in timing sessions run on them (R22). Where a
+release 1.3 figure helps to compare, it is given beside, from the release
+1.3 layout (R17, its release bars R18 and its views R19). The items that
+remain open are listed in section 11.
 
 1 Views
 =======
 
 The views handed to chip integration are listed below, with the sizes that
-R19 wrote.
+R22 wrote.
 
 ======================================  ===============================================================  ==================
-View                                    Content                                                          Size (bytes, R19)
+View                                    Content                                                          Size (bytes, R22)
 ======================================  ===============================================================  ==================
-``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin       230,009,508
+``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin       224,989,572
                                         shapes on datatypes 16 and 20
-``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions   115,072
-``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner                    615,440
+``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions   119,051
+``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner                    640,092
                                         (``ss_100C_1v60_aged``), library ``shp_slow``
-``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),  719,550
+``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),  720,927
                                         library ``shp_typical``
-``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),     732,770
+``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),     736,408
                                         library ``shp_fast``
-``shp.v``                               final netlist, without tap, fill and decap cells                 22,225,633
-``shp_pg.v``                            final netlist with supply connections, decap cells included      53,831,837
-``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at    195,159,905,
-                                        nominal RC serves the typical model)                             191,259,089
+``shp.v``                               final netlist, without tap, fill and decap cells                 22,412,183
+``shp_pg.v``                            final netlist with supply connections, decap cells included      53,946,790
+``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at    188,916,358,
+                                        nominal RC serves the typical model)                             185,064,856
                                                                                                          (typical
-                                                                                                         192,906,950)
-``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and       82,153 to 82,202
+                                                                                                         186,685,254)
+``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and       82,140 to 82,205
                                         ``shift`` at each corner                                         each
 ``pin_order.txt``                       pin order of the west and east edges                             9,919
-``trunk_segments.txt``                  every clock trunk segment with its layer, width and status       4,124,306
+``trunk_segments.txt``                  every clock trunk segment with its layer, width and status       4,026,742
 ======================================  ===============================================================  ==================
 
-R19 ran ``make handoff CORES=4 PNR_THREADS=4`` in a working copy on the
-final layout of R17. At commit 1753f11 the target wrote every view above
-but the trunk report and stopped there, on the six corner pairs of section
-5.2. At commit 85312e7, with the corrected trunk check, it wrote the trunk
-report and ran the sign-off's slack run, the constraint check and the two
-model checks, which all passed (run record R19).
+R22 ran ``make handoff CORES=4`` in the working copy of R20, on the layout
+that the release bars rebuilt byte for byte. The first run wrote every view
+above, ran the sign-off's slack run and passed the constraint check and the
+model check. Its refusal check then made a slowed copy of the slow model
+that could not be read, and failed. With the check script corrected, a
+second run on the same views passed the constraint check, the model check
+and both refusals (run record R22).
 
 The three timing models contain one cell, ``shp``, and were each written in
 a session that loaded only their own corner, so that no slow delay reaches
@@ -87,37 +75,42 @@ tighter than the block on those paths.
 2 Outline and Layers
 ====================
 
-The outline is given below, from the final DEF and the abstract of R19, and
-the areas from the sign-off of R18.
+The outline is given below, from the final DEF and the abstract of R22, and
+the areas from the sign-off of R20, with release 1.3 beside.
 
-=====================  ==========================================
-Item                   Value
-=====================  ==========================================
-Die (macro size)       3,882.40 x 1,942.08 um, origin at (0, 0)
-Die area               7.540 mm2
-Core                   3,841.92 x 1,898.56 um
-Core inset             20.24 um (west, east), 21.76 um (south, north)
-Macro class            BLOCK
-Cell area              1.404 mm2 (R18)
-Utilization            56.0% at the floorplan, 59.2% at the end (R18)
-=====================  ==========================================
+=====================  ==============================================  ==========================
+Item                   Value                                           Release 1.3
+=====================  ==============================================  ==========================
+Die (macro size)       3,922.88 x 1,923.04 um, origin at (0, 0)        3,882.40 x 1,942.08 um
+Die area               7.544 mm2                                       7.540 mm2
+Core                   3,882.40 x 1,879.52 um                          3,841.92 x 1,898.56 um
+Core inset             20.24 um (west, east), 21.76 um (south, north)  the same
+Macro class            BLOCK                                           BLOCK
+Cell area              1.421 mm2 (R20)                                 1.404 mm2 (R18)
+Utilization            56.0% at the floorplan, 59.4% at the end (R20)  56.0% and 59.2% (R18)
+=====================  ==============================================  ==========================
 
 The floorplan sizes the core from the synthesized cell area at a starting
-utilization of 56%, so the outline shrank with the release 1.3 logic from
-the 7,733,610 um2 of release 1.2 (R12) to 7,539,931 um2. The utilization
-figures are the own check's, which passed in R18 and counts 60.2% at the
-end with the tap cells, as the sign-off does.
+utilization of 56%. Release 1.4 adds a channel of rows 20.24 um wide
+between the core edge and each of the four SRAMs that stood flush with it
+(the line and record memories on the west edge, E3 and E7 on the east
+edge), for the drivers of their input pins (Cavelo-SHP Specification,
+section 5.1). The core is therefore 40.48 um wider and, for nearly the same
+area, 19.04 um lower than in release 1.3, and the die area grew from
+7,539,931 um2 to 7,543,855 um2 (R20). The utilization figures are the own
+check's, which passed in R20 and counts 60.4% at the end with the tap
+cells, as the sign-off does.
 
-Inside the block, signals are routed on met1 to met4 and the clock trunks
-on met3 and met4. The power grid uses the met1 rails, met4 straps 1.6 um
-wide, and met5 straps 3.2 um wide running west to east. Of the 44 met5
-straps, 42 run from edge to edge, one every 45 um with the nets
-alternating, and two shorter straps lie over the SRAM rows, a ``VDD`` strap
-at y 32.30 um and a ``VSS`` strap at y 1,898.90 um. The abstract obstructs
-li1 and met1 to met4 over the whole die, and met5 only along its straps.
-The chip may therefore route met5 over the block in the gaps between straps
-(41.8 um between edge-to-edge straps), at the usual met5 spacing to them.
-Sky130 has no layer above met5.
+Inside the block, signals are routed on met1 to met4 and the clock trunks on
+met3 and met4. The power grid uses the met1 rails, met4 straps 1.6 um wide,
+and met5 straps 3.2 um wide running west to east. Of the 44 met5 straps, 42
+run from edge to edge, one every 45 um with the nets alternating, and two
+shorter straps lie over the SRAM rows, a ``VDD`` strap at y 32.30 um and a
+``VSS`` strap at y 1,881.90 um (release 1.3: 1,898.90 um). The abstract
+obstructs li1 and met1 to met4 over the whole die, and met5 only along its
+straps. The chip may therefore route met5 over the block in the gaps between
+straps (41.8 um between edge-to-edge straps), at the usual met5 spacing to
+them. Sky130 has no layer above met5.
 
 3 Signal Pins
 =============
@@ -131,11 +124,11 @@ but for ``run_data[24]`` and ``run_data[25]``, which stand beside
 =================  =====  =====  ====  ======================  =======  =============================================
 Interface          Edge   Layer  Pins  Span (um)               Pitch    Order
 =================  =====  =====  ====  ======================  =======  =============================================
-Run input and      west   met3   35    y 925.14 to 1,017.62    2.72 um  ``run_data[15:0]``, ``rst_n``, ``run_valid``,
+Run input and      west   met3   35    y 915.62 to 1,008.10    2.72 um  ``run_data[15:0]``, ``rst_n``, ``run_valid``,
 core reset                                                              ``run_data[24]``, ``run_ready``,
                                                                         ``run_data[25]``, ``run_data[23:16]``,
                                                                         ``run_data[31:26]``
-Descriptor output  east   met3   130   y 795.94 to 1,146.82    2.72 um  ``desc_data[127:0]``, ``desc_valid``,
+Descriptor output  east   met3   130   y 786.42 to 1,137.30    2.72 um  ``desc_data[127:0]``, ``desc_valid``,
                                                                         ``desc_ready``
 APB, APB clock     north  met2   83    x 140.07 to 290.95      1.84 um  ``pclk``, ``presetn``, ``apb_psel``,
 and reset                                                               ``apb_penable``, ``apb_pwrite``,
@@ -143,28 +136,31 @@ and reset                                                               ``apb_pe
                                                                         ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
 Test               south  met2   34    x 140.07 to 200.79      1.84 um  ``test_mode``, ``scan_en``, ``scan_in``,
                                                                         ``scan_out``
-Core clock         south  met2   1     x 1,831.03                       ``clk``
+Core clock         south  met2   1     x 1,851.27                       ``clk``
 =================  =====  =====  ====  ======================  =======  =============================================
 
 The met3 pins are 0.80 x 0.30 um and the met2 pins 0.14 x 0.49 um, each at
-the die edge. ``clk`` is no longer on the west edge, which holds 35 pins,
-centred on the die's height as before. ``pin_order.txt`` lists every west
-and east pin with its position, and the pin check (which also requires
-``clk`` on the south edge) found both edges in the floorplan's order and
-places, in R19 and in the own checks of R18. The ports and their
-functions are specified in the Cavelo-SHP Interfaces document, section 1.
+the die edge. ``clk`` has not been on the west edge since release 1.3. The
+west edge holds 35 pins, centred on the die's height. Every pin keeps its
+order and pitch of release 1.3. The west and east pins lie 9.52 um lower
+with the lower die, and ``clk`` lies 20.24 um further east, in the same
+macro channel (section 5). ``pin_order.txt`` lists every west and east pin
+with its position, and the pin check (which also requires ``clk`` on the
+south edge) found both edges in the floorplan's order and places, in R22 and
+in the own checks of R20. The ports and their functions are specified in the
+Cavelo-SHP Interfaces document, section 1.
 
 4 Supplies
 ==========
 
 The block has one supply and one ground, with pins on the met5 strap ends
-only, as given below from the abstract of R19.
+only, as given below from the abstract of R22.
 
 =====  ====  ==============================  ===================================================
 Net    Pins  Straps (strap centre)           Pin shape
 =====  ====  ==============================  ===================================================
-VDD    42    21, y = 89.26 + 90k um, k 0-20  met5, 6.0 x 3.2 um, x 0 to 6 and 3,876.40 to 3,882.40
-VSS    42    21, y = 44.26 + 90k um, k 0-20  met5, 6.0 x 3.2 um, x 0 to 6 and 3,876.40 to 3,882.40
+VDD    42    21, y = 89.26 + 90k um, k 0-20  met5, 6.0 x 3.2 um, x 0 to 6 and 3,916.88 to 3,922.88
+VSS    42    21, y = 44.26 + 90k um, k 0-20  met5, 6.0 x 3.2 um, x 0 to 6 and 3,916.88 to 3,922.88
 =====  ====  ==============================  ===================================================
 
 The two short straps over the SRAM rows (section 2) end inside the block
@@ -174,36 +170,36 @@ edges. The drop of the chip grid up to the pins and the drop inside the
 block add, and the specification's limit of 3% per rail holds for their
 sum. The figures are below.
 
-=================================  ==========================  ====================
-Figure                             Value                       Run
-=================================  ==========================  ====================
-Power, workload run                192.9 mW (107 mA at 1.8 V)  R18
-Static IR drop inside the block    0.97% (17.5 mV), worst      R18
-                                   rail (``VSS``; ``VDD``
-                                   0.95%, 17.1 mV)
+=================================  ==========================  ====================  ===================
+Figure                             Value                       Run                   Release 1.3 (R18)
+=================================  ==========================  ====================  ===================
+Power, workload run                192.3 mW (107 mA at 1.8 V)  R20                   192.9 mW
+Static IR drop inside the block    0.97% (17.5 mV), worst      R20                   0.97% (17.5 mV),
+                                   rail (``VDD``; ``VSS``                            ``VSS``
+                                   0.97%, 17.4 mV)
 Limit per rail, chip and block     3% (54 mV)                  specification
-Share left to the chip grid        2.03% (36.5 mV)             3% less 0.97%
-=================================  ==========================  ====================
+Share left to the chip grid        2.03% (36.5 mV)             3% less 0.97%         2.03%
+=================================  ==========================  ====================  ===================
 
 The chip grid must therefore deliver the block's current at every supply
 pin with no more than 2.03% of drop on each rail, from the chip's supply to
 the block's pins. Release 1.2 drew 271.6 mW with 1.35% of drop (R12). The
-worst points of both rails lie beside each other, at a tap of the ``clk``
-tree and its copy near x 1,740 to 1,772 um, y 642 um (R18). The SRAMs'
-share of the power is taken from their views alone, so the power and the
-drop are estimates.
+worst points of both rails lie near each other, at an H-tree cell of the
+``clk`` tree at x 1,722 um, y 737 um (``VDD``) and at a leaf below a tap
+at x 1,756 um, y 724 um (``VSS``) (R20). The SRAMs' share of the power is
+taken from their views alone, so the power and the drop are estimates.
 
 5 Clocks
 ========
 
-``clk`` enters on the south edge (met2, x 1,831.03 um) and ``pclk`` on the
+``clk`` enters on the south edge (met2, x 1,851.27 um) and ``pclk`` on the
 north edge (met2, x 140.07 um). Each drives its own tree, and the two
 clocks are asynchronous.
 
 Release 1.3 moved ``clk`` from the middle of the west edge to the south
 edge, at the mouth of the 60 um channel between the hull memory H3 (up to
-x 1,800.96 um) and the edge memory E4 (from x 1,860.96 um), 110 um west of
-the die centre. From there one entry segment of about
+x 1,821.14 um in release 1.4) and the edge memory E4 (from x 1,881.14 um),
+110 um west of the die centre. From there one entry segment of about
 1,080 um reaches the die centre, where the west pin needed about 1,950 um
 and two segments, which takes one cell stage (about 0.6 ns at the aged slow
 corner) off every clock path (specification, section 6.1). The chip's clock
@@ -220,17 +216,20 @@ inside the core's south edge, in the channel, and its one segment runs north
 to the two cells of the first fork at the die centre. From there an H-tree
 of ``clkbuf_16`` cells, with a cell of its own for every branch of a fork,
 splits the register band in x three times and then in y, x, y and x, down to
-128 taps. The H-tree holds 342 cells, the taps included, and 54 copies of
-tap cells stand beside the taps that one cell could not drive. Below each
-tap every register and SRAM clock pin lies three cells down, through the
-tap, a middle cell and a leaf: 830 middle cells and 3,571 leaves, with
-2,300 copies of clock gates among them (the flow's counts, R17). A register is
-therefore nine cells from the pin, or more where a balance cell stands in
-front of its branch. The layout holds 2,692 clock gates: the 389 gates of
-the RTL, each placed as one of its own copies, 2,300 copies in the ``clk``
-tree and three copies of the APB register gate in the ``pclk`` tree (final
-DEF, R17). ``pclk`` has a small tree of its own from the north pin, built
-by the tree builder with those three copies as leaves.
+128 taps. From release 1.4 the script removes the cells of that plan that
+would drive nothing, here three taps without a clock pin in their region and
+the branch cell above each, so 125 taps remain. The H-tree holds 336 cells,
+the taps included, and 61 copies of tap cells stand beside the taps that one
+cell could not drive. Below each tap every register and SRAM clock pin lies
+three cells down, through the tap, a middle cell and a leaf: 824 middle
+cells and 3,505 leaves, with 2,242 copies of clock gates among them (the
+flow's counts, R20). A register is therefore nine cells from the pin, or
+more where a balance cell stands in front of its branch. The layout holds
+2,634 clock gates: the 389 gates of the RTL, each placed as one of its own
+copies, 2,242 copies in the ``clk`` tree and three copies of the APB
+register gate in the ``pclk`` tree (final DEF, R20). Release 1.3 held 128
+taps and 2,692 gates (R17). ``pclk`` has a small tree of its own from the
+north pin, built by the tree builder with those three copies as leaves.
 
 Routing adds delay unevenly across the die, so the tree is balanced again on
 the routed wires. The ECO stage reads the extracted arrival at every
@@ -238,19 +237,32 @@ register and SRAM clock pin, takes the latest as the target, and puts a
 delay cell in front of each branch whose pins all arrive more than 0.3 ns
 early, but not in front of the entry, the H-tree or a tap (specification,
 section 6.2). Two rounds, each followed by incremental routing and a new
-extraction, put 929 and 465 delay cells, 1,394 in all, into the ``clk``
-tree of this layout, took the spread of the arrivals from 1.113 to 0.350 ns,
-and left the latest arrival within 5 ps of where it was (the flow's
-figures, R17). Release 1.2 needed 239 such cells (R12).
+extraction, put 958 and 508 delay cells, 1,466 in all, into the ``clk``
+tree of this layout, took the spread of the arrivals from 1.022 to 0.339 ns,
+and moved the latest arrival from 4.616 to 4.633 ns (the flow's figures,
+R20). Release 1.3 needed 1,394 such cells (R17) and release 1.2 239 (R12).
 
 The insertion delay and skew of each tree, with the clocks propagated and
 the 5% on-chip variation of the constraints, are given below from the own
-clock check of R17, which gave the same figures in ``func`` and ``shift``.
+clock check of R20, which gave the same figures in ``func`` and ``shift``.
 The insertion delay runs from the least early arrival to the largest late
 arrival over the register and SRAM clock pins, and the skew is the spread of
 the late arrivals. The tree slew is the worst over every pin of the tree,
 the clock-pin slew the worst at a register or SRAM clock pin (the check's
 slew report).
+
+=========  =======  =================  ========  ==========  ==============
+Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
+=========  =======  =================  ========  ==========  ==============
+``clk``    slow     3.695 to 4.434 ns  0.351 ns  0.399 ns    256 ps
+``clk``    typical  1.887 to 2.279 ns  0.193 ns  0.237 ns    141 ps
+``clk``    fast     1.252 to 1.520 ns  0.137 ns  0.172 ns    100 ps
+``pclk``   slow     1.778 to 2.085 ns  0.119 ns  0.469 ns    195 ps
+``pclk``   typical  0.919 to 1.084 ns  0.068 ns  0.281 ns    108 ps
+``pclk``   fast     0.608 to 0.720 ns  0.048 ns  0.205 ns    76 ps
+=========  =======  =================  ========  ==========  ==============
+
+The same check gave the release 1.3 layout (R17) the figures below.
 
 =========  =======  =================  ========  ==========  ==============
 Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
@@ -264,19 +276,25 @@ Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
 =========  =======  =================  ========  ==========  ==============
 
 The ``clk`` insertion delay at the aged slow corner, the latest arrival in
-``func``, is 4.508 ns, under the release 1.3 aim of 5.0 ns (release 1.2:
-7.37 ns, R14). The specification's limits are 0.6 ns of skew and 0.5 ns of
-slew on the clock nets at every corner, with a sign-off bar of 150 ps at
-every clock pin at the typical corner. The worst clock pin at typical, a
-boundary slot register behind a gate copy, has 146.4 ps, 3.6 ps under that
-bar (release 1.2: 120.7 ps, R12). The sign-off's clock check (R18) passed.
-By its own reckoning it measures 0.391 ns of ``clk`` skew and 146.55 ps of
-clock-pin slew at typical, at a register of the same bank, and of the 233
-``clk`` port registers the farthest from their mean arrival lies 0.180 ns
-from it at the aged slow corner, against its limit of 0.5 ns (0.060 ns for
-the 60 on ``pclk``). The Liberty models carry the insertion delays as clock
-tree path arcs, so the chip's tree can balance its own registers on the
-block's ports against them.
+``func``, is 4.434 ns, under the aim of 5.0 ns (4.508 ns in release 1.3,
+R17, and 7.37 ns in release 1.2, R14). The specification's limits are 0.6 ns
+of skew and 0.5 ns of slew on the clock nets at every corner, with a
+sign-off bar of 150 ps at every clock pin at the typical corner. The worst
+clock pin at typical, a boundary slot register
+(``u_boundary.slot_first[113]``), has 140.7 ps, 9.3 ps under that bar
+(release 1.3: 146.4 ps). The worst tree slew of ``pclk`` at the aged slow
+corner rose from 0.263 to 0.469 ns, 31 ps under the limit. It lies at the
+input of one branch cell of that tree, ``clkbuf_2_0__f_pclk``, which the
+tree builder placed on the core's west edge about 870 um from the cell that
+drives it (final DEF, R20). The sign-off's clock check (R20) passed. By its
+own reckoning it measures 0.335 ns of ``clk`` skew and 140.73 ps of
+clock-pin slew at typical, at the same register, and of the 233 ``clk`` port
+registers the farthest from their mean arrival lies 0.147 ns from it at the
+aged slow corner, against its limit of 0.5 ns (0.055 ns for the 60 on
+``pclk``). In release 1.3 it measured 0.391 ns, 146.55 ps, 0.180 ns and
+0.060 ns (R18). The Liberty models carry the insertion delays as clock tree
+path arcs, so the chip's tree can balance its own registers on the block's
+ports against them.
 
 5.2 Trunk Rule
 --------------
@@ -296,42 +314,31 @@ wire crossing a strap column keeps 0.895 um from them.
 The chip's nets to ``clk`` and ``pclk`` are trunks of the same kind and
 should keep the same rule, the spacing to supply wires included, up to the
 pins. For ``clk`` that is the route up to the south edge at the channel.
-The trunk check
-on the final DEF (R19, commit 85312e7) found 2,626 trunk nets and 32,289
-pieces, of which 20,923 are wide pieces on met3 and met4 and 11,366 are
-pin-access stubs, with none off its layer or width, and measured 887,395
-pairs of a wide piece and a nearby wire with none under the rule's
-spacing. It left out four trunk nets that drive nothing: the outputs of
-four taps with no load, such as ``clk_tree_00q0q01_tap_out``.
+The trunk check on the final DEF (R22) found 2,699 trunk nets and 31,519
+pieces, of which 20,023 are wide pieces on met3 and met4 and 11,496 are
+pin-access stubs, with none off its layer or width, and measured 820,069
+pairs of a wide piece and a nearby wire with none under the rule's spacing.
+No trunk net drives nothing, since the tree holds no cell without a load.
+The release 1.3 layout had 32,289 pieces and four trunk nets without a
+load, which the check left out (R19).
 
-The check of commit 1753f11 took the larger of the x and y gaps as the
-spacing of two wires that lie apart in both x and y, and on this DEF it
-found six such corner pairs on two trunk nets, against signal wires, which
-meet the rule as a design rule measures corners:
-
-=========================================  =====  =======================  ====================
-Trunk net                                  Layer  Other wire               Corner spacing
-=========================================  =====  =======================  ====================
-``clk_tree_10q0q10_tap_out``               met4   ``net2032``              0.610 um (gaps 0.470
-                                                                           and 0.390 um), 4 pairs
-                                                                           near x 2,002, y 842
-``clk_tree_10q0q31_tap_out_mid470_out``    met3   ``u_boundary._08576_``   0.605 um (gaps 0.565
-                                                                           and 0.230 um), 2 pairs
-                                                                           near x 2,305, y 782
-=========================================  =====  =======================  ====================
-
-The corrected check measures the distance between the nearest corners
-there, as the router does when it keeps the rule's spacing (Cavelo-SHP Own
-Sign-Off Checks, section 6). The chip's own trunk checks should measure
-corners the same way, or leave 0.61 um where they do not.
+The check measures the spacing of two wires that lie apart in both x and y
+between their nearest corners, as the router does when it keeps the rule's
+spacing (Cavelo-SHP Own Sign-Off Checks, section 6). On the release 1.3
+layout a former check that took the larger of the x and y gaps as that
+spacing found six corner pairs at 0.605 to 0.610 um on two trunk nets,
+which meet the rule as a design rule measures corners (R18, R19). The
+chip's own trunk checks should measure corners the same way, or leave
+0.61 um where they do not.
 
 6 Port Timing
 =============
 
 The port budgets below count from the mean clock arrival at the block's
-registers, in both modes (4.076 ns for ``clk`` at the aged slow corner in the
-sign-off's clock check, R18). Every input is assumed driven by
-``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF.
+registers, in both modes (4.045 ns for ``clk`` at the aged slow corner in
+the sign-off's clock check, R20, against 4.076 ns in release 1.3). Every
+input is assumed driven by ``sky130_fd_sc_hd__buf_4`` and every output
+loaded with 10 fF.
 
 ===========  ===========  ==============  ==============  ==============================
 Ports        Clock        Input delay     Output delay    Minimum delay
@@ -347,52 +354,56 @@ written constraints give each delay as a plain value against the clock
 edge at the port. An input delay gains, and an output delay loses, the
 clock arrival at the reference register nearest the mean, late for the
 maximum delays and early for the minimum ones. The arrivals used are
-given below (R19, the views of release 1.3), and each file states its own
+given below (R22, the views of release 1.4), and each file states its own
 in its first lines, with its reference register. Both modes of a corner use
 the same arrivals.
 
 ========  ===============  ===============  ===============  ===============
 Corner    ``clk`` early    ``clk`` late     ``pclk`` early   ``pclk`` late
 ========  ===============  ===============  ===============  ===============
-slow      3.872 ns         4.280 ns         1.549 ns         1.712 ns
-typical   1.996 ns         2.206 ns         0.808 ns         0.893 ns
-fast      1.335 ns         1.475 ns         0.544 ns         0.601 ns
+slow      3.842 ns         4.247 ns         1.834 ns         2.027 ns
+typical   1.974 ns         2.182 ns         0.951 ns         1.051 ns
+fast      1.318 ns         1.457 ns         0.632 ns         0.698 ns
 ========  ===============  ===============  ===============  ===============
 
-The ``clk`` arrivals are 0.85 to 2.83 ns earlier than those of release 1.2
-(7.113 ns late at the slow corner, R13), so every ``clk`` port delay of the
-release 1.2 files changes. At the slow corner, for example, ``run_data`` has
-a maximum input delay of 8.280 ns and ``desc_data`` a maximum output delay
-of 0.720 ns against the ``clk`` edge at the pin. The written constraints,
-read with ``shp.v`` and the SPEF of their corner, one corner in each
-session of the timer, give the worst slacks below (the constraint check
-of ``make handoff``, R19). Each equals the sign-off's slack run of the same
-layout to within 0.1 ps, against a tolerance of 10 ps, and the check
-passed.
+The ``clk`` arrivals are 0.017 to 0.033 ns earlier and the ``pclk``
+arrivals 0.09 to 0.32 ns later than those of release 1.3 (4.280 and
+1.712 ns late at the slow corner, R19), so every port delay of the release
+1.3 files changes. At the slow corner, for example, ``run_data`` has a
+maximum input delay of 8.247 ns and ``desc_data`` a maximum output delay of
+0.753 ns against the ``clk`` edge at the pin (release 1.3: 8.280 and
+0.720 ns). The written constraints, read with ``shp.v`` and the SPEF of
+their corner, one corner in each session of the timer, give the worst
+slacks below (the constraint check of ``make handoff``, R22). Each equals
+the sign-off's slack run of the same layout to within 0.1 ps, against a
+tolerance of 10 ps, and the check passed. The release 1.3 figures are
+those of R19.
 
-=======  ========  ============  ===========
-Mode     Corner    Setup slack   Hold slack
-=======  ========  ============  ===========
-func     slow      0.221 ns      0.360 ns
-func     typical   1.138 ns      0.194 ns
-func     fast      1.333 ns      0.102 ns
-shift    slow      0.981 ns      0.360 ns
-shift    typical   5.446 ns      0.194 ns
-shift    fast      6.996 ns      0.102 ns
-=======  ========  ============  ===========
+=======  ========  ============  ===========  ======================
+Mode     Corner    Setup slack   Hold slack   Release 1.3 setup/hold
+=======  ========  ============  ===========  ======================
+func     slow      0.215 ns      0.403 ns     0.221 / 0.360 ns
+func     typical   1.065 ns      0.142 ns     1.138 / 0.194 ns
+func     fast      1.280 ns      0.050 ns     1.333 / 0.102 ns
+shift    slow      0.701 ns      0.429 ns     0.981 / 0.360 ns
+shift    typical   5.225 ns      0.142 ns     5.446 / 0.194 ns
+shift    fast      6.834 ns      0.050 ns     6.996 / 0.102 ns
+=======  ========  ============  ===========  ======================
 
 The worst setup path at the slow corner lies inside the block, in lane 0,
-with 0.221 ns. At the typical and fast corners the worst setup path is the
-end-word gate's arc from ``run_data[24]`` to ``run_ready``, with 1.138 and
-1.333 ns; at the slow corner that arc keeps 0.576 ns (release 1.2: 0.699
-ns), and the arc from ``run_valid`` keeps 0.841 ns of hold slack there and
-0.245 ns at the fast corner (the sign-off's slack check, R17). The worst
-setup slack of ``shift`` at the slow corner is the recovery of the registers
-from ``rst_n``, whose release reaches them through the synchronizer's test
-bypass at the die centre (section 7). The chip's side of each path must
-keep to its budget. The port delays of a constraint file are right only for
-the layout they were written from, and they are written again with every
-view.
+with 0.215 ns. At the typical and fast corners the worst setup path is the
+end-word gate's arc from ``run_data[24]`` to ``run_ready``, with 1.065 and
+1.280 ns. At the slow corner that arc keeps 0.465 ns (release 1.3: 0.576 ns,
+release 1.2: 0.699 ns), and the arc from ``run_valid`` keeps 0.883 ns of
+hold slack there and 0.270 ns at the fast corner (the sign-off's slack
+check, R20, against 0.841 and 0.245 ns in release 1.3). The worst hold path
+at the fast corner, with 0.050 ns, is a scan data input inside the boundary
+unit. The worst setup slack of ``shift`` at the slow corner is the recovery
+of the registers from ``rst_n``, whose release reaches them through the
+synchronizer's test bypass at the die centre (section 7). The chip's side of
+each path must keep to its budget. The port delays of a constraint file are
+right only for the layout they were written from, and they are written again
+with every view.
 
 6.1 End-Word Gate in the Timing Models
 --------------------------------------
@@ -427,15 +438,16 @@ Missing input   a model, a constraint file, the sign-off's timing report or the 
                 or a model cannot be read
 ==============  ================================================================================
 
-The written constraints keep their 5% derates, driving cells and 10 fF
-loads in these sessions, and lose only the SRAM derates, which name cells
-that a model does not contain. The models' delay arcs (clock to output and
-the gate) carry no on-chip variation, while their setup and hold arcs
-include it. The chip must therefore apply its own 5% derates to the
-block's cell, as the written constraints do. Without them, the setup slack
-at ``desc_valid`` in the release 1.3 slow model reads 2.201 ns against the
-sign-off's 1.873 ns, and with them 1.862 ns (a session of R19 on the slow
-model alone, with the derates left out).
+The written constraints keep their 5% derates, driving cells and 10 fF loads
+in these sessions, and lose only the SRAM derates, which name cells that a
+model does not contain. The models' delay arcs (clock to output and the
+gate) carry no on-chip variation, while their setup and hold arcs include
+it. The chip must therefore apply its own 5% derates to the block's cell, as
+the written constraints do. Without them, the setup slack at ``desc_valid``
+in the release 1.4 slow model reads 3.402 ns against the sign-off's 3.130
+ns, and with them 3.124 ns (a session of R22 on the slow model alone with
+the derates taken out, and the model check with them). The release 1.3 model
+read 2.201 ns against 1.873 ns, and 1.862 ns with the derates (R19).
 
 The tolerance comes from the release 1.1 models (R09) checked against the
 sign-off of the same layout (R11). The largest difference at an output was
@@ -446,38 +458,45 @@ largest difference seen and a quarter of a 0.1 ns error in an arc, which
 must fail. The release 1.1 models have no gate arc and were refused at every
 corner.
 
-The release 1.3 models were checked by ``make handoff`` (R19) against the
+The release 1.4 models were checked by ``make handoff`` (R22) against the
 sign-off's port timing of the same layout. The check passed at every
-corner: the three combinational arcs are present, and
-of 511, 511 and 512 figures compared at the slow, typical and fast corners
-the largest difference at an output was 11.0 ps at the slow corner (setup
-at ``scan_out[7]``, with the model on the pessimistic side), 4.0 ps at
-typical and 2.3 ps at fast, with no input more than 12.1 ps above the
-sign-off (hold at ``scan_in[9]``, slow corner). The gate path from
-``run_data[24]`` to ``run_ready`` read 0.5734 ns of setup slack in the slow
-model against the sign-off's 0.5758 ns, and the path from ``run_valid``
-0.8418 ns of hold slack against 0.8406 ns. Release 1.2's models (R13) read
-0.6975 ns against 0.6993 ns on that path.
+corner. The three combinational arcs are present, and of 513, 513 and 512
+figures compared at the slow, typical and fast corners the largest
+difference at an output was 11.9 ps at the slow corner (setup at
+``scan_out[9]``, with the model on the pessimistic side), 4.2 ps at
+typical and 2.1 ps at fast, with no input more than 2.8 ps above the
+sign-off (hold at ``scan_in[2]``, slow corner). The gate path from
+``run_data[24]`` to ``run_ready`` read 0.4629 ns of setup slack in the slow
+model against the sign-off's 0.4645 ns, and the path from ``run_valid``
+0.8836 ns of hold slack against 0.8828 ns. The release 1.3 models (R19)
+read 0.5734 ns against 0.5758 ns on the first path, with at most 11.0 ps
+of difference at an output and 12.1 ps above the sign-off at an input, and
+release 1.2's models (R13) 0.6975 ns against 0.6993 ns.
 
 The refusal of the same sessions, with the three gate arcs slowed by 0.1 ns
 in a copy of each model, refused the gate path at every corner, as ``make
-handoff-liberty-refusal`` requires (R19): the slowed models read 0.4684,
-1.0315 and 1.2276 ns of setup slack at the slow, typical and fast corners
-against the sign-off's 0.5758, 1.1376 and 1.3334 ns. In the release 1.1
-models, which lack the gate arc, 0.1 ns added to the clock-to-output arc of
-``desc_valid`` was refused at every corner, by 106 to 112 ps at setup and
-93 to 95 ps at hold (R09). ``LIBERTY_SHIFT`` (for example
-``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
+handoff-liberty-refusal`` requires (R22). The slowed models read 0.3579,
+0.9588 and 1.1752 ns of setup slack at the slow, typical and fast corners
+against the sign-off's 0.4645, 1.0645 and 1.2805 ns. The first run of that
+target on these views failed at the slow corner, because the check wrote an
+unreadable slowed copy of the slow model, whose gate arcs hold delays of 10
+ns and more. The corrected check passed on the same views (run record R22,
+section 3). In the release 1.1 models, which lack the gate arc, 0.1 ns added
+to the clock-to-output arc of ``desc_valid`` was refused at every corner, by
+106 to 112 ps at setup and 93 to 95 ps at hold (R09). ``LIBERTY_SHIFT`` (for
+example ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
 ``HANDOFF_LIB_DIR`` names another folder of models.
 
 A fast model that carries another corner's delays, as a model written with
 several corners loaded in one session may, is refused too. With the slow
-release 1.3 model copied in as the fast one, the check found 421 faults,
-all at the fast corner; the hold slack at ``apb_pready`` read 2.377 ns
-against the sign-off's 0.400 ns. With the typical model copied in, it found
-407. ``make handoff-liberty-corner-refusal`` requires that refusal, and
-fails when the copy's fast model is the sound one (run record R19,
-section 3).
+release 1.4 model copied in as the fast one, the check found 429 faults, all
+at the fast corner, and the hold slack at ``apb_pready`` read 2.651 ns
+against the sign-off's 0.430 ns (R22). ``make
+handoff-liberty-corner-refusal`` requires that refusal, and fails when the
+copy's fast model is the sound one (run record R19, section 3). On the
+release 1.3 views the slow model in that place gave 421 faults and the
+typical model 407 (R19). The typical model was not tried in that place on
+the release 1.4 views.
 
 Some port timing is left out of the comparison. The sign-off reports only
 the worst path at each endpoint, so the worst slack of an input is known
@@ -487,13 +506,12 @@ too little. Of the gate arcs, only the one that the sign-off reports is
 compared as a path, and the other two only through the worst slack at
 ``run_ready``. The 10 ns bound on ``rst_n`` and ``presetn`` ignores clock
 latency, which a setup arc to a clock pin cannot express, so those inputs
-are not compared: at the slow corner the release 1.3 model shows 11.018 ns
-of slack at ``rst_n`` and 10.588 ns at ``presetn``, against the sign-off's
-6.738 and 8.533 ns on their worst known paths (R19, R17), so the chip must
+are not compared: at the slow corner the release 1.4 model shows 11.335 ns
+of slack at ``rst_n`` and 9.956 ns at ``presetn``, against the sign-off's
+7.468 and 7.485 ns on their worst known paths (R22, R20), so the chip must
 time those bounds from the written constraints, not from the models. The
-clock ports' insertion delay, pulse width and period
-arcs and the ``shift`` mode, for which no model is written, are not
-compared either.
+clock ports' insertion delay, pulse width and period arcs and the ``shift``
+mode, for which no model is written, are not compared either.
 
 6.2 End-Word Gate and Closure Latency for the Ejector Scheduler
 ---------------------------------------------------------------
@@ -556,18 +574,19 @@ multiplexer stand at the die centre, 40 um east and 20 um south of it,
 fixed there by the layout flow before the scan chains are stitched
 (specification, section 6.3); ``presetn`` and the APB side are unchanged
 in the north-west corner. The synchronizer's output resets every ``clk``
-register and joins the enable of every unit clock gate; from the centre
-its farthest load lies about 2.9 mm away (R17). ``rst_n`` still enters on
-the west edge, about 2 mm from the synchronizer. In
-``func`` it reaches it with at least 6.738 ns of the 10 ns bound to spare at
-the aged slow corner, and the synchronizer's release reaches the registers
-with 2.560 ns of recovery slack. In ``shift``, where ``test_mode`` bypasses
-the synchronizer, ``rst_n`` itself runs from the west pin through the
-centre to every ``clk`` register, and keeps 0.981 ns of the 10 ns bound at
-the aged slow corner (the sign-off's slack check, R17 and R18). The bound
-counts from the pin, so the chip's own path to ``rst_n`` is not part of it.
-The own four-state reset check passed on the RTL and on the final netlist
-of this layout (R18).
+register and joins the enable of every unit clock gate. From the centre
+its farthest flip-flop lies about 2.7 mm away, measured along x and y
+(final DEF, R20). ``rst_n`` still enters on the west edge, about 2 mm from
+the synchronizer. In ``func`` it reaches it with at least 7.468 ns of the
+10 ns bound to spare at the aged slow corner, and the synchronizer's
+release reaches the registers with 1.522 ns of recovery slack. In
+``shift``, where ``test_mode`` bypasses the synchronizer, ``rst_n`` itself
+runs from the west pin through the centre to every ``clk`` register, and
+keeps 0.701 ns of the 10 ns bound at the aged slow corner (the sign-off's
+slack check, R20). Release 1.3 kept 6.738, 2.560 and 0.981 ns there (R18).
+The bound counts from the pin, so the chip's own path to ``rst_n`` is not
+part of it. The own four-state reset check passed on the RTL and on the
+final netlist of this layout (R20).
 
 8 Scan
 ======
@@ -575,8 +594,8 @@ of this layout (R18).
 The block has full scan in 16 chains, with ``scan_in[n]`` and
 ``scan_out[n]`` at the ends of chain n. No chain crosses a clock, so no
 lockup latch is needed. The chains are listed below, from the own scan
-check of the release 1.4 working layout (run record R20), whose traced
-lengths equal the placement log's.
+check of the release 1.4 layout (run record R20), whose traced lengths
+equal the placement log's.
 
 ==========  ===========  ============  ====================
 Chains      Clock        Flip-flops    Load at 25 MHz
@@ -700,44 +719,53 @@ only, so it finds a wrong port delay only where it moves the worst path. On
 the release 1.1 views, a copy with the ``desc_ready`` maximum input delay
 of ``func`` at the slow corner raised by 0.6 ns was refused (R09) with a
 setup slack 101 ps below the sign-off's, while a raise of 0.1 ns left the
-worst path inside the block and passed; this was not repeated on the
-release 1.3 views.
+worst path inside the block and passed. This was repeated on neither the
+release 1.3 nor the release 1.4 views.
 
 A trunk piece outside the rule stops ``make handoff`` before the trunk
-report is kept, and so before the sign-off's slack run and the three checks
-of the table above. On the release 1.3 layout it did (R19, section 5.2).
+report is kept, and so before the sign-off's slack run and the four checks
+of the table above. On the release 1.3 layout the trunk check of commit
+1753f11 did (R19, section 5.2). On the release 1.4 layout no piece lies
+outside the rule (R22).
 
 11 Open Items
 =============
 
 The sign-off pending list is empty. The items below are open for release
-1.3, were left unchecked for these notes, or are weaknesses of the design
+1.4, were left unchecked for these notes, or are weaknesses of the design
 that the notes name. None of the items changes a pin or a port budget.
 
 ================================  ====================================================  ==========================
 Item                              State                                                 Source
 ================================  ====================================================  ==========================
-Own trunk check of 1753f11        failed on six corner pairs at 0.605 to 0.610 um,      R18, R19
-                                  which meet the rule; the check of 85312e7 measures
-                                  corners as design rules do and passes (section 5.2)
-Own scan check of 1753f11         its simulator build timed out after an hour; the      R18
-                                  check of 744e1d1 passes on the same netlist
-                                  (section 8)
-Clock-pin slew at typical         146.55 ps against the bar of 150 ps (section 5.1)     R18 clock check
-Balance cells                     1,394 against 239 in release 1.2, from the spread     R17
-                                  that the taps' loads leave at the clock tree stage
+Refusal check of a0786f4          wrote an unreadable slowed copy of the slow model     R22
+                                  and failed at the slow corner; the corrected check
+                                  passed on the same views (section 6.1)
+Clock-pin slew at typical         140.73 ps against the bar of 150 ps, 146.55 ps in     R20 sign-off clocks
+                                  release 1.3 (section 5.1)
+``pclk`` tree slew at aged slow   0.469 ns against the specification's 0.5 ns, at one   R20 own clock check
+                                  branch cell on the west edge, 0.263 ns in release
+                                  1.3 (section 5.1)
+SRAM address pins at typical      0.0372 ns against the views' 0.040 ns, held by the    R20 own SRAM slew check
+                                  drivers' distance from the pins alone (section 9)
+Balance cells                     1,466 against 1,394 in release 1.3 and 239 in         R20
+                                  release 1.2, from the spread that the taps' loads
+                                  leave at the clock tree stage
+``scan_en`` transition            timed by no sign-off mode; the arrival measurement    R20
+                                  of section 8 stands in
 Closure latency from the offer    167 cycles plus the cycles that the end-word gate     Cavelo-SHP Verification,
                                   held the end word, up to 200 in the testbench's       section 5.4
                                   cases; 167 exact from the accepting edge
-Mutant survivors                  the draw of R18 passed with survivors 2, 8, 26 and    R18 mutants, Cavelo-SHP
-                                  27 over all modules and 93, 99, 101, 110 and 111 in   Verification, section 5.0.1
-                                  control logic; of these, 8, 27, 93 and 101 are
-                                  argued without proof and 99 proved only outside the
-                                  join write
-Testbench run time                96 s for the runs of the bench against a bound of     R18 bench, Cavelo-SHP
+Mutant survivors                  the draw of the release 1.4 RTL passed with           R20 mutants, Cavelo-SHP
+                                  survivors 2, 26 and 27 over all modules and 93,       Verification, section 5.0
+                                  100, 102 and 111 in control logic; of these, 27, 93
+                                  and 102 are argued without proof and 100 proved
+                                  only outside the join write, and 8, 11, 16 and 90
+                                  were set aside by the command's rule without proof
+Testbench run time                97 s for the runs of the bench against a bound of     R20 bench, Cavelo-SHP
                                   40 s                                                  Verification, section 4
-Design rule check                 density not checked; the SRAMs are black boxes to     R18
+Design rule check                 density not checked; the SRAMs are black boxes to     R20
                                   the design rule and layout-versus-schematic decks
-Timing models                     not compared with flat timing, since the chip has     R19
+Timing models                     not compared with flat timing, since the chip has     R22
                                   no level yet
 ================================  ====================================================  ==========================
