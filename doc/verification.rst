@@ -1275,3 +1275,82 @@ mutant 8, set aside by the sign-off command, caught by no run (5.0); the
 wrapper checks not rebuilt on the netlist and their limits (section 6);
 the bench's run time over its bound of 40 s, 95 s in the function run of
 the release 1.4 RTL (sections 4 and 5.0).
+
+8 Stuck-at Sample of the Gate Enables
+=====================================
+
+``make gate-faults`` (``scripts/gate_faults.py`` with the bench
+``tests/scan/gate_faults_tb.sv``) simulates a sample of stuck-at faults on
+the clock gates' enable logic of a final netlist through the scan chains
+(design review C9 and D8). It is a measurement, not one of the own checks,
+and sets no bar unless ``GATE_FAULT_MIN_SHARE`` is given.
+
+Sites. A site is the ``GATE`` pin of a clock gate cell or a net whose
+every load is a gate's ``GATE`` pin or a combinational cell whose outputs
+are all such nets (computed to a fixed point). A net with one load that is
+a ``GATE`` pin, a buffer or an inverter is collapsed into that load and not
+drawn. Each gate is sorted by instance name into one of six strata (SRAM
+ports, boundary slots, labeling fields, lane stores, descriptor entries,
+unit gates), and each copy that the layout made into the stratum of the
+gate whose enable it shares; a gate that fits no stratum fails the run.
+Nets that feed gates of two strata are not drawn.
+
+Draw. Eight sites a stratum, four nets and four pins where the stratum
+has nets (the SRAM port stratum has none), from a generator seeded by the
+seed and the stratum's name: with seed 14, 48 sites and 96 faults, each
+site stuck at 0 and at 1. The draw is made on each netlist, so two
+netlists' samples hold different sites of the same strata.
+
+Patterns. Eight patterns, each loaded by ``scan_en`` high for the longest
+chain plus 16 cycles with seeded random scan bits, then one capture with
+``scan_en`` low, ``test_mode`` high, random primary inputs and both resets
+held inactive, then unloaded while the next pattern loads. Every captured
+scan bit and 164 primary output bits (strobed before the capture edge) are
+compared with the fault-free run. The simulation is two-state and zero
+delay, with the kit's functional cell and SRAM models and seeded start
+values, and flip-flop primitives with non-blocking updates
+(``tests/models/flop_primitives_nba.v``): with the library's primitives,
+13 of the 16 chains of the release 1.3 netlist did not shift by their
+length in this bench.
+
+Guards. A second fault-free run must agree with the first bit for bit;
+every chain must pass the next pattern's bits after exactly its length; in
+each fault run the site holds its stuck value at the first capture, and
+every register that differs at the first unload is clocked by a gate that
+the site reaches. A site not found, a failed build, a crash, a time-out, a
+run without its end line or a trace that cannot be read fails the target.
+
+Results. The two netlists below were sampled with seed 14, 48 sites and
+8 patterns, with ``CHECK_THREADS=4``.
+
+=====================  ======================  ======================
+Stratum                Release 1.3 netlist     Release 1.4 netlist
+=====================  ======================  ======================
+SRAM port gates        0 of 16                 0 of 16
+Boundary slot gates    0 of 16                 8 of 16
+Labeling field gates   0 of 16                 6 of 16
+Lane stores            0 of 16                 11 of 16
+Descriptor entries     0 of 16                 11 of 16
+Unit gates             7 of 16                 8 of 16
+All                    7 of 96 (7.3%)          44 of 96 (45.8%)
+Excited at a capture   70 of 96                67 of 96
+=====================  ======================  ======================
+
+The release 1.3 netlist is the final netlist of run record R18. Its 80
+faults behind gates whose test enable is ``scan_en`` or ``test_mode``
+went undetected, 62 of them excited: those gates are open in capture. The
+release 1.4 netlist is the final netlist of the release bars (run record
+R21), byte for byte that of R20. The sample ran on R20's netlist (30 min
+12 s) and again, with ``CHECK_NETLIST`` naming the release bars' final
+netlist, beside the release bars (34 min 26 s); the two runs gave the same
+sites, excitation, verdict and first difference for every fault. With
+``GATE_FAULT_MIN_SHARE`` set, the target fails below that share.
+
+Limits. The sample is no ATPG: eight random patterns reach a 64-way slot
+decoder's output about once in eight runs, so most undetected stuck-at-0
+faults on slot and field enables were never excited (29 of the 96 faults
+on the release 1.4 netlist were excited at no capture). The SRAM port
+gates cannot be observed with one capture edge: a macro's read data leave
+after the falling edge and are taken at the next rising edge, which is a
+shift edge, so those 16 faults stay undetected though all of them are
+excited. No bar is set.
