@@ -32,6 +32,7 @@ R17    trial E, reset at the centre    final DEF      +0.221      0       +0.102
 R18    release bars 1.3, 1753f11       GDS            +0.221      0       +0.102      0          0     7.54 mm2
 R19    hand-off views of 1753f11       GDS            +0.221      0       +0.102                       7.54 mm2
 R20    1.4 working layout, a0786f4     GDS            +0.215      0       +0.050      0          0     7.54 mm2
+R21    release bars 1.4, c4e66dc       GDS            +0.215      0       +0.050      0          0     7.54 mm2
 R22    hand-off views of a0786f4       GDS            +0.215      0       +0.050                       7.54 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
