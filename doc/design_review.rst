@@ -427,7 +427,8 @@ is the testbench run ``+test=NAME``.
        at fast, from the typical-only views. On the release 1.3 layout
        the worst read setup at aged slow was 3.575 ns, so the capture
        leaf's offset from the gated macro pin is far inside the margin;
-       the figures of the release 1.4 layout are in its run record.
+       on the release 1.4 layout it is 3.537 ns (run records R20 and
+       R21).
      - ``run:workload`` and every other run on the RTL and the netlists;
        setup of the capture paths at the aged slow corner in the release
        1.3 run record
@@ -804,8 +805,8 @@ is the testbench run ``+test=NAME``.
        input budget, and the integration notes (section 8) give its
        latest arrival at the gates and scan flip-flops, which the tester
        must allow before a capture edge.
-     - the ``scan_en`` arrival measurement on the final layout (release
-       run record)
+     - the ``scan_en`` arrival measurement on the final layout (run
+       record R20, on the layout that R21 built again byte for byte)
    * - D8
      - The stuck-at sample has no size, pattern source or bar. With one
        capture edge the SRAM port gates cannot be observed (read data
@@ -821,7 +822,8 @@ is the testbench run ``+test=NAME``.
        and masking in Cavelo-SHP Verification; the share is reported by
        gate kind, with the SRAM port gates apart. It has no bar: it
        reports the share on the release 1.3 and 1.4 netlists.
-     - the stuck-at sample on the final netlist (release run record)
+     - the stuck-at sample on the final netlist (run record R21;
+       Cavelo-SHP Verification, section 8)
    * - D9
      - The plan has no rule that removes the four unloaded tap cells of
        release 1.3, and the trunk check only reports a clock net that
@@ -872,7 +874,7 @@ is the testbench run ``+test=NAME``.
        release layout, marked as resting on a typical-only view.
 
        Taken in row C5.
-     - setup of the capture paths at aged slow in the release run record
+     - setup of the capture paths at aged slow in run record R21
    * - D13
      - The integration notes (sections 8 and 9), the sign-off's
        ``macro_pin`` reason and rows C6 and C9 still describe release 1.3.

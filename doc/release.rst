@@ -3,8 +3,169 @@
 .. ===========================================================================
 
 =======================
-Cavelo-SHP Release 1.3
+Cavelo-SHP Release 1.4
 =======================
+
+Release 1.4 is the ``shp`` block of release 1.3 with three changes at the
+SRAM ports and the clock gates, and one in the clock tree: a ``buf_12``
+beside every switching SRAM input, so that the macros see the input slew
+their views are characterized for; a deselected edge at every SRAM port
+after each access and before its clock stops; ``scan_en`` on the test
+enable of every clock gate, so that the gates' enable logic is observable
+in capture under full scan; and no clock tree cell without a load. The RTL
+freeze was lifted for design review C6 and C9 only, and the RTL is frozen
+again at commit e238277. The testbench and its cases are those of release
+1.2, unchanged, and the closure latency is still exactly 167 cycles. The
+layout was built from a clean clone of commit c4e66dc on the floorplan of
+release 1.3 at 56% starting utilization, with row channels of 20.24 um
+beside the four SRAMs that stood flush with the core's edge; its outline
+is 3,922.9 x 1,923.0 um (7,543,855 um2), within the locked goal of
+7,740,000 um2. Its final DEF and netlists are byte for byte those of the
+working layout of commit a0786f4 (run record R20), against whose sign-off
+figures the release bars compared it. The commits after c4e66dc correct
+the hand-off's refusal check and add records and documents; they change
+neither the RTL nor the layout.
+
+1 Verdict
+=========
+
+The release bars (run record R21), run by ``make signoff
+SIGNOFF_FLAGS=--release CORES=10`` in a clean clone of commit c4e66dc,
+gave the verdict below, and every own check passed in the same run.
+
+::
+
+    SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack is +0.215 ns at the aged slow corner and hold slack +0.050 ns at
+the fast corner, both estimates because the SRAM views are typical only.
+The power goal of 245 mW is met with 192.3 mW, and the ``clk`` insertion
+delay aim of 5.0 ns with 4.434 ns (own clock check). The mutant draw of the
+release 1.4 RTL gave 27 of 30 over all modules and 16 of 20 in control
+logic (Cavelo-SHP Verification, section 5.0).
+
+2 Changes from Release 1.3
+==========================
+
+=================================================  ===========================================
+Change                                             Where
+=================================================  ===========================================
+a ``buf_12`` on the nearest free site to each of   specification, section 5.1;
+the 476 switching SRAM inputs, fixed before        ``flow/sram_drive.tcl``; integration notes,
+legalisation, with a ``buf_4`` in front where its  section 9
+input is over 0.20 ns at aged slow; the 20 mask
+pins tied by tie cells of their own
+row channels of 20.24 um beside the four SRAMs     specification, section 5.1;
+that stood flush with the core's edge              ``flow/floorplan.tcl``
+run-time SRAM views that limit every SRAM input    ``scripts/aged_lib.py``
+to 0.080 ns, so that placement and repair see it
+each SRAM port's gate enabled by the port's        specification, section 5.2; ``rtl/``;
+enable or its copy one cycle later, set in         design review C6
+reset: one deselected edge after every access
+and through every reset
+two checks in each SRAM wrapper: read data taken   Cavelo-SHP Verification, section 6
+only after a selected read, and the registered
+chip select deasserted whenever the gate is
+closed
+``scan_en`` on the test enable of every clock      specification, section 6; design review C9;
+gate and every copy; ``test_mode`` only on the     integration notes, section 8
+reset bypass
+no clock tree cell without a load                  design review D9; ``flow/clock_tree.tcl``
+trunk repair also routes again trunk pieces        ``flow/trunk_rule.tcl``
+below met3
+port nets kept from repair, the port buffers       ``flow/place.tcl``
+resizable
+own SRAM slew check and own SRAM port check        ``scripts/sram_slew.tcl``,
+                                                   ``scripts/sram_port_monitor.py``;
+                                                   Cavelo-SHP Own Sign-Off Checks
+the own clock check fails on a tree cell           ``scripts/clock_report.tcl``
+without a load; the routed-layout check traces
+every gate's test enable to ``scan_en``
+the hand-off's refusal check reads the slowed      ``scripts/liberty_port_check.py``,
+copy of a timing model again after each arc's      ``tests/test_liberty_shift.py``; run
+shift (the slow copy of release 1.4 came out       record R22
+unreadable)
+stuck-at sample of the gate enables and the        ``make gate-faults`` and
+arrival of ``scan_en``                             ``make scan-enable-arrival``;
+                                                   Cavelo-SHP Verification, section 8
+=================================================  ===========================================
+
+3 Before and After
+==================
+
+================================  ==================  ==================
+Figure                            Release 1.3 (R18)   Release 1.4 (R21)
+================================  ==================  ==================
+SRAM address or mask slew,        0.385 ns            0.0372 ns
+typical
+SRAM address or mask slew, fast   0.278 ns            0.0275 ns
+SRAM input slew, aged slow        0.712 ns            0.0657 ns
+Worst SRAM read setup, aged slow  3.575 ns            3.537 ns
+Stuck-at share, gate enables      7 of 96             44 of 96
+Gate test enables on ``scan_en``  281 of 2,692        2,634 of 2,634
+Tree cells without a load         4                   0
+Power, workload run               192.9 mW            192.3 mW
+Clock tree and gates              73.4 mW             72.1 mW
+SRAM Liberty power                1.1 mW              1.4 mW
+``clk`` insertion, aged slow      3.705 to 4.508 ns   3.695 to 4.434 ns
+``clk`` skew, aged slow           0.413 ns            0.351 ns
+Balance cells                     1,394               1,466
+Setup, aged slow                  +0.221 ns           +0.215 ns
+Hold, fast                        +0.102 ns           +0.050 ns
+Synthesized cells                 87,597              87,945
+Die area                          7,539,930 um2       7,543,855 um2
+================================  ==================  ==================
+
+The figures and their sources are in run record R21.
+
+4 Known Limitations
+===================
+
+- The SRAM address and mask pins keep 2.8 ps to the 0.040 ns aim at
+  typical, held by the drivers' distance from the pins (15.1 um at most).
+- The sign-off cannot judge the SRAM pins' aims, since no timer of the
+  machine takes a slew limit on a pin; the own SRAM slew check alone
+  judges them, and the drivers' input bound of 0.20 ns is held by the
+  layout script alone. At aged slow the pins are held to 0.080 ns, above
+  the views' 0.04 ns, which the ``buf_12`` beside each pin does not meet
+  there (0.0657 ns).
+- The SRAM views are typical only, so every slack that touches an SRAM and
+  the static IR drop are estimates.
+- Hold at the fast corner has +0.050 ns of slack, against +0.102 ns in
+  release 1.3; the worst path ends at a scan input.
+- The clock tree still draws the most power after the SRAMs (72.1 mW of
+  192.3 mW), with 1,466 balance cells (1,394 in release 1.3) and
+  ``clkbuf_16`` at every level above the leaves; the clock-pin slew at
+  typical keeps 9.3 ps to the bar of 150 ps.
+- The ``pclk`` tree slew at aged slow rose from 0.263 to 0.469 ns, 31 ps
+  under the limit of 0.5 ns (own clock check, R20); the cause was not
+  found.
+- The stuck-at sample of the gate enables detects 44 of 96 faults. It is no
+  ATPG, sets no bar and cannot observe the SRAM port gates with one capture
+  edge (Cavelo-SHP Verification, section 8).
+- No timing mode times ``scan_en``'s own transition; a measurement gives
+  its latest arrival at the gates and scan flip-flops (integration notes,
+  section 8).
+- Latency from the first offer of an end word is not bounded by 180 cycles
+  where the gate holds the word for more than 13 cycles (design review
+  T1).
+- Mutant survivors 27, 93 and 102 are argued without proof, and 100 is
+  proved only outside the join write (Cavelo-SHP Verification, section
+  5.0).
+- The testbench's twelve runs took 95 s, over the bound of 40 s
+  (Cavelo-SHP Verification, section 4).
+- The timing models were compared with the sign-off's figures, not with
+  flat timing of a chip.
+
+5 Views
+=======
+
+The views are listed in the Cavelo-SHP Integration Notes, section 1, and
+are rebuilt by ``make handoff`` from the layout that ``make signoff``
+builds (run record R22).
+
+6 Release 1.3
+=============
 
 Release 1.3 is the ``shp`` block of release 1.2 with clock gating and a
 designed ``clk`` tree, which cut the power on the workload run from 271.6
@@ -24,8 +185,8 @@ draw, the corrected trunk and scan shift checks of the own checks,
 records, documents and the layout picture; they change neither the RTL nor
 the layout.
 
-1 Verdict
-=========
+6.1 Verdict
+-----------
 
 The release bars (run record R18), run by ``make signoff
 SIGNOFF_FLAGS=--release CORES=10`` in a clean clone of commit 1753f11,
@@ -51,8 +212,8 @@ delay aim of 5.0 ns with 4.508 ns (own clock check). The mutant draw of the
 new RTL gave 26 of 30 over all modules and 15 of 20 in control logic
 (Cavelo-SHP Verification, section 5.0.1).
 
-2 Changes from Release 1.2
-==========================
+6.2 Changes from Release 1.2
+----------------------------
 
 =================================================  ===========================================
 Change                                             Where
@@ -85,8 +246,8 @@ of a clock gate allowed
 mutant proofs on the gated banks                   verification, section 5.0.1
 =================================================  ===========================================
 
-3 Power and Clock Before and After
-==================================
+6.3 Power and Clock Before and After
+------------------------------------
 
 ================================  ==================  ==================
 Figure                            Release 1.2 (R12)   Release 1.3 (R18)
@@ -109,8 +270,8 @@ Die area                          7,733,610 um2       7,539,930 um2
 
 The figures and their sources are in run record R18.
 
-4 Known Limitations
-===================
+6.4 Known Limitations
+---------------------
 
 - The clock tree draws more than before (73.4 mW against 47.2 mW), 40.8 mW
   of it in the ungated upper cells and the 1,394 balance cells, since the
@@ -139,14 +300,14 @@ The figures and their sources are in run record R18.
 - The testbench's twelve runs took 96 s in R18, over the bound of
   40 s (Cavelo-SHP Verification, section 4).
 
-5 Views
-=======
+6.5 Views
+---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds (run record R19).
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is the ``shp`` block with two measurement lanes, routed to GDS
@@ -165,7 +326,7 @@ continuous integration script. Later commits add a testbench case that
 catches one more mutant (Cavelo-SHP Verification, section 5.0.2); they
 change neither the RTL nor the layout.
 
-6.1 Verdict
+7.1 Verdict
 -----------
 
 The release bars (run record R12), run by ``make signoff
@@ -181,7 +342,7 @@ the fast corner, both estimates because the SRAM views are typical only.
 The mutant draw of the new RTL gave 26 of 30 over all modules and 16 of 20
 in control logic (control mutant 90 set aside by the command's rules).
 
-6.2 Changes from Release 1.1
+7.2 Changes from Release 1.1
 ----------------------------
 
 =================================================  ===========================================
@@ -208,7 +369,7 @@ Liberty models checked against the sign-off's      ``scripts/liberty_port_check.
 port figures                                       ``make handoff``
 =================================================  ===========================================
 
-6.3 Closure Latency Before and After
+7.3 Closure Latency Before and After
 ------------------------------------
 
 ===================================================  ===========  =====
@@ -232,11 +393,11 @@ Verification, section 5.4). Closures of a line whose last run lies inside
 two or more nested candidates leave 7 cycles later than before (174 and
 more), and have other closures pending.
 
-6.4 Known Limitations
+7.4 Known Limitations
 ---------------------
 
 - Latency from the first offer of an end word is not bounded by 180 cycles
-  where the gate holds the word for more than 13 cycles (section 6.3).
+  where the gate holds the word for more than 13 cycles (section 7.3).
 - Two lanes clear a row of 64 closures in 5,090 cycles, within the 5,120
   that the requirements give two lanes, but a line lasts 2,000 cycles. A
   line that closes more than about 25 objects therefore holds the run input
@@ -259,14 +420,14 @@ more), and have other closures pending.
   1.1's twelve runs took 60 s, and on the machine where the release 1.2
   cases were written 27 to 31 s (Cavelo-SHP Verification, section 4).
 
-6.5 Views
+7.5 Views
 ---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is the ``shp`` block with two measurement lanes, routed to GDS
@@ -278,7 +439,7 @@ specification, and the records of its runs. The release bars were run at
 commit b0860a3 on the layout that ``make signoff`` builds there, and the
 release commit adds only the records and documents of that run.
 
-7.1 Verdict
+8.1 Verdict
 -----------
 
 The release bars (run record R11), run by ``make signoff
@@ -289,13 +450,13 @@ every own check of the project passed.
 
     SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The block is therefore signed off, with the listed misses of section 7.3.
+The block is therefore signed off, with the listed misses of section 8.3.
 Setup slack is +0.217 ns at the aged slow corner and hold slack +0.072 ns
 at the fast corner, both estimates because the SRAM views are typical
 only. The mutant draw gave 26 of 30 over all modules and 15 of 20 in
 control logic.
 
-7.2 Changes from Release 1.0
+8.2 Changes from Release 1.0
 ----------------------------
 
 The changes are listed below. None of them touches the RTL, the
@@ -320,7 +481,7 @@ kept as listed misses                           ``latency_miss`` case
 The mutant draw rose from 23 to 26 of 30 (Cavelo-SHP Verification,
 section 5), so the pending list of the sign-off is now empty.
 
-7.3 Open Items
+8.3 Open Items
 --------------
 
 No sign-off item is open. The block misses one requirement in the cases
@@ -344,7 +505,7 @@ The requirement is a bound of 180 cycles from the end of the closing line
 with no other closure pending. An isolated closure leaves after exactly 167
 cycles (specification, section 4.1).
 
-7.4 Known Limitations
+8.4 Known Limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -374,14 +535,14 @@ The limitations below hold for this release.
 - The timing models of the block were compared with the sign-off's slacks
   through the stand-alone constraints, not with flat timing of a chip.
 
-7.5 Views
+8.5 Views
 ---------
 
 The views of the release are listed in the Cavelo-SHP Integration Notes,
 section 1, and are rebuilt by ``make handoff`` from the layout that
 ``make signoff`` builds.
 
-7.6 Release 1.0
+8.6 Release 1.0
 ---------------
 
 Release 1.0 (commit 00a258a) had the same RTL and layout. Its whole
@@ -392,4 +553,4 @@ applicable: frozen, rebuilt, levels, faults, record``, and its release bars
 not applicable: frozen, rebuilt, levels, faults``. The mutant bar stood at
 23 of 30 after three attempts: the first testbench's tests, a flush run
 16,385 lines long for the line counter, and proofs that two survivors change
-no output. The latency misses of section 3 were not known then.
+no output. The latency misses of section 8.3 were not known then.
