@@ -1,5 +1,5 @@
 # ===========================================================================
-# clock_levels.tcl : clk tree by level, balance cells and leaves
+# clock_levels.tcl : clock trees by level, balance cells, leaves and power
 # ===========================================================================
 
 proc env_or {name default} {
@@ -9,12 +9,16 @@ proc env_or {name default} {
     return $default
 }
 
-set db_file   $::env(LEVELS_DB)
-set spef_file $::env(LEVELS_SPEF)
-set corner    $::env(LEVELS_CORNER)
-set out_dir   $::env(LEVELS_OUT)
-set lib_dir   [env_or LEVELS_LIB_DIR build/lib]
-set clock_port clk
+set db_file     $::env(LEVELS_DB)
+set spef_file   [env_or LEVELS_SPEF ""]
+set estimate    [env_or LEVELS_PARASITICS ""]
+set activity    [env_or LEVELS_ACTIVITY ""]
+set corner      $::env(LEVELS_CORNER)
+set out_dir     $::env(LEVELS_OUT)
+set lib_dir     [env_or LEVELS_LIB_DIR build/lib]
+set clock_port  clk
+set apb_port    pclk
+set power_corner typical
 
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 switch $corner {
@@ -22,6 +26,18 @@ switch $corner {
     typical { set cell_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib }
     fast    { set cell_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib }
     default { error "unknown corner $corner" }
+}
+if {$spef_file ne "" && $estimate ne ""} {
+    error "LEVELS_SPEF and LEVELS_PARASITICS are both set; give one"
+}
+if {$spef_file eq "" && $estimate ni {placement global_routing}} {
+    error "no LEVELS_SPEF, and LEVELS_PARASITICS is '$estimate', not placement or global_routing"
+}
+if {$spef_file ne "" && ![file readable $spef_file]} {
+    error "no parasitics file $spef_file"
+}
+if {$corner eq $power_corner && ![file readable $activity]} {
+    error "the $power_corner corner needs the workload's activity file, and LEVELS_ACTIVITY is '$activity'"
 }
 file mkdir $out_dir
 
@@ -42,7 +58,17 @@ foreach lib $sram_libs {
 # Clocks propagated, as on the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $spef_file
+
+# Stage databases get the estimates of the flow's own stage reports
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    set parasitics [file tail $spef_file]
+} else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    estimate_parasitics -$estimate
+    set parasitics "estimate_parasitics -$estimate"
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -85,7 +111,8 @@ proc cell_place {inst} {
 }
 
 # Per tree cell: level, parent cell ("" under the port), input and output
-# pins, output net, inverting flag, child cells and sinks
+# pins, output net, inverting flag, child cells and sinks. The arrays hold the
+# cells of every tree walked.
 array set cell_level  {}
 array set cell_parent {}
 array set cell_input  {}
@@ -94,68 +121,76 @@ array set cell_net    {}
 array set cell_invert {}
 array set cell_loads  {}
 array set cell_sinks  {}
-set sinks     {}
-set diodes    0
-set cells     {}
-set port_net  [[$block findBTerm $clock_port] getNet]
-set front     [list [list "" $port_net 0]]
-set seen      [dict create]
-while {[llength $front] > 0} {
-    set next {}
-    foreach entry $front {
-        lassign $entry parent net level
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
+
+# Returns the tree cells, the sink pins and the antenna diodes under a port
+proc walk_tree {port} {
+    global block cell_level cell_parent cell_input cell_output cell_net cell_invert cell_loads cell_sinks
+    set sinks     {}
+    set diodes    0
+    set cells     {}
+    set port_net  [[$block findBTerm $port] getNet]
+    set front     [list [list "" $port_net 0]]
+    set seen      [dict create]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach entry $front {
+            lassign $entry parent net level
+            if {[dict exists $seen [$net getName]]} {
                 continue
             }
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin    [[$iterm getMTerm] getName]
-            set name   [$inst getName]
-            if {[regexp {__diode_[0-9]+$} $master]} {
-                incr diodes
-                continue
-            }
-            set kind [tree_kind $master $pin]
-            set output [output_iterm $inst]
-            if {$kind ne "" && $output ne "NULL"} {
-                set cell_level($name)  [expr {$level + 1}]
-                set cell_parent($name) $parent
-                set cell_input($name)  $name/$pin
-                set cell_output($name) $name/[[$output getMTerm] getName]
-                set cell_net($name)    [$output getNet]
-                set cell_invert($name) [expr {$kind eq "inverting"}]
-                set cell_loads($name)  0
-                set cell_sinks($name)  0
-                lappend cells $name
-                lappend next [list $name [$output getNet] [expr {$level + 1}]]
-            } elseif {$kind ne ""} {
-                # A tree cell with nothing on its output is a dummy load
-                lappend sinks [list $name/$pin $parent [expr {$level}] dummy]
-            } else {
-                set sink_kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
-                if {$sink_kind eq "register" && $pin ne "CLK"} {
-                    set sink_kind other
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
                 }
-                lappend sinks [list $name/$pin $parent $level $sink_kind]
-            }
-            if {$parent ne ""} {
-                incr cell_loads($parent)
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin    [[$iterm getMTerm] getName]
+                set name   [$inst getName]
+                if {[regexp {__diode_[0-9]+$} $master]} {
+                    incr diodes
+                    continue
+                }
+                set kind [tree_kind $master $pin]
+                set output [output_iterm $inst]
+                if {$kind ne "" && $output ne "NULL"} {
+                    set cell_level($name)  [expr {$level + 1}]
+                    set cell_parent($name) $parent
+                    set cell_input($name)  $name/$pin
+                    set cell_output($name) $name/[[$output getMTerm] getName]
+                    set cell_net($name)    [$output getNet]
+                    set cell_invert($name) [expr {$kind eq "inverting"}]
+                    set cell_loads($name)  0
+                    set cell_sinks($name)  0
+                    lappend cells $name
+                    lappend next [list $name [$output getNet] [expr {$level + 1}]]
+                } elseif {$kind ne ""} {
+                    # A tree cell with nothing on its output is a dummy load
+                    lappend sinks [list $name/$pin $parent [expr {$level}] dummy]
+                } else {
+                    set sink_kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
+                    if {$sink_kind eq "register" && $pin ne "CLK"} {
+                        set sink_kind other
+                    }
+                    lappend sinks [list $name/$pin $parent $level $sink_kind]
+                }
+                if {$parent ne ""} {
+                    incr cell_loads($parent)
+                }
             }
         }
+        set front $next
     }
-    set front $next
-}
-foreach sink $sinks {
-    lassign $sink pin parent level kind
-    if {$parent ne "" && $kind in {register sram}} {
-        incr cell_sinks($parent)
+    foreach sink $sinks {
+        lassign $sink pin parent level kind
+        if {$parent ne "" && $kind in {register sram}} {
+            incr cell_sinks($parent)
+        }
     }
+    return [list $cells $sinks $diodes]
 }
+
+lassign [walk_tree $clock_port] cells sinks diodes
 
 # ---------------------------------------------------------------------------
 # Cell classes
@@ -218,7 +253,7 @@ proc line {handle text} {
 }
 
 set report [open $out_dir/clock_levels.txt w]
-line $report "LEVELS corner $corner, layout [file tail $db_file], parasitics [file tail $spef_file], library [file tail $cell_lib]"
+line $report "LEVELS corner $corner, layout [file tail $db_file], parasitics $parasitics, library [file tail $cell_lib]"
 line $report "LEVELS tree cells [llength $cells], sink pins [llength $sinks], antenna diodes on the tree $diodes"
 set inverting 0
 foreach name $cells {
@@ -658,3 +693,384 @@ line $report "  leaf net box height um min/mean/max: [spread $heights]"
 line $report "  leaf net half perimeter um min/mean/max: [spread $perimeters]"
 line $report "  leaf output slew ns min/mean/max: [spread $leaf_slews 3]"
 close $report
+
+# ---------------------------------------------------------------------------
+# Load, slew and power by level
+# ---------------------------------------------------------------------------
+
+lassign [walk_tree $apb_port] apb_cells apb_sinks apb_diodes
+set tree_ports [list $clock_port $apb_port]
+set tree_cells [dict create $clock_port $cells $apb_port $apb_cells]
+set scene [sta::cmd_scene]
+
+proc gate_cell {name} {
+    return [regexp {dlclkp} [[[$::block findInst $name] getMaster] getName]]
+}
+
+# Loads and slews are read before the clocks go for the power run
+array set cell_pin_cap  {}
+array set cell_wire_cap {}
+array set cell_slew     {}
+foreach name [concat $cells $apb_cells] {
+    set net [get_nets -of_objects [get_pins $cell_output($name)]]
+    set cell_pin_cap($name)  [expr {[$net pin_capacitance $scene max] * 1e12}]
+    set cell_wire_cap($name) [expr {[$net wire_capacitance $scene max] * 1e12}]
+    set cell_slew($name)     [slew $cell_output($name)]
+}
+set clock_period [dict create]
+foreach port $tree_ports {
+    dict set clock_period $port [get_property [get_clocks $port] period]
+}
+
+set power_file [open $out_dir/clock_power.txt w]
+line $power_file "POWER corner $corner, layout [file tail $db_file], parasitics $parasitics, library [file tail $cell_lib]"
+
+# ---------------------------------------------------------------------------
+# Activity of every tree net
+# ---------------------------------------------------------------------------
+
+# The activity file gives each pin's transitions per second and duty, keyed
+# by the flat name with the pin after a dot. Cells that the layout flow made
+# have names without a hierarchy dot, and on a trial layout such a name can
+# belong to another cell of the layout that wrote the file. Their nets
+# therefore take the activity from the tree: a buffer passes on its input's,
+# and a gate copy gives its original's GCLK, since the two share an enable.
+# The file's own entries for those nets are only compared.
+proc activity_key {pin} {
+    return [string map {\\ {} / .} $pin]
+}
+
+proc design_cell {name} {
+    return [string match {*.*} [string map {\\ {}} $name]]
+}
+
+# The flow's repairs can buffer an enable net, so a gate and its copies are
+# matched by the first driver above their GATE pins that is not a buffer
+proc enable_source {name} {
+    set net [[[$::block findInst $name] findITerm GATE] getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*)_[0-9]+$} [[$inst getMaster] getName]]} {
+            return [$inst getName]/[[$driver getMTerm] getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# The file counts per second, the timer per ns
+proc set_activity {pin density duty} {
+    set_power_activity -pins [get_pins $pin] -density [expr {$density * 1e-9}] -duty $duty
+}
+
+if {$corner eq $power_corner} {
+    array set activity_of {}
+    set handle [open $activity]
+    while {[gets $handle text] >= 0} {
+        if {![string match "set *" $text]} {
+            continue
+        }
+        lassign $text command key value
+        if {[regexp {^::so::activity\((.*)\)$} $key -> pin_key]} {
+            set activity_of($pin_key) $value
+        }
+    }
+    close $handle
+    if {[array size activity_of] == 0} {
+        error "no pin activity in $activity"
+    }
+
+    # Design gates by enable
+    set originals [dict create]
+    foreach name [concat $cells $apb_cells] {
+        if {[gate_cell $name] && [design_cell $name]} {
+            dict lappend originals [enable_source $name] $name
+        }
+    }
+
+    array set net_activity {}
+    set sources [dict create]
+    set compared 0
+    set differ   {}
+    foreach port $tree_ports {
+        if {[info exists activity_of($port)]} {
+            set net_activity($port) [list {*}$activity_of($port) "port, from the file"]
+        } else {
+            set net_activity($port) [list [expr {2e9 / [dict get $clock_period $port]}] 0.5 \
+                "port, two edges a period"]
+        }
+        dict incr sources [lindex $net_activity($port) 2]
+        foreach name [dict get $tree_cells $port] {
+            set original ""
+            set parent $cell_parent($name)
+            set above [expr {$parent eq "" ? $port : $parent}]
+            lassign $net_activity($above) density duty
+            set own [activity_key $cell_output($name)]
+            if {[gate_cell $name]} {
+                set enable [enable_source $name]
+                if {[design_cell $name]} {
+                    set original $name
+                } elseif {[dict exists $originals $enable]} {
+                    set original [lindex [dict get $originals $enable] 0]
+                }
+                if {$original eq ""} {
+                    error "gate copy $name: no design gate shares its enable from $enable"
+                }
+                set key [activity_key $original/GCLK]
+                if {![info exists activity_of($key)]} {
+                    error "no activity for $key in $activity"
+                }
+                set source [expr {$original eq $name ? "design gate GCLK, from the file" : "gate copy, its original's GCLK"}]
+                set net_activity($name) [list {*}$activity_of($key) $source]
+                set gate_original($name) $original
+            } else {
+                if {$cell_invert($name)} {
+                    set duty [expr {1.0 - $duty}]
+                }
+                set net_activity($name) [list $density $duty "buffer, passed from the net above"]
+            }
+            dict incr sources [lindex $net_activity($name) 2]
+            if {[info exists activity_of($own)] && $own ne [activity_key $original/GCLK]} {
+                incr compared
+                set file_density [lindex $activity_of($own) 0]
+                set tree_density [lindex $net_activity($name) 0]
+                if {abs($file_density - $tree_density) > 0.01 * max($file_density, $tree_density)} {
+                    lappend differ "$own file $file_density, tree $tree_density"
+                }
+            }
+        }
+    }
+    line $power_file "POWER activity file $activity, [array size activity_of] pins"
+    dict for {source count} $sources {
+        line $power_file [format "POWER   tree nets %5d  %s" $count $source]
+    }
+    line $power_file "POWER tree nets that also have a file entry for their driver [llength $differ] of $compared differ by more than 1%"
+    foreach text [lrange $differ 0 4] {
+        line $power_file "POWER   differs: $text"
+    }
+
+    # The sign-off's power session takes only the ports' drivers and loads
+    # from the constraints, because the timer runs every pin of a clock
+    # network at the clock's rate whatever it is given. The clocks and the
+    # mode's case analysis are dropped here for the same reason.
+    delete_clock -all
+    foreach port {test_mode scan_en} {
+        unset_case_analysis [get_ports $port]
+    }
+
+    foreach port $tree_ports {
+        foreach name [concat [list $port] [dict get $tree_cells $port]] {
+            lassign $net_activity($name) density duty
+            if {$name eq $port} {
+                set net [[$block findBTerm $port] getNet]
+            } else {
+                set net $cell_net($name)
+                set_activity $cell_output($name) $density $duty
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set_activity [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $density $duty
+                }
+            }
+        }
+    }
+    foreach name [array names gate_original] {
+        foreach pin {GATE SCE} {
+            set key [activity_key $gate_original($name)/$pin]
+            if {![info exists activity_of($key)]} {
+                error "no activity for $key in $activity"
+            }
+            set_activity $name/$pin {*}$activity_of($key)
+        }
+    }
+    set unset {}
+    foreach name [concat $cells $apb_cells] {
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            if {[$pin is_pwr_gnd]} {
+                continue
+            }
+            if {[lindex [get_property $pin activity] 2] ne "user"} {
+                lappend unset [get_full_name $pin]
+            }
+        }
+    }
+    if {[llength $unset] > 0} {
+        error "[llength $unset] tree cell pins without an activity, first [lindex $unset 0]"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Power of each cell
+# ---------------------------------------------------------------------------
+
+# Switching power is split into wire and pin parts by the capacitances of
+# the net, and checked against half C V^2 times the net's transition rate.
+# Supply of the typical library
+set supply 1.80
+array set cell_power {}
+if {$corner eq $power_corner} {
+    foreach name [concat $cells $apb_cells] {
+        set inst [get_cells $name]
+        if {[$inst liberty_cell] eq "NULL"} {
+            error "no Liberty cell for $name"
+        }
+        set figures [sta::instance_power $inst $scene]
+        if {[llength $figures] != 4} {
+            error "no power figure for $name"
+        }
+        foreach figure $figures {
+            if {![string is double -strict $figure] || $figure != $figure} {
+                error "power of $name is '$figures'"
+            }
+        }
+        lassign $figures internal switching leakage total
+        set load [expr {$cell_pin_cap($name) + $cell_wire_cap($name)}]
+        set wire_share [expr {$load > 0 ? $cell_wire_cap($name) / $load : 0.0}]
+        set expected [expr {0.5 * $load * 1e-12 * $supply * $supply * [lindex $net_activity($name) 0]}]
+        set cell_power($name) [list [expr {$internal * 1e3}] [expr {$switching * $wire_share * 1e3}] \
+            [expr {$switching * (1 - $wire_share) * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}] \
+            [expr {$expected * 1e3}]]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+proc power_table {handle port members_of_tree} {
+    global cell_level cell_loads cell_pin_cap cell_wire_cap cell_slew cell_power corner power_corner
+    line $handle ""
+    line $handle "POWER $port tree by level"
+    line $handle [format "%-5s %5s %-11s %-20s %8s %8s %8s %9s %9s %9s %9s %9s" level cells fanout load_pf \
+        pin_pf wire_pf slew_ns internal_mw wire_mw pin_mw leak_mw total_mw]
+    set max_level 0
+    foreach name $members_of_tree {
+        set max_level [expr {max($max_level, $cell_level($name))}]
+    }
+    set sums [lrepeat 9 0.0]
+    for {set level 1} {$level <= $max_level} {incr level} {
+        set members {}
+        foreach name $members_of_tree {
+            if {$cell_level($name) == $level} {
+                lappend members $name
+            }
+        }
+        if {[llength $members] == 0} {
+            continue
+        }
+        set loads {}
+        set fanouts {}
+        set masters {}
+        set pin_sum 0.0
+        set wire_sum 0.0
+        set worst 0.0
+        set level_power [lrepeat 6 0.0]
+        foreach name $members {
+            lappend fanouts $cell_loads($name)
+            lappend loads [expr {$cell_pin_cap($name) + $cell_wire_cap($name)}]
+            lappend masters [short_master $name]
+            set pin_sum  [expr {$pin_sum + $cell_pin_cap($name)}]
+            set wire_sum [expr {$wire_sum + $cell_wire_cap($name)}]
+            set worst [expr {max($worst, $cell_slew($name))}]
+            if {$corner eq $power_corner} {
+                set level_power [lmap sum $level_power value $cell_power($name) {expr {$sum + $value}}]
+            }
+        }
+        if {$corner eq $power_corner} {
+            lassign $level_power internal wire pin leakage total
+            set power_text [format "%9.3f %9.3f %9.3f %9.4f %9.3f" $internal $wire $pin $leakage $total]
+        } else {
+            set power_text [format "%9s %9s %9s %9s %9s" - - - - -]
+        }
+        line $handle [format "%-5d %5d %-11s %-20s %8.3f %8.3f %8.3f %s" $level [llength $members] \
+            [spread $fanouts] [spread $loads 4] $pin_sum $wire_sum $worst $power_text]
+        line $handle "      masters: [count_words $masters]"
+        set sums [lmap sum $sums value [list [llength $members] $pin_sum $wire_sum {*}$level_power] {
+            expr {$sum + $value}
+        }]
+    }
+    lassign $sums count pin_sum wire_sum internal wire pin leakage total expected
+    if {$corner eq $power_corner} {
+        set power_text [format "%9.3f %9.3f %9.3f %9.4f %9.3f" $internal $wire $pin $leakage $total]
+    } else {
+        set power_text [format "%9s %9s %9s %9s %9s" - - - - -]
+    }
+    line $handle [format "%-5s %5d %-11s %-20s %8.3f %8.3f %8s %s" all [format %.0f $count] "" "" \
+        $pin_sum $wire_sum "" $power_text]
+    return [lrange $sums 3 end]
+}
+
+set totals [dict create]
+foreach port $tree_ports {
+    dict set totals $port [power_table $power_file $port [dict get $tree_cells $port]]
+}
+line $power_file ""
+line $power_file "Fan-out is min/mean/max of the input pins each cell drives, load the pin and wire capacitance of its"
+line $power_file "output net (min/mean/max, then the level's sums of each), slew the worst output slew."
+if {$corner ne $power_corner} {
+    line $power_file "Power is given at the $power_corner corner only."
+}
+
+# ---------------------------------------------------------------------------
+# Totals against the timer's report
+# ---------------------------------------------------------------------------
+
+# Every tree cell's row of report_power is summed and compared with the sum
+# of the levels, and the switching power with half C V^2 of every net.
+if {$corner eq $power_corner} {
+    line $power_file ""
+    line $power_file [format "POWER %-38s %10s %10s %10s %10s" "totals (mW)" internal switching leakage total]
+    set failed {}
+    foreach port $tree_ports {
+        set members [dict get $tree_cells $port]
+        set report_file $out_dir/power_$port.txt
+        report_power -instances [get_cells $members] -digits 9 > $report_file
+        set rows 0
+        set reported [lrepeat 4 0.0]
+        set handle [open $report_file]
+        while {[gets $handle text] >= 0} {
+            if {[llength $text] == 5 && [string is double -strict [lindex $text 0]]} {
+                incr rows
+                set reported [lmap sum $reported value [lrange $text 0 3] {expr {$sum + $value * 1e3}}]
+            }
+        }
+        close $handle
+        lassign [dict get $totals $port] internal wire pin leakage total expected
+        line $power_file [format "POWER %-38s %10.3f %10.3f %10.4f %10.3f" "$port tree, sum of the levels" \
+            $internal [expr {$wire + $pin}] $leakage $total]
+        lassign $reported report_internal report_switching report_leakage report_total
+        line $power_file [format "POWER %-38s %10.3f %10.3f %10.4f %10.3f" "$port tree, report_power ($rows cells)" \
+            $report_internal $report_switching $report_leakage $report_total]
+        line $power_file [format "POWER %-38s %10s %10.3f" "$port tree, half C V^2 on the nets" "" $expected]
+        if {$rows != [llength $members]} {
+            lappend failed "$port: report_power gave $rows rows for [llength $members] cells"
+        }
+        if {abs($report_total - $total) > 1e-4 * max($total, 1e-3)} {
+            lappend failed "$port: levels sum to $total mW, report_power to $report_total mW"
+        }
+        if {abs($expected - $wire - $pin) > 1e-3 * max($wire + $pin, 1e-3)} {
+            lappend failed "$port: switching $wire + $pin mW, half C V^2 gives $expected mW"
+        }
+    }
+    set clock_total 0.0
+    foreach port $tree_ports {
+        set clock_total [expr {$clock_total + [lindex [dict get $totals $port] 4]}]
+    }
+    line $power_file [format "POWER %-38s %10s %10s %10s %10.3f" "both trees" "" "" "" $clock_total]
+    if {[llength $failed] > 0} {
+        foreach text $failed {
+            line $power_file "POWER FAIL $text"
+        }
+        close $power_file
+        error "power totals disagree: [lindex $failed 0]"
+    }
+}
+close $power_file
