@@ -189,22 +189,33 @@ check-sram-slew: $(CHECK_DEF) $(LIB_FILES)
 # Clock tree by level, on sign-off's parasitics of each corner
 # ---------------------------------------------------------------------------
 
-# A measurement for the run records, not one of the own checks
-LAYPNR          ?= laypnr
-LEVELS_DB       ?= $(PNR_DIR)/6_final.odb
-LEVELS_SPEF_DIR ?= build/signoff/shp/parasitics
-LEVELS_CORNERS  := slow:ss_100C_1v60_aged typical:tt_025C_1v80 fast:ff_n40C_1v95
+# A measurement for the run records, not one of the own checks. The typical
+# corner also gives the tree's power by level on the workload's activity. A
+# stage database (4_cts.odb, 5_1_grt.odb) is measured with LEVELS_PARASITICS
+# set to placement or global_routing, which takes the estimates in place of
+# the sign-off's parasitics, and LEVELS_ACTIVITY naming a sign-off's activity.
+LAYPNR            ?= laypnr
+LEVELS_DB         ?= $(PNR_DIR)/6_final.odb
+LEVELS_SPEF_DIR   ?= build/signoff/shp/parasitics
+LEVELS_PARASITICS ?=
+LEVELS_ACTIVITY   ?= $(patsubst %/parasitics,%/activity,$(LEVELS_SPEF_DIR))/activity.tcl
+LEVELS_OUT_DIR    ?= $(CHECKS_DIR)/levels
+LEVELS_RUN        ?= slow typical fast
+LEVELS_CORNERS    := slow:ss_100C_1v60_aged typical:tt_025C_1v80 fast:ff_n40C_1v95
 
 .PHONY: clock-levels
 clock-levels: $(LIB_FILES)
-	@mkdir -p $(CHECKS_DIR)/levels
+	@mkdir -p $(LEVELS_OUT_DIR)
 	@for entry in $(LEVELS_CORNERS); do \
 	    corner=$${entry%%:*}; \
-	    LEVELS_DB=$(LEVELS_DB) LEVELS_SPEF=$(LEVELS_SPEF_DIR)/$${entry#*:}.spef LEVELS_CORNER=$$corner \
-	    LEVELS_OUT=$(CHECKS_DIR)/levels/$$corner \
+	    case " $(LEVELS_RUN) " in *" $$corner "*) ;; *) continue ;; esac; \
+	    LEVELS_DB=$(LEVELS_DB) LEVELS_CORNER=$$corner LEVELS_OUT=$(LEVELS_OUT_DIR)/$$corner \
+	    LEVELS_SPEF=$(if $(LEVELS_PARASITICS),,$(LEVELS_SPEF_DIR)/$${entry#*:}.spef) \
+	    LEVELS_PARASITICS=$(LEVELS_PARASITICS) LEVELS_ACTIVITY=$(LEVELS_ACTIVITY) \
 	    $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/clock_levels.tcl \
-	        > $(CHECKS_DIR)/levels/$$corner.log 2>&1 || { tail -n 5 $(CHECKS_DIR)/levels/$$corner.log; exit 1; }; \
-	    grep "sink arrival earliest" $(CHECKS_DIR)/levels/$$corner.log; \
+	        > $(LEVELS_OUT_DIR)/$$corner.log 2>&1 || { tail -n 5 $(LEVELS_OUT_DIR)/$$corner.log; exit 1; }; \
+	    grep "sink arrival earliest" $(LEVELS_OUT_DIR)/$$corner.log; \
+	    grep "^POWER .* tree, \|^POWER both trees" $(LEVELS_OUT_DIR)/$$corner.log || true; \
 	done
 
 # ---------------------------------------------------------------------------
