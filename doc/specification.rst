@@ -623,46 +623,89 @@ The ``clk`` tree is planned for the limits of the Cavelo-SHP requirements
 (0.5 ns on clock nets at every corner and 0.6 ns of skew), for the sign-off
 bar of 150 ps at every register clock pin at the typical corner, and for an
 insertion delay of at most 5.0 ns at the aged slow corner in ``func``, taken
-as the latest arrival at any register or SRAM clock pin. It is built to meet
-them at the aged slow corner, where its delays are longest.
+as the latest arrival at any register or SRAM clock pin. Release 1.5 adds
+the power aim of at most 45 mW for the clock tree on the workload run at
+typical, and tighter aims for the clock nets: 0.45 ns on ``clk`` and
+0.40 ns on ``pclk`` at the aged slow corner, and 145 ps at the register
+clock pins at typical. The tree is built to meet them at the aged slow
+corner, where its delays are longest, and sized to its loads at that corner.
 
-At that corner a ``clkbuf_16`` stage costs 0.35 to 0.45 ns however lightly
-it is loaded, while a millimetre of twice-width met3 or met4 adds only about
-7 ps of wire delay (0.078 ohm/um, 0.15 to 0.22 fF/um as extracted). The
-insertion delay is therefore set by the number of cell stages between the
-pin and a register, not by the wire, and the tree is laid out to cover the
-die and the fan-out with as few stages as the slew limit allows. The release
-1.2 tree took 15 to 19 stages (run record R14), and this one takes nine.
+At that corner a clock buffer stage costs 0.3 to 0.5 ns, while a millimetre
+of twice-width met3 or met4 adds only about 7 ps of wire delay (0.078
+ohm/um, 0.15 to 0.22 fF/um as extracted). The insertion delay is therefore
+set by the number of stages between the pin and a register, and the tree
+covers the die and the fan-out with as few stages as the slew limits allow.
+The release 1.2 tree took 15 to 19 stages (run record R14), releases 1.3 and
+1.4 took nine, and this one takes eight.
 
-========================  =======================================  ==============================================
-Level                     Cells and place                          Sizing rule
-========================  =======================================  ==============================================
-Entry                     ``clkbuf_16`` 8 um inside the south      one segment of about 1,080 um to the die
-                          edge, in the macro channel nearest the   centre
-                          die centre
-H-tree                    ``clkbuf_16`` for every branch of each   a cell of its own for every branch of up to
-                          fork, splitting the register band in x   1,000 um; where the two levels below a node
-                          three times and then in y, x, y and x    are short, a cell for each of the four
-                          (128 taps)                               quarters, which it reaches directly
-Taps                      ``clkbuf_16`` at the centre of the       at most 8 cells and 0.20 pF, with up to three
-                          cells it drives in its region            copies beside it where one cell is not enough
-Middle level              ``clkbuf_16``, or for a large gated      at most 8 leaves and 0.14 pF; a gate copy
-                          group a copy of its gate                 at most 4 leaves and 0.05 pF
-                          (``sdlclkp_4``)
-Leaves                    ``clkbuf_16``, or for a small gated      at most 24 clock pins and 0.08 pF; a gate
-                          group (24 pins or fewer in a region) a   copy at most 0.05 pF
-                          copy of its gate
-Balance cells             ``clkbuf_2`` and delay cells in front    added on the routed wires (section 6.2)
-                          of a branch
-========================  =======================================  ==============================================
+=============  ===========================================  ==============================================
+Level          Cells and place                              Sizing rule
+=============  ===========================================  ==============================================
+Entry          ``clkbuf_16`` 8 um inside the south edge,    one segment of about 1,080 um to the die
+               in the macro channel nearest the die centre  centre, kept at ``clkbuf_16``
+H-tree         a cell for every branch of each fork,        sized to its load, 0.32 ns
+               splitting the register band in x three
+               times and then in y, x, y and x
+Taps           the last H-tree cell of each branch, at the  sized to its load, 0.32 ns; at most 8 cells
+               node it starts from, with copies beside it   and 0.20 pF, with up to three copies where
+               where one cell is not enough                 one cell is not enough
+Middle level   a clock buffer, or for a large gated group   sized to its load, 0.32 ns; at most 8 leaves
+               a copy of its gate                           and 0.14 pF, a gate copy at most 4 leaves
+                                                            and 0.05 pF
+Leaves         a clock buffer, or for a small gated group   sized to its load, 0.21 ns; at most 24 clock
+               (24 pins or fewer in a region) a copy of     pins and 0.08 pF
+               its gate
+Balance cells  ``clkbuf_2`` and delay cells in front of a   added on the routed wires (section 6.2)
+               branch
+=============  ===========================================  ==============================================
 
-The entry segment and the branch rule follow from the library and the wire.
-The aged ``clkbuf_16`` drives 0.18 pF in 0.45 ns with a 0.31 ns transition,
-and 0.21 pF with about 0.37 ns, inside the 0.5 ns limit. That is 900 to
-1,100 um of twice-width met3 with the next cell's 7.5 fF, so the entry is
-one segment and each H-tree branch of up to 1,000 um is one cell. The
-release 1.2 trunk used segments of 350 um, which doubled its stages for no
-gain in slew that the limit needed.
+Every cell but the entry is sized to its load once the tree is placed and
+legalized. It takes the smallest master of its family, the clock buffers
+``clkbuf_1`` to ``clkbuf_16`` or the gates ``sdlclkp_1`` to ``sdlclkp_4``
+(both found by name pattern and ordered by area), whose worst transition at
+the aged slow corner, at its output and at every pin that it drives, is
+within the limit of the table: 0.21 ns where the net reaches register or
+SRAM clock pins, and 0.32 ns where it reaches only other tree cells. Cells
+are sized from the leaves up, so that each sees the input capacitance of the
+sized cells below it, and a second pass steps up any cell that a smaller
+cell above it pushed over its limit. Both limits follow from the aims and
+from what routing adds. At typical the transitions of these cells are 0.55
+to 0.6 of those at the aged slow corner, so 0.21 ns gives about 0.12 ns at
+the clock pins before routing, under the 145 ps aim. The routed wires of
+release 1.4 raised the placed transitions by 0.05 to 0.10 ns on the nets
+between tree cells, so 0.32 ns leaves that much under the 0.45 ns aim.
+
+The kit's tables fix what each size can drive. At the aged slow corner with
+a 0.2 ns input transition, the largest loads within 0.21 and 0.32 ns are
+given below with the cells' delays, and the typical corner's internal
+energy per rise and fall at a small load.
+
+==============  ==========  ===========  ===========  ====================  ==================
+Cell            Input pin   Load within  Load within  Delay at 10 / 30 /    Internal energy,
+                                0.21 ns      0.32 ns      60 fF, aged slow      typical
+==============  ==========  ===========  ===========  ====================  ==================
+``clkbuf_1``    2.1 fF      9 fF         15 fF        0.32 / 0.60 / 1.01    0.015 pJ
+``clkbuf_2``    2.2 fF      22 fF        34 fF        0.29 / 0.42 / 0.60    0.024 pJ
+``clkbuf_4``    2.1 fF      37 fF        61 fF        0.32 / 0.40 / 0.51    0.042 pJ
+``clkbuf_8``    3.9 fF      65 fF        108 fF       0.29 / 0.34 / 0.40    0.081 pJ
+``clkbuf_16``   7.5 fF      111 fF       185 fF       0.29 / 0.32 / 0.36    0.164 pJ
+``sdlclkp_1``   3.5 fF      11 fF        18 fF        0.39 / 0.61 / 0.95    about 0.028 pJ at CLK
+``sdlclkp_2``   3.4 fF      21 fF        35 fF        0.39 / 0.52 / 0.70    about 0.028 pJ at CLK
+``sdlclkp_4``   4.0 fF      35 fF        59 fF        0.38 / 0.47 / 0.57    about 0.028 pJ at CLK
+==============  ==========  ===========  ===========  ====================  ==================
+
+A cell that is sized to the slew limit alone runs near that limit, and its
+stage is slower than a lightly loaded ``clkbuf_16``. Sizing the tree of
+release 1.4 that way added 0.5 ns to the latest arrival after the tree
+stage and 1.0 ns after global routing (run record R23). Two rules take that
+back. Cells whose stage delay, from their input to the farthest pin they
+drive, exceeds the 90th percentile of their level and family step up until
+they are within it, so that the slowest stages of each level, which set the
+latest arrival and the spread, are evened out. And the last cell of each
+H-tree branch is the tap of its region, at the node it starts from, so the
+separate tap cell of releases 1.3 and 1.4 and its stage are gone. Its net
+runs from the node to the region's middle cells, at most 500 um of wire more
+than the tap net had, which the sizing gives a larger cell where needed.
 
 The ``clk`` pin moves from the west edge to the south edge, to the channel
 between the hull memory H3 and the edge memory E4, about 125 um west of the
@@ -678,34 +721,39 @@ of about 240 x 230 um. Every branch of a fork has a cell of its own at the
 node, so that no cell drives two long wires, and where the two levels below
 a node are short (each of the four quarters within half a segment of it),
 the node has a cell for each quarter that reaches it directly, which saves
-a stage. The first version of the tree let two short branches share one
-cell; its shared cells drove two wires and were the slowest stages of the
-path (run record R16). The wire lengths from the centre to each tap are
-equal by construction, so the taps differ only by their loads. Clock pins outside the band (the macros'
-port registers in the edge channels and the SRAM clock pins) belong to the
-nearest region.
+a stage. The wire lengths from the centre to each region are equal by
+construction, so the regions differ only by their loads and their local
+wire. Clock pins outside the band (the macros' port registers in the edge
+channels and the SRAM clock pins) belong to the nearest region.
 
-Below each tap every clock pin lies exactly three cells down: a leaf, a
-middle cell and the tap, so that regions of different density give the same
-delay. The region's pins are split at the median of the longer side of their
-spread until each group meets the leaf rule, and the leaves are grouped the
-same way for the middle level. A tap whose cells exceed its rule gets copies
-of itself beside it, driven from the same H-tree net, in place of another
-level. The loads are estimated from each pin's capacitance in the aged
-library and a Steiner estimate of the group's wire, ``w + h + 0.6 *
-sqrt(n * w * h)`` um at 0.18 fF/um.
+Below each tap every clock pin lies exactly two cells down, a leaf and a
+middle cell, so that regions of different density give the same number of
+stages. The region's pins are split at the median of the longer side of
+their spread until each group meets the leaf rule, and the leaves are
+grouped the same way for the middle level, so that the groups of a level
+have loads within a factor of two of each other and their cells come out
+of the sizing one or two sizes apart. A tap whose cells exceed its rule
+gets copies of itself beside it, driven from the same H-tree net, in place
+of another level. The loads are estimated from each pin's capacitance in
+the aged library and a Steiner estimate of the group's wire, ``w + h + 0.6
+* sqrt(n * w * h)`` um at 0.18 fF/um. Three regions hold no clock pin, and
+their taps and the H-tree cells that lead only to them are removed.
 
 Every clock gate whose input is on the ``clk`` root is copied into the
 levels below the taps, and every copy takes the gate's enable and test
 enable. Where a region holds 24 or fewer of a gate's registers, copies of
-the gate stand in for their leaves, each driving at most 0.05 pF, since an
-``sdlclkp_4`` driving 24 clock pins would give 0.5 ns of transition at the
-aged corner and twice the 150 ps bar at typical. Larger groups get
-``clkbuf_16`` leaves behind copies of the gate that stand in for middle
-cells. A gated register is therefore reached through the same number of
-stages as an ungated one, and the wires behind a closed gate carry no clock.
-A gate behind another gate would add a stage, so no gate is placed behind
-another (section 9).
+the gate stand in for their leaves, each driving at most 0.05 pF. Larger
+groups get clock buffer leaves behind copies of the gate that stand in for
+middle cells. A gated register is therefore reached through the same number
+of stages as an ungated one, and the wires behind a closed gate carry no
+clock. The copies stay in release 1.5. At typical the clock pin of every
+``sdlclkp`` size takes about 0.028 pJ a cycle, whatever its enable, so a
+copy costs about 2.8 uW and the net above it about 1.3 uW; a copy standing
+in for a leaf costs less than a clock buffer leaf in front of a gate, and
+one gate per group spread over 200 to 300 um would need a middle cell of
+its own. The copies are sized like the buffers, which makes most of them
+``sdlclkp_1`` or ``sdlclkp_2``. A gate behind another gate would add a
+stage, so no gate is placed behind another (section 9).
 
 The stages of the latest path of the first routed trial (run record R16)
 showed where the aim was missed: the entry 0.49 ns, the three forks 0.65,
@@ -713,21 +761,24 @@ showed where the aim was missed: the entry 0.49 ns, the three forks 0.65,
 0.80 ns, the middle cell 0.56 ns and a gate copy standing in for a leaf
 0.51 ns, 5.56 ns in all at the aged corner. The copies of the tap cell were
 added for that tap stage, and a cell for every fork branch took the forks'
-second wire off. On the release layout (run record R18) the latest path
-takes the entry 0.44 ns, the H-tree 0.61, 0.55, 0.46, 0.38 and 0.31 ns, the
-tap 0.54 ns, a middle cell 0.60 ns and a gate copy 0.40 ns, with 0.23 ns of
-wire, 4.52 ns in all. Its tap drives a middle cell 609 um away in the south
-channel, which makes that stage and the next the slowest.
+second wire off.
 
 The tree builder of the layout flow builds only the ``pclk`` tree, from
 the pin, after the APB register gate has been copied into leaves of at most
 24 registers, so that it balances the gated and ungated registers as one
-tree. The
-``clk`` cells are placed by the flow's script, legalized, and kept from
-resizing. Registers on port paths whose clock arrives more than 0.25 ns from
-the mean of all port registers get a delay buffer of their own, since the
-port budgets count from that mean. The trunk rule gives every net above the
-leaves twice the minimum width and spacing on met3 and met4.
+tree. The pclk side of the clock domain crossing (its status synchronizers
+and the malformed, line and rejected counters) is placed in the west side
+channel beside the run port, 870 um from the rest of the ``pclk``
+registers, and in release 1.4 one ``clkbuf_16`` of the builder drove that
+wire unbuffered, which raised the ``pclk`` transition to 0.469 ns at the
+aged slow corner. The builder is therefore given a longest wire of 400 um
+between two of its cells, and it places a repeater on that wire. The
+``clk`` cells are placed by the flow's script, legalized, sized as above,
+and kept from resizing. Registers on port paths whose clock arrives more
+than 0.25 ns from the mean of all port registers get a delay buffer of
+their own, since the port budgets count from that mean. The trunk rule
+gives every net above the leaves twice the minimum width and spacing on
+met3 and met4.
 
 The gate enables are timed against the gate's own clock, which arrives one
 leaf stage (about 0.4 ns at the aged corner) before the clock of the
@@ -746,15 +797,43 @@ Routing adds 0.1 to 0.5 ns to the placed insertion delay at the aged
 corner, unevenly across the die, so the placed balance does not hold after
 routing. The ECO stage therefore reads the extracted arrival at every
 register and macro clock pin, takes the latest as the target, and walks the
-tree from the root. A branch whose pins all arrive more than 0.3 ns before
-the target gets one delay cell in front of it, the longest of ``clkbuf_2``,
-``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and ``clkdlybuf4s50_2`` that keeps
-its latest pin under the target. No delay cell goes in front of the entry,
-the H-tree or a tap, whose nets are long: a small cell at their end breaks
-the antenna rule once the net is routed again. Two rounds are run, each
-followed by incremental routing and a new extraction. The latest arrival,
-and with it the insertion delay of the whole tree, is unchanged by the
-balance.
+tree from the root. A branch whose pins all arrive more than the balance
+window before the target gets one delay cell in front of it, the longest of
+``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and
+``clkdlybuf4s50_2`` that keeps its latest pin under the target. No delay
+cell goes in front of the entry, the H-tree or a tap, whose nets are long:
+a small cell at their end breaks the antenna rule once the net is routed
+again. Two rounds are run, each followed by incremental routing and a new
+extraction. The latest arrival, and with it the insertion delay of the
+whole tree, is unchanged by the balance.
+
+The balance window is chosen from the paths between branches, not kept from
+the earlier releases. On the routed database of the trial before the balance
+(run record R23), every setup path at the aged slow corner with under 0.6 ns
+of slack (730 paths) and every hold path at the fast corner with under
+0.6 ns (20,621) was given the shift that a balance to each window would
+give its launch and capture clock pins: each pin was brought up to the
+window below the latest arrival, and at the fast corner by 0.35 of that,
+the ratio of the tree's delays at the two corners. The worst setup slack
+after the balance is given below.
+
+======  =====================  ==========================
+Window  Worst setup slack      Setup paths under 0.05 ns
+======  =====================  ==========================
+0.30    -0.038 ns              5
+0.35    -0.012 ns              3
+0.40    +0.038 ns              1
+0.45    +0.057 ns              0
+0.50    +0.039 ns              1
+0.55    +0.032 ns              2
+======  =====================  ==========================
+
+The worst hold slack stayed at +0.101 ns for every window. A narrow window
+costs setup because the early branches that the balance delays launch more
+of the critical paths between branches than they capture, so the window is
+0.45 ns. The skew after the balance is then about 0.5 ns at the aged slow
+corner, under the 0.6 ns limit, and the ECO's setup and hold repair follow
+the balance as before.
 
 6.3 Resets
 ----------
