@@ -112,6 +112,20 @@ proc pick_delay {need room} {
     return $fitting
 }
 
+# Whether a cell is the only load of the net at its clock input, antenna
+# diodes aside
+proc balance_sole_load {node} {
+    set pin  [expr {[regexp {dlclkp} [get_property [get_cells $node] ref_name]] ? "CLK" : "A"}]
+    set net  [get_nets -of_objects [get_pins $node/$pin]]
+    set load 0
+    foreach other [get_pins -of_objects $net -filter "direction == input"] {
+        if {![regexp {__diode_[0-9]+$} [get_property [get_cells -of_objects $other] ref_name]]} {
+            incr load
+        }
+    }
+    return [expr {$load <= 1}]
+}
+
 proc plan_branch {node offset target window} {
     upvar #0 branch_children children branch_low low branch_high high
     global balance_plan
@@ -119,10 +133,12 @@ proc plan_branch {node offset target window} {
     if {$need <= 0} {
         return
     }
-    # No delay cell goes in front of the entry, the H-tree or a tap: their
-    # nets are long, and a small cell at their end breaks the antenna rule
+    # No delay cell goes in front of the entry, the H-tree, a tap or the
+    # only cell on a tap's net: their nets are long, and a small cell alone
+    # at their end breaks the antenna rule
     if {[regexp {^clk_(pin_buffer|trunk_repeater|tree_)} $node] &&
-        (![regexp {_tap_out_} $node] || [regexp {_tap_out_copy[0-9]+$} $node])} {
+        (![regexp {_tap_out_} $node] || [regexp {_tap_out_copy[0-9]+$} $node] ||
+         ([regexp {_tap_out_(mid|gate)[0-9]+$} $node] && [balance_sole_load $node]))} {
         foreach child $children($node) {
             plan_branch $child $offset $target $window
         }

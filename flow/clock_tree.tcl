@@ -134,14 +134,35 @@ proc tree_fork_shared {name net x y box axes} {
     }
 }
 
+# The last H-tree cell of a branch as the tap of its region: the cell and
+# its net take the tap's names, so that the region's cells hang one stage
+# nearer the pin
+proc tree_take_tap {name net} {
+    global block tree_cells
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+        }
+    }
+    set index [lsearch -exact $tree_cells [$inst getName]]
+    $inst rename ${name}_tap
+    $net rename ${name}_tap_out
+    set tree_cells [lreplace $tree_cells $index $index ${name}_tap]
+    return $net
+}
+
 proc tree_fork {name net x y box axes} {
-    global tree_taps tree_segment tree_tap_cell tree_split_forks
+    global tree_taps tree_segment tree_tap_cell tree_split_forks tree_tap_at_node
     if {!$tree_split_forks} {
         tree_fork_shared $name $net $x $y $box $axes
         return
     }
     if {[llength $axes] == 0} {
-        lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tree_tap_cell] $box]
+        if {$tree_tap_at_node} {
+            lappend tree_taps [list [tree_take_tap $name $net] $box]
+        } else {
+            lappend tree_taps [list [tree_buffer ${name}_tap $x $y $net $tree_tap_cell] $box]
+        }
         return
     }
     set halves [tree_halves $box [lindex $axes 0]]

@@ -53,9 +53,13 @@ set root_net [get_full_name $net]
 source flow/clock_tree.tcl
 detailed_placement
 estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+source flow/clock_size.tcl
+detailed_placement
+estimate_parasitics -placement
 clock_tree_synthesis -root_buf $trunk_cell -buf_list $clock_buffers -clk_nets $tree_build_nets \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -apply_ndr none {*}[setting CTS_ARGS ""]
+    -distance_between_buffers $pclk_buffer_distance -apply_ndr none {*}[setting CTS_ARGS ""]
 
 # ---------------------------------------------------------------------------
 # Small clocks

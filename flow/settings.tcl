@@ -171,6 +171,9 @@ set tree_segment           1000.0
 # A cell of its own for every branch of a fork (1), or one cell for two short
 # branches (0); see run record R16
 set tree_split_forks       1
+# The last cell of each H-tree branch is the tap of its region (1), or the
+# branch ends on a tap cell of its own at the region's centre (0)
+set tree_tap_at_node       1
 set tree_axes              {x x x y x y x}
 set tree_band_share        0.05
 set leaf_cell              sky130_fd_sc_hd__clkbuf_16
@@ -190,9 +193,23 @@ set upper_load             0.16
 set tap_fanout             8
 set tap_load               0.20
 set tap_copies             4
+# Sizing of the clk tree cells to their loads (specification, section 6.1):
+# the families by query, the cells kept at their size, and the worst
+# transition at the aged slow corner on a net that reaches clock pins and on
+# one that reaches only tree cells
+set size_buffer_pattern    sky130_fd_sc_hd__clkbuf_*
+set size_gate_pattern      sky130_fd_sc_hd__sdlclkp_*
+set size_keep_pattern      {^clk_(pin_buffer|trunk_repeater)}
+set size_leaf_slew         0.21
+set size_tree_slew         0.28
+set size_floor_pattern     {^clk_tree_[0-9q]+_(w_[0-9]+|tap)$}
+set size_floor_cell        sky130_fd_sc_hd__clkbuf_8
+set size_delay_share       0.90
 set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size       24
 set cts_cluster_diameter   60
+# Longest wire between two pclk tree cells, in um
+set pclk_buffer_distance   400
 
 # Buffer for a clock that the tree builder leaves without a tree
 set small_clock_cell       sky130_fd_sc_hd__clkbuf_4
@@ -211,7 +228,7 @@ set eco_setup_margin       0.05
 set eco_hold_margin        0.05
 
 # Window under the latest clock arrival that the routed tree is balanced into
-set balance_window         0.30
+set balance_window         0.45
 
 # ---------------------------------------------------------------------------
 # Routing
