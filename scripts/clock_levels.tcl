@@ -744,10 +744,13 @@ proc design_cell {name} {
     return [string match {*.*} [string map {\\ {}} $name]]
 }
 
-# The flow's repairs can buffer an enable net, so a gate and its copies are
-# matched by the first driver above their GATE pins that is not a buffer
+# The flow's repairs can buffer an enable net, also with pairs of
+# inverters, so a gate and its copies are matched by the first driver above
+# their GATE pins that is neither a buffer nor an inverter, and by the
+# number of inverters on the way
 proc enable_source {name} {
     set net [[[$::block findInst $name] findITerm GATE] getNet]
+    set inverted 0
     while {1} {
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -756,11 +759,14 @@ proc enable_source {name} {
             }
         }
         if {$driver eq "NULL"} {
-            return [$net getName]
+            return "[$net getName] $inverted"
         }
-        set inst [$driver getInst]
-        if {![regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*)_[0-9]+$} [[$inst getMaster] getName]]} {
-            return [$inst getName]/[[$driver getMTerm] getName]
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+            set inverted [expr {1 - $inverted}]
+        } elseif {![regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*)_[0-9]+$} $master]} {
+            return "[$inst getName]/[[$driver getMTerm] getName] $inverted"
         }
         set net [[$inst findITerm A] getNet]
     }
