@@ -643,13 +643,13 @@ Level          Cells and place                              Sizing rule
 =============  ===========================================  ==============================================
 Entry          ``clkbuf_16`` 8 um inside the south edge,    one segment of about 1,080 um to the die
                in the macro channel nearest the die centre  centre, kept at ``clkbuf_16``
-H-tree         a cell for every branch of each fork,        sized to its load, 0.32 ns
-               splitting the register band in x three
+H-tree         a cell for every branch of each fork,        sized to its load, 0.28 ns, ``clkbuf_8`` at
+               splitting the register band in x three       least
                times and then in y, x, y and x
-Taps           the last H-tree cell of each branch, at the  sized to its load, 0.32 ns; at most 8 cells
-               node it starts from, with copies beside it   and 0.20 pF, with up to three copies where
-               where one cell is not enough                 one cell is not enough
-Middle level   a clock buffer, or for a large gated group   sized to its load, 0.32 ns; at most 8 leaves
+Taps           the last H-tree cell of each branch, at the  sized to its load, 0.28 ns, ``clkbuf_8`` at
+               node it starts from, with copies beside it   least; at most 8 cells and 0.20 pF, with up
+               where one cell is not enough                 to three copies where one is not enough
+Middle level   a clock buffer, or for a large gated group   sized to its load, 0.28 ns; at most 8 leaves
                a copy of its gate                           and 0.14 pF, a gate copy at most 4 leaves
                                                             and 0.05 pF
 Leaves         a clock buffer, or for a small gated group   sized to its load, 0.21 ns; at most 24 clock
@@ -665,15 +665,24 @@ legalized. It takes the smallest master of its family, the clock buffers
 (both found by name pattern and ordered by area), whose worst transition at
 the aged slow corner, at its output and at every pin that it drives, is
 within the limit of the table: 0.21 ns where the net reaches register or
-SRAM clock pins, and 0.32 ns where it reaches only other tree cells. Cells
+SRAM clock pins, and 0.28 ns where it reaches only other tree cells. The
+H-tree cells and the taps take ``clkbuf_8`` at least. Cells
 are sized from the leaves up, so that each sees the input capacitance of the
 sized cells below it, and a second pass steps up any cell that a smaller
 cell above it pushed over its limit. Both limits follow from the aims and
 from what routing adds. At typical the transitions of these cells are 0.55
 to 0.6 of those at the aged slow corner, so 0.21 ns gives about 0.12 ns at
-the clock pins before routing, under the 145 ps aim. The routed wires of
-release 1.4 raised the placed transitions by 0.05 to 0.10 ns on the nets
-between tree cells, so 0.32 ns leaves that much under the 0.45 ns aim.
+the clock pins before routing, under the 145 ps aim. On the nets between
+tree cells the routed wires of a trial with a 0.32 ns limit raised the
+placed transition by up to 0.11 ns, to 0.494 ns at a ``clkbuf_2`` tap, and
+another trial that kept 0.32 ns on the nets inside a region reached
+0.532 ns at a leaf after the balance, so the limit is 0.28 ns on every net
+between tree cells. The H-tree cells and taps sit at the end of the
+longest nets, 60 to 1,000 um of twice-width met3 and met4, and a trial gave
+three of them an antenna load cell from the router's antenna repair where
+they had been sized to ``clkbuf_2`` (0.213 um2 of gate on A, against
+0.852 um2 for ``clkbuf_16``), so they keep the input of ``clkbuf_8`` at
+least (run record R23).
 
 The kit's tables fix what each size can drive. At the aged slow corner with
 a 0.2 ns input transition, the largest loads within 0.21 and 0.32 ns are
@@ -697,22 +706,18 @@ Cell            Input pin   Load within  Load within  Delay at 10 / 30 /    Inte
 A cell that is sized to the slew limit alone runs near that limit, and its
 stage is slower than a lightly loaded ``clkbuf_16``. Sizing the tree of
 release 1.4 that way added 0.5 ns to the latest arrival after the tree
-stage and 1.0 ns after global routing (run record R23). Two rules take that
-back. Cells whose stage delay, from their input to the farthest pin they
-drive, exceeds the 90th percentile of their level and family step up until
-they are within it, so that the slowest stages of each level, which set the
-latest arrival and the spread, are evened out. And the last cell of each
-H-tree branch is the tap of its region, at the node it starts from, so the
-separate tap cell of releases 1.3 and 1.4 and its stage are gone. Its net
-runs from the node to the region's middle cells, at most 500 um of wire more
-than the tap net had, which the sizing gives a larger cell where needed.
-
-The ``clk`` pin moves from the west edge to the south edge, to the channel
-between the hull memory H3 and the edge memory E4, about 125 um west of the
-die centre. From the west pin the trunk to the centre is 1,950 um and two
-segments, from the south channel 1,080 um and one, which takes one stage
-(about 0.6 ns) off every clock path. The pin order of the west edge and the
-chip's clock route change with it (Cavelo-SHP Integration Notes, section 5).
+stage and 1.0 ns after global routing (run record R23). The last cell of
+each H-tree branch is therefore the tap of its region, at the node it
+starts from, so the separate tap cell of releases 1.3 and 1.4 and its
+stage are gone. Its net runs from the node to the region's middle cells,
+at most 500 um of wire more than the tap net had, which the sizing gives a
+larger cell where needed. Cells whose stage delay, from their input to the
+farthest pin they drive, exceeds the 90th percentile of their level and
+family then step up, one size a pass for at most three passes, so that the
+slowest stages of each level, which set the latest arrival and the spread,
+are evened out. That step took 0.14 ns off the latest arrival at the clock
+tree stage for about 1.2 mW, and a trial without it, which also kept
+0.32 ns on the nets inside a region, needed 815 balance cells against 531.
 
 The H-tree is centred on the die and covers the band in which 90% of the
 register clock pins lie, between the two macro rows. Its forks split the
@@ -748,20 +753,18 @@ middle cells. A gated register is therefore reached through the same number
 of stages as an ungated one, and the wires behind a closed gate carry no
 clock. The copies stay in release 1.5. At typical the clock pin of every
 ``sdlclkp`` size takes about 0.028 pJ a cycle, whatever its enable, so a
-copy costs about 2.8 uW and the net above it about 1.3 uW; a copy standing
-in for a leaf costs less than a clock buffer leaf in front of a gate, and
-one gate per group spread over 200 to 300 um would need a middle cell of
-its own. The copies are sized like the buffers, which makes most of them
-``sdlclkp_1`` or ``sdlclkp_2``. A gate behind another gate would add a
-stage, so no gate is placed behind another (section 9).
-
-The stages of the latest path of the first routed trial (run record R16)
-showed where the aim was missed: the entry 0.49 ns, the three forks 0.65,
-0.66 and 0.54 ns, the two H levels 0.68 and 0.61 ns, an overloaded tap
-0.80 ns, the middle cell 0.56 ns and a gate copy standing in for a leaf
-0.51 ns, 5.56 ns in all at the aged corner. The copies of the tap cell were
-added for that tap stage, and a cell for every fork branch took the forks'
-second wire off.
+copy costs about 2.8 uW and the net above it about 1.3 uW. The copies are
+sized like the buffers, which makes most of them ``sdlclkp_1`` or
+``sdlclkp_2``. Two other uses of the copies were tried (run record R23).
+Copies standing in for middle cells for every gated group, each serving
+clock buffer leaves of several regions behind it, took the copies from
+2,245 to 1,008 and the tree's power at the clock tree stage from 42.9 to
+36.0 mW, but put 846 more nets under the trunk rule, and the router's
+repair of their trunk faults did not converge (309 faults after routing,
+646 after four rounds). Copies standing in for leaves, with each gate's
+small groups pooled over all regions, gave 2,256 copies, since each copy's
+0.05 pF of load binds before a region's edge does. A gate behind another
+gate would add a stage, so no gate is placed behind another (section 9).
 
 The tree builder of the layout flow builds only the ``pclk`` tree, from
 the pin, after the APB register gate has been copied into leaves of at most
@@ -801,8 +804,9 @@ tree from the root. A branch whose pins all arrive more than the balance
 window before the target gets one delay cell in front of it, the longest of
 ``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2`` and
 ``clkdlybuf4s50_2`` that keeps its latest pin under the target. No delay
-cell goes in front of the entry, the H-tree or a tap, whose nets are long:
-a small cell at their end breaks the antenna rule once the net is routed
+cell goes in front of the entry, the H-tree, a tap, or a middle cell that
+is the only load of its tap's net, since those nets are long and a small
+cell alone at their end breaks the antenna rule once the net is routed
 again. Two rounds are run, each followed by incremental routing and a new
 extraction. The latest arrival, and with it the insertion delay of the
 whole tree, is unchanged by the balance.
