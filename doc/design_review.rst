@@ -28,7 +28,14 @@ come from a review of the release 1.4 plan (specification sections 5, 5.1,
 sign-off configuration and limits, run record R18 and the kit's views. That
 review read the documents, the release 1.3 RTL and layout scripts and the
 kit's Liberty, LEF and model files, computed slews and pin spacings from
-them, and ran no simulation, layout or sign-off.
+them, and ran no simulation, layout or sign-off. Rows E1 to E10 come from a
+review of the release 1.5 clock tree plan (specification sections 6, 6.1
+and 6.2 at commit 36c3086, with the flow's clock scripts as they then
+stood), made against the requirements, run records R18, R20 and R21, the
+release 1.4 tree by level and the first trial figures. That review read the
+documents and scripts, looked up the kit's Liberty and LEF and the aged
+library, and ran no layout, simulation or sign-off; its figures marked
+(est.) are table lookups.
 
 1 Findings
 ==========
@@ -883,4 +890,130 @@ is the testbench run ``+test=NAME``.
 
        Taken.
      - documents; the sign-off's ``lock`` and ``sdc`` checks
+   * - E1
+     - Leaves sized to 0.21 ns at aged slow on placement estimates give 0.117
+       to 0.129 ns at typical at their limit load (est.). At ``clkbuf_1``,
+       ``clkbuf_2``, ``sdlclkp_1`` and ``sdlclkp_2`` the typical slew rises
+       by 11.4, 5.2, 9.4 and 4.7 ps per fF, against 1.0 for ``clkbuf_16``,
+       so 2.4 to 5.9 fF of routed load more than estimated takes such a
+       leaf over 145 ps.
+     - high
+     - Size the leaves again after global routing, or hold them to about
+       0.17 ns and keep the smallest masters off the leaf level.
 
+       Not taken: the leaves keep 0.21 ns. The worst register clock pin at
+       typical was measured on the routed trials (139 ps on trial C) and is
+       judged on the release layout.
+     - the sign-off's clock-pin slew bar at typical and its figure against
+       the 145 ps aim in run record R24
+   * - E2
+     - The first trial's estimate with every gate enabled fell by 33%,
+       which applied to release 1.4's 72.1 mW gives about 48.5 mW, over the
+       45 mW aim. The gates' internal power and the wire switching do not
+       shrink with sizing.
+     - high
+     - Derive the aim by row and state what closes the gap, for example
+       fewer and larger leaf groups or a narrower use of gate copies.
+
+       Taken as trials: eight structures were built and measured on the
+       workload's activity (run record R23). The kept tree gives 46.68 mW,
+       and the one trial that cut the gate copies (H, 36.05 mW at the tree
+       stage) could not be routed within the trunk rule. The miss is listed
+       in the README and the release notes.
+     - ``make clock-levels`` on each trial; the power groups of the release
+       sign-off (R24)
+   * - E3
+     - Section 6.1 moved the ``clk`` pin to the south edge and counted a
+       stage off, but the pin has been there since release 1.3. Only the
+       tap stage goes, and the first trial's latest arrival at global route
+       was 4.934 ns, 66 ps under the aim.
+     - medium
+     - Remove the pin paragraph and set the insertion budget from the
+       trials.
+
+       Taken: the paragraph is gone. The insertion delay is measured after
+       the tree stage, at global route and on the final layout of every
+       trial (R23).
+     - the own clock check's insertion delay at aged slow in ``func``
+   * - E4
+     - The sizing keeps the largest master without a message where none
+       meets the limit, and the tap rule of 0.20 pF and the gate leaf rule
+       of 0.05 pF are past what ``clkbuf_16`` and ``sdlclkp_4`` drive within
+       their limits (0.279 ns at aged slow for a gate leaf at 0.05 pF, est.).
+     - medium
+     - Derive the group rules from the sizing table, check the slew after
+       the stage step, and fail on a cell over its limit.
+
+       In part: the sizing prints the count of cells over their limit at
+       the largest master (93 on the kept tree), and the group rules stay. The own clock check bounds
+       every clock net at every corner, and the clock-pin bar at typical
+       bounds the leaves.
+     - the clock tree stage's log; the own clock check
+   * - E5
+     - The window study shifted fast arrivals by one ratio of 0.35, where
+       the ratio runs from 0.29 to 0.36 by master (est.), moved pins and not
+       branches, and looked at one mode. Hold between branches, the scan
+       shift hops among them, can lose 0.1 to 0.17 ns at fast.
+     - medium
+     - Repeat the study on extracted fast arrivals in both modes and hold
+       +0.050 ns.
+
+       Not taken as a study: the ECO repairs hold after the balance as
+       before, and the sign-off's hold at fast in both modes on the
+       release layout judges it. The study's limits are written in R23.
+     - the sign-off's hold slack at fast in ``func`` and ``shift`` (R24);
+       the scan shift check
+   * - E6
+     - With a 0.45 ns window the skew is about 0.5 ns, and port branches can
+       end up to 0.45 ns from the mean that the port budgets count from.
+       The hand-off models' insertion delays change.
+     - medium
+     - Balance port branches into 0.30 ns, or run the port step again after
+       the balance.
+
+       Not taken: the sign-off's clock check of the port registers' arrival
+       against their mean and the port budgets judge it, and the hand-off
+       models are written again from the release layout.
+     - the sign-off's ``clocks`` and ``slack`` checks (R24); ``make
+       handoff`` and its checks (R25)
+   * - E7
+     - Smaller masters put less gate area at the end of long trunk nets
+       (0.213 um2 for ``clkbuf_4`` and ``clkbuf_2`` against 0.852 um2 for
+       ``clkbuf_16``), about four times release 1.4's antenna ratio on nets
+       of 460 to 960 um.
+     - medium
+     - Keep at least ``clkbuf_8`` on cells at the end of long nets.
+
+       Taken after trial C, whose antenna repair put load cells on three
+       clock nets: H-tree cells and taps keep ``clkbuf_8`` at least, and no
+       delay cell stands alone at the end of a tap's net.
+     - the own clock check's count of tree cells without a load; the
+       sign-off's antenna check
+   * - E8
+     - Sections 6.1 and 6.2 cite run record R23, which did not exist.
+     - medium
+     - Write R23 with each trial and the window study.
+
+       Taken.
+     - run record R23
+   * - E9
+     - The stage step's 90th percentile is the slowest cell in a group of
+       ten or fewer, so it never acts on the H-tree, and below it it speeds
+       up cells in early branches that the balance then slows again.
+     - low
+     - Step up only cells that arrive within the window of the latest
+       arrival.
+
+       Not taken: the step took 0.14 ns off the latest arrival for 1.2 mW,
+       and the trial without it needed more balance cells (R23).
+     - the clock tree stage's log
+   * - E10
+     - The sizing also sizes the ``pclk`` gate copies and the APB register
+       gate before the tree builder has buffered ``pclk``.
+     - low
+     - Leave the ``pclk`` cells out of the sizing, or size them after the
+       ``pclk`` tree is built.
+
+       Not taken: the ``pclk`` tree's worst slew is 0.233 ns at aged slow on
+       the kept tree, under its 0.40 ns aim.
+     - the own clock check on ``pclk``
