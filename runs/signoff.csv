@@ -1,16 +1,16 @@
 name,figure,value
 shp,bench_closure_latency_cycles,167
 shp,bench_row_clear_cycles,5090
-shp,cell_area_um2,1.42125e+06
+shp,cell_area_um2,1.36729e+06
 shp,core_area_um2,7.29705e+06
 shp,die_area_um2,7.54386e+06
-shp,excepted_endpoints,9818
+shp,excepted_endpoints,9820
 shp,exceptions,10
-shp,hold_slack_ns,0.050082
+shp,hold_slack_ns,0.056335
 shp,max_delays_ns,10
 shp,period_ns,10
-shp,power_mw,192.325
-shp,setup_slack_ns,0.215348
+shp,power_mw,166.848
+shp,setup_slack_ns,0.196634
 shp,synth_cells,87945
-shp,timed_endpoints,125972
-shp,wire_length_um,6.68311e+06
+shp,timed_endpoints,125973
+shp,wire_length_um,6.66764e+06
