@@ -262,6 +262,40 @@ changed it again with its clock gates and met another, and release 1.4
 changed it with the deselected edge of the SRAM ports and the scan rule of
 the clock gates and met a third.
 
+Release 1.5 changes only the layout, so its RTL (still commit e238277) met
+the release 1.4 draw again in the release bars, and a second draw with
+another seed (``signoff run signoff/shp.toml -j 4 --only
+lock,design,bench,coverage,mutants --seed 15``, 18 min 45 s). That draw
+failed the bar over all modules: 24 of 30 caught (80%, against at least
+85%), with two mutants set aside by rule (13 and 16, SRAM port enables
+stuck) and six survivors. In control logic it caught 16 of 20 (80%,
+against at least 70%; mutant 92 hung ``reset_core``). The survivors are
+listed below. The testbench is locked for this release, so no test was
+added for them, and the failed draw is an open item of the README.
+
+======  ==========  ==================================================================
+Number  Draw        Change
+======  ==========  ==================================================================
+3       all         ``u_dispatch.confirmed[47]`` inverted (``shp_dispatch.sv``, 106)
+4       all         bit 5 of ``chain_y[k]`` inverted in the pop differences of hull 1
+                    (``shp_hull.sv``, 234)
+8       all         ``!apb_penable`` stuck at 1 in ``u_apb.setup_phase``
+                    (``shp_apb.sv``, 76)
+10      all         the config acknowledge synchronizer's second stage stuck at 1 as
+                    the condition that clears ``config_request`` (``shp_cdc.sv``, 78)
+11      all         ``u_record_mem.p1_en_q`` never reset (``shp_sram_256x32.sv``, 39)
+21      all         ``u_label.back_touch`` inverted in ``u_label.scan_touched``
+                    (``shp_label.sv``, 681)
+96      control     ``lane_cancel[1]`` stuck at 0 in lane 1's ``read_done``
+                    (``shp_lane.sv``, 255)
+99      control     the merge phase 1 condition stuck at 1 in ``u_boundary.join_area``
+                    (``shp_boundary.sv``, 441)
+106     control     ``!line_end_commit`` stuck at 1 in ``u_label.class_fresh``
+                    (``shp_label.sv``, 1046)
+108     control     the slot match stuck at 0 as the condition of
+                    ``u_label.slot_generation`` (``shp_label.sv``, 905)
+======  ==========  ==================================================================
+
 5.0 Release 1.4 Draw
 --------------------
 

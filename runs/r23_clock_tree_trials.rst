@@ -204,12 +204,33 @@ gate's small groups over all regions, with copies still standing in for
 leaves, gave 2,256 copies, since each copy's load of 0.05 pF binds before a
 region's edge does, and was stopped after the tree stage.
 
+On the routed wires of trials D and E, before the balance, the tap inputs
+arrive over 2.553 to 2.993 ns at aged slow and the clock pins 0.86 to
+1.66 ns below their taps. The regions with few clock pins have light loads
+and the fastest stages, and 44 of the 125 regions arrive more than 0.45 ns
+before the latest pin. The 531 delay cells that remain bring those
+branches into the window; the H-tree's own spread of 0.44 ns comes from
+the routed wires, since release 1.4, whose H-tree is ``clkbuf_16``
+throughout, spread its tap inputs over 2.863 to 3.371 ns on the same
+measure.
+
 Trial E is kept. Its tree, 46.68 mW in the clock rows of the power groups,
 misses the 45 mW aim by 1.68 mW. What limits it is the switching of the
 tree's wires and pins (24.9 mW of its 46.0 mW in ``make clock-levels``),
 which sizing does not touch, and the 2,630 gates and copies (8.0 mW), whose
 clock pins toggle every cycle at any size; the one structure that cut the
 copies (trial H) could not be routed within the trunk rule.
+
+The sign-off command then ran on trial E's layout with ``--record`` over
+the placement, routing, slack, power, constraint and exception groups
+(``signoff run signoff/shp.toml --only
+placement,routing,slack,power,constrained,exceptions -j 8 --record``, 12 min
+13 s). Every group passed, and the figures it wrote to
+``runs/signoff.csv`` are setup +0.1966 ns in ``func`` at aged slow, hold
++0.0563 ns at fast in both modes, 166.848 mW of power, 1,367,293 um2 of
+cell area and 6,667,638 um of signal wire (release 1.4: +0.2153, +0.0501,
+192.325, 1,421,248 and 6,683,110). The release bars (R24) compare against
+them.
 
 3 Balance Window
 ================
