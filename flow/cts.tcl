@@ -9,6 +9,7 @@ source flow/load.tcl
 source flow/clock_nets.tcl
 source flow/report.tcl
 source flow/sram_drive.tcl
+source flow/port_buffers.tcl
 
 # ---------------------------------------------------------------------------
 # Entry from the clk pin to the die centre
@@ -255,6 +256,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "CTS feed buffers before SRAM drivers: [repair_sram_driver_inputs $sram_driver_input_slew $sram_feed_cell]"
+puts "CTS port buffers added: [buffer_port_logic cts $port_buffer_cell]"
 detailed_placement
 check_placement -verbose
 global_connect

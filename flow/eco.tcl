@@ -9,6 +9,7 @@ source flow/load.tcl
 source flow/clock_nets.tcl
 source flow/report.tcl
 source flow/sram_drive.tcl
+source flow/port_buffers.tcl
 
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -94,6 +95,7 @@ if {$hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 puts "ECO feed buffers before SRAM drivers: [repair_sram_driver_inputs $sram_driver_input_slew $sram_feed_cell]"
+puts "ECO port buffers added: [buffer_port_logic eco $port_buffer_cell]"
 detailed_placement
 
 puts "ECO nets rerouted: [destroy_touched_wires $before]"

@@ -9,6 +9,7 @@ source flow/load.tcl
 source flow/clock_nets.tcl
 source flow/report.tcl
 source flow/sram_drive.tcl
+source flow/port_buffers.tcl
 
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -34,6 +35,7 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "GRT feed buffers before SRAM drivers: [repair_sram_driver_inputs $sram_driver_input_slew $sram_feed_cell]"
+puts "GRT port buffers added: [buffer_port_logic grt $port_buffer_cell]"
 
 global_route -start_incremental
 detailed_placement

@@ -219,6 +219,8 @@ set small_clock_cell       sky130_fd_sc_hd__clkbuf_4
 # ---------------------------------------------------------------------------
 
 set setup_margin           0.05
+# Buffer between an input port and logic that repair joined to its net
+set port_buffer_cell       sky130_fd_sc_hd__buf_4
 # Percent of each slew limit kept in hand, since a data pin ended 9 ps over
 set slew_margin            5
 set hold_margin            0.10
