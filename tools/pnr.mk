@@ -42,7 +42,7 @@ PNR_KIT_LEFS := $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM)/lef/sky
 # database through load.tcl
 PNR_TIMING = $(wildcard $(dir $(PNR_SDC))*.sdc) $(PNR_LIBS) $(PNR_PLATFORM)/setRC.tcl \
              $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-PNR_COMMON = flow/settings.tcl flow/load.tcl flow/clock_nets.tcl flow/report.tcl flow/sram_drive.tcl $(PNR_TIMING) \
+PNR_COMMON = flow/settings.tcl flow/load.tcl flow/clock_nets.tcl flow/report.tcl flow/sram_drive.tcl flow/port_buffers.tcl $(PNR_TIMING) \
              $(PNR_RCX_DIR)/rules.openrcx.sky130A.max.calibre $(PNR_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 .PHONY: floorplan pdn scan place cts route eco final gds picture check-floorplan check-route check-gate-enables
