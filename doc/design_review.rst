@@ -915,10 +915,11 @@ is the testbench run ``+test=NAME``.
      - Derive the aim by row and state what closes the gap, for example
        fewer and larger leaf groups or a narrower use of gate copies.
 
-       Taken as trials: eight structures were built and measured on the
-       workload's activity (run record R23). The kept tree gives 46.68 mW,
-       and the one trial that cut the gate copies (H, 36.05 mW at the tree
-       stage) could not be routed within the trunk rule. The miss is listed
+       Taken as trials: nine structures were built and measured on the
+       workload's activity (run record R23). The release tree gives
+       45.79 mW (R24), and the one trial that cut the gate copies (H,
+       36.05 mW at the tree stage) could not be routed within the trunk
+       rule. The miss is listed
        in the README and the release notes.
      - ``make clock-levels`` on each trial; the power groups of the release
        sign-off (R24)
@@ -945,9 +946,9 @@ is the testbench run ``+test=NAME``.
        the stage step, and fail on a cell over its limit.
 
        In part: the sizing prints the count of cells over their limit at
-       the largest master (93 on the kept tree), and the group rules stay. The own clock check bounds
-       every clock net at every corner, and the clock-pin bar at typical
-       bounds the leaves.
+       the largest master (93 on the release tree), and the group rules
+       stay. The own clock check bounds every clock net at every corner,
+       and the clock-pin bar at typical bounds the leaves.
      - the clock tree stage's log; the own clock check
    * - E5
      - The window study shifted fast arrivals by one ratio of 0.35, where
@@ -1014,6 +1015,6 @@ is the testbench run ``+test=NAME``.
      - Leave the ``pclk`` cells out of the sizing, or size them after the
        ``pclk`` tree is built.
 
-       Not taken: the ``pclk`` tree's worst slew is 0.233 ns at aged slow on
+       Not taken: the ``pclk`` tree's worst slew is 0.239 ns at aged slow on
        the kept tree, under its 0.40 ns aim.
      - the own clock check on ``pclk``

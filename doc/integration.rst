@@ -15,53 +15,53 @@ at the met5 strap ends on the west and east edges. Every view named here is
 written by ``make handoff`` into ``build/handoff/`` from the final routed
 database, and none is kept in the repository.
 
-The figures below are those of release 1.4. The release bars (run record
-R21) built the release layout from a clean clone of commit c4e66dc, and its
-final DEF, final netlist and synthesized netlist are byte for byte those of
-the working layout of commit a0786f4 (R20). The figures were measured on
-that layout by the sign-off with ``--record`` and the own checks of R20, and
-on its hand-off views and in timing sessions run on them (R22). Where a
-release 1.3 figure helps to compare, it is given beside, from the release
-1.3 layout (R17, its release bars R18 and its views R19). The items that
-remain open are listed in section 11.
+The figures below are those of release 1.5, whose change is the clock
+tree. The release bars (run record R24) built the release layout from a
+clean clone of commit 575c5e5, and its final DEF, final netlist and
+synthesized netlist are byte for byte those of the working copy in which
+the views were written (R25). The figures were measured on that layout by
+the release bars and their own checks (R24), and on its hand-off views and
+in timing sessions run on them (R25). Sections that release 1.5 does not change
+(the pins, the power grid, the resets, the end-word gate and the SRAM
+views) keep the release 1.4 figures (R20 to R22), which the release bars
+of R24 met again where they measure them. Where a release 1.4 figure helps
+to compare, it is given beside. The items that remain open are listed in
+section 11.
 
 1 Views
 =======
 
 The views handed to chip integration are listed below, with the sizes that
-R22 wrote.
+R25 wrote.
 
 ======================================  ===============================================================  ==================
-View                                    Content                                                          Size (bytes, R22)
+View                                    Content                                                          Size (bytes, R25)
 ======================================  ===============================================================  ==================
-``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin       224,989,572
+``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin       228,115,232
                                         shapes on datatypes 16 and 20
-``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions   119,051
-``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner                    640,092
+``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions   118,170
+``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner                    639,355
                                         (``ss_100C_1v60_aged``), library ``shp_slow``
-``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),  720,927
+``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),  724,188
                                         library ``shp_typical``
-``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),     736,408
+``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),     739,997
                                         library ``shp_fast``
-``shp.v``                               final netlist, without tap, fill and decap cells                 22,412,183
-``shp_pg.v``                            final netlist with supply connections, decap cells included      53,946,790
-``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at    188,916,358,
-                                        nominal RC serves the typical model)                             185,064,856
+``shp.v``                               final netlist, without tap, fill and decap cells                 22,250,432
+``shp_pg.v``                            final netlist with supply connections, decap cells included      54,134,420
+``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at    192,653,384,
+                                        nominal RC serves the typical model)                             188,512,867
                                                                                                          (typical
-                                                                                                         186,685,254)
-``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and       82,140 to 82,205
+                                                                                                         190,272,471)
+``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and       82,132 to 82,207
                                         ``shift`` at each corner                                         each
 ``pin_order.txt``                       pin order of the west and east edges                             9,919
-``trunk_segments.txt``                  every clock trunk segment with its layer, width and status       4,026,742
+``trunk_segments.txt``                  every clock trunk segment with its layer, width and status       3,144,671
 ======================================  ===============================================================  ==================
 
-R22 ran ``make handoff CORES=4`` in the working copy of R20, on the layout
-that the release bars rebuilt byte for byte. The first run wrote every view
-above, ran the sign-off's slack run and passed the constraint check and the
-model check. Its refusal check then made a slowed copy of the slow model
-that could not be read, and failed. With the check script corrected, a
-second run on the same views passed the constraint check, the model check
-and both refusals (run record R22).
+R25 ran ``make handoff CORES=4`` in a working copy on the layout that the
+release bars rebuilt byte for byte. It wrote every view above, ran the
+sign-off's slack run, and passed the constraint check, the model check and
+both refusals in one run (run record R25).
 
 The three timing models contain one cell, ``shp``, and were each written in
 a session that loaded only their own corner, so that no slow delay reaches
@@ -75,19 +75,19 @@ tighter than the block on those paths.
 2 Outline and Layers
 ====================
 
-The outline is given below, from the final DEF and the abstract of R22, and
-the areas from the sign-off of R20, with release 1.3 beside.
+The outline is given below, from the final DEF and the abstract of R25, and
+the areas from the sign-off of R24, with release 1.4 beside.
 
 =====================  ==============================================  ==========================
-Item                   Value                                           Release 1.3
+Item                   Value                                           Release 1.4
 =====================  ==============================================  ==========================
-Die (macro size)       3,922.88 x 1,923.04 um, origin at (0, 0)        3,882.40 x 1,942.08 um
-Die area               7.544 mm2                                       7.540 mm2
-Core                   3,882.40 x 1,879.52 um                          3,841.92 x 1,898.56 um
+Die (macro size)       3,922.88 x 1,923.04 um, origin at (0, 0)        the same
+Die area               7.544 mm2                                       the same
+Core                   3,882.40 x 1,879.52 um                          the same
 Core inset             20.24 um (west, east), 21.76 um (south, north)  the same
 Macro class            BLOCK                                           BLOCK
-Cell area              1.421 mm2 (R20)                                 1.404 mm2 (R18)
-Utilization            56.0% at the floorplan, 59.4% at the end (R20)  56.0% and 59.2% (R18)
+Cell area              1.366 mm2 (R24)                                 1.421 mm2 (R20)
+Utilization            56.0% at the floorplan, 58.7% at the end (R24)  56.0% and 59.4% (R20)
 =====================  ==============================================  ==========================
 
 The floorplan sizes the core from the synthesized cell area at a starting
@@ -97,9 +97,9 @@ between the core edge and each of the four SRAMs that stood flush with it
 edge), for the drivers of their input pins (Cavelo-SHP Specification,
 section 5.1). The core is therefore 40.48 um wider and, for nearly the same
 area, 19.04 um lower than in release 1.3, and the die area grew from
-7,539,931 um2 to 7,543,855 um2 (R20). The utilization figures are the own
-check's, which passed in R20 and counts 60.4% at the end with the tap
-cells, as the sign-off does.
+7,539,931 um2 to 7,543,855 um2 (R20). Release 1.5 keeps that outline. The
+utilization figures are the own check's, which passed in R24 and counts
+59.7% at the end with the tap cells, as the sign-off does.
 
 Inside the block, signals are routed on met1 to met4 and the clock trunks on
 met3 and met4. The power grid uses the met1 rails, met4 straps 1.6 um wide,
@@ -173,20 +173,20 @@ sum. The figures are below.
 =================================  ==========================  ====================  ===================
 Figure                             Value                       Run                   Release 1.3 (R18)
 =================================  ==========================  ====================  ===================
-Power, workload run                192.3 mW (107 mA at 1.8 V)  R20                   192.9 mW
-Static IR drop inside the block    0.97% (17.5 mV), worst      R20                   0.97% (17.5 mV),
-                                   rail (``VDD``; ``VSS``                            ``VSS``
-                                   0.97%, 17.4 mV)
+Power, workload run                166.0 mW (92 mA at 1.8 V)   R24                   192.3 mW
+Static IR drop inside the block    0.79% (14.1 mV), worst      R24                   0.97% (17.5 mV),
+                                   rail (``VDD``; ``VSS``                            ``VDD``
+                                   0.78%, 14.1 mV)
 Limit per rail, chip and block     3% (54 mV)                  specification
-Share left to the chip grid        2.03% (36.5 mV)             3% less 0.97%         2.03%
+Share left to the chip grid        2.21% (39.8 mV)             3% less 0.79%         2.03%
 =================================  ==========================  ====================  ===================
 
 The chip grid must therefore deliver the block's current at every supply
-pin with no more than 2.03% of drop on each rail, from the chip's supply to
-the block's pins. Release 1.2 drew 271.6 mW with 1.35% of drop (R12). The
+pin with no more than 2.21% of drop on each rail, from the chip's supply to
+the block's pins. Release 1.4 drew 192.3 mW with 0.97% of drop (R20). The
 worst points of both rails lie near each other, at an H-tree cell of the
-``clk`` tree at x 1,722 um, y 737 um (``VDD``) and at a leaf below a tap
-at x 1,756 um, y 724 um (``VSS``) (R20). The SRAMs' share of the power is
+``clk`` tree at x 1,720 um, y 737 um (``VDD``) and at a boundary unit cell
+at x 1,685 um, y 762 um (``VSS``) (R24). The SRAMs' share of the power is
 taken from their views alone, so the power and the drop are estimates.
 
 5 Clocks
@@ -213,43 +213,59 @@ route must therefore reach the block's south edge at that channel, and
 The ``clk`` tree was laid out by the flow's script to the plan of the
 specification, section 6.1. The ``clk`` pin drives one ``clkbuf_16`` 8 um
 inside the core's south edge, in the channel, and its one segment runs north
-to the two cells of the first fork at the die centre. From there an H-tree
-of ``clkbuf_16`` cells, with a cell of its own for every branch of a fork,
-splits the register band in x three times and then in y, x, y and x, down to
-128 taps. From release 1.4 the script removes the cells of that plan that
-would drive nothing, here three taps without a clock pin in their region and
-the branch cell above each, so 125 taps remain. The H-tree holds 336 cells,
-the taps included, and 61 copies of tap cells stand beside the taps that one
-cell could not drive. Below each tap every register and SRAM clock pin lies
-three cells down, through the tap, a middle cell and a leaf: 824 middle
+to the two cells of the first fork at the die centre. From there an H-tree,
+with a cell of its own for every branch of a fork, splits the register band
+in x three times and then in y, x, y and x, down to 128 regions. From
+release 1.5 the last H-tree cell of each branch is the tap of its region,
+and every tree cell but the entry is sized to its load, from ``clkbuf_1`` to
+``clkbuf_16`` (``clkbuf_8`` at least for the H-tree cells and taps) and from
+``sdlclkp_1`` to ``sdlclkp_4`` for the gates. The script removes the cells
+that would drive nothing, here three taps without a clock pin in their
+region, so 125 taps remain, and 61 copies of tap cells stand beside the
+taps that one cell could not drive. Below each tap every register and SRAM
+clock pin lies two cells down, through a middle cell and a leaf: 824 middle
 cells and 3,505 leaves, with 2,242 copies of clock gates among them (the
-flow's counts, R20). A register is therefore nine cells from the pin, or
-more where a balance cell stands in front of its branch. The layout holds
-2,634 clock gates: the 389 gates of the RTL, each placed as one of its own
-copies, 2,242 copies in the ``clk`` tree and three copies of the APB
-register gate in the ``pclk`` tree (final DEF, R20). Release 1.3 held 128
-taps and 2,692 gates (R17). ``pclk`` has a small tree of its own from the
-north pin, built by the tree builder with those three copies as leaves.
+flow's counts, R24). A register is therefore eight cells from the pin, or
+more where a balance cell stands in front of its branch (nine in releases
+1.3 and 1.4). The layout holds 2,634 clock gates: the 389 gates of the RTL,
+each placed as one of its own copies, 2,242 copies in the ``clk`` tree and
+three copies of the APB register gate in the ``pclk`` tree. ``pclk`` has a
+small tree of its own from the north pin, built by the tree builder with
+those three copies as leaves and with at most 400 um of wire between two of
+its cells.
 
 Routing adds delay unevenly across the die, so the tree is balanced again on
 the routed wires. The ECO stage reads the extracted arrival at every
 register and SRAM clock pin, takes the latest as the target, and puts a
-delay cell in front of each branch whose pins all arrive more than 0.3 ns
-early, but not in front of the entry, the H-tree or a tap (specification,
-section 6.2). Two rounds, each followed by incremental routing and a new
-extraction, put 958 and 508 delay cells, 1,466 in all, into the ``clk``
-tree of this layout, took the spread of the arrivals from 1.022 to 0.339 ns,
-and moved the latest arrival from 4.616 to 4.633 ns (the flow's figures,
-R20). Release 1.3 needed 1,394 such cells (R17) and release 1.2 239 (R12).
+delay cell in front of each branch whose pins all arrive more than 0.45 ns
+early, but not in front of the entry, the H-tree, a tap or a middle cell
+alone on its tap's net (specification, section 6.2). Two rounds, each
+followed by incremental routing and a new extraction, put 267 and 59 delay
+cells, 326 in all, into the ``clk`` tree of this layout, took the spread of
+the arrivals from 0.977 to 0.452 ns, and left the latest arrival at
+4.486 ns (the flow's figures, R24). Release 1.4 needed 1,466 such
+cells with a window of 0.3 ns (R20).
 
 The insertion delay and skew of each tree, with the clocks propagated and
 the 5% on-chip variation of the constraints, are given below from the own
-clock check of R20, which gave the same figures in ``func`` and ``shift``.
-The insertion delay runs from the least early arrival to the largest late
-arrival over the register and SRAM clock pins, and the skew is the spread of
-the late arrivals. The tree slew is the worst over every pin of the tree,
-the clock-pin slew the worst at a register or SRAM clock pin (the check's
-slew report).
+clock check of R24 in ``func``. The insertion delay runs from the least
+early arrival to the largest late arrival over the register and SRAM clock
+pins, and the skew is the spread of the late arrivals. The tree slew is the
+worst over every pin of the tree, the clock-pin slew the worst at a
+register or SRAM clock pin (the check's slew report).
+
+=========  =======  =================  ========  ==========  ==============
+Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
+=========  =======  =================  ========  ==========  ==============
+``clk``    slow     3.465 to 4.286 ns  0.456 ns  0.382 ns    260 ps
+``clk``    typical  1.764 to 2.179 ns  0.230 ns  0.231 ns    143 ps
+``clk``    fast     1.162 to 1.443 ns  0.159 ns  0.168 ns    100 ps
+``pclk``   slow     1.762 to 2.093 ns  0.145 ns  0.239 ns    193 ps
+``pclk``   typical  0.902 to 1.083 ns  0.086 ns  0.140 ns    106 ps
+``pclk``   fast     0.602 to 0.726 ns  0.062 ns  0.102 ns    75 ps
+=========  =======  =================  ========  ==========  ==============
+
+The same check gave the release 1.4 layout (R20) the figures below.
 
 =========  =======  =================  ========  ==========  ==============
 Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
@@ -276,25 +292,24 @@ Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
 =========  =======  =================  ========  ==========  ==============
 
 The ``clk`` insertion delay at the aged slow corner, the latest arrival in
-``func``, is 4.434 ns, under the aim of 5.0 ns (4.508 ns in release 1.3,
-R17, and 7.37 ns in release 1.2, R14). The specification's limits are 0.6 ns
-of skew and 0.5 ns of slew on the clock nets at every corner, with a
-sign-off bar of 150 ps at every clock pin at the typical corner. The worst
-clock pin at typical, a boundary slot register
-(``u_boundary.slot_first[113]``), has 140.7 ps, 9.3 ps under that bar
-(release 1.3: 146.4 ps). The worst tree slew of ``pclk`` at the aged slow
-corner rose from 0.263 to 0.469 ns, 31 ps under the limit. It lies at the
-input of one branch cell of that tree, ``clkbuf_2_0__f_pclk``, which the
-tree builder placed on the core's west edge about 870 um from the cell that
-drives it (final DEF, R20). The sign-off's clock check (R20) passed. By its
-own reckoning it measures 0.335 ns of ``clk`` skew and 140.73 ps of
-clock-pin slew at typical, at the same register, and of the 233 ``clk`` port
-registers the farthest from their mean arrival lies 0.147 ns from it at the
-aged slow corner, against its limit of 0.5 ns (0.055 ns for the 60 on
-``pclk``). In release 1.3 it measured 0.391 ns, 146.55 ps, 0.180 ns and
-0.060 ns (R18). The Liberty models carry the insertion delays as clock tree
-path arcs, so the chip's tree can balance its own registers on the block's
-ports against them.
+``func``, is 4.286 ns, under the aim of 5.0 ns (4.434 ns in release 1.4,
+R20, and 4.508 ns in release 1.3, R17). The specification's limits are
+0.6 ns of skew and 0.5 ns of slew on the clock nets at every corner, with a
+sign-off bar of 150 ps at every clock pin at the typical corner, and
+release 1.5 aims at 0.45 ns on ``clk`` and 0.40 ns on ``pclk`` at aged slow
+and 145 ps at the clock pins. The skew rose from 0.351 to 0.456 ns at aged
+slow with the balance window of 0.45 ns. The ``pclk`` tree slew at aged
+slow fell from 0.469 to 0.239 ns: the tree builder now puts a repeater on
+the 870 um wire to the pclk registers of the clock domain crossing in the
+west side channel. The sign-off's clock check (R24) passed. By its own
+reckoning it measures 0.436 ns of ``clk`` skew and 142.83 ps of clock-pin
+slew at typical, at ``u_boundary.slot_first[87]`` (release 1.4: 0.335 ns
+and 140.73 ps), and of the 233 ``clk`` port registers the farthest from
+their mean arrival lies 0.152 ns from it at the aged slow corner, against
+its limit of 0.5 ns (0.078 ns for the 60 on ``pclk``; release 1.4: 0.147
+and 0.055 ns). The Liberty models carry the insertion delays as clock tree
+path arcs (section 6), so the chip's tree can balance its own registers on
+the block's ports against them.
 
 5.2 Trunk Rule
 --------------
@@ -314,13 +329,14 @@ wire crossing a strap column keeps 0.895 um from them.
 The chip's nets to ``clk`` and ``pclk`` are trunks of the same kind and
 should keep the same rule, the spacing to supply wires included, up to the
 pins. For ``clk`` that is the route up to the south edge at the channel.
-The trunk check on the final DEF (R22) found 2,699 trunk nets and 31,519
-pieces, of which 20,023 are wide pieces on met3 and met4 and 11,496 are
-pin-access stubs, with none off its layer or width, and measured 820,069
+The trunk check on the final DEF (R24) found 1,439 trunk nets and 24,605
+pieces, of which 15,105 are wide pieces on met3 and met4 and 9,500 are
+pin-access stubs, with none off its layer or width, and measured 572,593
 pairs of a wide piece and a nearby wire with none under the rule's spacing.
 No trunk net drives nothing, since the tree holds no cell without a load.
-The release 1.3 layout had 32,289 pieces and four trunk nets without a
-load, which the check left out (R19).
+The release 1.4 layout had 2,699 trunk nets and 31,519 pieces (R22), and
+the release 1.3 layout 32,289 pieces and four trunk nets without a load,
+which the check left out (R19).
 
 The check measures the spacing of two wires that lie apart in both x and y
 between their nearest corners, as the router does when it keeps the rule's
@@ -335,8 +351,8 @@ chip's own trunk checks should measure corners the same way, or leave
 =============
 
 The port budgets below count from the mean clock arrival at the block's
-registers, in both modes (4.045 ns for ``clk`` at the aged slow corner in
-the sign-off's clock check, R20, against 4.076 ns in release 1.3). Every
+registers, in both modes (3.832 ns for ``clk`` at the aged slow corner in
+the sign-off's clock check, R24, against 4.045 ns in release 1.4). Every
 input is assumed driven by ``sky130_fd_sc_hd__buf_4`` and every output
 loaded with 10 fF.
 
@@ -354,51 +370,62 @@ written constraints give each delay as a plain value against the clock
 edge at the port. An input delay gains, and an output delay loses, the
 clock arrival at the reference register nearest the mean, late for the
 maximum delays and early for the minimum ones. The arrivals used are
-given below (R22, the views of release 1.4), and each file states its own
+given below (R25, the views of release 1.5), and each file states its own
 in its first lines, with its reference register. Both modes of a corner use
 the same arrivals.
 
 ========  ===============  ===============  ===============  ===============
 Corner    ``clk`` early    ``clk`` late     ``pclk`` early   ``pclk`` late
 ========  ===============  ===============  ===============  ===============
-slow      3.842 ns         4.247 ns         1.834 ns         2.027 ns
-typical   1.974 ns         2.182 ns         0.951 ns         1.051 ns
-fast      1.318 ns         1.457 ns         0.632 ns         0.698 ns
+slow      3.641 ns         4.024 ns         1.834 ns         2.027 ns
+typical   1.868 ns         2.064 ns         0.943 ns         1.042 ns
+fast      1.241 ns         1.372 ns         0.630 ns         0.697 ns
 ========  ===============  ===============  ===============  ===============
 
-The ``clk`` arrivals are 0.017 to 0.033 ns earlier and the ``pclk``
-arrivals 0.09 to 0.32 ns later than those of release 1.3 (4.280 and
-1.712 ns late at the slow corner, R19), so every port delay of the release
-1.3 files changes. At the slow corner, for example, ``run_data`` has a
-maximum input delay of 8.247 ns and ``desc_data`` a maximum output delay of
-0.753 ns against the ``clk`` edge at the pin (release 1.3: 8.280 and
-0.720 ns). The written constraints, read with ``shp.v`` and the SPEF of
+The ``clk`` arrivals are 0.08 to 0.22 ns earlier than those of release 1.4
+and the ``pclk`` arrivals within 0.01 ns of them (4.247 and 2.027 ns late
+at the slow corner, R22), so every ``clk`` port delay of the release 1.4
+files changes. At the slow corner, for example, ``run_data`` has a maximum
+input delay of 8.024 ns and ``desc_data`` a maximum output delay of
+0.976 ns against the ``clk`` edge at the pin (release 1.4: 8.247 and
+0.753 ns). The written constraints, read with ``shp.v`` and the SPEF of
 their corner, one corner in each session of the timer, give the worst
-slacks below (the constraint check of ``make handoff``, R22). Each equals
+slacks below (the constraint check of ``make handoff``, R25). Each equals
 the sign-off's slack run of the same layout to within 0.1 ps, against a
-tolerance of 10 ps, and the check passed. The release 1.3 figures are
-those of R19.
+tolerance of 10 ps, and the check passed. The release 1.4 figures are
+those of R22.
 
 =======  ========  ============  ===========  ======================
-Mode     Corner    Setup slack   Hold slack   Release 1.3 setup/hold
+Mode     Corner    Setup slack   Hold slack   Release 1.4 setup/hold
 =======  ========  ============  ===========  ======================
-func     slow      0.215 ns      0.403 ns     0.221 / 0.360 ns
-func     typical   1.065 ns      0.142 ns     1.138 / 0.194 ns
-func     fast      1.280 ns      0.050 ns     1.333 / 0.102 ns
-shift    slow      0.701 ns      0.429 ns     0.981 / 0.360 ns
-shift    typical   5.225 ns      0.142 ns     5.446 / 0.194 ns
-shift    fast      6.834 ns      0.050 ns     6.996 / 0.102 ns
+func     slow      0.186 ns      0.436 ns     0.215 / 0.403 ns
+func     typical   1.067 ns      0.155 ns     1.065 / 0.142 ns
+func     fast      1.276 ns      0.070 ns     1.280 / 0.050 ns
+shift    slow      0.590 ns      0.436 ns     0.701 / 0.429 ns
+shift    typical   5.277 ns      0.155 ns     5.225 / 0.142 ns
+shift    fast      6.895 ns      0.070 ns     6.834 / 0.050 ns
 =======  ========  ============  ===========  ======================
+
+The Liberty models give each clock port its insertion delay as clock tree
+path arcs. At the smallest input transition of their tables they read as
+below (the models of R25).
+
+========  ======================  ======================
+Corner    ``clk`` min to max      ``pclk`` min to max
+========  ======================  ======================
+slow      3.571 to 4.007 ns       1.617 to 1.757 ns
+typical   1.824 to 2.044 ns       0.835 to 0.918 ns
+fast      1.206 to 1.356 ns       0.559 to 0.620 ns
+========  ======================  ======================
 
 The worst setup path at the slow corner lies inside the block, in lane 0,
-with 0.215 ns. At the typical and fast corners the worst setup path is the
-end-word gate's arc from ``run_data[24]`` to ``run_ready``, with 1.065 and
-1.280 ns. At the slow corner that arc keeps 0.465 ns (release 1.3: 0.576 ns,
-release 1.2: 0.699 ns), and the arc from ``run_valid`` keeps 0.883 ns of
-hold slack there and 0.270 ns at the fast corner (the sign-off's slack
-check, R20, against 0.841 and 0.245 ns in release 1.3). The worst hold path
-at the fast corner, with 0.050 ns, is a scan data input inside the boundary
-unit. The worst setup slack of ``shift`` at the slow corner is the recovery
+with 0.186 ns. At the typical and fast corners the worst setup path is the
+end-word gate's arc from ``run_data[25]`` to ``run_ready``, with 1.067 and
+1.276 ns. At the slow corner that arc keeps 0.474 ns (release 1.4: 0.465 ns,
+release 1.3: 0.576 ns), and the arc from ``run_valid`` keeps 0.836 ns of
+hold slack there and 0.257 ns at the fast corner (the sign-off's slack
+check, R24, against 0.883 and 0.270 ns in release 1.4). The worst hold path
+at the fast corner, with 0.070 ns, is a scan data input inside lane 0. The worst setup slack of ``shift`` at the slow corner is the recovery
 of the registers from ``rst_n``, whose release reaches them through the
 synchronizer's test bypass at the die centre (section 7). The chip's side of
 each path must keep to its budget. The port delays of a constraint file are
@@ -614,21 +641,26 @@ low (Cavelo-SHP Specification, section 6). ``test_mode`` only bypasses the
 four reset synchronizers. In release 1.3 the gates of the SRAM ports and of
 the held register banks were also open under ``test_mode``, so their enable
 logic could not be observed in capture. The routed-layout check traces
-every gate's test enable to ``scan_en``: 2,634 of 2,634 gates on the R20
+every gate's test enable to ``scan_en``: 2,634 of 2,634 gates on the R24
 layout, against 281 of 2,692 on the release 1.3 layout.
 
 The scan ports carry 25% of the period as their input and output budgets
 (10 ns in shift), counted as in section 6. ``scan_en`` is held by case
 analysis in both modes, so the sign-off does not time its transition. In
 capture it must have fallen at every scan flip-flop and every gate before
-the capture edge. On the R20 layout at the aged slow corner it reaches the
-latest ``clk`` gate 9.22 ns and the latest ``clk`` scan flip-flop 9.46 ns
-after the port, and the ``pclk`` ones 2.58 and 5.38 ns after it (the
-``scan_en`` arrival measurement, ``make scan-enable-arrival``). With the
-shift budget of 10 ns and 40 ns clocks, the ``clk`` pins keep 18.7 ns of
-setup. ``scan_en`` should therefore fall at least 10 ns before a capture
-edge of either clock. The own scan check of R20 shifted a pattern
-through all 16 chains of the final netlist and passed.
+the capture edge. On the release 1.5 layout at the aged slow corner it
+reaches the latest ``clk`` gate 14.61 ns and the latest ``clk`` scan
+flip-flop 16.24 ns after the port, and the ``pclk`` ones 10.05 and 13.04 ns
+after it (the ``scan_en`` arrival measurement, ``make scan-enable-arrival``,
+on a working copy's layout whose final DEF the release bars of R24 built
+again byte for byte). With the shift budget of 10 ns and 40 ns clocks, the
+``clk`` pins keep 12.47 ns of setup. ``scan_en`` should therefore fall at
+least 17 ns before a capture edge of either clock. In release 1.4 the same
+measurement gave 9.22, 9.46, 2.58 and 5.38 ns (R20). The flow leaves
+``scan_en`` untimed, and the repair of its fan-out on the release 1.5 tree
+built a chain of 32 inverters and buffers to the latest flip-flop, against
+15 in release 1.4. The own scan check of R24 shifted a pattern through all
+16 chains of the final netlist and passed.
 
 9 SRAM Views
 ============
@@ -642,11 +674,12 @@ limit the slew at the address and mask pins to 0.04 ns at their typical
 corner. From release 1.4 every switching SRAM input (476 of the 496; the 20
 mask pins are tied high by tie cells of their own) has a ``buf_12`` of its
 own within 15.1 um of the pin (Cavelo-SHP Specification, section 5.1). On
-the R20 layout the worst slew at an address or mask pin is 0.0372 ns at
-typical and 0.0275 ns at fast, within the views' 0.04 ns, and the worst at
-any SRAM input is 0.0657 ns at the aged slow corner (``addr1[7]`` of the
-record memory in each case), against 0.712, 0.384 and 0.278 ns in release
-1.3 (the own SRAM slew check, in the views' 10-90 measure). At the aged slow
+the release 1.5 layout the worst slew at an address or mask pin is
+0.0368 ns at typical and 0.0273 ns at fast, within the views' 0.04 ns, and
+the worst at an address or mask pin is 0.0650 ns at the aged slow corner
+(``addr1[6]`` and ``addr1[7]`` of the record memory, R24), against 0.0372,
+0.0275 and 0.0657 ns in release 1.4 (R20) and 0.384, 0.278 and 0.712 ns in
+release 1.3 (the own SRAM slew check, in the views' 10-90 measure). At the aged slow
 corner no cell at the pin reaches the views' 0.04 ns, so the sign-off holds
 the address and mask pins there to the block's own 1.0 ns limit, and the
 own check to 0.080 ns. The kit's setup and hold tables do not vary with
@@ -732,40 +765,35 @@ outside the rule (R22).
 =============
 
 The sign-off pending list is empty. The items below are open for release
-1.4, were left unchecked for these notes, or are weaknesses of the design
+1.5, were left unchecked for these notes, or are weaknesses of the design
 that the notes name. None of the items changes a pin or a port budget.
 
 ================================  ====================================================  ==========================
 Item                              State                                                 Source
 ================================  ====================================================  ==========================
-Refusal check of a0786f4          wrote an unreadable slowed copy of the slow model     R22
-                                  and failed at the slow corner; the corrected check
-                                  passed on the same views (section 6.1)
-Clock-pin slew at typical         140.73 ps against the bar of 150 ps, 146.55 ps in     R20 sign-off clocks
-                                  release 1.3 (section 5.1)
-``pclk`` tree slew at aged slow   0.469 ns against the specification's 0.5 ns, at one   R20 own clock check
-                                  branch cell on the west edge, 0.263 ns in release
-                                  1.3 (section 5.1)
-SRAM address pins at typical      0.0372 ns against the views' 0.040 ns, held by the    R20 own SRAM slew check
+Clock tree power                  45.8 mW on the workload run against the release's     R24 power groups, R23
+                                  aim of 45 mW (section 5.1)
+Clock-pin slew at typical         142.83 ps against the bar of 150 ps and the aim of    R24 sign-off clocks
+                                  145 ps, 140.73 ps in release 1.4 (section 5.1)
+Clock skew at aged slow           0.456 ns against 0.6 ns, 0.351 ns in release 1.4,     R24 own clock check
+                                  from the balance window of 0.45 ns (section 5.1)
+SRAM address pins at typical      0.0368 ns against the views' 0.040 ns, held by the    R24 own SRAM slew check
                                   drivers' distance from the pins alone (section 9)
-Balance cells                     1,466 against 1,394 in release 1.3 and 239 in         R20
-                                  release 1.2, from the spread that the taps' loads
-                                  leave at the clock tree stage
-``scan_en`` transition            timed by no sign-off mode; the arrival measurement    R20
-                                  of section 8 stands in
+``scan_en`` transition            timed by no sign-off mode; the arrival measurement    R24 working copy
+                                  of section 8 stands in, 16.24 ns to the latest
+                                  flip-flop against 9.46 ns in release 1.4
 Closure latency from the offer    167 cycles plus the cycles that the end-word gate     Cavelo-SHP Verification,
                                   held the end word, up to 200 in the testbench's       section 5.4
                                   cases; 167 exact from the accepting edge
-Mutant survivors                  the draw of the release 1.4 RTL passed with           R20 mutants, Cavelo-SHP
-                                  survivors 2, 26 and 27 over all modules and 93,       Verification, section 5.0
-                                  100, 102 and 111 in control logic; of these, 27, 93
-                                  and 102 are argued without proof and 100 proved
-                                  only outside the join write, and 8, 11, 16 and 90
-                                  were set aside by the command's rule without proof
-Testbench run time                97 s for the runs of the bench against a bound of     R20 bench, Cavelo-SHP
+Mutant survivors                  the release 1.4 draw passes again; of its survivors,  R24 mutants, Cavelo-SHP
+                                  27, 93 and 102 are argued without proof and 100       Verification, section 5
+                                  proved only outside the join write. A second draw
+                                  (seed 15) caught 24 of 30 over all modules, under
+                                  the bar of 26
+Testbench run time                47 s for the runs of the bench against a bound of     R24 bench, Cavelo-SHP
                                   40 s                                                  Verification, section 4
-Design rule check                 density not checked; the SRAMs are black boxes to     R20
+Design rule check                 density not checked; the SRAMs are black boxes to     R24
                                   the design rule and layout-versus-schematic decks
-Timing models                     not compared with flat timing, since the chip has     R22
+Timing models                     not compared with flat timing, since the chip has     R25
                                   no level yet
 ================================  ====================================================  ==========================

@@ -717,7 +717,7 @@ family then step up, one size a pass for at most three passes, so that the
 slowest stages of each level, which set the latest arrival and the spread,
 are evened out. That step took 0.14 ns off the latest arrival at the clock
 tree stage for about 1.2 mW, and a trial without it, which also kept
-0.32 ns on the nets inside a region, needed 815 balance cells against 531.
+0.32 ns on the nets inside a region, needed 815 balance cells against 531 for the same trial with it (run record R23).
 
 The H-tree is centred on the die and covers the band in which 90% of the
 register clock pins lie, between the two macro rows. Its forks split the

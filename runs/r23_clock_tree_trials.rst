@@ -219,7 +219,10 @@ misses the 45 mW aim by 1.68 mW. What limits it is the switching of the
 tree's wires and pins (24.9 mW of its 46.0 mW in ``make clock-levels``),
 which sizing does not touch, and the 2,630 gates and copies (8.0 mW), whose
 clock pins toggle every cycle at any size; the one structure that cut the
-copies (trial H) could not be routed within the trunk rule.
+copies (trial H) could not be routed within the trunk rule. The release
+layout (R24) adds to trial E's flow a port buffer that global routing
+places on ``rst_n``; its routed wires differ, it needs 326 balance cells,
+and its clock rows draw 45.79 mW, 0.79 mW over the aim.
 
 The sign-off command then ran on trial E's layout with ``--record`` over
 the placement, routing, slack, power, constraint and exception groups
@@ -229,8 +232,8 @@ placement,routing,slack,power,constrained,exceptions -j 8 --record``, 12 min
 ``runs/signoff.csv`` are setup +0.1966 ns in ``func`` at aged slow, hold
 +0.0563 ns at fast in both modes, 166.848 mW of power, 1,367,293 um2 of
 cell area and 6,667,638 um of signal wire (release 1.4: +0.2153, +0.0501,
-192.325, 1,421,248 and 6,683,110). The release bars (R24) compare against
-them.
+192.325, 1,421,248 and 6,683,110). The release layout's own figures
+replaced them before the release bars (R24).
 
 3 Balance Window
 ================
