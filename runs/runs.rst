@@ -34,8 +34,16 @@ R19    hand-off views of 1753f11       GDS            +0.221      0       +0.102
 R20    1.4 working layout, a0786f4     GDS            +0.215      0       +0.050      0          0     7.54 mm2
 R21    release bars 1.4, c4e66dc       GDS            +0.215      0       +0.050      0          0     7.54 mm2
 R22    hand-off views of a0786f4       GDS            +0.215      0       +0.050                       7.54 mm2
+R23    clock tree trials of 1.5        final DEF      +0.197      0       +0.056      0          n/r   7.54 mm2
+R24    release bars 1.5, 575c5e5       GDS            +0.186      0       +0.070      0          0     7.54 mm2
+R25    hand-off views of 575c5e5       GDS            +0.186      0       +0.070                       7.54 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
+R23 gives the sign-off's figures of trial E, the kept tree, from its run
+with ``--record`` over the placement, routing, slack, power, constraint and
+exception groups. The release layout adds a port buffer at global routing
+to trial E's flow; R24 built it from a clean clone of commit 575c5e5, and
+R25 gives the views written from the same layout in a working copy.
 R20 is the sign-off of the release 1.4 working layout with ``--record``, not
 the release bars (R21), whose clean clone built the same final DEF and
 netlists byte for byte.
