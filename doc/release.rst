@@ -3,8 +3,151 @@
 .. ===========================================================================
 
 =======================
-Cavelo-SHP Release 1.4
+Cavelo-SHP Release 1.5
 =======================
+
+Release 1.5 is the ``shp`` block of release 1.4 with a new clock tree. The
+RTL is still that of commit e238277, and the testbench and its cases are
+those of release 1.2, unchanged; the closure latency is still exactly 167
+cycles. Every ``clk`` tree cell but the entry is sized to its load, the last
+H-tree cell of each branch is its region's tap, so every register lies one
+stage nearer the pin, and the routed balance uses a window of 0.45 ns, so
+it needs 326 delay cells in place of 1,466. The ``pclk`` tree builder is
+given a longest wire of 400 um. The clock tree's power on the workload run
+fell from 72.1 to 45.8 mW and the block's from 192.3 to 166.0 mW. The aim of
+170 mW for the block is met; the aim of 45 mW for the clock tree is missed
+by 0.8 mW (section 4). Logic that repair joins to an input port's net now
+gets a buffer of its own. The layout was built from a clean clone of commit
+bed8110 on the floorplan of release 1.4 (3,922.9 x 1,923.0 um,
+7,543,855 um2, 56% starting utilization). Its final DEF and netlists are
+byte for byte those of the working copy in which the views were written
+(run record R25), whose sign-off figures ``runs/signoff.csv`` records.
+
+1 Verdict
+=========
+
+The release bars (run record R24), run by ``make signoff
+SIGNOFF_FLAGS=--release CORES=12`` in a clean clone of commit bed8110,
+gave the verdict below, and every own check passed in the same run.
+
+::
+
+    SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack is +0.186 ns at the aged slow corner and hold slack +0.070 ns at
+the fast corner, both estimates because the SRAM views are typical only.
+The power aim of 170 mW is met with 166.0 mW; the clock tree's aim of
+45 mW is missed with 45.8 mW. The ``clk`` insertion delay is 4.286 ns
+against the aim of 5.0 ns, the skew 0.456 ns against 0.6 ns, and the
+worst clock-net slew at aged slow 0.382 ns on ``clk`` and 0.239 ns on
+``pclk`` against the aims of 0.45 and 0.40 ns (own clock check). The
+clock-pin slew at typical is 142.8 ps against the aim of 145 ps and the
+bar of 150 ps. The release 1.4 mutant draw gave 27 of 30 over all modules
+and 16 of 20 in control logic again; a second draw is a known limitation
+(section 4).
+
+2 Changes from Release 1.4
+==========================
+
+=================================================  ===========================================
+Change                                             Where
+=================================================  ===========================================
+every ``clk`` tree cell but the entry sized to     specification, section 6.1;
+its load, by query over ``clkbuf_1`` to            ``flow/clock_size.tcl``
+``clkbuf_16`` and ``sdlclkp_1`` to ``sdlclkp_4``:
+0.21 ns at aged slow on nets to clock pins,
+0.28 ns between tree cells, ``clkbuf_8`` at least
+for H-tree cells and taps; slow stages stepped up
+to their level's 90th percentile
+the last H-tree cell of each branch is the tap of  specification, section 6.1;
+its region, so clock pins lie eight cells below    ``flow/clock_tree.tcl``
+the pin (nine in release 1.4)
+balance window of 0.45 ns, chosen from the setup   specification, section 6.2;
+and hold slack of the paths between branches; no   ``flow/clock_balance.tcl``, run record R23
+delay cell alone at the end of a tap's net
+``pclk`` tree builder with a longest wire of       specification, section 6.1; ``flow/cts.tcl``
+400 um, for the CDC registers in the west side
+channel
+a buffer of its own for logic that repair joined   ``flow/port_buffers.tcl``; run record R24
+to an input port's net, after the repair of the
+clock tree, global-route and ECO stages
+the clock tree measured by level with its power    ``scripts/clock_levels.tcl``,
+on the workload's activity, also on stage          ``make clock-levels``
+databases with estimated parasitics
+=================================================  ===========================================
+
+3 Before and After
+==================
+
+================================  ==================  ==================
+Figure                            Release 1.4 (R21)   Release 1.5 (R24)
+================================  ==================  ==================
+Power, workload run               192.3 mW            166.0 mW
+Clock rows of the power groups    72.1 mW             45.8 mW
+Registers                         40.9 mW             40.8 mW
+``clk`` tree cells                6,193               4,929
+Balance cells                     1,466               326
+Cells from the pin to a clock     9 to 11             8 to 11
+pin
+``clk`` insertion, aged slow      3.695 to 4.434 ns   3.465 to 4.286 ns
+``clk`` skew, aged slow           0.351 ns            0.456 ns
+``clk`` tree slew, aged slow      0.399 ns            0.382 ns
+``pclk`` tree slew, aged slow     0.469 ns            0.239 ns
+Clock-pin slew, typical           140.7 ps            142.8 ps
+Setup, aged slow                  +0.215 ns           +0.186 ns
+Hold, fast                        +0.050 ns           +0.070 ns
+Cell area                         1.421 mm2           1.366 mm2
+Static IR drop, worst rail        0.97%               0.79%
+Die area                          7,543,855 um2       7,543,855 um2
+================================  ==================  ==================
+
+The figures and their sources are in run record R24, and the trials that
+led to this tree in R23.
+
+4 Known Limitations
+===================
+
+- The clock tree draws 45.8 mW on the workload run, 0.8 mW over the aim of
+  45 mW. The trials are recorded in R23; the one structure that cut the
+  clock gate copies, whose clock pins toggle every cycle, put 846 more nets
+  under the trunk rule, and their routing did not converge.
+- ``scan_en`` now reaches the latest ``clk`` scan flip-flop 16.24 ns after
+  its port at aged slow (9.46 ns in release 1.4), through a chain of 32
+  inverters and buffers that the flow's repair built on the untimed net; no
+  timing mode times that transition (integration notes, section 8).
+- A second mutant draw of the unchanged RTL (seed 15) caught 24 of 30 over
+  all modules, under the bar of 26, and 16 of 20 in control logic. The
+  testbench is locked for this release, so its six survivors have no new
+  test (Cavelo-SHP Verification, section 5).
+- The skew at aged slow is 0.456 ns against 0.351 ns in release 1.4, within
+  the limit of 0.6 ns, since the balance window widened from 0.30 to
+  0.45 ns.
+- The SRAM views are typical only, so every slack that touches an SRAM and
+  the static IR drop are estimates, and the sign-off cannot judge the
+  SRAM pins' slew aims, which the own SRAM slew check alone judges.
+- The stuck-at sample of the gate enables is no ATPG, sets no bar and
+  cannot observe the SRAM port gates with one capture edge (Cavelo-SHP
+  Verification, section 8).
+- Latency from the first offer of an end word is not bounded by 180 cycles
+  where the gate holds the word for more than 13 cycles (design review
+  T1).
+- Mutant survivors 27, 93 and 102 of the release 1.4 draw are argued
+  without proof, and 100 is proved only outside the join write (Cavelo-SHP
+  Verification, section 5.0).
+- The testbench's twelve runs take longer than the bound of 40 s
+  (Cavelo-SHP Verification, section 4).
+- The timing models were compared with the sign-off's figures, not with
+  flat timing of a chip.
+
+5 Views
+=======
+
+The views are listed in the Cavelo-SHP Integration Notes, section 1, and
+are rebuilt by ``make handoff`` from the layout that ``make signoff``
+builds (run record R25).
+
+6 Release 1.4
+=============
 
 Release 1.4 is the ``shp`` block of release 1.3 with three changes at the
 SRAM ports and the clock gates, and one in the clock tree: a ``buf_12``
@@ -26,8 +169,8 @@ figures the release bars compared it. The commits after c4e66dc correct
 the hand-off's refusal check and add records and documents; they change
 neither the RTL nor the layout.
 
-1 Verdict
-=========
+6.1 Verdict
+-----------
 
 The release bars (run record R21), run by ``make signoff
 SIGNOFF_FLAGS=--release CORES=10`` in a clean clone of commit c4e66dc,
@@ -44,8 +187,8 @@ delay aim of 5.0 ns with 4.434 ns (own clock check). The mutant draw of the
 release 1.4 RTL gave 27 of 30 over all modules and 16 of 20 in control
 logic (Cavelo-SHP Verification, section 5.0).
 
-2 Changes from Release 1.3
-==========================
+6.2 Changes from Release 1.3
+----------------------------
 
 =================================================  ===========================================
 Change                                             Where
@@ -90,8 +233,8 @@ arrival of ``scan_en``                             ``make scan-enable-arrival``;
                                                    Cavelo-SHP Verification, section 8
 =================================================  ===========================================
 
-3 Before and After
-==================
+6.3 Before and After
+--------------------
 
 ================================  ==================  ==================
 Figure                            Release 1.3 (R18)   Release 1.4 (R21)
@@ -118,8 +261,8 @@ Die area                          7,539,930 um2       7,543,855 um2
 
 The figures and their sources are in run record R21.
 
-4 Known Limitations
-===================
+6.4 Known Limitations
+---------------------
 
 - The SRAM address and mask pins keep 2.8 ps to the 0.040 ns aim at
   typical, held by the drivers' distance from the pins (15.1 um at most).
@@ -157,14 +300,14 @@ The figures and their sources are in run record R21.
 - The timing models were compared with the sign-off's figures, not with
   flat timing of a chip.
 
-5 Views
-=======
+6.5 Views
+---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds (run record R22).
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 is the ``shp`` block of release 1.2 with clock gating and a
@@ -185,7 +328,7 @@ draw, the corrected trunk and scan shift checks of the own checks,
 records, documents and the layout picture; they change neither the RTL nor
 the layout.
 
-6.1 Verdict
+7.1 Verdict
 -----------
 
 The release bars (run record R18), run by ``make signoff
@@ -212,7 +355,7 @@ delay aim of 5.0 ns with 4.508 ns (own clock check). The mutant draw of the
 new RTL gave 26 of 30 over all modules and 15 of 20 in control logic
 (Cavelo-SHP Verification, section 5.0.1).
 
-6.2 Changes from Release 1.2
+7.2 Changes from Release 1.2
 ----------------------------
 
 =================================================  ===========================================
@@ -246,7 +389,7 @@ of a clock gate allowed
 mutant proofs on the gated banks                   verification, section 5.0.1
 =================================================  ===========================================
 
-6.3 Power and Clock Before and After
+7.3 Power and Clock Before and After
 ------------------------------------
 
 ================================  ==================  ==================
@@ -270,7 +413,7 @@ Die area                          7,733,610 um2       7,539,930 um2
 
 The figures and their sources are in run record R18.
 
-6.4 Known Limitations
+7.4 Known Limitations
 ---------------------
 
 - The clock tree draws more than before (73.4 mW against 47.2 mW), 40.8 mW
@@ -300,14 +443,14 @@ The figures and their sources are in run record R18.
 - The testbench's twelve runs took 96 s in R18, over the bound of
   40 s (Cavelo-SHP Verification, section 4).
 
-6.5 Views
+7.5 Views
 ---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds (run record R19).
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 is the ``shp`` block with two measurement lanes, routed to GDS
@@ -326,7 +469,7 @@ continuous integration script. Later commits add a testbench case that
 catches one more mutant (Cavelo-SHP Verification, section 5.0.2); they
 change neither the RTL nor the layout.
 
-7.1 Verdict
+8.1 Verdict
 -----------
 
 The release bars (run record R12), run by ``make signoff
@@ -342,7 +485,7 @@ the fast corner, both estimates because the SRAM views are typical only.
 The mutant draw of the new RTL gave 26 of 30 over all modules and 16 of 20
 in control logic (control mutant 90 set aside by the command's rules).
 
-7.2 Changes from Release 1.1
+8.2 Changes from Release 1.1
 ----------------------------
 
 =================================================  ===========================================
@@ -369,7 +512,7 @@ Liberty models checked against the sign-off's      ``scripts/liberty_port_check.
 port figures                                       ``make handoff``
 =================================================  ===========================================
 
-7.3 Closure Latency Before and After
+8.3 Closure Latency Before and After
 ------------------------------------
 
 ===================================================  ===========  =====
@@ -393,11 +536,11 @@ Verification, section 5.4). Closures of a line whose last run lies inside
 two or more nested candidates leave 7 cycles later than before (174 and
 more), and have other closures pending.
 
-7.4 Known Limitations
+8.4 Known Limitations
 ---------------------
 
 - Latency from the first offer of an end word is not bounded by 180 cycles
-  where the gate holds the word for more than 13 cycles (section 7.3).
+  where the gate holds the word for more than 13 cycles (section 8.3).
 - Two lanes clear a row of 64 closures in 5,090 cycles, within the 5,120
   that the requirements give two lanes, but a line lasts 2,000 cycles. A
   line that closes more than about 25 objects therefore holds the run input
@@ -420,14 +563,14 @@ more), and have other closures pending.
   1.1's twelve runs took 60 s, and on the machine where the release 1.2
   cases were written 27 to 31 s (Cavelo-SHP Verification, section 4).
 
-7.5 Views
+8.5 Views
 ---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is the ``shp`` block with two measurement lanes, routed to GDS
@@ -439,7 +582,7 @@ specification, and the records of its runs. The release bars were run at
 commit b0860a3 on the layout that ``make signoff`` builds there, and the
 release commit adds only the records and documents of that run.
 
-8.1 Verdict
+9.1 Verdict
 -----------
 
 The release bars (run record R11), run by ``make signoff
@@ -450,13 +593,13 @@ every own check of the project passed.
 
     SIGNOFF PASS shp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The block is therefore signed off, with the listed misses of section 8.3.
+The block is therefore signed off, with the listed misses of section 9.3.
 Setup slack is +0.217 ns at the aged slow corner and hold slack +0.072 ns
 at the fast corner, both estimates because the SRAM views are typical
 only. The mutant draw gave 26 of 30 over all modules and 15 of 20 in
 control logic.
 
-8.2 Changes from Release 1.0
+9.2 Changes from Release 1.0
 ----------------------------
 
 The changes are listed below. None of them touches the RTL, the
@@ -481,7 +624,7 @@ kept as listed misses                           ``latency_miss`` case
 The mutant draw rose from 23 to 26 of 30 (Cavelo-SHP Verification,
 section 5), so the pending list of the sign-off is now empty.
 
-8.3 Open Items
+9.3 Open Items
 --------------
 
 No sign-off item is open. The block misses one requirement in the cases
@@ -505,7 +648,7 @@ The requirement is a bound of 180 cycles from the end of the closing line
 with no other closure pending. An isolated closure leaves after exactly 167
 cycles (specification, section 4.1).
 
-8.4 Known Limitations
+9.4 Known Limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -535,14 +678,14 @@ The limitations below hold for this release.
 - The timing models of the block were compared with the sign-off's slacks
   through the stand-alone constraints, not with flat timing of a chip.
 
-8.5 Views
+9.5 Views
 ---------
 
 The views of the release are listed in the Cavelo-SHP Integration Notes,
 section 1, and are rebuilt by ``make handoff`` from the layout that
 ``make signoff`` builds.
 
-8.6 Release 1.0
+9.6 Release 1.0
 ---------------
 
 Release 1.0 (commit 00a258a) had the same RTL and layout. Its whole
