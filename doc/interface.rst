@@ -20,7 +20,7 @@ interface's prefix. The ports are listed below.
 =================  =====  ===  ==========  =====  ==========================================
 Port               Dir    Bit  Clock       Edge   Function
 =================  =====  ===  ==========  =====  ==========================================
-``clk``            in     1                west   core clock, 100 MHz
+``clk``            in     1                south  core clock, 100 MHz
 ``rst_n``          in     1    async       west   core reset, active low
 ``run_valid``      in     1    ``clk``     west   run word valid
 ``run_ready``      out    1    ``clk``     west   run word accepted when both are high
@@ -43,6 +43,9 @@ Port               Dir    Bit  Clock       Edge   Function
 ``scan_in``        in     16   both        south  scan chain inputs (chain 15 on ``pclk``)
 ``scan_out``       out    16   both        south  scan chain outputs
 =================  =====  ===  ==========  =====  ==========================================
+
+``pclk`` may have any period of at least the ``clk`` period (10 ns), and the
+figures of sections 5 and 6.1 hold over that range.
 
 Both data ports use a valid/ready handshake. A word moves in every rising
 ``clk`` edge at which valid and ready are both high. ``desc_valid`` and
@@ -93,19 +96,19 @@ No.   Condition                                   Action                        
 4     ``start`` above ``end``                     the run is discarded; ``last`` still ends     malformed
                                                   the line
 5     ``start`` at or below the end of the        the run is discarded; ``last`` still ends     malformed
-      previous run kept in this line, plus one    the line
-6     the line already holds 256 kept runs        the run is discarded; ``last`` still ends     rejected
-                                                  the line
+      previous run in this line that passed       the line
+      rules 1 to 5, plus one
+6     the line already holds 256 runs that        the run is discarded; ``last`` still ends     rejected
+      passed rules 1 to 5                         the line
 7     the run would open a new object while 64    the run is discarded (its pixels are taken    rejected
       objects are open                            as background); ``last`` still ends the line
 ====  ==========================================  ============================================  ============
 
-Rule 5 compares with the last run that passed rules 1 to 5 in the same
-line, whether or not rule 6 or 7 then discarded it. A word counts at most
+Rules 5 and 6 take a run that passed rules 1 to 5 whether or not rule 6
+or 7 then discarded it. A word counts at most
 once as malformed, so a run word with ``flush`` set that also breaks rule 4
 or 5 adds one. Such a word that rule 6 or 7 discards counts both as
-malformed and as rejected. Rule 6 counts runs that
-passed rules 1 to 5. An object is open from its first run until the end of
+malformed and as rejected. An object is open from its first run until the end of
 the line in which it closes, so objects that close at the end of the
 current line still count under rule 7. Objects joined by a merge count as
 one from the run that joins them.
@@ -119,6 +122,10 @@ advances at the end of every line. A flush word is an empty line with
 empty line closes every open object, and the flush word adds two things:
 the descriptors of the objects it closes carry the ``flushed`` flag, and the
 line counter restarts at 0 for the next line.
+
+An empty word after runs of its line ends the line as ``last`` does. A
+flush word must follow a line that has ended, and after runs of its own
+line it is forbidden.
 
 2.3 End-Word Gate
 -----------------
@@ -347,11 +354,21 @@ sent, when its saturated ``area`` is below ``MIN_AREA`` or its saturated
 wrap. They count in the ``clk`` domain, are reset by ``rst_n`` and reach the
 APB view through the status crossing, so in steady operation a read returns
 a value that is at most 16 ``pclk`` cycles old. They read 0 after
-``presetn`` until the first status copy has landed.
+``presetn`` until the first status copy has landed, which lands within 8
+``pclk`` cycles of the release.
+
+The ``clk`` domain counts each event at the point given below.
+
+* A word is counted when it leaves the input buffer, and a run that check 7
+  rejects when the loop labels it.
+* Every word accepted before an end word is counted by 2 cycles after that
+  end word is accepted.
+* A descriptor is counted by 2 cycles after the edge that takes it.
+* A suppressed object is counted when its measurement ends.
 
 ``PENDING`` reads 1 while a write or a reset end waits to be copied, while a
-copy is in flight, and while the core waits for its first copy after
-``rst_n``. A poll that reads 0 therefore means that the core holds the value
+copy is in flight, and from the fall of ``rst_n`` until the first copy
+after its release has landed. A poll that reads 0 therefore means that the core holds the value
 of ``THRESHOLD``.
 
 5.1 Configuration Copy
@@ -400,7 +417,9 @@ The crossing logic of both directions returns to idle on either reset. A
 minimum reset length is needed for the reset to reach every register
 through its synchronizer. ``rst_n`` must stay low for at least 3 ``clk``
 cycles, and ``presetn`` for at least 3 ``pclk`` cycles. Neither needs the
-other clock to run during the reset. The first transfer after either reset
+other clock to run during the reset. ``pclk`` may also stop in operation.
+The core then runs on its shadow copy, and copies and status updates wait
+until ``pclk`` runs again. The first transfer after either reset
 may start in the first cycle after the release, and it waits for ``run_ready``
 or completes normally as the table says.
 

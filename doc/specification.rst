@@ -221,7 +221,8 @@ N has its rows, chains and record complete.
 
 Dispatch starts a free lane on the oldest queued closure in every cycle,
 certain closures of a line before its speculative one, and each set in slot
-order. A lane reads its object's four record words, eight hull reads of a
+order. A speculative closure confirmed in the queue joins the certain ones
+of its line in slot order. A lane reads its object's four record words, eight hull reads of a
 left and a right vertex, and 16 edge reads of four rows, only in its own
 phase of a fixed rotation of ``LANES`` cycles over port 1 of the 13 shared
 macros. No arbitration feeds back into a lane, so its schedule is fixed.
@@ -338,8 +339,8 @@ cancelled candidate holds a lane behind a closure. The figures of release
 
 Closures with other closures pending leave later, by the cycles that they
 wait for a lane or behind an earlier result. Two cases have fixed figures,
-which the testbench checks. A line with k certain closures and no other
-work in progress starts them one a cycle on the two lanes, and a lane
+which the testbench checks. A line with k certain closures, no speculative
+candidate and no other work in progress starts them one a cycle on the two lanes, and a lane
 starts again 159 cycles after its previous start, so the j-th start
 (counting from 0) leaves at 167 + 159 x floor(j / 2) + (j mod 2). A line
 whose last run lies inside two or more nested candidates first finds the
@@ -360,8 +361,9 @@ therefore nearest at two lanes (about 85,000), against 98,200 at three and
 
 Lanes start one a cycle, and a lane starts again 159 cycles after its
 previous start. With two lanes a row of 64 closures takes 32 rounds, and
-its last descriptor leaves about 31 x 159 + 1 cycles after its first. With
-the 160 cycles of the measurement the testbench's workload run gives 5,090
+its last descriptor leaves about 31 x 159 + 1 cycles after its first. Row
+clear is counted from the first descriptor of the row to its last, plus the
+160 cycles of one measurement. The testbench's workload run gives 5,090
 cycles, inside the 5,120 cycles that the requirements give two lanes. Six
 lanes would clear a row in 1,753 cycles by the same measurement, against
 their 1,760.
