@@ -291,6 +291,9 @@ pin order          final DEF of release 1.1, whose gate pins       the gate's pi
                    stand apart                                     are not neighbours
 floorplan check    placed DEF of release 1.1                       the gate's pins span 29.92 um, over three
                                                                    pitches (8.16 um)
+floorplan check    placed DEF copy of release 1.6 whose 16         ``no scan input reaches a flip-flop: the 16
+                   ``scan_in`` nets are cut from their input       chains are not stitched``, exit 1
+                   buffers
 routed-layout      final DEF of e176531, the gate arc's budget     setup fault on the arc, -0.078 ns
 check              set to 0.9 ns (``GATE_ARC_SETUP_BUDGET``)
 routed-layout      the same, the hold need set to 0.3 ns           hold fault on the arc, -0.051 ns

@@ -478,7 +478,7 @@ def check_scan(design, masters, settings):
     stitched = [chain for chain in range(int(settings["scan_chains"]))
                 if next_flops(design["pins"].get("scan_in[%d]" % chain, {}).get("net"), set())]
     if not stitched:
-        print("NOTE scan chains are not stitched: chain checks skipped")
+        fault("no scan input reaches a flip-flop: the %d chains are not stitched" % int(settings["scan_chains"]))
         return
 
     chained = set()
