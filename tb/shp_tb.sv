@@ -379,12 +379,14 @@ module shp_tb;
   bit           armed_live     [MARK_LIMIT];
   logic [127:0] armed_value    [MARK_LIMIT];
   int           armed_start    [MARK_LIMIT];
+  int           armed_offer    [MARK_LIMIT];
   int           armed_expected [MARK_LIMIT];
   bit           armed_bound    [MARK_LIMIT];
   int           armed_count;
   int           marks_checked;
   int           marks_bound;
   int           latency_max;
+  int           offer_latency_max;
   bit           latency_seen;
 
   // Exact acceptance edge of the next word
@@ -603,6 +605,9 @@ module shp_tb;
               marks_checked = marks_checked + 1;
               if (armed_bound[m]) begin
                 if (!latency_seen || cycle - armed_start[m] > latency_max) latency_max = cycle - armed_start[m];
+                if (!latency_seen || cycle - armed_offer[m] > offer_latency_max) begin
+                  offer_latency_max = cycle - armed_offer[m];
+                end
                 latency_seen = 1'b1;
                 marks_bound = marks_bound + 1;
               end
@@ -742,6 +747,7 @@ module shp_tb;
         armed_live[free] = 1'b1;
         armed_value[free] = expected[entry][127:0];
         armed_start[free] = cycle;
+        armed_offer[free] = cycle - stall;
         armed_expected[free] = mark_cycles[k];
         armed_bound[free] = !mark_pending[k];
         armed_count = armed_count + 1;
@@ -1043,6 +1049,7 @@ module shp_tb;
     marks_checked = 0;
     marks_bound = 0;
     latency_max = 0;
+    offer_latency_max = 0;
     latency_seen = 1'b0;
     accept_marked = 1'b0;
     accept_at_once = 1'b0;
@@ -1143,7 +1150,8 @@ module shp_tb;
         $display("shp_tb: %s: %0d marked closures, %0d with no other closure pending, %0d marked acceptances",
                  test_name, marks_checked, marks_bound, accepts_checked);
       end
-      if (latency_seen) $display("FIGURE closure_latency_cycles %0d", latency_max);
+      // The requirement counts from the end of the line, the first edge at which its end word was offered
+      if (latency_seen) $display("FIGURE closure_latency_cycles %0d", offer_latency_max);
       if (row_seen) $display("FIGURE row_clear_cycles %0d", row_max);
       $display("BENCH PASS");
     end
