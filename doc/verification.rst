@@ -89,8 +89,9 @@ Besides the descriptors, the testbench checks at every cycle that
 unknown after the resets have been released, that ``apb_prdata`` and
 ``apb_pslverr`` are zero from the edge after ``apb_psel`` is sampled low,
 and that ``apb_prdata`` is zero in writes. Each SRAM wrapper of the RTL adds
-two checks of its own, on the cycle in which read data is taken and on the
-chip select that the macro holds while its clock is stopped (section 6).
+three checks of its own, on the cycle in which read data is taken, on the
+chip select that the macro holds while its clock is stopped and on a port 1
+read that meets a port 0 write of its address (section 6).
 
 The latency of every marked closure is checked exactly. Each mark names
 one descriptor of the group that its end word closes, and the run fails
@@ -202,7 +203,13 @@ Run               Contents
                   the line after a row (R1)
 ``merge``         merge and new object in one line with a continuation (R2), the 62-tooth
                   comb and 32 pairwise merges of 63-row objects (R4), 64 open objects with
-                  a join and a 64th object on the next line and in the same line (S1)
+                  a join and a 64th object on the next line and in the same line (S1);
+                  a last run over 45 one-pixel runs that touches two of them only after
+                  the lane of its speculative candidate has started its caliper, so that
+                  the lane is cancelled mid-measurement and measures the object again at
+                  its close (``width_sq`` 25 and ``rect_area`` 470); 20 lines of one run,
+                  each two pixels shorter at both ends than the one above, whose lanes
+                  are cancelled a few cycles after their start (check c of section 6)
 ``malformed``     every check rule at least twice, status registers at the end
 ``flush``         flush lines, the flush bit on a run word (R5, S3), line numbers after a
                   flush, a join 16,385 lines after a flush whose survivor the upper bits
@@ -1108,10 +1115,10 @@ agreed with the requirements' owner.
 6 SRAM Wrapper Checks
 =====================
 
-Each SRAM wrapper holds two simulation-only checks, written as named
+Each SRAM wrapper holds three simulation-only checks, written as named
 assertions (Cavelo-SHP Units, section 9, and Cavelo-SHP Specification,
-section 5.2), for design review C6. Both sample at the rising edge of the
-free clock, and both are judged only while the wrapper's core reset is 1
+section 5.2), for design review C6. All three sample at the rising edge of
+the free clock, and all are judged only while the wrapper's core reset is 1
 (``disable iff (rst_n !== 1'b1)``). Without that condition the first edge
 of a two-state run that starts at zero, and the edges before the first
 reset of the four-state reset bench, whose inputs are unknown by design,
@@ -1127,6 +1134,9 @@ b      ``p0_deselected_when_stopped``,  the port's gate is closed (its enable an
        ``p1_deselected_when_stopped``   and the chip select that the macro registered at the port's
                                         last clock edge, kept in the wrapper as ``pN_csb_q``, is
                                         asserted
+c      ``p1_read_meets_write``          port 1 is enabled for a read (``p1_en``) in a cycle in which
+                                        port 0 is enabled for a write (``p0_en`` and ``p0_we``) and
+                                        both ports carry the same address
 =====  ===============================  ==============================================================
 
 A port's take is the register of the reading unit that marks its capture
@@ -1229,6 +1239,37 @@ and edge port 1 159 each. The four-state simulator gave the same counts
 PASS`` in those runs, since only the check's input was moved. Port 0 of
 the record memory cannot fail, since its take is tied low.
 
+Check (c) holds the shared-resource rule of the Cavelo-SHP Interfaces,
+section 7, at the pins of each macro, where the Cavelo-SHP Units, section 2,
+leaves the read undefined. On the line memory the labeling unit writes the
+current line through port 0 and reads the line above through port 1, in the
+other half, so the two ports never carry the same address. On the record,
+hull and edge memories the writer is the boundary unit or a hull engine and
+the reader is a lane, which reads only closed slots and only while it is
+busy.
+
+Check (c) was seen to fail on the RTL of commit f191e1c with the check
+added and the lanes unchanged. Built as ``tests/test_latency_miss.py``
+builds the testbench and run as ``bench +verilator+seed+1 +test=NAME
++period_ns=10``, ``basic``, ``latency`` and ``random`` stopped on the check
+of the record memory, at addresses 122, 2 and 214. ``merge`` stopped at
+the cancelled lane's object, whose descriptor came out with ``width_sq`` 1
+and ``rect_area`` 94, before it reached its last segment. That segment,
+run alone as a case of its own, stopped at 745 ns (``clk`` edge 74) with
+``u_record_mem.p1_read_meets_write: port 1 read in the cycle of a port 0
+write to address 2``. A diagnostic build outside the project, which let a
+run go on after a failure, counted 21 failures in that segment, 12 in
+``basic``, 7 in ``latency`` and 1 in ``random``, on the record memory, hull
+H0 and H1 and edge E2 and E6, and none in the other runs. The kit's model
+printed its warning of a simultaneous write and read at each of them.
+Every one was a read requested by a lane that a cancel had left idle, and
+none was on the line memory.
+
+On the RTL whose lanes clear their work and read requests at a cancel
+(Cavelo-SHP Units, section 7.2), built and run in the same way, all twelve
+runs printed ``BENCH PASS`` with no message of any check and no warning of
+the kit's model.
+
 The checks have these limits, listed as weaknesses:
 
 * Check (a) is one-directional. It requires a read before each take, but
@@ -1244,7 +1285,7 @@ The checks have these limits, listed as weaknesses:
 * Check (b) reads the gate's enable nets (``pN_gate_enable`` or
   ``test_enable``), not the gated clock, so a gate wired to another net
   would not be seen.
-* The sign-off's mutant runs leave the assertions out, so neither check
+* The sign-off's mutant runs leave the assertions out, so no check
   counts in the mutant score (5.0).
 
 7 Lockstep against Earlier Releases

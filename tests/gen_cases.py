@@ -1070,6 +1070,46 @@ def case_latency():
     return case
 
 
+def case_latency_held():
+    case = Case("latency_held")
+
+    # Comb of 63 teeth, 62 hull joins
+    # The middle tooth opens first, so every tooth lies in the survivor's
+    # frame and no join is oversize. Each tooth holds three columns and six
+    # vertices on its left chain, and the tops follow a parabola, so the
+    # joined object keeps full chains and the later joins merge 8 left
+    # vertices with 6.
+    teeth = 63
+    middle = teeth // 2
+    base = 300
+    joining_line = 63
+    tops = [round(54 * (k - middle) ** 2 / middle ** 2) for k in range(teeth)]
+
+    def tooth(k, y):
+        depth = min(y - tops[k], joining_line - 1 - y)
+        left = 2 if depth == 0 else 1 if depth <= 2 else 0
+        return (base + 4 * k + left, base + 4 * k + 2)
+
+    # Object B at the left
+    for y in range(joining_line):
+        runs = [(10, 15)] + [tooth(k, y) for k in range(teeth) if tops[k] <= y]
+        if y == 0:
+            case.line(runs, gap=200)
+        else:
+            case.line(runs, period=LINE_PERIOD)
+    case.drain()
+
+    # The joining run ends its line, and the next line, which closes B, is
+    # offered at once. Its end word waits for all 62 joins.
+    case.line([(10, 15), (base, base + 4 * (teeth - 1) + 2)], period=LINE_PERIOD)
+    case.mark()
+    case.line([(base, base + 2)])
+    case.line([], period=LINE_PERIOD)
+
+    case.check_status()
+    return case
+
+
 def case_workload():
     case = Case("workload")
     heights = [1, 2, 3, 1, 4, 2, 1, 3]
@@ -1201,6 +1241,26 @@ def case_merge():
     case.line([(100, 109)] + dots[2:32] + [(352, 353)] + dots[32:], period=600)
     case.line([(100, 109)] + dots[2:32] + [(351, 353)] + dots[32:], period=600)
     case.line([], period=600)
+    case.drain()
+
+    # Every word offered at once. The last run of the third line touches the
+    # runs at 108 and 110 of the line above only after the lane of the
+    # line's speculative candidate has started its caliper, so that lane is
+    # cancelled mid-measurement and measures the object again at its close.
+    case.line([(100, 194)])
+    case.line([(x, x) for x in range(102, 191, 2)])
+    case.line([(109, 109)])
+    for start in (108, 111, 114):
+        case.line([(start, start + 2)])
+    case.line([])
+    case.drain()
+
+    # Each line's run lies inside the one above, so every line from the
+    # second on cancels the lane of its speculative candidate a few cycles
+    # after it starts, and the lane stays idle until the object closes
+    for row in range(20):
+        case.line([(960 + 2 * row, 1040 - 2 * row)])
+    case.line([])
     case.check_status()
     return case
 
@@ -1722,9 +1782,11 @@ def case_random():
     raise ValueError("random: no seed without an ambiguous join")
 
 
+
 CASES = {
     "basic": case_basic,
     "latency": case_latency,
+    "latency_held": case_latency_held,
     "workload": case_workload,
     "merge": case_merge,
     "malformed": case_malformed,
