@@ -232,7 +232,8 @@ order.
 
 A lane that holds the speculative candidate of a line is told the outcome
 by the resolve pulse. When the candidate stays open the lane is cancelled:
-it stops reading, drops its reads in flight and is free in the second cycle
+it stops reading, drops its reads in flight and the work of its pipelines,
+and is free in the second cycle
 after the resolve pulse, never a full lane period later. Three rules keep
 the rest consistent.
 
@@ -568,15 +569,16 @@ they cost at most about 1.1 mW there, under the 2 mW that design review C6
 estimated. The measured burst counts and power are given in the release run
 record.
 
-Each SRAM wrapper holds two simulation-only checks, written as assertions:
-read data is taken from a port only in the cycle after a selected read of
-that port (each consumer marks the cycles in which it takes a capture that
-it uses), and the port's registered chip select, as the macro model holds
-it, is deasserted whenever its gate is closed. The checks run in every run
-of the testbench on the RTL, in the sign-off's two-state simulator and in
-the four-state one. A flat netlist has no wrappers, and a consumer's mark
-drives only an assertion, so synthesis removes it. The own SRAM port check
-therefore rebuilds both checks on the final netlist from the macro
+Each SRAM wrapper holds three simulation-only checks, written as
+assertions: read data is taken from a port only in the cycle after a
+selected read of that port (each consumer marks the cycles in which it
+takes a capture that it uses), the port's registered chip select, as the
+macro model holds it, is deasserted whenever its gate is closed, and no
+port 1 read meets a port 0 write of the same address. The checks run in
+every run of the testbench on the RTL, in the sign-off's two-state
+simulator and in the four-state one. A flat netlist has no wrappers, and a
+consumer's mark drives only an assertion, so synthesis removes it. The own
+SRAM port check therefore rebuilds the first two checks on the final netlist from the macro
 instances, the model's registered chip select and the registers from which
 the consumers' marks are taken, and runs the testbench on that netlist in
 the four-state simulator, where the model's x after every edge also shows a

@@ -435,8 +435,13 @@ descriptor. An oversize object has zero shape fields. The result is ready
 exactly ``LANE_CYCLES`` = 156 cycles after the start pulse, and the lane can
 take a new start in the cycle after it hands over its result. A result that
 is speculative and not yet confirmed waits. A cancel stops the lane: it
-clears its reads in flight, so that nothing that arrives later is captured,
-and is free in the next cycle. The lane pulses ``read_done`` once all its
+presents no read in the cycle of the cancel, and at its edge it clears its
+read requests, its reads in flight and the valid flags of the caliper
+pipeline, the dividers and the row walk, so that nothing that arrives later
+is captured and no port-1 read is made while it is idle. It is free in the
+next cycle. The lane's gate stops its clock once it is idle, so a flag left
+set at the cancel would be resumed by the next start and merged into that
+object's result. The lane pulses ``read_done`` once all its
 reads of the slot have returned, or in the cycle after a cancel if it had
 not yet done so; it never pulses twice for one start.
 
@@ -537,7 +542,7 @@ edge E0 to E7, port 0     boundary unit ``tag_valid[1]``: a walk read enables al
 edge E0 to E7, port 1     OR over the lanes of ``read_tag[2][6]``
 ========================  ==============================================================
 
-Each memory wrapper holds two simulation-only checks, written as named
+Each memory wrapper holds three simulation-only checks, written as named
 assertions on the free clock and judged only while ``rst_n`` is 1
 (Cavelo-SHP Verification, section 6):
 
@@ -548,6 +553,9 @@ assertions on the free clock and judged only while ``rst_n`` is 1
   ``pN_csb_q`` loads the inverted port enable at every edge of the port's
   gated clock, as the macro registers its chip select. It drives only the
   check, and synthesis removes it.
+* ``p1_read_meets_write``: no cycle holds a port 1 read (``p1_en``) and a
+  port 0 write (``p0_en`` with ``p0_we``) of the same address, the meeting
+  that section 2 leaves undefined.
 
 10 Clock Gates
 ==============

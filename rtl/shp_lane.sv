@@ -83,6 +83,11 @@ module shp_lane #(
   wire compose      = busy & ~finished & (age == 8'(LANE_CYCLES - 1));
   wire handover     = result_valid & result_ready;
 
+  // A cancel stops the lane's clock once the read_done pulse has passed, so
+  // every flag and request of the cancelled object is cleared at the cancel
+  wire drop         = cancel & busy;
+  wire clear_work   = begin_object | drop;
+
   // An object whose fields cannot fit the frame gets zero shape fields
   wire start_shape = ~start_oversize & (start_height != 7'd0) & (start_height <= 7'd64)
                    & (start_count_left != 4'd0) & (start_count_left <= 4'd8)
@@ -170,17 +175,30 @@ module shp_lane #(
   // Edge groups wait for a free buffer slot, counted from rows already used
   wire group_room = {1'b0, next_group} < {1'b0, groups_used} + 6'(EDGE_SLOTS);
 
+  logic record_request;
+  logic hull_request;
+  logic edge_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_en <= 1'b0;
-      hull_en   <= 1'b0;
-      edge_en   <= 1'b0;
+      record_request <= 1'b0;
+      hull_request   <= 1'b0;
+      edge_request   <= 1'b0;
+    end else if (drop) begin
+      record_request <= 1'b0;
+      hull_request   <= 1'b0;
+      edge_request   <= 1'b0;
     end else if (prepare) begin
-      record_en <= next_read < 4'd4;
-      hull_en   <= shape_now & (next_read < 4'd8);
-      edge_en   <= (next_group < group_limit) & group_room;
+      record_request <= next_read < 4'd4;
+      hull_request   <= shape_now & (next_read < 4'd8);
+      edge_request   <= (next_group < group_limit) & group_room;
     end
   end
+
+  // A cancelled lane presents no read in the cycle of its cancel
+  assign record_en = record_request & ~cancel;
+  assign hull_en   = hull_request & ~cancel;
+  assign edge_en   = edge_request & ~cancel;
 
   always_ff @(posedge clk) begin
     if (prepare) begin
@@ -195,7 +213,7 @@ module shp_lane #(
     if (!rst_n) begin
       read_count <= 4'd0;
       edge_count <= 5'd0;
-    end else if (begin_object) begin
+    end else if (clear_work) begin
       read_count <= 4'd0;
       edge_count <= 5'd0;
     end else if (own_slot) begin
@@ -314,7 +332,7 @@ module shp_lane #(
     if (!rst_n) begin
       edge_arrived  <= 5'd0;
       hull_complete <= 1'b0;
-    end else if (begin_object) begin
+    end else if (clear_work) begin
       edge_arrived  <= 5'd0;
       hull_complete <= 1'b0;
     end else begin
@@ -353,7 +371,7 @@ module shp_lane #(
     if (!rst_n) begin
       rows_ready    <= 1'b0;
       rows_finished <= 1'b0;
-    end else if (begin_object) begin
+    end else if (clear_work) begin
       rows_ready    <= 1'b0;
       rows_finished <= 1'b0;
     end else begin
@@ -473,6 +491,11 @@ module shp_lane #(
       row2_valid <= 1'b0;
       row3_valid <= 1'b0;
       row4_valid <= 1'b0;
+    end else if (clear_work) begin
+      row1_valid <= 1'b0;
+      row2_valid <= 1'b0;
+      row3_valid <= 1'b0;
+      row4_valid <= 1'b0;
     end else begin
       row1_valid <= row_go;
       row2_valid <= row1_valid;
@@ -550,6 +573,8 @@ module shp_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       depth_valid <= 3'd0;
+    else if (clear_work)
+      depth_valid <= 3'd0;
     else
       depth_valid <= {depth_valid[1:0], row4_valid};
   end
@@ -597,6 +622,9 @@ module shp_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      curve_valid <= 1'b0;
+      bin_valid   <= 1'b0;
+    end else if (clear_work) begin
       curve_valid <= 1'b0;
       bin_valid   <= 1'b0;
     end else begin
@@ -656,7 +684,7 @@ module shp_lane #(
     if (!rst_n) begin
       caliper_run  <= 1'b0;
       caliper_step <= 7'd0;
-    end else if (begin_object) begin
+    end else if (clear_work) begin
       caliper_run  <= 1'b0;
       caliper_step <= 7'd0;
     end else if (own_slot & hull_en & (read_count == 4'd7)) begin
@@ -948,6 +976,12 @@ module shp_lane #(
       edge6_done   <= 1'b0;
       edge7_done   <= 1'b0;
       edge8_done   <= 1'b0;
+    end else if (clear_work) begin
+      batch1_valid <= 1'b0;
+      edge5_done   <= 1'b0;
+      edge6_done   <= 1'b0;
+      edge7_done   <= 1'b0;
+      edge8_done   <= 1'b0;
     end else begin
       batch1_valid <= batch_go;
       edge5_done   <= batch4_last & batch4_valid;
@@ -959,6 +993,10 @@ module shp_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      batch2_valid <= 1'b0;
+      batch3_valid <= 1'b0;
+      batch4_valid <= 1'b0;
+    end else if (clear_work) begin
       batch2_valid <= 1'b0;
       batch3_valid <= 1'b0;
       batch4_valid <= 1'b0;
@@ -1024,6 +1062,10 @@ module shp_lane #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        active             <= 1'b0;
+        width_ready[unit]  <= 1'b0;
+        rect_ready[unit]   <= 1'b0;
+      end else if (clear_work) begin
         active             <= 1'b0;
         width_ready[unit]  <= 1'b0;
         rect_ready[unit]   <= 1'b0;
