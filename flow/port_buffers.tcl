@@ -7,7 +7,9 @@
 # synchronizers' AND gate on rst_n beside the port's buffer, and the
 # sign-off's port-buffer check failed. After each stage's repair the logic
 # on an input port's net gets a buffer of its own beside the port, and the
-# port's net is then kept from repair.
+# port's net is then kept from repair. Hold repair can still resize a
+# port's buffer into a delay cell, which then gets a buffer of its own, so
+# the net is released for that insertion.
 proc buffer_port_logic {stage cell} {
     set block [ord::get_db_block]
     set added 0
@@ -27,6 +29,7 @@ proc buffer_port_logic {stage cell} {
             continue
         }
         set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        $net setDoNotTouch 0
         insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
             -buffer_name ${stage}_port_buffer_$name -net_name ${stage}_port_net_$name
         $net setDoNotTouch 1
