@@ -548,12 +548,12 @@ section 2.3) as ``run_ready`` low while it offers a word with ``last`` or
 ``empty`` set and the block has not yet labelled the earlier words of that
 line and finished the line before. Its ``run_valid`` and ``run_data`` must
 not depend within the cycle on ``run_ready``. It may drop ``run_valid``
-while a word is held and lose nothing. At 50,000 lines/s the gate holds only
-behind a dense line's own labeling and behind a row whose line work runs
-past the next end word: after a single-run row whose hull grow takes G
-cycles, the next end word is taken at edge 21 + G at the earliest
-(specification, section 4.4), 32 to 34 for the grows that the testbench
-covers.
+while a word is held and lose nothing. The gate holds an end word behind
+the labeling of its own line, whose joins go at the pace of the hull
+engines, and behind the line work of the line before (specification,
+section 4.4). After a single-run row whose hull grow takes G cycles, the
+next end word is taken at edge 21 + G at the earliest, 32 to 34 for the
+grows that the testbench covers.
 
 The ejector scheduler can rely on the figures below, counted in ``clk``
 cycles from the edge that takes the end word to the first edge with
@@ -572,9 +572,46 @@ any closure of a line whose last run lies inside two or more     7 more than abo
 nested candidates (search for the innermost)
 ===============================================================  ====================
 
-Counted from the first cycle in which the end word is offered, the figure
-is larger by the cycles that the gate held the word, up to 33 in the
-testbench's cases (Cavelo-SHP Verification, section 5.4).
+Counted from the first cycle in which the end word is offered, as the
+requirements count, the figure is larger by the cycles that the gate held
+the word, and the bound of 180 cycles is missed. The known shapes are given
+below, each for a closure with no other closure pending.
+
+===============================================================  ==========
+End word                                                         From the
+                                                                 offer
+===============================================================  ==========
+empty line offered at once after a single-run row whose hull     200
+grow pops two vertices (G = 13), the worst of the ``latency``
+run
+after a run that joins 62 objects of two rows, most of them      667
+outside the survivor's frame
+just after the run that joins a comb of 63 teeth with full       3,395
+chains, lines 2,000 cycles apart
+offered at once after a line whose last run joins that comb      3,838
+(``latency_held`` run)
+===============================================================  ==========
+
+The comb is the worst shape known. Its teeth are 3 columns wide at a pitch
+of 4, so all of them lie in the frame of the middle tooth, which opens
+first, and no join is oversize. Each tooth has six vertices on its left
+chain, and the tops lie on a parabola, so the joined object keeps full
+chains and each of the 62 joins takes about 60 cycles. The end word then
+waits for the comb line's work, which the specification estimates at about
+3,700 cycles. A line may follow at once because the line rate is an average
+over 64 lines (Cavelo-SHP Interfaces, section 2). In general an end word
+waits for the work W of the line before, counted from the edge that took
+that line's end word, less the d cycles from that edge to its own first
+offer, and for the joins of its own line that the boundary unit has not yet
+taken, one join at a time. A join of chains of nS and nA vertices takes
+about nS + nA + 2P + 2R + n + 5 cycles, with P points after equal rows are
+merged, R vertices removed and n left. A line joins at most 62 objects,
+since the closing object holds one of the 64 slots. Joins at the longest
+that the hull engines allow (about 83 cycles) would give about 5,600
+cycles, so no shape is proved to stay below that. The hold does not add up
+over lines, since each end word waits only for the line before, whose work
+starts at its own acceptance. The 667 and 3,395 cycles were measured with
+stimuli that the testbench does not keep.
 
 7 Resets
 ========
@@ -764,7 +801,8 @@ outside the rule (R22).
 11 Open Items
 =============
 
-The sign-off pending list is empty. The items below are open for release
+The sign-off pending list holds the closure latency goal and its test
+(section 6.2). The items below are open for release
 1.5, were left unchecked for these notes, or are weaknesses of the design
 that the notes name. None of the items changes a pin or a port budget.
 
@@ -782,9 +820,9 @@ SRAM address pins at typical      0.0368 ns against the views' 0.040 ns, held by
 ``scan_en`` transition            timed by no sign-off mode; the arrival measurement    R24 working copy
                                   of section 8 stands in, 16.24 ns to the latest
                                   flip-flop against 9.46 ns in release 1.4
-Closure latency from the offer    167 cycles plus the cycles that the end-word gate     Cavelo-SHP Verification,
-                                  held the end word, up to 200 in the testbench's       section 5.4
-                                  cases; 167 exact from the accepting edge
+Closure latency from the offer    up to 3,838 cycles against 180 (missed), 200 in the   ``latency`` and
+                                  ``latency`` run, and 167 exact from the accepting     ``latency_held`` runs
+                                  edge (section 6.2)
 Mutant survivors                  the release 1.4 draw passes again; of its survivors,  R24 mutants, Cavelo-SHP
                                   27, 93 and 102 are argued without proof and 100       Verification, section 5
                                   proved only outside the join write. A second draw

@@ -150,11 +150,14 @@ An end word that the gate holds is taken in the first cycle in which G is
 high and ``run_valid`` is still high. A sender that drops ``run_valid``
 while it is held loses nothing, and may offer the word again later or offer
 another word. The closure latency of the Cavelo-SHP Specification, section
-4.1, is counted from the edge that takes the end word. At 50,000 lines/s the
-gate holds an end word only behind a dense line's own labeling and behind
-the rare shapes whose line work runs past the line (specification,
-section 4.4); a sender that offers the end word at once sees
-``run_ready`` low for the difference.
+4.1, is counted from the edge that takes the end word. Counted from the
+first offer of the end word, a closure with no other closure pending leaves
+up to 3,838 cycles later, where the word waits for the 62 hull joins of a
+comb of 63 teeth that the line before joined with its last run
+(specification, section 4.4). The gate holds an end word behind the
+labeling and merges of its own line and behind the work of the line
+before, and a sender that offers the end word at once sees ``run_ready``
+low for the difference.
 
 The gate is combinational by choice. A registered ``run_ready`` cannot
 see the word offered in its own cycle, so to keep end words out of a busy

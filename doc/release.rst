@@ -128,9 +128,12 @@ led to this tree in R23.
 - The stuck-at sample of the gate enables is no ATPG, sets no bar and
   cannot observe the SRAM port gates with one capture edge (Cavelo-SHP
   Verification, section 8).
-- Latency from the first offer of an end word is not bounded by 180 cycles
-  where the gate holds the word for more than 13 cycles (design review
-  T1).
+- Counted from the first offer of the end word, the closure latency misses
+  the bound of 180 cycles. The ``latency`` run gives 200 cycles, and an end
+  word offered at once after a line whose last run joins a comb of 63
+  teeth with full hull chains waits for the 62 joins and leaves 3,838
+  cycles after its first offer (``latency_held`` run, integration notes,
+  section 6.2). From the accepting edge the latency is exactly 167 cycles.
 - Mutant survivors 27, 93 and 102 of the release 1.4 draw are argued
   without proof, and 100 is proved only outside the join write (Cavelo-SHP
   Verification, section 5.0).

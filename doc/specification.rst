@@ -275,7 +275,11 @@ boundary unit has finished the work of the line before (section 4.4 and
 Cavelo-SHP Interfaces, section 2.3). An accepted end word therefore always
 finds the loop idle, and its closure pulse comes exactly 4 cycles after the
 edge that accepted it. The wait before the port counts in no latency: the
-sender sees it as ``run_ready`` low.
+sender sees it as ``run_ready`` low. Counted from the first offer of the
+end word, as the requirements count, the latency is longer by that wait,
+up to 3,838 cycles where the end word is offered at once after a line whose
+last run joins a comb of 63 teeth with full hull chains and waits for its
+62 joins (section 4.4), so the bound of 180 cycles is missed.
 
 A closure has no other closure pending when, at the edge that accepts its
 end word, every earlier closure has left its lane (its descriptor has been

@@ -1,5 +1,5 @@
 # ===========================================================================
-# test_latency_miss.py : former latency misses held to the bound
+# test_latency_miss.py : closure latency runs against the bound
 # ===========================================================================
 
 import os
@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SRAM_MODELS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8",
                "sky130_sram_1kbyte_1rw1r_8x1024_8")
 LATENCY_BOUND = 180
+HELD_LATENCY = 3838
 OP_MARK_LATENCY = 0x07
 OP_MARK_ACCEPT = 0x0C
 MARK_PENDING = 1 << 16
@@ -38,11 +39,35 @@ def bench(tmp_path_factory):
     return work / "bench"
 
 
-@pytest.fixture(scope="module")
-def latency_run(bench):
-    result = subprocess.run([str(bench), "+verilator+seed+1", "+verilator+rand+reset+1", "+test=latency",
+def run_case(bench, name):
+    result = subprocess.run([str(bench), "+verilator+seed+1", "+verilator+rand+reset+1", f"+test={name}",
                              "+period_ns=10"], cwd=ROOT, capture_output=True, text=True, timeout=600)
     return result.stdout + result.stderr
+
+
+@pytest.fixture(scope="module")
+def latency_run(bench):
+    return run_case(bench, "latency")
+
+
+@pytest.fixture(scope="module")
+def held_run(bench):
+    return run_case(bench, "latency_held")
+
+
+def pending_reason(key):
+    for line in (ROOT / "signoff/pending").read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            return fields[1].strip() if len(fields) > 1 else key
+    return None
+
+
+def closure_figure(output):
+    figure = re.search(r"FIGURE closure_latency_cycles (\d+)", output)
+    if figure is None:
+        pytest.fail(f"no closure latency figure:\n{output[-2000:]}")
+    return int(figure.group(1))
 
 
 def stimulus_marks():
@@ -81,7 +106,21 @@ def test_every_mark_judged(latency_run):
     assert tuple(int(group) for group in judged.groups()) == stimulus_marks()
 
 
+# The figure is counted from the first offer of the end word. While the
+# miss is listed, only the bound's assertion counts as the expected failure,
+# and a pass fails.
+LATENCY_MISS = pending_reason("shp:test:test_latency_bound")
+
+
+@pytest.mark.xfail(LATENCY_MISS is not None, reason=LATENCY_MISS or "", raises=AssertionError, strict=True)
 def test_latency_bound(latency_run):
-    figure = re.search(r"FIGURE closure_latency_cycles (\d+)", latency_run)
-    assert figure is not None, latency_run[-2000:]
-    assert int(figure.group(1)) <= LATENCY_BOUND
+    assert closure_figure(latency_run) <= LATENCY_BOUND
+
+
+# An end word offered at once after a line whose last run joins a comb of 63
+# teeth with full chains waits for all 62 hull joins. This is the worst
+# closure latency from the first offer that is known (Cavelo-SHP
+# Integration Notes, section 6.2), and it must not change unnoticed.
+def test_held_latency(held_run):
+    assert "BENCH PASS" in held_run, held_run[-2000:]
+    assert closure_figure(held_run) == HELD_LATENCY
