@@ -200,13 +200,16 @@ is the testbench run ``+test=NAME``.
        row whose work runs past it leaves later than 180 cycles, as does an
        end word behind a dense line's own labeling.
      - high
-     - Kept as defined: the Cavelo-SHP Interfaces, section 2.3, and the
-       specification, section 4.1, count from the accepting edge, where a
-       line ends at the port. The figures from the first offer are stated
-       in Cavelo-SHP Verification, section 5.4, as a disclosed weakness,
-       with the shapes that give them.
+     - Not fixed, and listed as a miss of the requirements: counted from
+       the first offer, the ``latency`` run gives 200 cycles and the worst
+       known shape 3,838 cycles (Cavelo-SHP Integration Notes, section
+       6.2). The specification, section 4.1, still gives the exact 167
+       cycles from the accepting edge that the ejector scheduler can rely
+       on once the word is taken.
      - ``run:latency``, exact acceptance edges of held end words and exact
-       latencies from acceptance. Open: not a fix, a definition.
+       latencies from acceptance, its ``closure_latency_cycles`` from the
+       first offer (pending goal); ``latency_held`` in
+       ``tests/test_latency_miss.py``. Open: missed.
    * - T2
      - The specification's line work (section 4.4) still gave the internal
        wait of release 1.1, against sections 4.1 and the interface's 2.3.

@@ -1093,18 +1093,20 @@ Latency from the first offer. The figures above count from the edge that
 takes the end word, as the specification, section 4.1, and the Cavelo-SHP
 Interfaces, section 2.3, define it. The end-word gate may hold an end word
 for some cycles first, and the sender sees that wait as ``run_ready`` low.
-Counted from the first cycle in which the end word is offered, a closure
-with no other closure pending leaves 167 cycles plus that wait. Among the
-marked end words of the ``latency`` run (commit cfdc130) the gate held 49
-for no cycle and the others for 1 to 33 cycles, the longest behind the
+Counted from the first cycle in which the end word is offered, as the
+requirements count, a closure with no other closure pending leaves 167
+cycles plus that wait. The locked testbench reports that figure as
+``closure_latency_cycles``: 200 cycles in the ``latency`` run, behind the
 single-run row with G = 13 (held 20 + G = 33 cycles when offered at once).
-Counted that way, such a closure leaves after up to 200 cycles, over the
-bound of 180 wherever the wait passes 13 cycles: behind a dense line's own
-labeling and behind a row whose work runs past the next end word. At the
-specified line rate a line leaves 2,000 cycles for both, but the rate is an
-average over 64 lines, so a burst may meet them. This is a weakness of the
-definition of release 1.2, not a failing check: it is listed here and in
-the plan review (row T1), and it is not judged by any test. Three changes
+The ``latency_held`` case, which ``tests/test_latency_miss.py`` runs and
+holds to its figure, offers an end word at once after a line whose last run
+joins a comb of 63 teeth with full hull chains, and that closure leaves
+3,838 cycles after the first offer. This is the worst shape derived from
+the unit schedules (Cavelo-SHP Integration Notes, section 6.2), and no
+bound below about 5,600 cycles is proved. The bound of 180 cycles is missed: the goal
+``bench_max_closure_latency_cycles`` and the test of the bound are listed
+as pending in ``signoff/pending``, and the plan review gives the decision
+(row T1). Three changes
 would shorten it, none of them made: opening the gate a few cycles before
 the loop is idle, by the cycles that an accepted word takes to reach it
 (about 4 of the wait); letting the closure pulse of an end word go ahead
