@@ -727,6 +727,16 @@ are evened out. That step took 0.14 ns off the latest arrival at the clock
 tree stage for about 1.2 mW, and a trial without it, which also kept
 0.32 ns on the nets inside a region, needed 815 balance cells against 531 for the same trial with it (run record R23).
 
+The sizing sees estimated wires, and the router detours some nets. On the
+routed database, before the balance of section 6.2, every cell whose net
+reaches register or SRAM clock pins and whose worst transition at the aged
+slow corner passes 0.25 ns therefore steps up one size. On the first layout
+of release 1.6 one gate copy (``sdlclkp_2``, two registers) gave 0.361 ns
+there and 0.193 ns at typical, over the bar of 150 ps, and the ratio of
+0.535 between the two puts 0.25 ns at about 134 ps at typical. The step
+changed 13 cells of that layout, and the ``sdlclkp_4`` copies that are
+over the limit at their largest master stay as they are.
+
 The H-tree is centred on the die and covers the band in which 90% of the
 register clock pins lie, between the two macro rows. Its forks split the
 band at x into 2, 4 and 8 columns of about 480 um, and then into 128 regions

@@ -40,6 +40,7 @@ extract_corners 5_3_eco_in
 # ---------------------------------------------------------------------------
 
 source flow/clock_balance.tcl
+source flow/clock_resize.tcl
 
 # The tree's own cells are kept from resizing until now; the balance puts
 # delay cells in front of them
@@ -49,6 +50,21 @@ foreach entry [clock_networks clk] {
             unset_dont_touch [get_cells [[$iterm getInst] getName]]
         }
     }
+}
+
+# Tree cells over their limit on the routed wires, before the balance
+set before  [net_pins]
+global_route -start_incremental
+set resized [step_up_clock_cells clk]
+detailed_placement
+set rerouted [expr {[destroy_cell_wires $resized] + [destroy_touched_wires $before]}]
+puts "ECO clock tree cells stepped up: [llength $resized], nets rerouted: $rerouted"
+global_route -end_incremental
+if {[llength $resized] > 0} {
+    detailed_route -output_drc $report_dir/5_3_eco_resize_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        {*}[setting DETAILED_ROUTE_ARGS ""]
+    extract_corners 5_3_eco_in
 }
 set clock_root [root_instance clk_pin_buffer]
 foreach round {1 2} {

@@ -205,6 +205,11 @@ set size_tree_slew         0.28
 set size_floor_pattern     {^clk_tree_[0-9q]+_(w_[0-9]+|tap)$}
 set size_floor_cell        sky130_fd_sc_hd__clkbuf_8
 set size_delay_share       0.90
+# Worst transition at the aged slow corner on a routed net to clock pins,
+# over which its tree cell steps up at the ECO stage. At 0.25 ns the pins
+# stay under the aim of 145 ps at typical: the worst routed net of the first
+# release 1.6 layout gave 0.361 ns there and 0.193 ns at typical.
+set routed_leaf_slew       0.25
 set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size       24
 set cts_cluster_diameter   60
