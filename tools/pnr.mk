@@ -90,7 +90,7 @@ $(eval $(call pnr_stamp,3_place,2_2_scan,flow/settings.tcl flow/place.tcl flow/s
 $(eval $(call pnr_stamp,4_cts,3_place,flow/cts.tcl flow/clock_tree.tcl flow/clock_size.tcl flow/trunk_rule.tcl $(PNR_COMMON),cts=$(CTS_ARGS)))
 $(eval $(call pnr_stamp,5_1_grt,4_cts,flow/grt.tcl flow/trunk_rule.tcl $(PNR_COMMON)))
 $(eval $(call pnr_stamp,5_2_route,5_1_grt,flow/route.tcl flow/trunk_rule.tcl $(PNR_COMMON),route=$(DETAILED_ROUTE_ARGS)))
-$(eval $(call pnr_stamp,5_3_eco,5_2_route,flow/eco.tcl flow/clock_balance.tcl flow/trunk_rule.tcl $(PNR_COMMON),route=$(DETAILED_ROUTE_ARGS)))
+$(eval $(call pnr_stamp,5_3_eco,5_2_route,flow/eco.tcl flow/clock_balance.tcl flow/clock_resize.tcl flow/trunk_rule.tcl $(PNR_COMMON),route=$(DETAILED_ROUTE_ARGS)))
 $(eval $(call pnr_stamp,6_final,5_3_eco,flow/final.tcl $(PNR_COMMON)))
 
 $(eval $(call content_stamp,pnr-gds,\
