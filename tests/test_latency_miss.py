@@ -109,7 +109,7 @@ def test_every_mark_judged(latency_run):
 # The figure is counted from the first offer of the end word. While the
 # miss is listed, only the bound's assertion counts as the expected failure,
 # and a pass fails.
-LATENCY_MISS = pending_reason("shp:test:test_latency_bound")
+LATENCY_MISS = pending_reason("tests:test_latency_bound")
 
 
 @pytest.mark.xfail(LATENCY_MISS is not None, reason=LATENCY_MISS or "", raises=AssertionError, strict=True)
