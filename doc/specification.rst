@@ -728,14 +728,17 @@ tree stage for about 1.2 mW, and a trial without it, which also kept
 0.32 ns on the nets inside a region, needed 815 balance cells against 531 for the same trial with it (run record R23).
 
 The sizing sees estimated wires, and the router detours some nets. On the
-routed database, before the balance of section 6.2, every cell whose net
-reaches register or SRAM clock pins and whose worst transition at the aged
-slow corner passes 0.25 ns therefore steps up one size. On the first layout
-of release 1.6 one gate copy (``sdlclkp_2``, two registers) gave 0.361 ns
-there and 0.193 ns at typical, over the bar of 150 ps, and the ratio of
-0.535 between the two puts 0.25 ns at about 134 ps at typical. The step
-changed 13 cells of that layout, and the ``sdlclkp_4`` copies that are
-over the limit at their largest master stay as they are.
+routed database, before the balance of section 6.2, every tree cell or gate
+of the RTL whose net reaches register or SRAM clock pins and whose worst
+transition at the aged slow corner passes 0.25 ns therefore steps up one
+size, and a gate that is already ``sdlclkp_4`` gets a copy, which takes
+the half of its clock pins beyond the median of their spread. On the first
+layout of release 1.6 one gate copy (``sdlclkp_2``, two registers) gave
+0.361 ns there and 0.193 ns at typical, over the bar of 150 ps, and the
+ratio of 0.535 between the two puts 0.25 ns at about 134 ps at typical.
+Stepping up alone left ``sdlclkp_4`` gates of six or seven registers at
+150.12 ps in the sign-off's clock check. On the release 1.6 layout the step
+changed 15 cells and split 19 gates.
 
 The H-tree is centred on the die and covers the band in which 90% of the
 register clock pins lie, between the two macro rows. Its forks split the
