@@ -1,16 +1,16 @@
 name,figure,value
 shp,bench_closure_latency_cycles,167
 shp,bench_row_clear_cycles,5090
-shp,cell_area_um2,1.38354e+06
+shp,cell_area_um2,1.38515e+06
 shp,core_area_um2,7.29705e+06
 shp,die_area_um2,7.54386e+06
-shp,excepted_endpoints,9580
+shp,excepted_endpoints,9612
 shp,exceptions,10
-shp,hold_slack_ns,0.094839
+shp,hold_slack_ns,0.094635
 shp,max_delays_ns,10
 shp,period_ns,10
-shp,power_mw,164.947
-shp,setup_slack_ns,0.15356
+shp,power_mw,165.769
+shp,setup_slack_ns,0.155069
 shp,synth_cells,87945
-shp,timed_endpoints,125903
-shp,wire_length_um,6.67011e+06
+shp,timed_endpoints,125941
+shp,wire_length_um,6.67319e+06
