@@ -123,7 +123,7 @@ module shp_sram_256x32 (
 
   // A port 1 read never meets a port 0 write of the same address
   p1_read_meets_write : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(p1_en && p0_en && p0_we && p1_addr == p0_addr)
+    @(posedge clk) disable iff (rst_n !== 1'b1) p1_en && p0_en && p0_we |-> p1_addr != p0_addr
   ) else $error("%m: port 1 read in the cycle of a port 0 write to address %0d", p0_addr);
 
 endmodule
