@@ -15,53 +15,53 @@ at the met5 strap ends on the west and east edges. Every view named here is
 written by ``make handoff`` into ``build/handoff/`` from the final routed
 database, and none is kept in the repository.
 
-The figures below are those of release 1.5, whose change is the clock
-tree. The release bars (run record R24) built the release layout from a
-clean clone of commit 575c5e5, and its final DEF, final netlist and
-synthesized netlist are byte for byte those of the working copy in which
-the views were written (R25). The figures were measured on that layout by
-the release bars and their own checks (R24), and on its hand-off views and
-in timing sessions run on them (R25). Sections that release 1.5 does not change
-(the pins, the power grid, the resets, the end-word gate and the SRAM
-views) keep the release 1.4 figures (R20 to R22), which the release bars
-of R24 met again where they measure them. Where a release 1.4 figure helps
-to compare, it is given beside. The items that remain open are listed in
-section 11.
+The figures below are those of release 1.6. Its RTL clears the work of a
+cancelled measurement lane, and its layout flow releases a port's net
+before buffering it and steps up clock cells and gates on the routed wires
+(section 5.1). The sign-off (run record R26) built the layout from a clean
+clone of commit 72d8096 and judged it at commit 368b70a, and its final DEF, final netlist and synthesized
+netlist are byte for byte those of the working copy in which the views
+were written (R27). The figures were measured on that layout by the
+sign-off and its own checks (R26), and on its hand-off views and in timing
+sessions run on them (R27). The outline, the pins and the power grid are
+those of release 1.4, and a figure that was not measured again names its
+release. Where a release 1.5 figure helps to compare, it is given
+beside. The items that remain open are listed in section 11.
 
 1 Views
 =======
 
 The views handed to chip integration are listed below, with the sizes that
-R25 wrote.
+R27 wrote.
 
 ======================================  ===============================================================  ==================
-View                                    Content                                                          Size (bytes, R25)
+View                                    Content                                                          Size (bytes, R27)
 ======================================  ===============================================================  ==================
-``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin       228,115,232
+``shp.gds``                             layout with the standard-cell and SRAM layouts merged, pin       226,849,718
                                         shapes on datatypes 16 and 20
-``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions   118,170
-``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner                    639,355
+``shp.lef``                             abstract: outline, signal pins, met5 supply pins, obstructions   119,906
+``shp_slow.lib``                        timing model, ``func`` mode, aged slow corner                    646,855
                                         (``ss_100C_1v60_aged``), library ``shp_slow``
-``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),  724,188
+``shp_typical.lib``                     timing model, ``func`` mode, typical corner (``tt_025C_1v80``),  733,444
                                         library ``shp_typical``
-``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),     739,997
+``shp_fast.lib``                        timing model, ``func`` mode, fast corner (``ff_n40C_1v95``),     745,731
                                         library ``shp_fast``
-``shp.v``                               final netlist, without tap, fill and decap cells                 22,250,432
-``shp_pg.v``                            final netlist with supply connections, decap cells included      54,134,420
-``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at    192,653,384,
-                                        nominal RC serves the typical model)                             188,512,867
+``shp.v``                               final netlist, without tap, fill and decap cells                 22,330,422
+``shp_pg.v``                            final netlist with supply connections, decap cells included      54,129,617
+``shp_slow.spef``, ``shp_fast.spef``    parasitics at maximum and minimum RC (``shp_typical.spef`` at    187,090,601,
+                                        nominal RC serves the typical model)                             183,329,362
                                                                                                          (typical
-                                                                                                         190,272,471)
-``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and       82,132 to 82,207
+                                                                                                         184,889,419)
+``sdc/shp_MODE_CORNER.sdc``             stand-alone constraints, one file for each of ``func`` and       82,133 to 82,211
                                         ``shift`` at each corner                                         each
 ``pin_order.txt``                       pin order of the west and east edges                             9,919
-``trunk_segments.txt``                  every clock trunk segment with its layer, width and status       3,144,671
+``trunk_segments.txt``                  every clock trunk segment with its layer, width and status       3,551,239
 ======================================  ===============================================================  ==================
 
-R25 ran ``make handoff CORES=4`` in a working copy on the layout that the
-release bars rebuilt byte for byte. It wrote every view above, ran the
+R27 ran ``make handoff CORES=3`` in a working copy on the layout that the
+sign-off of R26 rebuilt byte for byte. It wrote every view above, ran the
 sign-off's slack run, and passed the constraint check, the model check and
-both refusals in one run (run record R25).
+both refusals in one run (run record R27).
 
 The three timing models contain one cell, ``shp``, and were each written in
 a session that loaded only their own corner, so that no slow delay reaches
@@ -75,19 +75,19 @@ tighter than the block on those paths.
 2 Outline and Layers
 ====================
 
-The outline is given below, from the final DEF and the abstract of R25, and
-the areas from the sign-off of R24, with release 1.4 beside.
+The outline is given below, from the final DEF and the abstract of R27, and
+the areas from the sign-off of R26, with release 1.5 beside.
 
 =====================  ==============================================  ==========================
-Item                   Value                                           Release 1.4
+Item                   Value                                           Release 1.5
 =====================  ==============================================  ==========================
 Die (macro size)       3,922.88 x 1,923.04 um, origin at (0, 0)        the same
 Die area               7.544 mm2                                       the same
 Core                   3,882.40 x 1,879.52 um                          the same
 Core inset             20.24 um (west, east), 21.76 um (south, north)  the same
 Macro class            BLOCK                                           BLOCK
-Cell area              1.366 mm2 (R24)                                 1.421 mm2 (R20)
-Utilization            56.0% at the floorplan, 58.7% at the end (R24)  56.0% and 59.4% (R20)
+Cell area              1.385 mm2 (R26)                                 1.366 mm2 (R24)
+Utilization            56.0% at the floorplan, 58.9% at the end (R26)  56.0% and 58.7% (R24)
 =====================  ==============================================  ==========================
 
 The floorplan sizes the core from the synthesized cell area at a starting
@@ -97,9 +97,9 @@ between the core edge and each of the four SRAMs that stood flush with it
 edge), for the drivers of their input pins (Cavelo-SHP Specification,
 section 5.1). The core is therefore 40.48 um wider and, for nearly the same
 area, 19.04 um lower than in release 1.3, and the die area grew from
-7,539,931 um2 to 7,543,855 um2 (R20). Release 1.5 keeps that outline. The
-utilization figures are the own check's, which passed in R24 and counts
-59.7% at the end with the tap cells, as the sign-off does.
+7,539,931 um2 to 7,543,855 um2 (R20). Releases 1.5 and 1.6 keep that
+outline. The utilization figures are the own check's, which passed in R26
+and counts 59.9% at the end with the tap cells, as the sign-off does.
 
 Inside the block, signals are routed on met1 to met4 and the clock trunks on
 met3 and met4. The power grid uses the met1 rails, met4 straps 1.6 um wide,
@@ -146,15 +146,15 @@ order and pitch of release 1.3. The west and east pins lie 9.52 um lower
 with the lower die, and ``clk`` lies 20.24 um further east, in the same
 macro channel (section 5). ``pin_order.txt`` lists every west and east pin
 with its position, and the pin check (which also requires ``clk`` on the
-south edge) found both edges in the floorplan's order and places, in R22 and
-in the own checks of R20. The ports and their functions are specified in the
+south edge) found both edges in the floorplan's order and places, in R27 and
+in the own checks of R26. The ports and their functions are specified in the
 Cavelo-SHP Interfaces document, section 1.
 
 4 Supplies
 ==========
 
 The block has one supply and one ground, with pins on the met5 strap ends
-only, as given below from the abstract of R22.
+only, as given below from the abstract of R27.
 
 =====  ====  ==============================  ===================================================
 Net    Pins  Straps (strap centre)           Pin shape
@@ -220,39 +220,62 @@ release 1.5 the last H-tree cell of each branch is the tap of its region,
 and every tree cell but the entry is sized to its load, from ``clkbuf_1`` to
 ``clkbuf_16`` (``clkbuf_8`` at least for the H-tree cells and taps) and from
 ``sdlclkp_1`` to ``sdlclkp_4`` for the gates. The script removes the cells
-that would drive nothing, here three taps without a clock pin in their
-region, so 125 taps remain, and 61 copies of tap cells stand beside the
+that would drive nothing, here two taps without a clock pin in their
+region, so 126 taps remain, and 52 copies of tap cells stand beside the
 taps that one cell could not drive. Below each tap every register and SRAM
-clock pin lies two cells down, through a middle cell and a leaf: 824 middle
-cells and 3,505 leaves, with 2,242 copies of clock gates among them (the
-flow's counts, R24). A register is therefore eight cells from the pin, or
-more where a balance cell stands in front of its branch (nine in releases
-1.3 and 1.4). The layout holds 2,634 clock gates: the 389 gates of the RTL,
-each placed as one of its own copies, 2,242 copies in the ``clk`` tree and
+clock pin lies two cells down, through a middle cell and a leaf: 823 middle
+cells and 3,487 leaves, with 2,207 copies of clock gates among them (the
+flow's counts at the clock tree stage, R26). A register is therefore eight
+cells from the pin, or more where a balance cell stands in front of its
+branch (nine in releases 1.3 and 1.4). The layout holds 2,618 clock gates:
+the 389 gates of the RTL, each placed as one of its own copies, 2,226
+copies in the ``clk`` tree, 19 of them from the routed step-up below, and
 three copies of the APB register gate in the ``pclk`` tree. ``pclk`` has a
 small tree of its own from the north pin, built by the tree builder with
 those three copies as leaves and with at most 400 um of wire between two of
 its cells.
 
-Routing adds delay unevenly across the die, so the tree is balanced again on
-the routed wires. The ECO stage reads the extracted arrival at every
+The sizing sees estimated wires, and the router detours some nets. From
+release 1.6 the ECO stage therefore steps up one size every tree cell or
+gate of the RTL whose routed net to register or SRAM clock pins passes
+0.25 ns of transition at the aged slow corner, and a gate that is already
+``sdlclkp_4`` gets a copy, which takes the half of its clock pins beyond
+the median of their spread (specification, section 6.1). On this layout 15
+cells stepped up, two of them gates of the RTL, and 19 gates were split,
+three of them gates of the RTL (the flow's log, R26).
+
+Routing also adds delay unevenly across the die, so the tree is balanced
+again on the routed wires. The ECO stage reads the extracted arrival at every
 register and SRAM clock pin, takes the latest as the target, and puts a
 delay cell in front of each branch whose pins all arrive more than 0.45 ns
 early, but not in front of the entry, the H-tree, a tap or a middle cell
 alone on its tap's net (specification, section 6.2). Two rounds, each
-followed by incremental routing and a new extraction, put 267 and 59 delay
-cells, 326 in all, into the ``clk`` tree of this layout, took the spread of
-the arrivals from 0.977 to 0.452 ns, and left the latest arrival at
-4.486 ns (the flow's figures, R24). Release 1.4 needed 1,466 such
-cells with a window of 0.3 ns (R20).
+followed by incremental routing and a new extraction, put 374 and 72 delay
+cells, 446 in all, into the ``clk`` tree of this layout, took the spread of
+the arrivals from 0.917 to 0.453 ns, and left the latest arrival at
+4.596 ns (the flow's figures, R26). Release 1.5 needed 326 such cells
+(R24), and release 1.4, with a window of 0.3 ns, 1,466 (R20).
 
 The insertion delay and skew of each tree, with the clocks propagated and
 the 5% on-chip variation of the constraints, are given below from the own
-clock check of R24 in ``func``. The insertion delay runs from the least
+clock check of R26 in ``func``. The insertion delay runs from the least
 early arrival to the largest late arrival over the register and SRAM clock
 pins, and the skew is the spread of the late arrivals. The tree slew is the
 worst over every pin of the tree, the clock-pin slew the worst at a
 register or SRAM clock pin (the check's slew report).
+
+=========  =======  =================  ========  ==========  ==============
+Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
+=========  =======  =================  ========  ==========  ==============
+``clk``    slow     3.548 to 4.346 ns  0.424 ns  0.415 ns    244 ps
+``clk``    typical  1.794 to 2.212 ns  0.229 ns  0.244 ns    132 ps
+``clk``    fast     1.172 to 1.462 ns  0.167 ns  0.182 ns    96 ps
+``pclk``   slow     1.806 to 2.155 ns  0.159 ns  0.232 ns    201 ps
+``pclk``   typical  0.910 to 1.105 ns  0.099 ns  0.135 ns    111 ps
+``pclk``   fast     0.603 to 0.737 ns  0.070 ns  0.099 ns    78 ps
+=========  =======  =================  ========  ==========  ==============
+
+The same check gave the release 1.5 layout (R24) the figures below.
 
 =========  =======  =================  ========  ==========  ==============
 Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
@@ -278,38 +301,19 @@ Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
 ``pclk``   fast     0.608 to 0.720 ns  0.048 ns  0.205 ns    76 ps
 =========  =======  =================  ========  ==========  ==============
 
-The same check gave the release 1.3 layout (R17) the figures below.
-
-=========  =======  =================  ========  ==========  ==============
-Clock      Corner   Insertion delay    Skew      Tree slew   Clock-pin slew
-=========  =======  =================  ========  ==========  ==============
-``clk``    slow     3.705 to 4.508 ns  0.413 ns  0.424 ns    263 ps
-``clk``    typical  1.899 to 2.327 ns  0.228 ns  0.253 ns    146 ps
-``clk``    fast     1.260 to 1.554 ns  0.162 ns  0.187 ns    102 ps
-``pclk``   slow     1.491 to 1.802 ns  0.154 ns  0.263 ns    232 ps
-``pclk``   typical  0.777 to 0.920 ns  0.061 ns  0.157 ns    128 ps
-``pclk``   fast     0.522 to 0.612 ns  0.035 ns  0.115 ns    90 ps
-=========  =======  =================  ========  ==========  ==============
-
 The ``clk`` insertion delay at the aged slow corner, the latest arrival in
-``func``, is 4.286 ns, under the aim of 5.0 ns (4.434 ns in release 1.4,
-R20, and 4.508 ns in release 1.3, R17). The specification's limits are
+``func``, is 4.346 ns, under the aim of 5.0 ns (4.286 ns in release 1.5,
+R24, and 4.434 ns in release 1.4, R20). The specification's limits are
 0.6 ns of skew and 0.5 ns of slew on the clock nets at every corner, with a
-sign-off bar of 150 ps at every clock pin at the typical corner, and
-release 1.5 aims at 0.45 ns on ``clk`` and 0.40 ns on ``pclk`` at aged slow
-and 145 ps at the clock pins. The skew rose from 0.351 to 0.456 ns at aged
-slow with the balance window of 0.45 ns. The ``pclk`` tree slew at aged
-slow fell from 0.469 to 0.239 ns: the tree builder now puts a repeater on
-the 870 um wire to the pclk registers of the clock domain crossing in the
-west side channel. The sign-off's clock check (R24) passed. By its own
-reckoning it measures 0.436 ns of ``clk`` skew and 142.83 ps of clock-pin
-slew at typical, at ``u_boundary.slot_first[87]`` (release 1.4: 0.335 ns
-and 140.73 ps), and of the 233 ``clk`` port registers the farthest from
-their mean arrival lies 0.152 ns from it at the aged slow corner, against
-its limit of 0.5 ns (0.078 ns for the 60 on ``pclk``; release 1.4: 0.147
-and 0.055 ns). The Liberty models carry the insertion delays as clock tree
-path arcs (section 6), so the chip's tree can balance its own registers on
-the block's ports against them.
+sign-off bar of 150 ps at every clock pin at the typical corner, and the
+aims of section 6.1 of the specification are 0.45 ns on ``clk`` and
+0.40 ns on ``pclk`` at aged slow and 145 ps at the clock pins. The ``clk``
+tree slew at aged slow rose from 0.382 to 0.415 ns, at the output of a
+middle cell (``clkbuf_2``) whose net gained one of the gate copies of the
+routed step-up. The sign-off's clock check (R26) passed at every corner,
+with 132.15 ps at the worst clock pin at typical. The Liberty models carry the insertion delays as
+clock tree path arcs (section 6), so the chip's tree can balance its own
+registers on the block's ports against them.
 
 5.2 Trunk Rule
 --------------
@@ -329,14 +333,15 @@ wire crossing a strap column keeps 0.895 um from them.
 The chip's nets to ``clk`` and ``pclk`` are trunks of the same kind and
 should keep the same rule, the spacing to supply wires included, up to the
 pins. For ``clk`` that is the route up to the south edge at the channel.
-The trunk check on the final DEF (R24) found 1,439 trunk nets and 24,605
-pieces, of which 15,105 are wide pieces on met3 and met4 and 9,500 are
-pin-access stubs, with none off its layer or width, and measured 572,593
+The trunk check on the final DEF (R27) found 1,546 trunk nets and 27,796
+pieces, of which 17,641 are wide pieces on met3 and met4 and 10,155 are
+pin-access stubs, with none off its layer or width, and measured 700,655
 pairs of a wide piece and a nearby wire with none under the rule's spacing.
 No trunk net drives nothing, since the tree holds no cell without a load.
-The release 1.4 layout had 2,699 trunk nets and 31,519 pieces (R22), and
-the release 1.3 layout 32,289 pieces and four trunk nets without a load,
-which the check left out (R19).
+The release 1.5 layout had 1,439 trunk nets and 24,605 pieces (R25), the
+release 1.4 layout 2,699 and 31,519 (R22), and the release 1.3 layout
+32,289 pieces and four trunk nets without a load, which the check left out
+(R19).
 
 The check measures the spacing of two wires that lie apart in both x and y
 between their nearest corners, as the router does when it keeps the rule's
@@ -351,8 +356,8 @@ chip's own trunk checks should measure corners the same way, or leave
 =============
 
 The port budgets below count from the mean clock arrival at the block's
-registers, in both modes (3.832 ns for ``clk`` at the aged slow corner in
-the sign-off's clock check, R24, against 4.045 ns in release 1.4). Every
+registers, in both modes (3.925 ns for ``clk`` at the aged slow corner in
+the sign-off's clock check, R26, against 3.832 ns in release 1.5). Every
 input is assumed driven by ``sky130_fd_sc_hd__buf_4`` and every output
 loaded with 10 fF.
 
@@ -370,62 +375,65 @@ written constraints give each delay as a plain value against the clock
 edge at the port. An input delay gains, and an output delay loses, the
 clock arrival at the reference register nearest the mean, late for the
 maximum delays and early for the minimum ones. The arrivals used are
-given below (R25, the views of release 1.5), and each file states its own
+given below (R27, the views of release 1.6), and each file states its own
 in its first lines, with its reference register. Both modes of a corner use
 the same arrivals.
 
 ========  ===============  ===============  ===============  ===============
 Corner    ``clk`` early    ``clk`` late     ``pclk`` early   ``pclk`` late
 ========  ===============  ===============  ===============  ===============
-slow      3.641 ns         4.024 ns         1.834 ns         2.027 ns
-typical   1.868 ns         2.064 ns         0.943 ns         1.042 ns
-fast      1.241 ns         1.372 ns         0.630 ns         0.697 ns
+slow      3.728 ns         4.121 ns         1.880 ns         2.078 ns
+typical   1.901 ns         2.101 ns         0.964 ns         1.066 ns
+fast      1.259 ns         1.391 ns         0.645 ns         0.713 ns
 ========  ===============  ===============  ===============  ===============
 
-The ``clk`` arrivals are 0.08 to 0.22 ns earlier than those of release 1.4
-and the ``pclk`` arrivals within 0.01 ns of them (4.247 and 2.027 ns late
-at the slow corner, R22), so every ``clk`` port delay of the release 1.4
-files changes. At the slow corner, for example, ``run_data`` has a maximum
-input delay of 8.024 ns and ``desc_data`` a maximum output delay of
-0.976 ns against the ``clk`` edge at the pin (release 1.4: 8.247 and
-0.753 ns). The written constraints, read with ``shp.v`` and the SPEF of
-their corner, one corner in each session of the timer, give the worst
-slacks below (the constraint check of ``make handoff``, R25). Each equals
-the sign-off's slack run of the same layout to within 0.1 ps, against a
-tolerance of 10 ps, and the check passed. The release 1.4 figures are
-those of R22.
+The ``clk`` arrivals are 0.02 to 0.10 ns later than those of release 1.5
+and the ``pclk`` arrivals 0.02 to 0.05 ns later (4.024 and 2.027 ns late
+at the slow corner, R25), so every port delay of the release 1.5 files
+changes. At the slow corner, for example, ``run_data`` has a maximum input
+delay of 8.121 ns and ``desc_data`` a maximum output delay of 0.879 ns
+against the ``clk`` edge at the pin (release 1.5: 8.024 and 0.976 ns). The
+written constraints, read with ``shp.v`` and the SPEF of their corner, one
+corner in each session of the timer, give the worst slacks below (the
+constraint check of ``make handoff``, R27). Each equals the sign-off's
+slack run of the same layout to within 0.1 ps, against a tolerance of
+10 ps, and the check passed. The release 1.5 figures are those of R25.
 
 =======  ========  ============  ===========  ======================
-Mode     Corner    Setup slack   Hold slack   Release 1.4 setup/hold
+Mode     Corner    Setup slack   Hold slack   Release 1.5 setup/hold
 =======  ========  ============  ===========  ======================
-func     slow      0.186 ns      0.436 ns     0.215 / 0.403 ns
-func     typical   1.067 ns      0.155 ns     1.065 / 0.142 ns
-func     fast      1.276 ns      0.070 ns     1.280 / 0.050 ns
-shift    slow      0.590 ns      0.436 ns     0.701 / 0.429 ns
-shift    typical   5.277 ns      0.155 ns     5.225 / 0.142 ns
-shift    fast      6.895 ns      0.070 ns     6.834 / 0.050 ns
+func     slow      0.155 ns      0.408 ns     0.186 / 0.436 ns
+func     typical   1.186 ns      0.162 ns     1.067 / 0.155 ns
+func     fast      1.359 ns      0.095 ns     1.276 / 0.070 ns
+shift    slow      0.718 ns      0.536 ns     0.590 / 0.436 ns
+shift    typical   5.406 ns      0.209 ns     5.277 / 0.155 ns
+shift    fast      6.994 ns      0.107 ns     6.895 / 0.070 ns
 =======  ========  ============  ===========  ======================
 
 The Liberty models give each clock port its insertion delay as clock tree
 path arcs. At the smallest input transition of their tables they read as
-below (the models of R25).
+below (the models of R27).
 
 ========  ======================  ======================
 Corner    ``clk`` min to max      ``pclk`` min to max
 ========  ======================  ======================
-slow      3.571 to 4.007 ns       1.617 to 1.757 ns
-typical   1.824 to 2.044 ns       0.835 to 0.918 ns
-fast      1.206 to 1.356 ns       0.559 to 0.620 ns
+slow      3.668 to 4.069 ns       1.649 to 1.800 ns
+typical   1.867 to 2.084 ns       0.836 to 0.930 ns
+fast      1.226 to 1.383 ns       0.556 to 0.624 ns
 ========  ======================  ======================
 
-The worst setup path at the slow corner lies inside the block, in lane 0,
-with 0.186 ns. At the typical and fast corners the worst setup path is the
-end-word gate's arc from ``run_data[25]`` to ``run_ready``, with 1.067 and
-1.276 ns. At the slow corner that arc keeps 0.474 ns (release 1.4: 0.465 ns,
-release 1.3: 0.576 ns), and the arc from ``run_valid`` keeps 0.836 ns of
-hold slack there and 0.257 ns at the fast corner (the sign-off's slack
-check, R24, against 0.883 and 0.270 ns in release 1.4). The worst hold path
-at the fast corner, with 0.070 ns, is a scan data input inside lane 0. The worst setup slack of ``shift`` at the slow corner is the recovery
+The worst setup path at the slow corner lies inside the block, in the
+dispatcher, with 0.155 ns. At the typical and fast corners the worst setup
+path is the end-word gate's arc from ``run_data[25]`` to ``run_ready``,
+with 1.186 and 1.359 ns. At the slow corner the gate's worst arc starts at
+``run_valid`` and keeps 0.640 ns (release 1.5: 0.474 ns from
+``run_data[25]``), and the arc from ``run_valid`` keeps 0.795 ns of hold
+slack there and 0.229 ns at the fast corner (the sign-off's slack check,
+R26, against 0.836 and 0.257 ns in release 1.5). The least hold slack at
+the fast corner, 0.095 ns, is the removal of a ``pclk`` register of the
+clock domain crossing from its reset synchronizer, and the worst hold path
+between registers there keeps 0.107 ns. The worst setup slack of ``shift``
+at the slow corner is the recovery
 of the registers from ``rst_n``, whose release reaches them through the
 synchronizer's test bypass at the die centre (section 7). The chip's side of
 each path must keep to its budget. The port delays of a constraint file are
@@ -471,10 +479,10 @@ model does not contain. The models' delay arcs (clock to output and the
 gate) carry no on-chip variation, while their setup and hold arcs include
 it. The chip must therefore apply its own 5% derates to the block's cell, as
 the written constraints do. Without them, the setup slack at ``desc_valid``
-in the release 1.4 slow model reads 3.402 ns against the sign-off's 3.130
-ns, and with them 3.124 ns (a session of R22 on the slow model alone with
-the derates taken out, and the model check with them). The release 1.3 model
-read 2.201 ns against 1.873 ns, and 1.862 ns with the derates (R19).
+in the release 1.6 slow model reads 2.697 ns against the sign-off's
+2.396 ns, and with them 2.391 ns (a session of R27 on the slow model alone
+with the derates taken out, and the model check with them). The release 1.4
+model read 3.402 ns against 3.130 ns, and 3.124 ns with the derates (R22).
 
 The tolerance comes from the release 1.1 models (R09) checked against the
 sign-off of the same layout (R11). The largest difference at an output was
@@ -485,30 +493,26 @@ largest difference seen and a quarter of a 0.1 ns error in an arc, which
 must fail. The release 1.1 models have no gate arc and were refused at every
 corner.
 
-The release 1.4 models were checked by ``make handoff`` (R22) against the
+The release 1.6 models were checked by ``make handoff`` (R27) against the
 sign-off's port timing of the same layout. The check passed at every
-corner. The three combinational arcs are present, and of 513, 513 and 512
+corner. The three combinational arcs are present, and of 514, 513 and 513
 figures compared at the slow, typical and fast corners the largest
-difference at an output was 11.9 ps at the slow corner (setup at
-``scan_out[9]``, with the model on the pessimistic side), 4.2 ps at
-typical and 2.1 ps at fast, with no input more than 2.8 ps above the
-sign-off (hold at ``scan_in[2]``, slow corner). The gate path from
-``run_data[24]`` to ``run_ready`` read 0.4629 ns of setup slack in the slow
-model against the sign-off's 0.4645 ns, and the path from ``run_valid``
-0.8836 ns of hold slack against 0.8828 ns. The release 1.3 models (R19)
-read 0.5734 ns against 0.5758 ns on the first path, with at most 11.0 ps
-of difference at an output and 12.1 ps above the sign-off at an input, and
-release 1.2's models (R13) 0.6975 ns against 0.6993 ns.
+difference at an output was 10.2 ps at the slow corner (setup at
+``scan_out[14]``, with the model on the pessimistic side), 3.6 ps at
+typical and 1.9 ps at fast, with no input more than 4.0 ps above the
+sign-off (hold at ``scan_in[3]``, slow corner). At the slow corner the
+sign-off's worst gate path starts at ``run_valid``, and it read 0.6384 ns
+of setup slack in the slow model against the sign-off's 0.6405 ns, and
+0.7954 ns of hold slack against 0.7950 ns. The release 1.5 models (R25)
+showed at most 10.9 ps of difference at an output and 3.5 ps above the
+sign-off at an input, and the release 1.4 models (R22) read 0.4629 ns
+against 0.4645 ns on the gate path from ``run_data[24]``.
 
 The refusal of the same sessions, with the three gate arcs slowed by 0.1 ns
 in a copy of each model, refused the gate path at every corner, as ``make
-handoff-liberty-refusal`` requires (R22). The slowed models read 0.3579,
-0.9588 and 1.1752 ns of setup slack at the slow, typical and fast corners
-against the sign-off's 0.4645, 1.0645 and 1.2805 ns. The first run of that
-target on these views failed at the slow corner, because the check wrote an
-unreadable slowed copy of the slow model, whose gate arcs hold delays of 10
-ns and more. The corrected check passed on the same views (run record R22,
-section 3). In the release 1.1 models, which lack the gate arc, 0.1 ns added
+handoff-liberty-refusal`` requires (R27). The slowed models read 0.5334,
+1.0796 and 1.2533 ns of setup slack at the slow, typical and fast corners
+against the sign-off's 0.6405, 1.1858 and 1.3589 ns. In the release 1.1 models, which lack the gate arc, 0.1 ns added
 to the clock-to-output arc of ``desc_valid`` was refused at every corner, by
 106 to 112 ps at setup and 93 to 95 ps at hold (R09). ``LIBERTY_SHIFT`` (for
 example ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
@@ -516,14 +520,13 @@ example ``run_valid:run_ready=0.1``) adds a delay to any arc of a copy, and
 
 A fast model that carries another corner's delays, as a model written with
 several corners loaded in one session may, is refused too. With the slow
-release 1.4 model copied in as the fast one, the check found 429 faults, all
-at the fast corner, and the hold slack at ``apb_pready`` read 2.651 ns
-against the sign-off's 0.430 ns (R22). ``make
+release 1.6 model copied in as the fast one, the check found 430 faults, all
+at the fast corner, and the hold slack at ``apb_pready`` read 2.661 ns
+against the sign-off's 0.446 ns (R27). ``make
 handoff-liberty-corner-refusal`` requires that refusal, and fails when the
-copy's fast model is the sound one (run record R19, section 3). On the
-release 1.3 views the slow model in that place gave 421 faults and the
-typical model 407 (R19). The typical model was not tried in that place on
-the release 1.4 views.
+copy's fast model is the sound one (run record R19, section 3). The typical
+model in that place was tried only on the release 1.3 views, where it gave
+407 faults (R19).
 
 Some port timing is left out of the comparison. The sign-off reports only
 the worst path at each endpoint, so the worst slack of an input is known
@@ -533,9 +536,9 @@ too little. Of the gate arcs, only the one that the sign-off reports is
 compared as a path, and the other two only through the worst slack at
 ``run_ready``. The 10 ns bound on ``rst_n`` and ``presetn`` ignores clock
 latency, which a setup arc to a clock pin cannot express, so those inputs
-are not compared: at the slow corner the release 1.4 model shows 11.335 ns
-of slack at ``rst_n`` and 9.956 ns at ``presetn``, against the sign-off's
-7.468 and 7.485 ns on their worst known paths (R22, R20), so the chip must
+are not compared: at the slow corner the release 1.6 model shows 10.923 ns
+of slack at ``rst_n`` and 10.118 ns at ``presetn``, against the sign-off's
+7.107 and 7.676 ns on their worst known paths (R27, R26), so the chip must
 time those bounds from the written constraints, not from the models. The
 clock ports' insertion delay, pulse width and period arcs and the ``shift``
 mode, for which no model is written, are not compared either.
@@ -657,9 +660,9 @@ final netlist of this layout (R20).
 
 The block has full scan in 16 chains, with ``scan_in[n]`` and
 ``scan_out[n]`` at the ends of chain n. No chain crosses a clock, so no
-lockup latch is needed. The chains are listed below, from the own scan
-check of the release 1.4 layout (run record R20), whose traced lengths
-equal the placement log's.
+lockup latch is needed. The chains are listed below, from the placement
+log of the release 1.6 layout (R26), and are those of releases 1.4 and 1.5.
+SCANCHECK_R26
 
 ==========  ===========  ============  ====================
 Chains      Clock        Flip-flops    Load at 25 MHz
@@ -671,33 +674,33 @@ Chains      Clock        Flip-flops    Load at 25 MHz
 
 Shift runs with ``test_mode`` and ``scan_en`` at 1 and both clocks at
 40 ns (25 MHz). Operation holds both at 0. From release 1.4 every clock
-gate, and every copy of a gate that the clock tree makes, takes ``scan_en``
+gate, and every copy of a gate that the layout makes, takes ``scan_en``
 alone on its test enable, so every gate is open while shifting and follows
 its functional enable in capture, with ``test_mode`` high and ``scan_en``
 low (Cavelo-SHP Specification, section 6). ``test_mode`` only bypasses the
 four reset synchronizers. In release 1.3 the gates of the SRAM ports and of
 the held register banks were also open under ``test_mode``, so their enable
 logic could not be observed in capture. The routed-layout check traces
-every gate's test enable to ``scan_en``: 2,634 of 2,634 gates on the R24
-layout, against 281 of 2,692 on the release 1.3 layout.
+every gate's test enable to ``scan_en``: 2,618 of 2,618 gates on the
+release 1.6 layout (R27), against 281 of 2,692 on the release 1.3 layout.
 
 The scan ports carry 25% of the period as their input and output budgets
 (10 ns in shift), counted as in section 6. ``scan_en`` is held by case
 analysis in both modes, so the sign-off does not time its transition. In
 capture it must have fallen at every scan flip-flop and every gate before
-the capture edge. On the release 1.5 layout at the aged slow corner it
-reaches the latest ``clk`` gate 14.61 ns and the latest ``clk`` scan
-flip-flop 16.24 ns after the port, and the ``pclk`` ones 10.05 and 13.04 ns
-after it (the ``scan_en`` arrival measurement, ``make scan-enable-arrival``,
-on a working copy's layout whose final DEF the release bars of R24 built
-again byte for byte). With the shift budget of 10 ns and 40 ns clocks, the
-``clk`` pins keep 12.47 ns of setup. ``scan_en`` should therefore fall at
-least 17 ns before a capture edge of either clock. In release 1.4 the same
-measurement gave 9.22, 9.46, 2.58 and 5.38 ns (R20). The flow leaves
-``scan_en`` untimed, and the repair of its fan-out on the release 1.5 tree
-built a chain of 32 inverters and buffers to the latest flip-flop, against
-15 in release 1.4. The own scan check of R24 shifted a pattern through all
-16 chains of the final netlist and passed.
+the capture edge. On the release 1.6 layout at the aged slow corner its
+fall reaches the latest ``clk`` gate 9.84 ns and the latest ``clk`` scan
+flip-flop 9.78 ns after the port, and the ``pclk`` ones 3.87 and 5.26 ns
+after it (the ``scan_en`` arrival measurement, ``make
+scan-enable-arrival``, and a session on the same layout that takes the
+latest fall at every pin, R27). With the shift budget of 10 ns and 40 ns
+clocks, the ``clk`` pins keep 17.83 ns of setup. ``scan_en`` should
+therefore fall at least 11 ns before a capture edge of either clock. The
+same measurement gave 14.61, 16.24, 10.05 and 13.04 ns on the release 1.5
+layout (R24) and 9.22, 9.46, 2.58 and 5.38 ns on the release 1.4 layout
+(R20). The flow leaves ``scan_en`` untimed, and the repair of its fan-out
+on the release 1.6 layout built a chain of 17 inverters and buffers to the
+latest flip-flop, against 32 in release 1.5 and 15 in release 1.4.
 
 9 SRAM Views
 ============
@@ -711,18 +714,18 @@ limit the slew at the address and mask pins to 0.04 ns at their typical
 corner. From release 1.4 every switching SRAM input (476 of the 496; the 20
 mask pins are tied high by tie cells of their own) has a ``buf_12`` of its
 own within 15.1 um of the pin (Cavelo-SHP Specification, section 5.1). On
-the release 1.5 layout the worst slew at an address or mask pin is
-0.0368 ns at typical and 0.0273 ns at fast, within the views' 0.04 ns, and
-the worst at an address or mask pin is 0.0650 ns at the aged slow corner
-(``addr1[6]`` and ``addr1[7]`` of the record memory, R24), against 0.0372,
-0.0275 and 0.0657 ns in release 1.4 (R20) and 0.384, 0.278 and 0.712 ns in
-release 1.3 (the own SRAM slew check, in the views' 10-90 measure). At the aged slow
+the release 1.6 layout the worst slew at an address or mask pin is
+0.0375 ns at typical and 0.0277 ns at fast, within the views' 0.04 ns, and
+0.0664 ns at the aged slow corner, each at ``addr1[7]`` of the record
+memory (R26), against 0.0368, 0.0273 and 0.0650 ns in release 1.5 (R24)
+and 0.384, 0.278 and 0.712 ns in release 1.3 (the own SRAM slew check, in
+the views' 10-90 measure). At the aged slow
 corner no cell at the pin reaches the views' 0.04 ns, so the sign-off holds
 the address and mask pins there to the block's own 1.0 ns limit, and the
 own check to 0.080 ns. The kit's setup and hold tables do not vary with
 the input slew, so the SRAM timing figures do not show the drivers; the
 drivers add a stage to every SRAM input path, whose worst setup slack at
-aged slow is 3.927 ns (the record memory's inputs, R20).
+aged slow is 4.113 ns (the record memory's inputs, R26).
 
 Every SRAM port's clock pin stands behind a clock gate on the port's
 enable (specification, section 9). From release 1.4 the gate also opens in
@@ -789,37 +792,39 @@ only, so it finds a wrong port delay only where it moves the worst path. On
 the release 1.1 views, a copy with the ``desc_ready`` maximum input delay
 of ``func`` at the slow corner raised by 0.6 ns was refused (R09) with a
 setup slack 101 ps below the sign-off's, while a raise of 0.1 ns left the
-worst path inside the block and passed. This was repeated on neither the
-release 1.3 nor the release 1.4 views.
+worst path inside the block and passed. On the release 1.6 views the same
+copy with a raise of 0.6 ns passed (R27), since the ``desc_ready`` paths
+keep 1.519 ns of setup slack there and the worst path inside the block
+0.155 ns, so only a raise of more than about 1.37 ns would be refused.
 
 A trunk piece outside the rule stops ``make handoff`` before the trunk
 report is kept, and so before the sign-off's slack run and the four checks
 of the table above. On the release 1.3 layout the trunk check of commit
-1753f11 did (R19, section 5.2). On the release 1.4 layout no piece lies
-outside the rule (R22).
+1753f11 did (R19, section 5.2). On the release 1.6 layout no piece lies
+outside the rule (R27).
 
 11 Open Items
 =============
 
 The sign-off pending list holds the closure latency goal and its test
 (section 6.2). The items below are open for release
-1.5, were left unchecked for these notes, or are weaknesses of the design
+1.6, were left unchecked for these notes, or are weaknesses of the design
 that the notes name. None of the items changes a pin or a port budget.
 
 ================================  ====================================================  ==========================
 Item                              State                                                 Source
 ================================  ====================================================  ==========================
-Clock tree power                  45.8 mW on the workload run against the release's     R24 power groups, R23
-                                  aim of 45 mW (section 5.1)
-Clock-pin slew at typical         142.83 ps against the bar of 150 ps and the aim of    R24 sign-off clocks
-                                  145 ps, 140.73 ps in release 1.4 (section 5.1)
-Clock skew at aged slow           0.456 ns against 0.6 ns, 0.351 ns in release 1.4,     R24 own clock check
-                                  from the balance window of 0.45 ns (section 5.1)
-SRAM address pins at typical      0.0368 ns against the views' 0.040 ns, held by the    R24 own SRAM slew check
+Clock tree power                  45.6 mW on the workload run against the aim of 45 mW  R26 power groups, R23
+                                  (section 5.1)
+Clock-pin slew at typical         132.15 ps against the bar of 150 ps and the aim of    R26 sign-off clocks
+                                  145 ps, after the routed step-up (section 5.1)
+Clock skew at aged slow           0.424 ns against 0.6 ns, from the balance window of   R26 own clock check
+                                  0.45 ns (section 5.1)
+SRAM address pins at typical      0.0375 ns against the views' 0.040 ns, held by the    R26 own SRAM slew check
                                   drivers' distance from the pins alone (section 9)
-``scan_en`` transition            timed by no sign-off mode; the arrival measurement    R24 working copy
-                                  of section 8 stands in, 16.24 ns to the latest
-                                  flip-flop against 9.46 ns in release 1.4
+``scan_en`` transition            timed by no sign-off mode; the arrival measurement    R27 working copy
+                                  of section 8 stands in, 9.78 ns to the latest
+                                  flip-flop against 16.24 ns in release 1.5
 Closure latency from the offer    up to 3,838 cycles against 180 (missed), 200 in the   ``latency`` and
                                   ``latency`` run, and 167 exact from the accepting     ``latency_held`` runs
                                   edge (section 6.2)

@@ -3,8 +3,161 @@
 .. ===========================================================================
 
 =======================
-Cavelo-SHP Release 1.5
+Cavelo-SHP Release 1.6
 =======================
+
+Release 1.6 is the ``shp`` block of release 1.5 with the measurement lane
+mended. A lane that a cancel stopped kept the work of the cancelled object
+under its stopped clock: its caliper pipeline, dividers and row walk
+resumed at the next start and were merged into the next object's
+``width_sq``, ``rect_area`` and curvature, and its read requests kept
+reading the cancelled slot on port 1 while the boundary unit wrote it. A
+cancel now clears the lane's read requests and every valid flag of those
+pipelines, and the lane presents no read in the cycle of the cancel
+(Cavelo-SHP Units, section 7.2). The ``merge`` run of the testbench and a
+new check in every SRAM wrapper found both faults on the RTL of release 1.5
+and pass on the mended RTL (Cavelo-SHP Verification, sections 4 and 6).
+The RTL change needed a new layout, which was built from a clean clone of
+commit 72d8096 on the floorplan of release 1.5 (3,922.9 x 1,923.0 um,
+7,543,855 um2, 56% starting utilization). The flow gained two scripted
+steps for it, and the layout was signed off again at the same limits (run
+record R26).
+
+The locked testbench now counts the closure latency from the first offer
+of the end word, as the requirements count it, and reports 200 cycles
+against the bound of 180. The miss is listed with its worst known shape,
+3,838 cycles (section 4).
+
+1 Verdict
+=========
+
+The whole sign-off (run record R26), run by ``make signoff CORES=12`` in a
+clone of commit 368b70a, whose layout was built from a clean clone of
+commit 72d8096, gave the verdict below. Its own checks passed but for the
+four-state reset check, which failed on the RTL on the new wrapper check's
+handling of unknown addresses before the first reset. Commit da34eaf
+rewrites that simulation-only check, and the four-state reset check and
+the sign-off's lock, design and bench groups then passed (run record R26,
+section 3). The goal
+``bench_max_closure_latency_cycles`` is open on the pending list, so the
+release bars, which allow nothing open, were not run.
+
+::
+
+    SIGNOFF OPEN shp (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack is +0.155 ns at the aged slow corner and hold slack +0.095 ns at
+the fast corner, both estimates because the SRAM views are typical only.
+The block draws 165.8 mW on the workload run and its clock tree 45.6 mW,
+against the aims of 170 and 45 mW. The ``clk`` insertion delay is 4.346 ns
+against the aim of 5.0 ns, the skew 0.424 ns against 0.6 ns, and the worst
+clock-net slew at aged slow 0.415 ns on ``clk`` and 0.232 ns on ``pclk``
+against the aims of 0.45 and 0.40 ns (own clock check). The clock-pin slew
+at typical is 132.2 ps against the aim of 145 ps and the bar of 150 ps. The
+mutant draw gave 27 of 30 over all modules and 17 of 20 in control logic,
+and coverage is 99.86% of lines and 99.58% of branches.
+
+2 Changes from Release 1.5
+==========================
+
+=================================================  ===========================================
+Change                                             Where
+=================================================  ===========================================
+a cancel clears the lane's read requests and the   ``rtl/shp_lane.sv``; Cavelo-SHP Units,
+valid flags of its caliper pipeline, dividers and  section 7.2
+row walk, and no read is presented in the cycle
+of the cancel
+a check in every SRAM wrapper that no port 1 read  the three SRAM wrappers; Cavelo-SHP
+meets a port 0 write of the same address           Verification, section 6
+two inputs in the ``merge`` run: a lane cancelled  ``tests/gen_cases.py``; Cavelo-SHP
+after its caliper started, and 20 lines whose      Verification, section 4
+lanes are cancelled soon after their start
+the latency counted from the first offer of the    ``tb/shp_tb.sv`` (locked);
+end word in the locked testbench, and the          ``tests/test_latency_miss.py``,
+``latency_held`` case of the worst known shape     ``signoff/pending``
+with its test; the miss on the pending list
+the port-buffer step releases a port's net before  ``flow/port_buffers.tcl``
+it buffers a delay cell that hold repair made of
+the port's buffer
+clk tree cells and gates of the RTL whose routed   specification, section 6.1;
+net to clock pins passes 0.25 ns at aged slow      ``flow/clock_resize.tcl``
+step up before the routed balance, and a gate at
+``sdlclkp_4`` gets a copy that takes half of its
+clock pins
+the floorplan check fails when no scan chain is    ``scripts/check_floorplan.py``
+stitched
+=================================================  ===========================================
+
+3 Before and After
+==================
+
+The figures of release 1.5 and release 1.6 are compared below.
+
+================================  ==================  ==================
+Figure                            Release 1.5 (R24)   Release 1.6 (R26)
+================================  ==================  ==================
+Cells, synthesis                  87,945              87,764
+Power, workload run               166.0 mW            165.8 mW
+Clock rows of the power groups    45.8 mW             45.6 mW
+Registers                         40.8 mW             40.8 mW
+``clk`` tree cells                4,929               5,040
+Balance cells                     326                 446
+``clk`` insertion, aged slow      3.465 to 4.286 ns   3.548 to 4.346 ns
+``clk`` skew, aged slow           0.456 ns            0.424 ns
+``clk`` tree slew, aged slow      0.382 ns            0.415 ns
+``pclk`` tree slew, aged slow     0.239 ns            0.232 ns
+Clock-pin slew, typical           142.8 ps            132.2 ps
+Setup, aged slow                  +0.186 ns           +0.155 ns
+Hold, fast                        +0.070 ns           +0.095 ns
+Cell area                         1.366 mm2           1.385 mm2
+Static IR drop, worst rail        0.79%               0.77%
+Die area                          7,543,855 um2       7,543,855 um2
+Closure latency from the first    not counted         200 cycles
+offer, ``latency`` run
+================================  ==================  ==================
+
+4 Known Limitations
+===================
+
+- Counted from the first offer of the end word, the closure latency misses
+  the bound of 180 cycles. The ``latency`` run gives 200 cycles, and an end
+  word offered at once after a line whose last run joins a comb of 63
+  teeth with full hull chains waits for the 62 joins and leaves 3,838
+  cycles after its first offer (``latency_held`` case, integration notes,
+  section 6.2). From the accepting edge the latency is exactly 167 cycles.
+  The goal and the project's test of the bound stand on the pending list.
+- The clock tree draws 45.6 mW on the workload run, 0.6 mW over the aim of
+  45 mW (45.8 mW in release 1.5).
+- ``scan_en`` reaches the latest ``clk`` scan flip-flop 9.78 ns after its
+  port at aged slow, through a chain that the flow's repair built on the
+  untimed net; no timing mode times that transition (integration notes,
+  section 8).
+- A second mutant draw of the release 1.5 RTL (seed 15) caught 24 of 30
+  over all modules, under the bar of 26; it was not repeated on the
+  mended RTL (Cavelo-SHP Verification, section 5).
+- The SRAM views are typical only, so every slack that touches an SRAM and
+  the static IR drop are estimates, and the sign-off cannot judge the
+  SRAM pins' slew aims, which the own SRAM slew check alone judges.
+- The stuck-at sample of the gate enables is no ATPG, sets no bar and
+  cannot observe the SRAM port gates with one capture edge (Cavelo-SHP
+  Verification, section 8).
+- Mutant survivors 27, 93 and 102 are argued without proof, and 100 is
+  proved only outside the join write (Cavelo-SHP Verification, section
+  5.0).
+- The testbench's twelve runs take longer than the bound of 40 s
+  (Cavelo-SHP Verification, section 4).
+- The timing models were compared with the sign-off's figures, not with
+  flat timing of a chip.
+
+5 Views
+=======
+
+The views are listed in the Cavelo-SHP Integration Notes, section 1, and
+are rebuilt by ``make handoff`` from the layout that ``make signoff``
+builds (run record R27).
+
+6 Release 1.5
+=============
 
 Release 1.5 is the ``shp`` block of release 1.4 with a new clock tree. The
 RTL is still that of commit e238277, and the testbench and its cases are
@@ -23,8 +176,8 @@ bed8110 on the floorplan of release 1.4 (3,922.9 x 1,923.0 um,
 byte for byte those of the working copy in which the views were written
 (run record R25), whose sign-off figures ``runs/signoff.csv`` records.
 
-1 Verdict
-=========
+6.1 Verdict
+-----------
 
 The release bars (run record R24), run by ``make signoff
 SIGNOFF_FLAGS=--release CORES=12`` in a clean clone of commit bed8110,
@@ -46,8 +199,8 @@ bar of 150 ps. The release 1.4 mutant draw gave 27 of 30 over all modules
 and 16 of 20 in control logic again; a second draw is a known limitation
 (section 4).
 
-2 Changes from Release 1.4
-==========================
+6.2 Changes from Release 1.4
+----------------------------
 
 =================================================  ===========================================
 Change                                             Where
@@ -76,8 +229,8 @@ on the workload's activity, also on stage          ``make clock-levels``
 databases with estimated parasitics
 =================================================  ===========================================
 
-3 Before and After
-==================
+6.3 Before and After
+--------------------
 
 ================================  ==================  ==================
 Figure                            Release 1.4 (R21)   Release 1.5 (R24)
@@ -104,8 +257,8 @@ Die area                          7,543,855 um2       7,543,855 um2
 The figures and their sources are in run record R24, and the trials that
 led to this tree in R23.
 
-4 Known Limitations
-===================
+6.4 Known Limitations
+---------------------
 
 - The clock tree draws 45.8 mW on the workload run, 0.8 mW over the aim of
   45 mW. The trials are recorded in R23; the one structure that cut the
@@ -128,12 +281,9 @@ led to this tree in R23.
 - The stuck-at sample of the gate enables is no ATPG, sets no bar and
   cannot observe the SRAM port gates with one capture edge (Cavelo-SHP
   Verification, section 8).
-- Counted from the first offer of the end word, the closure latency misses
-  the bound of 180 cycles. The ``latency`` run gives 200 cycles, and an end
-  word offered at once after a line whose last run joins a comb of 63
-  teeth with full hull chains waits for the 62 joins and leaves 3,838
-  cycles after its first offer (``latency_held`` run, integration notes,
-  section 6.2). From the accepting edge the latency is exactly 167 cycles.
+- Latency from the first offer of an end word is not bounded by 180 cycles
+  where the gate holds the word for more than 13 cycles (design review
+  T1).
 - Mutant survivors 27, 93 and 102 of the release 1.4 draw are argued
   without proof, and 100 is proved only outside the join write (Cavelo-SHP
   Verification, section 5.0).
@@ -142,14 +292,14 @@ led to this tree in R23.
 - The timing models were compared with the sign-off's figures, not with
   flat timing of a chip.
 
-5 Views
-=======
+6.5 Views
+---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds (run record R25).
 
-6 Release 1.4
+7 Release 1.4
 =============
 
 Release 1.4 is the ``shp`` block of release 1.3 with three changes at the
@@ -172,7 +322,7 @@ figures the release bars compared it. The commits after c4e66dc correct
 the hand-off's refusal check and add records and documents; they change
 neither the RTL nor the layout.
 
-6.1 Verdict
+7.1 Verdict
 -----------
 
 The release bars (run record R21), run by ``make signoff
@@ -190,7 +340,7 @@ delay aim of 5.0 ns with 4.434 ns (own clock check). The mutant draw of the
 release 1.4 RTL gave 27 of 30 over all modules and 16 of 20 in control
 logic (Cavelo-SHP Verification, section 5.0).
 
-6.2 Changes from Release 1.3
+7.2 Changes from Release 1.3
 ----------------------------
 
 =================================================  ===========================================
@@ -236,7 +386,7 @@ arrival of ``scan_en``                             ``make scan-enable-arrival``;
                                                    Cavelo-SHP Verification, section 8
 =================================================  ===========================================
 
-6.3 Before and After
+7.3 Before and After
 --------------------
 
 ================================  ==================  ==================
@@ -264,7 +414,7 @@ Die area                          7,539,930 um2       7,543,855 um2
 
 The figures and their sources are in run record R21.
 
-6.4 Known Limitations
+7.4 Known Limitations
 ---------------------
 
 - The SRAM address and mask pins keep 2.8 ps to the 0.040 ns aim at
@@ -303,14 +453,14 @@ The figures and their sources are in run record R21.
 - The timing models were compared with the sign-off's figures, not with
   flat timing of a chip.
 
-6.5 Views
+7.5 Views
 ---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds (run record R22).
 
-7 Release 1.3
+8 Release 1.3
 =============
 
 Release 1.3 is the ``shp`` block of release 1.2 with clock gating and a
@@ -331,7 +481,7 @@ draw, the corrected trunk and scan shift checks of the own checks,
 records, documents and the layout picture; they change neither the RTL nor
 the layout.
 
-7.1 Verdict
+8.1 Verdict
 -----------
 
 The release bars (run record R18), run by ``make signoff
@@ -358,7 +508,7 @@ delay aim of 5.0 ns with 4.508 ns (own clock check). The mutant draw of the
 new RTL gave 26 of 30 over all modules and 15 of 20 in control logic
 (Cavelo-SHP Verification, section 5.0.1).
 
-7.2 Changes from Release 1.2
+8.2 Changes from Release 1.2
 ----------------------------
 
 =================================================  ===========================================
@@ -392,7 +542,7 @@ of a clock gate allowed
 mutant proofs on the gated banks                   verification, section 5.0.1
 =================================================  ===========================================
 
-7.3 Power and Clock Before and After
+8.3 Power and Clock Before and After
 ------------------------------------
 
 ================================  ==================  ==================
@@ -416,7 +566,7 @@ Die area                          7,733,610 um2       7,539,930 um2
 
 The figures and their sources are in run record R18.
 
-7.4 Known Limitations
+8.4 Known Limitations
 ---------------------
 
 - The clock tree draws more than before (73.4 mW against 47.2 mW), 40.8 mW
@@ -446,14 +596,14 @@ The figures and their sources are in run record R18.
 - The testbench's twelve runs took 96 s in R18, over the bound of
   40 s (Cavelo-SHP Verification, section 4).
 
-7.5 Views
+8.5 Views
 ---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds (run record R19).
 
-8 Release 1.2
+9 Release 1.2
 =============
 
 Release 1.2 is the ``shp`` block with two measurement lanes, routed to GDS
@@ -472,7 +622,7 @@ continuous integration script. Later commits add a testbench case that
 catches one more mutant (Cavelo-SHP Verification, section 5.0.2); they
 change neither the RTL nor the layout.
 
-8.1 Verdict
+9.1 Verdict
 -----------
 
 The release bars (run record R12), run by ``make signoff
@@ -488,7 +638,7 @@ the fast corner, both estimates because the SRAM views are typical only.
 The mutant draw of the new RTL gave 26 of 30 over all modules and 16 of 20
 in control logic (control mutant 90 set aside by the command's rules).
 
-8.2 Changes from Release 1.1
+9.2 Changes from Release 1.1
 ----------------------------
 
 =================================================  ===========================================
@@ -515,7 +665,7 @@ Liberty models checked against the sign-off's      ``scripts/liberty_port_check.
 port figures                                       ``make handoff``
 =================================================  ===========================================
 
-8.3 Closure Latency Before and After
+9.3 Closure Latency Before and After
 ------------------------------------
 
 ===================================================  ===========  =====
@@ -539,7 +689,7 @@ Verification, section 5.4). Closures of a line whose last run lies inside
 two or more nested candidates leave 7 cycles later than before (174 and
 more), and have other closures pending.
 
-8.4 Known Limitations
+9.4 Known Limitations
 ---------------------
 
 - Latency from the first offer of an end word is not bounded by 180 cycles
@@ -566,15 +716,15 @@ more), and have other closures pending.
   1.1's twelve runs took 60 s, and on the machine where the release 1.2
   cases were written 27 to 31 s (Cavelo-SHP Verification, section 4).
 
-8.5 Views
+9.5 Views
 ---------
 
 The views are listed in the Cavelo-SHP Integration Notes, section 1, and
 are rebuilt by ``make handoff`` from the layout that ``make signoff``
 builds.
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Release 1.1 is the ``shp`` block with two measurement lanes, routed to GDS
 on sky130hd with 14 SRAM macros. Its RTL (frozen at commit 5540043) and its
@@ -585,8 +735,8 @@ specification, and the records of its runs. The release bars were run at
 commit b0860a3 on the layout that ``make signoff`` builds there, and the
 release commit adds only the records and documents of that run.
 
-9.1 Verdict
------------
+10.1 Verdict
+------------
 
 The release bars (run record R11), run by ``make signoff
 SIGNOFF_FLAGS=--release`` at commit b0860a3, gave the verdict below, and
@@ -602,8 +752,8 @@ at the fast corner, both estimates because the SRAM views are typical
 only. The mutant draw gave 26 of 30 over all modules and 15 of 20 in
 control logic.
 
-9.2 Changes from Release 1.0
-----------------------------
+10.2 Changes from Release 1.0
+-----------------------------
 
 The changes are listed below. None of them touches the RTL, the
 constraints or the layout.
@@ -627,8 +777,8 @@ kept as listed misses                           ``latency_miss`` case
 The mutant draw rose from 23 to 26 of 30 (Cavelo-SHP Verification,
 section 5), so the pending list of the sign-off is now empty.
 
-9.3 Open Items
---------------
+10.3 Open Items
+---------------
 
 No sign-off item is open. The block misses one requirement in the cases
 below, which the sign-off's testbench runs do not hold, because they would
@@ -651,8 +801,8 @@ The requirement is a bound of 180 cycles from the end of the closing line
 with no other closure pending. An isolated closure leaves after exactly 167
 cycles (specification, section 4.1).
 
-9.4 Known Limitations
----------------------
+10.4 Known Limitations
+----------------------
 
 The limitations below hold for this release.
 
@@ -681,15 +831,15 @@ The limitations below hold for this release.
 - The timing models of the block were compared with the sign-off's slacks
   through the stand-alone constraints, not with flat timing of a chip.
 
-9.5 Views
----------
+10.5 Views
+----------
 
 The views of the release are listed in the Cavelo-SHP Integration Notes,
 section 1, and are rebuilt by ``make handoff`` from the layout that
 ``make signoff`` builds.
 
-9.6 Release 1.0
----------------
+10.6 Release 1.0
+----------------
 
 Release 1.0 (commit 00a258a) had the same RTL and layout. Its whole
 sign-off (run record R08, from a clean clone of commit f65b8db) gave

@@ -1270,7 +1270,11 @@ none was on the line memory.
 On the RTL whose lanes clear their work and read requests at a cancel
 (Cavelo-SHP Units, section 7.2), built and run in the same way, all twelve
 runs printed ``BENCH PASS`` with no message of any check and no warning of
-the kit's model.
+the kit's model. Check (c) is written as an implication from the two
+enables, like checks (a) and (b), since the four-state reset check judges
+the edges before the first reset with unknown addresses, and a negated
+form failed it there. The twelve runs on both RTLs gave the same results
+with that form, and the segment run alone was not repeated.
 
 The checks have these limits, listed as weaknesses:
 

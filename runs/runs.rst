@@ -37,8 +37,14 @@ R22    hand-off views of a0786f4       GDS            +0.215      0       +0.050
 R23    clock tree trials of 1.5        final DEF      +0.197      0       +0.056      0          n/r   7.54 mm2
 R24    release bars 1.5, 575c5e5       GDS            +0.186      0       +0.070      0          0     7.54 mm2
 R25    hand-off views of 575c5e5       GDS            +0.186      0       +0.070                       7.54 mm2
+R26    sign-off 1.6, 72d8096           GDS            +0.155      0       +0.095      0          0     7.54 mm2
+R27    hand-off views of 72d8096       GDS            +0.155      0       +0.095                       7.54 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
+R26 is the whole sign-off of release 1.6, not the release bars, since the
+closure latency goal is open on the pending list. Its layout was built
+from a clean clone of commit 72d8096, and R27 gives the views written
+from the same layout in a working copy.
 R23 gives the sign-off's figures of trial E, the kept tree, from its run
 with ``--record`` over the placement, routing, slack, power, constraint and
 exception groups. The release layout adds a port buffer at global routing
