@@ -19,14 +19,15 @@ The figures below are those of release 1.6. Its RTL clears the work of a
 cancelled measurement lane, and its layout flow releases a port's net
 before buffering it and steps up clock cells and gates on the routed wires
 (section 5.1). The sign-off (run record R26) built the layout from a clean
-clone of commit 72d8096 and judged it at commit 368b70a, and its final DEF, final netlist and synthesized
-netlist are byte for byte those of the working copy in which the views
-were written (R27). The figures were measured on that layout by the
-sign-off and its own checks (R26), and on its hand-off views and in timing
-sessions run on them (R27). The outline, the pins and the power grid are
-those of release 1.4, and a figure that was not measured again names its
-release. Where a release 1.5 figure helps to compare, it is given
-beside. The items that remain open are listed in section 11.
+clone of commit 72d8096 and judged it at commit 368b70a, and its final
+DEF, final netlist and synthesized netlist are byte for byte those of the
+working copy in which the views were written (R27). The figures were
+measured on that layout by the sign-off and its own checks (R26), and on
+its hand-off views and in timing sessions run on them (R27). The outline,
+the pins and the power grid are those of release 1.4, and a figure that
+was not measured again names its release. Where a release 1.5 figure helps
+to compare, it is given beside. The items that remain open are listed in
+section 11.
 
 1 Views
 =======
@@ -171,22 +172,22 @@ block add, and the specification's limit of 3% per rail holds for their
 sum. The figures are below.
 
 =================================  ==========================  ====================  ===================
-Figure                             Value                       Run                   Release 1.3 (R18)
+Figure                             Value                       Run                   Release 1.5 (R24)
 =================================  ==========================  ====================  ===================
-Power, workload run                166.0 mW (92 mA at 1.8 V)   R24                   192.3 mW
-Static IR drop inside the block    0.79% (14.1 mV), worst      R24                   0.97% (17.5 mV),
+Power, workload run                165.8 mW (92 mA at 1.8 V)   R26                   166.0 mW
+Static IR drop inside the block    0.77% (13.9 mV), worst      R26                   0.79% (14.1 mV),
                                    rail (``VDD``; ``VSS``                            ``VDD``
-                                   0.78%, 14.1 mV)
+                                   0.77%, 13.8 mV)
 Limit per rail, chip and block     3% (54 mV)                  specification
-Share left to the chip grid        2.21% (39.8 mV)             3% less 0.79%         2.03%
+Share left to the chip grid        2.23% (40.1 mV)             3% less 0.77%         2.21%
 =================================  ==========================  ====================  ===================
 
 The chip grid must therefore deliver the block's current at every supply
-pin with no more than 2.21% of drop on each rail, from the chip's supply to
+pin with no more than 2.23% of drop on each rail, from the chip's supply to
 the block's pins. Release 1.4 drew 192.3 mW with 0.97% of drop (R20). The
-worst points of both rails lie near each other, at an H-tree cell of the
-``clk`` tree at x 1,720 um, y 737 um (``VDD``) and at a boundary unit cell
-at x 1,685 um, y 762 um (``VSS``) (R24). The SRAMs' share of the power is
+worst points of both rails lie near each other in the ``clk`` tree, at a
+tap copy at x 1,837 um, y 851 um (``VDD``) and at a middle cell at
+x 1,697 um, y 794 um (``VSS``) (R26). The SRAMs' share of the power is
 taken from their views alone, so the power and the drop are estimates.
 
 5 Clocks
@@ -310,10 +311,15 @@ aims of section 6.1 of the specification are 0.45 ns on ``clk`` and
 0.40 ns on ``pclk`` at aged slow and 145 ps at the clock pins. The ``clk``
 tree slew at aged slow rose from 0.382 to 0.415 ns, at the output of a
 middle cell (``clkbuf_2``) whose net gained one of the gate copies of the
-routed step-up. The sign-off's clock check (R26) passed at every corner,
-with 132.15 ps at the worst clock pin at typical. The Liberty models carry the insertion delays as
-clock tree path arcs (section 6), so the chip's tree can balance its own
-registers on the block's ports against them.
+routed step-up. The sign-off's clock check (R26) passed. By its own
+reckoning it measures 0.401 ns of ``clk`` skew and 132.15 ps of clock-pin
+slew at typical, at ``u_boundary.slot_right[60]`` (release 1.5: 0.436 ns
+and 142.83 ps), and of the 233 ``clk`` port registers the farthest from
+their mean arrival lies 0.206 ns from it at the aged slow corner, against
+its limit of 0.5 ns (0.081 ns for the 60 on ``pclk``; release 1.5: 0.152
+and 0.078 ns). The Liberty models carry the insertion delays as clock tree
+path arcs (section 6), so the chip's tree can balance its own registers on
+the block's ports against them.
 
 5.2 Trunk Rule
 --------------
@@ -433,10 +439,9 @@ R26, against 0.836 and 0.257 ns in release 1.5). The least hold slack at
 the fast corner, 0.095 ns, is the removal of a ``pclk`` register of the
 clock domain crossing from its reset synchronizer, and the worst hold path
 between registers there keeps 0.107 ns. The worst setup slack of ``shift``
-at the slow corner is the recovery
-of the registers from ``rst_n``, whose release reaches them through the
-synchronizer's test bypass at the die centre (section 7). The chip's side of
-each path must keep to its budget. The port delays of a constraint file are
+at the slow corner is the recovery of the registers from ``rst_n``, whose
+release reaches them through the synchronizer's test bypass at the die
+centre (section 7). The chip's side of each path must keep to its budget. The port delays of a constraint file are
 right only for the layout they were written from, and they are written again
 with every view.
 
@@ -643,17 +648,19 @@ fixed there by the layout flow before the scan chains are stitched
 in the north-west corner. The synchronizer's output resets every ``clk``
 register and joins the enable of every unit clock gate. From the centre
 its farthest flip-flop lies about 2.7 mm away, measured along x and y
-(final DEF, R20). ``rst_n`` still enters on the west edge, about 2 mm from
-the synchronizer. In ``func`` it reaches it with at least 7.468 ns of the
-10 ns bound to spare at the aged slow corner, and the synchronizer's
-release reaches the registers with 1.522 ns of recovery slack. In
-``shift``, where ``test_mode`` bypasses the synchronizer, ``rst_n`` itself
-runs from the west pin through the centre to every ``clk`` register, and
-keeps 0.701 ns of the 10 ns bound at the aged slow corner (the sign-off's
-slack check, R20). Release 1.3 kept 6.738, 2.560 and 0.981 ns there (R18).
-The bound counts from the pin, so the chip's own path to ``rst_n`` is not
-part of it. The own four-state reset check passed on the RTL and on the
-final netlist of this layout (R20).
+(final DEF, R26). ``rst_n`` still enters on the west edge, about 2 mm from
+the synchronizer. In ``func`` it reaches the synchronizer and its bypass
+multiplexer with at least 7.107 ns of the 10 ns bound to spare at the aged
+slow corner, and the synchronizer's release reaches the registers with
+1.890 ns of recovery slack. In ``shift``, where ``test_mode`` bypasses the
+synchronizer, ``rst_n`` itself runs from the west pin through the centre
+to every ``clk`` register, and keeps 0.718 ns of the 10 ns bound at the
+aged slow corner (the sign-off's slack check, R26). Release 1.4 kept
+7.468, 1.522 and 0.701 ns there (R20). The bound counts from the pin, so
+the chip's own path to ``rst_n`` is not part of it. The own four-state
+reset check passed on the RTL and on the final netlist of this layout at
+commit da34eaf, whose SRAM wrappers write their simulation check of a port
+1 read in the cycle of a port 0 write as an implication (R26).
 
 8 Scan
 ======
@@ -830,15 +837,16 @@ SRAM address pins at typical      0.0375 ns against the views' 0.040 ns, held by
 Closure latency from the offer    up to 3,838 cycles against 180 (missed), 200 in the   ``latency`` and
                                   ``latency`` run, and 167 exact from the accepting     ``latency_held`` runs
                                   edge (section 6.2)
-Mutant survivors                  the release 1.4 draw passes again; of its survivors,  R24 mutants, Cavelo-SHP
-                                  27, 93 and 102 are argued without proof and 100       Verification, section 5
-                                  proved only outside the join write. A second draw
-                                  (seed 15) caught 24 of 30 over all modules, under
-                                  the bar of 26
-Testbench run time                47 s for the runs of the bench against a bound of     R24 bench, Cavelo-SHP
+Mutant survivors                  the release 1.4 draw passes again, 27 of 30 over all  R26 mutants, Cavelo-SHP
+                                  modules and 17 of 20 in control logic; of its         Verification, section 5
+                                  survivors, 27, 93 and 102 are argued without proof
+                                  and 100 proved only outside the join write. A second
+                                  draw (seed 15) caught 24 of 30 over all modules on
+                                  the release 1.5 RTL, under the bar of 26
+Testbench run time                75 s for the runs of the bench against a bound of     R26 bench, Cavelo-SHP
                                   40 s                                                  Verification, section 4
-Design rule check                 density not checked; the SRAMs are black boxes to     R24
+Design rule check                 density not checked; the SRAMs are black boxes to     R26
                                   the design rule and layout-versus-schematic decks
-Timing models                     not compared with flat timing, since the chip has     R25
+Timing models                     not compared with flat timing, since the chip has     R27
                                   no level yet
 ================================  ====================================================  ==========================

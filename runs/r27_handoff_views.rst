@@ -12,8 +12,8 @@ that commit records. That layout is the release layout: the sign-off of R26
 built it from a clean clone of the same commit, and its final DEF, final
 netlist and synthesized netlist are byte for byte those of the working copy
 (md5 compared). The target ran once, from 03:37:35 to 04:07:07 UTC
-(29 min 32 s), beside the sign-off of R26. It exited 0, and every one of
-its checks passed.
+(29 min 32 s), beside the layout stages and the first sign-off run of R26.
+It exited 0, and every one of its checks passed.
 
 1 Views
 =======
@@ -117,4 +117,12 @@ of least slack, which for both gate groups is a rising one (10.295 and
 ``pclk`` slacks are taken against the 10 ns bound between the clocks, which
 the input budget alone exceeds, so only their arrivals count. The falling
 path to the latest ``clk`` flip-flop passes 17 inverters and buffers (32 in
-release 1.5). RUN27_CHECKS
+release 1.5).
+
+``make check-clocks`` and ``make check-sram-slew``, with
+``CHECK_THREADS=2``, passed in the same working copy before the sign-off
+of R26 ended, and their reports equal those of its own checks. The timing
+models were compared with the sign-off's figures only, not with flat timing
+of a chip. No step of the target checks ``shp.gds``, which equals the
+merged GDS of R26's clean clone but for the dates of its library and
+cells (2,888 bytes).
