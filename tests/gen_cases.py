@@ -1070,25 +1070,15 @@ def case_latency():
     return case
 
 
-def case_latency_held():
-    case = Case("latency_held")
-
-    # Comb of 63 teeth, 62 hull joins
-    # The middle tooth opens first, so every tooth lies in the survivor's
-    # frame and no join is oversize. Each tooth holds three columns and six
-    # vertices on its left chain, and the tops follow a parabola, so the
-    # joined object keeps full chains and the later joins merge 8 left
-    # vertices with 6.
-    teeth = 63
-    middle = teeth // 2
+def comb_case(name, tops, left_edge, last_period):
+    case = Case(name)
+    teeth = len(tops)
     base = 300
     joining_line = 63
-    tops = [round(54 * (k - middle) ** 2 / middle ** 2) for k in range(teeth)]
 
     def tooth(k, y):
         depth = min(y - tops[k], joining_line - 1 - y)
-        left = 2 if depth == 0 else 1 if depth <= 2 else 0
-        return (base + 4 * k + left, base + 4 * k + 2)
+        return (base + 4 * k + left_edge(depth), base + 4 * k + 2)
 
     # Object B at the left
     for y in range(joining_line):
@@ -1100,14 +1090,35 @@ def case_latency_held():
     case.drain()
 
     # The joining run ends its line, and the next line, which closes B, is
-    # offered at once. Its end word waits for all 62 joins.
+    # offered at once. Its end word waits for all the joins.
     case.line([(10, 15), (base, base + 4 * (teeth - 1) + 2)], period=LINE_PERIOD)
     case.mark()
     case.line([(base, base + 2)])
-    case.line([], period=LINE_PERIOD)
+    case.line([], period=last_period)
 
     case.check_status()
     return case
+
+
+def case_latency_held():
+    # Comb of 63 teeth, 62 hull joins
+    # The middle tooth opens first, so every tooth lies in the survivor's
+    # frame and no join is oversize. Each tooth holds three columns and six
+    # vertices on its left chain, and the tops follow a parabola, so the
+    # joined object keeps full chains and the later joins merge 8 left
+    # vertices with 6.
+    middle = 31
+    tops = [round(54 * (k - middle) ** 2 / middle ** 2) for k in range(63)]
+    return comb_case("latency_held", tops, lambda depth: 2 if depth == 0 else 1 if depth <= 2 else 0,
+                     LINE_PERIOD)
+
+
+def case_latency_held_flat():
+    # The same comb with flatter tops and longer left steps, whose joins
+    # take longer, and the last line offered at once
+    tops = [round(48 * (abs(k - 33) / 33) ** 1.8) for k in range(63)]
+    return comb_case("latency_held_flat", tops, lambda depth: 2 if depth <= 1 else 1 if depth <= 5 else 0,
+                     None)
 
 
 def case_workload():
@@ -1787,6 +1798,7 @@ CASES = {
     "basic": case_basic,
     "latency": case_latency,
     "latency_held": case_latency_held,
+    "latency_held_flat": case_latency_held_flat,
     "workload": case_workload,
     "merge": case_merge,
     "malformed": case_malformed,

@@ -14,7 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 SRAM_MODELS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8",
                "sky130_sram_1kbyte_1rw1r_8x1024_8")
 LATENCY_BOUND = 180
-HELD_LATENCY = 3838
+HOLD_BOUND = 10000
+HELD_LATENCY = {"latency_held": 3838, "latency_held_flat": 4038}
 OP_MARK_LATENCY = 0x07
 OP_MARK_ACCEPT = 0x0C
 MARK_PENDING = 1 << 16
@@ -50,9 +51,9 @@ def latency_run(bench):
     return run_case(bench, "latency")
 
 
-@pytest.fixture(scope="module")
-def held_run(bench):
-    return run_case(bench, "latency_held")
+@pytest.fixture(scope="module", params=sorted(HELD_LATENCY))
+def held_run(request, bench):
+    return request.param, run_case(bench, request.param)
 
 
 def pending_reason(key):
@@ -118,9 +119,16 @@ def test_latency_bound(latency_run):
 
 
 # An end word offered at once after a line whose last run joins a comb of 63
-# teeth with full chains waits for all 62 hull joins. This is the worst
-# closure latency from the first offer that is known (Cavelo-SHP
-# Integration Notes, section 6.2), and it must not change unnoticed.
+# teeth waits for all 62 hull joins. Each such case must stay within the
+# bound of the specification, section 4.4, and its figure must not change
+# unnoticed.
+def test_held_within_bound(held_run):
+    name, output = held_run
+    assert "BENCH PASS" in output, output[-2000:]
+    assert re.search(r" 1 marked closures, 1 with no other closure pending,", output), output[-2000:]
+    assert closure_figure(output) <= HOLD_BOUND, name
+
+
 def test_held_latency(held_run):
-    assert "BENCH PASS" in held_run, held_run[-2000:]
-    assert closure_figure(held_run) == HELD_LATENCY
+    name, output = held_run
+    assert closure_figure(output) == HELD_LATENCY[name], name
