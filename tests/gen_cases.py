@@ -1121,6 +1121,84 @@ def case_latency_held_flat():
                      None)
 
 
+def chain_edge(vertices, first, last):
+    # Left edge by row, rounded up from the chain between its vertices (x, row)
+    edge = {}
+    for (x0, y0), (x1, y1) in zip(vertices, vertices[1:]):
+        for y in range(y0, y1 + 1):
+            edge[y] = math.ceil(x0 + (x1 - x0) * (y - y0) / (y1 - y0) - 1e-9)
+    return [edge[y] for y in range(first, last + 1)]
+
+
+def case_latency_held_own():
+    case = Case("latency_held_own")
+
+    # Survivor S, 62 teeth and object B fill the 64 slots
+    # S opens first at the middle of its frame, and a bar on its second row
+    # takes it to the frame's left edge, where a one-column leg holds an
+    # 8-vertex left chain. Each one-column tooth brings an 8-vertex left
+    # chain of its own inside S's hull, so every join keeps S's chain and
+    # removes all of the tooth's vertices. B is oversize: a bar over 192
+    # one-column fingers and an inner run.
+    frame = 500
+    middle = frame + 128
+    first_line = 2
+    last_line = 62
+    teeth = 62
+    fingers = 192
+    leg = chain_edge([(2, 1), (2, 25), (3, 35), (4, 42), (5, 47), (6, 50), (10, 60)], 1, 60)
+    tooth_rows = range(3, 61)
+    tooth = chain_edge([(6, 3), (5, 4), (4, 6), (3, 9), (2, 13), (1, 18), (0, 30), (0, 60)], 3, 60)
+    last_tooth = frame + 16 + 3 * (teeth - 1) + max(tooth)
+    finger_columns = [last_tooth + 4 + 2 * k for k in range(fingers)]
+    inner = finger_columns[-1] + 2
+
+    def tooth_runs(row):
+        return [(frame + 16 + 3 * k + tooth[row - 3],) * 2 for k in range(teeth)]
+
+    for line in range(last_line + 1):
+        row = line - first_line
+        if line == 0:
+            runs = [(finger_columns[0], inner + 6)]
+        else:
+            runs = [(column, column) for column in finger_columns] + [(inner, inner + 6)]
+        if row == 0:
+            runs.append((middle, middle))
+        elif row == 1:
+            runs.append((frame + leg[0], middle))
+        elif row > 1:
+            runs.append((frame + leg[row - 1],) * 2)
+        if row in tooth_rows:
+            runs += tooth_runs(row)
+        runs.sort()
+        if line == 0:
+            case.line(runs, gap=200)
+        else:
+            case.line(runs, period=LINE_PERIOD)
+    case.drain()
+
+    # The last run of the next line touches only B's inner run, inside B's
+    # extent, so B is a speculative candidate that the scan cancels. S and
+    # the teeth repeat their last row, and every slot grows at the end of
+    # that line.
+    row = last_line - first_line
+    teeth_last = tooth_runs(row)
+    case.line([(frame + leg[row - 1],) * 2] + teeth_last + [(inner, inner)], period=LINE_PERIOD)
+
+    # The closing line is offered at once. Its first run joins S and the 62
+    # teeth, four one-column runs then wait for free slots, which come only
+    # once the hull engines are idle after the last join, and the end word
+    # closes B.
+    case.mark()
+    joining = (frame + leg[row - 1], teeth_last[-1][1])
+    waiting = [(teeth_last[-1][1] + 3 + 2 * k,) * 2 for k in range(4)]
+    case.line([joining] + waiting + [(inner + 16, inner + 18)])
+    case.line([], period=LINE_PERIOD)
+
+    case.check_status()
+    return case
+
+
 def case_workload():
     case = Case("workload")
     heights = [1, 2, 3, 1, 4, 2, 1, 3]
@@ -1799,6 +1877,7 @@ CASES = {
     "latency": case_latency,
     "latency_held": case_latency_held,
     "latency_held_flat": case_latency_held_flat,
+    "latency_held_own": case_latency_held_own,
     "workload": case_workload,
     "merge": case_merge,
     "malformed": case_malformed,

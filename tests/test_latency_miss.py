@@ -15,7 +15,7 @@ SRAM_MODELS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32
                "sky130_sram_1kbyte_1rw1r_8x1024_8")
 LATENCY_BOUND = 180
 HOLD_BOUND = 10000
-HELD_LATENCY = {"latency_held": 3838, "latency_held_flat": 4038}
+HELD_LATENCY = {"latency_held": 3838, "latency_held_flat": 4038, "latency_held_own": 5907}
 OP_MARK_LATENCY = 0x07
 OP_MARK_ACCEPT = 0x0C
 MARK_PENDING = 1 << 16
@@ -118,10 +118,9 @@ def test_latency_bound(latency_run):
     assert closure_figure(latency_run) <= LATENCY_BOUND
 
 
-# An end word offered at once after a line whose last run joins a comb of 63
-# teeth waits for all 62 hull joins. Each such case must stay within the
-# bound of the specification, section 4.4, and its figure must not change
-# unnoticed.
+# End words held behind 62 hull joins, of the line before or of their own
+# line. Each such case must stay within the bound of the specification,
+# section 4.4, and its figure must not change unnoticed.
 def test_held_within_bound(held_run):
     name, output = held_run
     assert "BENCH PASS" in output, output[-2000:]
