@@ -201,15 +201,18 @@ is the testbench run ``+test=NAME``.
        end word behind a dense line's own labeling.
      - high
      - Not fixed, and listed as a miss of the requirements: counted from
-       the first offer, the ``latency`` run gives 200 cycles and the worst
-       known shape 3,838 cycles (Cavelo-SHP Integration Notes, section
-       6.2). The specification, section 4.1, still gives the exact 167
-       cycles from the accepting edge that the ejector scheduler can rely
-       on once the word is taken.
+       the first offer, the ``latency`` run gives 200 cycles, the worst
+       shape found 5,907 cycles (Cavelo-SHP Integration Notes, section
+       6.2), and the bound derived from the unit schedules is 10,000
+       cycles (Cavelo-SHP Specification, section 4.4). The specification,
+       section 4.1, still gives the exact 167 cycles from the accepting
+       edge that the ejector scheduler can rely on once the word is taken.
      - ``run:latency``, exact acceptance edges of held end words and exact
        latencies from acceptance, its ``closure_latency_cycles`` from the
-       first offer (pending goal); ``latency_held`` in
-       ``tests/test_latency_miss.py``. Open: missed.
+       first offer (pending goal); ``latency_held``,
+       ``latency_held_flat`` and ``latency_held_own`` in
+       ``tests/test_latency_miss.py``, each within the bound; the join and grow schedules in
+       ``tests/test_hull_schedule.py``. Open: missed.
    * - T2
      - The specification's line work (section 4.4) still gave the internal
        wait of release 1.1, against sections 4.1 and the interface's 2.3.

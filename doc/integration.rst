@@ -582,8 +582,10 @@ nested candidates (search for the innermost)
 
 Counted from the first cycle in which the end word is offered, as the
 requirements count, the figure is larger by the cycles that the gate held
-the word, and the bound of 180 cycles is missed. The known shapes are given
-below, each for a closure with no other closure pending.
+the word, and the bound of 180 cycles is missed. For a closure with no
+other closure pending it is at most 10,000 cycles, by the bound that the
+specification, section 4.4, derives from the unit schedules. The shapes
+below were measured, each for a closure with no other closure pending.
 
 ===============================================================  ==========
 End word                                                         From the
@@ -598,28 +600,47 @@ just after the run that joins a comb of 63 teeth with full       3,395
 chains, lines 2,000 cycles apart
 offered at once after a line whose last run joins that comb      3,838
 (``latency_held`` run)
+offered at once after a line whose last run joins a comb with    4,038
+flatter tops and longer left steps (``latency_held_flat`` run)
+offered at once after a line that grows all 64 slots, behind     5,907
+a run of its own line that joins 62 teeth and four runs that
+wait for free slots (``latency_held_own`` run), the worst shape
+found
 ===============================================================  ==========
 
-The comb is the worst shape known. Its teeth are 3 columns wide at a pitch
-of 4, so all of them lie in the frame of the middle tooth, which opens
-first, and no join is oversize. Each tooth has six vertices on its left
-chain, and the tops lie on a parabola, so the joined object keeps full
-chains and each of the 62 joins takes about 60 cycles. The end word then
-waits for the comb line's work, which the specification estimates at about
-3,700 cycles. A line may follow at once because the line rate is an average
-over 64 lines (Cavelo-SHP Interfaces, section 2). In general an end word
-waits for the work W of the line before, counted from the edge that took
-that line's end word, less the d cycles from that edge to its own first
-offer, and for the joins of its own line that the boundary unit has not yet
-taken, one join at a time. A join of chains of nS and nA vertices takes
-about nS + nA + 2P + 2R + n + 5 cycles, with P points after equal rows are
-merged, R vertices removed and n left. A line joins at most 62 objects,
-since the closing object holds one of the 64 slots. Joins at the longest
-that the hull engines allow (about 83 cycles) would give about 5,600
-cycles, so no shape is proved to stay below that. The hold does not add up
-over lines, since each end word waits only for the line before, whose work
-starts at its own acceptance. The 667 and 3,395 cycles were measured with
-stimuli that the testbench does not keep.
+In general an end word waits for the work of the line before, counted from
+the edge that took that line's end word, less the cycles from that edge to
+its own first offer, and for the earlier words of its own line, with their
+joins. A line may follow at once because the line rate is an average over
+64 lines (Cavelo-SHP Interfaces, section 2). The hold does not add up over
+lines, since each end word waits only for the line before, whose work
+starts at its own acceptance.
+
+In the combs, the teeth are 3 columns wide at a pitch of 4, so all of them
+lie in the frame of the middle tooth, which opens first, and no join is
+oversize. Each tooth has up to six vertices on its left chain, and the
+tops lie on a smooth profile, so the joined object keeps full chains and
+each of the 62 joins takes about 60 cycles.
+
+In the worst shape found, a survivor opens first at the middle of its
+frame and reaches the frame's left edge with a leg that holds an 8-vertex
+left chain. 62 one-column teeth each bring 8 left vertices inside its
+hull, so every join removes all of them and takes 75 cycles. With the
+survivor, the teeth and an oversize object B, all 64 slots are open. The
+line before the closing line costs its closure scan and a walk over B's
+192 fingers, about 300 cycles, and 64 grows, about 770. The closing line
+follows at once. Its first run joins the teeth, and the next runs open new
+objects. An absorbed slot is freed only once the hull engines have been
+seen idle, so those runs, and the end word behind them, wait for all 62
+joins.
+
+The bound of 10,000 cycles lets every piece of the hold take its longest
+at once: 63 joins of 84 cycles, 64 grows of 26, a wait for a free slot
+behind a lane for each of seven words, and all 256 runs of two lines
+walked. A join that long needs 8 vertices on each side on 16 rows, which
+collapse to two or three, and the shapes found reach 75. None was found
+above 5,907 cycles (run record R28). The 667 and 3,395 cycles were
+measured with stimuli that the testbench does not keep.
 
 7 Resets
 ========
@@ -834,9 +855,10 @@ SRAM address pins at typical      0.0375 ns against the views' 0.040 ns, held by
 ``scan_en`` transition            timed by no sign-off mode; the arrival measurement    R27 working copy
                                   of section 8 stands in, 9.78 ns to the latest
                                   flip-flop against 16.24 ns in release 1.5
-Closure latency from the offer    up to 3,838 cycles against 180 (missed), 200 in the   ``latency`` and
-                                  ``latency`` run, and 167 exact from the accepting     ``latency_held`` runs
-                                  edge (section 6.2)
+Closure latency from the offer    at most 10,000 cycles against 180 (missed), 5,907     ``latency`` and
+                                  for the worst shape found, 200 in the ``latency``     ``latency_held_own``
+                                  run, and 167 exact from the accepting edge (section   runs
+                                  6.2)
 Mutant survivors                  the release 1.4 draw passes again, 27 of 30 over all  R26 mutants, Cavelo-SHP
                                   modules and 17 of 20 in control logic; of its         Verification, section 5
                                   survivors, 27, 93 and 102 are argued without proof

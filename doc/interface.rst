@@ -152,9 +152,9 @@ while it is held loses nothing, and may offer the word again later or offer
 another word. The closure latency of the Cavelo-SHP Specification, section
 4.1, is counted from the edge that takes the end word. Counted from the
 first offer of the end word, a closure with no other closure pending leaves
-up to 3,838 cycles later, where the word waits for the 62 hull joins of a
-comb of 63 teeth that the line before joined with its last run
-(specification, section 4.4). The gate holds an end word behind the
+at most 10,000 cycles later (specification, section 4.4). The worst shape
+found leaves 5,907 cycles after the first offer, where the word waits for
+the 62 hull joins of a run of its own line. The gate holds an end word behind the
 labeling and merges of its own line and behind the work of the line
 before, and a sender that offers the end word at once sees ``run_ready``
 low for the difference.

@@ -25,8 +25,9 @@ record R26).
 
 The locked testbench now counts the closure latency from the first offer
 of the end word, as the requirements count it, and reports 200 cycles
-against the bound of 180. The miss is listed with its worst known shape,
-3,838 cycles (section 4).
+against the bound of 180. The miss is listed with the worst shape found,
+5,907 cycles, and the bound derived from the unit schedules, 10,000 cycles
+(section 4).
 
 1 Verdict
 =========
@@ -74,8 +75,8 @@ after its caliper started, and 20 lines whose      Verification, section 4
 lanes are cancelled soon after their start
 the latency counted from the first offer of the    ``tb/shp_tb.sv`` (locked);
 end word in the locked testbench, and the          ``tests/test_latency_miss.py``,
-``latency_held`` case of the worst known shape     ``signoff/pending``
-with its test; the miss on the pending list
+``latency_held`` comb case with its test; the      ``signoff/pending``
+miss on the pending list
 the port-buffer step releases a port's net before  ``flow/port_buffers.tcl``
 it buffers a delay cell that hold repair made of
 the port's buffer
@@ -120,12 +121,14 @@ offer, ``latency`` run
 ===================
 
 - Counted from the first offer of the end word, the closure latency misses
-  the bound of 180 cycles. The ``latency`` run gives 200 cycles, and an end
-  word offered at once after a line whose last run joins a comb of 63
-  teeth with full hull chains waits for the 62 joins and leaves 3,838
-  cycles after its first offer (``latency_held`` case, integration notes,
-  section 6.2). From the accepting edge the latency is exactly 167 cycles.
-  The goal and the project's test of the bound stand on the pending list.
+  the bound of 180 cycles. For a closure with no other closure pending it
+  is at most 10,000 cycles, the bound derived from the unit schedules
+  (specification, section 4.4). The ``latency`` run gives 200 cycles, and
+  the worst shape found, an end word that waits for the 62 hull joins of
+  a run of its own line, leaves 5,907 cycles after its first offer
+  (``latency_held_own`` case, integration notes, section 6.2). From the accepting edge the latency is
+  exactly 167 cycles. The goal and the project's test of the bound stand on
+  the pending list.
 - The clock tree draws 45.6 mW on the workload run, 0.6 mW over the aim of
   45 mW (45.8 mW in release 1.5).
 - ``scan_en`` reaches the latest ``clk`` scan flip-flop 9.78 ns after its

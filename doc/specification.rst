@@ -276,10 +276,10 @@ Cavelo-SHP Interfaces, section 2.3). An accepted end word therefore always
 finds the loop idle, and its closure pulse comes exactly 4 cycles after the
 edge that accepted it. The wait before the port counts in no latency: the
 sender sees it as ``run_ready`` low. Counted from the first offer of the
-end word, as the requirements count, the latency is longer by that wait,
-up to 3,838 cycles where the end word is offered at once after a line whose
-last run joins a comb of 63 teeth with full hull chains and waits for its
-62 joins (section 4.4), so the bound of 180 cycles is missed.
+end word, as the requirements count, the latency is longer by that wait.
+It is at most 10,000 cycles by the bound of section 4.4, and 5,907 cycles
+for the worst shape found, an end word that waits for the 62 hull joins of
+a run of its own line, so the bound of 180 cycles is missed.
 
 A closure has no other closure pending when, at the edge that accepts its
 end word, every earlier closure has left its lane (its descriptor has been
@@ -449,11 +449,84 @@ line start, the closure, the two-ended scan and the restart. A merge into a
 new survivor costs 48 cycles of each bank's port 0 (write back, read
 survivor, read absorbed), and each further merge into the same survivor 16.
 
-Two contrived shapes can pass the line: 64 slots whose grows each remove
-six vertices (about 2,300 cycles), and a comb whose teeth carry full
-8-vertex chains (about 3,700). The gate then holds the next end word and
-the input stalls, and every result stays correct. The margin of the 32-pair
-case is 70 cycles.
+Some shapes cause more work than the line holds, the longest found being
+62 joins from one run, each of about 60 to 75 cycles. The gate then holds
+the next end word and the input stalls, and every result stays correct.
+The margin of the 32-pair case is 70 cycles.
+
+The hold of an end word, from its first offer to the edge that takes it,
+has the bound below for every legal input. Let the end word close line
+N + 1. The gate took the end word of line N only once line N - 1 was
+finished, and the end word of line N + 1 is offered after that edge, so
+the hold is spent on the rest of the work of line N and on labelling the
+earlier words of line N + 1. The port takes a word only while its buffer
+has room, so at most six of those words are still between the port and
+the loop when the end word is first offered: two in the input buffer, one
+in the checked word register, two in the word buffer and one in the loop.
+
+Every merge absorbs an object that was open when its line began, and the
+absorbed slot stays held until its merge work has ended (Cavelo-SHP Units,
+section 4.3). When the end word is first offered, each merge that it can
+wait for therefore has a slot of its own among the 64, held by the object
+it absorbed or open with the object it will absorb, and the survivor of
+the last merge keeps one more slot open. So at most 63 merges fall in the
+hold. An object that line N + 1 opens cannot be absorbed in that line, so
+a slot can serve two of these merges only if it is freed during the hold
+and opened again by the last run of line N. That run then has no merge,
+and the closing object and the survivor of the merges of line N + 1 both
+keep a slot, so the count stays at 63.
+
+A join takes the hull engines at most 83 cycles, and they take the next
+command at the edge after they are idle (Cavelo-SHP Units, section 6), so
+each join holds them for at most 84 cycles. The merge walk of a merge
+takes at most 48 cycles (the rows of the survivor before written back, the
+new survivor's rows read, the absorbed rows folded in) and the slot stage
+6, and both run beside the join. A merge that finds the engines idle adds
+the 5 cycles of the loop's merge steps and the 7 from its commit to the
+edge at which the engines take it. A grow takes at most 25 cycles (Units,
+section 6), and each slot touched in line N has one at its end of line. A
+new object that finds no free slot waits while lanes or merges hold every
+slot. A busy lane releases a slot within its period of 159 cycles, a merge
+releases its slot within 4 cycles of the engines falling idle, and the
+loop sees a released slot 3 cycles later.
+
+The table adds each piece at its longest, as if no piece overlapped
+another.
+
+=====================================================  =====  ======  ======
+Piece                                                  Count  Cycles  Total
+=====================================================  =====  ======  ======
+Closure pulse, search for the innermost, scan and      1      154     154
+fetch restart of the end word of line N
+Joins, at 84 cycles                                    63     84      5,292
+Loop steps and way to the engines of a merge that      63     12      756
+finds them idle
+Grows at the end of line N                             64     26      1,664
+Runs of the line above walked by the loop, for the     512    1       512
+last run of line N and for line N + 1
+Wait for a free slot, for the last run of line N and   7      162     1,134
+the six words of line N + 1
+Other cycles of those seven words (word buffer,        7      6       42
+retire, new object, run event)
+Run events of line N still queued or in the retire     9      2       18
+stages when its end word was taken
+Retire stages, line end and fetch restart of line N    1      10      10
+Walk drained and written back at the end of line N     1      67      67
+Slot stage before the first grow and after the last    1      6       6
+Absorbed slots released, one a cycle                   1      65      65
+``line_done``, loop idle, gate open, word taken        1      3       3
+Hold                                                                  9,723
+=====================================================  =====  ======  ======
+
+With the 167 cycles from the accepting edge (section 4.1), a closure with
+no other closure pending leaves at most 9,890 cycles after the first offer
+of its end word. The bound is stated as 10,000 cycles. It lies well above
+the worst shape found, 5,907 cycles, because no shape found has every
+piece at its longest at once: 63 joins of 8 vertices on each side that
+each leave two or three, 64 grows that each remove seven vertices, lanes
+that hold every free slot, and runs that walk all 256 runs of two lines
+above. The worst shapes found and the search are in the Cavelo-SHP
+Integration Notes, section 6.2.
 
 5 Memories
 ==========

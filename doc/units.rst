@@ -388,20 +388,47 @@ loaded, and otherwise waits for it to reach the capture register. Each pop
 requests the next vertex down, if the chain has one, so that the top three
 vertices are always read or on their way, and a kept point is written only
 after every read has returned. A pop that leaves one vertex appends the
-point and writes it in the next cycle. The cycles from the edge that takes
-the command to the edge at which ``hull_idle`` rises are given below.
+point and writes it in the next cycle. A grow of a chain of fewer than two
+vertices, or with y = 0, appends at once and takes 1 cycle. The cycles from
+the edge that takes the command to the edge at which ``hull_idle`` rises
+are given below, by vertices removed and vertices before the grow. The
+longest grow takes 25 cycles.
 
-=====  =================  ======
-Pops   Vertices before    Cycles
-=====  =================  ======
-0      2 to 8             6
-1      2                  7
-1      3                  8
-1      4 to 8             11
-2      3                  9
-2      4                  12
-2      5 to 8             13
-=====  =================  ======
+=======  ===  ===  ===  ===  ===  ===  ===
+Removed  2    3    4    5    6    7    8
+=======  ===  ===  ===  ===  ===  ===  ===
+0        6    6    6    6    6    6    6
+1        7    8    11   11   11   11   11
+2             9    12   13   13   13   13
+3                  13   15   17   17   17
+4                       16   18   20   20
+5                            19   21   23
+6                                 22   24
+7                                      25
+=======  ===  ===  ===  ===  ===  ===  ===
+
+A join reads the survivor's nS vertices and the absorbed slot's nA
+vertices, one a cycle, and waits until the last has reached its register.
+It then takes the merged points in row order, each choice registered for a
+cycle. The first two points are appended in two cycles each. Every later
+point takes a turn test of two cycles, and two more for each vertex the
+test removes, and the next point is chosen in the decision cycle. A removal
+that leaves a single vertex appends the point at once, and the next point
+is then chosen in a cycle of its own, which saves one cycle. The chain is
+written last, one vertex a cycle, into the survivor's other half. From the
+edge that takes the command to the edge at which ``hull_idle`` rises, a
+join takes
+
+    T = nS + nA + 6 + 2P + 2Q - K + n
+
+cycles, with P points after equal rows are merged, Q vertices removed, K
+removals that leave a single vertex and n vertices left. With at most 8
+vertices a side, P is at most 16 and Q at most P - n. Two vertices left
+need a removal that leaves a single vertex (K of 1 or more), so the longest
+join takes 83 cycles, with 16 points that leave two or three vertices. Both
+engines take the next command at the edge after the slower one is idle.
+``tests/test_hull_schedule.py`` checks both schedules on the engine with
+its macros (Cavelo-SHP Verification, section 5.5).
 
 7 ``shp_dispatch``, ``shp_lane`` and ``shp_desc_out``
 =====================================================

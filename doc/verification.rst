@@ -1098,12 +1098,20 @@ requirements count, a closure with no other closure pending leaves 167
 cycles plus that wait. The locked testbench reports that figure as
 ``closure_latency_cycles``: 200 cycles in the ``latency`` run, behind the
 single-run row with G = 13 (held 20 + G = 33 cycles when offered at once).
-The ``latency_held`` case, which ``tests/test_latency_miss.py`` runs and
-holds to its figure, offers an end word at once after a line whose last run
-joins a comb of 63 teeth with full hull chains, and that closure leaves
-3,838 cycles after the first offer. This is the worst shape derived from
-the unit schedules (Cavelo-SHP Integration Notes, section 6.2), and no
-bound below about 5,600 cycles is proved. The bound of 180 cycles is missed: the goal
+The ``latency_held`` and ``latency_held_flat`` cases each offer an end
+word at once after a line whose last run joins a comb of 63 teeth, and
+their closures leave 3,838 and 4,038 cycles after the first offer. In
+``latency_held_own`` the end word waits for the 62 joins of a run of its
+own line, and its closure leaves 5,907 cycles after the first offer, the
+worst shape found (Cavelo-SHP Integration Notes, section 6.2).
+``tests/test_latency_miss.py`` runs all three and checks that each passes,
+that its marked closure has no other closure pending, that its figure
+stays within the bound of 10,000 cycles derived in the specification,
+section 4.4, and that its figure is the one given here. With the bound set
+to 4,000 cycles in a scratch copy of the test, the check failed on
+``latency_held_flat`` (run record R28). The join and grow schedules that
+the bound rests on are checked in ``tests/test_hull_schedule.py``
+(section 5.5). The bound of 180 cycles is missed: the goal
 ``bench_max_closure_latency_cycles`` and the test of the bound are listed
 as pending in ``signoff/pending``, and the plan review gives the decision
 (row T1). Three changes
@@ -1113,6 +1121,43 @@ the loop is idle, by the cycles that an accepted word takes to reach it
 while the boundary unit still writes the line before, for the slots whose
 rows are complete; or an interface condition on the spacing of end words,
 agreed with the requirements' owner.
+
+5.5 Hull Engine Schedule
+------------------------
+
+The bound on the end-word hold (specification, section 4.4) rests on the
+longest join and the longest grow of the hull engines (Cavelo-SHP Units,
+section 6). ``tests/test_hull_schedule.py`` in ``make test`` builds the
+unit testbench ``tests/hull/hull_tb.sv``, which holds both engines, each
+on its gated clock with its two 1,024 x 8 macros as in the block, and runs
+a command list on each side. The testbench counts each command from the
+edge that takes it to the edge at which ``hull_idle`` rises, and reads
+every written chain back from the macro models. The test builds its chains
+in Python, counts the points, removals and vertices left of each command
+itself, and compares every chain with the reference model. Its tests are
+listed below.
+
+=========================  ==================================================================
+Test                       Checks
+=========================  ==================================================================
+``test_bench_passes``      the testbench ends with ``BENCH PASS``, no chain read back differs
+                           from the expected one, and every command was measured
+``test_grow_schedule``     every entry of the grow table on both sides, each on a slot of its
+                           own, and every other grow of the run against the table (2,204 on
+                           the left and 2,338 on the right in the first run)
+``test_join_schedule``     300 random joins a side and one constructed join against the join
+                           formula
+``test_written_chains``    each slot's vertex count after the run equals the model's
+``test_longest_commands``  the constructed join, 8 vertices a side on 16 rows that leave 3,
+                           takes exactly 83 cycles, no join takes more and no grow more than
+                           25
+=========================  ==================================================================
+
+On a scratch copy of ``shp_hull.sv`` in which every pop waits a cycle in
+the point state, three of the five tests failed, with the constructed join
+measured at 96 cycles against 83. With the entry for three vertices removed
+from five changed from 15 to 16 in a scratch copy of the test,
+``test_grow_schedule`` failed on the measured 15 (run record R28).
 
 6 SRAM Wrapper Checks
 =====================
