@@ -616,11 +616,14 @@ joins. A line may follow at once because the line rate is an average over
 lines, since each end word waits only for the line before, whose work
 starts at its own acceptance.
 
-In the combs, the teeth are 3 columns wide at a pitch of 4, so all of them
-lie in the frame of the middle tooth, which opens first, and no join is
-oversize. Each tooth has up to six vertices on its left chain, and the
-tops lie on a smooth profile, so the joined object keeps full chains and
-each of the 62 joins takes about 60 cycles.
+In the combs, the teeth are 3 columns wide at a pitch of 4, so nearly all
+of them lie in the frame of the tooth that opens first, near the middle.
+In ``latency_held_flat`` all of them do, and each of the 62 merges sends a
+join. In ``latency_held`` the two rightmost teeth reach past that frame,
+so its last two merges are oversize and send no join (60 joins). Each
+tooth has up to six vertices on its left chain, and the tops lie on a
+smooth profile, so the joined object keeps full chains and each join
+takes about 60 cycles.
 
 In the worst shape found, a survivor opens first at the middle of its
 frame and reaches the frame's left edge with a leg that holds an 8-vertex

@@ -1101,12 +1101,13 @@ def comb_case(name, tops, left_edge, last_period):
 
 
 def case_latency_held():
-    # Comb of 63 teeth, 62 hull joins
-    # The middle tooth opens first, so every tooth lies in the survivor's
-    # frame and no join is oversize. Each tooth holds three columns and six
-    # vertices on its left chain, and the tops follow a parabola, so the
-    # joined object keeps full chains and the later joins merge 8 left
-    # vertices with 6.
+    # Comb of 63 teeth, 62 merges
+    # Five teeth near the middle open on the first line, and the leftmost
+    # of them becomes the survivor. Every tooth but the two rightmost lies
+    # in its frame, so the last two merges are oversize and send no join
+    # (60 hull joins). Each tooth holds three columns and six vertices on
+    # its left chain, and the tops follow a parabola, so the joined object
+    # keeps full chains and the later joins merge 8 left vertices with 6.
     middle = 31
     tops = [round(54 * (k - middle) ** 2 / middle ** 2) for k in range(63)]
     return comb_case("latency_held", tops, lambda depth: 2 if depth == 0 else 1 if depth <= 2 else 0,
