@@ -39,8 +39,12 @@ R24    release bars 1.5, 575c5e5       GDS            +0.186      0       +0.070
 R25    hand-off views of 575c5e5       GDS            +0.186      0       +0.070                       7.54 mm2
 R26    sign-off 1.6, 72d8096           GDS            +0.155      0       +0.095      0          0     7.54 mm2
 R27    hand-off views of 72d8096       GDS            +0.155      0       +0.095                       7.54 mm2
+R28    end-word hold bound, 63ab238    simulation                                                      7.54 mm2
 =====  ==============================  =============  ==========  ======  ==========  =========  ====  ==========
 
+R28 changes no layout. It ran the testbench cases and the hull schedule
+test of the end-word hold bound, and the sign-off's bench, placement,
+power and goals groups on the layout of R26.
 R26 is the whole sign-off of release 1.6, not the release bars, since the
 closure latency goal is open on the pending list. Its layout was built
 from a clean clone of commit 72d8096, and R27 gives the views written
