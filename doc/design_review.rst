@@ -154,9 +154,10 @@ is the testbench run ``+test=NAME``.
        N+1 opens the 64th. The absorbed slot, held until line N+1 ends,
        leaves no free slot, and the input hangs behind its own end word.
      - high
-     - Absorbed slots are freed when their merge work ends, within the
-       line, through the label tables of R2. Only a true 65th object is
-       rejected.
+     - Absorbed slots are freed within the line, through the label tables
+       of R2, once their rows are folded in and both hull engines are idle
+       with no command waiting (specification, section 3.2). Only a true
+       65th object is rejected.
      - ``run:merge``, 64 open objects, a merge and a new object on the next
        line
    * - S2

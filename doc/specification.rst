@@ -36,10 +36,14 @@ Lane period            159 cycles          result 156 cycles after start, handed
 Lanes, ``LANES``       2 (2 to 7)          nearest the planned 85,000 cells, 4.2
 Row clear              5,090 cycles        31 lane periods and the 160 cycles of the
                                            measurement, measured for two lanes
-Closure latency        167 cycles          every closure with no other closure
-                                           pending, section 4.1, against the 180
-                                           cycles of the requirements
-Line work              inside 2,000        all that one line causes, section 4.4
+Closure latency        167 cycles          from the edge that takes the end word,
+                                           every closure with no other closure
+                                           pending; from the first offer at most
+                                           10,000, so the 180 cycles of the
+                                           requirements are missed (section 4.1)
+Line work              inside 2,000 (aim)  all that one line causes; some shapes
+                                           take longer and hold the next end word
+                                           (section 4.4)
 =====================  ==================  ===========================================
 
 The RTL was frozen at commit 5540043 for releases 1.0 and 1.1. The freeze
@@ -113,10 +117,14 @@ name a freed slot.
 
 A slot is free, open or held. A run that touches nothing opens an object in
 the lowest free slot. A slot is held when its object is absorbed by a join
-or closes, and returns to the free list only when every hold is released: a
-join's hold when the boundary unit and both hull engines have finished the
-join, and a lane's hold when the lane's last read of the slot has returned.
-A speculative closure that is cancelled keeps the slot open.
+or closes, and returns to the free list only when every hold is released.
+A join's hold is released once the boundary unit has folded the absorbed
+rows into the survivor and both hull engines are idle with no command
+waiting, which behind a queue of hull commands is after the last of them;
+the boundary unit then frees every such slot, one a cycle. A join whose
+result is oversize sends no hull command and does not wait for the
+engines. A lane's hold is released when the lane's last read of the slot
+has returned. A speculative closure that is cancelled keeps the slot open.
 
 When 64 objects are open a new object is rejected. When fewer are open but
 no slot is free, because closed slots wait for lanes, the loop waits and
@@ -435,7 +443,7 @@ Case                                            Bound             Measured
 ==============================================  ================  ========
 Labeling: 256 runs over 256 previous runs with  1,045             838
 63 merges and 63 new objects
-Boundary and hulls: 64 touched slots, 8-vertex  64 x about 12     839
+Boundary and hulls: 64 touched slots, 8-vertex  64 x 26           839
 chains
 Boundary and hulls: 62-tooth comb merged into   1,024 and joins   1,124
 one survivor
@@ -465,8 +473,8 @@ the loop when the end word is first offered: two in the input buffer, one
 in the checked word register, two in the word buffer and one in the loop.
 
 Every merge absorbs an object that was open when its line began, and the
-absorbed slot stays held until its merge work has ended (Cavelo-SHP Units,
-section 4.3). When the end word is first offered, each merge that it can
+absorbed slot stays held at least until its merge work has ended
+(section 3.2). When the end word is first offered, each merge that it can
 wait for therefore has a slot of its own among the 64, held by the object
 it absorbed or open with the object it will absorb, and the survivor of
 the last merge keeps one more slot open. So at most 63 merges fall in the

@@ -114,8 +114,9 @@ always means its own slot. Generation-0 labels map to slots through a table
 of 64 entries for the line being labelled and a copy for the line above,
 taken at each line end. When slot a is absorbed into slot s, every entry of
 both tables that names a is set to s in one cycle. An absorbed slot is
-therefore no longer named by any stored run, and is freed as soon as its
-merge work ends (see 4.3).
+therefore no longer named by any stored run, and is freed when the
+boundary unit releases it (``merge_release``, see 4.3 and the
+specification, section 3.2).
 
 4.2 Labeling Loop
 -----------------
@@ -247,7 +248,7 @@ Port                    Dir   Bits  Function
                                     ``close_valid``; it follows that pulse, never with it
 ``resolve_closed``      out   64    speculative slots that really closed; the others stay open
 ``loop_idle``           out   1     the loop could take an end word at once (4.4)
-``merge_release``       in    1     pulse: the absorbed slot ``merge_release_slot`` is done
+``merge_release``       in    1     pulse: the absorbed slot ``merge_release_slot`` is freed (5.3)
 ``merge_release_slot``  in    6
 ``lane_release``        in    1     pulse: a lane has finished reading ``lane_release_slot``
 ``lane_release_slot``   in    6
@@ -333,7 +334,9 @@ Port                     Dir   Bits  Function
 ``hull_shift_x``         out   9     join: ``anchor(absorbed) - anchor(survivor)``, signed
 ``hull_shift_y``         out   6     join: ``first_line(absorbed) - first_line(survivor)``
 ``hull_idle``            in    2     the hull engines have no work
-``merge_release``        out   1     pulse: the merge of an absorbed slot is done, hulls included
+``merge_release``        out   1     pulse: an absorbed slot is freed, once its rows are folded
+                                     into the survivor and both hull engines are idle with no
+                                     command waiting (specification, section 3.2)
 ``merge_release_slot``   out   6
 ``slot_first_row``       out   384   per slot: ``first_line`` modulo 64
 ``slot_height``          out   448   per slot: ``height``, saturating at 127

@@ -824,10 +824,11 @@ Number  Change                                  Effect at the ports             
         ``tag_index[2] + 2`` stuck at 1 in      one cycle for a vertex still in the capture
         ``lower_arriving``                      register, so an end word that waits for the work
                                                 of such a line leaves one cycle late (5.3)
-20      ``shp_label``: ``merge_commit`` stuck   an absorbed slot is free at once instead of after   survives
-        at 0 in the merge hold                  its merge work, so a new object may take another
-                                                slot number; this changes only descriptor order
-                                                within a closing line and input stalls, both free
+20      ``shp_label``: ``merge_commit`` stuck   an absorbed slot is free at once instead of at its  survives
+        at 0 in the merge hold                  release (specification, section 3.2), so a new
+                                                object may take another slot number; this changes
+                                                only descriptor order within a closing line and
+                                                input stalls, both free
 24      ``shp_label``: bit 11 of ``slot_min``   slot 58 only: a certain closure right of the last   caught
         stuck at 0 in ``close_reach``           run is made speculative, so a candidate in a lower
                                                 slot starts first and the descriptor leaves at 168
